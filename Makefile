@@ -1,0 +1,175 @@
+# ==============================================================================
+# Makefile
+# Implementation flow of the pixel periphery
+# ==============================================================================
+
+SHELL        := /bin/bash
+.SHELLFLAGS  := -o pipefail -c
+.DELETE_ON_ERROR:
+.SECONDARY:
+.SECONDEXPANSION:
+
+NUM_THREADS  ?= 4
+PYTHON       ?= python3
+OPENROAD     ?= openroad
+YOSYS        ?= yosys
+KLAYOUT      ?= klayout
+KIT          := build/kit
+STAGE        ?= place
+
+export NUM_THREADS KIT
+
+# ------------------------------------------------------------------------------
+# Level inputs
+# ------------------------------------------------------------------------------
+
+# The flow SDC of a level, or a provisional one in build/ while the
+# constraints are written.
+sdc_file     = $(firstword $(wildcard constraints/$(1)/flow.sdc) build/$(1)/provisional.sdc)
+sdc_inputs   = $(call sdc_file,$(1)) $(wildcard constraints/$(1)/*.sdc constraints/$(1)/*.tcl)
+rtl_files    = $$($(PYTHON) flow/lib/design_files.py $(1))
+level_files  = $(wildcard flow/$(1)/*.tcl)
+
+# Per-level extras: EXTRA_LIBS_<level>, EXTRA_LEFS_<level>, and prerequisites
+# added in flow/<level>/rules.mk.
+-include flow/*/rules.mk
+
+define stage_env
+LEVEL=$(1) BUILD=build/$(1) SDC=$(call sdc_file,$(1)) \
+EXTRA_LIBS="$(EXTRA_LIBS_$(1))" EXTRA_LEFS="$(EXTRA_LEFS_$(1))"
+endef
+
+# openroad stage: $(1) script, $(2) log name
+define openroad_stage
+@mkdir -p build/$*/logs build/$*/reports
+@echo "[$*] $(2)"
+@start=$$(date +%s); \
+$(call stage_env,$*) $(OPENROAD) -no_init -exit flow/lib/$(1).tcl > build/$*/logs/$(2).log 2>&1 \
+  || { tail -40 build/$*/logs/$(2).log; exit 1; }; \
+echo "[$*] $(2) done in $$(( $$(date +%s) - start )) s"
+endef
+
+.PHONY: all ci setup clean-kit FORCE
+all: ci
+ci: column_group-place
+
+FORCE:
+
+# ------------------------------------------------------------------------------
+# Kit set-up
+# ------------------------------------------------------------------------------
+
+setup: $(KIT)/setup.tcl
+
+$(KIT)/stamp: FORCE
+	@$(PYTHON) flow/lib/stamp.py $@ PDK_ROOT=$(PDK_ROOT) -- flow/setup/setup.py flow/setup/margins.list flow/setup/cells/*.list
+
+$(KIT)/setup.tcl $(KIT)/synth.tcl &: $(KIT)/stamp
+	$(PYTHON) flow/setup/setup.py $(KIT)
+
+# ------------------------------------------------------------------------------
+# Stage stamps
+# ------------------------------------------------------------------------------
+
+build/%/stamps/synth: $(KIT)/setup.tcl FORCE
+	@$(PYTHON) flow/lib/stamp.py $@ EXTRA="$(EXTRA_LIBS_$*)" -- $(KIT)/synth.tcl flow/lib/synth.tcl flow/$*/config.tcl $(call rtl_files,$*) $(EXTRA_LIBS_$*)
+
+build/%/stamps/floorplan: build/%/1_synth.v FORCE
+	@$(PYTHON) flow/lib/stamp.py $@ -- $< $(KIT)/setup.tcl flow/lib/common.tcl flow/lib/floorplan.tcl flow/lib/scan_replace.tcl $(call level_files,$*) $(call sdc_inputs,$*)
+
+build/%/stamps/place: build/%/2_floorplan.odb FORCE
+	@$(PYTHON) flow/lib/stamp.py $@ -- $< flow/lib/common.tcl flow/lib/place.tcl flow/lib/scan_stitch.tcl $(call level_files,$*) $(call sdc_inputs,$*)
+
+build/%/stamps/cts: build/%/3_place.odb FORCE
+	@$(PYTHON) flow/lib/stamp.py $@ -- $< flow/lib/common.tcl flow/lib/cts.tcl $(call level_files,$*) $(call sdc_inputs,$*)
+
+build/%/stamps/route: build/%/4_cts.odb FORCE
+	@$(PYTHON) flow/lib/stamp.py $@ -- $< flow/lib/common.tcl flow/lib/route.tcl $(call level_files,$*) $(call sdc_inputs,$*)
+
+build/%/stamps/final: build/%/5_route.odb FORCE
+	@$(PYTHON) flow/lib/stamp.py $@ -- $< flow/lib/common.tcl flow/lib/final.tcl $(call level_files,$*)
+
+build/%/stamps/gds: build/%/6_final.odb FORCE
+	@$(PYTHON) flow/lib/stamp.py $@ -- build/$*/6_final.def flow/lib/gds.py $(KIT)/setup.tcl
+
+build/%/stamps/views: build/%/6_final.odb FORCE
+	@$(PYTHON) flow/lib/stamp.py $@ -- $< flow/lib/common.tcl flow/lib/views.tcl build/$*/views.sdc
+
+# ------------------------------------------------------------------------------
+# Stages
+# ------------------------------------------------------------------------------
+
+build/%/1_synth.v: build/%/stamps/synth
+	@mkdir -p build/$*/logs build/$*/reports/synth
+	@echo "[$*] synth"
+	@$(call stage_env,$*) RTL_FILES="$(call rtl_files,$*)" $(YOSYS) -c flow/lib/synth.tcl > build/$*/logs/1_synth.log 2>&1 \
+	  || { tail -40 build/$*/logs/1_synth.log; exit 1; }
+	@grep -A3 "Chip area" build/$*/reports/synth/stat.txt | head -2
+
+build/%/2_floorplan.odb: build/%/stamps/floorplan
+	$(call openroad_stage,floorplan,2_floorplan)
+
+build/%/3_place.odb: build/%/stamps/place
+	$(call openroad_stage,place,3_place)
+
+build/%/4_cts.odb: build/%/stamps/cts
+	$(call openroad_stage,cts,4_cts)
+
+build/%/5_route.odb: build/%/stamps/route
+	$(call openroad_stage,route,5_route)
+
+build/%/6_final.odb: build/%/stamps/final
+	$(call openroad_stage,final,6_final)
+
+build/%/6_final.gds: build/%/stamps/gds
+	@echo "[$*] gds"
+	@LEVEL=$* $(KLAYOUT) -zz -r flow/lib/gds.py -rd kit=$(KIT) -rd level=$* > build/$*/logs/6_gds.log 2>&1 \
+	  || { tail -40 build/$*/logs/6_gds.log; exit 1; }
+
+build/%/views.sdc: build/%/6_final.odb
+	@$(call stage_env,$*) $(PYTHON) flow/lib/views_sdc.py > $@
+
+build/%/views/done: build/%/stamps/views
+	$(call openroad_stage,views,7_views)
+	@touch $@
+
+# ------------------------------------------------------------------------------
+# Reports
+# ------------------------------------------------------------------------------
+
+# One openroad session for each corner and mode, as sign-off reads them
+timing_modes = $(if $(wildcard constraints/$(1)/func.sdc),func shift,flow)
+
+build/%/reports/$(STAGE)/timing.txt: build/%/$$(STAGE_ODB_$$(STAGE)) FORCE
+	@mkdir -p $(@D) build/$*/logs
+	@rm -f $(@D)/summary_*.txt
+	@for mode in $(call timing_modes,$*); do for corner in ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95; do \
+	  MODE=$$mode CORNER=$$corner STAGE=$(STAGE) ODB=$< $(call stage_env,$*) \
+	    $(OPENROAD) -no_init -exit flow/lib/timing.tcl > build/$*/logs/timing_$(STAGE)_$${mode}_$$corner.log 2>&1 & \
+	done; done; wait
+	@{ printf "%-8s %-14s %9s %10s %9s %10s\n" mode corner "setup" "setup tns" "hold" "hold tns"; \
+	   cat $(@D)/summary_*.txt; } > $@ && cat $@
+	@test $$(ls $(@D)/summary_*.txt | wc -l) -eq $$(( 3 * $(words $(call timing_modes,$*)) ))
+
+STAGE_ODB_place = 3_place.odb
+STAGE_ODB_cts   = 4_cts.odb
+STAGE_ODB_route = 5_route.odb
+STAGE_ODB_final = 6_final.odb
+
+# ------------------------------------------------------------------------------
+# Level targets
+# ------------------------------------------------------------------------------
+
+%-synth:     build/%/1_synth.v ;
+%-floorplan: build/%/2_floorplan.odb ;
+%-place:     build/%/3_place.odb ;
+%-cts:       build/%/4_cts.odb ;
+%-route:     build/%/5_route.odb ;
+%-final:     build/%/6_final.odb ;
+%-gds:       build/%/6_final.gds ;
+%-views:     build/%/views/done ;
+%-timing:    build/%/reports/$(STAGE)/timing.txt ;
+%-all:       %-gds %-views ;
+
+clean-kit:
+	rm -rf $(KIT)

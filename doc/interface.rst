@@ -1,0 +1,334 @@
+=====================================================
+Consett-EOC pixel periphery: ports and registers
+=====================================================
+
+1. Ports of pixel_periphery
+===========================
+
+The block has three data interfaces: eight column streams from the matrix, a
+32-bit hit link to the serializer and an AXI4-Lite register port. The top-level
+ports are given in the tables below. A budget is the delay outside the block,
+counted from the mean clock arrival at the port registers, with a minimum of 0 ns.
+Unless stated otherwise, every port is timed in ``func`` only.
+
+The clock, reset and test ports are given in the following table.
+
+===============  ====  =====  ============  =======================  ======
+Port             Dir   Width  Clock         Budget (ns)              Edge
+===============  ====  =====  ============  =======================  ======
+``clk_core``     in    1      clock         none                     west
+``clk_reg``      in    1      clock         none                     west
+``rst_core_n``   in    1      none          max delay 12.5           west
+``rst_reg_n``    in    1      none          max delay 12.5           west
+``scan_en``      in    1      none          static in each mode      west
+``test_mode``    in    1      none          static in each mode      west
+``scan_in``      in    25     shift clocks  in 10 (``shift``)        west
+``scan_out``     out   25     shift clocks  out 10 (``shift``)       west
+===============  ====  =====  ============  =======================  ======
+
+The column ports are given in the following table. *G* runs from 0 to 7.
+
+======================  ====  =====  ============  ===========  ======
+Port                    Dir   Width  Clock         Budget (ns)  Edge
+======================  ====  =====  ============  ===========  ======
+``colG_valid``          in    1      ``clk_core``  in 4.4       north
+``colG_data``           in    24     ``clk_core``  in 4.4       north
+``col_window_start``    out   1      ``clk_core``  out 5.0      north
+======================  ====  =====  ============  ===========  ======
+
+The hit link ports are given in the following table.
+
+===============  ====  =====  ============  ===========  =====================
+Port             Dir   Width  Clock         Budget (ns)  Edge
+===============  ====  =====  ============  ===========  =====================
+``hit_valid``    out   1      ``clk_core``  out 5.0      notch top, south-facing
+``hit_data``     out   32     ``clk_core``  out 5.0      notch top, south-facing
+``hit_ready``    in    1      ``clk_core``  in 5.0       notch top, south-facing
+===============  ====  =====  ============  ===========  =====================
+
+The AXI4-Lite ports are given in the following table. Every one is on the west
+edge and timed on ``clk_reg`` with 12.5 ns outside in each direction. AxPROT is
+not used and is not a port.
+
+=================  ====  =====
+Port               Dir   Width
+=================  ====  =====
+``axi_awvalid``    in    1
+``axi_awready``    out   1
+``axi_awaddr``     in    12
+``axi_wvalid``     in    1
+``axi_wready``     out   1
+``axi_wdata``      in    32
+``axi_wstrb``      in    4
+``axi_bvalid``     out   1
+``axi_bready``     in    1
+``axi_bresp``      out   2
+``axi_arvalid``    in    1
+``axi_arready``    out   1
+``axi_araddr``     in    12
+``axi_rvalid``     out   1
+``axi_rready``     in    1
+``axi_rdata``      out   32
+``axi_rresp``      out   2
+=================  ====  =====
+
+Scan chains 0 to 23 are on ``clk_core`` and chain 24 on ``clk_reg``, both at 50 ns
+in ``shift``. Chains 2\ *g* and 2\ *g* + 1 pass through group *g*.
+
+2. Ports of column_group
+========================
+
+Each partition instance ``u_groupG`` has the ports given in the following table.
+All are on ``clk_core``. Every port but the clock, reset and scan ports is
+registered inside the partition. The budget derivation is in the block
+specification, section 18.3.
+
+==================  ====  =====  ===================================  ===========  ======
+Port                Dir   Width  Meaning                              Budget (ns)  Edge
+==================  ====  =====  ===================================  ===========  ======
+``clk_core``        in    1      core clock                           none         south
+``rst_core_n``      in    1      core reset from the top's partition  in 8.0       south
+                                 reset register, active low
+``scan_en``         in    1      scan shift enable                    static       south
+``test_mode``       in    1      test mode                            static       south
+``scan_in``         in    2      chain inputs                         in 20.0      south
+``scan_out``        out   2      chain outputs, tied low in the RTL   out 20.0     south
+                                 and stitched by the flow
+``col_valid``       in    1      record valid                         in 4.6       north
+``col_data``        in    24     record                               in 4.6       north
+``time_window``     in    7      window of the records arriving in    in 8.0       south
+                                 this cycle (the top's window - 1)
+``time_turn``       in    2      low 2 bits of that window's turn     in 8.0       south
+``hitL_valid``      out   1      lane valid                           out 8.0      south
+``hitL_pixel``      out   8      pixel address                        out 8.0      south
+``hitL_time``       out   10     corrected time                       out 8.0      south
+``hitL_tot``        out   8      ToT                                  out 8.0      south
+``hitL_turn``       out   2      turn tag of the corrected time       out 8.0      south
+``hitL_window``     out   2      low 2 bits of the closing window     out 8.0      south
+``cfg_valid``       in    1      one-cycle access request             in 8.0       south
+``cfg_write``       in    1      1 for a write, 0 for a read          in 8.0       south
+``cfg_addr``        in    8      word address in the group's space    in 8.0       south
+``cfg_wdata``       in    8      write data                           in 8.0       south
+``cfg_rdata``       out   32     read data, valid exactly 2 cycles    out 8.0      south
+                                 after ``cfg_valid``
+``cfg_busy``        out   1      high from reset until the bank       out 8.0      south
+                                 clear has ended
+==================  ====  =====  ===================================  ===========  ======
+
+*L* is the lane, 0 or 1. The ``cfg_addr`` word addresses are 0x00 (``RECORDS``), 0x01 (``HITS``), 0x02
+(``DROPPED_CLOSES``) and 0x40 + *i* for table entry *i*. The scan budgets apply in
+``shift``. A hit on ``hit0_*`` or ``hit1_*`` appears in C7 of its record (the
+block specification, section 4), in every group alike.
+
+3. Column and link protocols
+============================
+
+3.1 Columns
+-----------
+
+Each ``colG_valid`` and ``colG_data`` pair carries at most one record per cycle,
+sampled at the rising edge of ``clk_core``. There is no ready. The record fields,
+the window rules and the history rules are in the block specification, sections
+2, 3 and 5.
+
+The window timing after a core reset is given in the following table, as an
+example of the strobe and the record slots.
+
+=============  ======================  =====================================
+Core cycles    ``col_window_start``    Records presented
+=============  ======================  =====================================
+0 to 3         high in cycle 0         of window 127 of the previous turn
+4 to 7         high in cycle 4         of window 0
+8 to 11        high in cycle 8         of window 1
+=============  ======================  =====================================
+
+Records presented in cycles 0 to 255 fall in the bank clear and are discarded.
+``col_window_start`` is low during the core reset.
+
+3.2 Hit link
+------------
+
+``hit_valid`` and ``hit_data`` are driven from registers, and ``hit_ready`` is
+sampled at the rising edge of ``clk_core``, with no combinational path from
+``hit_ready`` to the outputs. A word moves when ``hit_valid`` and ``hit_ready`` are
+both high at a rising edge. While ``hit_valid`` is high the word on ``hit_data``
+does not change and ``hit_valid`` does not fall until the word moves, except at a
+core reset, which drops the word. ``hit_ready`` may be low for any number of
+cycles. The link then carries one word per cycle while ``hit_ready`` is high and
+the buffer holds words. The word order, the frame rules and the CRC are in the
+block specification, section 11.
+
+4. Register port
+================
+
+4.1 Transfers
+-------------
+
+The register port is an AXI4-Lite slave on ``clk_reg`` with a 12-bit byte address
+and 32-bit data. Addresses are word aligned, and ``axi_awaddr[1:0]`` and
+``axi_araddr[1:0]`` are ignored. ``axi_awready``, ``axi_wready`` and
+``axi_arready`` are driven from registers.
+
+The three readies are high when the slave is idle, and low in the following
+cases:
+
+* while the register domain or the core is in reset;
+* while the bank clear runs;
+* from the acceptance of a transfer until the cycle after its response has been
+  taken, except for the other half of a write.
+
+The write address and the write data can be accepted in the same cycle or in
+different cycles. Once one of them has been accepted, the ready of the other
+stays high until it is accepted too, and the write is then performed. A read
+accepted in the same cycle as a write's address or data is performed after that
+write. Apart from that case, one transfer is outstanding at a time.
+
+Every accepted transfer is answered exactly once. ``axi_bvalid`` and
+``axi_rvalid`` are held until ``axi_bready`` and ``axi_rready``. A response
+follows its acceptance after a fixed number of cycles when the core is out of
+reset, the same for every register, and the testbench waits for the valid rather
+than counting cycles. Reads have no side effects.
+
+4.2 Register map
+----------------
+
+The registers are given in the following table. *g* is the group, 0 to 7, and *i*
+the table entry, 0 to ``TIMEWALK_DEPTH`` - 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 8 48
+
+   * - Address
+     - Name
+     - Access
+     - Content
+   * - 0x000
+     - ``STATUS``
+     - RO
+     - [0] bank clear busy, [31:16] current turn number, others 0
+   * - 0x004
+     - ``SKIPPED``
+     - RO
+     - skipped turns since reset
+   * - 0x008
+     - ``LINK_WORDS``
+     - RO
+     - link words moved since reset
+   * - 0x00C
+     - ``CONFIG``
+     - RO
+     - [7:0] ``TIMEWALK_DEPTH``, [15:8] ``MERGE_SPAN``, others 0 (0x00000820 at a
+       depth of 32)
+   * - 0x100 + 0x20 *g*
+     - ``RECORDS_g``
+     - RO
+     - records processed by group *g*
+   * - 0x104 + 0x20 *g*
+     - ``HITS_g``
+     - RO
+     - closes put on a lane by group *g*, saturation closes included
+   * - 0x108 + 0x20 *g*
+     - ``DROPPED_CLOSES_g``
+     - RO
+     - closes dropped beyond two per record
+   * - 0x10C + 0x20 *g*
+     - ``JOINED_g``
+     - RO
+     - joined hits written into queue *g*
+   * - 0x110 + 0x20 *g*
+     - ``QUEUE_DROPS_g``
+     - RO
+     - hits dropped at queue *g*, joined hits included
+   * - 0x114 + 0x20 *g*
+     - ``STALE_g``
+     - RO
+     - stale hits removed on the path of queue *g*
+   * - 0x400 + 0x100 *g* + 4 *i*
+     - ``TIMEWALK_g[i]``
+     - RW
+     - [7:0] time-walk entry *i* of group *g*, [31:8] read as 0
+
+Every other address is unmapped. This includes offsets 0x18 and 0x1C of each
+group's counter block and table entries at or above ``TIMEWALK_DEPTH``.
+
+Every counter is 32 bits wide, wraps, and is cleared by a core reset and not by a
+register reset. A record is counted in ``RECORDS_g`` when it is taken for
+processing, outside the reset and the bank clear. ``STATUS[0]`` reads as 0 over
+this port, because no access is accepted while the clear runs. The time-walk
+entries are unknown after power-up and keep their contents through both resets.
+
+4.3 Responses
+-------------
+
+The responses are given in the following table.
+
+==========================================  ========  ==========================
+Access                                      Response  Effect
+==========================================  ========  ==========================
+read of a mapped register                   OKAY      data returned
+read of an unmapped address                 SLVERR    data 0
+write to a table entry, ``wstrb[0]`` = 1    OKAY      entry takes ``wdata[7:0]``
+write to a table entry, ``wstrb[0]`` = 0    OKAY      no change
+write to a read-only or unmapped address    SLVERR    no change
+transfer cut by a core reset (section 4.4)  SLVERR    read data 0
+==========================================  ========  ==========================
+
+Strobes other than ``wstrb[0]`` are ignored.
+
+4.4 Colliding requests and resets
+---------------------------------
+
+The outcome wherever two requests can meet on one register or resource is given
+in the following table. Where the order is free, the testbench must accept every
+outcome listed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 62
+
+   * - Case
+     - Outcome
+   * - AXI read and write to one register, valid in the same cycle
+     - Both are accepted. The write is performed first and the read returns the
+       new value. The order of the B and R responses is free.
+   * - AXI read accepted with only one half of a write
+     - The read waits for the other half and is performed after the write.
+   * - table write and a lane lookup of the same entry in one cycle
+     - The lookup returns the old value. Lookups from the next cycle on return
+       the new value.
+   * - counter read in a cycle in which the counter counts
+     - The read returns the value before that cycle's count.
+   * - access in the first cycle after the register reset ends
+     - Accepted in that cycle if the core is out of reset and the clear has
+       ended, and performed normally.
+   * - access in the first cycle after the core reset ends
+     - Not accepted while the clear runs (core cycles 0 to 255). A request held
+       valid is accepted once the readies rise and is performed normally.
+   * - transfer accepted before the core enters reset, not yet answered
+     - Answered SLVERR with read data 0. A transfer not yet performed is not
+       performed. A write to a table entry that the core had already performed
+       stays in effect, so the entry holds the old or the new value (order
+       free).
+   * - register reset asserted while a transfer crosses the bridge
+     - No response is given. A write is performed if the core took the request
+       before the reset reached it, so a table entry holds the old or the new
+       value (order free). A read has no effect.
+   * - records during the core reset and the bank clear
+     - Discarded and not counted. Pulses left open by them are dropped by the
+       gap rule.
+   * - ``hit_ready`` during the core reset
+     - Ignored. ``hit_valid`` stays low, and a word presented at the start of the
+       reset is lost with the buffer.
+   * - two records of one pixel within 3 cycles
+     - The later record takes the younger one's forwarded state (block
+       specification, section 4).
+   * - two merge probers matching one candidate
+     - Settled by the prober order of the block specification, section 8.
+   * - two lanes writing a queue with one free slot
+     - Lane 0 is written, lane 1 is dropped and counted.
+   * - trailer, header and hit ready in one cycle
+     - Written in the order trailer, header, hit, one per cycle.
+   * - hit that turns stale at a turn end
+     - Removed wherever it sits and counted once. It is never written to the
+       buffer.

@@ -1,0 +1,64 @@
+# ==============================================================================
+# config.tcl
+# Settings of the column_group partition
+# ==============================================================================
+
+# ------------------------------------------------------------------------------
+# Design
+# ------------------------------------------------------------------------------
+
+set design(top)              column_group
+set design(clock_port)       clk_core
+set design(clock_period)     12.5
+set design(scan_enable)      scan_en
+set design(scan_in)          scan_in
+set design(scan_out)         scan_out
+set design(scan_clock)       clk_core
+set design(scan_chain_max)   600
+
+# ------------------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------------------
+
+set design(synth_load_pf)    0.01
+
+# ------------------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------------------
+
+# Eight partitions sit at a 509 um pitch in the block's north band.
+set design(die)              {0 0 505 600}
+set design(core)             {5.52 5.44 499.56 594.56}
+set design(bank_master)      sky130_sram_1kbyte_1rw1r_32x256_8
+set design(bank_origin)      {34.96 73.44}
+set design(macro_halo)       {8 6}
+set design(pin_layer_vertical)   met2
+set design(pin_layer_horizontal) met3
+
+# ------------------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------------------
+
+set design(place_density)    0.55
+set design(max_wire_length)  400
+
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+
+set design(min_route_layer)  met1
+set design(max_route_layer)  met4
+set design(min_clock_layer)  met2
+set design(route_adjust)     0.15
+
+# ------------------------------------------------------------------------------
+# Reports
+# ------------------------------------------------------------------------------
+
+# Paths reported by name at every corner: label, pins passed
+set design(report_paths) {
+  "bank read (dout1 to read register)"   u_bank.u_sram/dout1[*]
+  "bank read address"                    u_bank.u_sram/addr1[*]
+  "pixel-state loop (C3 to C4)"          u_state.start_c4[*]_reg/D
+  "bank write data"                      u_bank.u_sram/din0[*]
+}

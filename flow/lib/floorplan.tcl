@@ -1,0 +1,93 @@
+# ==============================================================================
+# floorplan.tcl
+# Outline, macros, pins, taps, scan flops and grid
+# ==============================================================================
+
+source flow/lib/common.tcl
+
+read_physical
+read_timing $optimize_corners
+read_verilog $build/1_synth.v
+link_design $design(top)
+set_dont_use $kit(dont_use)
+derate_macros
+read_constraints $::env(SDC)
+
+# Open SCD pins are unconstrained until the chains are stitched, so the
+# netlist is checked here, ahead of the swap
+check_constraints
+
+# ------------------------------------------------------------------------------
+# Outline and rows
+# ------------------------------------------------------------------------------
+
+initialize_floorplan -die_area $design(die) -core_area $design(core) -site $kit(site)
+
+foreach track $kit(tracks) {
+  lassign $track layer x_offset x_pitch y_offset y_pitch
+  make_tracks $layer -x_offset $x_offset -x_pitch $x_pitch -y_offset $y_offset -y_pitch $y_pitch
+}
+
+# ------------------------------------------------------------------------------
+# Macros and pins
+# ------------------------------------------------------------------------------
+
+source flow/$level/floorplan.tcl
+
+# ------------------------------------------------------------------------------
+# Taps
+# ------------------------------------------------------------------------------
+
+tapcell -distance 14 -tapcell_master $kit(tap_cell) -endcap_master $kit(endcap_cell) \
+  -halo_width_x [lindex $design(macro_halo) 0] -halo_width_y [lindex $design(macro_halo) 1]
+
+# ------------------------------------------------------------------------------
+# Scan flops
+# ------------------------------------------------------------------------------
+
+source flow/lib/scan_replace.tcl
+
+# ------------------------------------------------------------------------------
+# Power grid
+# ------------------------------------------------------------------------------
+
+source flow/$level/pdn.tcl
+
+# ------------------------------------------------------------------------------
+# Checks
+# ------------------------------------------------------------------------------
+
+# Macros inside the die, on the manufacturing grid and clear of each other
+set block [ord::get_db_block]
+set grid  [[ord::get_db_tech] getManufacturingGrid]
+set die   [$block getDieArea]
+set macros {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  if {[$box xMin] < [$die xMin] || [$box yMin] < [$die yMin] || [$box xMax] > [$die xMax] || [$box yMax] > [$die yMax]} {
+    error "macro [$inst getName] lies outside the die"
+  }
+  lassign [$inst getLocation] x y
+  if {$x % $grid || $y % $grid} {
+    error "macro [$inst getName] is off the manufacturing grid"
+  }
+  if {![$inst isFixed]} {
+    error "macro [$inst getName] is not fixed"
+  }
+  foreach other $macros {
+    set box2 [$other getBBox]
+    if {[$box xMin] < [$box2 xMax] && [$box2 xMin] < [$box xMax] && [$box yMin] < [$box2 yMax] && [$box2 yMin] < [$box yMax]} {
+      error "macros [$inst getName] and [$other getName] overlap"
+    }
+  }
+  lappend macros $inst
+}
+
+foreach net {vccd1 vssd1} {
+  check_power_grid -net $net
+}
+
+write_db $build/2_floorplan.odb

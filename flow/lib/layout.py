@@ -1,0 +1,73 @@
+# ==============================================================================
+# layout.py
+# GDS stream-out and layout pictures with KLayout
+# ==============================================================================
+
+# Run as: klayout -zz -r flow/lib/layout.py -rd kit=KIT -rd def=DEF -rd out=FILE
+# A .gds output streams the layout with the kit's cell and macro GDS, a .png
+# output draws the DEF over LEF abstracts.
+
+import re
+import sys
+from pathlib import Path
+
+import pya
+
+
+def kit_settings(path):
+    settings = {}
+    for line in Path(path).read_text().splitlines():
+        match = re.match(r"set kit\(([^)]+)\)\s+(\S+)\s*$", line)
+        if match:
+            settings[match.group(1)] = match.group(2)
+    return settings
+
+
+def load_options(kit, with_gds):
+    options = pya.LoadLayoutOptions()
+    config = options.lefdef_config
+    config.map_file = str(Path(kit["klayout_tech"]) / "sky130A.map")
+    config.read_lef_with_def = False
+    macros = kit_macros(kit)
+    config.lef_files = [kit["tech_lef"], kit["cell_lef"]] + [kit[f"lef,{m}"] for m in macros]
+    if with_gds:
+        # Cells and macros come from their GDS, not from the LEF abstracts
+        config.macro_resolution_mode = 2
+        config.macro_layout_files = [kit["cell_gds"]] + [kit[f"gds,{m}"] for m in macros]
+    return options
+
+
+def kit_macros(kit):
+    return [key.split(",", 1)[1] for key in kit if key.startswith("lef,")]
+
+
+def main():
+    kit = kit_settings(Path(globals()["kit"]) / "setup.tcl")
+    source, out = Path(globals()["def"]), Path(globals()["out"])
+    if not source.is_file():
+        sys.exit(f"layout: missing {source}")
+    out.parent.mkdir(parents=True, exist_ok=True)
+
+    if out.suffix == ".gds":
+        layout = pya.Layout()
+        layout.read(str(source), load_options(kit, True))
+        empty = [c.name for c in layout.each_cell() if c.is_empty() and c.name != layout.top_cell().name]
+        if empty:
+            sys.exit(f"layout: cells without layout: {' '.join(sorted(empty)[:10])}")
+        layout.write(str(out))
+        print(f"layout: wrote {out} ({layout.top_cell().name})")
+        return
+
+    view = pya.LayoutView()
+    view.load_layout(str(source), load_options(kit, False), True)
+    view.load_layer_props(str(Path(kit["klayout_tech"]) / "sky130A.lyp"))
+    view.max_hier()
+    view.zoom_fit()
+    view.set_config("background-color", "#ffffff")
+    view.set_config("grid-visible", "false")
+    view.set_config("text-visible", "false")
+    view.save_image(str(out), 1600, 1900)
+    print(f"layout: wrote {out}")
+
+
+main()

@@ -1,0 +1,52 @@
+# ==============================================================================
+# place.tcl
+# Global placement, scan chains, repair and legalization
+# ==============================================================================
+
+source flow/lib/common.tcl
+load_stage $build/2_floorplan.odb
+
+# conb_1 next to some cells breaks npc.2, so it keeps a site free on each side
+set_placement_padding -masters $kit(tie_cell) -left 1 -right 1
+
+# ------------------------------------------------------------------------------
+# Global placement
+# ------------------------------------------------------------------------------
+
+global_placement -skip_io -density $design(place_density)
+
+source flow/$level/pins.tcl
+
+foreach port {HI LO} {
+  repair_tie_fanout -separation 5 $kit(tie_cell)/$port
+}
+
+global_placement -timing_driven -routability_driven -density $design(place_density)
+
+# ------------------------------------------------------------------------------
+# Scan chains
+# ------------------------------------------------------------------------------
+
+source flow/lib/scan_stitch.tcl
+check_constraints
+
+# ------------------------------------------------------------------------------
+# Repair
+# ------------------------------------------------------------------------------
+
+estimate_parasitics -placement
+buffer_ports -buffer_cell sky130_fd_sc_hd__buf_2
+repair_design -max_wire_length $design(max_wire_length)
+repair_timing -setup -setup_margin $kit(margin,place) -repair_tns 100
+
+# ------------------------------------------------------------------------------
+# Legalization
+# ------------------------------------------------------------------------------
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+estimate_parasitics -placement
+stage_reports place
+write_db $build/3_place.odb

@@ -1,0 +1,93 @@
+# ==============================================================================
+# scan_stitch.tcl
+# Scan chains stitched by location
+# ==============================================================================
+
+# Flops of the scan clock are ordered along a snake through horizontal bands
+# and cut into one chain for each scan_in bit. The RTL ties scan_out low, so
+# each scan_out port is moved from the tie net to the last flop's Q.
+
+set block [ord::get_db_block]
+set scan_masters {}
+foreach pair $kit(scan_map) {
+  lappend scan_masters [lindex $pair 1]
+}
+
+set flops {}
+foreach cell [all_registers -clock $design(scan_clock) -edge_triggered -cells] {
+  set inst [sta::sta_to_db_inst $cell]
+  if {[[$inst getMaster] getName] in $scan_masters} {
+    lappend flops $inst
+  }
+}
+set untouched {}
+foreach cell [all_registers -edge_triggered -cells] {
+  set inst [sta::sta_to_db_inst $cell]
+  if {$inst ni $flops && ![[$inst getMaster] isBlock]} {
+    lappend untouched [get_full_name $cell]
+  }
+}
+if {[llength $untouched]} {
+  error "registers outside the chains of $design(scan_clock): $untouched"
+}
+
+# Snake order
+set band [expr {20 * [$block getDbUnitsPerMicron]}]
+set keyed {}
+foreach inst $flops {
+  lassign [$inst getLocation] x y
+  set row [expr {$y / $band}]
+  lappend keyed [list $row [expr {$row % 2 ? -$x : $x}] $inst]
+}
+set ordered {}
+foreach entry [lsort -command {apply {{a b} {
+    set by_row [expr {[lindex $a 0] - [lindex $b 0]}]
+    expr {$by_row ? $by_row : [lindex $a 1] - [lindex $b 1]}
+  }}} $keyed] {
+  lappend ordered [lindex $entry 2]
+}
+
+# Chains
+proc scan_ports {name} {
+  set bterms {}
+  foreach port [get_ports -quiet $name*] {
+    if {[regexp {\[(\d+)\]$} [get_full_name $port] -> index]} {
+      lappend bterms [list $index [sta::sta_to_db_port $port]]
+    }
+  }
+  return [lmap entry [lsort -integer -index 0 $bterms] {lindex $entry 1}]
+}
+set inputs  [scan_ports $design(scan_in)]
+set outputs [scan_ports $design(scan_out)]
+set chains  [llength $inputs]
+if {$chains == 0 || [llength $outputs] != $chains} {
+  error "found $chains $design(scan_in) and [llength $outputs] $design(scan_out) bits"
+}
+set length [expr {int(ceil([llength $ordered] / double($chains)))}]
+if {$length > $design(scan_chain_max)} {
+  error "[llength $ordered] flops need chains of $length, over $design(scan_chain_max)"
+}
+
+for {set chain 0} {$chain < $chains} {incr chain} {
+  set previous [[lindex $inputs $chain] getNet]
+  set members [lrange $ordered [expr {$chain * $length}] [expr {($chain + 1) * $length - 1}]]
+  foreach inst $members {
+    [$inst findITerm SCD] connect $previous
+    set q [$inst findITerm Q]
+    set previous [$q getNet]
+    if {$previous eq "NULL"} {
+      set previous [odb::dbNet_create $block "scan_q_[$inst getId]"]
+      $q connect $previous
+    }
+  }
+  set port [lindex $outputs $chain]
+  set tie_net [$port getNet]
+  $port connect $previous
+  if {$tie_net ne "NULL" && [llength [$tie_net getITerms]] <= 1 && [llength [$tie_net getBTerms]] == 0} {
+    foreach iterm [$tie_net getITerms] {
+      odb::dbInst_destroy [$iterm getInst]
+    }
+    odb::dbNet_destroy $tie_net
+  }
+  puts "scan chain $chain: [llength $members] flops"
+}

@@ -1,0 +1,109 @@
+# ==============================================================================
+# config.tcl
+# Settings of the pixel_periphery top level
+# ==============================================================================
+
+# ------------------------------------------------------------------------------
+# Design
+# ------------------------------------------------------------------------------
+
+set design(top)              pixel_periphery
+set design(clock_port)       clk_core
+set design(clock_period)     12.5
+set design(scan_enable)      scan_en
+set design(scan_in)          scan_in
+set design(scan_out)         scan_out
+set design(scan_clock)       clk_core
+set design(scan_chain_max)   600
+
+# ------------------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------------------
+
+set design(synth_load_pf)    0.01
+set design(black_boxes)      {column_group}
+
+# ------------------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------------------
+
+# All sizes are whole sites (0.46 um) across and whole rows (2.72 um) up, so
+# the partitions' tracks and rows line up with the top's.
+set design(group_master)     column_group
+set design(group_count)      8
+set design(group_pitch)      508.76
+set design(group_origin)     {1.84 761.60}
+set design(channel)          {680.00 761.60}
+set design(notch)            {3052.56 0.00 4070.08 680.00}
+set design(width)            4070.08
+set design(height)           1379.04
+
+# Notched outline, counter-clockwise from the southwest corner. The core is
+# the outline less one row at the bottom, top and notch edges and four sites
+# at the sides, so that no rail lies on the outline.
+set design(core_margin)      {1.84 2.72}
+lassign $design(notch) notch_x1 notch_y1 notch_x2 notch_y2
+lassign $design(core_margin) margin_x margin_y
+proc notched {x1 y1 x2 y2 notch_x notch_y} {
+  return [list $x1 $y1 $notch_x $y1 $notch_x $notch_y $x2 $notch_y $x2 $y2 $x1 $y2]
+}
+set design(die)  [notched 0 0 $design(width) $design(height) $notch_x1 $notch_y2]
+set design(core) [notched $margin_x $margin_y \
+  [expr {$design(width) - $margin_x}] [expr {$design(height) - $margin_y}] \
+  [expr {$notch_x1 - $margin_x}] [expr {$notch_y2 + $margin_y}]]
+
+# Output buffer east of centre, clear of the notch for its east pins and
+# clear of the channel for its dout1 pins
+set design(buffer_master)    sky130_sram_2kbyte_1rw1r_32x512_8
+set design(buffer_notch_gap) 20.0
+set design(buffer_top_gap)   10.0
+set design(buffer_halo)      {8 6}
+
+# Rows are cut this far around every macro; the buffer gets its wider halo
+# as a blockage of its own.
+set design(macro_halo)       {1 1}
+
+# Register slave and bridge are held to the west end, next to the AXI pins
+set design(register_region)  {0 0 460 680}
+set design(register_pattern) {u_axi_slave.* u_bridge.*}
+
+set design(pin_layer_vertical)   met2
+set design(pin_layer_horizontal) met3
+set design(pin_pitch_west)       2.72
+
+# ------------------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------------------
+
+set design(place_density)    0.50
+set design(max_wire_length)  600
+
+# ------------------------------------------------------------------------------
+# Timing reports
+# ------------------------------------------------------------------------------
+
+# Worst path through each group of pins, as listed in the stage summaries
+set design(report_paths) {
+  "merge input"            {u_merge.*/D}
+  "arbiter hop"            {u_arbiter.*/D}
+  "into partitions"        {u_group*/cfg_* u_group*/time_* u_group*/rst_core_n}
+  "out of partitions"      {u_group*/hit0_* u_group*/hit1_* u_group*/cfg_rdata* u_group*/cfg_busy}
+  "output buffer write"    {u_output_buffer.u_ram.u_sram/din0* u_output_buffer.u_ram.u_sram/addr0*}
+  "output buffer read"     {u_output_buffer.u_ram.u_sram/dout1*}
+}
+
+# ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+
+set design(clock_buffer)     sky130_fd_sc_hd__clkbuf_16
+set design(clock_root_buffer) sky130_fd_sc_hd__clkbuf_16
+
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+
+set design(min_route_layer)  met1
+set design(max_route_layer)  met4
+set design(min_clock_layer)  met2
+set design(route_adjust)     0.15

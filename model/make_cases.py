@@ -1,0 +1,801 @@
+#!/usr/bin/env python3
+# =============================================================================
+# make_cases.py
+# Builds the testbench cases in tests/cases
+# =============================================================================
+
+import random
+import sys
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+import periphery_model as pm
+
+ROOT = Path(__file__).resolve().parent.parent
+OUTPUT = ROOT / "tests" / "cases"
+DEPTH = pm.package_value("TIMEWALK_DEPTH")
+SPAN = pm.package_value("MERGE_SPAN")
+
+OKAY = 0
+SLVERR = 2
+
+# Core cycles allowed per register access when planning the command stream
+ACCESS_CYCLES = 24
+
+# Record to first hit word on the link, in core cycles: 8 to the merge input at most,
+# the merge delay line, then queue, arbiter, formatter and output buffer
+LATENCY_BOUND = 8 + SPAN + 24
+
+OPS = ("config", "sync", "ready", "write", "read", "both", "core_reset", "reg_reset", "inflight",
+       "latency", "records_start", "records_end", "rate_start", "rate_end", "drops",
+       "skipped_min", "link_check", "shadow", "end")
+
+
+def table_value(group, index):
+    return (group * 29 + index * 7 + 3) % 61
+
+
+def record_data(pixel, low, high=0):
+    return (pixel << 16) | (high << 8) | low
+
+
+def pixel_of(row, column):
+    return (row << 1) | column
+
+
+# -----------------------------------------------------------------------------
+# Waveforms
+# -----------------------------------------------------------------------------
+
+def windows_of(low_bins, high_bins=()):
+    """Record contents per window for one pixel, the closing zero record included."""
+    contents = {}
+    for this_bin in low_bins:
+        window, index = divmod(this_bin, 8)
+        low, high = contents.get(window, (0, 0))
+        contents[window] = (low | 1 << index, high)
+    for this_bin in high_bins:
+        window, index = divmod(this_bin, 8)
+        low, high = contents.get(window, (0, 0))
+        contents[window] = (low, high | 1 << index)
+    for window in list(contents):
+        if window + 1 not in contents:
+            contents[window + 1] = (0, 0)
+    return sorted((w, lo, hi) for w, (lo, hi) in contents.items())
+
+
+def span(first, last):
+    return range(first, last + 1)
+
+
+# -----------------------------------------------------------------------------
+# Run
+# -----------------------------------------------------------------------------
+
+class Run:
+    def __init__(self, name):
+        self.name = name
+        self.epoch = 0
+        self.cursor = pm.CLEAR_CYCLES + 8
+        self.records = {}
+        self.pixel_windows = set()
+        self.commands = []
+        self.tables = [[None] * DEPTH for _ in range(pm.GROUPS)]
+        self.events = {0: []}
+        self.optional = {}
+        self.racing = {}
+        self.models = {}
+        self.command("config", DEPTH, SPAN, cycle=0)
+
+    # records
+
+    def put(self, group, pixel, window, low, high=0, slot=None, probe=0):
+        arrival = window + 1
+        if slot is None:
+            for slot in range(4):
+                if (self.epoch, group, 4 * arrival + slot) not in self.records:
+                    break
+            else:
+                raise ValueError("%s: no free slot for group %d window %d" % (self.name, group, window))
+        cycle = 4 * arrival + slot
+        key = (self.epoch, group, cycle)
+        if key in self.records:
+            raise ValueError("%s: group %d cycle %d taken" % (self.name, group, cycle))
+        if (self.epoch, group, pixel, window) in self.pixel_windows:
+            raise ValueError("%s: pixel %d of group %d twice in window %d" % (self.name, pixel, group, window))
+        self.records[key] = (record_data(pixel, low, high), probe)
+        self.pixel_windows.add((self.epoch, group, pixel, window))
+        self.events[self.epoch].append((cycle, 1, group, record_data(pixel, low, high)))
+        return cycle
+
+    def pulse(self, group, pixel, low_bins, high_bins=(), slots=None):
+        cycles = []
+        for position, (window, low, high) in enumerate(windows_of(low_bins, high_bins)):
+            slot = None
+            if isinstance(slots, int):
+                slot = slots
+            elif slots is not None:
+                slot = slots[position] if position < len(slots) else None
+            cycles.append(self.put(group, pixel, window, low, high, slot))
+        return cycles
+
+    def junk(self, group, cycle, pixel):
+        # offered while the block must discard it, so it never reaches the model
+        key = (self.epoch, group, cycle)
+        self.records[key] = (record_data(pixel, 0x3C), 0)
+
+    # commands
+
+    def command(self, op, a=0, b=0, c=0, d=0, cycle=None, cost=0):
+        assert op in OPS
+        if cycle is None:
+            cycle = self.cursor
+        self.commands.append((self.epoch, cycle, len(self.commands), op, a, b, c, d))
+        self.cursor = max(self.cursor, cycle) + cost
+
+    def write(self, address, data, strobe=0xF, response=OKAY, cycle=None):
+        self.command("write", address, data, strobe, response, cycle, ACCESS_CYCLES)
+
+    def read(self, address, expect=0, mask=0xFFFFFFFF, response=OKAY, cycle=None):
+        self.command("read", address, expect, mask, response, cycle, ACCESS_CYCLES)
+
+    def program(self, group, index, value, cycle=None):
+        self.write(pm.timewalk_address(group, index), value, 0x1, OKAY, cycle)
+        self.events[self.epoch].append((self.cursor - ACCESS_CYCLES, 0, group, (index, value)))
+        self.tables[group][index] = value
+
+    def program_used(self, build, value=table_value):
+        """Programs every table entry that the traffic of build() looks up."""
+        trial = Run("trial")
+        build(trial, 8192)
+        used = set()
+        for events in trial.events.values():
+            states = {}
+            for cycle, kind, group, data in sorted(events):
+                if kind:
+                    state = states.setdefault((group, data >> 16 & 0xFF), pm.PixelState())
+                    for _, tot, _ in pm.split(state, data, cycle // 4 - 1)[:2]:
+                        used.add((group, min(tot, DEPTH - 1)))
+        for group, index in sorted(used):
+            if self.tables[group][index] is None:
+                self.program(group, index, value(group, index))
+        return used
+
+    def start_at(self, align):
+        start = -(-(self.cursor + 16) // align) * align
+        self.command("sync", cycle=start - 4)
+        return start
+
+    def core_reset(self, hold=12):
+        self.command("core_reset", hold, cycle=self.cursor)
+        self.epoch += 1
+        self.events[self.epoch] = []
+        self.cursor = pm.CLEAR_CYCLES + 8
+
+    def counters(self, exact=True):
+        model = self.model(self.epoch, upto=self.cursor)
+        values = model.counters()
+        for group in range(pm.GROUPS):
+            self.read(pm.counter_address(group, pm.RECORDS), values["records"][group])
+            self.read(pm.counter_address(group, pm.HITS), values["hits"][group])
+            self.read(pm.counter_address(group, pm.DROPPED_CLOSES), values["dropped_closes"][group])
+            if exact:
+                self.read(pm.counter_address(group, pm.JOINED), values["joined"][group])
+                self.read(pm.counter_address(group, pm.QUEUE_DROPS), 0)
+                self.read(pm.counter_address(group, pm.STALE), 0)
+
+    # model
+
+    def model(self, epoch, upto=None):
+        tables = [list(t) for t in self.tables_at_epoch(epoch)]
+        racing_table = None
+        periphery = pm.Periphery(tables, SPAN)
+        for cycle, kind, group, data in sorted(self.events[epoch], key=lambda e: (e[0], e[1], e[2])):
+            if upto is not None and cycle > upto:
+                break
+            if kind == 0:
+                index, value = data
+                tables[group][index] = value
+            else:
+                racing = self.racing.get((epoch, group, cycle))
+                if racing is not None:
+                    racing_table = [list(t) for t in tables]
+                    racing_table[group][racing[0]] = racing[1]
+                    lanes = periphery.record(cycle, group, data, racing_table[group])
+                else:
+                    lanes = periphery.record(cycle, group, data)
+                for hit in lanes:
+                    hit.cycle = cycle
+                    if tables[group][min(hit.tot, DEPTH - 1)] is None and cycle >= pm.CLEAR_CYCLES:
+                        raise ValueError("%s: table %d entry %d used unprogrammed" % (self.name, group, hit.tot))
+        periphery.finish()
+        return periphery
+
+    def hits(self, epoch):
+        if epoch not in self.models:
+            self.models[epoch] = self.model(epoch)
+        return self.models[epoch].finish()
+
+    def tables_at_epoch(self, epoch):
+        tables = [[None] * DEPTH for _ in range(pm.GROUPS)]
+        for previous in range(epoch):
+            for cycle, kind, group, data in sorted(self.events[previous], key=lambda e: (e[0], e[1])):
+                if kind == 0:
+                    tables[group][data[0]] = data[1]
+        return tables
+
+    # output
+
+    def save(self, title):
+        OUTPUT.mkdir(parents=True, exist_ok=True)
+        banner = "# generated by model/make_cases.py (%s), TIMEWALK_DEPTH %d\n" % (title, DEPTH)
+
+        with open(OUTPUT / (self.name + ".rec"), "w") as handle:
+            handle.write(banner)
+            for (epoch, group, cycle), (data, probe) in sorted(self.records.items(),
+                                                              key=lambda r: (r[0][0], r[0][2], r[0][1])):
+                handle.write("%d %d %d %06x %d\n" % (epoch, cycle, group, data, probe))
+
+        with open(OUTPUT / (self.name + ".cmd"), "w") as handle:
+            handle.write(banner)
+            for epoch, cycle, _, op, a, b, c, d in sorted(self.commands):
+                handle.write("%s %d %d %x %x %x %x\n" % (op, epoch, cycle, a, b, c, d))
+
+        total = 0
+        with open(OUTPUT / (self.name + ".hit"), "w") as handle:
+            handle.write(banner)
+            for epoch in sorted(self.events):
+                for hit in self.hits(epoch):
+                    kind = 1 if hit.cycle >= self.optional.get(epoch, 1 << 30) else 0
+                    other_time, other_turn = hit.time, hit.true_turn
+                    if hit.alternative is not None and hit.alternative != hit.corrected:
+                        kind = 2
+                        other_time = hit.alternative % pm.BINS_PER_TURN
+                        other_turn = hit.alternative // pm.BINS_PER_TURN
+                    handle.write("%d %d %d %d %d %d %d %d %d %d %d\n" % (
+                        kind, epoch, hit.true_turn, int(hit.joined), hit.group, hit.pixel,
+                        hit.time, hit.tot, other_time, other_turn, hit.cycle))
+                    total += 1
+        joined = sum(h.joined for e in self.events for h in self.hits(e))
+        print("%-10s %6d records %5d commands %5d hits %4d joined  last cycle %d" % (
+            self.name, len(self.records), len(self.commands), total, joined, self.cursor))
+
+
+# -----------------------------------------------------------------------------
+# Splitter cases
+# -----------------------------------------------------------------------------
+
+def splitter_traffic(run, base):
+    w = base // 4
+
+    # pileup: two re-crossings inside one low pulse
+    run.pulse(0, pixel_of(3, 0), span(8 * w + 1, 8 * w + 20), [8 * w + 2, 8 * w + 9, 8 * w + 10, 8 * w + 17])
+
+    # DR-2, the same low pulse from bin 82 of a turn with and without an earlier high crossing
+    t = 8 * w
+    run.pulse(1, pixel_of(10, 1), span(t + 82, t + 99), list(span(t + 83, t + 85)) + [t + 97])
+    run.pulse(1, pixel_of(11, 1), span(t + 82, t + 99), [t + 97])
+    run.pulse(1, pixel_of(12, 1), span(t + 82, t + 99), list(span(t + 83, t + 85)))
+    run.pulse(1, pixel_of(13, 1), span(t + 82, t + 99), [t + 83, t + 96, t + 97])
+
+    # DR-3, four closes from idle and three after an open pulse
+    run.pulse(2, pixel_of(20, 0), [8 * w + 0, 8 * w + 2, 8 * w + 4, 8 * w + 6])
+    run.pulse(2, pixel_of(21, 0), [8 * w - 2, 8 * w - 1, 8 * w + 0, 8 * w + 3, 8 * w + 6])
+
+    # DR-4, 1,100 bins saturate once at 255
+    run.pulse(3, pixel_of(30, 1), span(8 * w + 3, 8 * w + 3 + 1099), [8 * w + 50, 8 * w + 400])
+
+    # a long pulse that ends exactly at 255 bins, and one at 254
+    run.pulse(4, pixel_of(40, 0), span(8 * w + 5, 8 * w + 5 + 254))
+    run.pulse(4, pixel_of(41, 0), span(8 * w + 5, 8 * w + 5 + 253))
+
+    # re-crossing at the saturation bin, and saturation followed by a re-crossing
+    run.pulse(5, pixel_of(42, 1), span(8 * w + 1, 8 * w + 300), [8 * w + 2, 8 * w + 256, 8 * w + 280])
+
+    # gaps: a missing zero record discards the open pulse
+    run.put(6, pixel_of(50, 0), w + 2, 0xF0, slot=1)
+    run.put(6, pixel_of(50, 0), w + 4, 0x0F, slot=2)
+    run.put(6, pixel_of(50, 0), w + 5, 0x00, slot=2)
+    run.put(6, pixel_of(51, 0), w + 2, 0xC0, slot=0)
+    run.put(6, pixel_of(51, 0), w + 2 + 16, 0x01, slot=0)
+    run.put(6, pixel_of(51, 0), w + 2 + 17, 0x00, slot=0)
+
+    # the same pixel 1, 2, 3 and 4 cycles apart, in consecutive windows
+    for distance, row in ((1, 60), (2, 61), (3, 62), (4, 63)):
+        pixel = pixel_of(row, 1)
+        first = w + 8 * distance
+        run.put(7, pixel, first, 0xE0, 0x20, slot=3)
+        later = (3 + distance) % 4 if distance < 4 else 3
+        run.put(7, pixel, first + 1, 0x33, 0x11, slot=later if distance < 4 else 3)
+        run.put(7, pixel, first + 2, 0x81, 0x01, slot=(later + distance) % 4 if distance < 4 else 3)
+        run.put(7, pixel, first + 3, 0x00, slot=None)
+
+    # high threshold without low is ignored
+    run.put(0, pixel_of(70, 1), w + 30, 0x00, 0xFF, slot=2)
+    run.put(0, pixel_of(70, 1), w + 31, 0x00, 0x00, slot=2)
+
+    # random pileup in every group
+    rng = random.Random(2)
+    for group in range(pm.GROUPS):
+        for row in range(80, 96):
+            start = 8 * (w + 40 + rng.randrange(160)) + rng.randrange(8)
+            length = rng.randrange(1, 30)
+            highs = [b for b in span(start, start + length) if rng.random() < 0.4]
+            run.pulse(group, pixel_of(row, rng.randrange(2)), span(start, start + length - 1), highs)
+
+
+def splitter_run():
+    run = Run("splitter")
+    run.program_used(splitter_traffic)
+    base = run.start_at(pm.CYCLES_PER_TURN)
+    splitter_traffic(run, base)
+    run.cursor = base + 1400
+    run.counters()
+    run.command("link_check", cost=3 * ACCESS_CYCLES)
+    run.command("end")
+    run.save("pileup, DR-2, DR-3, DR-4, gaps, forwarding")
+
+
+# -----------------------------------------------------------------------------
+# Merge cases
+# -----------------------------------------------------------------------------
+
+def flat_table(group, index):
+    # equal corrections on both sides, so a pair's offset is set by its pulses alone
+    return 9
+
+
+def merge_traffic(run, base):
+    w = base // 4
+
+    # every boundary, all 16 slot pairs, same and adjacent closing windows
+    window = w
+    row = 0
+    for parity in (0, 1):
+        for adjacent in (0, 1, 2):
+            for left_slot in range(4):
+                for right_slot in range(4):
+                    for boundary in range(parity, pm.GROUPS - 1, 2):
+                        t = 8 * window + 3
+                        left = pixel_of(row, 1)
+                        right = pixel_of(row, 0)
+                        if adjacent == 1:
+                            run.pulse(boundary, left, span(t, t + 3), slots=[left_slot, left_slot])
+                            run.pulse(boundary + 1, right, span(t + 1, t + 7), slots=[right_slot, right_slot])
+                        elif adjacent == 2:
+                            run.pulse(boundary, left, span(t + 1, t + 7), slots=[left_slot, left_slot])
+                            run.pulse(boundary + 1, right, span(t, t + 3), slots=[right_slot, right_slot])
+                        else:
+                            run.pulse(boundary, left, span(t, t + 1), slots=[left_slot, left_slot])
+                            run.pulse(boundary + 1, right, span(t + 2, t + 3), slots=[right_slot, right_slot])
+                    row = (row + 1) % 128
+                    window += 3
+
+    # closing windows two apart never join, though they arrive within the span
+    for boundary in range(pm.GROUPS - 1):
+        t = 8 * window + 6
+        run.pulse(boundary, pixel_of(row, 1), span(t, t + 1), slots=[3, 3])
+        run.pulse(boundary + 1, pixel_of(row, 0), span(t + 1, t + 17), slots=[0, 0, 0, 0])
+        window += 5
+        row = (row + 1) % 128
+
+    # equal times, 1, 2 and 3 bins apart, another row, end columns
+    for offset, other_row in ((0, 0), (2, 0), (3, 0), (-2, 0), (-3, 0), (0, 1), (1, 0)):
+        for boundary in range(pm.GROUPS - 1):
+            t = 8 * window + 3
+            run.pulse(boundary, pixel_of(row, 1), span(t, t + 1 + boundary % 3))
+            run.pulse(boundary + 1, pixel_of((row + other_row) % 128, 0), span(t + offset, t + offset + 2))
+        run.pulse(0, pixel_of(row, 0), span(8 * window + 3, 8 * window + 4))
+        run.pulse(7, pixel_of(row, 1), span(8 * window + 3, 8 * window + 4))
+        window += 4
+        row = (row + 2) % 128
+
+    # a hit with two candidates: two lanes of one record, then two stored hits of different age
+    for boundary in range(pm.GROUPS - 1):
+        t = 8 * window + 1
+        run.pulse(boundary, pixel_of(row, 1), [t, t + 4], slots=[0, 0])
+        run.pulse(boundary + 1, pixel_of(row, 0), span(t + 2, t + 3), slots=[2, 2])
+        window += 3
+        t = 8 * window + 5
+        run.pulse(boundary + 1, pixel_of(row + 1, 0), [t, t + 1, t + 3, t + 4], slots=[0, 0, 0])
+        run.pulse(boundary, pixel_of(row + 1, 1), span(t + 1, t + 4), slots=[3, 3])
+        window += 4
+        row = (row + 2) % 128
+    return window
+
+
+def merge_run():
+    run = Run("merge")
+    run.program_used(merge_traffic, flat_table)
+    base = run.start_at(4)
+    end_window = merge_traffic(run, base)
+
+    run.cursor = 4 * end_window + 200
+    run.counters()
+    run.command("end")
+    run.save("boundary pairs, slot order, closing windows")
+
+
+def latency_run():
+    run = Run("latency")
+
+    # one isolated record per group, in every slot, on an idle block
+    def build(r, b):
+        for group in range(pm.GROUPS):
+            cycle = b + 64 + 41 * group
+            probe = pixel_of(110 + group, group % 2)
+            r.put(group, probe, cycle // 4 - 1, 0x0C, slot=cycle % 4, probe=1)
+            r.put(group, probe, cycle // 4, 0x00)
+
+    run.program_used(build)
+    base = run.start_at(pm.CYCLES_PER_TURN)
+    build(run, base)
+    run.cursor = base + 64 + 41 * pm.GROUPS + 100
+    run.command("latency", LATENCY_BOUND)
+    run.counters()
+    run.command("end")
+    run.save("record to link latency in every group")
+
+
+# -----------------------------------------------------------------------------
+# Window edges and core reset
+# -----------------------------------------------------------------------------
+
+def edge_traffic(run, base):
+    """base is 16 cycles before a turn starts."""
+    w = base // 4
+    shapes = (
+        lambda W: span(8 * W + 7, 8 * W + 7),
+        lambda W: span(8 * W + 5, 8 * W + 8),
+        lambda W: span(8 * W, 8 * W + 2),
+        lambda W: span(8 * W - 3, 8 * W),
+    )
+
+    # slots 0 and 3 in the last window of a turn, an inner window and the first of a turn
+    for index, window in enumerate((w + 3, w + 14, w + 132, w + 259)):
+        for slot in (0, 3):
+            for group in range(pm.GROUPS):
+                shape = (group + index + slot) % 4
+                bins = shapes[shape](window)
+                position = [wd for wd, _, _ in windows_of(bins)].index(window)
+                slots = [None] * position + [slot]
+                row = 4 * index + slot // 3
+                run.pulse(group, pixel_of(row, (group + slot) % 2), bins, slots=slots)
+
+
+def trickle_traffic(run, first_window, windows, seed):
+    rng = random.Random(seed)
+    for group in range(pm.GROUPS):
+        for window in range(first_window, first_window + windows, 2):
+            start = 8 * window + rng.randrange(8)
+            run.pulse(group, pixel_of(64 + window % 60, rng.randrange(2)),
+                      span(start, start + rng.randrange(1, 6)))
+
+
+def edges_run():
+    run = Run("edges")
+
+    def build(r, b):
+        edge_traffic(r, b - 16)
+        trickle_traffic(r, b // 4 + 280, 40, 8)
+
+    run.program_used(build)
+    base = run.start_at(pm.CYCLES_PER_TURN) + pm.CYCLES_PER_TURN - 16
+    edge_traffic(run, base)
+    cut = base + 4 * 300
+    trickle_traffic(run, cut // 4 - 20, 40, 8)
+    run.cursor = base + 4 * 270
+    run.command("link_check", cost=3 * ACCESS_CYCLES)
+
+    # cut the trickle, so only part of it arrives
+    run.optional[run.epoch] = cut - 80
+    run.cursor = cut
+    run.core_reset()
+
+    # discarded during the clear
+    for group in range(pm.GROUPS):
+        for cycle in range(8, pm.CLEAR_CYCLES - 4, 3):
+            run.junk(group, cycle, (cycle // 3) & 0xFF)
+
+    # the tables kept their entries, the edges again right after the clear
+    run.counters()
+    edge_traffic(run, 3 * pm.CYCLES_PER_TURN - 16)
+    run.cursor = 3 * pm.CYCLES_PER_TURN + 4 * 280
+    run.counters()
+    run.command("link_check", cost=3 * ACCESS_CYCLES)
+    run.command("end")
+    run.save("window edges, core reset in traffic")
+
+
+# -----------------------------------------------------------------------------
+# Stalls and queue overflow
+# -----------------------------------------------------------------------------
+
+def heavy_traffic(run, first_window, windows, seed, load):
+    rng = random.Random(seed)
+    for window in range(first_window, first_window + windows):
+        for group in range(pm.GROUPS):
+            for k in range(2):
+                if rng.random() > load:
+                    continue
+                pixel = (2 * window + k) & 0xFF
+                shape = rng.randrange(3)
+                if shape == 0:
+                    low = 0x33
+                elif shape == 1:
+                    a = rng.randrange(6)
+                    low = ((1 << rng.randrange(1, 7 - a)) - 1) << a
+                else:
+                    low = 0xC3
+                run.put(group, pixel, window, low)
+                run.put(group, pixel, window + 1, 0)
+
+
+BURST_WINDOWS = 24
+STALL_WINDOW = 300
+
+
+def stall_traffic(run, base, stall_turns):
+    w = base // 4
+    heavy_traffic(run, w, BURST_WINDOWS, 11, 0.6)
+    heavy_traffic(run, w + STALL_WINDOW, 128 * (stall_turns + 1), 13, 0.35)
+
+
+def stall_run(name, stall_turns):
+    run = Run(name)
+    run.program_used(lambda r, b: stall_traffic(r, b, stall_turns))
+    run.optional[0] = 0
+    base = run.start_at(pm.CYCLES_PER_TURN)
+    stall_traffic(run, base, stall_turns)
+
+    # queue overflow with the link running
+    run.cursor = base + 4 * BURST_WINDOWS + 900
+    run.command("drops")
+    for group in range(pm.GROUPS):
+        run.read(pm.counter_address(group, pm.STALE), 0)
+
+    # link stalled from mid turn, with the traffic running on
+    stall = base + 4 * STALL_WINDOW + 200
+    run.command("ready", 0, cycle=stall)
+    run.command("ready", 1, cycle=stall + stall_turns * pm.CYCLES_PER_TURN)
+    run.cursor = base + 4 * (STALL_WINDOW + 128 * (stall_turns + 1)) + 900
+    run.command("drops")
+    run.command("skipped_min", 1)
+    run.counters(exact=False)
+    run.command("link_check", cost=3 * ACCESS_CYCLES)
+    run.command("end")
+    run.save("queue overflow, link stalled %d turns" % stall_turns)
+
+
+# -----------------------------------------------------------------------------
+# Time-walk tables
+# -----------------------------------------------------------------------------
+
+def timewalk_run():
+    run = Run("timewalk")
+    rng = random.Random(5)
+    full_group = 3
+
+    # every entry of one group, four of the others, read back
+    entries = {}
+    for index in range(DEPTH):
+        entries[(full_group, index)] = rng.randrange(256)
+    for group in range(pm.GROUPS):
+        if group != full_group:
+            for index in (1, 2, DEPTH // 2, DEPTH - 1):
+                entries[(group, index)] = rng.randrange(256)
+    for (group, index), value in sorted(entries.items()):
+        run.program(group, index, value)
+        run.tables[group][index] = value
+    run.write(pm.timewalk_address(0, 1), 0xFFFFFF00 | entries[(0, 1)], 0xE)
+    for (group, index), value in sorted(entries.items()):
+        run.read(pm.timewalk_address(group, index), value)
+    run.write(pm.timewalk_address(5, 2), 0x5A, 0x0)
+    run.read(pm.timewalk_address(5, 2), entries[(5, 2)])
+
+    # every ToT of the full group, saturated indices and early-turn starts
+    base = run.start_at(pm.CYCLES_PER_TURN)
+    w = base // 4
+    for tot in range(1, min(DEPTH + 8, 250)):
+        row = tot % 128
+        window = w + 8 * (tot // 2) + 2
+        run.pulse(full_group, pixel_of(row, tot % 2), span(8 * window + tot % 8, 8 * window + tot % 8 + tot - 1))
+    for group in range(pm.GROUPS):
+        if group == full_group:
+            continue
+        for position, tot in enumerate((1, 2, DEPTH // 2, DEPTH - 1, DEPTH + 3)):
+            window = w + 160 + 8 * position
+            run.pulse(group, pixel_of(position, 1), span(8 * window + 1, 8 * window + tot))
+        # a start in the first bins of a turn, corrected into the turn before
+        window = w + 384
+        run.pulse(group, pixel_of(20, 0), span(8 * window, 8 * window + 1))
+
+    # a table write while group 0 looks the same entry up every cycle
+    run.cursor = base + 4 * 400
+    race_index = 2
+    race_value = (entries[(0, race_index)] + 100) % 256
+    start = run.cursor + 8
+    run.write(pm.timewalk_address(0, race_index), race_value, 0x1, cycle=start + 48)
+    train = range(start // 4, start // 4 + 40)
+    for window in train:
+        for k in range(4):
+            run.put(0, pixel_of(100 + k, 0), window, 0x06, slot=k)
+    for k in range(4):
+        run.put(0, pixel_of(100 + k, 0), train[-1] + 1, 0x00, slot=k)
+    for window in train:
+        for k in range(4):
+            run.racing[(0, 0, 4 * (window + 1) + k)] = (race_index, race_value)
+    run.events[0].append((start + 48 + 400, 0, 0, (race_index, race_value)))
+    run.cursor = start + 48 + 400
+    run.read(pm.timewalk_address(0, race_index), race_value)
+    run.counters()
+    run.command("end")
+    run.save("programming, read-back, correction, write against lookup")
+
+
+# -----------------------------------------------------------------------------
+# Registers and register reset
+# -----------------------------------------------------------------------------
+
+def register_traffic(run, base):
+    rng = random.Random(3)
+    w = base // 4
+    for window in range(w, w + 150, 3):
+        for group in range(pm.GROUPS):
+            start = 8 * window + rng.randrange(8)
+            run.pulse(group, pixel_of((window - w) % 128, rng.randrange(2)),
+                      span(start, start + rng.randrange(1, 5)))
+
+
+def registers_run():
+    run = Run("registers")
+
+    # values after reset
+    run.read(pm.STATUS, 0, 0x0000FFFF)
+    run.read(pm.SKIPPED, 0)
+    run.read(pm.CONFIG, DEPTH | SPAN << 8)
+    for group in range(pm.GROUPS):
+        for offset in (pm.RECORDS, pm.HITS, pm.DROPPED_CLOSES, pm.JOINED, pm.QUEUE_DROPS, pm.STALE):
+            run.read(pm.counter_address(group, offset), 0)
+
+    # unmapped and read-only
+    for address in (0x010, 0x0FC, 0x118, 0x11C, 0x1F8, 0x200, 0x3FC,
+                    pm.timewalk_address(0, DEPTH), pm.timewalk_address(5, 63), 0xC00, 0xFFC):
+        run.read(address, 0, 0xFFFFFFFF, SLVERR)
+        run.write(address, 0x12345678, 0xF, SLVERR)
+    for address in (pm.STATUS, pm.SKIPPED, pm.LINK_WORDS, pm.CONFIG,
+                    pm.counter_address(2, pm.RECORDS), pm.counter_address(6, pm.STALE)):
+        run.write(address, 0xFFFFFFFF, 0xF, SLVERR)
+    run.read(pm.CONFIG, DEPTH | SPAN << 8)
+    run.read(pm.SKIPPED, 0)
+
+    # write and read of one register offered together, then back to back
+    run.program(4, 6, 0x11)
+    run.tables[4][6] = 0x11
+    run.command("both", pm.timewalk_address(4, 6), 0xA7, pm.timewalk_address(4, 6), 0xA7, cost=2 * ACCESS_CYCLES)
+    run.events[0].append((run.cursor, 0, 4, (6, 0xA7)))
+    run.tables[4][6] = 0xA7
+    burst = run.cursor
+    for index in range(8):
+        run.program(6, index, 0x30 + index, cycle=burst)
+    for index in range(8):
+        run.read(pm.timewalk_address(6, index), 0x30 + index, cycle=burst)
+    run.cursor = burst + 16 * ACCESS_CYCLES
+
+    # traffic through a register reset
+    run.program_used(register_traffic)
+    base = run.start_at(pm.CYCLES_PER_TURN)
+    register_traffic(run, base)
+    run.command("shadow", 5, cycle=base)
+    run.cursor = base + 200
+    run.command("reg_reset", 6, cost=40)
+    run.read(pm.timewalk_address(6, 3), 0x33)
+    run.cursor = base + 4 * 160 + 100
+    run.counters()
+    run.command("link_check", cost=3 * ACCESS_CYCLES)
+
+    # a write and a read caught by a core reset
+    run.command("inflight", 1, pm.timewalk_address(6, 4), 0x99, 0x34)
+    run.epoch += 1
+    run.events[run.epoch] = []
+    run.cursor = pm.CLEAR_CYCLES + 8
+    run.command("inflight", 0, pm.timewalk_address(6, 5), 0, 0x35)
+    run.epoch += 1
+    run.events[run.epoch] = []
+    run.cursor = pm.CLEAR_CYCLES + 8
+    run.read(pm.timewalk_address(6, 6), 0x36)
+    run.read(pm.STATUS, 0, 0x0000FFFF)
+    run.read(pm.counter_address(3, pm.RECORDS), 0)
+    run.command("end")
+    run.save("addresses, responses, ordering, register reset, accesses caught by a reset")
+
+
+# -----------------------------------------------------------------------------
+# Workload
+# -----------------------------------------------------------------------------
+
+def workload_traffic(run, first_window, windows):
+    """Two new pixels and two zero records per group and window, so every cycle carries a record."""
+    rng = random.Random(1)
+    for window in range(first_window, first_window + windows + 1):
+        pair = [rng.random() < 0.25 for _ in range(pm.GROUPS - 1)]
+        pair_start = [rng.randrange(2, 5) for _ in range(pm.GROUPS - 1)]
+        pair_length = [rng.randrange(1, 3) for _ in range(pm.GROUPS - 1)]
+        for group in range(pm.GROUPS):
+            order = [0, 1, 2, 3]
+            rng.shuffle(order)
+            for k in range(2):
+                if window > first_window:
+                    run.put(group, (2 * (window - 1) + k) & 0xFF, window, 0, 0, slot=order[k + 2])
+                if window == first_window + windows:
+                    continue
+                boundary = group if k == 1 else group - 1
+                if 0 <= boundary < pm.GROUPS - 1 and pair[boundary]:
+                    a = pair_start[boundary] + (rng.randrange(-1, 2) if k == 0 else 0)
+                    low = ((1 << min(7 - a, pair_length[boundary] + rng.randrange(2))) - 1) << a
+                    high = 0
+                else:
+                    roll = rng.random()
+                    high = rng.randrange(1, 256)
+                    if roll < 0.74:
+                        low = 0
+                    elif roll < 0.77:
+                        a = rng.randrange(7)
+                        low = ((1 << rng.randrange(1, 8 - a)) - 1) << a
+                    elif roll < 0.85:
+                        low = 0x33 if rng.random() < 0.5 else 0x66
+                    elif roll < 0.93:
+                        a = rng.randrange(1, 8)
+                        low = (0xFF << a) & 0xFF
+                    else:
+                        low, high = 0xFF, 0x12
+                run.put(group, (2 * window + k) & 0xFF, window, low, high, slot=order[k])
+
+
+WORKLOAD_WINDOWS = 128 * 5
+
+
+def smooth_table(group, index):
+    return max(0, 20 - index // 2 - group % 2)
+
+
+def workload_run():
+    run = Run("workload")
+    run.program_used(lambda r, b: workload_traffic(r, b // 4, WORKLOAD_WINDOWS), smooth_table)
+    run.core_reset()
+    run.optional[run.epoch] = 0
+
+    # counters at the start of the window, then every group busy in every cycle
+    run.command("records_start", cost=8 * ACCESS_CYCLES)
+    base = run.start_at(4)
+    workload_traffic(run, base // 4 - 1, WORKLOAD_WINDOWS)
+    last = base + 4 * WORKLOAD_WINDOWS + 3
+    run.command("rate_start", cycle=2 * pm.CYCLES_PER_TURN)
+    run.command("rate_end", cycle=last)
+    run.cursor = last + 40
+    run.command("records_end", cost=8 * ACCESS_CYCLES)
+    run.cursor = last + 1200
+    run.command("drops")
+    run.counters(exact=False)
+    run.command("link_check", cost=3 * ACCESS_CYCLES)
+    run.command("end")
+    run.save("every group offered a record in every cycle")
+
+
+def main():
+    for old in OUTPUT.glob("*.*"):
+        if old.suffix in (".rec", ".cmd", ".hit"):
+            old.unlink()
+    splitter_run()
+    merge_run()
+    latency_run()
+    edges_run()
+    stall_run("stall3", 3)
+    stall_run("stall5", 5)
+    timewalk_run()
+    registers_run()
+    workload_run()
+
+
+if __name__ == "__main__":
+    main()

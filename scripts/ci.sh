@@ -1,0 +1,75 @@
+#!/usr/bin/env bash
+# ============================================================================
+# ci.sh
+# Checks run on every landing
+# ============================================================================
+
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+# Turn mutants on once the bench passes: lock,design,bench,mutants
+bench_checks=lock,design,bench
+
+make=${MAKE:-make}
+out=build/signoff-ci
+passed=0
+failed=0
+
+step() {
+    local name=$1
+    shift
+    echo "=== $name"
+    if "$@"; then
+        passed=$((passed + 1))
+        echo "--- $name: pass"
+    else
+        failed=$((failed + 1))
+        echo "--- $name: FAIL"
+    fi
+}
+
+expect_failure() {
+    local wanted=$1
+    shift
+    local output
+    if output=$("$@" 2>&1); then
+        echo "$output"
+        echo "the check passed on a wrong setting"
+        return 1
+    fi
+    echo "$output" | grep -v "^\[WARNING ORD-0039\]"
+    echo "$output" | grep -q "$wanted"
+}
+
+# ----------------------------------------------------------------------------
+# Benches
+# ----------------------------------------------------------------------------
+
+step "bench column_group"    signoff run signoff/column_group.toml    --only "$bench_checks" --out $out/column_group
+step "bench pixel_periphery" signoff run signoff/pixel_periphery.toml --only "$bench_checks" --out $out/pixel_periphery
+
+# ----------------------------------------------------------------------------
+# Partition through placement
+# ----------------------------------------------------------------------------
+
+step "place column_group" $make column_group-place
+step "early column_group" signoff run signoff/column_group.toml \
+    --early build/column_group/3_place.odb --out $out/column_group.early
+step "floorplan column_group" openroad -python -exit scripts/check_floorplan.py \
+    column_group build/column_group/3_place.odb
+
+# The floorplan check must reject signals routed on met5.
+step "floorplan wrong setting" expect_failure "^FAIL  layers .*max_route_layer" \
+    openroad -python -exit scripts/check_floorplan.py column_group build/column_group/3_place.odb \
+    --settings tests/cases/floorplan_signals_on_met5.tcl
+
+# ----------------------------------------------------------------------------
+# Top level from synthesis
+# ----------------------------------------------------------------------------
+
+step "synth pixel_periphery" $make pixel_periphery-synth
+step "early pixel_periphery" signoff run signoff/pixel_periphery.toml \
+    --early build/pixel_periphery/1_synth.v --out $out/pixel_periphery.early
+
+echo "ci: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]

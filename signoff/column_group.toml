@@ -1,0 +1,117 @@
+# ============================================================================
+# column_group.toml
+# Sign-off configuration of the column_group partition
+# ============================================================================
+
+include = "signoff/column_group.limits.toml"
+design  = "designs/column_group.json"
+
+[files]
+synth = "build/column_group/1_synth.v"
+odb   = "build/column_group/6_final.odb"
+gds   = "build/column_group/6_final.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/column_group/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/column_group/shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+# The LEF is the flow's run-time copy, which adds antenna gate area to the
+# input pins. Timing reads the kit's own Liberty.
+[[macro]]
+name  = "sky130_sram_1kbyte_1rw1r_32x256_8"
+lef   = "build/kit/lef/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
+model = ["tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v"]
+
+# ----------------------------------------------------------------------------
+# Port budgets
+# ----------------------------------------------------------------------------
+
+# Derived from the top's budgets in constraints/column_group, as delays
+# outside this block against its mean clock arrival.
+[[timing.port]]
+name      = "col_*"
+input_ns  = [0.0, 5.4]
+driver    = "sky130_fd_sc_hd__buf_4"
+load_ff   = 20
+
+[[timing.port]]
+name      = "time_*"
+input_ns  = [0.0, 8.0]
+driver    = "sky130_fd_sc_hd__buf_4"
+load_ff   = 20
+
+[[timing.port]]
+name      = "cfg_*"
+input_ns  = [0.0, 8.0]
+output_ns = [0.0, 8.0]
+driver    = "sky130_fd_sc_hd__buf_4"
+load_ff   = 20
+
+[[timing.port]]
+name      = "hit*"
+output_ns = [0.0, 8.0]
+driver    = "sky130_fd_sc_hd__buf_4"
+load_ff   = 20
+
+[[timing.port]]
+name      = "rst_core_n"
+input_ns  = [0.0, 8.0]
+driver    = "sky130_fd_sc_hd__buf_4"
+load_ff   = 20
+
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+driver    = "sky130_fd_sc_hd__buf_4"
+load_ff   = 20
+
+[[timing.port]]
+name      = "scan_*"
+modes     = ["shift"]
+input_ns  = [0.0, 20.0]
+output_ns = [0.0, 20.0]
+driver    = "sky130_fd_sc_hd__buf_4"
+load_ff   = 20
+
+[[timing.port]]
+name      = "*"
+driver    = "sky130_fd_sc_hd__buf_4"
+load_ff   = 20
+
+# The SRAM's 0.04 ns limit on these pins is the last point of its tables, which
+# no driver in the kit meets. They are held to the SDC's 0.5 ns instead.
+[[timing.macro_pin]]
+name   = ["*u_sram/addr0*", "*u_sram/addr1*", "*u_sram/wmask0*"]
+reason = "the view's 0.04 ns limit is only its last characterised slew"
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the flow swaps in scan flops after the floorplan and stitches the chains after placement"
+
+# ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+
+# Fed at the met5 supply pins, where the top joins its straps.
+[power]
+mode = "func"

@@ -1,0 +1,136 @@
+# ============================================================================
+# pixel_periphery.toml
+# Sign-off configuration of the pixel_periphery top level
+# ============================================================================
+
+include = "signoff/pixel_periphery.limits.toml"
+design  = "design.json"
+
+# clk_reg is clk_core divided by two at the source, with rising edges aligned.
+related_clocks = [["clk_core", "clk_reg"]]
+
+[files]
+synth = "build/pixel_periphery/1_synth.v"
+odb   = "build/pixel_periphery/6_final.odb"
+gds   = "build/pixel_periphery/6_final.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/pixel_periphery/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/pixel_periphery/shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+[[macro]]
+name = "column_group"
+lef  = "build/column_group/views/column_group.lef"
+gds  = "build/column_group/6_final.gds"
+
+[macro.lib]
+slow    = "build/column_group/views/column_group_ss_100C_1v60.lib"
+typical = "build/column_group/views/column_group_tt_025C_1v80.lib"
+fast    = "build/column_group/views/column_group_ff_n40C_1v95.lib"
+
+# The SRAM LEFs are the flow's run-time copies, which add antenna gate area to
+# the input pins. Timing reads the kit's own Liberty.
+[[macro]]
+name  = "sky130_sram_1kbyte_1rw1r_32x256_8"
+lef   = "build/kit/lef/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
+model = ["tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v"]
+
+[[macro]]
+name  = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef   = "build/kit/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
+
+# ----------------------------------------------------------------------------
+# Port budgets
+# ----------------------------------------------------------------------------
+
+# In func the scan ports keep the shift budget's share of the cycle
+# (10 ns of 50 is 2.5 ns of 12.5).
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+driver    = "sky130_fd_sc_hd__buf_4"
+load_ff   = 20
+
+# Shift keeps the functional budgets on the functional ports, which still
+# drive and take data while the chains shift.
+[[timing.port]]
+name      = "col*"
+modes     = ["shift"]
+input_ns  = [0.0, 4.4]
+output_ns = [0.0, 5.0]
+driver    = "sky130_fd_sc_hd__buf_4"
+load_ff   = 20
+
+[[timing.port]]
+name      = "hit_*"
+modes     = ["shift"]
+input_ns  = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+driver    = "sky130_fd_sc_hd__buf_4"
+load_ff   = 20
+
+[[timing.port]]
+name      = "axi_*"
+modes     = ["shift"]
+input_ns  = [0.0, 12.5]
+output_ns = [0.0, 12.5]
+driver    = "sky130_fd_sc_hd__buf_4"
+load_ff   = 20
+
+# The SRAM's 0.04 ns limit on these pins is the last point of its tables, which
+# no driver in the kit meets. They are held to the SDC's 0.5 ns instead.
+[[timing.macro_pin]]
+name   = ["*u_sram/addr0*", "*u_sram/addr1*", "*u_sram/wmask0*"]
+reason = "the view's 0.04 ns limit is only its last characterised slew"
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the flow swaps in scan flops after the floorplan and stitches the chains after placement"
+
+# ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["rst_core_n", "rst_reg_n"]
+modes  = ["func"]
+reason = "each reset pin is released through a two-flop synchronizer in its own clock domain"
+
+# In shift the synchronizers are bypassed and the pins reach the clear pins
+# directly. The tester holds them steady while the chains shift.
+[[crossing]]
+scheme = "other"
+from   = ["rst_core_n", "rst_reg_n"]
+modes  = ["shift"]
+reason = "test_mode bypasses the reset synchronizers, and the tester changes the resets only with the clocks stopped"
+
+# ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+
+# Fed at the top's met5 supply pins, where the chip's ring meets the straps at
+# the west edge and at the east edge of the north band.
+[power]
+mode = "func"
