@@ -28,7 +28,7 @@ LATENCY_BOUND = 8 + SPAN + 24
 
 OPS = ("config", "sync", "ready", "write", "read", "both", "core_reset", "reg_reset", "inflight",
        "latency", "records_start", "records_end", "rate_start", "rate_end", "drops",
-       "skipped_min", "link_check", "shadow", "end")
+       "skipped_min", "link_check", "shadow", "pins", "entering", "lag", "test_reset", "end")
 
 
 def table_value(group, index):
@@ -144,22 +144,13 @@ class Run:
         self.events[self.epoch].append((self.cursor - ACCESS_CYCLES, 0, group, (index, value)))
         self.tables[group][index] = value
 
-    def program_used(self, build, value=table_value):
-        """Programs every table entry that the traffic of build() looks up."""
-        trial = Run("trial")
-        build(trial, 8192)
-        used = set()
-        for events in trial.events.values():
-            states = {}
-            for cycle, kind, group, data in sorted(events):
-                if kind:
-                    state = states.setdefault((group, data >> 16 & 0xFF), pm.PixelState())
-                    for _, tot, _ in pm.split(state, data, cycle // 4 - 1)[:2]:
-                        used.add((group, min(tot, DEPTH - 1)))
-        for group, index in sorted(used):
-            if self.tables[group][index] is None:
+    def program_all(self, value=table_value):
+        # The tables have no reset, so every entry of every group is written
+        # before the first record, which keeps gate-level runs from a random
+        # start identical to RTL runs.
+        for group in range(pm.GROUPS):
+            for index in range(DEPTH):
                 self.program(group, index, value(group, index))
-        return used
 
     def start_at(self, align):
         start = -(-(self.cursor + 16) // align) * align
@@ -168,6 +159,9 @@ class Run:
 
     def core_reset(self, hold=12):
         self.command("core_reset", hold, cycle=self.cursor)
+        self.next_epoch()
+
+    def next_epoch(self):
         self.epoch += 1
         self.events[self.epoch] = []
         self.cursor = pm.CLEAR_CYCLES + 8
@@ -314,6 +308,12 @@ def splitter_traffic(run, base):
     run.put(0, pixel_of(70, 1), w + 30, 0x00, 0xFF, slot=2)
     run.put(0, pixel_of(70, 1), w + 31, 0x00, 0x00, slot=2)
 
+    # saturation in every bin of a record, four bins per group
+    for group in range(pm.GROUPS):
+        for k in range(4):
+            start = 8 * (w + 220) + (group + k) % 8
+            run.pulse(group, pixel_of(100 + k, group % 2), span(start, start + 299))
+
     # random pileup in every group
     rng = random.Random(2)
     for group in range(pm.GROUPS):
@@ -326,7 +326,7 @@ def splitter_traffic(run, base):
 
 def splitter_run():
     run = Run("splitter")
-    run.program_used(splitter_traffic)
+    run.program_all()
     base = run.start_at(pm.CYCLES_PER_TURN)
     splitter_traffic(run, base)
     run.cursor = base + 1400
@@ -382,7 +382,7 @@ def merge_traffic(run, base):
     # equal times, 1, 2 and 3 bins apart, another row, end columns
     for offset, other_row in ((0, 0), (2, 0), (3, 0), (-2, 0), (-3, 0), (0, 1), (1, 0)):
         for boundary in range(pm.GROUPS - 1):
-            t = 8 * window + 3
+            t = 8 * window + 1
             run.pulse(boundary, pixel_of(row, 1), span(t, t + 1 + boundary % 3))
             run.pulse(boundary + 1, pixel_of((row + other_row) % 128, 0), span(t + offset, t + offset + 2))
         run.pulse(0, pixel_of(row, 0), span(8 * window + 3, 8 * window + 4))
@@ -390,23 +390,40 @@ def merge_traffic(run, base):
         window += 4
         row = (row + 2) % 128
 
-    # a hit with two candidates: two lanes of one record, then two stored hits of different age
+    # Two candidates in one closing window always come from one record, so
+    # they differ by lane and not by age. Both sides probe, and two probers
+    # of one record meet one candidate.
     for boundary in range(pm.GROUPS - 1):
         t = 8 * window + 1
         run.pulse(boundary, pixel_of(row, 1), [t, t + 4], slots=[0, 0])
         run.pulse(boundary + 1, pixel_of(row, 0), span(t + 2, t + 3), slots=[2, 2])
         window += 3
+        t = 8 * window + 1
+        run.pulse(boundary + 1, pixel_of(row + 1, 0), [t, t + 4], slots=[1, 1])
+        run.pulse(boundary, pixel_of(row + 1, 1), span(t + 2, t + 3), slots=[3, 3])
+        window += 3
+        t = 8 * window + 1
+        run.pulse(boundary + 1, pixel_of(row + 2, 0), span(t + 2, t + 3), slots=[0, 0])
+        run.pulse(boundary, pixel_of(row + 2, 1), [t, t + 4], slots=[2, 2])
+        window += 3
+        row = (row + 3) % 128
+
+    # closes in the last bin of a window and the first of the next, with the
+    # late slot of one side and the early slot of the other
+    for boundary in range(pm.GROUPS - 1):
         t = 8 * window + 5
-        run.pulse(boundary + 1, pixel_of(row + 1, 0), [t, t + 1, t + 3, t + 4], slots=[0, 0, 0])
-        run.pulse(boundary, pixel_of(row + 1, 1), span(t + 1, t + 4), slots=[3, 3])
-        window += 4
+        run.pulse(boundary, pixel_of(row, 1), span(t, t + 1), slots=[3, 3])
+        run.pulse(boundary + 1, pixel_of(row, 0), span(t + 1, t + 2), slots=[0, 0])
+        run.pulse(boundary, pixel_of(row + 1, 1), span(t + 2, t + 3), slots=[0, 0])
+        run.pulse(boundary + 1, pixel_of(row + 1, 0), span(t, t + 1), slots=[3, 3])
+        window += 3
         row = (row + 2) % 128
     return window
 
 
 def merge_run():
     run = Run("merge")
-    run.program_used(merge_traffic, flat_table)
+    run.program_all(flat_table)
     base = run.start_at(4)
     end_window = merge_traffic(run, base)
 
@@ -427,7 +444,7 @@ def latency_run():
             r.put(group, probe, cycle // 4 - 1, 0x0C, slot=cycle % 4, probe=1)
             r.put(group, probe, cycle // 4, 0x00)
 
-    run.program_used(build)
+    run.program_all()
     base = run.start_at(pm.CYCLES_PER_TURN)
     build(run, base)
     run.cursor = base + 64 + 41 * pm.GROUPS + 100
@@ -479,7 +496,7 @@ def edges_run():
         edge_traffic(r, b - 16)
         trickle_traffic(r, b // 4 + 280, 40, 8)
 
-    run.program_used(build)
+    run.program_all()
     base = run.start_at(pm.CYCLES_PER_TURN) + pm.CYCLES_PER_TURN - 16
     edge_traffic(run, base)
     cut = base + 4 * 300
@@ -543,14 +560,14 @@ def stall_traffic(run, base, stall_turns):
 
 def stall_run(name, stall_turns):
     run = Run(name)
-    run.program_used(lambda r, b: stall_traffic(r, b, stall_turns))
+    run.program_all()
     run.optional[0] = 0
     base = run.start_at(pm.CYCLES_PER_TURN)
     stall_traffic(run, base, stall_turns)
 
     # queue overflow with the link running
     run.cursor = base + 4 * BURST_WINDOWS + 900
-    run.command("drops")
+    run.command("drops", 1)
     for group in range(pm.GROUPS):
         run.read(pm.counter_address(group, pm.STALE), 0)
 
@@ -559,7 +576,7 @@ def stall_run(name, stall_turns):
     run.command("ready", 0, cycle=stall)
     run.command("ready", 1, cycle=stall + stall_turns * pm.CYCLES_PER_TURN)
     run.cursor = base + 4 * (STALL_WINDOW + 128 * (stall_turns + 1)) + 900
-    run.command("drops")
+    run.command("drops", 1)
     run.command("skipped_min", 1)
     run.counters(exact=False)
     run.command("link_check", cost=3 * ACCESS_CYCLES)
@@ -576,17 +593,12 @@ def timewalk_run():
     rng = random.Random(5)
     full_group = 3
 
-    # every entry of one group, four of the others, read back
+    # every entry of every group, read back
     entries = {}
-    for index in range(DEPTH):
-        entries[(full_group, index)] = rng.randrange(256)
     for group in range(pm.GROUPS):
-        if group != full_group:
-            for index in (1, 2, DEPTH // 2, DEPTH - 1):
-                entries[(group, index)] = rng.randrange(256)
-    for (group, index), value in sorted(entries.items()):
-        run.program(group, index, value)
-        run.tables[group][index] = value
+        for index in range(DEPTH):
+            entries[(group, index)] = rng.randrange(256)
+    run.program_all(lambda group, index: entries[(group, index)])
     run.write(pm.timewalk_address(0, 1), 0xFFFFFF00 | entries[(0, 1)], 0xE)
     for (group, index), value in sorted(entries.items()):
         run.read(pm.timewalk_address(group, index), value)
@@ -649,6 +661,7 @@ def register_traffic(run, base):
 
 def registers_run():
     run = Run("registers")
+    run.command("pins", 1)
 
     # values after reset
     run.read(pm.STATUS, 0, 0x0000FFFF)
@@ -668,6 +681,7 @@ def registers_run():
         run.write(address, 0xFFFFFFFF, 0xF, SLVERR)
     run.read(pm.CONFIG, DEPTH | SPAN << 8)
     run.read(pm.SKIPPED, 0)
+    run.program_all()
 
     # write and read of one register offered together, then back to back
     run.program(4, 6, 0x11)
@@ -682,8 +696,14 @@ def registers_run():
         run.read(pm.timewalk_address(6, index), 0x30 + index, cycle=burst)
     run.cursor = burst + 16 * ACCESS_CYCLES
 
+    # write address and data apart, either way round
+    for lag, index in ((2, 9), (-3, 10), (1, 11)):
+        run.command("lag", lag & 0xFFFFFFFF)
+        run.program(6, index, 0x40 + index)
+        run.read(pm.timewalk_address(6, index), 0x40 + index)
+    run.command("lag", 0)
+
     # traffic through a register reset
-    run.program_used(register_traffic)
     base = run.start_at(pm.CYCLES_PER_TURN)
     register_traffic(run, base)
     run.command("shadow", 5, cycle=base)
@@ -696,18 +716,64 @@ def registers_run():
 
     # a write and a read caught by a core reset
     run.command("inflight", 1, pm.timewalk_address(6, 4), 0x99, 0x34)
-    run.epoch += 1
-    run.events[run.epoch] = []
-    run.cursor = pm.CLEAR_CYCLES + 8
+    run.next_epoch()
     run.command("inflight", 0, pm.timewalk_address(6, 5), 0, 0x35)
-    run.epoch += 1
-    run.events[run.epoch] = []
-    run.cursor = pm.CLEAR_CYCLES + 8
+    run.next_epoch()
     run.read(pm.timewalk_address(6, 6), 0x36)
     run.read(pm.STATUS, 0, 0x0000FFFF)
     run.read(pm.counter_address(3, pm.RECORDS), 0)
+
+    reset_traffic(run)
+    run.command("test_reset", 4, cost=40)
+    run.read(pm.CONFIG, DEPTH | SPAN << 8)
     run.command("end")
-    run.save("addresses, responses, ordering, register reset, accesses caught by a reset")
+    run.save("addresses, responses, ordering, each reset alone in traffic, transfers at reset entry")
+
+
+# -----------------------------------------------------------------------------
+# Each reset alone in traffic
+# -----------------------------------------------------------------------------
+
+def reset_traffic(run):
+    # the writes caught by a core reset left entries old or new
+    run.program_all()
+
+    # register reset alone, records flowing and the hit stream exact
+    base = run.start_at(pm.CYCLES_PER_TURN)
+    register_traffic(run, base)
+    run.cursor = base + 300
+    run.command("reg_reset", 6, cost=40)
+    run.read(pm.timewalk_address(2, 5), table_value(2, 5))
+    run.cursor = base + 4 * 160 + 100
+    run.counters()
+    run.command("link_check", cost=3 * ACCESS_CYCLES)
+
+    # core reset alone in record traffic, with a read held through it
+    second = run.start_at(4)
+    trickle_traffic(run, second // 4, 60, 21)
+    run.optional[run.epoch] = second + 4 * 30 - 80
+    run.cursor = second + 4 * 30
+    run.core_reset()
+    for group in range(pm.GROUPS):
+        for cycle in range(4, pm.CLEAR_CYCLES - 2, 5):
+            run.junk(group, cycle, (cycle * 7 + group) & 0xFF)
+    run.counters()
+    run.read(pm.timewalk_address(5, DEPTH - 1), table_value(5, DEPTH - 1))
+
+    # a write offered as the core enters reset, then one and a read accepted before
+    run.command("entering", pm.timewalk_address(1, 7), 0x5A, table_value(1, 7))
+    run.next_epoch()
+    run.command("inflight", 1, pm.timewalk_address(1, 8), 0xA5, table_value(1, 8))
+    run.next_epoch()
+    run.command("inflight", 0, pm.timewalk_address(1, 9), 0, table_value(1, 9))
+    run.next_epoch()
+
+    # traffic again after the last clear, with exact hits and counters
+    base = run.start_at(4)
+    register_traffic(run, base)
+    run.cursor = base + 4 * 160 + 100
+    run.counters()
+    run.command("link_check", cost=3 * ACCESS_CYCLES)
 
 
 # -----------------------------------------------------------------------------
@@ -761,7 +827,7 @@ def smooth_table(group, index):
 
 def workload_run():
     run = Run("workload")
-    run.program_used(lambda r, b: workload_traffic(r, b // 4, WORKLOAD_WINDOWS), smooth_table)
+    run.program_all(smooth_table)
     run.core_reset()
     run.optional[run.epoch] = 0
 

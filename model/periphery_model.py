@@ -303,13 +303,20 @@ def times_close(first, second):
     return (first - second) % BINS_PER_TURN in (0, 1, 2, BINS_PER_TURN - 2, BINS_PER_TURN - 1)
 
 
-def windows_close(first, second):
-    return (first - second) % 4 in (0, 1, 3)
+def window_tolerance(span):
+    # a span under 8 cycles cannot reach every partner one window later, so
+    # only equal closing windows join and the slot order never decides
+    return 1 if span >= 8 else 0
 
 
-def pair_matches(left, right):
+def windows_close(first, second, tolerance):
+    gap = (first - second) % 4
+    return gap == 0 or (tolerance >= 1 and gap in (1, 3))
+
+
+def pair_matches(left, right, tolerance):
     return left.row == right.row and times_close(left.time, right.time) \
-        and windows_close(left.window, right.window)
+        and windows_close(left.window, right.window, tolerance)
 
 
 def join(stored, prober, left, right):
@@ -331,6 +338,7 @@ def join(stored, prober, left, right):
 
 def merge(hits, span):
     """Joins boundary pairs in place by the order of arrival; returns the hits that leave the merge."""
+    tolerance = window_tolerance(span)
     for boundary in range(GROUPS - 1):
         left_by_cycle = {}
         right_by_cycle = {}
@@ -357,7 +365,7 @@ def merge(hits, span):
             stored_right = stored(right_by_cycle, cycle)
             for prober in new_left:
                 for candidate in stored_right:
-                    if id(candidate) not in taken and pair_matches(prober, candidate):
+                    if id(candidate) not in taken and pair_matches(prober, candidate, tolerance):
                         taken.add(id(candidate))
                         join(candidate, prober, prober, candidate)
                         break
@@ -365,7 +373,7 @@ def merge(hits, span):
             candidates = stored(left_by_cycle, cycle) + [h for h in new_left if not h.removed]
             for prober in new_right:
                 for candidate in candidates:
-                    if id(candidate) not in taken and pair_matches(candidate, prober):
+                    if id(candidate) not in taken and pair_matches(candidate, prober, tolerance):
                         taken.add(id(candidate))
                         join(candidate, prober, candidate, prober)
                         break
@@ -464,6 +472,15 @@ def self_test():
     for window in range(1, 140):
         closes += split(state, 0xFF if window < 138 else 0x00, window)
     expect("DR-4 long pulse saturates once at 255", [c[1] for c in closes] == [255])
+
+    # window rule of the merge
+    left = Hit(2, 0, 81, 83, 4, 10, 100)
+    right = Hit(3, 0, 80, 83, 5, 11, 102)
+    left.corrected = right.corrected = 83
+    expect("adjacent closing windows join at a span of 8", pair_matches(left, right, window_tolerance(8)))
+    expect("adjacent closing windows stay apart at a span of 4", not pair_matches(left, right, window_tolerance(4)))
+    right.window = 10
+    expect("equal closing windows join at a span of 4", pair_matches(left, right, window_tolerance(4)))
 
     # frame checker rejects a corrupted word
     words = build_frame(0, [hit_word(1, 2, 3, 4, 0, False), hit_word(2, 3, 4, 5, 0, True)])
