@@ -8,9 +8,12 @@ Consett-EOC pixel periphery: design review
 The plan was reviewed against the block requirements before design work began.
 Each finding below gives a failing case worked through the plan, its severity,
 the fix now in the block specification, and the test or run that covers it.
-Bench tests are runs of the top-level testbench with ``+test=NAME``. None of the
-bench tests has been written yet, and none of the flow runs has been made, so
-every cover below is still open. The findings are given in the following table.
+Bench tests are runs of the top-level testbench with ``+test=NAME``. The nine
+runs named below (``workload``, ``splitter``, ``merge``, ``latency``, ``edges``,
+``stall3``, ``stall5``, ``timewalk`` and ``registers``) pass on the RTL in the
+sign-off bench check, and its mutation check catches 27 of 30 mutants, 18 of the
+20 in control logic. None of the flow runs has been made yet. The findings are
+given in the following table.
 
 .. list-table::
    :header-rows: 1
@@ -27,38 +30,39 @@ every cover below is still open. The findings are given in the following table.
        apart, so a 4-cycle comparison joined them or not by the matrix's slot
        order.
      - high
-     - Each hit carries its closing window. The same-window rule first adopted
-       here was replaced by the delay line of R2-5.
-     - test=merge (all 16 slot pairs, same and adjacent windows), test=workload
-       (``joined_pct``). Not yet written.
+     - Each hit carries its closing window, and only hits with the same closing
+       window are joined. Every hit passes a ``MERGE_SPAN`` delay line of 4
+       cycles, which covers every slot order within a window (see R2-5).
+     - test=merge (every boundary, all 16 slot pairs, same and adjacent
+       windows), test=workload (``joined_pct``).
    * - DR-2
      - A pulse opening at bin 82 with high set in bins 83 to 85 and rising again
        at bin 97 stored the same word as one with no earlier high crossing, so
        one of the two split wrongly.
      - high
      - Bit 26 of the history word records a high crossing in the open pulse.
-     - test=splitter, both cases. Not yet written.
+     - test=splitter, both cases.
    * - DR-3
      - Low bits 0x55 from an idle pixel close four pulses, and 0x49 after an open
        pulse closes three, with only two lanes.
      - medium
      - At most two closes per record. Further closes are dropped and counted,
        and the next state follows from bin 7.
-     - test=splitter, with ``DROPPED_CLOSES_g`` read back. Not yet written.
+     - test=splitter, with ``DROPPED_CLOSES_g`` read back.
    * - DR-4
      - A pulse from bin 10 to bin 1,110 gave a ToT of 76 by wrapping.
      - medium
      - A pulse open for 255 bins closes with ToT 255, bit 27 is set, and the rest
        is ignored until the low threshold falls.
-     - test=splitter, 1,100-bin pulse. Not yet written.
+     - test=splitter, 1,100-bin pulse.
    * - DR-5
      - Under full load a turn holds 512 cycles but 514 words, and the arbiter
        offered words in the two framing cycles with nowhere to put them.
      - medium
      - At most 510 hits per turn. The formatter holds the arbiter for the framing
        cycles, and ``word_rate_pct`` counts every link word.
-     - test=workload, ``word_rate_pct`` of 100 over several turn edges with no
-       hit lost at an edge. Not yet written.
+     - test=workload, ``word_rate_pct`` of 100.0 over several turn edges with no
+       hit lost at an edge.
    * - DR-6
      - With ``hit_ready`` low from mid turn *k* through turn *k* + 1, trailer
        *k* + 1 and header *k* + 2 were lost, and a one-bit parity placed later
@@ -66,16 +70,18 @@ every cover below is still open. The findings are given in the following table.
      - high
      - The trailer and the next header wait in registers outside the buffer.
        Hits carry a 2-bit tag and stale hits are dropped and counted.
-     - test=stall, ``hit_ready`` low for three turns, every frame checked for
-       order, counts and CRC. Not yet written.
+     - test=stall3, ``hit_ready`` low for three turns, every frame checked for
+       order, counts and CRC.
    * - DR-7
      - If the block's reset released one cycle after the matrix's, every record
        sent in the first slot of a window was stamped one window early.
      - high
      - ``col_window_start`` is a registered output, high in the first cycle of
        each window, with an output budget of 5.0 ns, and the matrix aligns to it.
-     - test=windows, records in slots 0 and 3 at window edges, also after a core
-       reset in mid-traffic. Not yet written.
+       Its register resets high, and the matrix takes the first cycle after the
+       core reset as the start of window 0.
+     - test=edges, records in slots 0 and 3 at window edges, also after a core
+       reset in mid-traffic.
    * - DR-8
      - In ``shift`` the partition reset register passed chain data to the
        partitions' reset, and the first 0 cleared every partition chain.
@@ -83,7 +89,7 @@ every cover below is still open. The findings are given in the following table.
      - A test-mode select after the register gives the partitions the
        ``rst_core_n`` pin in ``shift``.
      - Scan shift simulation through every chain, partition chains included,
-       alternating patterns. Not yet written.
+       alternating patterns. Not yet run.
    * - DR-9
      - The bank's met4 ring with obstructed ends is reachable only by via4 from
        met5 above, and turned it runs parallel to the met5 straps, so a regular
@@ -114,9 +120,9 @@ every cover below is still open. The findings are given in the following table.
      - Queues, 4-cycle comparison and comparators needed about 9,000 cells, not
        6,300.
      - medium
-     - The estimate was raised. It has since grown again with R2-5 (block
-       specification, section 18.1).
-     - First synthesis, cell count by unit in the run record. Not yet run.
+     - The estimate was raised, and the first synthesis has since replaced it
+       (block specification, section 18.1).
+     - First synthesis, commit 64a406c, with the cell count by unit.
    * - DR-13
      - Flush against the notch, the unturned output buffer's east pins would face
        an edge that no wire may cross.
@@ -128,8 +134,8 @@ every cover below is still open. The findings are given in the following table.
 ============================
 
 The fixes above and the first decisions on resets, turns and power were reviewed
-again in the same way. The cases and their decisions are given in the following
-table.
+again in the same way. Cases 1, 2, 3 and 4 are fixed, and case 5 is still open.
+The cases and their decisions are given in the following table.
 
 .. list-table::
    :header-rows: 1
@@ -143,37 +149,45 @@ table.
      - After a stall of several turns, the waiting header still carried its old
        turn number while later hits belonged to the new turn, and after four
        turns a 2-bit tag wrapped so that an old hit looked current.
-     - The waiting header takes the new turn and counts skipped turns. Stale hits
-       are purged at every turn end, so a tag never wraps.
-     - test=stall, test=overflow. Not yet written.
+     - Fixed. The waiting header takes the new turn and counts skipped turns.
+       Stale hits are removed at the queue input, at the head of every queue and
+       arbiter buffer and at the formatter input, within 8 cycles of turning
+       stale, so a tag never wraps.
+     - test=stall5, ``hit_ready`` low for five turns.
    * - R2-2
      - An asynchronous reset assertion reached flip-flops of one domain on
        different edges, so a transfer crossing the bridge could be half performed
        or answered by a core already partly in reset.
-     - Both resets are asserted and released through the synchronizer in
+     - Fixed. Both resets are asserted and released through the synchronizer in
        ``func``, and registered reset flags block the bridge in each direction.
-     - test=resets, each reset alone in mid-traffic and an access in the first
-       cycle after each. Not yet written.
+       The readies fall within 7 core cycles of ``rst_core_n`` falling and
+       within 4 ``clk_reg`` cycles of ``rst_reg_n`` falling, and a write offered
+       in that time is answered SLVERR and not performed.
+     - test=registers, each reset alone in traffic, transfers caught by a reset
+       and the first access after each reset. test=edges, a core reset in
+       traffic and the access after the clear.
    * - R2-3
      - The partition's met5 straps passed its own IR check fed at its own pins,
        but at the top they carry the current of the whole row from the block's
        edges, and the drop exceeded the share.
-     - The partition's straps are sized for the whole row's current and fed from
-       both ends (block specification, section 17).
-     - column_group grid, ir and lvs checks, pixel_periphery grid and ir checks.
-       Not yet run.
+     - Fixed in the partition's grid. Its met5 straps are sized for the whole
+       row's current and fed from both ends (block specification, section 17).
+     - column_group and pixel_periphery ir checks. Not yet run.
    * - R2-4
      - ``word_rate_pct`` counted only cycles in which the output buffer held
        words, so a formatter or arbiter that left the buffer empty could still
        score 100.
-     - The figure counts every cycle with ``hit_ready`` high from turn 2 on,
-       while the workload keeps every queue busy.
-     - test=workload. Not yet written.
+     - Fixed. The figure counts every cycle with ``hit_ready`` high from turn 2
+       on, while the workload keeps every queue busy.
+     - test=workload, ``word_rate_pct`` of 100.0.
    * - R2-5
      - The same-window rule of DR-1 never joined a pair whose halves close in
        adjacent windows, which a ToT difference of one bin can cause.
-     - Every hit passes a ``MERGE_SPAN`` delay line of 8 cycles, and pairs whose
-       closes differ by at most one window are joined whatever the slot order.
-       Pairs two or more windows apart stay unjoined as the stated limit.
-     - test=merge, test=workload (``joined_pct``), test=latency (7 cycles in
-       every group). Not yet written.
+     - Still open. A span of 8 would join adjacent windows whatever the slot
+       order, but the top then takes 47,704 synthesized cells against its bar of
+       33,300. At a span of 4 only hits with the same closing window are joined,
+       and pairs closing in different windows stay unjoined as the stated limit
+       (block specification, section 8).
+     - test=merge checks that adjacent-window pairs do not join at a span of 4.
+       test=workload (``joined_pct``). test=latency, 24 cycles from record to
+       link in every group.

@@ -84,9 +84,17 @@ takes effect only with its clock running. Each must be held low for at least
 4 ``clk_reg`` cycles (100 ns) with both clocks running. The two resets are
 independent, and either may be asserted alone.
 
-After ``rst_core_n`` is released the block clears its history banks for 256 core
-cycles (3.2 us). Records sent during that time are discarded, and the register
-port accepts no transfer until the clear ends. The time-walk tables are not reset
+``col_window_start`` is high while the core is in reset, and the matrix must take
+the first core cycle after ``rst_core_n`` is released as the start of window 0.
+After the release the block clears its history banks for 256 core cycles
+(3.2 us). Records sent during that time are discarded, and the register port
+accepts no transfer until the clear ends.
+
+The register port's readies fall a few cycles after a reset pin falls, because
+the reset passes its synchronizer first (limits in the port and register
+interface, section 4.1). Software must expect SLVERR on a write offered as the
+core enters reset, which is not performed, and must treat a table write in
+flight at that moment as possibly performed. The time-walk tables are not reset
 and must be written over the register port after power-up, before hits are used.
 In ``shift`` both resets must be held high.
 

@@ -94,8 +94,8 @@ Port                Dir   Width  Meaning                              Budget (ns
 ``scan_in``         in    2      chain inputs                         in 20.0      south
 ``scan_out``        out   2      chain outputs, tied low in the RTL   out 20.0     south
                                  and stitched by the flow
-``col_valid``       in    1      record valid                         in 4.6       north
-``col_data``        in    24     record                               in 4.6       north
+``col_valid``       in    1      record valid                         in 5.4       north
+``col_data``        in    24     record                               in 5.4       north
 ``time_window``     in    7      window of the records arriving in    in 8.0       south
                                  this cycle (the top's window - 1)
 ``time_turn``       in    2      low 2 bits of that window's turn     in 8.0       south
@@ -111,14 +111,19 @@ Port                Dir   Width  Meaning                              Budget (ns
 ``cfg_wdata``       in    8      write data                           in 8.0       south
 ``cfg_rdata``       out   32     read data, valid exactly 2 cycles    out 8.0      south
                                  after ``cfg_valid``
-``cfg_busy``        out   1      high from reset until the bank       out 8.0      south
-                                 clear has ended
+``cfg_busy``        out   1      high from reset until the end of     out 8.0      south
+                                 cycle 255 of the bank clear
 ==================  ====  =====  ===================================  ===========  ======
 
 *L* is the lane, 0 or 1. The ``cfg_addr`` word addresses are 0x00 (``RECORDS``), 0x01 (``HITS``), 0x02
-(``DROPPED_CLOSES``) and 0x40 + *i* for table entry *i*. The scan budgets apply in
-``shift``. A hit on ``hit0_*`` or ``hit1_*`` appears in C7 of its record (the
+(``DROPPED_CLOSES``) and 0x40 + *i* for table entry *i*. The scan budgets are for
+``shift``, and in ``func`` the scan ports take 5.0 ns in each direction. A hit on ``hit0_*`` or ``hit1_*`` appears in C7 of its record (the
 block specification, section 4), in every group alike.
+
+The partition's ``rst_core_n`` is released one core cycle after the top's core
+reset. The cycles in which the counters count, a table write takes effect and
+the bank clear ends are given in the block specification, sections 4, 7 and
+14.2.
 
 3. Column and link protocols
 ============================
@@ -137,13 +142,16 @@ example of the strobe and the record slots.
 =============  ======================  =====================================
 Core cycles    ``col_window_start``    Records presented
 =============  ======================  =====================================
+core reset     high throughout         none taken
 0 to 3         high in cycle 0         of window 127 of the previous turn
 4 to 7         high in cycle 4         of window 0
 8 to 11        high in cycle 8         of window 1
 =============  ======================  =====================================
 
-Records presented in cycles 0 to 255 fall in the bank clear and are discarded.
-``col_window_start`` is low during the core reset.
+The strobe's register resets high, so the strobe is high during the core reset
+and in cycle 0. The matrix takes the first cycle after the core reset ends as the
+start of window 0. Records presented in cycles 0 to 255 fall in the bank clear
+and are discarded.
 
 3.2 Hit link
 ------------
@@ -167,27 +175,29 @@ block specification, section 11.
 The register port is an AXI4-Lite slave on ``clk_reg`` with a 12-bit byte address
 and 32-bit data. Addresses are word aligned, and ``axi_awaddr[1:0]`` and
 ``axi_araddr[1:0]`` are ignored. ``axi_awready``, ``axi_wready`` and
-``axi_arready`` are driven from registers.
+``axi_arready`` are decoded from registers only, and no input pin, reset pins
+included, has a combinational path to any output.
 
 The three readies are high when the slave is idle, and low in the following
 cases:
 
-* while the register domain or the core is in reset;
+* while the register domain or the core is in reset, from at most 7 core cycles
+  after ``rst_core_n`` falls and at most 4 ``clk_reg`` cycles after ``rst_reg_n``
+  falls;
 * while the bank clear runs;
 * from the acceptance of a transfer until the cycle after its response has been
   taken, except for the other half of a write.
 
 The write address and the write data can be accepted in the same cycle or in
-different cycles. Once one of them has been accepted, the ready of the other
+different cycles, in either order. Once one of them has been accepted, the ready of the other
 stays high until it is accepted too, and the write is then performed. A read
 accepted in the same cycle as a write's address or data is performed after that
 write. Apart from that case, one transfer is outstanding at a time.
 
 Every accepted transfer is answered exactly once. ``axi_bvalid`` and
 ``axi_rvalid`` are held until ``axi_bready`` and ``axi_rready``. A response
-follows its acceptance after a fixed number of cycles when the core is out of
-reset, the same for every register, and the testbench waits for the valid rather
-than counting cycles. Reads have no side effects.
+follows its acceptance after the fixed latency given in the block specification,
+section 13, when the core is ready, the same for every register. Reads have no side effects.
 
 4.2 Register map
 ----------------
@@ -218,8 +228,8 @@ the table entry, 0 to ``TIMEWALK_DEPTH`` - 1.
    * - 0x00C
      - ``CONFIG``
      - RO
-     - [7:0] ``TIMEWALK_DEPTH``, [15:8] ``MERGE_SPAN``, others 0 (0x00000820 at a
-       depth of 32)
+     - [7:0] ``TIMEWALK_DEPTH``, [15:8] ``MERGE_SPAN``, others 0 (0x00000410 at a
+       depth of 16 and a span of 4)
    * - 0x100 + 0x20 *g*
      - ``RECORDS_g``
      - RO
@@ -294,9 +304,10 @@ outcome listed.
        new value. The order of the B and R responses is free.
    * - AXI read accepted with only one half of a write
      - The read waits for the other half and is performed after the write.
-   * - table write and a lane lookup of the same entry in one cycle
-     - The lookup returns the old value. Lookups from the next cycle on return
-       the new value.
+   * - table write and a lane lookup of the same entry
+     - A lookup in the cycle in which the write reaches the ``cfg_`` ports or in
+       the next cycle returns the old value, and later lookups the new value
+       (block specification, section 7).
    * - counter read in a cycle in which the counter counts
      - The read returns the value before that cycle's count.
    * - access in the first cycle after the register reset ends
@@ -310,6 +321,8 @@ outcome listed.
        performed. A write to a table entry that the core had already performed
        stays in effect, so the entry holds the old or the new value (order
        free).
+   * - write offered as the core enters reset, before the readies fall
+     - Answered SLVERR and not performed.
    * - register reset asserted while a transfer crosses the bridge
      - No response is given. A write is performed if the core took the request
        before the reset reached it, so a table entry holds the old or the new
@@ -330,5 +343,5 @@ outcome listed.
    * - trailer, header and hit ready in one cycle
      - Written in the order trailer, header, hit, one per cycle.
    * - hit that turns stale at a turn end
-     - Removed wherever it sits and counted once. It is never written to the
-       buffer.
+     - Removed at the queue input, at the head of its queue or arbiter buffer,
+       or at the formatter input, and counted once. It never reaches the link.

@@ -33,9 +33,9 @@ A record passes through the following units in order:
 6. the output buffer and the link (section 12).
 
 Every shared size is a parameter of ``periphery_pkg``. The main ones are
-``TIMEWALK_DEPTH`` (time-walk table depth, planned 32, accepted 16 to 64) and
-``MERGE_SPAN`` (merge delay line, 8 cycles). ``TIMEWALK_DEPTH`` is set in the
-package from the first synthesis and never as an instance override.
+``TIMEWALK_DEPTH`` (time-walk table depth, 16 entries) and ``MERGE_SPAN``
+(merge delay line, 4 cycles). Both were set in the package from the first
+synthesis (section 18.1) and are never overridden on an instance.
 
 2. Time base, windows and turns
 ===============================
@@ -56,8 +56,10 @@ The window index is ``bin[9:3]``, so a turn holds 128 windows. A 16-bit turn
 counter counts turns since the core reset, turn 0 being the first.
 
 The block drives ``col_window_start``, a registered output that is high in the
-first cycle of every window (cycles 0, 4, 8 and so on). The matrix aligns its
-windows to this strobe with an offset of zero cycles: the matrix's window *n* is
+first cycle of every window (cycles 0, 4, 8 and so on). Its register resets high,
+so the strobe is also high while the core is in reset. The matrix takes the first
+cycle after the core reset ends as the start of window 0 and aligns its later
+windows to the strobe with an offset of zero cycles, so the matrix's window *n* is
 the block's window *n*. The strobe exists because records carry no time, and a
 one-cycle difference between the two reset releases would otherwise stamp every
 record sent in the first slot of a window one window early.
@@ -112,6 +114,8 @@ C7     merge                the top's merge registers the hits
 
 Record in to corrected hit at the merge therefore takes 7 core cycles in every
 group, within the limit of 8 in the block requirements (Known risks).
+``RECORDS_g`` counts a record at the end of its C1, and ``HITS_g`` and
+``DROPPED_CLOSES_g`` count its closes at the end of C5.
 
 A record of the same pixel that follows 1, 2 or 3 cycles behind another reads the
 bank before the earlier write has landed. At a distance of 3 the read and the
@@ -244,8 +248,9 @@ the register bridge.
 
 The index is min(ToT, ``TIMEWALK_DEPTH`` - 1). The corrected time is
 (start - entry) mod 1,024, and when start is less than the entry the turn tag
-decrements by one, modulo 4. A lookup in the cycle of a write to the same entry
-returns the old value.
+decrements by one, modulo 4. A table write presented on the ``cfg_`` ports in
+cycle *t* takes effect at the end of cycle *t* + 1. A lookup (C5) in cycle *t* or
+*t* + 1 gets the old entry, and a lookup from *t* + 2 on gets the new one.
 
 The entries are unknown after power-up and must be written before hits are used.
 A core reset keeps them.
@@ -265,13 +270,16 @@ hit are joined when all of the following hold:
 * they are in the same row;
 * their corrected times are within 2 bins, (*t*\ :sub:`1` - *t*\ :sub:`2`) mod
   1,024 in {0, 1, 2, 1022, 1023};
-* their closing windows differ by at most one, (*w*\ :sub:`1` - *w*\ :sub:`2`)
-  mod 4 in {0, 1, 3};
+* their closing windows are equal, (*w*\ :sub:`1` - *w*\ :sub:`2`) mod 4 = 0;
 * neither is joined already.
+
+The window tolerance follows from the span. It is zero below a span of 8, and one
+window (differences 0, 1 and 3 modulo 4) at a span of 8 or more. The RTL and the
+reference model derive it the same way.
 
 Matching is done when a hit enters the delay line (age 0). A hit probes the
 unjoined hits of the other side that entered in the previous ``MERGE_SPAN`` - 1
-cycles (ages 1 to 7). A right hit also probes the left hits that enter in the
+cycles (ages 1 to 3). A right hit also probes the left hits that enter in the
 same cycle. In one cycle the probers are taken in the order left lane 0, left
 lane 1, right lane 0, right lane 1. Each takes the matching candidate that
 entered earliest (largest age), lane 0 before lane 1 at equal age, among the
@@ -286,29 +294,40 @@ on equal times. It keeps that hit's group, pixel and turn tag, takes the larger
 ToT, and is marked joined. It stays in Y's lane and goes to Y's group queue.
 
 Records of one window arrive within the four cycles of the next, and both groups
-have the same latency. Pairs whose closes fall in the same or adjacent windows
-therefore reach the merge at most 7 cycles apart, and the delay line joins them
-whatever the matrix's slot order. As an example, row 40 has a hit in group 2
-column 1 and one in group 3 column 0, both starting at bin 83 with equal
-corrections, with ToT 4 and 5. They close in windows 10 and 11 and are joined
-into one hit with time 83, group 2, pixel 81 and ToT 5.
+have the same latency. Two hits with the same closing window therefore reach the
+merge at most 3 cycles apart, inside the span of 4, and are joined whatever the
+matrix's slot order. Hits of adjacent windows can arrive up to 7 cycles apart. A
+span of 4 reaches some of these pairs and not others, depending on the slot
+order, so the window rule excludes all of them to keep the result independent of
+the slot order. As an example, row 40 has a hit in group 2 column 1 and one in
+group 3 column 0, both starting at bin 83 with equal corrections, with ToT 3 and
+4. Both close in window 10 and are joined into one hit with time 83, group 2,
+pixel 81 and ToT 4. With ToT 4 and 5 the two close in windows 10 and 11 and leave
+the merge as two hits.
 
 The merge pairs hits by arrival, as the block requirements prescribe (Known
-risks), and this sets its limit. Pairs whose closes are two or more windows
-apart are never joined. A pair whose close bins differ by 9 or more can fall in
-this case, and a pair whose close bins differ by 16 or more always does. The
-workload reports the joined fraction (section 19).
+risks), and this sets its limit. Pairs whose pulses close in different windows
+are never joined. This includes pairs with equal times whose halves close one
+bin apart, in bin 7 of one window and bin 0 of the next. Joining adjacent
+windows needs a span of 8, which the top's cell budget does not allow
+(section 18.1). The workload reports the joined fraction (section 19).
 
 9. Turn tags and stale hits
 ===========================
 
 A hit's 2-bit tag is the low two bits of the turn of its corrected time. With
 *T* the current turn, a hit is stale when (*T*\ [1:0] - tag) mod 4 is 2 or more.
-Stale hits are removed and counted (``STALE_g``, in the group of the queue the hit
-belongs to) wherever they sit: at the merge output, in a queue, in the arbiter
-and at the formatter input. At every turn end, all queue and arbiter entries
-whose tag equals the new *T* minus 2 are removed, so a tag can never wrap and no
-hit is written more than one turn old.
+Stale hits are removed and counted in ``STALE_g``, the group being that of the
+queue the hit belongs to. They are removed at the following points:
+
+* at the queue input, as hits leave the merge;
+* at the head of each queue and of each arbiter skid buffer, one per cycle, also
+  while the path downstream is stalled;
+* at the formatter input.
+
+A stale entry behind a fresh head is removed when it reaches the head, at worst
+within 8 cycles of becoming stale. A tag would need 2,048 cycles to wrap, so no
+stale hit can pass as current, and no stale hit reaches the link.
 
 10. Hit queues and arbiter
 ==========================
@@ -320,9 +339,13 @@ two hits per cycle, lane 0 first. A hit that finds no room is dropped and counte
 The arbiter is an elastic valid/ready tree of 2:1 round-robin nodes. The first
 level pairs queues (0, 1), (2, 3), (4, 5) and (6, 7), the second level joins
 0 to 3 and 4 to 7, and the root joins the two halves. Each node is a two-entry
-skid buffer. One more skid stage on the branch from 0 to 3 keeps every wire hop
-under 1.2 mm (section 18). The root delivers one word per cycle, and with all
-queues busy each queue is served once in every 8 words. The formatter holds the
+skid buffer. A skid stage between each half and the root keeps every wire hop
+under 1.2 mm (section 18.2). The west half needs it for wire length and the east
+half has one to match, so the tree is balanced and every group's hits take the
+same number of cycles from the merge to the link. On an idle block a record
+reaches the link as a hit word 24 core cycles after its C0, in every group
+(``latency`` test). The root delivers one word per cycle, and with all queues
+busy each queue is served once in every 8 words. The formatter holds the
 arbiter off by dropping its ready at the root, and the skid buffers absorb the
 words in flight.
 
@@ -442,8 +465,13 @@ data. Every register lives in the core domain. The register side of the bridge
 holds one request (address, write data, write flag) in registers. The core side
 samples it on a registered enable timed for the synchronous crossing, performs it
 as one core-cycle access and answers a fixed number of cycles later. The two
-clocks rise together, so the crossing is timed as a synchronous path. The
-partitions see only the core-domain ``cfg_`` ports, with read data valid exactly
+clocks rise together, so the crossing is timed as a synchronous path.
+
+When the core is ready, ``axi_bvalid`` or ``axi_rvalid`` rises at the third
+``clk_reg`` edge after the transfer is accepted, which is 6 core cycles, for every
+register. The write address and write data may arrive in either order, and a
+write whose two halves are accepted in different cycles counts from the later
+one. The partitions see only the core-domain ``cfg_`` ports, with read data valid exactly
 ``CFG_READ_LATENCY`` (2) cycles after ``cfg_valid``. The register map, the
 responses and the order of colliding requests are given in the port and
 register interface, section 4.
@@ -464,7 +492,8 @@ and each pin must stay low for at least 4 ``clk_reg`` cycles (100 ns). In
 
 The partitions take the core reset from one top register without a reset pin,
 whose input is the synchronized core reset, so all eight release in the same
-cycle. A test-mode select after that register gives the partitions the
+cycle, one core cycle after the top's own core logic. A test-mode select after
+that register gives the partitions the
 ``rst_core_n`` pin in ``shift``, to avoid chain data shifting through the register
 and clearing every partition chain.
 
@@ -473,12 +502,19 @@ and clearing every partition chain.
 
 A core reset returns all core state to reset. This includes the time base, the
 turn counter, every counter, the merge, the queues, the arbiter and the
-formatter. It empties the output buffer and holds ``hit_valid`` and
-``col_window_start`` low. After it ends, port 0 of each history bank clears the
-256 words in cycles 0 to 255. The time-walk tables keep their contents. Records
-that arrive during the reset or the clear are discarded and not counted. The
-register domain keeps running. A transfer already accepted and not yet performed
-is not performed and is answered with SLVERR.
+formatter. It empties the output buffer, holds ``hit_valid`` low and holds
+``col_window_start`` high. After it ends, port 0 of each history bank clears the
+256 words in cycles 0 to 255, counted in top cycles from the end of the core
+reset, and ``cfg_busy`` stays high until the end of cycle 255. Records that arrive
+during the reset or up to cycle 255 are discarded and not counted, and records
+are accepted from cycle 256. The time-walk tables keep their contents.
+
+The register domain keeps running. A transfer already accepted and not yet
+performed is not performed and is answered with SLVERR (read data 0). A write
+offered as the core enters reset, before the readies have fallen, is also
+answered SLVERR and is not performed. A transfer that was in flight may already
+have been performed, so a table entry it wrote holds either the old or the new
+value.
 
 14.3 Register reset alone
 -------------------------
@@ -491,11 +527,14 @@ outstanding when the reset was asserted.
 14.4 Ports during reset
 -----------------------
 
-No port accepts a transfer while the logic behind it is in reset.
-``axi_awready``, ``axi_wready`` and ``axi_arready`` are low while either domain is
-in reset and while the bank clear runs. Column records are discarded over the
-same time, and ``hit_valid`` stays low while the core is in reset. Time-walk
-table writes are performed only in a cycle in which neither domain is in reset.
+``axi_awready``, ``axi_wready`` and ``axi_arready`` fall within 7 core cycles of
+``rst_core_n`` falling and within 4 ``clk_reg`` cycles of ``rst_reg_n`` falling,
+because each reset passes its synchronizer first. They stay low while either
+domain is in reset and while the bank clear runs. No reset pin has a
+combinational path to any output. Column records are discarded while the core is
+in reset and during the clear, and ``hit_valid`` stays low while the core is in
+reset. Time-walk table writes are performed only in a cycle in which neither
+domain is in reset.
 
 15. Clocks, modes and scan
 ==========================
@@ -549,11 +588,11 @@ Chains      Count                 Through
 24          1                     top, ``clk_reg`` domain
 ==========  ====================  =============================================
 
-The top's core domain is estimated at about 7,600 flip-flops once the merge delay
-line is counted (4,096 in the delay line, 1,792 in the queues, about 530 in the
-arbiter and the rest in counters, formatter, buffer control and bridge). Eight
-chains then hold about 950 each. Keeping to about 600 needs 13 chains, and the
-count is set from the first synthesis.
+The first synthesis gives 692 flip-flops per partition, about 350 on each of its
+two chains, and 8,069 at the top for both domains together (section 18.1). Most
+of the top's flip-flops are in the core domain (2,048 in the delay line and
+1,792 in the queues), so eight core chains hold about 1,000 each. Keeping to
+about 600 needs 14 core chains, and the count is fixed at RTL freeze.
 
 16. Floorplan
 =============
@@ -687,7 +726,8 @@ output buffer.
 18.1 Cells
 ----------
 
-The cell estimate by unit at a depth of 32 is given in the following table.
+The cell estimate made before synthesis, at a depth of 32 and a span of 8, is
+given in the following table.
 
 .. list-table::
    :header-rows: 1
@@ -714,17 +754,62 @@ The cell estimate by unit at a depth of 32 is given in the following table.
    * - total
      - about 45,800
 
-The merge row is derived from an earlier 9,000-cell estimate with a 4-cycle
-comparison of boundary hits. The delay line holds 16 lanes for 8 cycles of
-32 bits (valid, pixel, time, ToT, tag, window, joined), 4,096 flip-flops in place
-of 1,344. Each boundary now compares 2 left probers with 14 candidates and 2 right
-probers with 16, about 1.9 times the earlier comparisons, which adds about 3,100
-cells to the 3,400 of row and time comparators. Each 16 entries of table depth move
-the total by about 4,000 cells, so at the smallest accepted depth of 16 the total
-is still about 41,800, above the 37,000 of the block requirements (Scope). The
-first synthesis gives the count by unit and sets the depth; see the run record.
-At 45,800 cells the standard-cell area is about 0.47 mm\ :sup:`2`, and the
-utilization rises to about 47%.
+The merge row was derived from an earlier 9,000-cell estimate with a 4-cycle
+comparison of boundary hits. At a span of 8 the delay line holds 16 lanes for
+8 cycles of 32 bits (valid, pixel, time, ToT, tag, window, joined), 4,096
+flip-flops, and the comparisons add about 3,100 cells to the 3,400 of row and
+time comparators.
+
+The first synthesis (commit 64a406c) was run in Yosys on the flattened design
+against the slow-corner Liberty with ``abc -D 12500``. The top was synthesized
+with the partitions and SRAMs as black boxes, and at a span of 4 with the
+balanced arbiter of section 10. Its totals are given in the following table.
+
+=================  =======================  ========  ===========
+Level              Setting                  Cells     Flip-flops
+=================  =======================  ========  ===========
+column_group       depth 32                 2,807     820
+column_group       depth 16                 2,441     692
+pixel_periphery    span 8                   47,704    10,675
+pixel_periphery    span 4                   30,771    8,069
+=================  =======================  ========  ===========
+
+The top's cells by unit are given in the following table. The units add up to a
+little more than the flattened totals.
+
+===================================  ===========  ===========
+Unit                                 Span 8       Span 4
+===================================  ===========  ===========
+merge boundaries                     21,315       10,493
+merge delay line and exit            13,747       7,984
+hit queues                           6,240        6,240
+top registers                        4,339        4,339
+arbiter                              1,278        1,278
+formatter                            504          504
+output buffer                        379          379
+AXI slave                            221          221
+time base                            120          120
+bridge                               41           41
+===================================  ===========  ===========
+
+The top must synthesize to at most 1.5 times its locked limit of 22,200 cells
+(twice its first estimate of 11,100), which is 33,300 cells. At a span of 8 it
+takes 47,704 cells and fails this bar, and at a span of 4 it takes 30,771, so
+``MERGE_SPAN`` is 4. The price is the merge limit of section 8.
+
+With the top fixed, the block comes to about 30,771 + 8 x 2,441 = 50,300 cells
+at a depth of 16 and about 53,200 at a depth of 32. Every accepted depth (16 to
+64) is above the 37,000 cells of the block requirements (Scope), so
+``TIMEWALK_DEPTH`` is 16, the smallest accepted depth and the one nearest the
+figure. The partition came
+out smaller than estimated. The excess is at the top, where the merge's
+comparators and delay line and the hit queues are larger than planned, because
+the estimate counted their storage and comparators but not the logic around
+them. Each prober must pick the earliest candidate not taken by an earlier
+prober, every delay-line entry can be rewritten as a joined hit, and each queue
+is written by two lanes and checks for stale hits at its input and head. At
+about 50,300 cells the standard-cell area is about 0.52 mm\ :sup:`2`, and the
+utilization rises to about 48%.
 
 18.2 Timing
 -----------
@@ -772,7 +857,8 @@ round-robin grant and the skid-buffer select and not by placement. The first
 level's hops are about 254 um and the second level's about 509 um. The hop from
 the 0 to 3 node (x about 1,018 um) to the root at the notch's northwest corner
 (x about 3,050 um) is about 2,030 um, so one skid stage at the boundary of groups
-3 and 4 splits it into two hops of about 1,020 um.
+3 and 4 splits it into two hops of about 1,020 um. The 4 to 7 half is close to
+the root and gets its stage only to keep the tree balanced.
 
 18.3 Partition port budgets
 ---------------------------
@@ -791,9 +877,11 @@ uncertainty.
      - Delay (ns)
      - Inside (ns)
    * - ``col_valid``, ``col_data``
-     - top's 4.4, plus 0.2 for the connection between abutting pins
-     - 4.6
-     - 7.5
+     - top's 4.4, about 0.4 for the top's port buffer and under 100 um of wire,
+       0.5 for the partition's registers seeing the edge before the top's mean,
+       and 0.1 spare
+     - 5.4
+     - 6.7
    * - ``time_*``, ``cfg_*`` inputs, ``rst_core_n``
      - the top's register to the pin, up to about 4 mm from the bridge
      - 8.0
@@ -806,10 +894,18 @@ uncertainty.
      - top's 10 plus up to about 4 mm from the west pins
      - 20.0
      - 28.5
+   * - ``scan_in``, ``scan_out`` (``func``)
+     - the same share of the cycle as in ``shift``
+     - 5.0
+     - 7.1
 
-Every partition port but the clock, reset and scan ports is registered next to
-its pin, which 4.1 ns covers with room to spare. The split gives the long
-top-level wires most of the cycle.
+A top register up to about 4 mm away needs about 3.2 ns at the slow corner
+(0.65 ns clock to output, 2.0 ns for 4 mm of repeated met4 and 0.5 ns of clock
+arrival difference), and 8.0 ns leaves it room to spare. Every partition port but
+the clock, reset and scan ports is registered next to its pin and needs under
+1 ns of the 4.1 ns left inside. On ``rst_core_n`` the 4.1 ns cover the reset tree
+and the recovery time. The split gives the long top-level wires most of the
+cycle. The partition's constraints and sign-off configuration use these figures.
 
 19. Throughput
 ==============
@@ -848,6 +944,7 @@ words count as link words. The measured figures are in the run record.
 20. RTL freeze
 ==============
 
-The RTL is not frozen yet. At freeze, ``TIMEWALK_DEPTH`` and the scan chain counts
-are fixed from the first synthesis, the outline joins the block's locked limits,
-and coverage joins the checks run on every landing.
+The RTL is not frozen yet. ``TIMEWALK_DEPTH`` (16) and ``MERGE_SPAN`` (4) are
+already set from the first synthesis. At freeze the scan chain counts are fixed,
+the outline joins the block's locked limits, and coverage joins the checks run on
+every landing.
