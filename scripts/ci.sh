@@ -7,8 +7,7 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-# Turn mutants on once the bench passes: lock,design,bench,mutants
-bench_checks=lock,design,bench
+bench_checks=lock,design,bench,mutants,coverage
 
 make=${MAKE:-make}
 out=build/signoff-ci

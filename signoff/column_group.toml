@@ -34,6 +34,12 @@ name  = "sky130_sram_1kbyte_1rw1r_32x256_8"
 lef   = "build/kit/lef/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 model = ["tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v"]
 
+# The partition is tested where it stands, by the top's bench, which also holds
+# the output buffer's SRAM.
+[[macro]]
+name  = "sky130_sram_2kbyte_1rw1r_32x512_8"
+model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
+
 # ----------------------------------------------------------------------------
 # Port budgets
 # ----------------------------------------------------------------------------
