@@ -28,7 +28,8 @@ LATENCY_BOUND = 8 + SPAN + 24
 
 OPS = ("config", "sync", "ready", "write", "read", "both", "core_reset", "reg_reset", "inflight",
        "latency", "records_start", "records_end", "rate_start", "rate_end", "drops",
-       "skipped_min", "link_check", "shadow", "pins", "entering", "lag", "test_reset", "end")
+       "skipped_min", "link_check", "shadow", "pins", "entering", "lag", "test_reset", "rotation",
+       "end")
 
 
 def table_value(group, index):
@@ -304,6 +305,20 @@ def splitter_traffic(run, base):
         run.put(7, pixel, first + 2, 0x81, 0x01, slot=(later + distance) % 4 if distance < 4 else 3)
         run.put(7, pixel, first + 3, 0x00, slot=None)
 
+    # a crossed pulse closes at bin 0, and the next one opens at bin 1 or 2 and
+    # crosses once, which is no re-crossing
+    cases = [(opened, crossing) for opened in (1, 2) for crossing in range(opened + 1, 8)]
+    for n, (opened, crossing) in enumerate(cases):
+        window = w + 10 + 2 * n
+        run.put(2, pixel_of(26 + n, 0), window, 0x80, 0x80)
+        run.put(2, pixel_of(26 + n, 0), window + 1, (0xFF << opened) & 0xFF, 1 << crossing)
+        run.put(2, pixel_of(26 + n, 0), window + 2, 0x00)
+
+    # high held across the window edge, forwarded from 3 cycles before
+    run.put(2, pixel_of(25, 1), w + 36, 0x80, 0x80, slot=3)
+    run.put(2, pixel_of(25, 1), w + 37, 0x01, 0x01, slot=2)
+    run.put(2, pixel_of(25, 1), w + 38, 0x00)
+
     # high threshold without low is ignored
     run.put(0, pixel_of(70, 1), w + 30, 0x00, 0xFF, slot=2)
     run.put(0, pixel_of(70, 1), w + 31, 0x00, 0x00, slot=2)
@@ -418,6 +433,29 @@ def merge_traffic(run, base):
         run.pulse(boundary + 1, pixel_of(row + 1, 0), span(t, t + 1), slots=[3, 3])
         window += 3
         row = (row + 2) % 128
+
+    # Every prober lane against every candidate lane and age, both ways. A
+    # lane 1 hit is the second close of its record, behind a pulse carried in
+    # from the window before, which matches nothing.
+    for parity in (0, 1):
+        for age in range(-(SPAN - 1), SPAN):
+            for left_lane in (0, 1):
+                for right_lane in (0, 1):
+                    window += 1
+                    left_slot, right_slot = (0, age) if age >= 0 else (-age, 0)
+                    for boundary in range(parity, pm.GROUPS - 1, 2):
+                        left = pixel_of(row, 1)
+                        right = pixel_of(row, 0)
+                        if left_lane:
+                            run.put(boundary, left, window - 1, 0xFE)
+                        run.put(boundary, left, window, 0x31 if left_lane else 0x30, slot=left_slot)
+                        run.put(boundary, left, window + 1, 0x00)
+                        if right_lane:
+                            run.put(boundary + 1, right, window - 1, 0xE0)
+                        run.put(boundary + 1, right, window, 0x11 if right_lane else 0x10, slot=right_slot)
+                        run.put(boundary + 1, right, window + 1, 0x00)
+                    row = (row + 1) % 128
+                    window += 2
     return window
 
 
@@ -431,6 +469,22 @@ def merge_run():
     run.counters()
     run.command("end")
     run.save("boundary pairs, slot order, closing windows")
+
+
+ROTATION_WINDOWS = 48
+ROTATION_SETTLE = 48
+ROTATION_WORDS = 120
+
+
+def rotation_traffic(run, first):
+    """Eight hits per group in one window, then one per group every 8 cycles."""
+    for group in range(pm.GROUPS):
+        # neighbouring groups use other rows, so nothing joins
+        row = 64 * (group % 2)
+        for slot in range(4):
+            run.put(group, pixel_of(row + slot, group % 2), first, 0x33, slot=slot)
+        for k, window in enumerate(range(first + 2, first + ROTATION_WINDOWS, 2)):
+            run.put(group, pixel_of(row + 4 + k, group % 2), window, 0x0C, slot=0)
 
 
 def latency_run():
@@ -450,8 +504,16 @@ def latency_run():
     run.cursor = base + 64 + 41 * pm.GROUPS + 100
     run.command("latency", LATENCY_BOUND)
     run.counters()
+
+    # every queue busy, so the link must serve each group once in every 8 hit words
+    first = run.start_at(4) // 4 - 1
+    rotation_traffic(run, first)
+    run.command("rotation", 1, cycle=4 * first + ROTATION_SETTLE)
+    run.command("rotation", 0, ROTATION_WORDS, cycle=4 * (first + ROTATION_WINDOWS))
+    run.cursor = 4 * (first + ROTATION_WINDOWS) + 200
+    run.counters()
     run.command("end")
-    run.save("record to link latency in every group")
+    run.save("record to link latency in every group, arbiter rotation")
 
 
 # -----------------------------------------------------------------------------
@@ -558,7 +620,10 @@ def stall_traffic(run, base, stall_turns):
     heavy_traffic(run, w + STALL_WINDOW, 128 * (stall_turns + 1), 13, 0.35)
 
 
-def stall_run(name, stall_turns):
+LONG_STALL_WINDOWS = 160
+
+
+def stall_run(name, stall_turns, long_turns=0):
     run = Run(name)
     run.program_all()
     run.optional[0] = 0
@@ -580,8 +645,23 @@ def stall_run(name, stall_turns):
     run.command("skipped_min", 1)
     run.counters(exact=False)
     run.command("link_check", cost=3 * ACCESS_CYCLES)
+
+    # The skipped count of one header must pass 32. The traffic stops once the
+    # buffer is full, so the rest of the stall costs little to simulate.
+    title = "queue overflow, link stalled %d turns" % stall_turns
+    if long_turns:
+        start = run.start_at(pm.CYCLES_PER_TURN)
+        heavy_traffic(run, start // 4, LONG_STALL_WINDOWS, 17, 0.35)
+        run.command("ready", 0, cycle=start + 64)
+        run.command("ready", 1, cycle=start + 64 + long_turns * pm.CYCLES_PER_TURN)
+        run.cursor = start + 64 + long_turns * pm.CYCLES_PER_TURN + 1200
+        run.command("drops", 1)
+        run.command("skipped_min", long_turns - 1)
+        run.counters(exact=False)
+        run.command("link_check", cost=3 * ACCESS_CYCLES)
+        title += ", then %d turns" % long_turns
     run.command("end")
-    run.save("queue overflow, link stalled %d turns" % stall_turns)
+    run.save(title)
 
 
 # -----------------------------------------------------------------------------
@@ -702,6 +782,9 @@ def registers_run():
         run.program(6, index, 0x40 + index)
         run.read(pm.timewalk_address(6, index), 0x40 + index)
     run.command("lag", 0)
+
+    # the last entry keeps its value through writes to the others
+    run.read(pm.timewalk_address(6, DEPTH - 1), table_value(6, DEPTH - 1))
 
     # traffic through a register reset
     base = run.start_at(pm.CYCLES_PER_TURN)
@@ -856,7 +939,7 @@ def main():
     merge_run()
     latency_run()
     edges_run()
-    stall_run("stall3", 3)
+    stall_run("stall3", 3, 35)
     stall_run("stall5", 5)
     timewalk_run()
     registers_run()

@@ -238,6 +238,7 @@ lag 0 5832 1 0 0 0
 write 0 5832 a2c 4b 1 0
 read 0 5856 a2c 4b ffffffff 0
 lag 0 5880 0 0 0 0
+read 0 5880 a3c 26 ffffffff 0
 sync 0 6140 0 0 0 0
 shadow 0 6144 5 0 0 0
 reg_reset 0 6344 6 0 0 0

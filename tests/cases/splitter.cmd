@@ -141,8 +141,8 @@ read 0 5176 128 4 ffffffff 0
 read 0 5200 12c 0 ffffffff 0
 read 0 5224 130 0 ffffffff 0
 read 0 5248 134 0 ffffffff 0
-read 0 5272 140 dc ffffffff 0
-read 0 5296 144 38 ffffffff 0
+read 0 5272 140 100 ffffffff 0
+read 0 5296 144 4f ffffffff 0
 read 0 5320 148 8 ffffffff 0
 read 0 5344 14c 0 ffffffff 0
 read 0 5368 150 0 ffffffff 0
