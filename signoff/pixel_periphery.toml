@@ -87,8 +87,8 @@ load_ff   = 20
 [[timing.port]]
 name      = "axi_*"
 modes     = ["shift"]
-input_ns  = [0.0, 12.5]
-output_ns = [0.0, 12.5]
+input_ns  = [0.0, 5.0]
+output_ns = [0.0, 5.0]
 driver    = "sky130_fd_sc_hd__buf_4"
 load_ff   = 20
 
