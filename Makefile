@@ -51,7 +51,8 @@ endef
 
 .PHONY: all ci setup clean-kit FORCE
 all: ci
-ci: column_group-place
+ci:
+	bash scripts/ci.sh
 
 FORCE:
 
@@ -90,10 +91,10 @@ build/%/stamps/final: build/%/5_route.odb FORCE
 	@$(PYTHON) flow/lib/stamp.py $@ -- $< flow/lib/common.tcl flow/lib/final.tcl $(call level_files,$*)
 
 build/%/stamps/gds: build/%/6_final.odb FORCE
-	@$(PYTHON) flow/lib/stamp.py $@ -- build/$*/6_final.def flow/lib/gds.py $(KIT)/setup.tcl
+	@$(PYTHON) flow/lib/stamp.py $@ -- build/$*/6_final.def flow/lib/layout.py $(KIT)/setup.tcl
 
 build/%/stamps/views: build/%/6_final.odb FORCE
-	@$(PYTHON) flow/lib/stamp.py $@ -- $< flow/lib/common.tcl flow/lib/views.tcl build/$*/views.sdc
+	@$(PYTHON) flow/lib/stamp.py $@ -- $< flow/lib/common.tcl flow/lib/views.tcl $(call sdc_inputs,$*)
 
 # ------------------------------------------------------------------------------
 # Stages
@@ -123,15 +124,26 @@ build/%/6_final.odb: build/%/stamps/final
 
 build/%/6_final.gds: build/%/stamps/gds
 	@echo "[$*] gds"
-	@LEVEL=$* $(KLAYOUT) -zz -r flow/lib/gds.py -rd kit=$(KIT) -rd level=$* > build/$*/logs/6_gds.log 2>&1 \
+	@$(KLAYOUT) -zz -r flow/lib/layout.py -rd kit=$(KIT) -rd def=build/$*/6_final.def -rd out=$@ > build/$*/logs/6_gds.log 2>&1 \
 	  || { tail -40 build/$*/logs/6_gds.log; exit 1; }
-
-build/%/views.sdc: build/%/6_final.odb
-	@$(call stage_env,$*) $(PYTHON) flow/lib/views_sdc.py > $@
 
 build/%/views/done: build/%/stamps/views
 	$(call openroad_stage,views,7_views)
+	@for corner in ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95; do \
+	  CORNER=$$corner $(call stage_env,$*) $(OPENROAD) -no_init -exit flow/lib/views.tcl \
+	    > build/$*/logs/7_views_$$corner.log 2>&1 & \
+	done; wait
+	@for corner in ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95; do \
+	  test -s build/$*/views/$*_$$corner.lib || { tail -20 build/$*/logs/7_views_$$corner.log; exit 1; }; \
+	done
 	@touch $@
+
+# Layout pictures of the placed and the routed level
+build/%/reports/place/layout.png: build/%/3_place.odb
+	@$(KLAYOUT) -zz -r flow/lib/layout.py -rd kit=$(KIT) -rd def=build/$*/3_place.def -rd out=$@ > build/$*/logs/picture_place.log 2>&1
+
+build/%/reports/route/layout.png: build/%/5_route.odb
+	@$(KLAYOUT) -zz -r flow/lib/layout.py -rd kit=$(KIT) -rd def=build/$*/5_route.def -rd out=$@ > build/$*/logs/picture_route.log 2>&1
 
 # ------------------------------------------------------------------------------
 # Reports
@@ -151,6 +163,16 @@ build/%/reports/$(STAGE)/timing.txt: build/%/$$(STAGE_ODB_$$(STAGE)) FORCE
 	   cat $(@D)/summary_*.txt; } > $@ && cat $@
 	@test $$(ls $(@D)/summary_*.txt | wc -l) -eq $$(( 3 * $(words $(call timing_modes,$*)) ))
 
+# Global-route delays against OpenRCX on the worst paths of the routed level
+build/%/reports/route/rc_correlation.txt: build/%/5_route.odb FORCE
+	@rm -f build/$*/reports/route/rc_correlation_*.txt
+	@for corner in ss_100C_1v60 ff_n40C_1v95; do \
+	  CORNER=$$corner $(call stage_env,$*) $(OPENROAD) -no_init -exit scripts/rc_correlation.tcl \
+	    > build/$*/logs/rc_correlation_$$corner.log 2>&1 & \
+	done; wait
+	@cat build/$*/reports/route/rc_correlation_*.txt | grep "paths at" | tee $@
+	@test $$(grep -c "paths at" $@) -eq 2 && ! grep -q FAIL $@
+
 STAGE_ODB_place = 3_place.odb
 STAGE_ODB_cts   = 4_cts.odb
 STAGE_ODB_route = 5_route.odb
@@ -169,7 +191,9 @@ STAGE_ODB_final = 6_final.odb
 %-gds:       build/%/6_final.gds ;
 %-views:     build/%/views/done ;
 %-timing:    build/%/reports/$(STAGE)/timing.txt ;
-%-all:       %-gds %-views ;
+%-pictures: build/%/reports/place/layout.png build/%/reports/route/layout.png ;
+%-rc-correlation: build/%/reports/route/rc_correlation.txt ;
+%-all:       %-gds %-views %-pictures ;
 
 clean-kit:
 	rm -rf $(KIT)

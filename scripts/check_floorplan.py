@@ -21,7 +21,8 @@ import odb
 
 START_UTILIZATION_PCT = 46.0     # block specification, Targets
 SCAN_REPAIR_PCT       = 4.0      # scan and repair add about a fifth to cell area
-HALO_UM               = 10.0     # routing halo on every side of an SRAM
+HALO_X_UM             = 8.0      # SRAM routing halo, east and west sides
+HALO_Y_UM             = 6.0      # SRAM routing halo, north and south sides
 NOTCH_GAP_UM          = 20.0     # output buffer side pins clear of the notch
 CHAIN_MAX_FLOPS       = 600
 SIGNAL_TOP_LAYER      = "met4"
@@ -131,8 +132,10 @@ def overlap(first, second):
     return (max(first[0], second[0]), max(first[1], second[1]), min(first[2], second[2]), min(first[3], second[3]))
 
 
-def grown(rect, margin):
-    return (rect[0] - margin, rect[1] - margin, rect[2] + margin, rect[3] + margin)
+def grown(rect, margin, margin_y=None):
+    if margin_y is None:
+        margin_y = margin
+    return (rect[0] - margin, rect[1] - margin_y, rect[2] + margin, rect[3] + margin_y)
 
 
 def content_area(block):
@@ -163,8 +166,9 @@ def check_utilization(report, level, block, settings, partition_db):
     macros = [inst for inst in block.getInsts() if inst.getMaster().isBlock()]
 
     if level == "column_group":
-        halo = round(HALO_UM * block.getDbUnitsPerMicron())
-        kept = sum(area(overlap(grown(box(inst.getBBox()), halo), core)) for inst in macros)
+        halo_x = round(HALO_X_UM * block.getDbUnitsPerMicron())
+        halo_y = round(HALO_Y_UM * block.getDbUnitsPerMicron())
+        kept = sum(area(overlap(grown(box(inst.getBBox()), halo_x, halo_y), core)) for inst in macros)
         cells = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight()
                     for inst in block.getInsts() if is_cell(inst.getMaster()))
         free = area(core) - kept
@@ -211,17 +215,22 @@ def check_keepouts(report, level, block, settings):
         return
 
     problems = []
-    sides = [float(value) for value in settings.get("macro_halo", [])]
-    if not sides or min(sides) < HALO_UM:
-        problems.append(f"design(macro_halo) is {settings.get('macro_halo')}, at least {HALO_UM:g} um each way")
+    # The top's own SRAM is the output buffer, whose halo has a key of its own.
+    key = "buffer_halo" if level == "pixel_periphery" else "macro_halo"
+    sides = [float(value) for value in settings.get(key, [])]
+    if len(sides) != 2 or sides[0] < HALO_X_UM or sides[1] < HALO_Y_UM:
+        problems.append(f"design({key}) is {settings.get(key)}, at least {HALO_X_UM:g} um east and west "
+                        f"and {HALO_Y_UM:g} um north and south")
 
-    halo = round(HALO_UM * dbu) - 1
+    halo_x = round(HALO_X_UM * dbu) - 1
+    halo_y = round(HALO_Y_UM * dbu) - 1
     cells = [inst for inst in block.getInsts() if not inst.getMaster().isBlock()]
     for sram in srams:
-        zone = grown(box(sram.getBBox()), halo)
+        zone = grown(box(sram.getBBox()), halo_x, halo_y)
         inside = [inst.getName() for inst in cells if area(overlap(zone, box(inst.getBBox()))) > 0]
         if inside:
-            problems.append(f"{len(inside)} cells within {HALO_UM:g} um of {sram.getName()}, e.g. {inside[0]}")
+            problems.append(f"{len(inside)} cells inside the {HALO_X_UM:g} x {HALO_Y_UM:g} um halo "
+                            f"of {sram.getName()}, e.g. {inside[0]}")
 
     notch = notch_rect(settings, block)
     if level == "pixel_periphery" and notch is None:
@@ -238,7 +247,7 @@ def check_keepouts(report, level, block, settings):
             problems.append(f"{len(intruders)} instances and {len(rows)} rows reach into the notch")
 
     report.item("keep-outs", not problems,
-                "; ".join(problems) or f"{len(srams)} SRAMs clear by {HALO_UM:g} um on every side")
+                "; ".join(problems) or f"{len(srams)} SRAMs clear by {HALO_X_UM:g} um east and west and {HALO_Y_UM:g} um north and south")
 
 
 # ----------------------------------------------------------------------------

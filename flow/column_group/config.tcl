@@ -30,9 +30,14 @@ set design(synth_load_pf)    0.01
 set design(die)              {0 0 505 600}
 set design(core)             {5.52 5.44 499.56 594.56}
 set design(bank_master)      sky130_sram_1kbyte_1rw1r_32x256_8
-set design(bank_origin)      {34.96 73.44}
+set design(bank_origin)      {28.98 84.32}
 set design(macro_halo)       {8 6}
-set design(pin_layer_vertical)   met2
+# The west channel exists for the read port: buffers at the dout1 pins and the
+# read register. General logic placed there reaches the east side only by a
+# long detour around the bank, so the channel is kept at low density.
+set design(density_limits) [list [list 5.52 5.44 [expr {[lindex $design(bank_origin) 0] - [lindex $design(macro_halo) 0]}] 594.56 30]]
+
+set design(pin_layer_vertical)   {met2 met4}
 set design(pin_layer_horizontal) met3
 
 # ------------------------------------------------------------------------------

@@ -48,6 +48,20 @@ create_blockage -region [list \
   [expr {[$box xMin] / double($unit) - $halo_x}] [expr {[$box yMin] / double($unit) - $halo_y}] \
   [expr {[$box xMax] / double($unit) + $halo_x}] [expr {[$box yMax] / double($unit) + $halo_y}]]
 
+# The bank's obstructions leave gaps on met3 and met4 that the router would
+# use to cross it. Signal layers are blocked over the whole bank, clear of the
+# pins along its edges and, on met4, clear of the supply ring under the met5
+# straps.
+set tech [ord::get_db_tech]
+set pin_clearance  [expr {round(1.5 * $unit)}]
+set ring_clearance [expr {round(8.0 * $unit)}]
+foreach layer {met1 met2 met3 met4} {
+  set inset_y [expr {$layer eq "met4" ? $ring_clearance : $pin_clearance}]
+  odb::dbObstruction_create $block [$tech findLayer $layer] \
+    [expr {[$box xMin] + $pin_clearance}] [expr {[$box yMin] + $inset_y}] \
+    [expr {[$box xMax] - $pin_clearance}] [expr {[$box yMax] - $inset_y}]
+}
+
 # ------------------------------------------------------------------------------
 # Pins
 # ------------------------------------------------------------------------------

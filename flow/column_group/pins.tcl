@@ -25,4 +25,4 @@ if {![llength [[ord::get_db_block] getBTermGroups]]} {
 }
 
 place_pins -hor_layers $design(pin_layer_horizontal) -ver_layers $design(pin_layer_vertical) \
-  -corner_avoidance 10 -min_distance 2
+  -corner_avoidance 10 -min_distance 2.5

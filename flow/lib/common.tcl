@@ -59,6 +59,41 @@ proc set_estimate_rc {corners} {
   }
 }
 
+# Cells open to each kind of repair. Data-path repair leaves out the delay
+# cells and the clock-tree cells, which it would otherwise take as buffers on
+# long wires. Hold repair takes only the hold-fix list.
+set blocked_cells {}
+proc use_cells {purpose} {
+  global kit blocked_cells
+  if {[llength $blocked_cells]} {
+    unset_dont_use $blocked_cells
+  }
+  set blocked_cells {}
+  foreach cell [get_lib_cells */*] {
+    set name [get_name $cell]
+    switch $purpose {
+      data {
+        set block [expr {[string match *__clkdlybuf4s* $name] || [string match *__dlygate4sd* $name]
+                         || [string match *__dlymetal6s* $name] || [string match *__clkbuf_* $name]
+                         || [string match *__clkinv* $name]}]
+      }
+      hold {
+        set block [expr {[get_property $cell is_buffer] && $name ni $kit(hold_cells)}]
+      }
+      default {
+        set block 0
+      }
+    }
+    if {$block} {
+      lappend blocked_cells $cell
+    }
+  }
+  set_dont_use $kit(dont_use)
+  if {[llength $blocked_cells]} {
+    set_dont_use $blocked_cells
+  }
+}
+
 # ------------------------------------------------------------------------------
 # Constraints
 # ------------------------------------------------------------------------------

@@ -11,7 +11,9 @@ set_placement_padding -masters $kit(tie_cell) -left 1 -right 1
 # Clock tree
 # ------------------------------------------------------------------------------
 
+use_cells clock
 source flow/$level/clock.tcl
+use_cells data
 
 # Port budgets count from the mean clock arrival, which exists only now, so
 # the SDC is read again with the tree marked as built.
@@ -27,17 +29,9 @@ report_clock_skew > $build/reports/cts/skew.rpt
 
 repair_timing -setup -setup_margin $kit(margin,cts) -repair_tns 100
 
-# Hold repair uses only the hold-fix cells
-set blocked {}
-foreach cell [get_lib_cells */*] {
-  if {[get_property $cell is_buffer] && [get_name $cell] ni $kit(hold_cells)} {
-    lappend blocked $cell
-  }
-}
-set_dont_use $blocked
+use_cells hold
 repair_timing -hold -hold_margin 0.02 -setup_margin 0.0
-unset_dont_use $blocked
-set_dont_use $kit(dont_use)
+use_cells data
 
 # ------------------------------------------------------------------------------
 # Legalization
@@ -46,6 +40,8 @@ set_dont_use $kit(dont_use)
 detailed_placement
 check_placement -verbose
 
+global_connect
 estimate_parasitics -placement
 stage_reports cts
 write_db $build/4_cts.odb
+write_def $build/4_cts.def

@@ -41,6 +41,38 @@ source flow/$level/floorplan.tcl
 tapcell -distance 14 -tapcell_master $kit(tap_cell) -endcap_master $kit(endcap_cell) \
   -halo_width_x [lindex $design(macro_halo) 0] -halo_width_y [lindex $design(macro_halo) 1]
 
+# tapcell leaves rows shorter than its pattern without a tap, such as the
+# channel beside a macro. Each such row gets one tap at its middle.
+set block [ord::get_db_block]
+set tap_master [[ord::get_db] findMaster $kit(tap_cell)]
+set taps [dict create]
+foreach inst [$block getInsts] {
+  if {[$inst getMaster] eq $tap_master} {
+    dict lappend taps [[$inst getBBox] yMin] [[$inst getBBox] xMin]
+  }
+}
+set added 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set covered 0
+  if {[dict exists $taps [$box yMin]]} {
+    foreach x [dict get $taps [$box yMin]] {
+      if {$x >= [$box xMin] && $x < [$box xMax]} {
+        set covered 1
+      }
+    }
+  }
+  if {$covered} {
+    continue
+  }
+  set site [[$row getSite] getWidth]
+  set tap [odb::dbInst_create $block $tap_master "TAP_SHORT_ROW_[incr added]"]
+  $tap setOrient [$row getOrient]
+  $tap setLocation [expr {[$box xMin] + ([$box dx] / 2 / $site) * $site}] [$box yMin]
+  $tap setPlacementStatus LOCKED
+}
+puts "taps added to short rows: $added"
+
 # ------------------------------------------------------------------------------
 # Scan flops
 # ------------------------------------------------------------------------------

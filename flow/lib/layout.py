@@ -59,13 +59,15 @@ def main():
         return
 
     view = pya.LayoutView()
-    view.load_layout(str(source), load_options(kit, False), True)
+    view.load_layout(str(source), load_options(kit, True), True)
     view.load_layer_props(str(Path(kit["klayout_tech"]) / "sky130A.lyp"))
     view.max_hier()
     view.zoom_fit()
     view.set_config("background-color", "#ffffff")
     view.set_config("grid-visible", "false")
     view.set_config("text-visible", "false")
+    view.set_config("inst-visible", "false")
+    view.set_config("ghost-cells-visible", "false")
     view.save_image(str(out), 1600, 1900)
     print(f"layout: wrote {out}")
 

@@ -5,6 +5,7 @@
 
 source flow/lib/common.tcl
 load_stage $build/2_floorplan.odb
+use_cells data
 
 # conb_1 next to some cells breaks npc.2, so it keeps a site free on each side
 set_placement_padding -masters $kit(tie_cell) -left 1 -right 1
@@ -12,6 +13,13 @@ set_placement_padding -masters $kit(tie_cell) -left 1 -right 1
 # ------------------------------------------------------------------------------
 # Global placement
 # ------------------------------------------------------------------------------
+
+# Density limits guide global placement only. check_placement reads a partial
+# blockage as a full one, so they are removed before legalization.
+foreach limit $design(density_limits) {
+  lassign $limit x1 y1 x2 y2 density
+  create_blockage -region [list $x1 $y1 $x2 $y2] -max_density $density
+}
 
 global_placement -skip_io -density $design(place_density)
 
@@ -21,7 +29,18 @@ foreach port {HI LO} {
   repair_tie_fanout -separation 5 $kit(tie_cell)/$port
 }
 
+if {[info exists design(fanout_buffer)]} {
+  source flow/lib/fanout.tcl
+  split_fanout $design(fanout_limit) 150 $design(fanout_buffer)
+}
+
 global_placement -timing_driven -routability_driven -density $design(place_density)
+
+foreach blockage [[ord::get_db_block] getBlockages] {
+  if {[$blockage getMaxDensity] < 100 && ![$blockage isSystemReserved]} {
+    odb::dbBlockage_destroy $blockage
+  }
+}
 
 # ------------------------------------------------------------------------------
 # Scan chains
@@ -47,6 +66,12 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 
+global_connect
+foreach net {vccd1 vssd1} {
+  check_power_grid -net $net
+}
+
 estimate_parasitics -placement
 stage_reports place
 write_db $build/3_place.odb
+write_def $build/3_place.def

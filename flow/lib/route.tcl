@@ -5,6 +5,7 @@
 
 source flow/lib/common.tcl
 load_stage $build/4_cts.odb
+use_cells data
 set_placement_padding -masters $kit(tie_cell) -left 1 -right 1
 set dir $build/reports/route
 file mkdir $dir
@@ -16,27 +17,25 @@ file mkdir $dir
 set_routing_layers -signal $design(min_route_layer)-$design(max_route_layer) \
   -clock $design(min_clock_layer)-$design(max_route_layer)
 set_global_routing_layer_adjustment $design(min_route_layer)-$design(max_route_layer) $design(route_adjust)
-global_route -congestion_report_file $dir/congestion.rpt
+# Gcells at the bank's pins read as full, so global routing may end with a
+# few overflows there. The stage is judged by the detailed router's
+# violations instead.
+global_route -congestion_report_file $dir/congestion.rpt -allow_congestion
 
 estimate_parasitics -global_routing
 repair_design
 repair_timing -setup -setup_margin $kit(margin,grt) -repair_tns 100
 
-set blocked {}
-foreach cell [get_lib_cells */*] {
-  if {[get_property $cell is_buffer] && [get_name $cell] ni $kit(hold_cells)} {
-    lappend blocked $cell
-  }
-}
-set_dont_use $blocked
+use_cells hold
 repair_timing -hold -hold_margin 0.02 -setup_margin 0.0
-unset_dont_use $blocked
-set_dont_use $kit(dont_use)
+use_cells data
 
 detailed_placement
 check_placement -verbose
-global_route -start_incremental
-global_route -end_incremental
+
+# Incremental global routing refuses to start on a congested result, so the
+# repaired placement is routed again from scratch
+global_route -allow_congestion
 
 estimate_parasitics -global_routing
 stage_reports grt
@@ -45,19 +44,31 @@ stage_reports grt
 # Antennas
 # ------------------------------------------------------------------------------
 
-repair_antennas sky130_fd_sc_hd__diode_2 -iterations 3
+repair_antennas sky130_fd_sc_hd__diode_2 -iterations 3 -allow_congestion
 detailed_placement
 check_placement -verbose
+global_connect
 
 # ------------------------------------------------------------------------------
 # Detailed route
 # ------------------------------------------------------------------------------
 
-detailed_route -bottom_routing_layer $design(min_route_layer) -top_routing_layer $design(max_route_layer) \
-  -output_drc $dir/drc.rpt -droute_end_iter 64 -verbose 0
+write_db $build/5_route_global.odb
 
+# Turned, the bank's met4 pins lie across met4's routing direction, and
+# wires that end on them leave slivers (NS Metal). A via from met3 inside
+# the pin avoids them.
+detailed_route -output_drc $dir/drc.rpt -droute_end_iter 12 -verbose 1 \
+  -via_in_pin_bottom_layer met3 -via_in_pin_top_layer met4
+
+set violations [detailed_route_num_drvs]
 check_antennas -report_file $dir/antenna.rpt
+set stream [open $dir/summary.txt w]
+puts $stream [format "%-24s %10d" "router violations" $violations]
+close $stream
+
 write_db $build/5_route.odb
+write_def $build/5_route.def
 
 # ------------------------------------------------------------------------------
 # Extraction

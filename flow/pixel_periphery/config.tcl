@@ -16,6 +16,12 @@ set design(scan_out)         scan_out
 set design(scan_clock)       clk_core
 set design(scan_chain_max)   600
 
+# Chains 0 to 15 pass through the partitions and need no stitching here
+set design(scan_groups) {
+  {clk_core 16 8}
+  {clk_reg  24 1}
+}
+
 # ------------------------------------------------------------------------------
 # Synthesis
 # ------------------------------------------------------------------------------
@@ -52,20 +58,18 @@ set design(core) [notched $margin_x $margin_y \
   [expr {$design(width) - $margin_x}] [expr {$design(height) - $margin_y}] \
   [expr {$notch_x1 - $margin_x}] [expr {$notch_y2 + $margin_y}]]
 
-# Output buffer east of centre, clear of the notch for its east pins and
-# clear of the channel for its dout1 pins
-set design(buffer_master)    sky130_sram_2kbyte_1rw1r_32x512_8
-set design(buffer_notch_gap) 20.0
-set design(buffer_top_gap)   10.0
-set design(buffer_halo)      {8 6}
+# Output buffer by the notch, clear of it for its east pins. It stands on the
+# south edge, clear of it for its bottom pins, so that the rows above it
+# carry the traffic from the eastern groups to the merge. Against the channel
+# it left only the channel's 80 um for that traffic, which overflowed.
+set design(buffer_master)       sky130_sram_2kbyte_1rw1r_32x512_8
+set design(buffer_notch_gap)    20.0
+set design(buffer_bottom_gap)   20.0
+set design(buffer_halo)         {8 6}
 
-# Rows are cut this far around every macro; the buffer gets its wider halo
-# as a blockage of its own.
+# Rows are cut this far around every macro. The output buffer has a wider
+# halo of its own.
 set design(macro_halo)       {1 1}
-
-# Register slave and bridge are held to the west end, next to the AXI pins
-set design(register_region)  {0 0 460 680}
-set design(register_pattern) {u_axi_slave.* u_bridge.*}
 
 set design(pin_layer_vertical)   met2
 set design(pin_layer_horizontal) met3
@@ -76,7 +80,13 @@ set design(pin_pitch_west)       2.72
 # ------------------------------------------------------------------------------
 
 set design(place_density)    0.50
+set design(density_limits)   {}
 set design(max_wire_length)  600
+
+# Scan enable and the core reset reach thousands of pins, so they are split
+# into local clusters before the timing-driven pass.
+set design(fanout_limit)     500
+set design(fanout_buffer)    sky130_fd_sc_hd__buf_4
 
 # ------------------------------------------------------------------------------
 # Timing reports
@@ -86,7 +96,7 @@ set design(max_wire_length)  600
 set design(report_paths) {
   "merge input"            {u_merge.*/D}
   "arbiter hop"            {u_arbiter.*/D}
-  "into partitions"        {u_group*/cfg_* u_group*/time_* u_group*/rst_core_n}
+  "into partitions"        {u_group*/cfg_valid u_group*/cfg_write u_group*/cfg_addr* u_group*/cfg_wdata* u_group*/time_*}
   "out of partitions"      {u_group*/hit0_* u_group*/hit1_* u_group*/cfg_rdata* u_group*/cfg_busy}
   "output buffer write"    {u_output_buffer.u_ram.u_sram/din0* u_output_buffer.u_ram.u_sram/addr0*}
   "output buffer read"     {u_output_buffer.u_ram.u_sram/dout1*}
@@ -96,8 +106,10 @@ set design(report_paths) {
 # Clock tree
 # ------------------------------------------------------------------------------
 
-set design(clock_buffer)     sky130_fd_sc_hd__clkbuf_16
-set design(clock_root_buffer) sky130_fd_sc_hd__clkbuf_16
+set design(clock_root_buffer)       sky130_fd_sc_hd__clkbuf_16
+set design(clock_buffers)           {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+set design(clock_delay_cells)       {sky130_fd_sc_hd__clkdlybuf4s50_2 sky130_fd_sc_hd__clkbuf_2}
+set design(clock_balance_tolerance) 0.05
 
 # ------------------------------------------------------------------------------
 # Routing

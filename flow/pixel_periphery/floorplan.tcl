@@ -64,8 +64,8 @@ puts [format "partitions: %d of %.2f x %.2f um at a pitch of %.2f um, gaps of %.
 # Output buffer
 # ------------------------------------------------------------------------------
 
-# Unturned, the buffer has met3 pins on both short sides and dout1 on its
-# north edge, so it keeps a routing gap to the notch and to the channel.
+# Unturned, the buffer has met3 pins on both short sides and port 0 on its
+# south edge, so it keeps a routing gap to the notch and to the die edge.
 set buffer [instances_of $design(buffer_master)]
 if {[llength $buffer] != 1} {
   error "expected one $design(buffer_master), found [llength $buffer]"
@@ -76,7 +76,7 @@ set buffer_height [expr {[[$buffer getMaster] getHeight] / double($unit)}]
 
 lassign $design(notch) notch_x1 notch_y1 notch_x2 notch_y2
 set buffer_x [expr {floor(($notch_x1 - $design(buffer_notch_gap) - $buffer_width) / 0.92) * 0.92}]
-set buffer_y [expr {floor(($channel_bottom - $design(buffer_top_gap) - $buffer_height) / 2.72) * 2.72}]
+set buffer_y [expr {ceil($design(buffer_bottom_gap) / 2.72) * 2.72}]
 $buffer setOrient R0
 $buffer setLocation [to_dbu $buffer_x] [to_dbu $buffer_y]
 $buffer setPlacementStatus FIRM
@@ -100,35 +100,6 @@ foreach layer {li1 met1 met2 met3 met4 met5} {
   odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \
     [to_dbu $notch_x1] [to_dbu $notch_y1] [to_dbu $notch_x2] [to_dbu $notch_y2]
 }
-
-# ------------------------------------------------------------------------------
-# Register slave region
-# ------------------------------------------------------------------------------
-
-# The AXI slave and the register side of the bridge stay by their west pins.
-# The region is inclusive, so other logic may still use its free rows.
-set members {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    continue
-  }
-  foreach pattern $design(register_pattern) {
-    if {[string match $pattern [$inst getName]]} {
-      lappend members $inst
-      break
-    }
-  }
-}
-if {[llength $members]} {
-  set region [odb::dbRegion_create $block register_slave]
-  $region setRegionType INCLUSIVE
-  odb::dbBox_create $region {*}[lmap value $design(register_region) {to_dbu $value}]
-  set group [odb::dbGroup_create $region register_slave]
-  foreach inst $members {
-    $group addInst $inst
-  }
-}
-puts "register slave region: [llength $members] instances"
 
 # ------------------------------------------------------------------------------
 # Pins

@@ -8,16 +8,17 @@ COLUMN_GROUP_VIEWS ?= build/column_group/views
 EXTRA_LEFS_pixel_periphery := $(COLUMN_GROUP_VIEWS)/column_group.lef
 EXTRA_LIBS_pixel_periphery := $(COLUMN_GROUP_VIEWS)/column_group_CORNER.lib
 
-# Yosys takes one Liberty file for the black box, so synthesis reads the
-# typical view and OpenROAD reads one view per corner.
-build/pixel_periphery/stamps/synth build/pixel_periphery/1_synth.v: \
-  EXTRA_LIBS_pixel_periphery := $(COLUMN_GROUP_VIEWS)/column_group_tt_025C_1v80.lib
+# Synthesis keeps the partition as a black box from its RTL ports, so the top
+# can be synthesized before the partition is hardened. The views come in at
+# the floorplan, one per corner.
+build/pixel_periphery/stamps/synth build/pixel_periphery/1_synth.v: EXTRA_LIBS_pixel_periphery :=
 
-# A new partition view reruns the top from the stage that first reads it
-build/pixel_periphery/1_synth.v: $(COLUMN_GROUP_VIEWS)/column_group_tt_025C_1v80.lib
-build/pixel_periphery/2_floorplan.odb: $(COLUMN_GROUP_VIEWS)/column_group.lef \
+column_group_view_files := $(COLUMN_GROUP_VIEWS)/column_group.lef \
   $(foreach corner,ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95,$(COLUMN_GROUP_VIEWS)/column_group_$(corner).lib)
 
+# A new partition view reruns the top from the floorplan
+build/pixel_periphery/2_floorplan.odb: $(column_group_view_files)
+
 ifeq ($(COLUMN_GROUP_VIEWS),build/column_group/views)
-$(COLUMN_GROUP_VIEWS)/column_group.lef $(COLUMN_GROUP_VIEWS)/column_group_%.lib: build/column_group/views/done ;
+$(column_group_view_files): build/column_group/views/done ;
 endif
