@@ -1,0 +1,20 @@
+=====================
+Run table
+=====================
+
+Every run that decided something is listed below, failed ones too, with its
+record. Slack is at the slow corner in the func mode, hold is the worst over all
+corners, and area is the standard-cell area of the level (the partition's
+macro aside). Timing before routing is a placement or global-route estimate.
+
+==========  ===============  =======  ============  ========  ========  ========  ==========  =====  ===========  ==========================
+Run         Level            Commit   Stage         WNS (ns)  TNS (ns)  Hold      Overflow    DRC    Area (um2)   Record
+==========  ===============  =======  ============  ========  ========  ========  ==========  =====  ===========  ==========================
+synth-r1    both             64a406c  synthesis     n/a       n/a       n/a       n/a         n/a    see record   synthesis_r1.rst
+cg-r1       column_group     d77d172  GDS           +0.229    0.000     +0.001    17          97     42,774       column_group_r1.rst
+pp-r1       pixel_periphery  0ed0277  global route  +0.630    0.000     not run   30,803      n/a    n/a          pixel_periphery_r2.rst
+pp-r2       pixel_periphery  0ed0277  global route  +0.525    0.000     -0.451    273         n/a    n/a          pixel_periphery_r2.rst
+==========  ===============  =======  ============  ========  ========  ========  ==========  =====  ===========  ==========================
+
+The pictures are in ``pictures/``. ``signoff.csv`` holds the figures of the
+last whole sign-off run, written by ``signoff run --record``.
