@@ -28,7 +28,10 @@ export NUM_THREADS KIT
 sdc_file     = $(firstword $(wildcard constraints/$(1)/flow.sdc) build/$(1)/provisional.sdc)
 sdc_inputs   = $(call sdc_file,$(1)) $(wildcard constraints/$(1)/*.sdc constraints/$(1)/*.tcl)
 rtl_files    = $$($(PYTHON) flow/lib/design_files.py $(1))
-level_files  = $(wildcard flow/$(1)/*.tcl)
+
+# Level files that each stage sources, so that a change reruns only the
+# stages that read it
+level_files  = $(wildcard $(foreach name,$(2),flow/$(1)/$(name).tcl))
 
 # Per-level extras: EXTRA_LIBS_<level>, EXTRA_LEFS_<level>, and prerequisites
 # added in flow/<level>/rules.mk.
@@ -76,22 +79,22 @@ build/%/stamps/synth: $(KIT)/setup.tcl FORCE
 	@$(PYTHON) flow/lib/stamp.py $@ EXTRA="$(EXTRA_LIBS_$*)" -- $(KIT)/synth.tcl flow/lib/synth.tcl flow/$*/config.tcl $(call rtl_files,$*) $(EXTRA_LIBS_$*)
 
 build/%/stamps/floorplan: build/%/1_synth.v FORCE
-	@$(PYTHON) flow/lib/stamp.py $@ -- $< $(KIT)/setup.tcl flow/lib/common.tcl flow/lib/floorplan.tcl flow/lib/scan_replace.tcl $(call level_files,$*) $(call sdc_inputs,$*)
+	@$(PYTHON) flow/lib/stamp.py $@ -- $< $(KIT)/setup.tcl flow/lib/common.tcl flow/lib/floorplan.tcl flow/lib/scan_replace.tcl $(call level_files,$*,config floorplan pins pdn) $(call sdc_inputs,$*)
 
 build/%/stamps/place: build/%/2_floorplan.odb FORCE
-	@$(PYTHON) flow/lib/stamp.py $@ -- $< flow/lib/common.tcl flow/lib/place.tcl flow/lib/scan_stitch.tcl $(call level_files,$*) $(call sdc_inputs,$*)
+	@$(PYTHON) flow/lib/stamp.py $@ -- $< flow/lib/common.tcl flow/lib/place.tcl flow/lib/scan_stitch.tcl flow/lib/fanout.tcl $(call level_files,$*,config pins) $(call sdc_inputs,$*)
 
 build/%/stamps/cts: build/%/3_place.odb FORCE
-	@$(PYTHON) flow/lib/stamp.py $@ -- $< flow/lib/common.tcl flow/lib/cts.tcl $(call level_files,$*) $(call sdc_inputs,$*)
+	@$(PYTHON) flow/lib/stamp.py $@ -- $< flow/lib/common.tcl flow/lib/cts.tcl $(call level_files,$*,config clock) $(call sdc_inputs,$*)
 
 build/%/stamps/route: build/%/4_cts.odb FORCE
-	@$(PYTHON) flow/lib/stamp.py $@ -- $< flow/lib/common.tcl flow/lib/route.tcl $(call level_files,$*) $(call sdc_inputs,$*)
+	@$(PYTHON) flow/lib/stamp.py $@ -- $< flow/lib/common.tcl flow/lib/route.tcl $(call level_files,$*,config) $(call sdc_inputs,$*)
 
 build/%/stamps/final: build/%/5_route.odb FORCE
-	@$(PYTHON) flow/lib/stamp.py $@ -- $< flow/lib/common.tcl flow/lib/final.tcl $(call level_files,$*)
+	@$(PYTHON) flow/lib/stamp.py $@ -- $< flow/lib/common.tcl flow/lib/final.tcl $(call level_files,$*,config)
 
 build/%/stamps/gds: build/%/6_final.odb FORCE
-	@$(PYTHON) flow/lib/stamp.py $@ -- build/$*/6_final.def flow/lib/layout.py $(KIT)/setup.tcl
+	@$(PYTHON) flow/lib/stamp.py $@ -- build/$*/6_final.def flow/lib/layout.py $(KIT)/setup.tcl $(EXTRA_LEFS_$*) $(EXTRA_GDS_$*)
 
 build/%/stamps/views: build/%/6_final.odb FORCE
 	@$(PYTHON) flow/lib/stamp.py $@ -- $< flow/lib/common.tcl flow/lib/views.tcl $(call sdc_inputs,$*)
@@ -122,9 +125,12 @@ build/%/5_route.odb: build/%/stamps/route
 build/%/6_final.odb: build/%/stamps/final
 	$(call openroad_stage,final,6_final)
 
+# Hardened blocks of a level come in by their LEF and GDS
+layout_blocks = -rd lefs="$(EXTRA_LEFS_$(1))" -rd gds="$(EXTRA_GDS_$(1))"
+
 build/%/6_final.gds: build/%/stamps/gds
 	@echo "[$*] gds"
-	@$(KLAYOUT) -zz -r flow/lib/layout.py -rd kit=$(KIT) -rd def=build/$*/6_final.def -rd out=$@ > build/$*/logs/6_gds.log 2>&1 \
+	@$(KLAYOUT) -zz -r flow/lib/layout.py -rd kit=$(KIT) $(call layout_blocks,$*) -rd def=build/$*/6_final.def -rd out=$@ > build/$*/logs/6_gds.log 2>&1 \
 	  || { tail -40 build/$*/logs/6_gds.log; exit 1; }
 
 build/%/views/done: build/%/stamps/views
@@ -140,10 +146,10 @@ build/%/views/done: build/%/stamps/views
 
 # Layout pictures of the placed and the routed level
 build/%/reports/place/layout.png: build/%/3_place.odb
-	@$(KLAYOUT) -zz -r flow/lib/layout.py -rd kit=$(KIT) -rd def=build/$*/3_place.def -rd out=$@ > build/$*/logs/picture_place.log 2>&1
+	@$(KLAYOUT) -zz -r flow/lib/layout.py -rd kit=$(KIT) $(call layout_blocks,$*) -rd def=build/$*/3_place.def -rd out=$@ > build/$*/logs/picture_place.log 2>&1
 
 build/%/reports/route/layout.png: build/%/5_route.odb
-	@$(KLAYOUT) -zz -r flow/lib/layout.py -rd kit=$(KIT) -rd def=build/$*/5_route.def -rd out=$@ > build/$*/logs/picture_route.log 2>&1
+	@$(KLAYOUT) -zz -r flow/lib/layout.py -rd kit=$(KIT) $(call layout_blocks,$*) -rd def=build/$*/5_route.def -rd out=$@ > build/$*/logs/picture_route.log 2>&1
 
 # ------------------------------------------------------------------------------
 # Reports
@@ -197,3 +203,9 @@ STAGE_ODB_final = 6_final.odb
 
 clean-kit:
 	rm -rf $(KIT)
+
+# ------------------------------------------------------------------------------
+# Checks, sign-off and hand-off
+# ------------------------------------------------------------------------------
+
+include flow/checks.mk flow/signoff.mk
