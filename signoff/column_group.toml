@@ -6,10 +6,14 @@
 include = "signoff/column_group.limits.toml"
 design  = "designs/column_group.json"
 
+# A run may judge a saved copy of the build: -D build=build/runs/NAME
+[vars]
+build = "build/column_group"
+
 [files]
-synth = "build/column_group/1_synth.v"
-odb   = "build/column_group/6_final.odb"
-gds   = "build/column_group/6_final.gds"
+synth = "$build/1_synth.v"
+odb   = "$build/6_final.odb"
+gds   = "$build/6_final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
@@ -121,3 +125,15 @@ reason = "the flow swaps in scan flops after the floorplan and stitches the chai
 # Fed at the met5 supply pins, where the top joins its straps.
 [power]
 mode = "func"
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+
+# The partition holds no reset synchronizer or clock mux, so nothing inside it
+# is bypassed in test mode. The port keeps the partition's test interface equal
+# to the top's, as the specification's partition ports list it.
+[[allow]]
+what   = "unread_input"
+names  = ["test_mode"]
+reason = "no logic in the partition is bypassed in test mode; the port is part of the partition's test interface"
