@@ -89,7 +89,10 @@ given in the following table.
      - A test-mode select after the register gives the partitions the
        ``rst_core_n`` pin in ``shift``.
      - Scan shift simulation through every chain, partition chains included,
-       alternating patterns. Not yet run.
+       alternating patterns: both partition chains of 346 flops pass, and the
+       sixteen partition chains through the top's synthesized netlist pass with
+       every partition's reset held high while shifting. The top's own chains
+       wait for its stitched netlist.
    * - DR-9
      - The bank's met4 ring with obstructed ends is reachable only by via4 from
        met5 above, and turned it runs parallel to the met5 straps, so a regular
@@ -97,16 +100,17 @@ given in the following table.
      - high
      - The partition grid goes to met5 with one strap of each net laid over the
        ring's north and south segments, and its supply pins are on met5.
-     - column_group grid, ir and lvs checks, and the supply check in CI. Not yet
-       run.
+     - column_group grid, ir and lvs checks, run cg-r1: all three pass (static
+       drop 0.04% fed at the met5 pins). The flow's supply check runs in CI.
    * - DR-10
      - Turned with ``dout1`` west, the bank has pins on all four sides, not two as
        first listed.
      - medium
      - The true sides are listed, with a routing halo on each, the read-issue
        register at the northeast corner and the write-back registers east.
-     - Floorplan check in CI (keep-outs, orientation), column_group placed and
-       routed runs. Not yet run.
+     - Floorplan check in CI (keep-outs, orientation, pin sides), which passes,
+       and run cg-r1, in which the bank's west and east met4 pins still leave 49
+       router markers (open).
    * - DR-11
      - At ss, 1.60 V, 100 C cells are about 2.1 times slower than at tt, so the
        bank read is about 1.0 ns after the falling edge, not 0.53 ns, and the half
@@ -114,8 +118,9 @@ given in the following table.
      - medium
      - The SRAM views are derated late by the ss/tt ratio and early by the ff/tt
        ratio. The read register moves one edge later if placed timing fails.
-     - column_group placed and routed timing of the bank read at the slow corner,
-       marked as estimates. Not yet run.
+     - Run cg-r1: the bank read has +3.67 ns placed and +3.35 ns routed and
+       extracted at the slow corner, an estimate on the typical-only view, so
+       the read register stays on the falling-edge half cycle.
    * - DR-12
      - Queues, 4-cycle comparison and comparators needed about 9,000 cells, not
        6,300.
@@ -128,7 +133,8 @@ given in the following table.
        an edge that no wire may cross.
      - medium
      - About 20 um of clearance to the notch edge.
-     - Floorplan check in CI, pixel_periphery routed run. Not yet run.
+     - Runs pp-r1 and pp-r2: the buffer stands 20.7 um from the notch. The top's
+       routed run is not made yet.
 
 2. Second review of the plan
 ============================
@@ -172,7 +178,9 @@ The cases and their decisions are given in the following table.
        edges, and the drop exceeded the share.
      - Fixed in the partition's grid. Its met5 straps are sized for the whole
        row's current and fed from both ends (block specification, section 17).
-     - column_group and pixel_periphery ir checks. Not yet run.
+     - column_group ir check, run cg-r1 (passes, fed at its own pins). The row's
+       straps give 31.5 um of met5 per net against about 24 um needed for 44 mA.
+       The pixel_periphery ir check is not run yet.
    * - R2-4
      - ``word_rate_pct`` counted only cycles in which the output buffer held
        words, so a formatter or arbiter that left the buffer empty could still
