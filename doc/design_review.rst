@@ -11,9 +11,11 @@ the fix now in the block specification, and the test or run that covers it.
 Bench tests are runs of the top-level testbench with ``+test=NAME``. The nine
 runs named below (``workload``, ``splitter``, ``merge``, ``latency``, ``edges``,
 ``stall3``, ``stall5``, ``timewalk`` and ``registers``) pass on the RTL in the
-sign-off bench check, and its mutation check catches 27 of 30 mutants, 18 of the
-20 in control logic. None of the flow runs has been made yet. The findings are
-given in the following table.
+sign-off bench check, and its mutation check catches 29 of 30 mutants at the top
+and 28 of 30 at the partition, and all 20 in control logic at both. Flow runs are
+named as in the run table (``cg-r1`` for the partition's first pass to GDS,
+``pp-r1`` and ``pp-r2`` for the top's placements). The findings are given in the
+following table.
 
 .. list-table::
    :header-rows: 1
