@@ -47,3 +47,80 @@ scan-shift-broken: build/column_group/3_place.odb
 	  cat build/scan_shift/broken.log; echo "scan-shift-broken: the check passed a broken chain"; exit 1; \
 	fi
 	@grep "^FAIL  chain 1 " build/scan_shift/broken.log
+
+# ------------------------------------------------------------------------------
+# Timing and floorplan targets
+# ------------------------------------------------------------------------------
+
+.PHONY: stage-margins stage-margins-broken utilization utilization-outline-46 \
+        flat-timing flat-timing-broken
+
+checks: stage-margins stage-margins-broken utilization utilization-outline-46 \
+        flat-timing flat-timing-broken
+
+CHECK_THREADS ?= 2
+STA           ?= sta
+flat_dir      := build/checks/flat_timing
+flat_corners  := ss_100C_1v60 ff_n40C_1v95
+flat_modes    := func shift
+
+# Stage margins
+stage-margins: build/column_group/6_final.odb
+	$(PYTHON) scripts/stage_margins.py column_group --threads $(CHECK_THREADS)
+
+# Margins under the measured differences must fail at every stage
+stage-margins-broken: build/column_group/6_final.odb
+	@mkdir -p build/checks/stage_margins
+	@if $(PYTHON) scripts/stage_margins.py column_group --threads $(CHECK_THREADS) \
+	    --margins tests/cases/margins_too_small.list > build/checks/stage_margins/broken.log 2>&1; then \
+	  cat build/checks/stage_margins/broken.log; echo "stage-margins-broken: the check passed margins that are too small"; exit 1; \
+	fi
+	@grep "^FAIL  grt " build/checks/stage_margins/broken.log
+
+# Utilization
+utilization: build/pixel_periphery/1_synth.v build/column_group/1_synth.v
+	$(PYTHON) scripts/utilization.py
+
+utilization-outline-46: build/pixel_periphery/1_synth.v build/column_group/1_synth.v
+	$(PYTHON) scripts/utilization.py --outline tests/cases/utilization_outline_46.json
+
+# Flat timing
+# Until the top has a final netlist, its newest database is written out with
+# placement-estimate parasitics.
+flat_top_database = $(firstword $(shell ls -t build/pixel_periphery/5_route.odb build/pixel_periphery/4_cts.odb \
+                      build/pixel_periphery/3_place.odb 2>/dev/null))
+flat_top_inputs   = $(if $(wildcard build/pixel_periphery/6_final.v),build/pixel_periphery/6_final.v,$(flat_dir)/source.txt)
+
+$(flat_dir)/source.txt: $(flat_top_database)
+	@mkdir -p $(@D)
+	@for corner in $(flat_corners); do \
+	  CORNER=$$corner ODB=$< OUT=$(@D) $(call stage_env,pixel_periphery) NUM_THREADS=$(CHECK_THREADS) \
+	    $(OPENROAD) -no_init -exit scripts/flat_timing_export.tcl > $(@D)/export_$$corner.log 2>&1 \
+	    || { tail -20 $(@D)/export_$$corner.log; exit 1; }; \
+	done
+
+# Two sessions at a time, one per mode
+flat-timing: build/column_group/6_final.odb $$(flat_top_inputs)
+	@mkdir -p $(flat_dir)
+	@for mode in $(flat_modes); do \
+	  for corner in $(flat_corners); do \
+	    CORNER=$$corner MODE=$$mode $(STA) -threads 1 -no_init -exit scripts/flat_timing.tcl \
+	      > $(flat_dir)/$${mode}_$$corner.log 2>&1; \
+	  done & \
+	done; wait
+	@status=0; \
+	for mode in $(flat_modes); do for corner in $(flat_corners); do \
+	  log=$(flat_dir)/$${mode}_$$corner.log; \
+	  if grep -q "^\(PASS\|FAIL\)  flat" $$log; then sed -n '/^flat \|^\(PASS\|FAIL\)  flat/,$$p' $$log; else tail -5 $$log; fi; \
+	  grep -q "^PASS  flat $$mode $$corner" $$log || status=1; \
+	done; done; exit $$status
+
+# A partition netlist under another module name leaves every u_group unlinked
+flat-timing-broken: build/column_group/6_final.odb $$(flat_top_inputs)
+	@mkdir -p $(flat_dir)
+	@sed 's/^module column_group /module column_group_renamed /' build/column_group/6_final.v > $(flat_dir)/column_group_unlinked.v
+	@if CORNER=ss_100C_1v60 MODE=func PARTITION_NETLIST=$(flat_dir)/column_group_unlinked.v \
+	    $(STA) -threads 1 -no_init -exit scripts/flat_timing.tcl > $(flat_dir)/broken.log 2>&1; then \
+	  tail -5 $(flat_dir)/broken.log; echo "flat-timing-broken: the check passed an unlinked partition"; exit 1; \
+	fi
+	@grep "^FAIL  flat func ss_100C_1v60: u_group0, .* not linked" $(flat_dir)/broken.log
