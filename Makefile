@@ -88,7 +88,7 @@ build/%/stamps/cts: build/%/3_place.odb FORCE
 	@$(PYTHON) flow/lib/stamp.py $@ -- $< flow/lib/common.tcl flow/lib/cts.tcl $(call level_files,$*,config clock) $(call sdc_inputs,$*)
 
 build/%/stamps/route: build/%/4_cts.odb FORCE
-	@$(PYTHON) flow/lib/stamp.py $@ -- $< flow/lib/common.tcl flow/lib/route.tcl $(call level_files,$*,config) $(call sdc_inputs,$*)
+	@$(PYTHON) flow/lib/stamp.py $@ -- $< flow/lib/common.tcl flow/lib/route.tcl $(call level_files,$*,config route) $(call sdc_inputs,$*)
 
 build/%/stamps/final: build/%/5_route.odb FORCE
 	@$(PYTHON) flow/lib/stamp.py $@ -- $< flow/lib/common.tcl flow/lib/final.tcl $(call level_files,$*,config)
@@ -181,6 +181,7 @@ build/%/reports/route/rc_correlation.txt: build/%/5_route.odb FORCE
 
 STAGE_ODB_place = 3_place.odb
 STAGE_ODB_cts   = 4_cts.odb
+STAGE_ODB_grt   = 5_route_global.odb
 STAGE_ODB_route = 5_route.odb
 STAGE_ODB_final = 6_final.odb
 

@@ -76,7 +76,8 @@ def read_package(path):
     functions = {"clog2": lambda value: max(0, int(value) - 1).bit_length()}
     for name, expression in re.findall(r"localparam\s+int\s+(\w+)\s*=\s*([^;]+);", text):
         try:
-            values[name] = int(eval(expression.replace("$clog2", "clog2"), {"__builtins__": {}}, functions | values))
+            expression = " ".join(expression.split()).replace("$clog2", "clog2")
+            values[name] = int(eval(expression, {"__builtins__": {}}, functions | values))
         except (NameError, SyntaxError, TypeError):
             continue
     return values

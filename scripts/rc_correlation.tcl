@@ -33,8 +33,7 @@ read_constraints $::env(SDC)
 read_spef $build/5_route_$corner.spef
 set extracted {}
 foreach end [find_timing_paths -path_delay max -group_path_count $paths -endpoint_path_count 1 -unique_paths_to_endpoint] {
-  set pin [get_full_name [[$end path] pin]]
-  dict set extracted $pin [sta::time_sta_ui [[$end path] arrival]]
+  dict set extracted [[$end path] pin] [sta::time_sta_ui [[$end path] arrival]]
 }
 
 # ------------------------------------------------------------------------------
@@ -56,15 +55,12 @@ puts $report [format "%-60s %10s %10s %8s" endpoint "rcx (ns)" "grt (ns)" "error
 set worst 0.0
 set sum 0.0
 dict for {pin arrival} $extracted {
-  set end [lindex [find_timing_paths -path_delay max -to [get_pins -quiet $pin]] 0]
-  if {$end eq ""} {
-    set end [lindex [find_timing_paths -path_delay max -to [get_ports $pin]] 0]
-  }
+  set end [lindex [find_timing_paths -path_delay max -to $pin] 0]
   set estimate [sta::time_sta_ui [[$end path] arrival]]
   set error [expr {100.0 * ($estimate - $arrival) / $arrival}]
   set worst [expr {max($worst, abs($error))}]
   set sum [expr {$sum + abs($error)}]
-  puts $report [format "%-60s %10.3f %10.3f %8.2f" $pin $arrival $estimate $error]
+  puts $report [format "%-60s %10.3f %10.3f %8.2f" [get_full_name $pin] $arrival $estimate $error]
 }
 set mean [expr {$sum / max(1, [dict size $extracted])}]
 set verdict [expr {$worst > $limit ? "FAIL" : "PASS"}]

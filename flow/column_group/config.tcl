@@ -47,6 +47,13 @@ set design(pin_layer_horizontal) met3
 set design(place_density)    0.55
 set design(max_wire_length)  400
 
+# Every switching pin of the bank has a buffer next to it. The read data
+# pins allow only 27.6 fF, which the wire to the read register alone can
+# exceed, and a long address wire missed the 0.5 ns slew limit once routed.
+set design(buffered_pins)    {u_bank.u_sram/dout1[*] u_bank.u_sram/addr0[*] u_bank.u_sram/addr1[*]
+                              u_bank.u_sram/din0[*] u_bank.u_sram/csb0 u_bank.u_sram/csb1}
+set design(pin_buffer)       sky130_fd_sc_hd__buf_2
+
 # ------------------------------------------------------------------------------
 # Routing
 # ------------------------------------------------------------------------------

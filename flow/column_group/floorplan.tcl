@@ -38,11 +38,54 @@ set unit [$block getDbUnitsPerMicron]
 lassign $design(bank_origin) bank_x bank_y
 $bank setOrient $orientation
 $bank setLocation [expr {round($bank_x * $unit)}] [expr {round($bank_y * $unit)}]
+
+# Met4 pins on the turned faces
+set box [$bank getBBox]
+set face_pins [dict create west {} east {}]
+foreach iterm [$bank getITerms] {
+  if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+    continue
+  }
+  foreach shape [$iterm getGeometries] {
+    lassign $shape layer rect
+    if {[$layer getName] ne "met4"} {
+      continue
+    }
+    set centre [expr {([$rect yMin] + [$rect yMax]) / 2}]
+    if {[$rect xMin] == [$box xMin]} {
+      dict lappend face_pins west $centre
+    } elseif {[$rect xMax] == [$box xMax]} {
+      dict lappend face_pins east $centre
+    }
+  }
+}
+
+# Turned, the bank's met4 pins lie across met4's direction, and no met4 track
+# puts a whole wire inside them (NS Metal). Each pin is instead reached by a
+# via3 at its centre, which must lie on a met3 track. The pins sit on the met3
+# pitch, so the bank is raised by less than one pitch to bring them all on.
+foreach track $kit(tracks) {
+  lassign $track layer x_offset x_pitch y_offset y_pitch
+  if {$layer eq "met3"} {
+    set met3_offset [expr {round($y_offset * $unit)}]
+    set met3_pitch  [expr {round($y_pitch * $unit)}]
+  }
+}
+set centres [concat [dict get $face_pins west] [dict get $face_pins east]]
+set rise [expr {($met3_offset - [lindex $centres 0]) % $met3_pitch}]
+foreach centre $centres {
+  if {($centre + $rise - $met3_offset) % $met3_pitch != 0} {
+    error "bank pin centre at [expr {$centre / double($unit)}] um is off the met3 pitch"
+  }
+}
+$bank setLocation [expr {round($bank_x * $unit)}] [expr {round($bank_y * $unit) + $rise}]
 $bank setPlacementStatus FIRM
-puts "history bank [$bank getName]: dout1 on master edge $read_edge, placed $orientation at $design(bank_origin)"
+set box [$bank getBBox]
+puts [format "history bank %s: dout1 on master edge %s, placed %s at %.3f %.3f, %d face pins on met3 tracks" \
+  [$bank getName] $read_edge $orientation [expr {[$box xMin] / double($unit)}] [expr {[$box yMin] / double($unit)}] \
+  [llength $centres]]
 
 # Cells stay out of a routing halo on every side of the bank
-set box  [$bank getBBox]
 lassign $design(macro_halo) halo_x halo_y
 create_blockage -region [list \
   [expr {[$box xMin] / double($unit) - $halo_x}] [expr {[$box yMin] / double($unit) - $halo_y}] \
@@ -60,6 +103,33 @@ foreach layer {met1 met2 met3 met4} {
   odb::dbObstruction_create $block [$tech findLayer $layer] \
     [expr {[$box xMin] + $pin_clearance}] [expr {[$box yMin] + $inset_y}] \
     [expr {[$box xMax] - $pin_clearance}] [expr {[$box yMax] - $inset_y}]
+}
+
+# A met4 wire that runs along a face and lands on a pin from the north or
+# south overlaps it by less than the minimum width. Met4 is fenced along both
+# faces, from the bank's obstruction to 0.9 um outside the edge, with a 1 um
+# corridor at each pin, so a pin is left only by its via3 or by a short met4
+# stub straight out of the face.
+set met4 [$tech findLayer met4]
+set fence_reach [expr {round(0.9 * $unit)}]
+set corridor    [expr {round(0.5 * $unit)}]
+foreach side {west east} {
+  if {$side eq "west"} {
+    set fence_left  [expr {[$box xMin] - $fence_reach}]
+    set fence_right [expr {[$box xMin] + $pin_clearance}]
+  } else {
+    set fence_left  [expr {[$box xMax] - $pin_clearance}]
+    set fence_right [expr {[$box xMax] + $fence_reach}]
+  }
+  set fence_bottom [expr {[$box yMin] + $ring_clearance}]
+  foreach centre [lsort -integer [dict get $face_pins $side]] {
+    set centre [expr {$centre + $rise}]
+    if {$centre - $corridor > $fence_bottom} {
+      odb::dbObstruction_create $block $met4 $fence_left $fence_bottom $fence_right [expr {$centre - $corridor}]
+    }
+    set fence_bottom [expr {$centre + $corridor}]
+  }
+  odb::dbObstruction_create $block $met4 $fence_left $fence_bottom $fence_right [expr {[$box yMax] - $ring_clearance}]
 }
 
 # ------------------------------------------------------------------------------

@@ -29,8 +29,10 @@ report_clock_skew > $build/reports/cts/skew.rpt
 
 repair_timing -setup -setup_margin $kit(margin,cts) -repair_tns 100
 
+# Hold is repaired to 0.08 ns. With 0.02 ns a routed database once missed
+# reset removal from rst_core_n by 74 ps at the slow corner.
 use_cells hold
-repair_timing -hold -hold_margin 0.02 -setup_margin 0.0
+repair_timing -hold -hold_margin 0.08 -setup_margin 0.0
 use_cells data
 
 # ------------------------------------------------------------------------------

@@ -4,8 +4,10 @@
 # ==============================================================================
 
 # Run as: klayout -zz -r flow/lib/layout.py -rd kit=KIT -rd def=DEF -rd out=FILE
+#   [-rd lefs="LEF ..."] [-rd gds="GDS ..."]
 # A .gds output streams the layout with the kit's cell and macro GDS, a .png
-# output draws the DEF over LEF abstracts.
+# output draws the DEF over LEF abstracts. The optional lists add a level's
+# hardened blocks.
 
 import re
 import sys
@@ -29,12 +31,20 @@ def load_options(kit, with_gds):
     config.map_file = str(Path(kit["klayout_tech"]) / "sky130A.map")
     config.read_lef_with_def = False
     macros = kit_macros(kit)
-    config.lef_files = [kit["tech_lef"], kit["cell_lef"]] + [kit[f"lef,{m}"] for m in macros]
+    config.lef_files = [kit["tech_lef"], kit["cell_lef"]] + [kit[f"lef,{m}"] for m in macros] + extra_files("lefs")
     if with_gds:
         # Cells and macros come from their GDS, not from the LEF abstracts
         config.macro_resolution_mode = 2
-        config.macro_layout_files = [kit["cell_gds"]] + [kit[f"gds,{m}"] for m in macros]
+        config.macro_layout_files = [kit["cell_gds"]] + [kit[f"gds,{m}"] for m in macros] + extra_files("gds")
     return options
+
+
+def extra_files(name):
+    files = globals().get(name, "").split()
+    missing = [path for path in files if not Path(path).is_file()]
+    if missing:
+        sys.exit(f"layout: missing {' '.join(missing)}")
+    return [str(Path(path).resolve()) for path in files]
 
 
 def kit_macros(kit):

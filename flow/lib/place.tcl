@@ -55,6 +55,28 @@ check_constraints
 
 estimate_parasitics -placement
 buffer_ports -buffer_cell sky130_fd_sc_hd__buf_2
+
+# Listed macro pins get a buffer of their own, placed on the pin and
+# legalized just outside the macro's halo. The macro's nets are then short
+# stubs that later repair leaves alone.
+if {[info exists design(buffered_pins)]} {
+  set unit [[ord::get_db_block] getDbUnitsPerMicron]
+  foreach pin [get_pins $design(buffered_pins)] {
+    set iterm [sta::sta_to_db_pin $pin]
+    lassign [$iterm getAvgXY] found x y
+    set location [list [expr {$x / double($unit)}] [expr {$y / double($unit)}]]
+    set name [regsub -all {[^A-Za-z0-9_]} [get_full_name $pin] _]_buffer
+    set net [get_full_name [get_nets -of_objects $pin]]
+    if {[$iterm isOutputSignal]} {
+      insert_buffer -buffer_cell $design(pin_buffer) -net $net \
+        -location $location -buffer_name $name -net_name $name
+    } else {
+      insert_buffer -buffer_cell $design(pin_buffer) -net $net -load_pins [get_full_name $pin] \
+        -location $location -buffer_name $name -net_name $name
+    }
+  }
+}
+
 repair_design -max_wire_length $design(max_wire_length)
 repair_timing -setup -setup_margin $kit(margin,place) -repair_tns 100
 

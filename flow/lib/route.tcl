@@ -17,25 +17,29 @@ file mkdir $dir
 set_routing_layers -signal $design(min_route_layer)-$design(max_route_layer) \
   -clock $design(min_clock_layer)-$design(max_route_layer)
 set_global_routing_layer_adjustment $design(min_route_layer)-$design(max_route_layer) $design(route_adjust)
+if {[file exists flow/$level/route.tcl]} {
+  source flow/$level/route.tcl
+}
 # Gcells at the bank's pins read as full, so global routing may end with a
 # few overflows there. The stage is judged by the detailed router's
 # violations instead.
 global_route -congestion_report_file $dir/congestion.rpt -allow_congestion
 
 estimate_parasitics -global_routing
-repair_design
+repair_design -cap_margin 20
 repair_timing -setup -setup_margin $kit(margin,grt) -repair_tns 100
 
 use_cells hold
-repair_timing -hold -hold_margin 0.02 -setup_margin 0.0
+repair_timing -hold -hold_margin 0.08 -setup_margin 0.0
 use_cells data
 
 detailed_placement
 check_placement -verbose
 
 # Incremental global routing refuses to start on a congested result, so the
-# repaired placement is routed again from scratch
-global_route -allow_congestion
+# repaired placement is routed again from scratch. The report file is named
+# again because a second call writes its markers to a stale file name.
+global_route -congestion_report_file $dir/congestion_repaired.rpt -allow_congestion
 
 estimate_parasitics -global_routing
 stage_reports grt
@@ -44,27 +48,65 @@ stage_reports grt
 # Antennas
 # ------------------------------------------------------------------------------
 
-repair_antennas sky130_fd_sc_hd__diode_2 -iterations 3 -allow_congestion
+# Guides are shorter than the routes that follow them, so repair aims 30%
+# below each ratio limit.
+repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30 -allow_congestion
 detailed_placement
 check_placement -verbose
 global_connect
+
+# Global-route parasitics of each corner, for the per-mode reports
+estimate_parasitics -global_routing -spef_file $build/5_route_global.spef
+write_db $build/5_route_global.odb
 
 # ------------------------------------------------------------------------------
 # Detailed route
 # ------------------------------------------------------------------------------
 
-write_db $build/5_route_global.odb
+# A turned SRAM's met4 pins are entered by a via3 from met3 at their centres,
+# so via-in-pin is allowed on those two layers.
+set route_options [list -output_drc $dir/drc.rpt -droute_end_iter 12 -verbose 1 \
+  -via_in_pin_bottom_layer met3 -via_in_pin_top_layer met4]
+detailed_route {*}$route_options
+write_db $build/5_route_detailed.odb
 
-# Turned, the bank's met4 pins lie across met4's routing direction, and
-# wires that end on them leave slivers (NS Metal). A via from met3 inside
-# the pin avoids them.
-detailed_route -output_drc $dir/drc.rpt -droute_end_iter 12 -verbose 1 \
-  -via_in_pin_bottom_layer met3 -via_in_pin_top_layer met4
+# ------------------------------------------------------------------------------
+# Post-route antennas
+# ------------------------------------------------------------------------------
+
+# Diodes are added to nets that still break a ratio and the router runs again.
+# The incremental global route inside repair_antennas marks guides at the
+# bank's pins as congested, and the router refuses such guides (DRT-0352), so
+# the guides are written again unmarked. The router's own count decides.
+set round 0
+while {[check_antennas] > 0 && $round < 3} {
+  incr round
+  repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30
+  foreach net [[ord::get_db_block] getNets] {
+    foreach guide [$net getGuides] {
+      if {![$guide isCongested]} {
+        continue
+      }
+      set box    [$guide getBox]
+      set layer  [$guide getLayer]
+      set via    [$guide getViaLayer]
+      set jumper [$guide isJumper]
+      set term   [$guide isConnectedToTerm]
+      odb::dbGuide_destroy $guide
+      set guide [odb::dbGuide_create $net $layer $via $box 0]
+      $guide setIsJumper $jumper
+      $guide setIsConnectedToTerm $term
+    }
+  }
+  detailed_route {*}$route_options
+}
 
 set violations [detailed_route_num_drvs]
-check_antennas -report_file $dir/antenna.rpt
+set antenna_nets [check_antennas -report_file $dir/antenna.rpt]
 set stream [open $dir/summary.txt w]
 puts $stream [format "%-24s %10d" "router violations" $violations]
+puts $stream [format "%-24s %10d" "antenna nets" $antenna_nets]
+puts $stream [format "%-24s %10d" "antenna repair rounds" $round]
 close $stream
 
 write_db $build/5_route.odb

@@ -36,6 +36,24 @@ if {[info exists design(scan_groups)]} {
   set groups [list [list $design(scan_clock) 0 [llength $inputs]]]
 }
 
+# A flop whose Q feeds nothing but the D pin of one other flop may be the
+# first stage of a synchronizer. Scan would hang a port or a second load on
+# that stage, so such flops are kept off chain ends.
+proc feeds_one_flop {inst scan_masters} {
+  set net [[$inst findITerm Q] getNet]
+  if {$net eq "NULL" || [llength [$net getBTerms]]} {
+    return 0
+  }
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "SCD"} {
+      lappend loads $iterm
+    }
+  }
+  return [expr {[llength $loads] == 1 && [[[lindex $loads 0] getMTerm] getName] eq "D"
+                && [[[[lindex $loads 0] getInst] getMaster] getName] in $scan_masters}]
+}
+
 foreach group $groups {
   lassign $group clock first chains
   set flops {}
@@ -74,6 +92,15 @@ foreach group $groups {
     set previous [[lindex $inputs $chain] getNet]
     set offset [expr {($chain - $first) * $length}]
     set members [lrange $ordered $offset [expr {$offset + $length - 1}]]
+    for {set last [expr {[llength $members] - 1}]} {$last >= 0} {incr last -1} {
+      if {![feeds_one_flop [lindex $members $last] $scan_masters]} {
+        break
+      }
+    }
+    if {$last < 0} {
+      error "scan chain $chain has no flop that can end it"
+    }
+    set members [concat [lreplace $members $last $last] [list [lindex $members $last]]]
     foreach inst $members {
       [$inst findITerm SCD] connect $previous
       set q [$inst findITerm Q]

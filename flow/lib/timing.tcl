@@ -30,7 +30,7 @@ read_constraints [expr {$mode eq "flow" ? $::env(SDC) : "constraints/$level/$mod
 set spef $build/[file rootname [file tail $::env(ODB)]]_$corner.spef
 if {[file exists $spef]} {
   read_spef $spef
-  set parasitics "extracted"
+  set parasitics [expr {[string match *_global_* [file tail $spef]] ? "global route" : "extracted"}]
 } else {
   estimate_parasitics -placement
   set parasitics "placement estimate"

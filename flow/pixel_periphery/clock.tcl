@@ -3,7 +3,6 @@
 # Clock trees of the pixel_periphery top
 # ==============================================================================
 
-set_wire_rc -clock -layers {met3 met4}
 set block [ord::get_db_block]
 
 proc location_of {iterm} {

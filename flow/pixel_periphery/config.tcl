@@ -18,8 +18,8 @@ set design(scan_chain_max)   600
 
 # Chains 0 to 15 pass through the partitions and need no stitching here
 set design(scan_groups) {
-  {clk_core 16 8}
-  {clk_reg  24 1}
+  {clk_core 16 14}
+  {clk_reg  30  1}
 }
 
 # ------------------------------------------------------------------------------

@@ -86,9 +86,41 @@ puts [format "output buffer %s at (%.2f, %.2f), %.2f um from the notch, %.2f um 
   [expr {$channel_bottom - $buffer_y - $buffer_height}]]
 
 lassign $design(buffer_halo) halo_x halo_y
-create_blockage -region [list \
+set halo [list \
   [expr {$buffer_x - $halo_x}] [expr {$buffer_y - $halo_y}] \
   [expr {$buffer_x + $buffer_width + $halo_x}] [expr {$buffer_y + $buffer_height + $halo_y}]]
+create_blockage -region $halo
+
+# The placement blockage does not outlive global placement, and tapcell cuts
+# rows by the common macro halo only. Rows are therefore cut back to whole
+# sites clear of the buffer's halo, so that taps, end caps and legalized
+# cells all stay out of it.
+lassign [lmap value $halo {to_dbu $value}] halo_x1 halo_y1 halo_x2 halo_y2
+set cut 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMax] <= $halo_y1 || [$box yMin] >= $halo_y2 || [$box xMax] <= $halo_x1 || [$box xMin] >= $halo_x2} {
+    continue
+  }
+  set site   [$row getSite]
+  set width  [$site getWidth]
+  set name   [$row getName]
+  set orient [$row getOrient]
+  lassign [list [$box xMin] [$box yMin] [$box xMax]] row_x1 row_y row_x2
+  odb::dbRow_destroy $row
+
+  set west_sites [expr {($halo_x1 - $row_x1) / $width}]
+  if {$west_sites > 0} {
+    odb::dbRow_create $block ${name}_west $site $row_x1 $row_y $orient HORIZONTAL $west_sites $width
+  }
+  set east_x [expr {$row_x1 + (($halo_x2 - $row_x1 + $width - 1) / $width) * $width}]
+  set east_sites [expr {($row_x2 - $east_x) / $width}]
+  if {$east_sites > 0} {
+    odb::dbRow_create $block ${name}_east $site $east_x $row_y $orient HORIZONTAL $east_sites $width
+  }
+  incr cut
+}
+puts "output buffer halo: $cut rows cut"
 
 # ------------------------------------------------------------------------------
 # Notch

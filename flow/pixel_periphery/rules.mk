@@ -5,8 +5,11 @@
 
 COLUMN_GROUP_VIEWS ?= build/column_group/views
 
+COLUMN_GROUP_GDS   ?= build/column_group/6_final.gds
+
 EXTRA_LEFS_pixel_periphery := $(COLUMN_GROUP_VIEWS)/column_group.lef
 EXTRA_LIBS_pixel_periphery := $(COLUMN_GROUP_VIEWS)/column_group_CORNER.lib
+EXTRA_GDS_pixel_periphery  := $(COLUMN_GROUP_GDS)
 
 # Synthesis keeps the partition as a black box from its RTL ports, so the top
 # can be synthesized before the partition is hardened. The views come in at
