@@ -15,8 +15,10 @@ cg-r1       column_group     d77d172  GDS           +0.229    0.000     +0.001  
 cg-r2       column_group     2be4755  GDS           +0.348    0.000     +0.077    n/a         0      n/a          column_group_r2.rst
 pp-r1       pixel_periphery  0ed0277  global route  +0.630    0.000     not run   30,803      n/a    n/a          pixel_periphery_r2.rst
 pp-r2       pixel_periphery  0ed0277  global route  +0.525    0.000     -0.451    273         n/a    n/a          pixel_periphery_r2.rst
+pp-r3       pixel_periphery  2be4755  global route  +0.657    0.000     +0.075    3           n/a    n/a          pixel_periphery_r3.rst
 ==========  ===============  =======  ============  ========  ========  ========  ==========  =====  ===========  ==========================
 
-Run cg-r2 was made from the flow of commit 2be4755 before that commit's clock
+Run pp-r3 stopped in detailed routing (50,733 markers after two iterations);
+its figures are those of global routing. Run cg-r2 was made from the flow of commit 2be4755 before that commit's clock
 and bank pin-buffer changes were added. The pictures are in ``pictures/``. ``signoff.csv`` holds the figures of the
 last whole sign-off run, written by ``signoff run --record``.

@@ -1,6 +1,6 @@
-==========================================================
+==============================================================
 Run record: pixel_periphery on the routed partition views (r3)
-==========================================================
+==============================================================
 
 1. Run
 ======
@@ -20,12 +20,12 @@ The stage times are given in the following table.
 ==================  ==========  ==========================================
 Stage               Time        Note
 ==================  ==========  ==========================================
-synthesis           56 s        netlist unchanged from the committed one
+synthesis           56 s        unchanged netlist
 floorplan           16 s
 placement           774 s       scan stitching, repair, legalization
 clock tree          122 s       with setup and hold repair
-global route        about 6 min with repair, antenna diodes and rerouting
-detailed route      DETAILED
+global route        6 min       with repair, antenna diodes and rerouting
+detailed route      stopped     after two of twelve iterations (23 min)
 ==================  ==========  ==========================================
 
 2. Causes and fixes
@@ -71,16 +71,33 @@ With the routed views, every wire to groups 6 and 7 and to the link pins
 passes the channel at the notch's northwest corner: 263 nets cross
 x = 3,052.56 um in the 81.6 um between the notch and the partitions. At the
 common adjustment of 0.15 the horizontal layers give about 21 tracks per
-6.9 um gcell there, about 250 across the channel, and global routing ended with
-an overflow of 1,102, most of it on wires pushed into the notch and under
-partition 6 (``runs/pictures/pixel_periphery_overflow_before_r3.png``). With
-met1 and met3 at their full capacity (``flow/pixel_periphery/route.tcl``) the
+6.9 um gcell there, about 250 across the channel. The route stage's global
+route reported 946 congested gcells, most of them on wires pushed into the
+notch and under partition 6, and a trial global route of the same database
+gave a total overflow of 1,102
+(``runs/pictures/pixel_periphery_overflow_before_r3.png``). With met1 and met3
+at their full capacity (``flow/pixel_periphery/route.tcl``) the route stage's
 overflow fell to 3 gcells of one track each, which are vertical and lie in
-queue 2 and 3 where their clock-gate nets meet.
+queues 2 and 3 where their clock-gate nets meet.
 
 A second ``global_route`` in one session wrote its congestion markers to a
 stale file name and stopped (ODB-0269). The second call now names its own
 report.
+
+2.5 Detailed routing
+--------------------
+
+The detailed router did not converge. It left 78,960 violations after its
+first pass and 50,733 after the second, 38,188 of them met1 shorts, at about
+12 minutes a pass, and it was stopped there, so no routed database was
+written. The last good database is ``5_route_global.odb`` with its
+global-route parasitics. Full met1 capacity is what closes the corner: in
+trial global routes with met3 at 0, met1 at 0.07 still left an overflow of 48
+and met1 at 0.15 one of 114. The same setting lets global routing pack met1
+over the whole logic area, which is the likely source of the shorts. A region adjustment confined
+to the corner would be the natural setting, but OpenROAD's
+``set_global_routing_region_adjustment`` gave wrapped, negative capacities here
+and was not used.
 
 3. Results
 ==========
@@ -111,7 +128,7 @@ ahead of its launch clock. The worst hold at ff is on the column inputs of
 group 0 (``col0_data[19]`` to ``u_group0``). The worst shift path is the
 bounded reset path from ``rst_reg_n`` to ``axi_arready`` (+4.045 ns). In the
 flow's merged mode, which leaves ``scan_en`` free at the func period,
-``scan_en`` into partitions 3 to 7 misses by up to 0.85 ns, against the
+``scan_en`` into partitions 2 to 7 misses by up to 0.85 ns, against the
 partition's own 4.7 ns setup on that pin. Neither sign-off mode has that path.
 
 3.2 Layout
@@ -119,19 +136,19 @@ partition's own 4.7 ns setup on that pin. Neither sign-off mode has that path.
 
 The layout figures are given in the following table.
 
-==================================  =================================
-Figure                              Value
-==================================  =================================
-flat utilization, placed            55.2% of the notched core (4.90 mm2)
-flat utilization, after the tree    56.2%
-instances after the tree            79,183
-hold buffers at the tree            1,192
-global-route overflow, before       1,102 (met1 518, met2 397, met3 186)
-global-route overflow, after        3
-global-route wire length            4.71 m before, 4.52 m after
-antenna diodes at global route      2,256
-router violations                   DRC
-==================================  =================================
+=====================================  ========================================
+Figure                                 Value
+=====================================  ========================================
+flat utilization, placed               55.2% of the notched core (4.90 mm2)
+flat utilization, after the tree       56.2%
+instances after the tree               79,183
+hold buffers at the tree               1,192
+trial global-route overflow, before    1,102 (met1 518, met2 397, met3 186)
+global-route overflow, after           3 (route stage)
+trial global-route wire length         4.71 m before, 4.52 m after
+antenna diodes at global route         2,256
+router violations                      78,960 after iteration 0, 50,733 after 1
+=====================================  ========================================
 
 The flat utilization counts the cells and macros of both levels over the
 notched core, with the partition's placed content, and is over the 50% that
@@ -143,4 +160,16 @@ congestion map at global route is
 4. Not checked
 ==============
 
-OPEN
+Detailed routing did not finish, so fill, the final database, the GDS, the
+routed layout picture, extraction and the routed timing were not reached.
+Antenna repair ran only at global route (2,256 diodes). The top's grid and IR
+drop and the final views were not run. The timing in section 3.1 is from
+estimates and leaves out paths inside the partitions. The flat utilization is
+over the floorplan check's limit. The flow's merged mode still reports the
+``scan_en`` paths into the partitions, which repair cannot close.
+
+The corner needs more horizontal room than met1 to met4 give in 81.6 um,
+unless part of the group 6 and 7 traffic leaves by another way. The options
+are a taller channel, or a routing-only zone at the corner (rows cut, so that
+met1 carries no rails and no cell pins there) with the common adjustment
+elsewhere. Either one changes the floorplan and needs a new placement.
