@@ -13,6 +13,7 @@ Run         Level            Commit   Stage         WNS (ns)  TNS (ns)  Hold    
 synth-r1    both             64a406c  synthesis     n/a       n/a       n/a       n/a         n/a    see record   synthesis_r1.rst
 cg-r1       column_group     d77d172  GDS           +0.229    0.000     +0.001    17          97     42,774       column_group_r1.rst
 cg-r2       column_group     2be4755  GDS           +0.348    0.000     +0.077    n/a         0      n/a          column_group_r2.rst
+cg-r3       column_group     2be4755  GDS           +0.449    0.000     +0.063    n/a         0      42,618       column_group_r3.rst
 pp-r1       pixel_periphery  0ed0277  global route  +0.630    0.000     not run   30,803      n/a    n/a          pixel_periphery_r2.rst
 pp-r2       pixel_periphery  0ed0277  global route  +0.525    0.000     -0.451    273         n/a    n/a          pixel_periphery_r2.rst
 pp-r3       pixel_periphery  2be4755  global route  +0.657    0.000     +0.075    3           n/a    n/a          pixel_periphery_r3.rst

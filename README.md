@@ -18,33 +18,35 @@ slave and register bridge. The specification is `doc/plan.rst`, the ports and
 registers are in `doc/interface.rst`, the review table is
 `doc/design_review.rst` and the integration notes are `doc/integration.rst`.
 
-![Placed top level, run pp-r2: eight partitions in the north band, the channel, the south part with the output buffer, and the notch](runs/pictures/pixel_periphery_placed_r2.png)
+![Placed top level, run pp-r3: eight partitions in the north band, the channel, the south part with the output buffer, and the notch at the southeast corner](runs/pictures/pixel_periphery_placed_r3.png)
 
 ## Status
 
-Not signed off. The partition has been taken to GDS and judged by a whole
-sign-off run; the top has been placed and global-routed with interim partition
-views. Figures below come from the runs named, at the commits in the run table
-(`runs/README.rst`).
+Not signed off. The partition has been taken to GDS three times and judged by
+whole sign-off runs; the last (cg-r3) passes 24 checks and fails four. The top
+has been placed, clock-tree built and globally routed on the partition's routed
+views (pp-r3), and its detailed routing does not converge yet. The figures below
+come from the runs named, at the commits given in the run table
+(`runs/README.rst`); the latest figures are those of commit 2be4755.
 
 The targets of the specification against the measured results are given below.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 80 MHz (12.5 ns) | partition routed, extracted: setup +0.229 ns at ss, hold +0.001 ns at ff; top after CTS: +0.525 ns at ss | cg-r1, pp-r2 |
-| Register clock | 40 MHz, synchronous | timed with clk_core, no false path | pp-r2 |
-| Slow corner, hold corner | ss 1.60 V 100 C, hold also at ff | all three corners and both modes timed | cg-r1 |
-| Setup and hold uncertainty | 3%, 50 ps | in the SDC of both levels | sign-off sdc check, cg-r1 |
-| Port budgets | columns 4.4 ns in, AXI 12.5 ns, hit link 5.0 ns out | in the SDC; partition port skew 0.16 ns | cg-r1 |
-| Throughput | one record per group per cycle in, one word per cycle out | record_rate_pct 100.0, word_rate_pct 100.0 | bench, test=workload |
-| Latency to the merge | at most 8 cycles, equal in every group | 7 cycles by construction; 24 cycles record to link in all eight groups | bench, test=latency |
+| Core clock | 80 MHz (12.5 ns) | partition routed and extracted: setup +0.449 ns at ss, hold +0.063 ns; top at global route: setup +0.657 ns at ss, hold +0.075 ns at ff | cg-r3, pp-r3 |
+| Register clock | 40 MHz, synchronous | timed with clk_core, no false path between them | pp-r3 |
+| Corners | ss 1.60 V 100 C, hold also at ff | all three corners, both modes | cg-r3 |
+| Uncertainty | setup 3%, hold 50 ps | in the SDC of both levels; sign-off's sdc check passes | cg-r3 |
+| Port budgets | columns 4.4 ns in, AXI 12.5 ns, hit link 5.0 ns out | in the SDC; early checks pass at both levels | CI |
+| Throughput | one record per group per cycle, one word per cycle out | record_rate_pct 100.0, word_rate_pct 100.0 | bench, test=workload |
+| Latency to the merge | at most 8 cycles, equal in every group | 7 cycles; 24 cycles record to link in all eight groups | bench, test=latency |
 | Cells | about 37,000 (estimate) | about 50,300 synthesized (top 30,771, partition 2,441 x 8) | synth-r1 |
 | Time-walk depth | 32 planned, 16 to 64 | 16 | synth-r1 |
-| Starting utilization | 46% over the notched core | 59.0% placed (estimate, interim views) | pp-r2 |
-| Static IR drop | 3% per rail, 1.5% per level | partition 0.04% (fed at its met5 pins); top not run | cg-r1 |
-| RC correlation | within 5% on the 200 worst paths | partition: worst 1.73% at ss, 4.13% at ff (arrival times) | cg-r1 |
-| Stage setup margins | none overstates the routed slack | placeholders, not derived yet | |
-| DRC, LVS | clean | partition: LVS passes, DRC 97 markers (met4 at the bank pins) | cg-r1 |
+| Starting utilization | 46% over the notched core | 48.9% at synthesis, 55.2% placed; 46% needs a 4,235.68 x 1,414.40 um die | utilization check, pp-r3 |
+| Static IR drop | 3% per rail, 1.5% per level | partition passes (fed at its met5 pins); top not run | cg-r3 |
+| RC correlation | within 5% on the 200 worst paths | worst 6.37% at ss, 6.99% at ff (mean 1.31%, 1.08%) | cg-r3 |
+| Stage setup margins | none overstates the routed slack | needs 2.45, 1.86, 0.49, 0.15 ns against 1.50, 0.60, 0.30, 0.15 listed | cg-r3 |
+| DRC, LVS | clean | partition: DRC clean, LVS one short; top not routed | cg-r3 |
 
 ## Closed and open
 
@@ -52,17 +54,24 @@ Closed: the specification and review table; the RTL of both levels at full
 size; the reference model and the testbench (nine runs, all passing); coverage
 (99.3% of lines, 98.4% of branches) and mutants (column_group 28 of 30 and 20 of
 20, pixel_periphery 29 of 30 and 20 of 20); constraints by mode for both levels;
-the flow through GDS for the partition, with timing met at every corner and mode.
+the flow through GDS for the partition, with timing met at every corner and mode,
+DRC clean, no antenna violation and clock slew within limits (cg-r3); the scan
+shift simulation through all 31 chains, with the partitions' reset held in shift;
+the four-state reset simulation on the synthesized netlist.
 
-Open, each listed in `signoff/pending` or below:
+Open, each listed in `signoff/pending` with its figure:
 
-- The partition's routing at the bank's met4 pins (49 router markers, 97 DRC
-  markers), 20 antenna nets, the SDC's 0.5 ns slew limit on 146 pins, one SRAM
-  output over its capacitance limit, and clock-pin slew of 305 ps at the typical
-  corner against 150 ps (run cg-r1).
-- The top's detailed routing, GDS, views and sign-off run.
-- Utilization: the block's cells exceed the estimate, so the outline that gives
-  46% is larger than the planned one (to be reported at RTL freeze).
+- Partition (cg-r3): one met1 short of a time-walk row's gated clock to the
+  rail, seen by routing and LVS, and 122 pins over the SDC's 0.5 ns slew at ss.
+- Top (pp-r3): detailed routing does not converge, because 263 nets cross the
+  81.6 um channel at the notch's northwest corner, which holds about 250. A
+  taller channel or the larger outline below is the next floorplan.
+- Utilization: the cells exceed the estimate, so 46% needs a die of
+  4,235.68 x 1,414.40 um (5,242,078 um2) with a 1,058.92 x 707.20 um notch,
+  to be fixed at RTL freeze.
+- RC correlation and stage margins are measured but not yet fitted.
+- Flat timing of the top's clock-tree database with the routed partition misses
+  hold by 27 ps at ff on column inputs into the partitions.
 - Joining of hits whose pulses close in different windows (second review,
   case 5): a merge span of 8 cycles would do it but needs 47,704 top cells
   against the size bar of 33,300.
