@@ -82,22 +82,25 @@ build/%/stamps/floorplan: build/%/1_synth.v FORCE
 	@$(PYTHON) flow/lib/stamp.py $@ -- $< $(KIT)/setup.tcl flow/lib/common.tcl flow/lib/floorplan.tcl flow/lib/scan_replace.tcl $(call level_files,$*,config floorplan pins pdn) $(call sdc_inputs,$*)
 
 build/%/stamps/place: build/%/2_floorplan.odb FORCE
-	@$(PYTHON) flow/lib/stamp.py $@ -- $< flow/lib/common.tcl flow/lib/place.tcl flow/lib/scan_stitch.tcl flow/lib/fanout.tcl $(call level_files,$*,config pins) $(call sdc_inputs,$*)
+	@$(PYTHON) flow/lib/stamp.py $@ -- $< $(KIT)/setup.tcl flow/lib/common.tcl flow/lib/place.tcl flow/lib/scan_stitch.tcl flow/lib/fanout.tcl $(call level_files,$*,config pins) $(call sdc_inputs,$*)
 
 build/%/stamps/cts: build/%/3_place.odb FORCE
-	@$(PYTHON) flow/lib/stamp.py $@ -- $< flow/lib/common.tcl flow/lib/cts.tcl $(call level_files,$*,config clock) $(call sdc_inputs,$*)
+	@$(PYTHON) flow/lib/stamp.py $@ -- $< $(KIT)/setup.tcl flow/lib/common.tcl flow/lib/cts.tcl $(call level_files,$*,config clock) $(call sdc_inputs,$*)
 
 build/%/stamps/route: build/%/4_cts.odb FORCE
-	@$(PYTHON) flow/lib/stamp.py $@ -- $< flow/lib/common.tcl flow/lib/route.tcl $(call level_files,$*,config route) $(call sdc_inputs,$*)
+	@$(PYTHON) flow/lib/stamp.py $@ -- $< $(KIT)/setup.tcl flow/lib/common.tcl flow/lib/route.tcl $(call level_files,$*,config route) $(call sdc_inputs,$*)
 
-build/%/stamps/final: build/%/5_route.odb FORCE
-	@$(PYTHON) flow/lib/stamp.py $@ -- $< flow/lib/common.tcl flow/lib/final.tcl $(call level_files,$*,config)
+build/%/stamps/repair: build/%/5_route.odb FORCE
+	@$(PYTHON) flow/lib/stamp.py $@ -- $< $(KIT)/setup.tcl flow/lib/common.tcl flow/lib/repair.tcl $(call level_files,$*,config route eco) $(call sdc_inputs,$*)
+
+build/%/stamps/final: build/%/5_repair.odb FORCE
+	@$(PYTHON) flow/lib/stamp.py $@ -- $< $(KIT)/setup.tcl flow/lib/common.tcl flow/lib/final.tcl $(call level_files,$*,config)
 
 build/%/stamps/gds: build/%/6_final.odb FORCE
 	@$(PYTHON) flow/lib/stamp.py $@ -- build/$*/6_final.def flow/lib/layout.py $(KIT)/setup.tcl $(EXTRA_LEFS_$*) $(EXTRA_GDS_$*)
 
 build/%/stamps/views: build/%/6_final.odb FORCE
-	@$(PYTHON) flow/lib/stamp.py $@ -- $< flow/lib/common.tcl flow/lib/views.tcl $(call sdc_inputs,$*)
+	@$(PYTHON) flow/lib/stamp.py $@ -- $< $(KIT)/setup.tcl flow/lib/common.tcl flow/lib/views.tcl $(call sdc_inputs,$*)
 
 # ------------------------------------------------------------------------------
 # Stages
@@ -121,6 +124,9 @@ build/%/4_cts.odb: build/%/stamps/cts
 
 build/%/5_route.odb: build/%/stamps/route
 	$(call openroad_stage,route,5_route)
+
+build/%/5_repair.odb: build/%/stamps/repair
+	$(call openroad_stage,repair,5_repair)
 
 build/%/6_final.odb: build/%/stamps/final
 	$(call openroad_stage,final,6_final)
@@ -183,6 +189,7 @@ STAGE_ODB_place = 3_place.odb
 STAGE_ODB_cts   = 4_cts.odb
 STAGE_ODB_grt   = 5_route_global.odb
 STAGE_ODB_route = 5_route.odb
+STAGE_ODB_repair = 5_repair.odb
 STAGE_ODB_final = 6_final.odb
 
 # ------------------------------------------------------------------------------
@@ -194,6 +201,7 @@ STAGE_ODB_final = 6_final.odb
 %-place:     build/%/3_place.odb ;
 %-cts:       build/%/4_cts.odb ;
 %-route:     build/%/5_route.odb ;
+%-repair:    build/%/5_repair.odb ;
 %-final:     build/%/6_final.odb ;
 %-gds:       build/%/6_final.gds ;
 %-views:     build/%/views/done ;

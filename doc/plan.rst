@@ -600,13 +600,16 @@ about 600 needs 14 core chains, and the count is fixed at RTL freeze.
 16.1 Outline
 ------------
 
-The outline follows from the cell estimate (section 18), the nine SRAMs and the
-starting utilization of 46%, taken as standard-cell and macro area over the
-notched core. Cells after scan take about 0.41 mm\ :sup:`2` and the SRAMs
-1.81 mm\ :sup:`2`, which needs about 4.83 mm\ :sup:`2`. A 3:1 rectangle of height
-*H* with a notch of a quarter of its width and half its height has an area of
-0.875 x 3\ *H*\ :sup:`2`, which gives *H* of about 1,360 um. The floorplan items are
-given in the following table, with the origin at the southwest corner.
+The outline follows from the synthesized netlists of both levels, the nine SRAMs
+and the starting utilization of 46%, taken as standard-cell and SRAM area over
+the notched core. The partition pitch fixes the width at 8 x 508.76 um, so the
+height is the free term. At synthesis the top's cells take 370,433 um\ :sup:`2`,
+the eight partitions' cells 213,315 um\ :sup:`2` and the SRAMs
+1,810,239 um\ :sup:`2`, 2,393,986 um\ :sup:`2` in all. With a notch of a quarter
+of the width by half the height, the core that holds this at 46% is 1,469 um high,
+taken as 1,468.80 um (540 rows), which gives 46.01%. The outline is about 2.8:1.
+The floorplan items are given in the following table, with the origin at the
+southwest corner.
 
 .. list-table::
    :header-rows: 1
@@ -615,29 +618,33 @@ given in the following table, with the origin at the southwest corner.
    * - Item
      - Size (um)
      - Place
-   * - core outline
-     - 4,070 x 1,360
-     - 5.54 mm\ :sup:`2`, 4.84 mm\ :sup:`2` after the notch
+   * - die outline
+     - 4,070.08 x 1,468.80
+     - 5,230,867 um\ :sup:`2` after the notch (``die_area_um2``)
    * - notch
-     - 1,017.5 x 680
-     - southeast corner, x from 3,052.5, no rows, wires or grid
+     - 1,017.52 x 734.40
+     - southeast corner, x from 3,052.56, no rows, wires or grid
    * - partitions
      - 8 of 505 x 600
-     - north band, y from 760, pitch 508.75, group 0 west, under their column
+     - north band, y from 851.36, pitch 508.76, group 0 west, under their column
        pins
    * - top channel
-     - 4,070 x 80
-     - y from 680 to 760, merge, queues and arbiter
+     - 4,070.08 x 116.96
+     - y from 734.40 to 851.36, merge, queues and arbiter
    * - output buffer
      - 683.1 x 416.5, not turned
-     - south part, east edge 20 um west of the notch, north edge at the channel
+     - south part, east edge 20 um west of the notch, 21.76 um above the south
+       edge
    * - register slave and bridge
      - 
      - south part, west end, by the AXI pins
 
-The south part west of the notch has room to spare, because the partitions over
-the notch can be no taller than half the height (600 + 80 = 680 um). The output
-buffer has met3 pins on both short sides (``addr1[6:2]`` and ``csb1`` east,
+The first outline was 1,379.04 um high with a notch of 680 um, which left an
+81.6 um channel above the notch (48.9% utilization). Every wire to groups 6 and 7
+and to the hit pins crosses that channel at the notch's northwest corner, 263
+nets in run pp-r3, and global routing there was short of tracks. The outline
+above gives the channel 116.96 um at the target utilization. The output buffer
+has met3 pins on both short sides (``addr1[6:2]`` and ``csb1`` east,
 ``addr0[8:2]``, ``csb0``, ``web0`` and ``clk0`` west). The 20 um gap to the notch
 keeps its east pins reachable, because no wire may enter the notch.
 
@@ -680,7 +687,7 @@ columns                         north, group 0 west, each group over its
 AXI4-Lite                       west, south half, by the register slave
 clocks and resets               west, at the height of the channel
 scan and mode pins              west, north half
-hit link                        south-facing edge of the notch (y = 680),
+hit link                        south-facing edge of the notch (y = 734.40),
                                 above the serializer
 ==============================  ===============================================
 

@@ -52,10 +52,10 @@ scan-shift-broken: build/column_group/3_place.odb
 # Timing and floorplan targets
 # ------------------------------------------------------------------------------
 
-.PHONY: stage-margins stage-margins-broken utilization utilization-outline-46 \
+.PHONY: stage-margins stage-margins-broken utilization utilization-broken \
         flat-timing flat-timing-broken
 
-checks: stage-margins stage-margins-broken utilization utilization-outline-46 \
+checks: stage-margins stage-margins-broken utilization utilization-broken \
         flat-timing flat-timing-broken
 
 CHECK_THREADS ?= 2
@@ -81,8 +81,14 @@ stage-margins-broken: build/column_group/6_final.odb
 utilization: build/pixel_periphery/1_synth.v build/column_group/1_synth.v
 	$(PYTHON) scripts/utilization.py
 
-utilization-outline-46: build/pixel_periphery/1_synth.v build/column_group/1_synth.v
-	$(PYTHON) scripts/utilization.py --outline tests/cases/utilization_outline_46.json
+# The first outline, 1,379.04 um high, must fail
+utilization-broken: build/pixel_periphery/1_synth.v build/column_group/1_synth.v
+	@mkdir -p build/checks
+	@if $(PYTHON) scripts/utilization.py --outline tests/cases/utilization_outline_small.json \
+	    > build/checks/utilization_broken.log 2>&1; then \
+	  cat build/checks/utilization_broken.log; echo "utilization-broken: the check passed a core that is too small"; exit 1; \
+	fi
+	@grep "^FAIL  utilization 48" build/checks/utilization_broken.log
 
 # Flat timing
 # Until the top has a final netlist, its newest database is written out with

@@ -16,7 +16,6 @@ from pathlib import Path
 
 TARGET_PCT    = 46.0
 TOLERANCE_PCT = 0.5
-ASPECT        = 3.0
 NOTCH_WIDTH   = 1 / 4
 NOTCH_HEIGHT  = 1 / 2
 SITE_UM       = 0.46
@@ -168,15 +167,13 @@ def die_area(outline):
     return outline["width"] * outline["height"] - (notch_x2 - notch_x1) * notch_y2
 
 
-def outline_for(content, margin_x, margin_y):
-    """The 3:1 outline whose notched core holds content at the target."""
-    # With W = 3H and a W/4 by H/2 notch, the usable core is
-    # (3 - 3/8) H^2 - (6 my + 2 mx) H + 4 mx my.
-    a = ASPECT * (1 - NOTCH_WIDTH * NOTCH_HEIGHT)
-    b = -(2 * ASPECT * margin_y + 2 * margin_x)
-    c = 4 * margin_x * margin_y - content / (TARGET_PCT / 100)
-    height = (-b + math.sqrt(b * b - 4 * a * c)) / (2 * a)
-    return height * ASPECT, height
+def outline_for(content, width, margin_x, margin_y):
+    """Height at which the notched core of the given width holds content at the target."""
+    # With a W/4 by H/2 notch, the usable core is
+    # (W - 2 mx) (H - 2 my) - (W / 4) (H / 2), which is linear in H.
+    slope = (width - 2 * margin_x) - width * NOTCH_WIDTH * NOTCH_HEIGHT
+    height = (content / (TARGET_PCT / 100) + 2 * margin_y * (width - 2 * margin_x)) / slope
+    return width, height
 
 
 def on_grid(width, height, margin):
@@ -279,15 +276,17 @@ def main():
         print(f"utilization after placement   not measured ({placed_note})")
 
     margin_x, margin_y = outline["core_margin"]
-    width, height = outline_for(synthesized, margin_x, margin_y)
+    width, height = outline_for(synthesized, outline["width"], margin_x, margin_y)
     exact = {"width": width, "height": height, "notch": [width * (1 - NOTCH_WIDTH), 0, width, height * NOTCH_HEIGHT],
              "core_margin": outline["core_margin"]}
     grid = on_grid(width, height, outline["core_margin"])
-    print(f"\noutline for {TARGET_PCT:g} % at synthesis (3:1, notch a quarter of the width by half the height)")
-    print(f"{'':<16}{'width':>10}{'height':>10}{'notch':>20}{'die_area_um2':>16}{'utilization':>13}")
+    print(f"\noutline for {TARGET_PCT:g} % at synthesis (the partition pitch sets the width, "
+          f"notch a quarter of the width by half the height)")
+    print(f"{'':<16}{'width':>10}{'height':>10}{'aspect':>8}{'notch':>20}{'die_area_um2':>16}{'utilization':>13}")
     for label, candidate in (("exact", exact), ("sites and rows", grid)):
         notch = f"{candidate['notch'][2] - candidate['notch'][0]:.2f} x {candidate['notch'][3]:.2f}"
-        print(f"{label:<16}{candidate['width']:10.2f}{candidate['height']:10.2f}{notch:>20}"
+        print(f"{label:<16}{candidate['width']:10.2f}{candidate['height']:10.2f}"
+              f"{candidate['width'] / candidate['height']:8.2f}{notch:>20}"
               f"{die_area(candidate):16,.0f}{100 * synthesized / usable_core(candidate):12.2f}%")
     print(f"die_area_um2 {die_area(grid):.0f}")
 

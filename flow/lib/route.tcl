@@ -14,6 +14,29 @@ file mkdir $dir
 # Global route
 # ------------------------------------------------------------------------------
 
+# Clock-gate subtrees are routed at default spacing. With the tree's double
+# spacing, met1 access to the gate outputs beside the rails ended in four
+# shorts to vccd1 that the router could not clear (run cg-r3).
+set gated {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match *lclkp_* [[$inst getMaster] getName]]} {
+    lappend gated [[$inst findITerm GCLK] getNet]
+  }
+}
+while {[llength $gated] > 0} {
+  set gated [lassign $gated net]
+  if {$net eq "NULL"} {
+    continue
+  }
+  $net setNonDefaultRule NULL
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match *clkbuf_* [[$inst getMaster] getName]]} {
+      lappend gated [[$inst findITerm X] getNet]
+    }
+  }
+}
+
 set_routing_layers -signal $design(min_route_layer)-$design(max_route_layer) \
   -clock $design(min_clock_layer)-$design(max_route_layer)
 set_global_routing_layer_adjustment $design(min_route_layer)-$design(max_route_layer) $design(route_adjust)

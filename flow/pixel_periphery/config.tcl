@@ -38,11 +38,11 @@ set design(black_boxes)      {column_group}
 set design(group_master)     column_group
 set design(group_count)      8
 set design(group_pitch)      508.76
-set design(group_origin)     {1.84 761.60}
-set design(channel)          {680.00 761.60}
-set design(notch)            {3052.56 0.00 4070.08 680.00}
+set design(group_origin)     {1.84 851.36}
+set design(channel)          {734.40 851.36}
+set design(notch)            {3052.56 0.00 4070.08 734.40}
 set design(width)            4070.08
-set design(height)           1379.04
+set design(height)           1468.80
 
 # Notched outline, counter-clockwise from the southwest corner. The core is
 # the outline less one row at the bottom, top and notch edges and four sites
@@ -79,7 +79,7 @@ set design(pin_pitch_west)       2.72
 # Placement
 # ------------------------------------------------------------------------------
 
-set design(place_density)    0.50
+set design(place_density)    0.35
 set design(density_limits)   {}
 set design(max_wire_length)  600
 

@@ -3,10 +3,12 @@
 # Global-route capacity of the pixel_periphery top
 # ==============================================================================
 
-# Every wire to groups 6 and 7 and to the link pins passes the channel at the
-# notch's northwest corner, about 263 nets across 81.6 um, since the partitions
-# and the notch take all other room. At the common adjustment of 0.15 that
-# cross-section is a few tracks short, and global routing detours through the
-# notch. The horizontal layers therefore keep their full capacity.
-set_global_routing_layer_adjustment met1 0.0
+# About 265 nets cross the channel at the notch's northwest corner, on met1
+# and met3. met1 keeps room for pin access and rails in the logic area, since
+# full met1 capacity left 38,188 met1 shorts in run pp-r3, so met3 takes its
+# full capacity instead. Trial global routes of run pp-r4's clock-tree
+# database overflowed by 163 with met3 at 0.15 and by none at 0.
+set_global_routing_layer_adjustment met1 0.45
+set_global_routing_layer_adjustment met2 0.25
 set_global_routing_layer_adjustment met3 0.0
+set_global_routing_layer_adjustment met4 0.15
