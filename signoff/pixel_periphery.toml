@@ -109,6 +109,26 @@ stage  = "layout"
 reason = "the flow swaps in scan flops after the floorplan and stitches the chains after placement"
 
 # ----------------------------------------------------------------------------
+# Register port bits without logic
+# ----------------------------------------------------------------------------
+
+# Addresses are word aligned, the only writable registers are the 8-bit
+# time-walk entries, and only wstrb[0] is honoured (interface description,
+# sections 4.1 and 4.3).
+[[allow]]
+what   = "unread_input"
+names  = ["axi_araddr[0]", "axi_araddr[1]", "axi_awaddr[0]", "axi_awaddr[1]",
+          "axi_wstrb[1]", "axi_wstrb[2]", "axi_wstrb[3]",
+          "axi_wdata[8]", "axi_wdata[9]", "axi_wdata[10]", "axi_wdata[11]", "axi_wdata[12]", "axi_wdata[13]", "axi_wdata[14]", "axi_wdata[15]", "axi_wdata[16]", "axi_wdata[17]", "axi_wdata[18]", "axi_wdata[19]", "axi_wdata[20]", "axi_wdata[21]", "axi_wdata[22]", "axi_wdata[23]", "axi_wdata[24]", "axi_wdata[25]", "axi_wdata[26]", "axi_wdata[27]", "axi_wdata[28]", "axi_wdata[29]", "axi_wdata[30]", "axi_wdata[31]"]
+reason = "word-aligned addresses, 8-bit writable registers and a byte-0 strobe, as the interface description's register port states"
+
+# Responses are OKAY (00) or SLVERR (10), so bit 0 is always 0
+[[allow]]
+what   = "constant_output"
+names  = ["axi_bresp[0]", "axi_rresp[0]"]
+reason = "the slave answers only OKAY and SLVERR, whose low bit is 0"
+
+# ----------------------------------------------------------------------------
 # Crossings
 # ----------------------------------------------------------------------------
 

@@ -44,6 +44,20 @@ proc net_pins {} {
   return $pins
 }
 
+# Writes the database and reads its extracted wires back. The extraction
+# runs in a session of its own, since it drops the router's min-area patches
+# from the database in memory (186 met3 area errors in run cg-r4).
+proc save_and_extract {} {
+  global build optimize_corners
+  write_db $build/5_repair.odb
+  write_def $build/5_repair.def
+  exec env ODB=$build/5_repair.odb SPEF=$build/5_repair_CORNER.spef \
+    openroad -no_init -exit flow/lib/extract.tcl >> $build/logs/5_repair_extract.log 2>@1
+  foreach corner $optimize_corners {
+    read_spef -corner $corner $build/5_repair_$corner.spef
+  }
+}
+
 # ------------------------------------------------------------------------------
 # Repair
 # ------------------------------------------------------------------------------
@@ -72,11 +86,9 @@ foreach object $held {
 }
 
 # Each round repairs on the extracted wires of the last route, routes the
-# changed nets again and extracts once more. A third round stopped in
-# repair_design on a net whose incremental global route had lost a pin
-# (RSZ-0074, run cg-r4), so there are two. A buffer that a round adds has
-# no wire until it is routed, and the timer takes none for it (EST-0027), so
-# a later round may have to size it again.
+# changed nets again and extracts once more, three times at most. A buffer
+# that a round adds has no wire until it is routed, and the timer takes none
+# for it (EST-0027), so a later round may have to size it again.
 set route_options [list -output_drc $dir/drc.rpt -droute_end_iter 20 -verbose 1 \
   -via_in_pin_bottom_layer met3 -via_in_pin_top_layer met4]
 set violations [lindex [exec grep "router violations" $build/reports/route/summary.txt] end]
@@ -102,7 +114,7 @@ while {1} {
   set hold [sta::worst_slack -min]
   puts [format "repair round %d: %d slew and capacitance misses, hold %.3f ns" $round $misses $hold]
   report_check_types -max_slew -max_capacitance -violators > $dir/electrical_$round.rpt
-  if {($misses == 0 && $hold >= 0 && !$eco_pending) || $round == 2} {
+  if {($misses == 0 && $hold >= 0 && !$eco_pending) || $round == 3} {
     break
   }
   incr round
@@ -173,7 +185,13 @@ while {1} {
   close $report
   puts "repair round $round: $resized drivers sized up, $buffered buffered"
 
-  repair_design -cap_margin 10
+  # repair_design stops on a net whose load is held (RSZ-3006, an output
+  # buffer address net in run pp-r4), and in a third round on a net whose
+  # incremental global route has lost a pin (RSZ-0074, run cg-r4). The round
+  # then goes on with the sizing above and the hold repair below.
+  if {[catch {repair_design -cap_margin 10} message]} {
+    puts "repair round $round: repair_design stopped: $message"
+  }
   use_cells hold
   repair_timing -hold -hold_margin 0.02 -setup_margin 0.0
   use_cells data
@@ -226,14 +244,7 @@ while {1} {
   }
   incr antenna_rounds $antenna
   set violations [detailed_route_num_drvs]
-
-  foreach corner $kit(corners) {
-    extract_parasitics -ext_model_file $kit(rcx,$corner)
-    write_spef $build/5_repair_$corner.spef
-  }
-  foreach corner $optimize_corners {
-    read_spef -corner $corner $build/5_repair_$corner.spef
-  }
+  save_and_extract
 }
 
 set antenna_nets [check_antennas -report_file $dir/antenna.rpt]
@@ -241,19 +252,15 @@ foreach object $held {
   $object setDoNotTouch 0
 }
 
-write_db $build/5_repair.odb
-write_def $build/5_repair.def
-
 # ------------------------------------------------------------------------------
-# Extraction and reports
+# Outputs and reports
 # ------------------------------------------------------------------------------
 
-foreach corner $kit(corners) {
-  extract_parasitics -ext_model_file $kit(rcx,$corner)
-  write_spef $build/5_repair_$corner.spef
-}
-foreach corner $optimize_corners {
-  read_spef -corner $corner $build/5_repair_$corner.spef
+if {$round == 0} {
+  save_and_extract
+} else {
+  write_db $build/5_repair.odb
+  write_def $build/5_repair.def
 }
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $dir/electrical.rpt
 
