@@ -93,8 +93,8 @@ following table.
      - Scan shift simulation through every chain, partition chains included,
        alternating patterns: both partition chains of 346 flops pass, and the
        sixteen partition chains through the top's synthesized netlist pass with
-       every partition's reset held high while shifting. The top's own chains
-       wait for its stitched netlist.
+       every partition's reset held high while shifting. All 31 chains of the
+       top pass on run pp-r4's stitched netlist.
    * - DR-9
      - The bank's met4 ring with obstructed ends is reachable only by via4 from
        met5 above, and turned it runs parallel to the met5 straps, so a regular
@@ -103,16 +103,20 @@ following table.
      - The partition grid goes to met5 with one strap of each net laid over the
        ring's north and south segments, and its supply pins are on met5.
      - column_group grid, ir and lvs checks, run cg-r1: all three pass (static
-       drop 0.04% fed at the met5 pins). The flow's supply check runs in CI.
+       drop 0.04% fed at the met5 pins), and again in run cg-r4. At the top,
+       run pp-r4 passes grid, ir (0.06% on each rail, fed at the top's met5
+       pins) and lvs with the partition's straps continued. The flow's supply
+       check runs in CI.
    * - DR-10
      - Turned with ``dout1`` west, the bank has pins on all four sides, not two as
        first listed.
      - medium
      - The true sides are listed, with a routing halo on each, the read-issue
        register at the northeast corner and the write-back registers east.
-     - Floorplan check in CI (keep-outs, orientation, pin sides), which passes,
-       and run cg-r1, in which the bank's west and east met4 pins still leave 49
-       router markers (open).
+     - Floorplan check in CI (keep-outs, orientation, pin sides), which passes.
+       Run cg-r1 left 49 router markers at the bank's west and east met4 pins;
+       since run cg-r2 every bank pin is routed without a marker, and run cg-r4
+       passes sign-off's routing, drc and lvs checks.
    * - DR-11
      - At ss, 1.60 V, 100 C cells are about 2.1 times slower than at tt, so the
        bank read is about 1.0 ns after the falling edge, not 0.53 ns, and the half
@@ -121,8 +125,9 @@ following table.
      - The SRAM views are derated late by the ss/tt ratio and early by the ff/tt
        ratio. The read register moves one edge later if placed timing fails.
      - Run cg-r1: the bank read has +3.67 ns placed and +3.35 ns routed and
-       extracted at the slow corner, an estimate on the typical-only view, so
-       the read register stays on the falling-edge half cycle.
+       extracted at the slow corner, and run cg-r4 +3.49 ns, an estimate on the
+       typical-only view, so the read register stays on the falling-edge half
+       cycle.
    * - DR-12
      - Queues, 4-cycle comparison and comparators needed about 9,000 cells, not
        6,300.
@@ -135,8 +140,9 @@ following table.
        an edge that no wire may cross.
      - medium
      - About 20 um of clearance to the notch edge.
-     - Runs pp-r1 and pp-r2: the buffer stands 20.7 um from the notch. The top's
-       routed run is not made yet.
+     - Runs pp-r1 to pp-r4: the buffer stands 20.7 um from the notch. In the
+       routed run pp-r4 every buffer pin is routed, the router ends without a
+       marker, and sign-off's routing and lvs checks pass.
 
 2. Second review of the plan
 ============================

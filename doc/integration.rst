@@ -5,9 +5,9 @@ Consett-EOC pixel periphery: integration notes
 1. Outline
 ==========
 
-``pixel_periphery`` is a hard block of about 4,070 x 1,360 um in sky130hd, with
+``pixel_periphery`` is a hard block of 4,070.08 x 1,468.80 um in sky130hd, with
 the matrix to its north and the serializer and bias block in a notch at its
-southeast corner. The notch is 1,017.5 um wide and 680 um high (x from 3,052.5 um,
+southeast corner. The notch is 1,017.52 um wide and 734.40 um high (x from 3,052.56 um,
 y from 0, with the origin at the block's southwest corner). The block has no rows,
 wires or grid in the notch, and the chip may use it entirely. The block routes
 signals on met1 to met4 and uses met4 and met5 for its grid. Inside it, eight
@@ -28,16 +28,16 @@ and on the notch's top edge are on met2, and pins on the west edge on met3.
    * - north, west to east
      - For *G* = 0 to 7: ``colG_valid``, then ``colG_data[23]`` down to
        ``colG_data[0]``, each group within the span of its partition
-       (x from 508.75 *G* to 508.75 *G* + 505 um). ``col_window_start`` sits in
+       (x from 508.76 *G* to 508.76 *G* + 505 um). ``col_window_start`` sits in
        the gap between groups 3 and 4 (x about 2,035 um).
    * - west, north to south
-     - ``test_mode``, ``scan_en``, ``scan_in[0]`` to ``scan_in[24]``,
-       ``scan_out[0]`` to ``scan_out[24]`` in the north half. ``clk_core``,
-       ``rst_core_n``, ``clk_reg``, ``rst_reg_n`` at the height of the channel
-       (y about 720 um). The AXI4-Lite channels AW, W, B, AR and R in that order
-       in the south half, each with its valid, ready and then its buses from the
-       most significant bit.
-   * - notch top (y = 680 um, facing south), west to east
+     - ``test_mode``, ``scan_en``, ``clk_core``, ``rst_core_n``, ``clk_reg``
+       and ``rst_reg_n`` at the height of the channel (y from 807 to 779 um),
+       then ``scan_in[0]`` to ``scan_in[30]`` and ``scan_out[0]`` to
+       ``scan_out[30]`` (y from 725 to 559 um), then the AXI4-Lite channels AW,
+       W, B, AR and R in that order (y from 546 um down), each with its valid,
+       ready and then its buses from the most significant bit.
+   * - notch top (y = 734.40 um, facing south), west to east
      - ``hit_valid``, ``hit_ready``, ``hit_data[31]`` down to ``hit_data[0]``.
 
 3. Supplies
@@ -45,7 +45,7 @@ and on the notch's top edge are on met2, and pins on the west edge on met3.
 
 The block has one supply pair, ``vccd1`` and ``vssd1``, at 1.8 V nominal. Its
 supply pins are horizontal met5 straps. The chip's ring must meet every strap at
-the west edge, and the straps of the north band (y from 680 to 1,360 um) also at
+the west edge, and the straps of the north band (y from 734.40 to 1,468.80 um) also at
 the east edge above the notch. The north band straps carry the current of all
 eight partitions in a row and are sized to be fed from both ends, so the east
 connection is required. The south part's straps are fed from the west edge.

@@ -620,7 +620,8 @@ southwest corner.
      - Place
    * - die outline
      - 4,070.08 x 1,468.80
-     - 5,230,867 um\ :sup:`2` after the notch (``die_area_um2``)
+     - 5,230,867 um\ :sup:`2` after the notch, 5,978,134 um\ :sup:`2` as a
+       bounding box
    * - notch
      - 1,017.52 x 734.40
      - southeast corner, x from 3,052.56, no rows, wires or grid
@@ -951,7 +952,14 @@ words count as link words. The measured figures are in the run record.
 20. RTL freeze
 ==============
 
-The RTL is not frozen yet. ``TIMEWALK_DEPTH`` (16) and ``MERGE_SPAN`` (4) are
-already set from the first synthesis. At freeze the scan chain counts are fixed,
-the outline joins the block's locked limits, and coverage joins the checks run on
-every landing.
+The RTL is frozen. Its last change is commit 7353f27, and the freeze was
+declared with the sign-off runs cg-r4 and pp-r4, which call for no RTL change:
+their misses lie in the layout, the flow and the sign-off configuration. The
+frozen design has ``TIMEWALK_DEPTH`` 16, ``MERGE_SPAN`` 4 and 31 scan chains
+(two in each partition, 14 top core chains and one register chain). The
+outline that joins the block's locked limits is that of section 16.1,
+4,070.08 x 1,468.80 um with a 1,017.52 x 734.40 um notch at the southeast
+corner. The notched die is 5,230,867 um\ :sup:`2`. Sign-off's ``die_area_um2``
+figure takes the bounding box, 5,978,134 um\ :sup:`2` in run pp-r4. Coverage of
+at least 90% of lines and branches is checked on every landing. A later RTL
+change needs a reason from a report, a review or a failing test.

@@ -17,9 +17,18 @@ cg-r3       column_group     2be4755  GDS           +0.449    0.000     +0.063  
 pp-r1       pixel_periphery  0ed0277  global route  +0.630    0.000     not run   30,803      n/a    n/a          pixel_periphery_r2.rst
 pp-r2       pixel_periphery  0ed0277  global route  +0.525    0.000     -0.451    273         n/a    n/a          pixel_periphery_r2.rst
 pp-r3       pixel_periphery  2be4755  global route  +0.657    0.000     +0.075    3           n/a    n/a          pixel_periphery_r3.rst
+cg-r4a      column_group     trial    GDS           +0.105    0.000     +0.099    n/a         n/a    n/a          column_group_r4.rst
+cg-r4       column_group     da4e407  GDS           +0.890    0.000     +0.118    n/a         0      43,071       column_group_r4.rst
+pp-r4       pixel_periphery  da4e407  GDS           +0.755    0.000     +0.004    0           0      643,880      pixel_periphery_r4.rst
 ==========  ===============  =======  ============  ========  ========  ========  ==========  =====  ===========  ==========================
 
 Run pp-r3 stopped in detailed routing (50,733 markers after two iterations);
-its figures are those of global routing. Run cg-r2 was made from the flow of commit 2be4755 before that commit's clock
-and bank pin-buffer changes were added. The pictures are in ``pictures/``. ``signoff.csv`` holds the figures of the
-last whole sign-off run, written by ``signoff run --record``.
+its figures are those of global routing. Run cg-r2 was made from the flow of
+commit 2be4755 before that commit's clock and bank pin-buffer changes were
+added. Run cg-r4a tried a slew margin at global route, which was withdrawn;
+its figures are the flow's own. Runs cg-r4 and pp-r4 were made with the flow
+of commit da4e407, and their slack, hold and area are those of the sign-off
+runs (sign-off's cell area).
+The pictures are in ``pictures/``, drawn by ``flow/lib/layout.py`` and cropped
+by ``scripts/crop_picture.py``. ``signoff.csv`` holds the figures of the last
+whole sign-off run of each level, written by ``signoff run --record``.

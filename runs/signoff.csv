@@ -3,15 +3,32 @@ column_group,bench_cycles,8261
 column_group,bench_joined_pct,31.5
 column_group,bench_record_rate_pct,100
 column_group,bench_word_rate_pct,100
-column_group,cell_area_um2,42618.4
+column_group,cell_area_um2,43071.3
 column_group,core_area_um2,290258
 column_group,die_area_um2,303000
 column_group,excepted_endpoints,0
 column_group,exceptions,4
-column_group,hold_slack_ns,0.062523
+column_group,hold_slack_ns,0.118452
 column_group,period_ns,12.5
-column_group,power_mw,13.4094
-column_group,setup_slack_ns,0.448673
+column_group,power_mw,13.427
+column_group,setup_slack_ns,0.890363
 column_group,synth_cells,2571
 column_group,timed_endpoints,3400
-column_group,wire_length_um,191517
+column_group,wire_length_um,192294
+pixel_periphery,bench_cycles,8261
+pixel_periphery,bench_joined_pct,31.5
+pixel_periphery,bench_record_rate_pct,100
+pixel_periphery,bench_word_rate_pct,100
+pixel_periphery,cell_area_um2,643880
+pixel_periphery,core_area_um2,5.95061e+06
+pixel_periphery,die_area_um2,5.97813e+06
+pixel_periphery,excepted_endpoints,3470
+pixel_periphery,exceptions,6
+pixel_periphery,hold_slack_ns,0.004221
+pixel_periphery,max_delays_ns,12.5
+pixel_periphery,period_ns,12.5
+pixel_periphery,power_mw,141.321
+pixel_periphery,setup_slack_ns,0.755275
+pixel_periphery,synth_cells,34391
+pixel_periphery,timed_endpoints,37163
+pixel_periphery,wire_length_um,3.8698e+06

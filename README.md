@@ -18,66 +18,78 @@ slave and register bridge. The specification is `doc/plan.rst`, the ports and
 registers are in `doc/interface.rst`, the review table is
 `doc/design_review.rst` and the integration notes are `doc/integration.rst`.
 
-![Placed top level, run pp-r3: eight partitions in the north band, the channel, the south part with the output buffer, and the notch at the southeast corner](runs/pictures/pixel_periphery_placed_r3.png)
+![Routed top level, run pp-r4: eight partitions in the north band, the channel, the south part with the output buffer, and the notch at the southeast corner](runs/pictures/pixel_periphery_routed_r4.png)
 
 ## Status
 
-Not signed off. The partition has been taken to GDS three times and judged by
-whole sign-off runs; the last (cg-r3) passes 24 checks and fails four. The top
-has been placed, clock-tree built and globally routed on the partition's routed
-views (pp-r3), and its detailed routing does not converge yet. The figures below
-come from the runs named, at the commits given in the run table
-(`runs/README.rst`); the latest figures are those of commit 2be4755.
+Not signed off. Both levels now go to GDS and through whole sign-off runs in
+both modes at all three corners. The partition's last run (cg-r4) passes 27
+checks and leaves one open: three pins on one net over the slew limit. The
+top's first routed run (pp-r4) passes 26, DRC and LVS included, with timing met
+in every mode and corner; it misses on slew, clock slew, port skew and the
+register port's unused bits, which are now listed (below). The RTL is
+frozen (block specification, section 20). The figures below come from runs
+cg-r4 and pp-r4, made with the flow of commit da4e407; the run table is
+`runs/README.rst`.
 
 The targets of the specification against the measured results are given below.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 80 MHz (12.5 ns) | partition routed and extracted: setup +0.449 ns at ss, hold +0.063 ns; top at global route: setup +0.657 ns at ss, hold +0.075 ns at ff | cg-r3, pp-r3 |
-| Register clock | 40 MHz, synchronous | timed with clk_core, no false path between them | pp-r3 |
-| Corners | ss 1.60 V 100 C, hold also at ff | all three corners, both modes | cg-r3 |
-| Uncertainty | setup 3%, hold 50 ps | in the SDC of both levels; sign-off's sdc check passes | cg-r3 |
-| Port budgets | columns 4.4 ns in, AXI 12.5 ns, hit link 5.0 ns out | in the SDC; early checks pass at both levels | CI |
+| Core clock | 80 MHz (12.5 ns) | partition routed and extracted: setup +0.890 ns at ss, hold +0.118 ns; top: setup +0.755 ns at ss, hold +0.004 ns at tt; flat across both levels: setup +0.755 ns, hold +0.020 ns | cg-r4, pp-r4 |
+| Register clock | 40 MHz, synchronous | timed with clk_core, no false path between them | pp-r4 |
+| Corners | ss 1.60 V 100 C, hold also at ff | all three corners, both modes, at both levels | cg-r4, pp-r4 |
+| Uncertainty | setup 3%, hold 50 ps | in the SDC of both levels; sign-off's sdc check passes | cg-r4, pp-r4 |
+| Port budgets | columns 4.4 ns in, AXI 12.5 ns, hit link 5.0 ns out | sign-off's constrained and slack checks pass at both levels | cg-r4, pp-r4 |
 | Throughput | one record per group per cycle, one word per cycle out | record_rate_pct 100.0, word_rate_pct 100.0 | bench, test=workload |
 | Latency to the merge | at most 8 cycles, equal in every group | 7 cycles; 24 cycles record to link in all eight groups | bench, test=latency |
 | Cells | about 37,000 (estimate) | about 50,300 synthesized (top 30,771, partition 2,441 x 8) | synth-r1 |
 | Time-walk depth | 32 planned, 16 to 64 | 16 | synth-r1 |
-| Starting utilization | 46% over the notched core | 48.9% at synthesis, 55.2% placed; 46% needs a 4,235.68 x 1,414.40 um die | utilization check, pp-r3 |
-| Static IR drop | 3% per rail, 1.5% per level | partition passes (fed at its met5 pins); top not run | cg-r3 |
-| RC correlation | within 5% on the 200 worst paths | worst 6.37% at ss, 6.99% at ff (mean 1.31%, 1.08%) | cg-r3 |
-| Stage setup margins | none overstates the routed slack | needs 2.45, 1.86, 0.49, 0.15 ns against 1.50, 0.60, 0.30, 0.15 listed | cg-r3 |
-| DRC, LVS | clean | partition: DRC clean, LVS one short; top not routed | cg-r3 |
+| Starting utilization | 46% over the notched core | 46.01% at synthesis on a 4,070.08 x 1,468.80 um die with a 1,017.52 x 734.40 um notch: 5,230,867 um2 notched, 5,978,134 um2 as sign-off measures die_area_um2 (bounding box) | utilization check |
+| Static IR drop | 3% per rail, 1.5% per level | partition passes, top 0.06% on each rail, fed at its met5 pins | cg-r4, pp-r4 |
+| Power | reported | partition 13.43 mW, top 141.3 mW with the eight partitions, on the workload | cg-r4, pp-r4 |
+| Slew | 0.5 ns (SDC) | partition 3 pins over (0.536 ns); top 642 pins over at ss (up to 1.007 ns) | cg-r4, pp-r4 |
+| Clock slew and port skew | sign-off limits | partition passes; top 36 clock pins over 150 ps at tt (282 ps), clk_core port skew 0.595 ns against 0.5 | cg-r4, pp-r4 |
+| RC correlation | within 5% on the 200 worst paths | partition: worst 6.00% at ss, 5.59% at ff; top comparison not valid yet | cg-r4, pp-r4 |
+| Stage setup margins | none overstates the routed slack | synthesis and placement pass; CTS needs 0.87 ns and global route 0.45 ns against 0.49 and 0.15 listed | cg-r4 |
+| DRC, LVS | clean | clean at both levels, with no antenna net | cg-r4, pp-r4 |
 
 ## Closed and open
 
 Closed: the specification and review table; the RTL of both levels at full
-size; the reference model and the testbench (nine runs, all passing); coverage
-(99.3% of lines, 98.4% of branches) and mutants (column_group 28 of 30 and 20 of
-20, pixel_periphery 29 of 30 and 20 of 20); constraints by mode for both levels;
-the flow through GDS for the partition, with timing met at every corner and mode,
-DRC clean, no antenna violation and clock slew within limits (cg-r3); the scan
-shift simulation through all 31 chains, with the partitions' reset held in shift;
-the four-state reset simulation on the synthesized netlist.
+size, frozen; the reference model and the testbench (nine runs, all passing);
+coverage (99.3% of lines, 98.4% of branches, checked in CI) and mutants
+(column_group 28 of 30 and 20 of 20, pixel_periphery 29 of 30 and 20 of 20);
+constraints by mode for both levels; the outline at 46% utilization; the flow
+through GDS and views at both levels, with a post-route repair stage; timing
+met at every corner and mode at both levels and flat across them; the
+routing, DRC, LVS, antennas, grid, IR and power at both levels, and the
+partition's clocks; the scan shift simulation through all 31 chains on the
+final netlists; the four-state reset simulation on the synthesized netlist.
 
 Open, each listed in `signoff/pending` with its figure:
 
-- Partition (cg-r3): one met1 short of a time-walk row's gated clock to the
-  rail, seen by routing and LVS, and 122 pins over the SDC's 0.5 ns slew at ss.
-- Top (pp-r3): detailed routing does not converge, because 263 nets cross the
-  81.6 um channel at the notch's northwest corner, which holds about 250. A
-  taller channel or the larger outline below is the next floorplan.
-- Utilization: the cells exceed the estimate, so 46% needs a die of
-  4,235.68 x 1,414.40 um (5,242,078 um2) with a 1,058.92 x 707.20 um notch,
-  to be fixed at RTL freeze.
-- RC correlation and stage margins are measured but not yet fitted.
-- Flat timing of the top's clock-tree database with the routed partition misses
-  hold by 27 ps at ff on column inputs into the partitions.
+- Slew on extracted wires: the repair stage's three rounds leave 3 pins in the
+  partition and 642 at the top, where `repair_design` stops on a held
+  output-buffer net and the `scan_en` buffers and partition `cfg_rdata`
+  outputs lead.
+- Top clocks: 36 clock pins over 150 ps at tt, registers hung straight on
+  trunk nets as the partition's clock script already handles; clk_core port
+  registers 0.595 ns apart against 0.5.
+- The top's structure check failed in run pp-r4 on the register port's unused
+  bits. They are now listed with the interface description's reason, and a
+  rerun of the structure, clocks, electrical and levels checks on the same
+  database passes structure and leaves the other three open; no whole run has
+  been made since.
+- The partition's sign-off run is not PASS, so the top's levels check is open.
+- RC correlation (partition 6.00%) and the stage margins at CTS and global
+  route are measured but not fitted; the top's RC comparison pairs different
+  paths and needs fixing.
 - Joining of hits whose pulses close in different windows (second review,
   case 5): a merge span of 8 cycles would do it but needs 47,704 top cells
   against the size bar of 33,300.
 - The four-state reset simulation reads the RTL through Yosys's elaborated
   Verilog, because Icarus 13 does not elaborate two of the merge's files.
-- The RTL is not frozen.
 
 ## Building and testing
 
@@ -88,9 +100,13 @@ on the synthesized top, and holds the placed partition to the floorplan and scan
 targets. `.ci/run` installs what it needs and calls it.
 
 `make column_group-all` and `make pixel_periphery-all` build each level to GDS,
-views and pictures. `make signoff` rebuilds both levels and runs the sign-off
+views and pictures, through the stages synthesis, floorplan, placement, clock
+tree, route, repair (on extracted wires) and final. `make signoff` rebuilds both levels and runs the sign-off
 command on each, then the project's own checks (`make checks`: the four-state
-reset simulation and the scan shift simulation). `make handoff` collects the
+reset simulation, the scan shift simulation through every chain, the stage
+margins, utilization and flat timing, each with a case that must fail).
+`make L-rc-correlation` compares the global-route estimate of level L with
+its extraction. `make handoff` collects the
 GDS, LEF, Liberty per corner, netlist, SPEF and SDC of each level under
 `build/handoff/`.
 
