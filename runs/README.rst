@@ -19,16 +19,18 @@ pp-r2       pixel_periphery  0ed0277  global route  +0.525    0.000     -0.451  
 pp-r3       pixel_periphery  2be4755  global route  +0.657    0.000     +0.075    3           n/a    n/a          pixel_periphery_r3.rst
 cg-r4a      column_group     trial    GDS           +0.105    0.000     +0.099    n/a         n/a    n/a          column_group_r4.rst
 cg-r4       column_group     da4e407  GDS           +0.890    0.000     +0.118    n/a         0      43,071       column_group_r4.rst
+cg-r5       column_group     trial    GDS           +0.592    0.000     +0.124    n/a         28     n/a          column_group_r4.rst
 pp-r4       pixel_periphery  da4e407  GDS           +0.755    0.000     +0.004    0           0      643,880      pixel_periphery_r4.rst
 ==========  ===============  =======  ============  ========  ========  ========  ==========  =====  ===========  ==========================
 
-Run pp-r3 stopped in detailed routing (50,733 markers after two iterations);
-its figures are those of global routing. Run cg-r2 was made from the flow of
-commit 2be4755 before that commit's clock and bank pin-buffer changes were
-added. Run cg-r4a tried a slew margin at global route, which was withdrawn;
-its figures are the flow's own. Runs cg-r4 and pp-r4 were made with the flow
-of commit da4e407, and their slack, hold and area are those of the sign-off
-runs (sign-off's cell area).
-The pictures are in ``pictures/``, drawn by ``flow/lib/layout.py`` and cropped
-by ``scripts/crop_picture.py``. ``signoff.csv`` holds the figures of the last
-whole sign-off run of each level, written by ``signoff run --record``.
+Run pp-r3 stopped in detailed routing (50,733 markers after two iterations); its
+figures are those of global routing. Run cg-r2 was made from the flow of commit
+2be4755 before that commit's clock and bank pin-buffer changes were added. Runs
+cg-r4a (a slew margin at global route) and cg-r5 (repair rounds sized against
+0.45 ns) were trials that were withdrawn; their figures are the flow's own, and
+the DRC column of cg-r5 gives its router markers. Runs cg-r4 and pp-r4 were made
+with the flow of commit da4e407, and their slack, hold and area are those of the
+sign-off runs (sign-off's cell area). The pictures are in ``pictures/``, drawn
+by ``flow/lib/layout.py`` and cropped by ``scripts/crop_picture.py``.
+``signoff.csv`` holds the figures of the last whole sign-off run of each level,
+written by ``signoff run --record``.

@@ -107,3 +107,15 @@ passed 27 checks and left electrical open (``signoff_column_group_r4.txt`` in
 
 The RC correlation compares the route stage's database, which the repair
 stage does not change.
+
+5. Trial after the run
+======================
+
+A trial (cg-r5, not landed) made the rounds size against 0.45 ns, 10% under
+the SDC's limit, and read the SDC again for the final report. Its first try
+stopped in the antenna loop on congested guides (DRT-0352), which the route
+stage avoids by writing the guides again unmarked; with that added, the
+misses at 0.45 ns fell from 327 to 88, 19 and 13 over three rounds and two
+pins stayed over 0.5 ns, but the router ended with 28 shorts against none in
+cg-r4. The change was withdrawn, and cg-r4 stands as landed.
+

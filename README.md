@@ -72,7 +72,10 @@ Open, each listed in `signoff/pending` with its figure:
 - Slew on extracted wires: the repair stage's three rounds leave 3 pins in the
   partition and 642 at the top, where `repair_design` stops on a held
   output-buffer net and the `scan_en` buffers and partition `cfg_rdata`
-  outputs lead.
+  outputs lead. Sizing against 0.45 ns (trial cg-r5) left 2 pins but 28
+  router shorts and was withdrawn. The repair stage's antenna loop does not
+  yet write congested guides again unmarked as the route stage does, which
+  stopped that trial once (DRT-0352).
 - Top clocks: 36 clock pins over 150 ps at tt, registers hung straight on
   trunk nets as the partition's clock script already handles; clk_core port
   registers 0.595 ns apart against 0.5.
