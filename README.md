@@ -67,7 +67,7 @@ routing, DRC, LVS, antennas, grid, IR and power at both levels, and the
 partition's clocks; the scan shift simulation through all 31 chains on the
 final netlists; the four-state reset simulation on the synthesized netlist.
 
-Open, each listed in `signoff/pending` with its figure:
+Open (each failing check stands in `signoff/pending` with its figure):
 
 - Slew on extracted wires: the repair stage's three rounds leave 3 pins in the
   partition and 642 at the top, where `repair_design` stops on a held
@@ -85,9 +85,11 @@ Open, each listed in `signoff/pending` with its figure:
   database passes structure and leaves the other three open; no whole run has
   been made since.
 - The partition's sign-off run is not PASS, so the top's levels check is open.
-- RC correlation (partition 6.00%) and the stage margins at CTS and global
-  route are measured but not fitted; the top's RC comparison pairs different
-  paths and needs fixing.
+- RC correlation: the partition's worst path is 6.00% off against 5%, the
+  estimate low on short port paths, and the layer RC is not fitted yet; the
+  top's comparison pairs different paths and needs fixing.
+- Stage margins: `flow/setup/margins.list` holds the losses of cg-r3, and
+  cg-r4 lost more after the tree (0.87 ns) and at global route (0.45 ns).
 - Joining of hits whose pulses close in different windows (second review,
   case 5): a merge span of 8 cycles would do it but needs 47,704 top cells
   against the size bar of 33,300.
