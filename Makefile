@@ -219,3 +219,4 @@ clean-kit:
 # ------------------------------------------------------------------------------
 
 include flow/checks.mk flow/signoff.mk
+-include flow/handoff.mk flow/pictures.mk
