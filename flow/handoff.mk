@@ -1,0 +1,66 @@
+# ==============================================================================
+# handoff.mk
+# Hand-off views of every level, with a manifest
+# ==============================================================================
+
+.PHONY: handoff
+
+HANDOFF_FROM    ?= build
+HANDOFF_DIR     ?= build/handoff
+handoff_levels  := column_group pixel_periphery
+handoff_corners := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+handoff_modes   := func shift
+
+# Sign-off report of each level, and the run of the run table that made its
+# database (HANDOFF_RUN_<level>, empty for a build of this checkout)
+HANDOFF_REPORT_column_group    ?= build/signoff/column_group/report.json
+HANDOFF_REPORT_pixel_periphery ?= build/signoff/pixel_periphery/report.json
+
+# From build/ the flow's own targets write the layout and views first, the
+# top's views included. Any other folder must hold a finished copy of each
+# level: 6_final.odb, .def, .gds, .v, _pg.v and _CORNER.spef, views/ and
+# stamps/. It must not lie under build/, where the flow's rules would take it
+# for a level.
+ifeq ($(HANDOFF_FROM),build)
+handoff_inputs = build/$(1)/6_final.gds build/$(1)/views/done
+endif
+
+# Views that a level reads from build/ (the partition's, at the top) come from
+# the same folder as the level
+handoff_files = $(patsubst build/%,$(HANDOFF_FROM)/%,$(1))
+
+ifeq ($(strip $(HANDOFF_DIR)),)
+$(error HANDOFF_DIR is empty)
+endif
+
+handoff: $(addprefix handoff-,$(handoff_levels))
+
+# The top's manifest compares the partition views that it hands off
+handoff-pixel_periphery: handoff-column_group
+
+handoff-%: $(KIT)/setup.tcl $$(call handoff_inputs,$$*) FORCE
+	@echo "[$*] hand-off from $(HANDOFF_FROM)/$*"
+	@rm -rf $(HANDOFF_DIR)/$* && mkdir -p $(HANDOFF_DIR)/$* $(HANDOFF_DIR)/logs
+
+	@cp $(HANDOFF_FROM)/$*/6_final.gds $(HANDOFF_DIR)/$*/$*.gds
+	@$(PYTHON) scripts/handoff_lef.py $(HANDOFF_FROM)/$*/views/$*.lef $(HANDOFF_FROM)/$*/6_final.def $(HANDOFF_DIR)/$*/$*.lef
+	@cp $(HANDOFF_FROM)/$*/6_final.v $(HANDOFF_DIR)/$*/$*.v
+	@cp $(HANDOFF_FROM)/$*/6_final_pg.v $(HANDOFF_DIR)/$*/$*_pg.v
+	@for corner in $(handoff_corners); do \
+	  cp $(HANDOFF_FROM)/$*/views/$*_$$corner.lib $(HANDOFF_DIR)/$*/$*_$$corner.lib || exit 1; \
+	  cp $(HANDOFF_FROM)/$*/6_final_$$corner.spef $(HANDOFF_DIR)/$*/$*_$$corner.spef || exit 1; \
+	done
+
+	@for mode in $(handoff_modes); do \
+	  LEVEL=$* BUILD=$(HANDOFF_FROM)/$* MODE=$$mode OUT=$(HANDOFF_DIR)/$*/$*_$$mode.sdc \
+	  EXTRA_LIBS="$(call handoff_files,$(EXTRA_LIBS_$*))" EXTRA_LEFS="$(call handoff_files,$(EXTRA_LEFS_$*))" \
+	    $(OPENROAD) -no_init -exit flow/lib/handoff_sdc.tcl > $(HANDOFF_DIR)/logs/$*_$$mode.log 2>&1 & \
+	done; wait
+	@for mode in $(handoff_modes); do \
+	  grep "^handoff_sdc: " $(HANDOFF_DIR)/logs/$*_$$mode.log \
+	    || { tail -20 $(HANDOFF_DIR)/logs/$*_$$mode.log; rm -f $(HANDOFF_DIR)/$*/$*_$$mode.sdc; exit 1; }; \
+	done
+
+	@$(PYTHON) scripts/handoff_manifest.py $* --source $(HANDOFF_FROM)/$* --out $(HANDOFF_DIR)/$* --kit $(KIT) \
+	  --corners "$(handoff_corners)" --modes "$(handoff_modes)" \
+	  --run "$(HANDOFF_RUN_$*)" --report "$(HANDOFF_REPORT_$*)"
