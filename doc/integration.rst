@@ -2,60 +2,192 @@
 Consett-EOC pixel periphery: integration notes
 =====================================================
 
-1. Outline
+1. Design
+=========
+
+``pixel_periphery`` is the digital periphery of the Consett-EOC pixel sensor,
+delivered as a hard block in sky130hd. The 2,048-pixel matrix lies to its
+north, and the serializer and bias block sit in a notch at its southeast
+corner. The block takes eight column record streams on its north edge, sends
+one 32-bit hit word per core cycle to the serializer over a valid/ready link on
+the notch's top edge, and is configured over AXI4-Lite on its west edge. Eight
+copies of the ``column_group`` partition stand along its north edge. Signals
+are routed on met1 to met4, and the supply grid uses met4 and met5.
+
+The figures in these notes come from run cg-r6 of the partition, which signs
+off, and run pp-r5 of the top, which passes every check but two (section 11).
+Both runs were made with the flow of commit 210d3fd. Figures that rest on the
+SRAMs' typical-only timing views are estimates (section 9).
+
+2. Outline
 ==========
 
-``pixel_periphery`` is a hard block of 4,070.08 x 1,468.80 um in sky130hd, with
-the matrix to its north and the serializer and bias block in a notch at its
-southeast corner. The notch is 1,017.52 um wide and 734.40 um high (x from 3,052.56 um,
-y from 0, with the origin at the block's southwest corner). The block has no rows,
-wires or grid in the notch, and the chip may use it entirely. The block routes
-signals on met1 to met4 and uses met4 and met5 for its grid. Inside it, eight
-copies of the ``column_group`` partition are placed along the north edge.
+The outline is a rectangle with a notch cut from its southeast corner. Its
+figures are given in the following table, with the origin at the block's
+southwest corner. They are the top's floorplan settings, and the other
+sections refer to the items by name.
 
-2. Pins
+=================  ==========================================  ========================================
+Item               Size (um)                                   Place (um)
+=================  ==========================================  ========================================
+die                4,070.08 x 1,468.80 (bounding box)          from (0, 0)
+notch              1,017.52 x 734.40                           x from 3,052.56, y from 0
+south part         3,052.56 x 734.40                           west of the notch, y from 0
+north band         4,070.08 x 734.40                           above the notch, y from 734.40
+channel            4,070.08 x 116.96                           y from 734.40 to 851.36
+partitions         8 of 505 x 600, pitch 508.76                group *G* at (1.84 + 508.76 *G*, 851.36)
+port buffer strip  4,070.08 x 17.44                            y from 1,451.36
+core margin        1.84 west and east, 2.72 elsewhere          inside the die edge
+die area           5,230,867 um2 (5,978,134 um2 bounding box)
+=================  ==========================================  ========================================
+
+The block has no rows, cells, wires, grid or pin shapes in the notch, and the
+chip may use all of it. The hand-off abstract obstructs every layer over the
+notched outline and leaves the notch open. Its ``SIZE`` is the bounding box,
+so a tool that judges overlap by ``SIZE`` alone sees the serializer inside
+the block and must be told that the notch is free.
+
+3. Pins
 =======
 
-The pin edges and orders are given in the following table. Pins on the north edge
-and on the notch's top edge are on met2, and pins on the west edge on met3.
+The signal pins are given in the following table. Places refer to the items
+of the outline table. Pins on met2 are 0.28 x 1.00 um and pins on met3 are
+1.00 x 0.30 um, each on a routing track of its layer, and the abstract gives
+every pin's shape.
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 76
+   :widths: 18 12 8 10 52
 
-   * - Edge
-     - Order
-   * - north, west to east
-     - For *G* = 0 to 7: ``colG_valid``, then ``colG_data[23]`` down to
-       ``colG_data[0]``, each group within the span of its partition
-       (x from 508.76 *G* to 508.76 *G* + 505 um). ``col_window_start`` sits in
-       the gap between groups 3 and 4 (x about 2,035 um).
-   * - west, north to south
-     - ``test_mode``, ``scan_en``, ``clk_core``, ``rst_core_n``, ``clk_reg``
-       and ``rst_reg_n`` at the height of the channel (y from 807 to 779 um),
-       then ``scan_in[0]`` to ``scan_in[30]`` and ``scan_out[0]`` to
-       ``scan_out[30]`` (y from 725 to 559 um), then the AXI4-Lite channels AW,
-       W, B, AR and R in that order (y from 546 um down), each with its valid,
-       ready and then its buses from the most significant bit.
-   * - notch top (y = 734.40 um, facing south), west to east
-     - ``hit_valid``, ``hit_ready``, ``hit_data[31]`` down to ``hit_data[0]``.
+   * - Interface
+     - Edge
+     - Layer
+     - Pitch (um)
+     - Order and place
+   * - columns
+     - north
+     - met2
+     - 2.76 grid
+     - Group *G* over partition *G*, group 0 west, each pin straight above the
+       partition's own pin, in the order of the next table.
+   * - ``col_window_start``
+     - north
+     - met2
+     - 
+     - In the gap between partitions 3 and 4.
+   * - clocks, resets, test controls
+     - west
+     - met3
+     - 5.44
+     - Across the channel, north to south: ``test_mode``, ``scan_en``,
+       ``clk_core``, ``rst_core_n``, ``clk_reg``, ``rst_reg_n``.
+   * - scan
+     - west
+     - met3
+     - 2.72
+     - From 10 um below the channel, north to south: ``scan_in[0]`` to
+       ``scan_in[30]``, then ``scan_out[0]`` to ``scan_out[30]``.
+   * - AXI4-Lite
+     - west
+     - met3
+     - 4.76
+     - Below the scan pins, north to south: the channels AW, W, B, AR and R,
+       each with its valid, its ready and then its buses from the most
+       significant bit.
+   * - hit link
+     - notch top, facing south
+     - met2
+     - 4.60
+     - From 20 um east of the notch's west end, west to east: ``hit_valid``,
+       ``hit_ready``, ``hit_data[31]`` down to ``hit_data[0]``.
 
-3. Supplies
+The column pins keep the order of the partition's own pin placement, which is
+not the bit order. It is the same in every group and is given in the following
+table, as the distance of each pin from its partition's west edge.
+
+=====================  ==========  =====================  ==========
+Pin                    x (um)      Pin                    x (um)
+=====================  ==========  =====================  ==========
+``colG_data[16]``      54.51       ``colG_data[13]``      336.26
+``colG_valid``         286.58      ``colG_data[0]``       339.02
+``colG_data[3]``       300.38      ``colG_data[5]``       341.78
+``colG_data[7]``       303.14      ``colG_data[14]``      344.54
+``colG_data[11]``      305.90      ``colG_data[6]``       350.06
+``colG_data[8]``       308.66      ``colG_data[18]``      366.62
+``colG_data[4]``       311.42      ``colG_data[19]``      369.38
+``colG_data[15]``      316.94      ``colG_data[17]``      372.14
+``colG_data[10]``      322.46      ``colG_data[21]``      438.38
+``colG_data[12]``      325.22      ``colG_data[20]``      446.66
+``colG_data[2]``       327.98      ``colG_data[22]``      449.42
+``colG_data[1]``       330.74      ``colG_data[23]``      454.94
+``colG_data[9]``       333.50
+=====================  ==========  =====================  ==========
+
+4. Supplies
 ===========
 
 The block has one supply pair, ``vccd1`` and ``vssd1``, at 1.8 V nominal. Its
-supply pins are horizontal met5 straps. The chip's ring must meet every strap at
-the west edge, and the straps of the north band (y from 734.40 to 1,468.80 um) also at
-the east edge above the notch. The north band straps carry the current of all
-eight partitions in a row and are sized to be fed from both ends, so the east
-connection is required. The south part's straps are fed from the west edge.
+supply pins are horizontal met5 straps, as given in the following table. Each
+height is that of a strap's lower edge, and in the north band it counts from
+the partitions' south edge.
 
-The block's share of the static IR limit is 3% per rail, split as 1.5% in the
-partition and 1.5% at the top, measured from the block's edges. The chip's drop
-up to those edges is not part of it. The analysis takes 6 mW per history bank and
-4 mW for the output buffer.
+.. list-table::
+   :header-rows: 1
+   :widths: 18 16 42 24
 
-4. Clocks
+   * - Region
+     - Width (um)
+     - Heights
+     - Pins
+   * - south part
+     - 5.0
+     - ``vccd1`` from 20 um above the south edge every 60 um, ``vssd1`` 7 um
+       above each, 12 pairs
+     - west edge
+   * - channel
+     - 5.0
+     - the same 60 um pitch, 2 pairs
+     - west and east edges
+   * - north band
+     - 4.0
+     - ``vccd1`` at 16, 46, 160, 280, 400, 510 and 572 um, ``vssd1`` 6 um
+       above each
+     - west and east edges
+   * - north band, over the banks
+     - 1.74
+     - ``vssd1`` at 85.83 and 561.15 um, ``vccd1`` at 89.23 and 557.75 um
+     - west and east edges
+   * - port buffer strip
+     - 1.6
+     - one pair, 2.5 um either side of the strip's middle, ``vccd1`` below
+     - west and east edges
+
+The chip's grid must meet every strap at the west edge, and every strap of the
+channel, the north band and the strip also at the east edge above the notch.
+The north band's straps carry the current of all eight partitions along the
+row and are sized to be fed from both ends (block specification, section 17),
+so the east connection is required. The south part's straps end at the notch
+and are fed from the west edge only.
+
+The specification's static drop of 3% per rail is shared between the two
+levels, since their drops add. Both shares and the measured drops are given in
+the following table. Each level is analysed with ideal supplies at its own
+met5 pins, so the chip's drop up to the block's pins is not part of either
+figure and comes on top of them.
+
+===============  ==========  ==================================  =========
+Level            Share       Measured, worst rail                Run
+===============  ==========  ==================================  =========
+partition        1.5%        0.068% (1.23 mV, ``vssd1``)         cg-r6
+top              1.5%        0.063% (1.14 mV, ``vssd1``)         pp-r5
+===============  ==========  ==================================  =========
+
+The analysis takes the power of the workload at the typical corner, 141.9 mW
+for the block with each partition at the 13.43 mW of its own run, about
+79 mA per rail. Each history bank adds 6 mW and the output buffer 4 mW to the
+power of its typical view, so the power and the drop are estimates.
+
+5. Clocks
 =========
 
 The block takes two clocks, given in the following table.
@@ -67,98 +199,227 @@ Clock          ``func``       ``shift``     Source
 ``clk_reg``    40 MHz         20 MHz        ``clk_core`` divided by two
 =============  =============  ============  ===================================
 
-Both must come from the 40 MHz reference with their rising edges aligned at the
-block's pins. The block times the crossing between them as synchronous, with
-50 ps of hold uncertainty, so the skew between the two pins must stay well inside
-that figure. Inside the block, the ``clk_reg`` tree is balanced to the
-``clk_core`` latency at the register bridge. The insertion delay from each clock
-pin to the registers is measured at clock tree synthesis and carried in the
-Liberty views. See the run record for its value.
+Both come from the 40 MHz reference with their rising edges aligned at the
+block's pins, and the block times every path between them as synchronous, with
+no false path. On the hand-off views of run pp-r5 in ``func``, the worst hold
+slack from ``clk_reg`` to ``clk_core`` registers is 0.043 ns and from
+``clk_core`` to ``clk_reg`` registers 0.454 ns, both at ff, and the setup
+slacks between the domains are larger. ``clk_reg`` may therefore reach its pin
+at most 43 ps before and at most 454 ps after ``clk_core``.
 
-5. Resets
+The insertion delay from each clock pin to the block's registers, from the
+sign-off reports of run pp-r5, is given in the following table. The mean is
+over all registers of the clock, and the spread is the largest distance of a
+port register from that mean. Port budgets count from the mean (section 7).
+
+============================  ============  ============  ============
+Figure (ns)                   ss            tt            ff
+============================  ============  ============  ============
+``clk_core``, mean            5.708         3.194         2.113
+``clk_core``, port spread     0.480         0.271         0.184
+``clk_reg``, mean             5.196         2.884         1.925
+``clk_reg``, port spread      0.310         0.162         0.101
+============================  ============  ============  ============
+
+Inside the block, the ``clk_core`` tree reaches each partition's clock pin
+earlier by the partition's own insertion delay (2.340 ns at ss, 1.318 ns at tt
+and 0.879 ns at ff in run cg-r6), so that partition and top registers see the
+edge together. The ``clk_reg`` tree is balanced to the ``clk_core`` registers
+at the register bridge. The Liberty views carry the insertion delay in their
+arcs.
+
+6. Resets
 =========
 
-``rst_core_n`` and ``rst_reg_n`` are active low and may be driven asynchronously.
-Each is synchronized in its own domain for both assertion and release, so a reset
-takes effect only with its clock running. Each must be held low for at least
-4 ``clk_reg`` cycles (100 ns) with both clocks running. The two resets are
-independent, and either may be asserted alone.
-
-``col_window_start`` is high while the core is in reset, and the matrix must take
-the first core cycle after ``rst_core_n`` is released as the start of window 0.
-After the release the block clears its history banks for 256 core cycles
-(3.2 us). Records sent during that time are discarded, and the register port
-accepts no transfer until the clear ends.
-
-The register port's readies fall a few cycles after a reset pin falls, because
-the reset passes its synchronizer first (limits in the port and register
-interface, section 4.1). Software must expect SLVERR on a write offered as the
-core enters reset, which is not performed, and must treat a table write in
-flight at that moment as possibly performed. The time-walk tables are not reset
-and must be written over the register port after power-up, before hits are used.
-In ``shift`` both resets must be held high.
-
-6. Port budgets
-===============
-
-The port budgets are given in the following table. Each is the delay outside the
-block, counted from the mean clock arrival at the port registers, with a minimum
-of 0 ns. The block keeps the period less the budget and 3% uncertainty. Every port
-is timed with a ``sky130_fd_sc_hd__buf_4`` driver and a 20 fF load.
-
-=========================  ============  ==========  ==========  ==============
-Interface                  Clock         In (ns)     Out (ns)    Block (ns)
-=========================  ============  ==========  ==========  ==============
-columns                    ``clk_core``  4.4         5.0         7.7 in, 7.1 out
-hit link                   ``clk_core``  5.0         5.0         7.1
-AXI4-Lite                  ``clk_reg``   12.5        12.5        11.75
-scan (``shift``)           both          10.0        10.0        38.5
-resets                     none          max 12.5    none        none
-=========================  ============  ==========  ==========  ==============
-
-The column output is ``col_window_start``, which the matrix must use to align its
-windows (block specification, section 2).
-
-7. Scan and modes
-=================
-
-The modes are set by two static pins: ``func`` with ``scan_en`` = 0 and
-``test_mode`` = 0, and ``shift`` with both at 1. The block has 25 scan chains.
-Chains 0 to 15 pass through the partitions, chains 16 to 23 through the top's
-``clk_core`` logic, and chain 24 through the ``clk_reg`` logic. Each chain runs
-within one clock domain, and the chain lengths are listed in the run record. In
-``test_mode`` the reset synchronizers are bypassed and the partitions take
-``rst_core_n`` straight from the pin.
-
-8. Deliverables
-===============
-
-The hand-off views are built from a clean checkout with ``make column_group-all``
-and then ``make pixel_periphery-all``. Each runs its level through synthesis,
-placement, clock tree, routing and finishing, and writes its GDS and views. ``make
-signoff`` rebuilds every level and runs the sign-off checks. The views are given in the following table. The three corners
-are ``ss_100C_1v60``, ``tt_025C_1v80`` and ``ff_n40C_1v95``.
+``rst_core_n`` and ``rst_reg_n`` are active low and may be asserted and
+released asynchronously. Each passes a two-flop synchronizer in its own domain
+for both edges, so a reset acts only with its clock running. Each must be held
+low for at least 4 ``clk_reg`` cycles (100 ns) with both clocks running, and
+the path from each pin is bounded to 12.5 ns. The two resets are independent,
+and either may be asserted alone, with the effects given in the following
+table (block specification, section 14).
 
 .. list-table::
    :header-rows: 1
-   :widths: 65 35
+   :widths: 14 46 40
+
+   * - Reset
+     - Effect alone
+     - First access after it ends
+   * - ``rst_core_n``
+     - Returns all core state to reset: the time base, the turn counter, every
+       counter, the merge, the queues, the arbiter and the formatter. The output
+       buffer is emptied, ``hit_valid`` is held low and ``col_window_start``
+       high. The time-walk tables keep their contents. The register domain
+       keeps running, and a transfer accepted but not performed is answered
+       SLVERR with read data 0.
+     - The first core cycle after the release is cycle 0 of window 0. The
+       history banks clear in cycles 0 to 255 (3.2 us). Records are accepted
+       from cycle 256, and the register port accepts no transfer before the
+       clear ends. A request held valid is accepted once the readies rise and
+       is performed normally.
+   * - ``rst_reg_n``
+     - Resets the AXI slave and the register side of the bridge only.
+       Processing, counters and the link carry on. No response is given for a
+       transfer outstanding when the reset is asserted.
+     - A transfer in the first cycle after the release is accepted if the core
+       is out of reset and the clear has ended, and is performed normally.
+
+The register port's readies fall within 7 core cycles of ``rst_core_n``
+falling and within 4 ``clk_reg`` cycles of ``rst_reg_n`` falling. Software
+must expect SLVERR on a write offered as the core enters reset, which is not
+performed, and must take a table write in flight at that moment as possibly
+performed. The time-walk tables are not reset and must be written after
+power-up, before hits are used. In ``shift`` both resets must be held high.
+
+7. Port budgets
+===============
+
+Each budget is the delay outside the block, counted from the mean clock
+arrival at the port registers, with a minimum of 0 ns. The block keeps the
+period less the budget and the setup uncertainty of 3%. Every input is timed
+with a ``sky130_fd_sc_hd__buf_4`` driver and every output with a 20 fF load,
+under a slew limit of 0.5 ns. The budgets of both modes are given in the
+following table.
+
+==========================  ============  =================  =================
+Interface                   Clock         ``func`` (ns)      ``shift`` (ns)
+==========================  ============  =================  =================
+columns                     ``clk_core``  in 4.4             in 4.4
+``col_window_start``        ``clk_core``  out 5.0            out 5.0
+hit link                    ``clk_core``  in 5.0, out 5.0    in 5.0, out 5.0
+AXI4-Lite                   ``clk_reg``   in 12.5, out 12.5  in 5.0, out 5.0
+scan                        own chain     in 2.5, out 2.5    in 10.0, out 10.0
+resets                      none          at most 12.5       at most 12.5
+``scan_en``, ``test_mode``  none          held at 0          held at 1
+==========================  ============  =================  =================
+
+The register port is idle in ``shift``, and its budget there is cut to leave
+room for the reset bypass inside the 12.5 ns bound. In ``func`` the scan ports
+keep the share of the cycle that they have in ``shift``. ``col_window_start``
+must be used by the matrix to align its windows (block specification,
+section 2).
+
+8. Scan and test
+================
+
+The modes are set by two static pins, as given in the following table.
+
+=========  ===========  =============  ========================================
+Mode       ``scan_en``  ``test_mode``  Use
+=========  ===========  =============  ========================================
+``func``   0            0              normal operation
+``shift``  1            1              scan shift, both clocks at 20 MHz
+=========  ===========  =============  ========================================
+
+In ``test_mode`` the reset synchronizers are bypassed and the partitions take
+``rst_core_n`` straight from the pin. Every clock gate opens on ``scan_en``.
+The 31 scan chains are given in the following table, with the flip-flops of
+each as stitched in runs cg-r6 and pp-r5. Every chain runs within one clock
+domain, and the scan shift simulation passes all 31 on the final netlists.
+
+==========  =============  ==============  ==================================
+Chains      Clock          Flip-flops      Through
+==========  =============  ==============  ==================================
+0 to 15     ``clk_core``   346 each        group *g* on chains 2\ *g* and 2\ *g* + 1
+16 to 29    ``clk_core``   571 each        top
+30          ``clk_reg``    75              top, register side
+==========  =============  ==============  ==================================
+
+9. SRAM views
+=============
+
+The nine SRAMs (eight 256 x 32 history banks and the 512 x 32 output buffer)
+have Liberty views at the typical corner only. The constraints derate them
+late by 2.29 and early by 0.58 at every corner, the kit's own ss/tt and ff/tt
+ratios of ``sky130_fd_sc_hd__dfxtp_1`` with the 5% OCV on top. The Liberty
+views of the block use these factors at ss and ff, and 1.10 and 0.90 at tt.
+Every figure that rests on an SRAM arc is therefore an estimate. This includes
+the history bank read in half a cycle, +3.48 ns at ss on the hand-off views of
+run cg-r6, the worst ``func`` setup path at tt and ff, which starts at the
+output buffer's read data, and the block's power and drop.
+
+10. Hand-off views
+==================
+
+``make handoff`` collects the views of each level in its own folder, from the
+final database of a run, with a manifest that names the checkout, the run and
+its commit, the stage stamps of the database, and the sign-off report whose
+database, layout, partition views and constraints the files equal. The three
+corners are ``ss_100C_1v60``, ``tt_025C_1v80`` and ``ff_n40C_1v95``, and the
+views are given in the following table with the stage that wrote them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 44 30
 
    * - File
-     - Content
-   * - ``build/pixel_periphery/6_final.gds``
-     - layout, partitions included
-   * - ``build/pixel_periphery/views/pixel_periphery.lef``
-     - abstract
-   * - ``build/pixel_periphery/views/pixel_periphery_CORNER.lib``
-     - timing model, one per corner
-   * - ``build/pixel_periphery/6_final.v``
-     - netlist
-   * - ``build/pixel_periphery/views/pixel_periphery_CORNER.spef``
-     - parasitics, one per corner
-   * - ``constraints/pixel_periphery/func.sdc``
-     - constraints in ``func``
-   * - ``constraints/pixel_periphery/shift.sdc``
-     - constraints in ``shift``
+     - Content and origin
+     - Read by sign-off
+   * - ``LEVEL.gds``
+     - Layout streamed by KLayout from the final DEF, with the kit's cell and
+       SRAM layouts and, at the top, the partition's GDS merged in.
+     - DRC and LVS. The partition's also by the top's levels check and decks.
+   * - ``LEVEL.lef``
+     - Abstract written at the views stage with the occupied layers obstructed.
+       At the top, the hand-off cuts the obstructions back to the notched
+       outline.
+     - The partition's, by the top's macro check against the layout. The top's
+       by no check.
+   * - ``LEVEL_CORNER.lib``
+     - Timing model of one corner, written in a session of its own on the final
+       database and that corner's extraction, from the flow's constraints
+       without driving cells, so it holds the arcs of both modes.
+     - The partition's, by the top's timing, and its pins by the top's macro
+       check. Its arcs are not judged against the partition's layout. The
+       top's by no check.
+   * - ``LEVEL.v``
+     - Netlist of the final database without supply pins, fill, taps and end
+       caps.
+     - None. Sign-off writes its own netlist. The project's flat timing and
+       scan shift simulation read this one.
+   * - ``LEVEL_pg.v``
+     - Netlist with ``vccd1`` and ``vssd1`` on every instance, fill, taps and
+       end caps included.
+     - None.
+   * - ``LEVEL_CORNER.spef``
+     - OpenRCX extraction of the final database with the kit's max, nom and
+       min rules for ss, tt and ff.
+     - None. Sign-off extracts afresh. The project's flat timing and RC
+       correlation read these.
+   * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
+     - The mode's constraints read on the final database with all three
+       extractions and written out, so each port budget names the register
+       nearest the mean clock arrival. The SRAM derates apply at every corner.
+     - None. Sign-off reads the committed constraints that these are written
+       from.
 
-The SRAMs have typical-only timing views, derated in the flow, so the Liberty
-timing of paths through them is an estimate.
+The top's abstract and Liberty views, both netlists, the extractions and the
+written constraints are therefore read by no check of the sign-off command.
+Read back with the kit's Liberty and the SRAMs' own views, the handed-off
+netlist, extraction and ``func`` constraints of run pp-r5 give the setup and
+hold slack of its sign-off report (+0.519 ns and +0.188 ns at ss, +4.389 ns
+and +0.011 ns at ff), and those of run cg-r6 give +0.944 ns of setup slack at
+ss.
+
+11. Open and not checked
+========================
+
+The top is not signed off. Its run pp-r5 meets timing in every mode and
+corner and passes DRC, LVS, antennas, the grid, the drop and the levels check
+on the signed-off partition, and leaves the following two checks open:
+
+* 60 pins over the 0.5 ns slew limit at ss, worst 0.646 ns on the ``clk_core``
+  tree, none at tt;
+* 31 register clock pins over 150 ps of slew at tt, worst 167.5 ps.
+
+The following were not checked:
+
+* the top's abstract and Liberty views, which no check reads, and the Liberty
+  views of either level against their layouts;
+* the written constraints of section 10 beyond the read-back given there;
+* antennas from the chip's side, because the abstracts carry no antenna data;
+* scan capture with ``test_mode`` high and ``scan_en`` low, which is not a
+  timed mode;
+* current density and dynamic drop in the grid;
+* the SRAM timing and power beyond their typical views (section 9).
