@@ -1,0 +1,535 @@
+=====================================================
+Consett-EOC pixel periphery: implementation flow
+=====================================================
+
+1. Flow
+=======
+
+The flow takes one level of a design from its SystemVerilog to a routed and
+filled database, its GDS and its views, in sky130hd. It is a small library of
+Tcl scripts for Yosys, OpenROAD and KLayout, with Python helpers, driven by
+make. Every stage runs in a session of its own and writes a database under
+``build/LEVEL/`` that the next stage reads. The scripts of ``flow/lib/`` serve
+every level, the kit set-up is made by a script from the installed sky130A PDK,
+and each level keeps its own settings, floorplan, pins, grid, clock tree, ECO
+and routing files in ``flow/LEVEL/`` and its constraints in
+``constraints/LEVEL/``. The pixel periphery has two levels: the partition
+``column_group`` and the top ``pixel_periphery``, which takes the partition in
+by its views.
+
+2. Files
+========
+
+2.1 Shared
+----------
+
+The files shared by every level are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - File
+     - Role
+   * - ``Makefile``
+     - Stage targets, their stamps, the level targets (``LEVEL-synth`` to
+       ``LEVEL-all``) and the per-stage timing reports.
+   * - ``flow/checks.mk``, ``flow/signoff.mk``, ``flow/handoff.mk``
+     - The project's own checks, the sign-off runs and the hand-off views.
+   * - ``flow/setup/setup.py``
+     - Kit set-up from the installed PDK (section 3).
+   * - ``flow/setup/cells/*.list``
+     - Cell lists, one cell or pattern a line, each with its reason.
+   * - ``flow/setup/margins.list``
+     - Setup margin of each stage, with its reason.
+   * - ``flow/setup/rc_calibration.list``
+     - Factors on the pre-route RC, read only by the RC correlation check.
+   * - ``flow/lib/common.tcl``
+     - Kit and level settings, corners, library reading, pre-route RC, the
+       cells open to each kind of repair, constraint reading that stops on a
+       name that matches nothing, SRAM derates, stage start and stage reports.
+   * - ``flow/lib/synth.tcl``
+     - Synthesis in Yosys.
+   * - ``flow/lib/floorplan.tcl``, ``scan_replace.tcl``
+     - Outline, tracks, taps, the swap of every flop for its scan twin, and the
+       macro and grid checks.
+   * - ``flow/lib/place.tcl``, ``fanout.tcl``, ``scan_stitch.tcl``
+     - Placement, the split of very large nets, scan stitching by location,
+       repair and legalization.
+   * - ``flow/lib/cts.tcl``
+     - Clock tree, setup and hold repair.
+   * - ``flow/lib/route.tcl``
+     - Global route, repair, antennas, detailed route and extraction.
+   * - ``flow/lib/repair.tcl``, ``repair_round.tcl``, ``extract.tcl``
+     - Post-route repair in rounds on extracted wires.
+   * - ``flow/lib/final.tcl``
+     - Fill, final database, netlists, extraction and the routed hold check.
+   * - ``flow/lib/views.tcl``
+     - Abstract LEF and one Liberty view per corner.
+   * - ``flow/lib/layout.py``
+     - GDS stream-out and layout pictures in KLayout.
+   * - ``flow/lib/timing.tcl``
+     - Timing of one stage in one mode at one corner.
+   * - ``flow/lib/stamp.py``
+     - Content stamps of the stages (section 4).
+   * - ``flow/lib/design_files.py``
+     - RTL file list of a level, from its design file.
+   * - ``flow/lib/handoff_sdc.tcl``
+     - Mode constraints written out on the final database for the hand-off.
+
+2.2 Per level
+-------------
+
+The files that each level keeps are given in the following table. The stage
+scripts source them by the level's name.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 56
+
+   * - File
+     - Needed
+     - Content
+   * - ``flow/LEVEL/config.tcl``
+     - yes
+     - The ``design`` settings, arranged by stage (section 6).
+   * - ``flow/LEVEL/floorplan.tcl``
+     - yes
+     - Macro placement, halos, blockages and obstructions found by query. It
+       ends by sourcing the level's pins.
+   * - ``flow/LEVEL/pins.tcl``
+     - yes
+     - Pin placement. Placement sources it again after its first global
+       placement.
+   * - ``flow/LEVEL/pdn.tcl``
+     - yes
+     - Supply connections and the grid.
+   * - ``flow/LEVEL/clock.tcl``
+     - yes
+     - The clock tree and any changes to it.
+   * - ``flow/LEVEL/eco.tcl``
+     - no
+     - Changes to the routed database, made in the first repair round. Nets
+       that it disconnects go into ``eco_nets`` to be routed again. A file of
+       comments makes no change.
+   * - ``flow/LEVEL/route.tcl``
+     - no
+     - Global-route capacity by layer, read by the route and repair stages.
+   * - ``flow/LEVEL/rules.mk``
+     - no
+     - Views of hardened blocks (``EXTRA_LEFS_LEVEL``, ``EXTRA_LIBS_LEVEL``
+       with the word ``CORNER``, ``EXTRA_GDS_LEVEL``) and extra make
+       prerequisites.
+   * - ``constraints/LEVEL/flow.sdc``
+     - yes
+     - The flow's constraints: ``func`` periods, with ``scan_en`` and
+       ``test_mode`` free so that repair also sees the shift paths. Until it
+       exists, ``build/LEVEL/provisional.sdc`` stands in.
+   * - ``constraints/LEVEL/func.sdc``, ``shift.sdc``
+     - no
+     - The sign-off modes. With them the timing reports cover both modes,
+       without them the flow's constraints.
+   * - ``constraints/LEVEL/*.sdc``
+     - no
+     - Clocks, boundary and one file for each interface, sourced by the three
+       above.
+   * - ``designs/LEVEL.json``
+     - yes
+     - RTL file list and sign-off design description. The top's is
+       ``design.json``, as ``flow/lib/design_files.py`` maps it.
+   * - ``signoff/LEVEL.toml``
+     - yes
+     - Sign-off configuration, with the locked limits that it includes.
+
+The constraint files source the sign-off command's ``sdc.tcl`` so that every
+port budget counts from the mean clock arrival at the port registers. Stages
+after the clock tree read them again with the tree marked as built.
+
+3. Kit set-up
+=============
+
+3.1 Output
+----------
+
+``make setup`` runs ``flow/setup/setup.py`` on the kit under ``$PDK_ROOT``. The
+script stops on a missing kit file, a list entry or margin without a reason, a
+pattern that matches no kit cell, or a cell that stands both in a working list
+and in the don't-use list. It writes the files given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - File
+     - Content
+   * - ``build/kit/setup.tcl``
+     - Kit file paths, the site, the three corners with their roles and
+       extraction rules, routing tracks, the SRAMs, the cell lists, the SRAM
+       derates, the stage margins and the pre-route RC of every layer and via.
+   * - ``build/kit/synth.tcl``
+     - The slow-corner Liberty for mapping, the SRAM Liberty, the tie and
+       buffer cells, and the don't-use list with the synthesis-only one.
+   * - ``build/kit/lef/``
+     - SRAM LEF copies with a gate area of 0.06 um\ :sup:`2` on every input
+       pin, so that antenna checks and repair see the nets that end on a macro.
+   * - ``build/kit/lib/``
+     - SRAM Liberty copies, one per corner under a library name of its own,
+       without the 0.04 ns pin slew limit that no driver meets at the slow
+       corner. The SDC's 0.5 ns takes its place.
+
+The corners are ``ss_100C_1v60`` (slow, max rules), ``tt_025C_1v80`` (typical,
+nom rules) and ``ff_n40C_1v95`` (fast, min rules). The SRAMs are
+``sky130_sram_1kbyte_1rw1r_32x256_8`` and ``sky130_sram_2kbyte_1rw1r_32x512_8``.
+Both lists are constants of the script.
+
+3.2 Cell lists
+--------------
+
+The cell lists are given in the following table, with the reasons that they
+state. A pattern is expanded over the kit's Liberty cells.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 18 64
+
+   * - List
+     - Set-up entry
+     - Cells and reasons
+   * - don't use (94 cells)
+     - ``dont_use``
+     - Probe cells, whose shapes on every metal block routing. The spare-cell
+       cluster, placed only by hand. The ``lpflow`` power-management cells,
+       since a level has one supply domain. The cells that the kit lists as
+       breaking layout rules when placed. The enable flops, whose scan twins
+       cost about 0.2 ns more per path than a mux ahead of a scan flop.
+       Latches, since the design has none outside its clock gates. Clock gates
+       without a test enable. Tristate buffers and inverters, since the design
+       has no shared bus.
+   * - synthesis don't use
+     - ``synth_dont_use``
+     - Clock buffers and inverters, kept for the tree. Delay cells, kept for
+       hold repair. Scan flops and scan clock gates, which the flow and the
+       RTL's wrapper place. ``buf_12``, ``bufbuf``, ``bufinv``, ``inv_12`` and
+       ``inv_16``, left to placement repair, which sees the real loads.
+   * - clock (10 cells)
+     - ``clock_cells``
+     - ``clkbuf_16`` as root, ``clkbuf_8`` as trunk, ``clkbuf_4`` as branch,
+       ``clkbuf_2`` as small leaf, the clock inverters, and ``sdlclkp_1``
+       behind the RTL's clock gate wrapper with its test enable on
+       ``scan_en``.
+   * - hold fix (4 cells)
+     - ``hold_cells``
+     - ``dlygate4sd1_1`` (about 0.2 ns at typical), ``dlygate4sd3_1`` (about
+       0.5 ns) for the longest misses, ``buf_1`` for misses of a few tens of
+       picoseconds and ``buf_2`` where the hold path also drives a load.
+   * - tie
+     - ``tie_cell``
+     - ``conb_1``, the kit's only tie cell, with a site of padding on each
+       side because of rule npc.2.
+   * - tap
+     - ``tap_cell``, ``endcap_cell``
+     - ``tapvpwrvgnd_1`` every 14 um, since every cell must lie within 15 um
+       of a tap, and ``decap_3`` as the row end cap beside macros and the die
+       edge.
+   * - fill
+     - ``fill_cells``
+     - ``fill_8`` to ``fill_1``, widest first.
+   * - scan
+     - ``scan_map``
+     - Each plain flop with the scan flop of the same function and drive, 19
+       pairs.
+
+Each stage sets the don't-use list, and the cells open to a repair depend on
+its kind. Data-path repair leaves out the delay cells and the clock cells, and
+hold repair may add only the hold-fix cells. No stage reads ``clock_cells``.
+Each level's clock script names its own tree cells, and the top also uses
+``clkdlybuf4s50_2``, which is not on the list, as a delay cell in its clock
+tree and ECO.
+
+3.3 Pre-route RC
+----------------
+
+The first estimate of every layer is a minimum-width wire over substrate with
+a neighbour about one pitch away on each side. It is read from the ``OVER 0``
+table of each corner's OpenRCX rules, at the spacing nearest the layer's pitch
+in the technology LEF, as twice the coupling plus the ground capacitance and
+the table's resistance. Via resistance is that of the technology LEF. Signal
+wires are estimated on met2 and met3 and clock wires on met3 and met4. The
+figures for the kit now installed are given in the following table.
+
+=========  ==========================  ==========================
+Layer      C (fF/um), ss / tt / ff     R (ohm/um), ss / tt / ff
+=========  ==========================  ==========================
+li1        0.109 / 0.102 / 0.094       45.5 / 34.2 / 25.6
+met1       0.166 / 0.151 / 0.141       0.832 / 0.619 / 0.468
+met2       0.134 / 0.126 / 0.117       0.832 / 0.619 / 0.468
+met3       0.159 / 0.158 / 0.135       0.116 / 0.085 / 0.063
+met4       0.146 / 0.144 / 0.126       0.116 / 0.085 / 0.063
+met5       0.108 / 0.098 / 0.093       0.012 / 0.009 / 0.007
+=========  ==========================  ==========================
+
+OpenRCX takes wire resistance from its ``RESOVER`` tables, which hold twice
+the ``OVER 0`` column, so the estimate carries half of the extracted
+resistance. The factors of ``flow/setup/rc_calibration.list`` correct this and
+the estimate's pin stubs, but only the RC correlation check applies them. A
+partition rebuilt with them in every stage (trial cg-r7) over-buffered at
+placement and lost 1.37 ns of routed slack, so the set-up does not read them.
+The correlation on the 200 worst paths of the final database is recorded in
+the run record of the RC correlation.
+
+3.4 SRAM derates
+----------------
+
+The SRAMs have Liberty views at the typical corner only. The set-up takes the
+delay at the middle of the tables of six kit cells (``dfxtp_1``, ``dfrtp_1``,
+``inv_1``, ``nand2_1``, ``buf_2`` and ``clkbuf_4``) at each corner and
+averages their ratios to the typical corner, 2.094 for ss and 0.754 for ff in
+the kit now installed. Sessions that optimize at several corners derate the
+SRAMs late and early by these two ratios. A session of one corner uses its own
+ratio and 10% on the other side. The SDC's own derates are read after these
+and win where they apply.
+
+3.5 Stage margins
+-----------------
+
+Each optimizing stage repairs setup against a margin, so that its slack less
+the margin does not overstate the routed, extracted slack. The margins are
+given in the following table, with the margin that each stage needed on the
+200 endpoints of least routed slack in run cg-r6.
+
+=========  ===========  ===============  ==========================================
+Stage      Margin (ns)  cg-r6 need (ns)  Basis
+=========  ===========  ===============  ==========================================
+synth      2.45         2.29             no wires and no clock tree
+place      1.86         1.70             wires estimated from placement
+cts        1.00         0.82             propagated clocks, placement wires
+grt        0.60         0.40             wires estimated from global-route guides
+=========  ===========  ===============  ==========================================
+
+Placement, clock tree and global route pass their margin to ``repair_timing``.
+Synthesis maps at the clock period, and its margin is used only by the stage
+margin check (``make stage-margins``).
+
+4. Stages
+=========
+
+4.1 Sequence
+------------
+
+The stages of one level are given in the following table. Each is an
+OpenROAD session unless stated.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 20 68
+
+   * - Stage
+     - Output
+     - Work
+   * - synth
+     - ``1_synth.v``
+     - Yosys. Reads the RTL with ``read_slang``, with hardened partitions as
+       black boxes, flattens it, maps flops and then logic with ``abc`` at the
+       clock period on the slow corner, names each flop after its register,
+       and adds ties and buffers.
+   * - floorplan
+     - ``2_floorplan.odb``
+     - Checks the constraints on the netlist, makes the outline and tracks,
+       runs the level's floorplan and pins, places taps every 14 um with one
+       more in each short row, swaps every flop for its scan twin, runs the
+       level's grid, and checks that every macro is inside the die, on the
+       manufacturing grid, fixed and clear of the others.
+   * - place
+     - ``3_place.odb``
+     - Global placement under the level's density limits, the level's pins
+       again, tie fanout, the split of nets above the fanout limit, timing-
+       and routability-driven placement, scan stitching along a snake of
+       20 um bands, port buffers, a buffer on each listed macro pin, design
+       repair, setup repair at the place margin, and legalization.
+   * - cts
+     - ``4_cts.odb``
+     - The level's clock tree with the clock cells open, the constraints read
+       again with propagated clocks, setup repair at the cts margin, hold
+       repair to 0.08 ns with the hold-fix cells, and legalization.
+   * - route
+     - ``5_route.odb``
+     - Global route, design repair, setup repair at the grt margin, hold
+       repair, a second global route, diodes 30% below each antenna ratio,
+       detailed route, up to three rounds of antenna repair, and extraction
+       at every corner. ``5_route_global.odb`` keeps the global-route state.
+   * - repair
+     - ``5_repair.odb``
+     - Up to five rounds, each in its own session on the last extraction. The
+       level's ECO enters the first round. Nets on SRAM pins are held. A net of
+       more than 10 loads is split into 60 um clusters, another driver takes
+       the next drive strength, and a driver at its largest size gets a buffer.
+       The changed nets are routed again, and the database is extracted in a
+       session of its own. The rounds stop when one changes nothing, and a
+       last session counts what is left.
+   * - final
+     - ``6_final.odb``
+     - Fill, placement and grid checks, the database and DEF, the netlist
+       without and with supply pins, extraction at every corner, and a hold
+       check on the slow and fast extraction that stops the flow on a negative
+       slack.
+   * - gds
+     - ``6_final.gds``
+     - KLayout. Streams the final DEF with the kit's cell and SRAM layouts and
+       any hardened block's GDS, and stops on a cell without layout.
+   * - views
+     - ``views/``
+     - The abstract LEF and the views' constraints (the flow's without
+       driving cells) in one session, then one Liberty per corner, each in a
+       session of its own so that no other corner leaks into it.
+
+``make LEVEL-all`` runs every stage and the pictures of the placed and routed
+level. Placement, clock tree and route see the slow corner for setup and the
+fast corner for hold in one session, and the repair rounds see all three.
+
+4.2 Stamps
+----------
+
+Every stage target depends on a stamp in ``build/LEVEL/stamps/``. The stamp
+rule runs on every call of make, and ``flow/lib/stamp.py`` rewrites the stamp
+only when the hash of its named values and of its input files' contents
+changes. A stage therefore reruns only when one of its inputs changes in
+content, and a rerun whose database comes out byte for byte the same leaves
+the stages after it alone. The inputs of each stamp are given in the following
+table. Constraints means the level's flow SDC and every ``.sdc`` and ``.tcl``
+file in ``constraints/LEVEL/``, and library means ``build/kit/setup.tcl`` and
+``flow/lib/common.tcl``.
+
+=========  ==================================================================
+Stamp      Inputs
+=========  ==================================================================
+kit        ``PDK_ROOT``, ``setup.py``, ``margins.list``, the cell lists
+synth      kit ``synth.tcl``, ``synth.tcl``, level config, RTL, extra Liberty
+floorplan  ``1_synth.v``, library, ``floorplan.tcl``, ``scan_replace.tcl``,
+           level config, floorplan, pins and grid, constraints
+place      ``2_floorplan.odb``, library, ``place.tcl``, ``scan_stitch.tcl``,
+           ``fanout.tcl``, level config and pins, constraints
+cts        ``3_place.odb``, library, ``cts.tcl``, level config and clock,
+           constraints
+route      ``4_cts.odb``, library, ``route.tcl``, level config and route,
+           constraints
+repair     ``5_route.odb``, library, ``repair.tcl``, ``repair_round.tcl``,
+           ``extract.tcl``, level config, route and ECO, constraints
+final      ``5_repair.odb``, library, ``final.tcl``, level config
+gds        ``6_final.def``, ``layout.py``, kit ``setup.tcl``, hardened
+           blocks' LEF and GDS
+views      ``6_final.odb``, library, ``views.tcl``, constraints
+=========  ==================================================================
+
+5. Reports, checks and hand-off
+===============================
+
+The targets around the stages are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Target
+     - Work
+   * - ``make LEVEL-timing STAGE=S``
+     - Timing of stage S (place, cts, grt, route, repair or final) in every
+       mode at every corner, one session each, on the stage's extraction where
+       it has one.
+   * - ``make LEVEL-rc-correlation``
+     - Global-route delays against OpenRCX on the 200 worst paths of the final
+       database, at ss and ff.
+   * - ``make checks``
+     - The project's own checks, each with a case that must fail: reset
+       simulation, scan shift simulation, stage margins, utilization, flat
+       timing and RC correlation.
+   * - ``make ci``
+     - The checks of every landing, through global placement of the
+       partition.
+   * - ``make signoff``
+     - Both levels rebuilt, the sign-off command run on each, then the checks.
+   * - ``make handoff``
+     - The hand-off views of every level in ``build/handoff/LEVEL/``, with a
+       manifest.
+
+From ``build/`` the hand-off first makes each level's GDS and views by the
+flow's own targets. ``HANDOFF_FROM`` names another folder that holds finished
+copies of the levels (``6_final`` database, DEF, GDS, netlists and extraction,
+``views/`` and ``stamps/``), which must not lie under ``build/``.
+``HANDOFF_RUN_LEVEL`` names the run of the run table that made a level's
+database, and ``HANDOFF_REPORT_LEVEL`` its sign-off report, by default that of
+``make signoff``. The hand-off stops when a file differs from the one that the
+report names. The integration notes, section 10, give the views.
+
+6. Starting a new block
+=======================
+
+A new block on sky130hd keeps ``flow/lib/`` and ``flow/setup/`` and adds its
+own level files. The ``design`` settings read by the shared library are given
+in the following table, and a level's own scripts may add more.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 14 54
+
+   * - Setting
+     - Stage
+     - Meaning
+   * - ``top``
+     - all
+     - Top module of the level.
+   * - ``clock_period``, ``synth_load_pf``
+     - synth
+     - Mapping delay target (ns) and output load (pF).
+   * - ``black_boxes``
+     - synth
+     - Hardened modules read as black boxes, if any.
+   * - ``die``, ``core``
+     - floorplan
+     - Outline and core, as a rectangle or a rectilinear polygon.
+   * - ``macro_halo``
+     - floorplan
+     - Row cut around macros for taps and end caps (x, y in um).
+   * - ``scan_enable``
+     - floorplan
+     - Port tied to every scan flop's enable.
+   * - ``scan_in``, ``scan_out``, ``scan_clock``, ``scan_chain_max``
+     - place
+     - Chain ports, the clock of their flops and the longest chain.
+   * - ``scan_groups``
+     - place
+     - Chains by clock as {clock, first chain, count}, if more than one.
+   * - ``place_density``, ``density_limits``, ``max_wire_length``
+     - place
+     - Global placement density, regions of lower density, and the longest
+       wire for design repair.
+   * - ``fanout_limit``, ``fanout_buffer``
+     - place
+     - Nets above the limit are split into 150 um clusters, if set.
+   * - ``buffered_pins``, ``pin_buffer``
+     - place
+     - Macro pins that get a buffer of their own, if set.
+   * - ``min_route_layer``, ``max_route_layer``, ``min_clock_layer``,
+       ``route_adjust``
+     - route, repair
+     - Routing layers and the global-route capacity reduction.
+   * - ``report_paths``
+     - timing
+     - Paths reported by name, as label and pins passed.
+
+A new block is started in the following steps.
+
+1. Write the RTL and its design file, ``designs/LEVEL.json``, or
+   ``design.json`` for a top that ``flow/lib/design_files.py`` maps there.
+2. Write ``flow/LEVEL/config.tcl`` and the level's floorplan, pins, grid and
+   clock scripts, finding macros and pins by query. A level with hardened
+   partitions adds a ``rules.mk`` with their views.
+3. Write ``constraints/LEVEL/flow.sdc``, and the sign-off modes with their
+   interface files.
+4. Add any new SRAM or corner to the constants of ``flow/setup/setup.py`` and
+   run ``make setup``, which checks every list against the kit.
+5. Run ``make LEVEL-place`` and ``make LEVEL-timing STAGE=place``, then
+   ``make LEVEL-all``, and ``make stage-margins`` on the first final database
+   to fit the margins.
+6. Write ``signoff/LEVEL.toml``, and add the level to ``handoff_levels`` in
+   ``flow/handoff.mk`` and to the checks of ``flow/checks.mk`` that name the
+   levels.
