@@ -6,10 +6,9 @@
 
 """Usage: handoff_lef.py ABSTRACT DEF OUT
 
-The views stage obstructs the whole bounding box of a level on every layer.
-Where the DEF's die area is a rectilinear polygon (a notched outline), each
-bounding-box obstruction is replaced by rectangles that cover the polygon
-only, so that the chip can place and route in the notch.
+The views stage obstructs a level's whole bounding box. Where the DEF's die
+area is a notched polygon, each such obstruction is cut back to the polygon,
+so that the chip can place and route in the notch.
 """
 
 import re

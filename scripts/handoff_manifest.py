@@ -7,11 +7,8 @@
 """Usage: handoff_manifest.py LEVEL --source DIR --out DIR --kit DIR
           --corners "..." --modes "..." [--run NAME] [--report FILE]
 
-Writes OUT/manifest.txt: what each file is, the checkout and run that made
-it, the stamps of the final database and, with a sign-off report, whether
-that run judged the same database, layout, partition views and constraints.
-Stops on a missing or empty view, a run that is not in the run table, and
-any file that differs from what the sign-off report names.
+Writes OUT/manifest.txt and stops when a file differs from the one that the
+sign-off report names.
 """
 
 import argparse

@@ -31,7 +31,7 @@ write_sdc -no_timestamp $out.written
 set source [open $out.written]
 set target [open $out w]
 puts $target "# $level, $mode mode: constraints/$level/$mode.sdc as read on the final database"
-puts $target "# Written by flow/lib/handoff_sdc.tcl; port budgets refer to a register clock pin"
+puts $target "# Written by flow/lib/handoff_sdc.tcl. Port budgets refer to a register clock pin."
 set seen {}
 foreach line [split [read $source] "\n"] {
   set line [regsub {get_lib_cells \{[^/\}]+/} $line "get_lib_cells \{*/"]
