@@ -458,7 +458,7 @@ copies of the levels (``6_final`` database, DEF, GDS, netlists and extraction,
 ``HANDOFF_RUN_LEVEL`` names the run of the run table that made a level's
 database, and ``HANDOFF_REPORT_LEVEL`` its sign-off report, by default that of
 ``make signoff``. The hand-off stops when a file differs from the one that the
-report names. The integration notes, section 10, give the views.
+report names. The integration notes, section 9, give the views.
 
 6. Starting a new block
 =======================

@@ -2,8 +2,8 @@
 Consett-EOC pixel periphery: integration notes
 =====================================================
 
-1. Design
-=========
+1. Design and outline
+=====================
 
 ``pixel_periphery`` is the digital periphery of the Consett-EOC pixel sensor,
 delivered as a hard block in sky130hd. The 2,048-pixel matrix lies to its
@@ -15,12 +15,9 @@ copies of the ``column_group`` partition stand along its north edge. Signals
 are routed on met1 to met4, and the supply grid uses met4 and met5.
 
 The figures in these notes come from run cg-r6 of the partition, which signs
-off, and run pp-r5 of the top, which passes every check but two (section 11).
+off, and run pp-r5 of the top, which passes every check but two (section 10).
 Both runs were made with the flow of commit 210d3fd. Figures that rest on the
-SRAMs' typical-only timing views are estimates (section 9).
-
-2. Outline
-==========
+SRAMs' typical-only timing views are estimates (section 8).
 
 The outline is a rectangle with a notch cut from its southeast corner. Its
 figures are given in the following table, with the origin at the block's
@@ -47,7 +44,7 @@ notched outline and leaves the notch open. Its ``SIZE`` is the bounding box,
 so a tool that judges overlap by ``SIZE`` alone sees the serializer inside
 the block and must be told that the notch is free.
 
-3. Pins
+2. Pins
 =======
 
 The signal pins are given in the following table. Places refer to the items
@@ -123,7 +120,7 @@ Pin                    x (um)      Pin                    x (um)
 ``colG_data[9]``       333.50
 =====================  ==========  =====================  ==========
 
-4. Supplies
+3. Supplies
 ===========
 
 The block has one supply pair, ``vccd1`` and ``vssd1``, at 1.8 V nominal. Its
@@ -171,7 +168,7 @@ and are fed from the west edge only.
 
 The specification's static drop of 3% per rail is shared between the two
 levels, since their drops add. Both shares and the measured drops are given in
-the following table. Each level is analysed with ideal supplies at its own
+the following table. Each level is analyzed with ideal supplies at its own
 met5 pins, so the chip's drop up to the block's pins is not part of either
 figure and comes on top of them.
 
@@ -187,7 +184,7 @@ for the block with each partition at the 13.43 mW of its own run, about
 79 mA per rail. Each history bank adds 6 mW and the output buffer 4 mW to the
 power of its typical view, so the power and the drop are estimates.
 
-5. Clocks
+4. Clocks
 =========
 
 The block takes two clocks, given in the following table.
@@ -210,7 +207,7 @@ at most 43 ps before and at most 454 ps after ``clk_core``.
 The insertion delay from each clock pin to the block's registers, from the
 sign-off reports of run pp-r5, is given in the following table. The mean is
 over all registers of the clock, and the spread is the largest distance of a
-port register from that mean. Port budgets count from the mean (section 7).
+port register from that mean. Port budgets count from the mean (section 6).
 
 ============================  ============  ============  ============
 Figure (ns)                   ss            tt            ff
@@ -228,7 +225,7 @@ edge together. The ``clk_reg`` tree is balanced to the ``clk_core`` registers
 at the register bridge. The Liberty views carry the insertion delay in their
 arcs.
 
-6. Resets
+5. Resets
 =========
 
 ``rst_core_n`` and ``rst_reg_n`` are active low and may be asserted and
@@ -272,7 +269,7 @@ performed, and must take a table write in flight at that moment as possibly
 performed. The time-walk tables are not reset and must be written after
 power-up, before hits are used. In ``shift`` both resets must be held high.
 
-7. Port budgets
+6. Port budgets
 ===============
 
 Each budget is the delay outside the block, counted from the mean clock
@@ -300,7 +297,7 @@ keep the share of the cycle that they have in ``shift``. ``col_window_start``
 must be used by the matrix to align its windows (block specification,
 section 2).
 
-8. Scan and test
+7. Scan and test
 ================
 
 The modes are set by two static pins, as given in the following table.
@@ -326,7 +323,7 @@ Chains      Clock          Flip-flops      Through
 30          ``clk_reg``    75              top, register side
 ==========  =============  ==============  ==================================
 
-9. SRAM views
+8. SRAM views
 =============
 
 The nine SRAMs (eight 256 x 32 history banks and the 512 x 32 output buffer)
@@ -339,8 +336,8 @@ the history bank read in half a cycle, +3.48 ns at ss on the hand-off views of
 run cg-r6, the worst ``func`` setup path at tt and ff, which starts at the
 output buffer's read data, and the block's power and drop.
 
-10. Hand-off views
-==================
+9. Hand-off views
+=================
 
 ``make handoff`` collects the views of each level in its own folder, from the
 final database of a run, with a manifest that names the checkout, the run and
@@ -402,7 +399,7 @@ hold slack of its sign-off report (+0.519 ns and +0.188 ns at ss, +4.389 ns
 and +0.011 ns at ff), and those of run cg-r6 give +0.944 ns of setup slack at
 ss.
 
-11. Open and not checked
+10. Open and not checked
 ========================
 
 The top is not signed off. Its run pp-r5 meets timing in every mode and
@@ -417,9 +414,9 @@ The following were not checked:
 
 * the top's abstract and Liberty views, which no check reads, and the Liberty
   views of either level against their layouts;
-* the written constraints of section 10 beyond the read-back given there;
+* the written constraints of section 9 beyond the read-back given there;
 * antennas from the chip's side, because the abstracts carry no antenna data;
 * scan capture with ``test_mode`` high and ``scan_en`` low, which is not a
   timed mode;
 * current density and dynamic drop in the grid;
-* the SRAM timing and power beyond their typical views (section 9).
+* the SRAM timing and power beyond their typical views (section 8).
