@@ -250,7 +250,7 @@ tree and ECO.
 ----------------
 
 The first estimate of every layer is a minimum-width wire over substrate with
-a neighbour about one pitch away on each side. It is read from the ``OVER 0``
+a neighbor about one pitch away on each side. It is read from the ``OVER 0``
 table of each corner's OpenRCX rules, at the spacing nearest the layer's pitch
 in the technology LEF, as twice the coupling plus the ground capacitance and
 the table's resistance. Via resistance is that of the technology LEF. Signal
@@ -274,8 +274,8 @@ resistance. The factors of ``flow/setup/rc_calibration.list`` correct this and
 the estimate's pin stubs, but only the RC correlation check applies them. A
 partition rebuilt with them in every stage (trial cg-r7) over-buffered at
 placement and lost 1.37 ns of routed slack, so the set-up does not read them.
-The correlation on the 200 worst paths of the final database is recorded in
-the run record of the RC correlation.
+The correlation on the 200 worst paths of the final database is kept in the
+correlation record of the runs.
 
 3.4 SRAM derates
 ----------------
