@@ -10,6 +10,12 @@
 set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
 set_load         0.020                                   [all_outputs]
 
+# The register port's outputs run to the top's registers at the bridge, and
+# run pp-r5 saw 0.6 ns of slew at two of them behind the partition's buf_2
+# port drivers. They are loaded here with about 1 mm of top wire, so that
+# the partition sizes their drivers for it.
+set_load         0.150 [get_ports -filter "direction == output" cfg_*]
+
 # ----------------------------------------------------------------------------
 # On-chip variation
 # ----------------------------------------------------------------------------

@@ -16,6 +16,13 @@ from pathlib import Path
 import pya
 
 
+# KLayout ends a script that raises SystemExit with a message with status 0,
+# so a failure prints its message and exits with status 1 itself
+def fail(message):
+    print(message, file=sys.stderr)
+    sys.exit(1)
+
+
 def kit_settings(path):
     settings = {}
     for line in Path(path).read_text().splitlines():
@@ -43,7 +50,7 @@ def extra_files(name):
     files = globals().get(name, "").split()
     missing = [path for path in files if not Path(path).is_file()]
     if missing:
-        sys.exit(f"layout: missing {' '.join(missing)}")
+        fail(f"layout: missing {' '.join(missing)}")
     return [str(Path(path).resolve()) for path in files]
 
 
@@ -55,7 +62,7 @@ def main():
     kit = kit_settings(Path(globals()["kit"]) / "setup.tcl")
     source, out = Path(globals()["def"]), Path(globals()["out"])
     if not source.is_file():
-        sys.exit(f"layout: missing {source}")
+        fail(f"layout: missing {source}")
     out.parent.mkdir(parents=True, exist_ok=True)
 
     if out.suffix == ".gds":
@@ -63,7 +70,7 @@ def main():
         layout.read(str(source), load_options(kit, True))
         empty = [c.name for c in layout.each_cell() if c.is_empty() and c.name != layout.top_cell().name]
         if empty:
-            sys.exit(f"layout: cells without layout: {' '.join(sorted(empty)[:10])}")
+            fail(f"layout: cells without layout: {' '.join(sorted(empty)[:10])}")
         layout.write(str(out))
         print(f"layout: wrote {out} ({layout.top_cell().name})")
         return
