@@ -61,8 +61,10 @@ clock_tree_synthesis \
   -root_buf   $design(clock_root_buffer) \
   -buf_list   $design(clock_buffers) \
   -sink_clustering_enable \
-  -sink_clustering_size 20 \
-  -sink_clustering_max_diameter 60 \
+  -sink_clustering_size 12 \
+  -sink_clustering_max_diameter 40 \
+  -macro_clustering_size 4 \
+  -macro_clustering_max_diameter 40 \
   -balance_levels \
   -repair_clock_nets
 
@@ -84,55 +86,147 @@ insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -net $design(clock_port) \
   -location [list $buffer_x $buffer_y] -buffer_name clkbuf_port_$design(clock_port) \
   -net_name $design(clock_port)_port
 
+
 # ------------------------------------------------------------------------------
-# Sinks on trunk nets
+# Spread sinks
 # ------------------------------------------------------------------------------
 
 # The tree hangs some registers straight on a trunk net beside its leaf
-# buffers, far from the driver. Those saw up to 282 ps of clock slew at the
-# typical corner (run pp-r4), so the registers of each trunk net get leaf
-# buffers of their own, one for each 40 um square of them.
-set square [expr {40 * $unit}]
-set trunk_sinks 0
-set trunk_buffers 0
-array unset trunk_pins
+# buffers, and the trees below the merge's clock gates end in leaves whose
+# few registers lie up to 590 um apart. Both saw up to 282 ps of clock slew
+# at the typical corner (runs pp-r4 and pp-r5). Their registers are gathered
+# from west to east into boxes of 100 um. A spread leaf's buffer is copied
+# into each further box, so those registers keep their depth in the tree.
+# The registers of a trunk net, which sit one buffer early, and those of a
+# clock gate without a tree get a leaf buffer for each box of half the size.
+# Leaves of up to 200 um kept under 150 ps in run pp-r5.
+set box_size     [expr {100 * $unit}]
+set spread_limit [expr {200 * $unit}]
+set moved_sinks  0
+set leaf_copies  0
+set leaf_buffers 0
+array unset register_pins
+array unset sta_nets
+array unset db_pins
 foreach pin [get_pins -hierarchical */CLK] {
   set net [get_nets -quiet -of_objects $pin]
-  if {$net eq ""} {
+  if {$net eq "" || ![string match *df* [get_property [get_cells -of_objects $pin] ref_name]]} {
     continue
   }
-  foreach load [get_pins -of_objects $net -filter "direction==input"] {
-    if {[string match *__clkbuf_* [get_property [get_cells -of_objects $load] ref_name]]} {
-      lappend trunk_pins([get_full_name $net]) $pin
-      break
+  set db_pins([get_full_name $pin]) [sta::sta_to_db_pin $pin]
+  lassign [$db_pins([get_full_name $pin]) getAvgXY] found x y
+  lappend register_pins([get_full_name $net]) [list [get_full_name $pin] $x $y]
+  set sta_nets([get_full_name $net]) $net
+}
+
+foreach net_name [lsort [array names register_pins]] {
+  set net [sta::sta_to_db_net $sta_nets($net_name)]
+  set trunk 0
+  set driver ""
+  foreach iterm [$net getITerms] {
+    set master [[[$iterm getInst] getMaster] getName]
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } elseif {[string match *__clkbuf_* $master] || [string match *dlclkp* $master]} {
+      set trunk 1
     }
   }
-}
-foreach net [array names trunk_pins] {
-  array unset squares
-  foreach pin $trunk_pins($net) {
-    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
-    lappend squares([expr {$x / $square}],[expr {$y / $square}]) [list [get_full_name $pin] $x $y]
+  set sinks [lsort -integer -index 1 $register_pins($net_name)]
+  set xs [lmap entry $sinks {lindex $entry 1}]
+  set ys [lmap entry $sinks {lindex $entry 2}]
+  set spread [expr {max([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs],
+                        [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}]
+  if {!$trunk && $spread <= $spread_limit} {
+    continue
   }
-  foreach key [array names squares] {
+  set copy [expr {!$trunk && $driver ne "" && [string match *__clkbuf_* [[[$driver getInst] getMaster] getName]]}]
+
+  # The westmost register left opens a box reaching 100 um east of it and
+  # 50 um above and below it, or half that for a new leaf buffer
+  set size [expr {$copy ? $box_size : $box_size / 2}]
+  set boxes {}
+  while {[llength $sinks]} {
+    lassign [lindex $sinks 0] name seed_x seed_y
     set pins {}
+    set rest {}
     set sum_x 0
     set sum_y 0
-    foreach entry $squares($key) {
+    foreach entry $sinks {
       lassign $entry name x y
-      lappend pins $name
-      incr sum_x $x
-      incr sum_y $y
+      if {$x - $seed_x <= $size && abs($y - $seed_y) <= $size / 2} {
+        lappend pins $name
+        incr sum_x $x
+        incr sum_y $y
+      } else {
+        lappend rest $entry
+      }
     }
+    set sinks $rest
     set count [llength $pins]
-    insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_4 -net $net -load_pins $pins \
-      -location [list [expr {$sum_x / $count / double($unit)}] [expr {$sum_y / $count / double($unit)}]] \
-      -buffer_name clkbuf_sink -net_name clknet_sink
-    incr trunk_sinks $count
-    incr trunk_buffers
+    lappend boxes [list $pins [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+  }
+
+  if {$copy} {
+    # The leaf buffer keeps the box nearest to it
+    set leaf   [$driver getInst]
+    set parent [[$leaf findITerm A] getNet]
+    lassign [$leaf getLocation] leaf_x leaf_y
+    set nearest 0
+    set best inf
+    set index 0
+    foreach box $boxes {
+      lassign $box pins x y
+      set distance [expr {abs($x - $leaf_x) + abs($y - $leaf_y)}]
+      if {$distance < $best} {
+        set best $distance
+        set nearest $index
+      }
+      incr index
+    }
+    set boxes [lreplace $boxes $nearest $nearest]
+    foreach box $boxes {
+      lassign $box pins x y
+      incr leaf_copies
+      set copy_inst [odb::dbInst_create $block [$leaf getMaster] clkbuf_copy_$leaf_copies]
+      $copy_inst setLocation $x $y
+      $copy_inst setPlacementStatus PLACED
+      set copy_net [odb::dbNet_create $block clknet_copy_$leaf_copies]
+      $copy_net setSigType CLOCK
+      [$copy_inst findITerm A] connect $parent
+      [$copy_inst findITerm X] connect $copy_net
+      foreach pin $pins {
+        set iterm $db_pins($pin)
+        $iterm disconnect
+        $iterm connect $copy_net
+        incr moved_sinks
+      }
+    }
+  } else {
+    foreach box $boxes {
+      lassign $box pins x y
+      set cell [expr {[llength $pins] > 4 ? "sky130_fd_sc_hd__clkbuf_8" : "sky130_fd_sc_hd__clkbuf_4"}]
+      insert_buffer -buffer_cell $cell -net $net_name -load_pins $pins \
+        -location [list [expr {$x / double($unit)}] [expr {$y / double($unit)}]] \
+        -buffer_name clkbuf_sink -net_name clknet_sink
+      incr moved_sinks [llength $pins]
+      incr leaf_buffers
+    }
   }
 }
-puts "clock: $trunk_sinks registers on trunk nets given $trunk_buffers leaf buffers"
+array unset register_pins
+array unset sta_nets
+array unset db_pins
+puts "clock: $moved_sinks registers of trunk or spread nets moved, $leaf_copies leaf buffer copies, $leaf_buffers leaf buffers"
+
+# ------------------------------------------------------------------------------
+# Long tree nets
+# ------------------------------------------------------------------------------
+
+# The tree builder left trunk nets of 1.2 to 2.1 mm on one clkbuf_16, which
+# reached 0.65 ns of slew at ss in run pp-r5, and the leaf copies above
+# lengthen their parents' nets. Every tree net longer than 400 um is
+# repeated.
+repair_clock_nets -max_wire_length 400
 
 # ------------------------------------------------------------------------------
 # Output buffer clock pins on the register tree
@@ -152,7 +246,9 @@ proc leaf_nets {root} {
         continue
       }
       set inst [$iterm getInst]
-      if {[[$inst getMaster] getName] in $design(clock_buffers) || [[$inst getMaster] getName] eq $design(clock_root_buffer)} {
+      # Tree buffers, delay cells and the repeaters of long tree nets
+      set master [[$inst getMaster] getName]
+      if {[string match *__clkbuf_* $master] || [string match *__buf_* $master] || [string match *__clkdlybuf* $master]} {
         foreach term [$inst getITerms] {
           if {[$term isOutputSignal] && [$term getNet] ne "NULL"} {
             lappend queue [$term getNet]
@@ -298,8 +394,19 @@ set core_pins [get_pins -quiet -of_objects [get_cells -quiet -of_objects $endpoi
 
 set core_latency [mean_latency clk_core $core_pins]
 set reg_latency  [mean_latency clk_reg $reg_pins]
-set root_pin     [location_of [lindex [[[$block findBTerm clk_reg] getNet] getITerms] 0]]
 set added 0
+
+# The delay cells are weak, so a clkbuf_16 at the port drives the wire to the
+# tree's root, and the delay cells go in between the port and it
+set reg_port_box [[lindex [[$block findBTerm clk_reg] getBPins] 0] getBBox]
+set root_pin [list [expr {min(max(([$reg_port_box xMin] + [$reg_port_box xMax]) / 2, [$core xMin] + 5 * $unit), [$core xMax])}] \
+                   [expr {min(max(([$reg_port_box yMin] + [$reg_port_box yMax]) / 2, [$core yMin]), [$core yMax])}]]
+insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -net clk_reg \
+  -location [lmap value $root_pin {expr {$value / double($unit)}}] \
+  -buffer_name clkbuf_port_clk_reg -net_name clk_reg_port
+estimate_parasitics -placement
+report_checks -path_delay max -group_path_count 1 > /dev/null
+set reg_latency [mean_latency clk_reg $reg_pins]
 puts [format "clock: latency clk_core %.3f ns at %d crossing registers, clk_reg %.3f ns before balance" \
   $core_latency [llength $core_pins] $reg_latency]
 
@@ -316,7 +423,7 @@ foreach cell $design(clock_delay_cells) {
     set root_net [[$block findBTerm clk_reg] getNet]
     insert_buffer -buffer_cell $cell -net [$root_net getName] \
       -buffer_name clk_reg_delay_$added -net_name clk_reg_delay_$added \
-      -location [lmap value $root_pin {expr {$value / 1000.0}}]
+      -location [lmap value $root_pin {expr {$value / double($unit)}}]
     estimate_parasitics -placement
     report_checks -path_delay max -group_path_count 1 > /dev/null
     set before $reg_latency

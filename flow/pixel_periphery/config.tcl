@@ -18,8 +18,8 @@ set design(scan_chain_max)   600
 
 # Chains 0 to 15 pass through the partitions and need no stitching here
 set design(scan_groups) {
-  {clk_core 16 14}
-  {clk_reg  30  1}
+  {clk_core 16 18}
+  {clk_reg  34  1}
 }
 
 # ------------------------------------------------------------------------------
@@ -38,11 +38,11 @@ set design(black_boxes)      {column_group}
 set design(group_master)     column_group
 set design(group_count)      8
 set design(group_pitch)      508.76
-set design(group_origin)     {1.84 851.36}
-set design(channel)          {734.40 851.36}
-set design(notch)            {3052.56 0.00 4070.08 734.40}
+set design(group_origin)     {1.84 900.32}
+set design(channel)          {758.88 900.32}
+set design(notch)            {3052.56 0.00 4070.08 758.88}
 set design(width)            4070.08
-set design(height)           1468.80
+set design(height)           1517.76
 
 # Notched outline, counter-clockwise from the southwest corner. The core is
 # the outline less one row at the bottom, top and notch edges and four sites
@@ -82,6 +82,13 @@ set design(pin_pitch_west)       2.72
 set design(place_density)    0.35
 set design(density_limits)   {}
 set design(max_wire_length)  600
+
+# The output buffer's write data and address pins get a buffer next to them.
+# Their nets are held by the post-route repair, which keeps the routes into
+# the macro, and four data pins were left at 0.63 ns of slew in run pp-r5.
+set design(buffered_pins)    {u_output_buffer.u_ram.u_sram/din0[*] u_output_buffer.u_ram.u_sram/addr0[*]
+                              u_output_buffer.u_ram.u_sram/addr1[*]}
+set design(pin_buffer)       sky130_fd_sc_hd__buf_4
 
 # Scan enable and the core reset reach thousands of pins, so they are split
 # into local clusters before the timing-driven pass.
