@@ -166,17 +166,20 @@ row and are sized to be fed from both ends (block specification, section 17),
 so the east connection is required. The south part's straps end at the notch
 and are fed from the west edge only.
 
-The specification's static drop of 3% per rail is shared between the two
-levels, since their drops add. Both shares and the measured drops are given in
-the following table. Each level is analyzed with ideal supplies at its own
-met5 pins, so the chip's drop up to the block's pins is not part of either
-figure and comes on top of them.
+The specification's static drop of 3% per rail runs from the chip's supply to
+the cells. The block takes 1.5% of it inside its outline and leaves 1.5% to the
+chip's grid up to the block's met5 pins. Inside the block the two levels' drops
+add, and sign-off holds each level to 1.5% of its own, so their sum must also
+stay within the block's 1.5%. The measured drops are given in the following
+table. Each level is analyzed with ideal supplies at its own met5 pins, so the
+chip's drop up to the block's pins is not part of either figure.
 
 ===============  ==========  ==================================  =========
 Level            Share       Measured, worst rail                Run
 ===============  ==========  ==================================  =========
 partition        1.5%        0.068% (1.23 mV, ``vssd1``)         cg-r6
 top              1.5%        0.063% (1.14 mV, ``vssd1``)         pp-r5
+block, summed    1.5%        0.131%                              cg-r6, pp-r5
 ===============  ==========  ==================================  =========
 
 The analysis takes the power of the workload at the typical corner, 141.9 mW
