@@ -304,9 +304,10 @@ def times_close(first, second):
 
 
 def window_tolerance(span):
-    # a span under 8 cycles cannot reach every partner one window later, so
-    # only equal closing windows join and the slot order never decides
-    return 1 if span >= 8 else 0
+    # Partners one window apart arrive up to 7 cycles apart. A shorter span
+    # would reach some of them by slot order, so it keeps to one window.
+    # Pairs two windows apart are never joined.
+    return 1 if span - 1 >= 2 * CYCLES_PER_WINDOW - 1 else 0
 
 
 def windows_close(first, second, tolerance):
@@ -479,8 +480,20 @@ def self_test():
     left.corrected = right.corrected = 83
     expect("adjacent closing windows join at a span of 8", pair_matches(left, right, window_tolerance(8)))
     expect("adjacent closing windows stay apart at a span of 4", not pair_matches(left, right, window_tolerance(4)))
+    right.window = 12
+    expect("closing windows two apart stay apart at a span of 8", not pair_matches(left, right, window_tolerance(8)))
     right.window = 10
     expect("equal closing windows join at a span of 4", pair_matches(left, right, window_tolerance(4)))
+
+    # arrival at the span's edge, either side first
+    for first_side in ("left", "right"):
+        for gap, joined in ((7, True), (8, False)):
+            left = Hit(2, 0, 81, 83, 4, 10, 100 if first_side == "left" else 100 + gap)
+            right = Hit(3, 0, 80, 83, 5, 11, 100 + gap if first_side == "left" else 100)
+            left.corrected = right.corrected = 83
+            kept = merge([left, right], 8)
+            expect("%s first, %d cycles apart, %s at a span of 8" % (first_side, gap, "joins" if joined else "apart"),
+                   len(kept) == (1 if joined else 2) and kept[0].joined == joined)
 
     # frame checker rejects a corrupted word
     words = build_frame(0, [hit_word(1, 2, 3, 4, 0, False), hit_word(2, 3, 4, 5, 0, True)])
