@@ -4,6 +4,7 @@
 # Builds the testbench cases in tests/cases
 # =============================================================================
 
+import itertools
 import random
 import sys
 from pathlib import Path
@@ -25,6 +26,9 @@ ACCESS_CYCLES = 24
 # Record to first hit word on the link, in core cycles: 8 to the merge input at most,
 # the merge delay line, then queue, arbiter, formatter and output buffer
 LATENCY_BOUND = 8 + SPAN + 24
+
+# The same on an idle block as built, 13 cycles from the merge's exit to the link
+LINK_LATENCY = pm.MERGE_INPUT_LATENCY + SPAN + 13
 
 OPS = ("config", "sync", "ready", "write", "read", "both", "core_reset", "reg_reset", "inflight",
        "latency", "records_start", "records_end", "rate_start", "rate_end", "drops",
@@ -86,11 +90,14 @@ class Run:
         self.optional = {}
         self.racing = {}
         self.models = {}
+        self.expected = []
         self.command("config", DEPTH, SPAN, cycle=0)
 
     # records
 
     def put(self, group, pixel, window, low, high=0, slot=None, probe=0):
+        if not 0 <= pixel < 256 or slot not in (None, 0, 1, 2, 3):
+            raise ValueError("%s: pixel %d slot %s" % (self.name, pixel, slot))
         arrival = window + 1
         if slot is None:
             for slot in range(4):
@@ -201,6 +208,9 @@ class Run:
                     lanes = periphery.record(cycle, group, data)
                 for hit in lanes:
                     hit.cycle = cycle
+                    hit.origin = (group, hit.pixel, hit.start)
+                    hit.closing = hit.window
+                    hit.own = (hit.corrected, hit.tot)
                     if tables[group][min(hit.tot, DEPTH - 1)] is None and cycle >= pm.CLEAR_CYCLES:
                         raise ValueError("%s: table %d entry %d used unprogrammed" % (self.name, group, hit.tot))
         periphery.finish()
@@ -218,6 +228,66 @@ class Run:
                 if kind == 0:
                     tables[group][data[0]] = data[1]
         return tables
+
+    # merge expectations
+
+    def expect_pair(self, left, right, joined):
+        """Each half is (group, pixel, start bin, closing window, lane)."""
+        self.expected.append((self.epoch, "pair", left, right, joined))
+
+    def expect_earliest(self, earlier, later, prober):
+        self.expected.append((self.epoch, "earliest", earlier, later, prober))
+
+    def check_expectations(self):
+        """Holds the model to the merge rule on every planned pair; returns the pairs' arrival gaps."""
+        gaps = set()
+        for epoch, kind, first, second, third in self.expected:
+            self.hits(epoch)
+            lane_hits = self.models[epoch].lane_hits
+            found = {h.origin: h for h in lane_hits}
+
+            def lookup(half):
+                group, pixel, start, closing, lane = half
+                hit = found.get((group, pixel, start))
+                if hit is None or hit.closing != closing or hit.lane != lane:
+                    raise ValueError("%s: no hit of group %d pixel %d from bin %d closing in window %d on lane %d"
+                                     % (self.name, group, pixel, start, closing, lane))
+                return hit
+
+            def joined_into(stored, prober):
+                left, right = (stored, prober) if stored.column == 1 else (prober, stored)
+                earlier = left if (right.own[0] - left.own[0]) % pm.BINS_PER_TURN in (0, 1, 2) else right
+                return not stored.removed and stored.joined and prober.removed \
+                    and stored.corrected == earlier.own[0] and stored.origin[:2] == earlier.origin[:2] \
+                    and stored.tot == max(left.own[1], right.own[1])
+
+            def untouched(*hits):
+                return not any(h.removed or h.joined for h in hits)
+
+            if kind == "pair":
+                left, right = lookup(first), lookup(second)
+                if third:
+                    stored, prober = (left, right) if left.arrival <= right.arrival else (right, left)
+                    good = joined_into(stored, prober)
+                else:
+                    good = untouched(left, right)
+                planned = [left, right]
+                gaps.add((first[0], right.arrival - left.arrival, left.lane, right.lane, third))
+            else:
+                earlier, later, prober = lookup(first), lookup(second), lookup(third)
+                good = joined_into(earlier, prober) and untouched(later)
+                planned = [earlier, later, prober]
+            if not good:
+                raise ValueError("%s: merge outcome not as planned: %s" % (self.name, planned))
+
+            # nothing else of these pixels near the pair may join
+            windows = range(min(h.closing for h in planned) - 1, max(h.closing for h in planned) + 2)
+            pixels = set(h.origin[:2] for h in planned)
+            for hit in lane_hits:
+                if hit.origin[:2] in pixels and hit.closing in windows and hit not in planned \
+                        and not untouched(hit):
+                    raise ValueError("%s: %s joined beside a planned pair" % (self.name, hit))
+        return gaps
 
     # output
 
@@ -360,6 +430,123 @@ def flat_table(group, index):
     return 9
 
 
+# Pulse shapes of one pixel around the window W in which the earlier half of a
+# pair closes: records as {window offset: (low, high)}, then the start of the
+# hit under test in bins from 8 W, its closing window offset and its lane. A
+# lane 1 shape closes a pulse carried in from the window before ahead of it,
+# 3 bins or more from any time that the other half can have.
+SAME_WINDOW = {
+    ("left", 0): ({0: (0x30, 0)}, 4, 0, 0),
+    ("left", 1): ({-1: (0xFE, 0), 0: (0x31, 0)}, 4, 0, 1),
+    ("right", 0): ({0: (0x10, 0)}, 4, 0, 0),
+    ("right", 1): ({-1: (0xE0, 0), 0: (0x11, 0)}, 4, 0, 1),
+}
+CLOSES_FIRST = {
+    0: ({0: (0x40, 0)}, 6, 0, 0),
+    1: ({-1: (0xFE, 0), 0: (0x40, 0)}, 6, 0, 1),
+}
+# A lane 1 hit of the next window starts in its bin 0 at the earliest, by a
+# high re-crossing that closes the pulse carried in.
+CLOSES_NEXT = {
+    0: ({0: (0xC0, 0), 1: (0x00, 0)}, 6, 1, 0),
+    1: ({0: (0xFC, 0x04), 1: (0x03, 0x01)}, 8, 1, 1),
+}
+CLOSES_TWO_LATER = ({0: (0xC0, 0), 1: (0xFF, 0), 2: (0x00, 0)}, 6, 2, 0)
+
+
+def pair_batch(run, window, rows, slot_pairs, first, second, parity, joined):
+    """Pairs of two shapes at every boundary of one parity, one row per slot pair.
+
+    The closing records go in first, at their slots, and the other records
+    take the slots left free.
+    """
+    others = []
+    for row, slots in zip(rows, slot_pairs):
+        for boundary in range(parity, pm.GROUPS - 1, 2):
+            halves = {}
+            for (side, shape), slot in zip((first, second), slots):
+                records, start, closing, lane = shape
+                group = boundary if side == "left" else boundary + 1
+                pixel = pixel_of(row, 1 if side == "left" else 0)
+                records = dict(records)
+                last = max(records)
+                if records[last][0]:
+                    records[last + 1] = (0, 0)
+                low, high = records.pop(closing)
+                run.put(group, pixel, window + closing, low, high, slot=slot)
+                others += [(group, pixel, window + offset, value) for offset, value in records.items()]
+                halves[side] = (group, pixel, 8 * window + start, window + closing, lane)
+            run.expect_pair(halves["left"], halves["right"], joined)
+    for group, pixel, record_window, (low, high) in others:
+        run.put(group, pixel, record_window, low, high)
+
+
+def slot_sets():
+    """The 16 slot pairs in sets of two, each slot at most once per side in a set."""
+    return [[(k, (k + j) % 4), (k + 1, (k + 1 + j) % 4)] for j in range(4) for k in (0, 2)]
+
+
+# Windows from one batch to the next, so that the link drains the batch
+# before the next one and no queue overflows
+BATCH_WINDOWS = 8
+
+
+def earliest_traffic(run, window, row):
+    """Two candidates of one pixel from adjacent windows, which differ by age.
+
+    The prober matches both and takes the earlier entry, also when the later
+    one arrives in its own cycle. Slots are those of the earlier pulse, the
+    later pulse and the prober.
+    """
+    for slots in ((0, 0, 3), (0, 3, 1), (3, 0, 0), (1, 2, 3)):
+        for prober_side, parity in itertools.product(("right", "left"), (0, 1)):
+            for boundary in range(parity, pm.GROUPS - 1, 2):
+                candidate_group, prober_group = (boundary, boundary + 1) if prober_side == "right" \
+                    else (boundary + 1, boundary)
+                candidate = pixel_of(row, 1 if prober_side == "right" else 0)
+                prober = pixel_of(row, 0 if prober_side == "right" else 1)
+                run.put(candidate_group, candidate, window, 0x40, slot=slots[0])
+                run.put(candidate_group, candidate, window + 1, 0x01, slot=slots[1])
+                run.put(prober_group, prober, window + 1, 0x00, slot=slots[2])
+                run.put(candidate_group, candidate, window + 2, 0x00)
+                run.put(prober_group, prober, window, 0x80)
+                run.expect_earliest((candidate_group, candidate, 8 * window + 6, window, 0),
+                                    (candidate_group, candidate, 8 * window + 8, window + 1, 0),
+                                    (prober_group, prober, 8 * window + 7, window + 1, 0))
+            window += 4
+            row = (row + 1) % 128
+    return window, row
+
+
+def pair_matrix_traffic(run, window, row):
+    """Every lane pair and slot pair at every boundary.
+
+    Pairs close in one window, or in adjacent ones with either side first,
+    which gives arrival gaps of 0 to 7 cycles in both orders. Pairs closing
+    two windows apart stay apart. A lane 1 hit there would start too late to
+    match, so only the first half takes lane 1.
+    """
+    for parity in (0, 1):
+        batches = []
+        for left_lane in (0, 1):
+            for right_lane in (0, 1):
+                batches.append((("left", SAME_WINDOW[("left", left_lane)]),
+                                ("right", SAME_WINDOW[("right", right_lane)]), True))
+        for first_side, second_side in (("left", "right"), ("right", "left")):
+            for first_lane in (0, 1):
+                for second_lane in (0, 1):
+                    batches.append(((first_side, CLOSES_FIRST[first_lane]),
+                                    (second_side, CLOSES_NEXT[second_lane]), True))
+                batches.append(((first_side, CLOSES_FIRST[first_lane]), (second_side, CLOSES_TWO_LATER), False))
+        for first, second, joined in batches:
+            for slot_pairs in slot_sets():
+                rows = [(row + k) % 128 for k in range(len(slot_pairs))]
+                pair_batch(run, window + 1, rows, slot_pairs, first, second, parity, joined)
+                row = (row + len(slot_pairs)) % 128
+                window += BATCH_WINDOWS
+    return window
+
+
 def merge_traffic(run, base):
     w = base // 4
 
@@ -405,23 +592,24 @@ def merge_traffic(run, base):
         window += 4
         row = (row + 2) % 128
 
-    # Two candidates in one closing window always come from one record, so
-    # they differ by lane and not by age. Both sides probe, and two probers
-    # of one record meet one candidate.
+    # Two candidates of one record differ by lane and not by age. Both sides
+    # probe, and two probers of one record meet one candidate.
     for boundary in range(pm.GROUPS - 1):
         t = 8 * window + 1
         run.pulse(boundary, pixel_of(row, 1), [t, t + 4], slots=[0, 0])
         run.pulse(boundary + 1, pixel_of(row, 0), span(t + 2, t + 3), slots=[2, 2])
         window += 3
         t = 8 * window + 1
-        run.pulse(boundary + 1, pixel_of(row + 1, 0), [t, t + 4], slots=[1, 1])
-        run.pulse(boundary, pixel_of(row + 1, 1), span(t + 2, t + 3), slots=[3, 3])
+        run.pulse(boundary + 1, pixel_of((row + 1) % 128, 0), [t, t + 4], slots=[1, 1])
+        run.pulse(boundary, pixel_of((row + 1) % 128, 1), span(t + 2, t + 3), slots=[3, 3])
         window += 3
         t = 8 * window + 1
-        run.pulse(boundary + 1, pixel_of(row + 2, 0), span(t + 2, t + 3), slots=[0, 0])
-        run.pulse(boundary, pixel_of(row + 2, 1), [t, t + 4], slots=[2, 2])
+        run.pulse(boundary + 1, pixel_of((row + 2) % 128, 0), span(t + 2, t + 3), slots=[0, 0])
+        run.pulse(boundary, pixel_of((row + 2) % 128, 1), [t, t + 4], slots=[2, 2])
         window += 3
         row = (row + 3) % 128
+
+    window, row = earliest_traffic(run, window, row)
 
     # closes in the last bin of a window and the first of the next, with the
     # late slot of one side and the early slot of the other
@@ -429,41 +617,59 @@ def merge_traffic(run, base):
         t = 8 * window + 5
         run.pulse(boundary, pixel_of(row, 1), span(t, t + 1), slots=[3, 3])
         run.pulse(boundary + 1, pixel_of(row, 0), span(t + 1, t + 2), slots=[0, 0])
-        run.pulse(boundary, pixel_of(row + 1, 1), span(t + 2, t + 3), slots=[0, 0])
-        run.pulse(boundary + 1, pixel_of(row + 1, 0), span(t, t + 1), slots=[3, 3])
+        run.pulse(boundary, pixel_of((row + 1) % 128, 1), span(t + 2, t + 3), slots=[0, 0])
+        run.pulse(boundary + 1, pixel_of((row + 1) % 128, 0), span(t, t + 1), slots=[3, 3])
         window += 3
         row = (row + 2) % 128
 
-    # Every prober lane against every candidate lane and age, both ways. A
-    # lane 1 hit is the second close of its record, behind a pulse carried in
-    # from the window before, which matches nothing.
-    for parity in (0, 1):
-        for age in range(-(SPAN - 1), SPAN):
-            for left_lane in (0, 1):
-                for right_lane in (0, 1):
-                    window += 1
-                    left_slot, right_slot = (0, age) if age >= 0 else (-age, 0)
-                    for boundary in range(parity, pm.GROUPS - 1, 2):
-                        left = pixel_of(row, 1)
-                        right = pixel_of(row, 0)
-                        if left_lane:
-                            run.put(boundary, left, window - 1, 0xFE)
-                        run.put(boundary, left, window, 0x31 if left_lane else 0x30, slot=left_slot)
-                        run.put(boundary, left, window + 1, 0x00)
-                        if right_lane:
-                            run.put(boundary + 1, right, window - 1, 0xE0)
-                        run.put(boundary + 1, right, window, 0x11 if right_lane else 0x10, slot=right_slot)
-                        run.put(boundary + 1, right, window + 1, 0x00)
-                    row = (row + 1) % 128
-                    window += 2
-    return window
+    return pair_matrix_traffic(run, window, row)
+
+
+def review_traffic(run, window):
+    """The specification's example in window 10 of two turns, and its mirror.
+
+    Row 40 across boundary 2 has ToT 4 on the left and 5 on the right, both
+    from bin 83, so the halves close in bin 7 of window 10 and bin 0 of window
+    11. The mirror across boundary 4 swaps the ToTs. The slots give arrival
+    gaps of 1 and 7 cycles.
+    """
+    first = window + (10 - window) % 128
+    for turn, (early_slot, late_slot) in enumerate(((3, 0), (0, 3))):
+        example = first + 128 * turn
+        for boundary, late_side in ((2, "right"), (4, "left")):
+            halves = {}
+            for side in ("left", "right"):
+                group = boundary if side == "left" else boundary + 1
+                pixel = pixel_of(40, 1 if side == "left" else 0)
+                tot = 5 if side == late_side else 4
+                slot = late_slot if side == late_side else early_slot
+                run.pulse(group, pixel, span(8 * example + 3, 8 * example + 2 + tot), slots=[slot, slot])
+                halves[side] = (group, pixel, 8 * example + 3, example + tot // 5, 0)
+            run.expect_pair(halves["left"], halves["right"], True)
+    return first + 128 + 3
 
 
 def merge_run():
+    if pm.window_tolerance(SPAN) < 1:
+        raise ValueError("merge: the cases join adjacent closing windows, which a span of %d does not" % SPAN)
     run = Run("merge")
     run.program_all(flat_table)
     base = run.start_at(4)
-    end_window = merge_traffic(run, base)
+    end_window = review_traffic(run, merge_traffic(run, base))
+
+    # every lane pair at every arrival gap the span reaches, at every boundary
+    gaps = run.check_expectations()
+    for boundary in range(pm.GROUPS - 1):
+        for gap in range(1 - SPAN, SPAN):
+            for left_lane, right_lane in itertools.product((0, 1), (0, 1)):
+                if (boundary, gap, left_lane, right_lane, True) not in gaps:
+                    raise ValueError("merge: boundary %d lanes %d %d have no joined pair %d cycles apart"
+                                     % (boundary, left_lane, right_lane, gap))
+            if abs(gap) > pm.CYCLES_PER_WINDOW and not any(
+                    (boundary, gap, left_lane, right_lane, False) in gaps
+                    for left_lane, right_lane in itertools.product((0, 1), (0, 1))):
+                raise ValueError("merge: boundary %d has no pair two windows apart %d cycles apart" % (boundary, gap))
+    print("merge      %d planned pairs checked against the rule" % len(run.expected))
 
     run.cursor = 4 * end_window + 200
     run.counters()
@@ -502,7 +708,7 @@ def latency_run():
     base = run.start_at(pm.CYCLES_PER_TURN)
     build(run, base)
     run.cursor = base + 64 + 41 * pm.GROUPS + 100
-    run.command("latency", LATENCY_BOUND)
+    run.command("latency", LATENCY_BOUND, LINK_LATENCY)
     run.counters()
 
     # every queue busy, so the link must serve each group once in every 8 hit words
