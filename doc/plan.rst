@@ -34,8 +34,9 @@ A record passes through the following units in order:
 
 Every shared size is a parameter of ``periphery_pkg``. The main ones are
 ``TIMEWALK_DEPTH`` (time-walk table depth, 16 entries) and ``MERGE_SPAN``
-(merge delay line, 4 cycles). Both were set in the package from the first
-synthesis (section 18.1) and are never overridden on an instance.
+(merge delay line, 8 cycles). The depth was set from the first synthesis
+(section 18.1) and the span by the merge rule (section 8). Neither is
+overridden on an instance.
 
 2. Time base, windows and turns
 ===============================
@@ -263,23 +264,20 @@ of group *b* are its left side, and hits from column 0 of group *b* + 1 its righ
 side. Hits from column 0 of group 0 and column 1 of group 7 have no partner.
 
 Every hit of both lanes of all eight groups passes a delay line of ``MERGE_SPAN``
-cycles after the merge's input register, so every hit leaves the merge after the
+(8) cycles after the merge's input register, so every hit leaves the merge after the
 same fixed delay and each group's hits keep their order. A left hit and a right
 hit are joined when all of the following hold:
 
 * they are in the same row;
 * their corrected times are within 2 bins, (*t*\ :sub:`1` - *t*\ :sub:`2`) mod
   1,024 in {0, 1, 2, 1022, 1023};
-* their closing windows are equal, (*w*\ :sub:`1` - *w*\ :sub:`2`) mod 4 = 0;
+* their closing windows are equal or adjacent, (*w*\ :sub:`1` - *w*\ :sub:`2`)
+  mod 4 in {0, 1, 3};
 * neither is joined already.
-
-The window tolerance follows from the span. It is zero below a span of 8, and one
-window (differences 0, 1 and 3 modulo 4) at a span of 8 or more. The RTL and the
-reference model derive it the same way.
 
 Matching is done when a hit enters the delay line (age 0). A hit probes the
 unjoined hits of the other side that entered in the previous ``MERGE_SPAN`` - 1
-cycles (ages 1 to 3). A right hit also probes the left hits that enter in the
+cycles (ages 1 to 7). A right hit also probes the left hits that enter in the
 same cycle. In one cycle the probers are taken in the order left lane 0, left
 lane 1, right lane 0, right lane 1. Each takes the matching candidate that
 entered earliest (largest age), lane 0 before lane 1 at equal age, among the
@@ -295,22 +293,23 @@ ToT, and is marked joined. It stays in Y's lane and goes to Y's group queue.
 
 Records of one window arrive within the four cycles of the next, and both groups
 have the same latency. Two hits with the same closing window therefore reach the
-merge at most 3 cycles apart, inside the span of 4, and are joined whatever the
-matrix's slot order. Hits of adjacent windows can arrive up to 7 cycles apart. A
-span of 4 reaches some of these pairs and not others, depending on the slot
-order, so the window rule excludes all of them to keep the result independent of
-the slot order. As an example, row 40 has a hit in group 2 column 1 and one in
-group 3 column 0, both starting at bin 83 with equal corrections, with ToT 3 and
-4. Both close in window 10 and are joined into one hit with time 83, group 2,
-pixel 81 and ToT 4. With ToT 4 and 5 the two close in windows 10 and 11 and leave
-the merge as two hits.
+merge at most 3 cycles apart, and two hits of adjacent windows at most 7 cycles
+apart. The span of 8 covers both, so these pairs are joined whatever the
+matrix's slot order. As an example, row 40 has a hit in group 2 column 1 and one
+in group 3 column 0, both starting at bin 83 and corrected by equal table
+entries, with ToT 4 and 5. They close in bin 7 of window 10 and in bin 0 of
+window 11, and are joined into one hit with the time of the group 2 hit,
+group 2, pixel 81 and ToT 5.
 
-The merge pairs hits by arrival, as the block requirements prescribe (Known
-risks), and this sets its limit. Pairs whose pulses close in different windows
-are never joined. This includes pairs with equal times whose halves close one
-bin apart, in bin 7 of one window and bin 0 of the next. Joining adjacent
-windows needs a span of 8, which the top's cell budget does not allow
-(section 18.1). The workload reports the joined fraction (section 19).
+The merge pairs hits by arrival through a fixed delay line, as the block
+requirements prescribe (Known risks), and this sets its limit. Pairs whose
+closing windows are two or more apart are never joined. Their halves arrive 5
+or more cycles apart, so the span would reach some of them by slot order, and
+the window rule excludes them all to keep the result independent of the slot
+order. Halves with equal times close as far apart as their ToTs differ, and
+reaching every pair up to a saturated difference of 255 bins would need a hold
+of about 128 cycles (255 bins / 8 bins per window x 4 cycles per window), far
+beyond the span of 8. The workload reports the joined fraction (section 19).
 
 9. Turn tags and stale hits
 ===========================
@@ -343,7 +342,7 @@ skid buffer. A skid stage between each half and the root keeps every wire hop
 under 1.2 mm (section 18.2). The west half needs it for wire length and the east
 half has one to match, so the tree is balanced and every group's hits take the
 same number of cycles from the merge to the link. On an idle block a record
-reaches the link as a hit word 24 core cycles after its C0, in every group
+reaches the link as a hit word 28 core cycles after its C0, in every group
 (``latency`` test). The root delivers one word per cycle, and with all queues
 busy each queue is served once in every 8 words. The formatter holds the
 arbiter off by dropping its ready at the root, and the skid buffers absorb the
@@ -941,7 +940,7 @@ the figures given in the following table.
        turn 2 (cycle 1,024) to the end of the run
      - at least 100
    * - ``joined_pct``
-     - 100 x sum of ``JOINED_g`` / sum of ``HITS_g``
+     - 100 x joined hit words / hit words at the link, over the run
      - reported only
 
 The word rate counts every cycle with ``hit_ready`` high once the block holds hit
@@ -956,7 +955,9 @@ The RTL is frozen. Its last change is commit 7353f27, and the freeze was
 declared with the sign-off runs cg-r4 and pp-r4, which call for no RTL change:
 their misses lie in the layout, the flow and the sign-off configuration. The
 frozen design has ``TIMEWALK_DEPTH`` 16, ``MERGE_SPAN`` 4 and 31 scan chains
-(two in each partition, 14 top core chains and one register chain). The
+(two in each partition, 14 top core chains and one register chain). The span
+has since been raised to 8, so that pairs closing in adjacent windows are
+joined (section 8, and case R2-5 of the design review). The
 outline that joins the block's locked limits is that of section 16.1,
 4,070.08 x 1,468.80 um with a 1,017.52 x 734.40 um notch at the southeast
 corner. The notched die is 5,230,867 um\ :sup:`2`. Sign-off's ``die_area_um2``
