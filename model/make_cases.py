@@ -255,10 +255,10 @@ class Run:
                 return hit
 
             def joined_into(stored, prober):
-                left, right = (stored, prober) if stored.column == 1 else (prober, stored)
+                left, right = (stored, prober) if stored.origin[1] & 1 else (prober, stored)
                 earlier = left if (right.own[0] - left.own[0]) % pm.BINS_PER_TURN in (0, 1, 2) else right
                 return not stored.removed and stored.joined and prober.removed \
-                    and stored.corrected == earlier.own[0] and stored.origin[:2] == earlier.origin[:2] \
+                    and stored.corrected == earlier.own[0] and (stored.group, stored.pixel) == earlier.origin[:2] \
                     and stored.tot == max(left.own[1], right.own[1])
 
             def untouched(*hits):
@@ -547,6 +547,62 @@ def pair_matrix_traffic(run, window, row):
     return window
 
 
+def handover_traffic(run, window, row):
+    """Joined hits that take the later half's time or ToT, at both sides of every boundary.
+
+    The later half is 1 or 2 bins earlier than the stored one, at every
+    alignment of its time modulo 8, and closes one bin after it. Against a
+    stored lane 0 half it also brings a ToT of 255 to one of 254, so that
+    every bit of the larger ToT comes from it.
+    """
+    cases = [(0, offset, lead) for offset in range(8) for lead in (1, 2)]
+    cases += [(1, offset, lead) for offset in range(1, 7) for lead in (1, 2)]
+    for parity, stored_side in itertools.product((0, 1), ("left", "right")):
+        for first in range(0, len(cases), 2):
+            later = []
+            for (lane, offset, lead), slots, pair_row in zip(cases[first:first + 2], ((0, 3), (1, 2)),
+                                                              (row, (row + 1) % 128)):
+                start = 8 * (window + 1) + offset
+                sibling = list(span(start - offset - 7, start - offset - 1)) if lane else []
+                for boundary in range(parity, pm.GROUPS - 1, 2):
+                    halves = {}
+                    for side in ("left", "right"):
+                        group = boundary if side == "left" else boundary + 1
+                        pixel = pixel_of(pair_row, 1 if side == "left" else 0)
+                        if side == stored_side:
+                            bins, begin, close, slot, hit_lane = sibling + [start], start, start + 1, slots[0], lane
+                        else:
+                            bins, begin, close, slot, hit_lane = span(start - lead, start + 1), start - lead, \
+                                start + 2, slots[1], 0
+                        for record_window, low, high in windows_of(bins):
+                            if record_window == close // 8:
+                                run.put(group, pixel, record_window, low, high, slot=slot)
+                            else:
+                                later.append((group, pixel, record_window, low, high))
+                        halves[side] = (group, pixel, begin, close // 8, hit_lane)
+                    run.expect_pair(halves["left"], halves["right"], True)
+            for group, pixel, record_window, low, high in later:
+                run.put(group, pixel, record_window, low, high)
+            row = (row + 2) % 128
+            window += BATCH_WINDOWS
+
+    # ToT 255 against 254, every stored side at once, four pixels per group
+    start = 8 * (window + 1) + 1
+    for parity, stored_side in itertools.product((0, 1), ("left", "right")):
+        for boundary in range(parity, pm.GROUPS - 1, 2):
+            halves = {}
+            for side in ("left", "right"):
+                group = boundary if side == "left" else boundary + 1
+                pixel = pixel_of(row, 1 if side == "left" else 0)
+                tot = 254 if side == stored_side else 255
+                run.pulse(group, pixel, span(start, start + tot - 1))
+                halves[side] = (group, pixel, start, (start + tot) // 8, 0)
+            run.expect_pair(halves["left"], halves["right"], True)
+        row = (row + 1) % 128
+    window = (start + 255) // 8 + 1 + BATCH_WINDOWS
+    return window, row
+
+
 def merge_traffic(run, base):
     w = base // 4
 
@@ -622,6 +678,7 @@ def merge_traffic(run, base):
         window += 3
         row = (row + 2) % 128
 
+    window, row = handover_traffic(run, window, row)
     return pair_matrix_traffic(run, window, row)
 
 
