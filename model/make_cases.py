@@ -435,23 +435,27 @@ def flat_table(group, index):
 # hit under test in bins from 8 W, its closing window offset and its lane. A
 # lane 1 shape closes a pulse carried in from the window before ahead of it,
 # 3 bins or more from any time that the other half can have.
+#
+# Each shape has variants of other ToTs with the same start, lane and closing
+# window. Neighbouring boundaries that join in the same cycles take different
+# variants, so a hit handed to the wrong neighbour changes that one's ToT.
 SAME_WINDOW = {
-    ("left", 0): ({0: (0x30, 0)}, 4, 0, 0),
-    ("left", 1): ({-1: (0xFE, 0), 0: (0x31, 0)}, 4, 0, 1),
-    ("right", 0): ({0: (0x10, 0)}, 4, 0, 0),
-    ("right", 1): ({-1: (0xE0, 0), 0: (0x11, 0)}, 4, 0, 1),
+    ("left", 0): [({0: (low, 0)}, 4, 0, 0) for low in (0x30, 0x70, 0x10)],
+    ("left", 1): [({-1: (0xFE, 0), 0: (low, 0)}, 4, 0, 1) for low in (0x31, 0x71, 0x11)],
+    ("right", 0): [({0: (low, 0)}, 4, 0, 0) for low in (0x10, 0x30, 0x70)],
+    ("right", 1): [({-1: (0xE0, 0), 0: (low, 0)}, 4, 0, 1) for low in (0x11, 0x31, 0x71)],
 }
 CLOSES_FIRST = {
-    0: ({0: (0x40, 0)}, 6, 0, 0),
-    1: ({-1: (0xFE, 0), 0: (0x40, 0)}, 6, 0, 1),
+    0: [({0: (0x40, 0)}, 6, 0, 0)],
+    1: [({-1: (0xFE, 0), 0: (0x40, 0)}, 6, 0, 1)],
 }
 # A lane 1 hit of the next window starts in its bin 0 at the earliest, by a
 # high re-crossing that closes the pulse carried in.
 CLOSES_NEXT = {
-    0: ({0: (0xC0, 0), 1: (0x00, 0)}, 6, 1, 0),
-    1: ({0: (0xFC, 0x04), 1: (0x03, 0x01)}, 8, 1, 1),
+    0: [({0: (0xC0, 0), 1: (low, 0)}, 6, 1, 0) for low in (0x00, 0x01, 0x03)],
+    1: [({0: (0xFC, 0x04), 1: (low, 0x01)}, 8, 1, 1) for low in (0x03, 0x07, 0x01)],
 }
-CLOSES_TWO_LATER = ({0: (0xC0, 0), 1: (0xFF, 0), 2: (0x00, 0)}, 6, 2, 0)
+CLOSES_TWO_LATER = [({0: (0xC0, 0), 1: (0xFF, 0), 2: (0x00, 0)}, 6, 2, 0)]
 
 
 def pair_batch(run, window, rows, slot_pairs, first, second, parity, joined):
@@ -464,8 +468,8 @@ def pair_batch(run, window, rows, slot_pairs, first, second, parity, joined):
     for row, slots in zip(rows, slot_pairs):
         for boundary in range(parity, pm.GROUPS - 1, 2):
             halves = {}
-            for (side, shape), slot in zip((first, second), slots):
-                records, start, closing, lane = shape
+            for (side, variants), slot in zip((first, second), slots):
+                records, start, closing, lane = variants[(boundary // 2) % len(variants)]
                 group = boundary if side == "left" else boundary + 1
                 pixel = pixel_of(row, 1 if side == "left" else 0)
                 records = dict(records)
