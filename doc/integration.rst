@@ -27,15 +27,15 @@ sections refer to the items by name.
 =================  ==========================================  ========================================
 Item               Size (um)                                   Place (um)
 =================  ==========================================  ========================================
-die                4,070.08 x 1,468.80 (bounding box)          from (0, 0)
-notch              1,017.52 x 734.40                           x from 3,052.56, y from 0
-south part         3,052.56 x 734.40                           west of the notch, y from 0
-north band         4,070.08 x 734.40                           above the notch, y from 734.40
-channel            4,070.08 x 116.96                           y from 734.40 to 851.36
-partitions         8 of 505 x 600, pitch 508.76                group *G* at (1.84 + 508.76 *G*, 851.36)
-port buffer strip  4,070.08 x 17.44                            y from 1,451.36
+die                4,070.08 x 1,517.76 (bounding box)          from (0, 0)
+notch              1,017.52 x 758.88                           x from 3,052.56, y from 0
+south part         3,052.56 x 758.88                           west of the notch, y from 0
+north band         4,070.08 x 758.88                           above the notch, y from 758.88
+channel            4,070.08 x 141.44                           y from 758.88 to 900.32
+partitions         8 of 505 x 600, pitch 508.76                group *G* at (1.84 + 508.76 *G*, 900.32)
+port buffer strip  4,070.08 x 17.44                            y from 1,500.32
 core margin        1.84 west and east, 2.72 elsewhere          inside the die edge
-die area           5,230,867 um2 (5,978,134 um2 bounding box)
+die area           5,405,229 um2 (6,177,365 um2 bounding box)
 =================  ==========================================  ========================================
 
 The block has no rows, cells, wires, grid or pin shapes in the notch, and the
