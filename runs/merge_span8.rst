@@ -19,7 +19,8 @@ cells (run synth-r1), and commit 9f9faf8 raised the top's locked cell limit to
 =========
 
 Commit 62bf5eb sets ``MERGE_SPAN`` to 8, and a hit now probes the other side's
-hits of the previous seven cycles. The block specification, section 8, joins
+hits of the previous seven cycles. Commits 5bafe9a and ee3a778 then rework the
+merge's stages. The block specification, section 8, joins
 pairs whose closing windows are equal or adjacent ((*w*\ :sub:`1` -
 *w*\ :sub:`2`) mod 4 in {0, 1, 3}) and never those two or more windows apart.
 The record to link latency on an idle block grows by 4 cycles, to 28. The
@@ -40,7 +41,8 @@ row 40 example          one joined hit with the left half's time and ToT 5, and
 lanes and slots         one joined hit for every lane pair and slot pair, in one
                         window and in adjacent windows with either side first
                         (gaps of 0 to 7 cycles in both orders), at all seven
-                        boundaries
+                        boundaries, with ToTs that differ from one boundary to
+                        the next
 two windows apart       two hits, at gaps of 5 to 11 cycles
 earliest candidate      of two halves of one pixel from adjacent windows, the
                         earlier joined and the later single
@@ -63,15 +65,16 @@ the exact figure (7 + ``MERGE_SPAN`` + 13 cycles) besides the bound of 40.
 ==========
 
 The bench, mutants and coverage were run with ``signoff run`` on commit
-3fdae5f (the merged RTL of 62bf5eb). All nine bench runs pass::
+c080923, which holds the RTL of ee3a778. The RTL's last commit, 31745b5, adds
+a comment only, and the bench passes again on it. All nine bench runs pass::
 
     record to link word, group 0: 28 cycles
     5057 link words, 4988 hits, 34 frames, 0 errors
     BENCH PASS
 
 The merge run takes 17,814 cycles against 7,142 before, and the nine runs
-7.2 s of simulation against 4.8 s. The workload's figures compare as given in
-the following table (``joined_pct`` is taken at the link, the other two are
+about 7 s of simulation against 4.8 s. The workload's figures compare as given
+in the following table (``joined_pct`` is taken at the link, the other two are
 the reference model's count of hits leaving the merge).
 
 =============================  ===================  ===================
@@ -94,19 +97,23 @@ column_group      28 of 30     20 of 20     ``low[7]`` stuck at 1 in ``rise``,
                                             ``record_c4[6]`` stuck at 1
 ================  ===========  ===========  =====================================
 
-A first top-level run on the new RTL left ``u_merge.g_group[3].g_lane[0].
-fetched[5]`` stuck at 0 alive, a ToT bit that the later half hands to the
-stored one. The small ToTs of the merge pairs never set it, and the ToT 255
-on 254 pairs now catch it. The three survivors left change nothing at the
-outputs, and each was a survivor at its level before this change (pp-r5,
-cg-r6). ``record_window`` resets to the value that the first clock edge after
-the release loads, and records are discarded until cycle 256. The stored low
-bits 0 to 6 of the history word are written but never read, and a spurious
-open in bin 7 with its low bit clear only rewrites the start of a pulse that is
-not open.
+Two earlier top-level runs each left a merge mutant alive, and each now has a
+test that catches it. On commit 62bf5eb, ``fetched[5]`` of group 3, lane 0,
+stuck at 0 drops a ToT bit that the later half hands to the stored one. The small ToTs of the merge pairs never set it, and the ToT 255 on
+254 pairs do. On ee3a778, a column bit stuck at 0 in ``hand_west`` of group 2
+also offers an absorbed hit to the wrong neighbour. The matrix joined the same
+pair at every boundary of one parity in the same cycles, so the wrong offer
+was equal to the right one, and the shapes' ToTs now differ along the
+boundaries. The three survivors left change nothing at the outputs, and each
+was a survivor at its level before this change (pp-r5, cg-r6).
+``record_window`` resets to the value that the first clock edge after the
+release loads, and records are discarded until cycle 256. The stored low bits
+0 to 6 of the history word are written but never read, and a spurious open in
+bin 7 with its low bit clear only rewrites the start of a pulse that is not
+open.
 
 Coverage keeps the same four points uncovered as in pp-r5 and cg-r6. The top
-reaches 99.71% of lines (685 of 687) and 98.99% of branches (195 of 197),
+reaches 99.71% of lines (689 of 691) and 98.99% of branches (195 of 197),
 against 99.75% and 99.05% before, the merge's rewrite having fewer counted
 lines. The partition reaches 99.31% and 98.36%, as before.
 
@@ -114,10 +121,10 @@ lines. The partition reaches 99.31% and 98.36%, as before.
 ======================
 
 Before the RTL change, the new cases were run against the RTL at a span of 4.
-Every run fails on the span named in the cases' configuration line, test=latency on 24
-cycles against 28, and test=merge with 2,403 errors. Built alone, each new
-section fails there. The row 40 example gives two single hits instead of one
-joined hit::
+Every run fails on the span named in the cases' configuration line,
+test=latency on 24 cycles against 28, and test=merge with 2,403 errors. Built
+alone, each new section fails there. The row 40 example gives two single hits
+instead of one joined hit::
 
     ERROR [cycle 3656 epoch 0] unexpected hit 128c4a04: epoch 0 turn 7 single group 2 pixel 51 time 74 ToT 4
     ERROR [cycle 3658 epoch 0] unexpected hit 1a844a05: epoch 0 turn 7 single group 3 pixel 50 time 74 ToT 5
@@ -138,3 +145,7 @@ description's configuration value (0x00000810 at a span of 8), the README's
 latency of 24 cycles and ``runs/signoff.csv`` (``bench_joined_pct`` 31.5) still
 state the span of 4. The sign-off record check will see ``joined_pct`` 6%
 away from the recorded figure until the next recorded run.
+
+A first partition mutation run read the cases while the generator was
+rewriting them, and counted three runs that could not open their files as
+catches. It was discarded and repeated.
