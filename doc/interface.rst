@@ -228,8 +228,8 @@ the table entry, 0 to ``TIMEWALK_DEPTH`` - 1.
    * - 0x00C
      - ``CONFIG``
      - RO
-     - [7:0] ``TIMEWALK_DEPTH``, [15:8] ``MERGE_SPAN``, others 0 (0x00000410 at a
-       depth of 16 and a span of 4)
+     - [7:0] ``TIMEWALK_DEPTH``, [15:8] ``MERGE_SPAN``, others 0 (0x00000810 at a
+       depth of 16 and a span of 8)
    * - 0x100 + 0x20 *g*
      - ``RECORDS_g``
      - RO

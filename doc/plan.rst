@@ -301,15 +301,20 @@ entries, with ToT 4 and 5. They close in bin 7 of window 10 and in bin 0 of
 window 11, and are joined into one hit with the time of the group 2 hit,
 group 2, pixel 81 and ToT 5.
 
-The merge pairs hits by arrival through a fixed delay line, as the block
-requirements prescribe (Known risks), and this sets its limit. Pairs whose
-closing windows are two or more apart are never joined. Their halves arrive 5
-or more cycles apart, so the span would reach some of them by slot order, and
-the window rule excludes them all to keep the result independent of the slot
-order. Halves with equal times close as far apart as their ToTs differ, and
-reaching every pair up to a saturated difference of 255 bins would need a hold
-of about 128 cycles (255 bins / 8 bins per window x 4 cycles per window), far
-beyond the span of 8. The workload reports the joined fraction (section 19).
+The merge pairs hits by arrival through a fixed delay line of 8 cycles, and
+this sets its range. The range is a choice of this design, not a condition of
+the block requirements, which ask for every charge-shared pair within two bins
+to be joined. Pairs whose closing windows are two or more apart are never
+joined. Their halves arrive 5 or more cycles apart, so the span would reach
+some of them by slot order, and the window rule excludes them all to keep the
+result independent of the slot order. With equal corrections and equal times,
+two halves close as far apart as their ToTs differ. A pair whose closing bins
+are D bins apart is then always joined for D up to 8, joined for D from 9 to
+15 only when the earlier closing bin's place in its window plus D is at most
+15, and never joined for D of 16 or more. Joining every pair would need a
+span of about 132 cycles, because a ToT difference of 254 bins closes up to 32
+windows later and those records arrive up to 4 x 32 + 3 = 131 cycles apart.
+The workload reports the joined fraction (section 19).
 
 9. Turn tags and stale hits
 ===========================
@@ -324,9 +329,15 @@ queue the hit belongs to. They are removed at the following points:
   while the path downstream is stalled;
 * at the formatter input.
 
-A stale entry behind a fresh head is removed when it reaches the head, at worst
-within 8 cycles of becoming stale. A tag would need 2,048 cycles to wrap, so no
-stale hit can pass as current, and no stale hit reaches the link.
+A stale entry behind a fresh head is removed when it reaches the head. Under
+full load a queue is served once in 8 words, so an entry 8 deep reaches the
+head within 56 cycles. While the link is stalled it waits until the entries
+ahead of it leave or turn stale themselves, at the latest in the following
+turn. A tag would need 2,048 cycles to wrap, so no stale hit can pass as
+current, and no stale hit leaves the formatter. Words already in the output
+buffer are not checked again, so after a stall of more than a turn a hit word
+can reach the link after its tag has turned stale. Its frame places it in its
+own turn.
 
 10. Hit queues and arbiter
 ==========================
@@ -971,16 +982,17 @@ words count as link words. The measured figures are in the run record.
 20. RTL freeze
 ==============
 
-The RTL is frozen. Its last change is commit 7353f27, and the freeze was
-declared with the sign-off runs cg-r4 and pp-r4, which call for no RTL change:
-their misses lie in the layout, the flow and the sign-off configuration. The
-frozen design has ``TIMEWALK_DEPTH`` 16, ``MERGE_SPAN`` 4 and 31 scan chains
-(two in each partition, 14 top core chains and one register chain). The span
-has since been raised to 8, so that pairs closing in adjacent windows are
-joined (section 8, and case R2-5 of the design review). The
-outline that joins the block's locked limits is that of section 16.1,
-4,070.08 x 1,468.80 um with a 1,017.52 x 734.40 um notch at the southeast
-corner. The notched die is 5,230,867 um\ :sup:`2`. Sign-off's ``die_area_um2``
-figure takes the bounding box, 5,978,134 um\ :sup:`2` in run pp-r4. Coverage of
-at least 90% of lines and branches is checked on every landing. A later RTL
-change needs a reason from a report, a review or a failing test.
+The RTL is frozen again with the merge at a span of 8. The first freeze
+(commit 7353f27, runs cg-r4 and pp-r4) had ``MERGE_SPAN`` 4 and 31 scan chains.
+The span was raised to 8 after the freeze, so that pairs closing in adjacent
+windows are joined (section 8, and case R2-5 of the design review), and the
+top's core scan chains went from 14 to 18 to hold the longer delay line
+(section 15). The frozen design has ``TIMEWALK_DEPTH`` 16, ``MERGE_SPAN`` 8 and
+35 scan chains (two in each partition, 18 top core chains and one register
+chain), at commit 869af3f. The outline that joins the block's locked limits is
+that of section 16.1, 4,070.08 x 1,517.76 um with a 1,017.52 x 758.88 um notch
+at the southeast corner. The notched die is 5,405,229 um\ :sup:`2`, and
+sign-off's ``die_area_um2`` figure takes the bounding box,
+6,177,365 um\ :sup:`2`. Coverage of at least 90% of lines and branches is
+checked on every landing. A later RTL change needs a reason from a report, a
+review or a failing test.
