@@ -80,6 +80,38 @@ if {[info exists design(buffered_pins)]} {
 repair_design -max_wire_length $design(max_wire_length)
 repair_timing -setup -setup_margin $kit(margin,place) -repair_tns 100
 
+# repair_timing can string rebuffer cells a micron apart along one net, each
+# driving the next alone (44 of them on the pixel-state loop in trial cg-r7,
+# 9 ns once legalized). Those cells are removed, and the paths are repaired
+# again without buffering. remove_buffers with no name would strip every
+# buffer, so it runs only on a found chain.
+set rebuffer_chain {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![string match rebuffer* [$inst getName]]} {
+    continue
+  }
+  set loads {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      foreach load [[$iterm getNet] getITerms] {
+        if {[$load isInputSignal]} {
+          lappend loads [$load getInst]
+        }
+      }
+    }
+  }
+  if {[llength $loads] == 1 && [string match rebuffer* [[lindex $loads 0] getName]]} {
+    lappend rebuffer_chain [$inst getName] [[lindex $loads 0] getName]
+  }
+}
+set rebuffer_chain [lsort -unique $rebuffer_chain]
+puts "rebuffer cells in chains: [llength $rebuffer_chain]"
+if {[llength $rebuffer_chain]} {
+  remove_buffers {*}$rebuffer_chain
+  estimate_parasitics -placement
+  repair_timing -setup -setup_margin $kit(margin,place) -repair_tns 100 -sequence unbuffer,sizeup,swap,clone
+}
+
 # ------------------------------------------------------------------------------
 # Legalization
 # ------------------------------------------------------------------------------
