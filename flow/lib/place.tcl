@@ -113,6 +113,123 @@ if {[llength $rebuffer_chain]} {
 }
 
 # ------------------------------------------------------------------------------
+# Cells over macros
+# ------------------------------------------------------------------------------
+
+# Repair buffers are put on Steiner trees that cross the bank, and the
+# legalizer takes them to the nearest free row, which can be on the far side
+# of the bank from their loads. In trial cg-r7 a reset buffer so placed left
+# one net across the bank and 41 router markers on it. Each cell inside a
+# macro's halo is moved out to the edge nearest the centre of its drivers and
+# loads, loads first, so that its nets go around the macro. Cells on a macro pin are
+# left to the legalizer, which puts them beside their pin.
+set block [ord::get_db_block]
+set unit  [$block getDbUnitsPerMicron]
+lassign $design(macro_halo) halo_x halo_y
+set keepouts {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend keepouts [list [expr {[$box xMin] - $halo_x * $unit}] [expr {[$box yMin] - $halo_y * $unit}] \
+                           [expr {[$box xMax] + $halo_x * $unit}] [expr {[$box yMax] + $halo_y * $unit}]]
+  }
+}
+
+proc keepout_at {x y} {
+  global keepouts
+  foreach keepout $keepouts {
+    lassign $keepout x1 y1 x2 y2
+    if {$x > $x1 && $x < $x2 && $y > $y1 && $y < $y2} {
+      return $keepout
+    }
+  }
+  return {}
+}
+
+proc cell_centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+set stranded {}
+foreach inst [$block getInsts] {
+  if {[$inst isFixed] || [[$inst getMaster] isBlock] || ![llength [keepout_at {*}[cell_centre $inst]]]} {
+    continue
+  }
+  set on_macro 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
+      foreach other [[$iterm getNet] getITerms] {
+        if {[[[$other getInst] getMaster] isBlock]} {
+          set on_macro 1
+        }
+      }
+    }
+  }
+  if {!$on_macro} {
+    lappend stranded $inst
+  }
+}
+puts "cells inside a macro halo: [llength $stranded]"
+
+# A cell waits while one of its loads is still inside, unless no cell moved
+# in the last pass
+set strict 1
+while {[llength $stranded]} {
+  set waiting {}
+  foreach inst $stranded {
+    set points {}
+    set wait 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial]} {
+        continue
+      }
+      set drives [$iterm isOutputSignal]
+      foreach other [$net getITerms] {
+        if {[$other getInst] eq $inst || (!$drives && ![$other isOutputSignal])} {
+          continue
+        }
+        set point [cell_centre [$other getInst]]
+        if {[llength [keepout_at {*}$point]]} {
+          if {$drives} {
+            set wait $strict
+          }
+          continue
+        }
+        lappend points $point
+      }
+      foreach bterm [$net getBTerms] {
+        set box [$bterm getBBox]
+        lappend points [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+      }
+    }
+    if {$wait || ![llength $points]} {
+      lappend waiting $inst
+      continue
+    }
+    set x [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]
+    lassign [keepout_at {*}[cell_centre $inst]] x1 y1 x2 y2
+    set x [expr {min(max($x, $x1), $x2)}]
+    set y [expr {min(max($y, $y1), $y2)}]
+    set gap $unit
+    set edges [list [list [expr {$x - $x1}] [expr {$x1 - $gap}] $y] [list [expr {$x2 - $x}] [expr {$x2 + $gap}] $y] \
+                    [list [expr {$y - $y1}] $x [expr {$y1 - $gap}]] [list [expr {$y2 - $y}] $x [expr {$y2 + $gap}]]]
+    lassign [lindex [lsort -real -index 0 $edges] 0] distance x y
+    set box [$inst getBBox]
+    $inst setLocation [expr {$x - [$box getDX] / 2}] [expr {$y - [$box getDY] / 2}]
+  }
+  if {[llength $waiting] == [llength $stranded]} {
+    if {!$strict} {
+      break
+    }
+    set strict 0
+  }
+  set stranded $waiting
+}
+
+# ------------------------------------------------------------------------------
 # Legalization
 # ------------------------------------------------------------------------------
 
