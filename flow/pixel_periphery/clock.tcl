@@ -229,6 +229,133 @@ puts "clock: $moved_sinks registers of trunk or spread nets moved, $leaf_copies 
 repair_clock_nets -max_wire_length 400
 
 # ------------------------------------------------------------------------------
+# Branch balance
+# ------------------------------------------------------------------------------
+
+# Cells that pass the clock on, and the flip-flops below one of them
+proc clock_cell {master} {
+  return [expr {[string match *__clkbuf_* $master] || [string match *__buf_* $master]
+                || [string match *__clkdlybuf* $master] || [string match *dlclkp* $master]}]
+}
+
+proc flops_below {inst} {
+  set flops {}
+  set queue [list $inst]
+  while {[llength $queue]} {
+    set cell [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach term [$cell getITerms] {
+      if {![$term isOutputSignal] || [$term getNet] eq "NULL"} {
+        continue
+      }
+      foreach load [[$term getNet] getITerms] {
+        if {![$load isInputSignal]} {
+          continue
+        }
+        set master [[[$load getInst] getMaster] getName]
+        if {[string match *df* $master]} {
+          lappend flops $::flop_clock_pin([[$load getInst] getName])
+        } elseif {[clock_cell $master]} {
+          lappend queue [$load getInst]
+        }
+      }
+    }
+  }
+  return $flops
+}
+
+proc mean_arrival {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+
+# The tree builder balances the register tree against the tree of clock
+# gates and partitions, but the repeaters above went mostly onto the gates'
+# side, whose root stands far from the port. In run pp-r6 that put the gated
+# registers 2.8 ns after the free ones at ss, which hold repair could not
+# mend. The branches where the port's net first splits are measured again and
+# the early ones get clkbuf_16 delay stages until they are within 0.1 ns.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_checks -path_delay max -group_path_count 1 > /dev/null
+
+array unset ::flop_clock_pin
+foreach pin [get_pins -hierarchical */CLK] {
+  set ::flop_clock_pin([[[sta::sta_to_db_pin $pin] getInst] getName]) $pin
+}
+
+# The input pin of a cell as the timer names it
+proc input_pin {inst} {
+  set input [$inst findITerm A]
+  foreach pin [get_pins -of_objects [get_nets [[$input getNet] getName]]] {
+    if {[sta::sta_to_db_pin $pin] eq $input} {
+      return $pin
+    }
+  }
+  error "no timing pin for [$inst getName]/A"
+}
+
+set split_net [[$block findBTerm $design(clock_port)] getNet]
+while {1} {
+  set loads {}
+  foreach iterm [$split_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $loads] != 1 || ![clock_cell [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+    break
+  }
+  set split_net [[[lindex $loads 0] getInst] findITerm X]
+  set split_net [$split_net getNet]
+}
+
+set branches {}
+foreach iterm $loads {
+  set head [$iterm getInst]
+  if {![clock_cell [[$head getMaster] getName]]} {
+    continue
+  }
+  set flops [flops_below $head]
+  if {[llength $flops]} {
+    lappend branches [list $head $flops]
+  }
+}
+set latest 0.0
+foreach branch $branches {
+  set latest [expr {max($latest, [mean_arrival [lindex $branch 1]])}]
+}
+set balance_stages 0
+foreach branch $branches {
+  lassign $branch head flops
+  set head_name [$head getName]
+  set before [mean_arrival $flops]
+  set mean $before
+  set step 0.0
+  while {$latest - $mean > 0.1 && $latest - $mean > $step / 2 && $balance_stages < 40} {
+    set input [$head findITerm A]
+    lassign [location_of $input] x y
+    insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -net [[$input getNet] getName] \
+      -load_pins [get_full_name [input_pin $head]] \
+      -location [list [expr {$x / double($unit)}] [expr {$y / double($unit)}]] \
+      -buffer_name clk_balance -net_name clk_balance
+    incr balance_stages
+    estimate_parasitics -placement
+    report_checks -path_delay max -group_path_count 1 > /dev/null
+    set previous $mean
+    set mean [mean_arrival $flops]
+    set step [expr {$mean - $previous}]
+  }
+  puts [format "clock: branch %s, %d flip-flops, mean %.3f ns, now %.3f ns against %.3f ns" \
+    $head_name [llength $flops] $before $mean $latest]
+}
+puts "clock: $balance_stages balance stages"
+array unset ::flop_clock_pin
+
+# ------------------------------------------------------------------------------
 # Output buffer clock pins on the register tree
 # ------------------------------------------------------------------------------
 
