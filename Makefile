@@ -66,7 +66,7 @@ FORCE:
 setup: $(KIT)/setup.tcl
 
 $(KIT)/stamp: FORCE
-	@$(PYTHON) flow/lib/stamp.py $@ PDK_ROOT=$(PDK_ROOT) -- flow/setup/setup.py flow/setup/*.list flow/setup/cells/*.list
+	@$(PYTHON) flow/lib/stamp.py $@ PDK_ROOT=$(PDK_ROOT) -- flow/setup/setup.py flow/setup/margins.list flow/setup/cells/*.list
 
 $(KIT)/setup.tcl $(KIT)/synth.tcl &: $(KIT)/stamp
 	$(PYTHON) flow/setup/setup.py $(KIT)

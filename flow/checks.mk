@@ -52,9 +52,7 @@ scan-shift-broken: build/column_group/3_place.odb
 # Timing and floorplan targets
 # ------------------------------------------------------------------------------
 
-stage_margin_levels := column_group pixel_periphery
-
-.PHONY: stage-margins $(stage_margin_levels:%=stage-margins-%) stage-margins-broken utilization utilization-broken \
+.PHONY: stage-margins stage-margins-broken utilization utilization-broken \
         flat-timing flat-timing-broken
 
 checks: stage-margins stage-margins-broken utilization utilization-broken \
@@ -66,11 +64,9 @@ flat_dir      := build/checks/flat_timing
 flat_corners  := ss_100C_1v60 ff_n40C_1v95
 flat_modes    := func shift
 
-# Stage margins, on the final routed database of each level
-stage-margins: $(stage_margin_levels:%=stage-margins-%)
-
-$(stage_margin_levels:%=stage-margins-%): stage-margins-%: build/%/6_final.odb
-	$(call stage_env,$*) $(PYTHON) scripts/stage_margins.py $* --threads $(CHECK_THREADS)
+# Stage margins
+stage-margins: build/column_group/6_final.odb
+	$(PYTHON) scripts/stage_margins.py column_group --threads $(CHECK_THREADS)
 
 # Margins under the measured differences must fail at every stage
 stage-margins-broken: build/column_group/6_final.odb

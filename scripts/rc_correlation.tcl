@@ -18,15 +18,13 @@ proc setting {name default} {
 
 # ODB, SPEF and REPORT point the check at another run's files. RC_SCALE
 # multiplies the capacitance and resistance of every layer in the estimate,
-# and RC_FACTORS names a file of further factors on the kit's RC by layer and
-# via, in the format of flow/setup/rc_calibration.list. ESTIMATE=placement
-# times the paths on the placement estimate instead of global route.
+# and RC_FACTORS names a file of factors by layer and via, as in
+# flow/setup/rc_calibration.list.
 set corner   $::env(CORNER)
 set database [setting ODB $build/6_final.odb]
 set spef     [string map [list CORNER $corner] [setting SPEF $build/6_final_CORNER.spef]]
 set output   [setting REPORT $build/reports/final/rc_correlation_$corner.txt]
 set scale    [setting RC_SCALE 1.0]
-set method   [setting ESTIMATE grt]
 set count    200
 set limit    5.0
 
@@ -175,21 +173,15 @@ if {![llength $extracted]} {
 # Global-route estimate
 # ------------------------------------------------------------------------------
 
-if {$method eq "placement"} {
-  estimate_parasitics -placement
-} elseif {$method eq "grt"} {
-  # Same layers and capacities as the flow's global route
-  set_routing_layers -signal $design(min_route_layer)-$design(max_route_layer) \
-    -clock $design(min_clock_layer)-$design(max_route_layer)
-  set_global_routing_layer_adjustment $design(min_route_layer)-$design(max_route_layer) $design(route_adjust)
-  if {[file exists flow/$level/route.tcl]} {
-    source flow/$level/route.tcl
-  }
-  global_route -allow_congestion
-  estimate_parasitics -global_routing
-} else {
-  fail "ESTIMATE is $method, not grt or placement"
+# Same layers and capacities as the flow's global route
+set_routing_layers -signal $design(min_route_layer)-$design(max_route_layer) \
+  -clock $design(min_clock_layer)-$design(max_route_layer)
+set_global_routing_layer_adjustment $design(min_route_layer)-$design(max_route_layer) $design(route_adjust)
+if {[file exists flow/$level/route.tcl]} {
+  source flow/$level/route.tcl
 }
+global_route -allow_congestion
+estimate_parasitics -global_routing
 
 # ------------------------------------------------------------------------------
 # Comparison
@@ -198,16 +190,12 @@ if {$method eq "placement"} {
 file mkdir [file dirname $output]
 set report [open $output w]
 puts $report "Delays from the launching clock edge, or from the input port. Clock is the"
-puts $report "estimate's change in launch clock latency, which the delays include. Data is"
-puts $report "the error of the delay from the launching clock pin, without that latency.\n"
-puts $report [format "%-64s %9s %9s %8s %10s %8s  %s" endpoint "rcx (ns)" "$method (ns)" "error %" "clock (ns)" "data %" startpoint]
+puts $report "estimate's change in launch clock latency, which the delays include.\n"
+puts $report [format "%-64s %9s %9s %8s %10s  %s" endpoint "rcx (ns)" "grt (ns)" "error %" "clock (ns)" startpoint]
 
 set worst      0.0
 set worst_end  ""
 set sum        0.0
-set data_worst 0.0
-set data_end   ""
-set data_sum   0.0
 set lost       0
 foreach entry $extracted {
   lassign $entry start finish delay latency select pins
@@ -215,7 +203,7 @@ foreach entry $extracted {
   set timing [expr {[llength $again] ? [path_timing [lindex $again 0]] : {}}]
   if {![llength $timing] || [lindex $timing 3] ne $pins} {
     incr lost
-    puts $report [format "%-64s %9.3f %9s %8s %10s %8s  %s" $finish $delay "not found" "" "" "" $start]
+    puts $report [format "%-64s %9.3f %9s %8s %10s  %s" $finish $delay "not found" "" "" $start]
     continue
   }
   lassign $timing estimate estimate_latency
@@ -225,15 +213,8 @@ foreach entry $extracted {
     set worst_end $finish
   }
   set sum [expr {$sum + abs($error)}]
-  set data [expr {$delay - $latency}]
-  set data_error [expr {100.0 * ($estimate - $estimate_latency - $data) / $data}]
-  if {abs($data_error) > abs($data_worst)} {
-    set data_worst $data_error
-    set data_end $finish
-  }
-  set data_sum [expr {$data_sum + abs($data_error)}]
-  puts $report [format "%-64s %9.3f %9.3f %8.2f %10.3f %8.2f  %s" $finish $delay $estimate $error \
-                  [expr {$estimate_latency - $latency}] $data_error $start]
+  puts $report [format "%-64s %9.3f %9.3f %8.2f %10.3f  %s" $finish $delay $estimate $error \
+                  [expr {$estimate_latency - $latency}] $start]
 }
 
 set measured [expr {[llength $extracted] - $lost}]
@@ -243,10 +224,6 @@ set summary [format "%s %d paths at %s: mean error %.2f%%, worst %.2f%% at %s, l
   $verdict $measured $corner $mean $worst $worst_end $limit]
 if {$lost} {
   append summary ", $lost not found again"
-}
-if {$measured} {
-  puts $report [format "\nData from the launching clock pin: mean error %.2f%%, worst %.2f%% at %s" \
-    [expr {$data_sum / $measured}] $data_worst $data_end]
 }
 puts $report "\n$summary"
 close $report

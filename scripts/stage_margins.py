@@ -95,11 +95,8 @@ def stage_slack(level, stage, corner, threads, out):
     if not stale(result, sources):
         return read_slack(result)
 
-    # A top reads its partitions' views from EXTRA_LEFS and EXTRA_LIBS, as
-    # make passes them to every stage
     environment = dict(os.environ, LEVEL=level, BUILD=str(build), KIT=os.environ.get("KIT", "build/kit"),
-                       NUM_THREADS=str(threads), EXTRA_LEFS=os.environ.get("EXTRA_LEFS", ""),
-                       EXTRA_LIBS=os.environ.get("EXTRA_LIBS", ""),
+                       NUM_THREADS=str(threads), EXTRA_LEFS="", EXTRA_LIBS="",
                        STAGE=stage, CORNER=corner, OUT=str(result))
     log = out / f"{stage}_{corner}.log"
     with log.open("w") as stream:

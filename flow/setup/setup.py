@@ -159,45 +159,20 @@ def rcx_over_substrate(path):
     return tables
 
 
-def read_calibration():
-    # Factors by routing layer (capacitance, resistance) and by cut layer
-    # (resistance, with "-" for capacitance)
-    wires, cuts = {}, {}
-    for number, line in enumerate((HERE / "rc_calibration.list").read_text().splitlines(), 1):
-        if not line.strip() or line.startswith("#"):
-            continue
-        fields = line.split()
-        if len(fields) != 3:
-            fail(f"rc_calibration.list:{number}: a layer and two factors are needed")
-        name, capacitance, resistance = fields
-        try:
-            if name in ROUTING_LAYERS and capacitance != "-":
-                wires[name] = (float(capacitance), float(resistance))
-            elif name in CUT_LAYERS and capacitance == "-":
-                cuts[name] = float(resistance)
-            else:
-                fail(f"rc_calibration.list:{number}: {name} is not a routing or cut layer")
-        except ValueError:
-            fail(f"rc_calibration.list:{number}: unparsed factor")
-    return wires, cuts
-
-
 def layer_rc(paths, layers):
     # First estimate: a minimum-width wire over substrate with a neighbour at
-    # about one pitch on each side, and the tech LEF's via resistance. The
-    # calibration against OpenRCX then scales each layer.
-    wires, cuts = read_calibration()
+    # about one pitch on each side. Correlation to OpenRCX will refine it.
     result = {}
     for corner in CORNERS:
         tables = rcx_over_substrate(paths["rcx"][corner])
         entry = {}
         for index, name in enumerate(ROUTING_LAYERS, 1):
             pitch = layers[name]["pitch"]
-            row = min(tables[index], key=lambda r: abs(r[0] - pitch))
-            capacitance, resistance = wires.get(name, (1.0, 1.0))
-            entry[name] = ((2 * row[1] + row[2]) * capacitance, row[3] * resistance)
+            target = pitch
+            row = min(tables[index], key=lambda r: abs(r[0] - target))
+            entry[name] = (2 * row[1] + row[2], row[3])
         result[corner] = entry
-    vias = {name: layers[name]["cut_res"] / 1000.0 * cuts.get(name, 1.0) for name in CUT_LAYERS}
+    vias = {name: layers[name]["cut_res"] / 1000.0 for name in CUT_LAYERS}
     return result, vias
 
 
@@ -343,7 +318,7 @@ def main():
     lines += ["", "# Extraction rules by corner"]
     for corner in CORNERS:
         lines.append(f"set kit(rcx,{corner}) {paths['rcx'][corner]}")
-    lines += ["", "# Pre-route RC by corner, calibrated to OpenRCX (pF/um, kohm/um)"]
+    lines += ["", "# Pre-route RC by corner (kohm/um, pF/um)"]
     for corner, entry in rc.items():
         for name, (cap, res) in entry.items():
             lines.append(f"set kit(rc,{corner},{name}) {{{cap:.5e} {res:.5e}}}")
