@@ -83,7 +83,7 @@ every pin's shape.
      - met3
      - 2.72
      - From 10 um below the channel, north to south: ``scan_in[0]`` to
-       ``scan_in[30]``, then ``scan_out[0]`` to ``scan_out[30]``.
+       ``scan_in[34]``, then ``scan_out[0]`` to ``scan_out[34]``.
    * - AXI4-Lite
      - west
      - met3
@@ -314,16 +314,16 @@ Mode       ``scan_en``  ``test_mode``  Use
 
 In ``test_mode`` the reset synchronizers are bypassed and the partitions take
 ``rst_core_n`` straight from the pin. Every clock gate opens on ``scan_en``.
-The 31 scan chains are given in the following table, with the flip-flops of
-each as stitched in runs cg-r6 and pp-r5. Every chain runs within one clock
-domain, and the scan shift simulation passes all 31 on the final netlists.
+The 35 scan chains are given in the following table, with the flip-flops of
+each as stitched in runs cg-r8 and pp-r6. Every chain runs within one clock
+domain.
 
 ==========  =============  ==============  ==================================
 Chains      Clock          Flip-flops      Through
 ==========  =============  ==============  ==================================
 0 to 15     ``clk_core``   346 each        group *g* on chains 2\ *g* and 2\ *g* + 1
-16 to 29    ``clk_core``   571 each        top
-30          ``clk_reg``    75              top, register side
+16 to 33    ``clk_core``   553 to 557      top
+34          ``clk_reg``    75              top, register side
 ==========  =============  ==============  ==================================
 
 8. SRAM views
