@@ -24,6 +24,11 @@ pp-r4       pixel_periphery  da4e407  GDS           +0.755    0.000     +0.004  
 cg-r6       column_group     210d3fd  GDS           +0.944    0.000     +0.111    n/a         0      43,179       column_group_r6.rst
 pp-r5       pixel_periphery  210d3fd  GDS           +0.519    0.000     +0.011    n/a         0      651,050      pixel_periphery_r5.rst
 cg-r7       column_group     trial    route         -0.656    n/a       +0.079    n/a         41     n/a          column_group_r7.rst
+synth-r2    pixel_periphery  3487caa  synthesis     n/a       n/a       n/a       n/a         n/a    449,895      synthesis_r2.rst
+cg-r8       column_group     8307afa  GDS           +0.646    0.000     +0.050    n/a         0      44,644       column_group_r8.rst
+ct-1..6     pixel_periphery  trial    clock tree    n/a       n/a       n/a       n/a         n/a    n/a          pixel_periphery_clock_trials.rst
+pp-r6       pixel_periphery  177aa30  global route  -0.022    -0.033    -0.171    4,939       n/a    n/a          pixel_periphery_r6.rst
+cg-r9-rc    column_group     cd548d8  GDS           +1.020    0.000     +0.115    n/a         22     47,466       column_group_r9_rc.rst
 ==========  ===============  =======  ============  ========  ========  ========  ==========  =====  ===========  ==========================
 
 Run pp-r3 stopped in detailed routing (50,733 markers after two iterations); its
@@ -43,7 +48,15 @@ finished (a net that did not converge, two crashes in antenna repair, router
 shorts against the bank and a diode rename that sent every diode net to the
 router), and only the last, made with the committed stage, is recorded; the
 top's repair was restarted with each of those changes. The RC correlation is
-recorded in ``rc_correlation.rst``. The pictures are in ``pictures/``, drawn
+recorded in ``rc_correlation.rst``. Run cg-r8 was signed off again on the same
+database at commit 904257c, once the span-8 RTL had landed, and that run is
+recorded. The clock trials ct-1 to ct-6 rebuilt only the tree on copies of
+pp-r5's placement. Run pp-r6's slack and hold are those of its clock tree
+stage (flow's estimate), and its overflow that of a global route of the same
+database without extra iterations, because the route stage's own global route
+had not finished after 75 minutes. Run cg-r9-rc, the clean rebuild with the
+calibrated set-up, failed sign-off, and its DRC column gives the router's
+shorts. The pictures are in ``pictures/``, drawn
 by ``flow/lib/layout.py`` and cropped by ``scripts/crop_picture.py``.
 ``signoff.csv`` holds the figures of the last whole sign-off run of each level,
 written by ``signoff run --record``.

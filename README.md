@@ -18,79 +18,79 @@ slave and register bridge. The specification is `doc/plan.rst`, the ports and
 registers are in `doc/interface.rst`, the review table is
 `doc/design_review.rst` and the integration notes are `doc/integration.rst`.
 
-![Routed top level, run pp-r5: eight partitions in the north band, the channel, the south part with the output buffer, and the notch at the southeast corner](runs/pictures/pixel_periphery_routed_r5.png)
+![Top level after the clock tree, run pp-r6: cells coloured by unit (merge blue, queues orange, arbiter red, formatter and output buffer green, register port purple), the eight partitions and the output buffer outlined](runs/pictures/pixel_periphery_units_r6.png)
 
 ## Status
 
-The partition `column_group` is signed off: run cg-r6 gives SIGNOFF PASS with
-all 28 checks passing. The top `pixel_periphery` is not signed off. Its run
-pp-r5 passes 28 checks, DRC, LVS and the levels check on the signed-off
-partition included, with timing met in every mode and corner, and leaves two
-open: 60 pins over the 0.5 ns slew limit at ss and 31 register clock pins
-over 150 ps at tt. The RTL is frozen (block specification, section 20). The
-figures below come from runs cg-r6 and pp-r5, made with the flow of commit
-210d3fd; the run table is `runs/README.rst`. A fix to the repair stage's net
-splitting came after those runs. The RC calibration of
-`flow/setup/rc_calibration.list` is applied by the correlation check only,
-because a rebuild with it in every stage (trial cg-r7) lost 1.37 ns of routed
-slack.
+The partition `column_group` is signed off: run cg-r8 gives SIGNOFF PASS
+with all 28 checks passing, recorded in `runs/signoff.csv`. The top
+`pixel_periphery` is not signed off. Its RTL changed after the last top
+sign-off run: the merge now joins pairs whose pulses close in adjacent
+windows (a span of 8 cycles), which needed 18 core scan chains and a taller
+outline, and the RTL is frozen again at that point (block specification,
+section 20). Its first run with that RTL, pp-r6, was placed and given the
+reworked clock tree, and stopped in global routing on 4,939 gcell overflows
+from a dense placement of the merge (`runs/pixel_periphery_r6.rst`). The last
+signed-off figures of the top are those of run pp-r5, on the span-4 RTL,
+which left two checks open. The figures below come from runs cg-r8 (flow of
+commit 8307afa, signed off at commit 904257c), pp-r6 (commits 94871df and
+177aa30) and pp-r5 (commit 210d3fd); the run table is `runs/README.rst`.
 
 The targets of the specification against the measured results are given below.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 80 MHz (12.5 ns) | partition routed and extracted: setup +0.944 ns at ss, hold +0.111 ns; top: setup +0.519 ns at ss, hold +0.011 ns; flat across both levels: setup +0.519 ns, hold +0.011 ns | cg-r6, pp-r5 |
+| Core clock | 80 MHz (12.5 ns) | partition routed and extracted: setup +0.646 ns at ss, hold +0.050 ns; top (span-4 RTL): setup +0.519 ns at ss, hold +0.011 ns, flat across both levels the same; top (span-8 RTL) after the clock tree: setup -0.022 ns on the merge's candidate selection (placement estimate) | cg-r8, pp-r5, pp-r6 |
 | Register clock | 40 MHz, synchronous | timed with clk_core, no false path between them | pp-r5 |
-| Corners | ss 1.60 V 100 C, hold also at ff | all three corners, both modes, at both levels | cg-r6, pp-r5 |
-| Uncertainty | setup 3%, hold 50 ps | in the SDC of both levels; sign-off's sdc check passes | cg-r6, pp-r5 |
-| Port budgets | columns 4.4 ns in, AXI 12.5 ns, hit link 5.0 ns out | sign-off's constrained and slack checks pass at both levels | cg-r6, pp-r5 |
+| Corners | ss 1.60 V 100 C, hold also at ff | all three corners, both modes, at both levels | cg-r8, pp-r5 |
+| Uncertainty | setup 3%, hold 50 ps | in the SDC of both levels; sign-off's sdc check passes | cg-r8, pp-r5 |
+| Port budgets | columns 4.4 ns in, AXI 12.5 ns, hit link 5.0 ns out | sign-off's constrained and slack checks pass at both levels | cg-r8, pp-r5 |
 | Throughput | one record per group per cycle, one word per cycle out | record_rate_pct 100.0, word_rate_pct 100.0 | bench, test=workload |
-| Latency to the merge | at most 8 cycles, equal in every group | 7 cycles; 24 cycles record to link in all eight groups | bench, test=latency |
-| Cells | about 37,000 (estimate) | about 50,300 synthesized (top 30,771, partition 2,441 x 8) | synth-r1 |
+| Latency to the merge | at most 8 cycles, equal in every group | 7 cycles; 28 cycles record to link in all eight groups | bench, test=latency |
+| Merge | joins charge-shared hits within two bins | pairs closing in the same or adjacent windows, in every slot order; joined_pct 33.5 (31.5 at span 4) | bench, test=merge, test=workload |
+| Cells | about 37,000 (estimate) | about 65,100 synthesized (top 44,501, partition 2,571 x 8) | synth-r2 |
 | Time-walk depth | 32 planned, 16 to 64 | 16 | synth-r1 |
-| Starting utilization | 46% over the notched core | 46.01% at synthesis on a 4,070.08 x 1,468.80 um die with a 1,017.52 x 734.40 um notch: 5,230,867 um2 notched, 5,978,134 um2 as sign-off measures die_area_um2 (bounding box) | utilization check |
-| Static IR drop | 3% per rail, 1.5% per level | partition and top pass sign-off's ir check, fed at their met5 pins | cg-r6, pp-r5 |
-| Power | reported | partition 13.43 mW, top 141.9 mW with the eight partitions, on the workload | cg-r6, pp-r5 |
-| Slew | 0.5 ns (SDC) | partition passes; top 60 pins over at ss (up to 0.646 ns), none at tt | cg-r6, pp-r5 |
-| Clock slew and port skew | sign-off limits | partition passes; top port skew passes, 31 register clock pins over 150 ps at tt (up to 167.5 ps) | cg-r6, pp-r5 |
-| RC correlation | within 5% on the 200 worst paths of the final database | with the flow's RC: partition 5.33% at ss and 5.58% at ff, top 7.59% and 8.36%; with the calibration factors: partition 3.79% and 3.85%, top 7.84% and 9.57% | cg-r6, pp-r5, `runs/rc_correlation.rst` |
-| Stage setup margins | none overstates the routed slack | partition: all four pass (CTS needs 0.82 ns against 1.00, global route 0.40 against 0.60) | cg-r6 |
-| DRC, LVS | clean | clean at both levels, with no antenna net | cg-r6, pp-r5 |
+| Starting utilization | 46% over the notched core | 46.00% at synthesis on a 4,070.08 x 1,517.76 um die with a 1,017.52 x 758.88 um notch: 5,405,229 um2 notched, 6,177,365 um2 as sign-off measures die_area_um2 (bounding box); 53.01% after placement | utilization check, pp-r6 |
+| Static IR drop | 3% per rail, 1.5% inside the block | partition 0.068%, top 0.063% (span-4 RTL), each fed at its met5 pins | cg-r6, pp-r5 |
+| Power | reported | partition 13.45 mW, top 141.9 mW with the eight partitions (span-4 RTL), on the workload | cg-r8, pp-r5 |
+| Slew | 0.5 ns (SDC) | partition passes; top (span-4 RTL) 60 pins over at ss (up to 0.646 ns), none at tt | cg-r8, pp-r5 |
+| Clock slew and port skew | sign-off limits | partition passes; top (span-4 RTL) port skew passes, 31 register clock pins over 150 ps at tt (up to 167.5 ps); the reworked tree leaves none over 150 ps on pp-r5's placement in the calibrated estimate | cg-r8, pp-r5, trial ct-6 |
+| RC correlation | within 5% on the 200 worst paths of the final database | partition with the flow's RC: mean 2.41% at ss and 2.93% at ff, worst path -6.73% and -6.13% (cfg_busy) | cg-r8 |
+| Stage setup margins | none overstates the routed slack | partition: placement passes, synthesis needs 3.48 ns against 2.45, the tree 1.13 against 1.00 and global route 0.62 against 0.60 | cg-r8 |
+| DRC, LVS | clean | clean at the partition; at the top for the span-4 RTL | cg-r8, pp-r5 |
 
 ## Closed and open
 
-Closed: the specification and review table; the RTL of both levels at full
-size, frozen; the reference model and the testbench (nine runs, all passing);
-coverage (99.3% of lines, 98.4% of branches, checked in CI) and mutants;
-constraints by mode for both levels; the outline at 46% utilization; the flow
-through GDS and views at both levels, with a post-route repair stage in
-rounds; sign-off of the partition (cg-r6, SIGNOFF PASS); at the top, timing in
-every corner and mode, flat timing across both levels, port skew, the levels
-check, routing, DRC, LVS, antennas, grid, IR and power; the scan shift
-simulation through all 31 chains on the final netlists; the four-state reset
-simulation on the synthesized netlist; the stage margins.
+Closed: the specification and review table, with the review of the merge at
+a span of 8; the RTL of both levels at full size, frozen again at the span of
+8; the reference model and the testbench (nine runs, all passing, with the
+new merge cases); coverage (99.7% of lines and 99.0% of branches at the top,
+checked in CI) and mutants (29 of 30 at the top, 28 of 30 at the partition);
+constraints by mode for both levels; the outline at 46.00% utilization;
+sign-off of the partition (cg-r8, SIGNOFF PASS); the four-state reset
+simulation on the RTL itself (Icarus elaborates the merge), on Yosys's
+elaborated RTL and on the synthesized netlist; the scan shift simulation
+through all 35 chains on the placed top (pp-r6) and the partition; the top's
+placement and clock tree with the span-8 RTL.
 
 Open (each failing check stands in `signoff/pending` with its figure):
 
-- Top slew (pp-r5): 60 pins over 0.5 ns at ss. 23 are on clk_core tree nets
-  whose buffers are already at their largest size, 28 on `scan_en` loads that
-  the repair stage's net splitting skipped (ODB-1200, fixed after the run),
-  4 on the output buffer's SRAM data pins, whose nets the repair holds, 2 on
-  partition outputs and 3 on gates.
-- Top clock slew (pp-r5): 31 register clock pins between 150 and 167.5 ps at
-  tt, worst `cfg_wdata[7]_reg/CLK`, on six leaf nets whose `clkbuf_16`
-  drivers are at their largest size and whose loads are spread too far.
-- RC correlation: with the flow's RC, whose wire resistance is half of
-  OpenRCX's, the partition misses 5% by 0.6 points and the top by 3.4. The
-  calibration factors bring the partition to 3.79% and 3.85%, but a rebuild
-  with them in every stage (trial cg-r7) over-buffered at placement and lost
-  1.37 ns of routed slack, so the set-up does not use them yet; at the top
-  they leave 7.84% and 9.57%, led by the long `scan_en` and clock trunk nets.
-- Joining of hits whose pulses close in different windows (second review,
-  case 5): a merge span of 8 cycles would do it but needs 47,704 top cells
-  against the size bar of 33,300.
-- The four-state reset simulation reads the RTL through Yosys's elaborated
-  Verilog, because Icarus 13 does not elaborate two of the merge's files.
+- Top routing with the span-8 RTL (pp-r6): the merge is placed as one dense
+  band across the south part and global routing overflows on met1 and met3.
+  Its lanes, exit and queue should be placed below their own partition.
+- Top slew and clock slew: measured last on the span-4 RTL (pp-r5), where 60
+  pins were over 0.5 ns at ss and 31 register clock pins over 150 ps at tt.
+  The fixes (repeated tree nets, confined leaves, branch balance, sized
+  partition port drivers, SRAM pin buffers, two-level scan enable) are in
+  the flow, but not yet routed.
+- RC correlation: with the flow's RC the partition's worst single path misses
+  5% (6.73% at ss). A set-up calibrated to OpenRCX met 5% on trials, but its
+  clean rebuild (cg-r9-rc) failed sign-off on router shorts into the history
+  bank, so the set-up keeps the first estimate.
+- Stage margins: the partition needs 3.48 ns at synthesis, 1.13 ns after the
+  tree and 0.62 ns at global route, above the listed 2.45, 1.00 and 0.60 ns.
+- Flat timing across both levels was not run on the span-8 top, which has no
+  routed database.
 
 ## Building and testing
 
@@ -108,9 +108,11 @@ reset simulation, the scan shift simulation through every chain, the stage
 margins, utilization and flat timing, each with a case that must fail).
 `make L-rc-correlation` compares the global-route estimate of level L with
 its extraction on the final database (`make checks` runs it at both levels,
-with a case that must fail). `make handoff` collects the
-GDS, LEF, Liberty per corner, netlist, SPEF and SDC of each level under
-`build/handoff/`.
+with a case that must fail). `make handoff` builds the hand-off views of each
+level under `build/handoff/` (GDS, LEF, Liberty per corner, netlists with and
+without supplies, SPEF per corner, the SDC of both modes and a manifest of the
+run that made them). `make pixel_periphery-unit-picture` draws the top's cells
+coloured by unit.
 
 Tools needed, all on the PATH: the `signoff` command (the project's sign-off;
 only SIGNOFF PASS is signed off), OpenROAD, Yosys with `read_slang`, Verilator,
