@@ -29,6 +29,7 @@ cg-r8       column_group     8307afa  GDS           +0.646    0.000     +0.050  
 ct-1..6     pixel_periphery  trial    clock tree    n/a       n/a       n/a       n/a         n/a    n/a          pixel_periphery_clock_trials.rst
 pp-r6       pixel_periphery  177aa30  global route  -0.022    -0.033    -0.171    4,939       n/a    n/a          pixel_periphery_r6.rst
 cg-r9-rc    column_group     cd548d8  GDS           +1.020    0.000     +0.115    n/a         22     47,466       column_group_r9_rc.rst
+cg-r10      column_group     1d008ac  GDS           +0.698    0.000     +0.050    n/a         0      44,685       column_group_r10.rst
 ==========  ===============  =======  ============  ========  ========  ========  ==========  =====  ===========  ==========================
 
 Run pp-r3 stopped in detailed routing (50,733 markers after two iterations); its
@@ -56,7 +57,8 @@ stage (flow's estimate), and its overflow that of a global route of the same
 database without extra iterations, because the route stage's own global route
 had not finished after 75 minutes. Run cg-r9-rc, the clean rebuild with the
 calibrated set-up, failed sign-off, and its DRC column gives the router's
-shorts. The pictures are in ``pictures/``, drawn
+shorts. Run cg-r10 is the partition of the landed flow, built by make from a
+clean checkout, and its sign-off run is the one recorded in ``signoff.csv``. The pictures are in ``pictures/``, drawn
 by ``flow/lib/layout.py`` and cropped by ``scripts/crop_picture.py``.
 ``signoff.csv`` holds the figures of the last whole sign-off run of each level,
 written by ``signoff run --record``.
