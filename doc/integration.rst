@@ -14,10 +14,13 @@ the notch's top edge, and is configured over AXI4-Lite on its west edge. Eight
 copies of the ``column_group`` partition stand along its north edge. Signals
 are routed on met1 to met4, and the supply grid uses met4 and met5.
 
-The figures in these notes come from run cg-r6 of the partition, which signs
-off, and run pp-r5 of the top, which passes every check but two (section 10).
-Both runs were made with the flow of commit 210d3fd. Figures that rest on the
-SRAMs' typical-only timing views are estimates (section 8).
+The outline, pins, straps and scan chains in these notes are those of the
+present design, with the merge at a span of 8, as placed in run pp-r6 of the
+top. Timing, drop and power figures come from run cg-r6 or cg-r10 of the
+partition, which sign off, and from run pp-r5 of the top on the earlier
+span-4 RTL, which passed every check but two. The span-8 top has not been
+routed yet (section 10). Figures that rest on the SRAMs' typical-only timing
+views are estimates (section 8).
 
 The outline is a rectangle with a notch cut from its southeast corner. Its
 figures are given in the following table, with the origin at the block's
@@ -139,7 +142,7 @@ the partitions' south edge.
    * - south part
      - 5.0
      - ``vccd1`` from 20 um above the south edge every 60 um, ``vssd1`` 7 um
-       above each, 12 pairs
+       above each, 13 pairs
      - west edge
    * - channel
      - 5.0
@@ -405,13 +408,17 @@ ss.
 10. Open and not checked
 ========================
 
-The top is not signed off. Its run pp-r5 meets timing in every mode and
-corner and passes DRC, LVS, antennas, the grid, the drop and the levels check
-on the signed-off partition, and leaves the following two checks open:
+The top is not signed off. Its RTL changed to the span-8 merge after run
+pp-r5, and its first run with it, pp-r6, stopped in global routing on a dense
+placement of the merge. Run pp-r5, on the span-4 RTL, met timing in every mode
+and corner and passed DRC, LVS, antennas, the grid, the drop and the levels
+check on the signed-off partition, and left the following two checks open:
 
 * 60 pins over the 0.5 ns slew limit at ss, worst 0.646 ns on the ``clk_core``
   tree, none at tt;
 * 31 register clock pins over 150 ps of slew at tt, worst 167.5 ps.
+
+The flow now holds fixes for both, not yet routed.
 
 The following were not checked:
 
