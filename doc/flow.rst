@@ -295,16 +295,17 @@ and win where they apply.
 Each optimizing stage repairs setup against a margin, so that its slack less
 the margin does not overstate the routed, extracted slack. The margins are
 given in the following table, with the margin that each stage needed on the
-200 endpoints of least routed slack in run cg-r6.
+200 endpoints of least routed slack in run cg-r10, the partition built with
+them.
 
-=========  ===========  ===============  ==========================================
-Stage      Margin (ns)  cg-r6 need (ns)  Basis
-=========  ===========  ===============  ==========================================
-synth      2.45         2.29             no wires and no clock tree
-place      1.86         1.70             wires estimated from placement
-cts        1.00         0.82             propagated clocks, placement wires
-grt        0.60         0.40             wires estimated from global-route guides
-=========  ===========  ===============  ==========================================
+=========  ===========  ================  ==========================================
+Stage      Margin (ns)  cg-r10 need (ns)  Basis
+=========  ===========  ================  ==========================================
+synth      3.60         3.04              no wires and no clock tree
+place      1.86         1.55              wires estimated from placement
+cts        1.25         1.13              propagated clocks, placement wires
+grt        0.75         0.52              wires estimated from global-route guides
+=========  ===========  ================  ==========================================
 
 Placement, clock tree and global route pass their margin to ``repair_timing``.
 Synthesis maps at the clock period, and its margin is used only by the stage
