@@ -28,6 +28,8 @@ synth-r2    pixel_periphery  3487caa  synthesis     n/a       n/a       n/a     
 cg-r8       column_group     8307afa  GDS           +0.646    0.000     +0.050    n/a         0      44,644       column_group_r8.rst
 ct-1..6     pixel_periphery  trial    clock tree    n/a       n/a       n/a       n/a         n/a    n/a          pixel_periphery_clock_trials.rst
 pp-r6       pixel_periphery  177aa30  global route  -0.022    -0.033    -0.171    4,939       n/a    n/a          pixel_periphery_r6.rst
+pt-1..6     pixel_periphery  trial    global route  +1.149    0.000     n/a       0           n/a    n/a          pixel_periphery_r6_placement.rst
+pp-r6b      pixel_periphery  321782f  detailed      +0.427    0.000     +0.009    1           26     n/a          pixel_periphery_r6.rst
 cg-r9-rc    column_group     cd548d8  GDS           +1.020    0.000     +0.115    n/a         22     47,466       column_group_r9_rc.rst
 cg-r10      column_group     1d008ac  GDS           +0.698    0.000     +0.050    n/a         0      44,685       column_group_r10.rst
 ==========  ===============  =======  ============  ========  ========  ========  ==========  =====  ===========  ==========================
@@ -55,7 +57,13 @@ recorded. The clock trials ct-1 to ct-6 rebuilt only the tree on copies of
 pp-r5's placement. Run pp-r6's slack and hold are those of its clock tree
 stage (flow's estimate), and its overflow that of a global route of the same
 database without extra iterations, because the route stage's own global route
-had not finished after 75 minutes. Run cg-r9-rc, the clean rebuild with the
+had not finished after 75 minutes. Run pp-r6b is pp-r6 continued from its
+clock tree with met1 at 0.35: its slack and hold are the global-route
+estimate, its overflow that of the global route, and its DRC column the
+detailed router's violations at the end of its passes, before the antenna
+rounds, which were still running when the table was written. The trial row
+pt-1..6 gives the best placement trial (pt-6) at global route with met1 at
+0.35. Run cg-r9-rc, the clean rebuild with the
 calibrated set-up, failed sign-off, and its DRC column gives the router's
 shorts. Run cg-r10 is the partition of the landed flow, built by make from a
 clean checkout, and its sign-off run is the one recorded in ``signoff.csv``. The pictures are in ``pictures/``, drawn

@@ -76,11 +76,50 @@ along the south edge towards the output buffer. The channel above the notch
 and the west end of the south part are almost empty, and met4 carries 8% of
 its capacity.
 
-5. Next
+5. Global route with met1 at 0.35
+=================================
+
+Trials on copies of this run's databases (``pixel_periphery_r6_placement.rst``)
+found that the clock-tree database routes globally clean with met1's
+adjustment at 0.35 in place of 0.45, and that guiding the merge's groups or
+limiting the density made the overflow worse. The stuck route stage was
+stopped and run again from the clock tree with met1 at 0.35 (commit 321782f),
+on the partition views of run cg-r8. The global route then ended with one
+gcell over by one track, before and after its repair, and the global-route
+estimate gave::
+
+    setup wns (ns)                0.427
+    hold wns (ns)                 0.009
+    instances                    103957
+    utilization (%)                58.0
+
+The worst setup path is the turn counter into the formatter's trailer word
+(+0.427 ns), then the merge's candidate selection into the index registers of
+stage 2 (+0.452 ns).
+
+6. Detailed routing
+===================
+
+Detailed routing started from that global route with 72,382 violations after
+its first pass, mostly met1 and met3 shorts, and ended its passes with 26::
+
+    Number of violations = 72382, 37184, 33775, 7739, 2080, 894, 404, 276,
+                           177, 131, 53, 28, 26
+
+The antenna repair that follows reroutes with its diodes. Its first round
+started again from 25,378 violations and was at 154 after nine passes when
+this record was written, so the run has no routed database, extraction,
+repair or sign-off yet. The met1 setting of 0.35 therefore routes, slowly and
+not yet clean.
+
+7. Next
 =======
 
-The merge's lanes, exit and queue of each group should be placed below their
-own partition, so that the boundaries sit between neighbours and the hits run
-down rather than along, and the vertical layers carry more of the wiring.
-Trials of that at placement and global route are recorded in
-``pixel_periphery_r6_placement.rst``.
+Guiding each group's lanes, exit and queue below its own partition did not
+work as a placement setting (fences starved the placer, seeds were pulled
+back). The congestion comes mostly from the boundaries' own wiring in the
+strip under partitions 2 to 4, so the lasting fix belongs in the floorplan: a
+taller channel, or the output buffer moved away from the notch corner. The
+antenna rounds restart detailed routing from thousands of violations, which
+doubles its time at this size; they should reroute only the nets that got a
+diode.

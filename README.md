@@ -30,8 +30,11 @@ sign-off run: the merge now joins pairs whose pulses close in adjacent
 windows (a span of 8 cycles), which needed 18 core scan chains and a taller
 outline, and the RTL is frozen again at that point (block specification,
 section 20). Its first run with that RTL, pp-r6, was placed and given the
-reworked clock tree, and stopped in global routing on 4,939 gcell overflows
-from a dense placement of the merge (`runs/pixel_periphery_r6.rst`). The last
+reworked clock tree. Its global route overflowed on a dense placement of the
+merge until met1 was given more room, and its detailed routing then went from
+72,382 violations to 26 and was in its antenna rounds when these figures were
+taken, with no routed database, repair or sign-off yet
+(`runs/pixel_periphery_r6.rst`). The last
 signed-off figures of the top are those of run pp-r5, on the span-4 RTL,
 which left two checks open. The figures below come from runs cg-r10 (commit
 1d008ac), pp-r6 (commits 94871df and 177aa30) and pp-r5 (commit 210d3fd); the run table is `runs/README.rst`.
@@ -40,7 +43,7 @@ The targets of the specification against the measured results are given below.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 80 MHz (12.5 ns) | partition routed and extracted: setup +0.698 ns at ss, hold +0.050 ns; top (span-4 RTL): setup +0.519 ns at ss, hold +0.011 ns, flat across both levels the same; top (span-8 RTL) after the clock tree: setup -0.022 ns on the merge's candidate selection (placement estimate) | cg-r10, pp-r5, pp-r6 |
+| Core clock | 80 MHz (12.5 ns) | partition routed and extracted: setup +0.698 ns at ss, hold +0.050 ns; top (span-4 RTL): setup +0.519 ns at ss, hold +0.011 ns, flat across both levels the same; top (span-8 RTL) at global route: setup +0.427 ns, hold +0.009 ns (estimate; after the clock tree -0.022 ns on the merge's candidate selection) | cg-r10, pp-r5, pp-r6 |
 | Register clock | 40 MHz, synchronous | timed with clk_core, no false path between them | pp-r5 |
 | Corners | ss 1.60 V 100 C, hold also at ff | all three corners, both modes, at both levels | cg-r10, pp-r5 |
 | Uncertainty | setup 3%, hold 50 ps | in the SDC of both levels; sign-off's sdc check passes | cg-r10, pp-r5 |
@@ -76,8 +79,11 @@ placement and clock tree with the span-8 RTL.
 Open (each failing check stands in `signoff/pending` with its figure):
 
 - Top routing with the span-8 RTL (pp-r6): the merge is placed as one dense
-  band across the south part and global routing overflows on met1 and met3.
-  Its lanes, exit and queue should be placed below their own partition.
+  band across the south part. With met1 at an adjustment of 0.35 the global
+  route is clean (+0.427 ns setup, +0.009 ns hold in its estimate) and
+  detailed routing reaches 26 violations, but the run has not yet finished
+  routing, repair or sign-off. A taller channel or an output buffer away from
+  the notch corner is the lasting fix.
 - Top slew and clock slew: measured last on the span-4 RTL (pp-r5), where 60
   pins were over 0.5 ns at ss and 31 register clock pins over 150 ps at tt.
   The fixes (repeated tree nets, confined leaves, branch balance, sized
