@@ -413,16 +413,59 @@ proc unmark_guides {} {
   }
 }
 
+# The router can stop on a pin without an access point (DRT-1231) on a net
+# whose old wires it kept, beside cells that this round placed (run pp-r6,
+# round 1: a register's reset pin). That net's wires, and those of every net
+# on the same cell, are removed and the router runs again.
+proc route_round {} {
+  global route_options round
+  for {set attempt 1} {$attempt <= 6} {incr attempt} {
+    if {![catch {detailed_route {*}$route_options} message]} {
+      return
+    }
+    # The pin is named in the router's log line, not in the error message
+    set found [regexp -all -inline {Pin (\S+) does not have access point} \
+      "$message [exec tail -c 200000 $::build/logs/5_repair_rounds.log]"]
+    if {![llength $found]} {
+      error $message
+    }
+    set pin_name [lindex $found end]
+    set slash [string last / $pin_name]
+    set inst_name [string range $pin_name 0 [expr {$slash - 1}]]
+    set inst [[ord::get_db_block] findInst $inst_name]
+    if {$inst eq "NULL"} {
+      set inst [[ord::get_db_block] findInst [string map {\\ {}} $inst_name]]
+    }
+    if {$inst eq "NULL"} {
+      error "DRT-1231 on $pin_name, whose cell is not found: $message"
+    }
+    set nets 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial]} {
+        continue
+      }
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr nets
+      }
+    }
+    puts "repair $round: router stopped on $pin_name without an access point; $nets nets of its cell routed again (attempt $attempt)"
+  }
+  error "repair $round: the router stopped six times on pins without access points"
+}
+
 set route_options [list -output_drc $dir/drc.rpt -droute_end_iter 20 -verbose 1 \
   -via_in_pin_bottom_layer met3 -via_in_pin_top_layer met4]
 unmark_guides
-detailed_route {*}$route_options
+route_round
 set antenna 0
 while {[check_antennas] > 0 && $antenna < 3} {
   incr antenna
   repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30
   unmark_guides
-  detailed_route {*}$route_options
+  route_round
 }
 set violations [detailed_route_num_drvs]
 set stream [open $violations_file w]
