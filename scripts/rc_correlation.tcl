@@ -74,6 +74,9 @@ if {$factors ne ""} {
       fail "$factors: unparsed line: $line"
     }
     lassign $line name capacitance resistance
+    if {[regexp {^(.*)@(.*)$} $name -> name only] && $only ne $corner} {
+      continue
+    }
     if {[info exists kit(rc,$corner,$name)] && $capacitance ne "-"} {
       lassign $kit(rc,$corner,$name) old_capacitance old_resistance
       set kit(rc,$corner,$name) [list [expr {$old_capacitance * $capacitance}] [expr {$old_resistance * $resistance}]]

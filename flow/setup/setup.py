@@ -161,24 +161,33 @@ def rcx_over_substrate(path):
 
 def read_calibration():
     # Factors by routing layer (capacitance, resistance) and by cut layer
-    # (resistance, with "-" for capacitance)
-    wires, cuts = {}, {}
+    # (resistance, with "-" for capacitance). LAYER@CORNER holds for that
+    # corner alone and wins over the plain entry.
+    entries = []
     for number, line in enumerate((HERE / "rc_calibration.list").read_text().splitlines(), 1):
         if not line.strip() or line.startswith("#"):
             continue
         fields = line.split()
         if len(fields) != 3:
             fail(f"rc_calibration.list:{number}: a layer and two factors are needed")
-        name, capacitance, resistance = fields
+        name, _, corner = fields[0].partition("@")
         try:
-            if name in ROUTING_LAYERS and capacitance != "-":
-                wires[name] = (float(capacitance), float(resistance))
-            elif name in CUT_LAYERS and capacitance == "-":
-                cuts[name] = float(resistance)
-            else:
-                fail(f"rc_calibration.list:{number}: {name} is not a routing or cut layer")
+            factors = (None if fields[1] == "-" else float(fields[1]), float(fields[2]))
         except ValueError:
             fail(f"rc_calibration.list:{number}: unparsed factor")
+        wire = name in ROUTING_LAYERS and factors[0] is not None
+        cut = name in CUT_LAYERS and factors[0] is None and not corner
+        if not (wire or cut) or (corner and corner not in CORNERS):
+            fail(f"rc_calibration.list:{number}: {fields[0]} is not a routing layer, a cut or a corner of the kit")
+        entries.append((corner, name, factors))
+    wires = {corner: {} for corner in CORNERS}
+    cuts = {}
+    for corner, name, factors in sorted(entries, key=lambda entry: bool(entry[0])):
+        if name in CUT_LAYERS:
+            cuts[name] = factors[1]
+            continue
+        for target in [corner] if corner else CORNERS:
+            wires[target][name] = factors
     return wires, cuts
 
 
@@ -194,7 +203,7 @@ def layer_rc(paths, layers):
         for index, name in enumerate(ROUTING_LAYERS, 1):
             pitch = layers[name]["pitch"]
             row = min(tables[index], key=lambda r: abs(r[0] - pitch))
-            capacitance, resistance = wires.get(name, (1.0, 1.0))
+            capacitance, resistance = wires[corner].get(name, (1.0, 1.0))
             entry[name] = ((2 * row[1] + row[2]) * capacitance, row[3] * resistance)
         result[corner] = entry
     vias = {name: layers[name]["cut_res"] / 1000.0 * cuts.get(name, 1.0) for name in CUT_LAYERS}
