@@ -121,8 +121,9 @@ if {[llength $rebuffer_chain]} {
 # of the bank from their loads. In trial cg-r7 a reset buffer so placed left
 # one net across the bank and 41 router markers on it. Each cell inside a
 # macro's halo is moved out to the edge nearest the centre of its drivers and
-# loads, loads first, so that its nets go around the macro. Cells on a macro pin are
-# left to the legalizer, which puts them beside their pin.
+# loads, loads first, so that its nets go around the macro, and never into a
+# channel under a density limit, where the bank's pin buffers must fit. Cells
+# on a macro pin are left to the legalizer, which puts them beside their pin.
 set block [ord::get_db_block]
 set unit  [$block getDbUnitsPerMicron]
 lassign $design(macro_halo) halo_x halo_y
@@ -141,6 +142,24 @@ proc keepout_at {x y} {
     lassign $keepout x1 y1 x2 y2
     if {$x > $x1 && $x < $x2 && $y > $y1 && $y < $y2} {
       return $keepout
+    }
+  }
+  return {}
+}
+
+# Channels under a density limit are kept for their own logic
+set limited {}
+foreach limit $design(density_limits) {
+  lassign $limit x1 y1 x2 y2
+  lappend limited [lmap value [list $x1 $y1 $x2 $y2] {expr {round($value * $unit)}}]
+}
+
+proc limited_at {x y} {
+  global limited
+  foreach box $limited {
+    lassign $box x1 y1 x2 y2
+    if {$x >= $x1 && $x <= $x2 && $y >= $y1 && $y <= $y2} {
+      return $box
     }
   }
   return {}
@@ -216,7 +235,12 @@ while {[llength $stranded]} {
     set gap $unit
     set edges [list [list [expr {$x - $x1}] [expr {$x1 - $gap}] $y] [list [expr {$x2 - $x}] [expr {$x2 + $gap}] $y] \
                     [list [expr {$y - $y1}] $x [expr {$y1 - $gap}]] [list [expr {$y2 - $y}] $x [expr {$y2 + $gap}]]]
-    lassign [lindex [lsort -real -index 0 $edges] 0] distance x y
+    foreach edge [lsort -real -index 0 $edges] {
+      lassign $edge distance x y
+      if {![llength [limited_at $x $y]]} {
+        break
+      }
+    }
     set box [$inst getBBox]
     $inst setLocation [expr {$x - [$box getDX] / 2}] [expr {$y - [$box getDY] / 2}]
   }
