@@ -120,10 +120,12 @@ if {[llength $rebuffer_chain]} {
 # legalizer takes them to the nearest free row, which can be on the far side
 # of the bank from their loads. In trial cg-r7 a reset buffer so placed left
 # one net across the bank and 41 router markers on it. Each cell inside a
-# macro's halo is moved out to the edge nearest the centre of its drivers and
-# loads, loads first, so that its nets go around the macro, and never into a
-# channel under a density limit, where the bank's pin buffers must fit. Cells
-# on a macro pin are left to the legalizer, which puts them beside their pin.
+# macro's halo is moved out, loads first, to the edge whose distances to its
+# drivers and loads, counted around the macro, have the least sum of squares.
+# A net between opposite sides of the bank then gets its buffer halfway round,
+# and no cell goes into a channel under a density limit, where the bank's pin
+# buffers must fit. Cells on a macro pin are left to the legalizer, which puts
+# them beside their pin.
 set block [ord::get_db_block]
 set unit  [$block getDbUnitsPerMicron]
 lassign $design(macro_halo) halo_x halo_y
@@ -165,6 +167,33 @@ proc limited_at {x y} {
   return {}
 }
 
+# Manhattan distance between two points that goes around a box lying
+# between them
+proc around {ax ay bx by x1 y1 x2 y2} {
+  set distance [expr {abs($ax - $bx) + abs($ay - $by)}]
+  set across_x [expr {($ax <= $x1 && $bx >= $x2) || ($bx <= $x1 && $ax >= $x2)}]
+  set across_y [expr {($ay <= $y1 && $by >= $y2) || ($by <= $y1 && $ay >= $y2)}]
+  if {$across_x && $ay > $y1 && $ay < $y2 && $by > $y1 && $by < $y2} {
+    set distance [expr {abs($ax - $bx) + min(2 * $y2 - $ay - $by, $ay + $by - 2 * $y1)}]
+  } elseif {$across_y && $ax > $x1 && $ax < $x2 && $bx > $x1 && $bx < $x2} {
+    set distance [expr {abs($ay - $by) + min(2 * $x2 - $ax - $bx, $ax + $bx - 2 * $x1)}]
+  }
+  return $distance
+}
+
+# A pin buffer stands on its macro pin until it is legalized beside it, so
+# it counts at the nearest point of the halo's edge
+proc outside {x y} {
+  set keepout [keepout_at $x $y]
+  if {![llength $keepout]} {
+    return [list $x $y]
+  }
+  lassign $keepout x1 y1 x2 y2
+  set edges [list [list [expr {$x - $x1}] $x1 $y] [list [expr {$x2 - $x}] $x2 $y] \
+                  [list [expr {$y - $y1}] $x $y1] [list [expr {$y2 - $y}] $x $y2]]
+  return [lrange [lindex [lsort -real -index 0 $edges] 0] 1 2]
+}
+
 proc cell_centre {inst} {
   set box [$inst getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -190,9 +219,13 @@ foreach inst [$block getInsts] {
   }
 }
 puts "cells inside a macro halo: [llength $stranded]"
+set moving [dict create]
+foreach inst $stranded {
+  dict set moving [$inst getName] 1
+}
 
-# A cell waits while one of its loads is still inside, unless no cell moved
-# in the last pass
+# A cell waits while one of its loads is still to be moved, unless no cell
+# moved in the last pass
 set strict 1
 while {[llength $stranded]} {
   set waiting {}
@@ -209,14 +242,13 @@ while {[llength $stranded]} {
         if {[$other getInst] eq $inst || (!$drives && ![$other isOutputSignal])} {
           continue
         }
-        set point [cell_centre [$other getInst]]
-        if {[llength [keepout_at {*}$point]]} {
+        if {[dict exists $moving [[$other getInst] getName]]} {
           if {$drives} {
             set wait $strict
           }
           continue
         }
-        lappend points $point
+        lappend points [outside {*}[cell_centre [$other getInst]]]
       }
       foreach bterm [$net getBTerms] {
         set box [$bterm getBBox]
@@ -227,22 +259,34 @@ while {[llength $stranded]} {
       lappend waiting $inst
       continue
     }
+    lassign [keepout_at {*}[cell_centre $inst]] x1 y1 x2 y2
     set x [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points]}]
     set y [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]
-    lassign [keepout_at {*}[cell_centre $inst]] x1 y1 x2 y2
     set x [expr {min(max($x, $x1), $x2)}]
     set y [expr {min(max($y, $y1), $y2)}]
     set gap $unit
-    set edges [list [list [expr {$x - $x1}] [expr {$x1 - $gap}] $y] [list [expr {$x2 - $x}] [expr {$x2 + $gap}] $y] \
-                    [list [expr {$y - $y1}] $x [expr {$y1 - $gap}]] [list [expr {$y2 - $y}] $x [expr {$y2 + $gap}]]]
-    foreach edge [lsort -real -index 0 $edges] {
-      lassign $edge distance x y
-      if {![llength [limited_at $x $y]]} {
-        break
+    set best {}
+    foreach edge [list [list [expr {$x1 - $gap}] $y] [list [expr {$x2 + $gap}] $y] \
+                       [list $x [expr {$y1 - $gap}]] [list $x [expr {$y2 + $gap}]]] {
+      if {[llength [limited_at {*}$edge]]} {
+        continue
+      }
+      set cost 0.0
+      foreach point $points {
+        set cost [expr {$cost + double([around {*}$edge {*}$point $x1 $y1 $x2 $y2]) ** 2}]
+      }
+      if {![llength $best] || $cost < [lindex $best 0]} {
+        set best [list $cost {*}$edge]
       }
     }
+    if {![llength $best]} {
+      lappend waiting $inst
+      continue
+    }
+    lassign $best cost x y
     set box [$inst getBBox]
     $inst setLocation [expr {$x - [$box getDX] / 2}] [expr {$y - [$box getDY] / 2}]
+    dict unset moving [$inst getName]
   }
   if {[llength $waiting] == [llength $stranded]} {
     if {!$strict} {
