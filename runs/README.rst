@@ -24,6 +24,7 @@ pp-r4       pixel_periphery  da4e407  GDS           +0.755    0.000     +0.004  
 cg-r6       column_group     210d3fd  GDS           +0.944    0.000     +0.111    n/a         0      43,179       column_group_r6.rst
 pp-r5       pixel_periphery  210d3fd  GDS           +0.519    0.000     +0.011    n/a         0      651,050      pixel_periphery_r5.rst
 cg-r7       column_group     trial    route         -0.656    n/a       +0.079    n/a         41     n/a          column_group_r7.rst
+cg-r8-rc3   column_group     fe0d052  GDS           +0.868    0.000     +0.100    n/a         0      46,317       column_group_r8_rc.rst
 ==========  ===============  =======  ============  ========  ========  ========  ==========  =====  ===========  ==========================
 
 Run pp-r3 stopped in detailed routing (50,733 markers after two iterations); its

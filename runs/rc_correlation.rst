@@ -6,123 +6,250 @@ Correlation record: pre-route RC against OpenRCX
 =========
 
 The check (``scripts/rc_correlation.tcl``, ``make L-rc-correlation``) reads a
-level's final database and its OpenRCX SPEF, takes the 200 setup paths of
-least slack at one corner (one path to each endpoint, ranked over every path
-group), and times each of them again on the global-route estimate. The second
+level's final database and its OpenRCX SPEF in one OpenROAD session for each
+of the ss and ff corners, with the flow SDC (the func period, with
+``scan_en`` and ``test_mode`` left free) and only that corner loaded. It takes
+the 200 setup paths of least slack on the SPEF, one path to each endpoint,
+ranked over every path group (recovery checks included), and times each of
+them again on the global-route estimate of the same placement. The second
 timing selects the same path through its startpoint, every pin on it with its
-transition, and its endpoint, so both figures belong to one path. A register
-path is timed from the clock edge at its source and includes the launch clock
-latency. A port path is timed from the port, because its external delay and
-the clock arrival at its reference pin are constraints rather than wires. The
-check fails when any path differs by more than 5%, when fewer than 200 paths
-are found, or when a path is not found again. With every layer's RC raised by
-30% it fails (``make rc-correlation-broken``).
+transition, and its endpoint, so both figures belong to one path.
 
-2. Causes of the error
-======================
+The figure compared is the arrival at the endpoint, measured from the clock
+edge at the source. A register path therefore includes its launch clock
+latency, and the capture clock is not part of it. A port path is timed from
+the port, leaving out the external delay and the clock arrival at its
+reference pin, which are constraints. At the top, a path ends at a
+partition's pin, which its Liberty view times. The check fails when any path
+differs by more than 5%, when fewer than 200 paths are found, or when a path
+is not found again. With every layer's RC raised by 30% it fails
+(``make rc-correlation-broken``, 12.91% at ss on cg-r6). The report also
+gives, for each path, the change in launch latency and the error of the data
+path from the launching clock pin, which the verdict does not use.
+``ESTIMATE=placement`` times the same paths on the placement estimate.
 
-The paths of run cg-r4 at ss fall into four classes, given in the following
-table. Clock is the change in launch latency, data the change in the rest of
-the path, estimate minus extraction.
+2. Per-layer RC
+===============
 
-=============  =====  ==========  ======  ===============  ==========  =========
-Class          Paths  Delay (ns)  Mean    Range            Clock (ps)  Data (ps)
-=============  =====  ==========  ======  ===============  ==========  =========
-reset port     151    2.25        +4.35%  +3.55 to +5.11%  0           +98
-register       14     12.63       -0.37%  -1.97 to +4.41%  -145        +84
-input port     27     1.54        +0.04%  -2.60 to +2.35%  0           0
-output port    8      4.17        -4.59%  -5.19 to -3.90%  -118        -74
-=============  =====  ==========  ======  ===============  ==========  =========
+``flow/setup/setup.py`` starts from a minimum-width wire over substrate with a
+neighbour one pitch away on each side, read from the extraction rules' OVER 0
+tables, and the tech LEF's via resistance. It scales them by the factors of
+``flow/setup/rc_calibration.list``, and every stage estimates with the
+result. The values are given in the following table (R in ohm/um, the same
+factor at every corner).
 
-Three causes were found from the nets of those paths and from a fit of every
-net's extracted capacitance and resistance to its routed length per layer and
-its via count (3,795 nets, 0.9% rms).
+=======  =========  =========  =====  ========================  ========
+Layer    C at ss    C at ff    R, ss  C factor (ss and tt; ff)  R factor
+         (fF/um)    (fF/um)
+=======  =========  =========  =====  ========================  ========
+met1     0.1097     0.0953     0.992  0.661; 0.675              1.192
+met2     0.1520     0.1323     1.674  1.130; 1.130              2.011
+met3     0.2586     0.1799     0.255  1.625; 1.329              2.196
+met4     0.2050     0.1765     0.210  1.401; 1.401              1.807
+=======  =========  =========  =====  ========================  ========
 
-1. OpenRCX takes wire resistance from the RESOVER tables of the extraction
-   rules, which hold twice the resistance column of the OVER 0 tables that
-   the set-up read. The first estimate therefore had half the extracted
-   resistance on every layer (0.832 against 1.667 ohm/um on met1 and met2 at
-   ss).
-2. The global-route estimate reaches every pin by a met1 stub and an mcon.
-   Over the whole partition it carries 1.68 times the routed met1 length and
-   1.86 times the mcons, while met2 to met4 are within 10% of the routed
-   lengths. Its capacitance follows the pin count, which makes short and
-   many-pin nets read high (the reset buffers, 1.32 times) and long nets low.
-3. The clock trunks carry 0.89 of their extracted capacitance in the
-   estimate, which makes the launch latency 120 to 146 ps short. The clock
-   wire RC of ``set_wire_rc -clock`` has no effect on the global-route
-   estimate.
+Via resistance is 5.08 ohm (mcon), 7.84 (via), 5.23 (via2) and 2.73 (via3),
+the tech LEF's values scaled by 0.546, 1.742, 1.535 and 0.801.
 
-Detours play no part: 36 of 3,790 nets are routed more than 10% longer than
-their guides.
+The factors were set in two steps. First, net totals: with capacitance
+factors of 0.734, 1.256, 1.477 and 1.274 and the resistance and via factors
+above, the global-route estimate's capacitance and resistance per layer
+equal OpenRCX's over every net of cg-r4's final database at ss. Three effects
+set them. OpenRCX takes wire resistance from the RESOVER tables, which hold
+twice the OVER 0 column. The estimate reaches every pin by a met1 stub and an
+mcon, so over the partition it carries 1.68 times the routed met1 length and
+1.86 times the mcons, while met2 to met4 are within 10% of the routed
+lengths. Routed met3 and met4 lie among dense neighbours and carry more
+capacitance than the first estimate's isolated pitch. Detours play no part:
+36 of 3,790 nets are routed more than 10% longer than their guides.
 
-3. Calibration
-==============
+The net totals do not hold for every kind of net. The reset buffers and clock
+leaves drive 7 to 31 pins each, and the estimate's stub to every pin makes
+them 8 to 19% heavier than extracted (``place2374``, 15 loads, 0.075 against
+0.063 pF on cg-r8d at ss). The clock trunks, routed with double spacing,
+read 1.13 to 1.18 times. At ff the estimate's capacitance was also 4 to 7%
+higher against OpenRCX's than at ss (signal nets 1.01 to 1.02 of the
+extraction at ff, 0.97 at ss). Trials cg-r8b and cg-r8d, built with the
+net-total factors, missed 5% (section 3). The capacitance factors of each
+corner were therefore refined on the 200 worst paths of cg-r6, cg-r8b and
+cg-r8d at that corner, each within 10% of its net-total value, to the least
+worst error (at ss and tt 0.90, 0.90, 1.10 and 1.10 times the net-total
+values, at ff 0.92, 0.90, 0.90 and 1.10). Timed, the six database-corners then
+read at most 4.37%. Left out in turn, each database read 4.29 to 5.13% at ss
+and 3.97 to 4.51% at ff with the factors fitted on the other two, so a new
+database can be expected near the limit at ss.
 
-``flow/setup/rc_calibration.list`` scales the set-up's first estimate per
-layer so that the global-route estimate's capacitance and resistance equal
-OpenRCX's over every net of the partition's final database in run cg-r4 at ss.
-The check applies it when ``RC_FACTORS`` names the file. The set-up does not
-read it (section 5).
-The factors are corner-independent within 2%. The resulting values at ss are
-given in the following table.
+The placement estimate draws signal wires with the mean of met2 and met3
+(0.205 fF/um, 0.964 ohm/um at ss) and clock wires with the mean of met3 and
+met4 (0.232 fF/um, 0.232 ohm/um). Over the 3,626 signal nets of cg-r6's final
+database OpenRCX extracts 0.209 fF per micron of the placement estimate's
+Steiner length, almost the same for short and long nets (0.194 to 0.220), and
+the estimate's load slew on nets over 100 um is 0.95 to 0.98 of the extracted
+one, so the placement estimate needs no factors of its own.
 
-=======  ================  ==================  ==================
-Layer    C (fF/um)         R (ohm/um)          Factors (C, R)
-=======  ================  ==================  ==================
-met1     0.1219            0.992               0.734, 1.192
-met2     0.1689            1.674               1.256, 2.011
-met3     0.2351            0.255               1.477, 2.196
-met4     0.1864            0.210               1.274, 1.807
-=======  ================  ==================  ==================
-
-Via resistance is scaled by 0.546 (mcon), 1.742 (via), 1.535 (via2) and 0.801
-(via3).
-
-4. Results
+3. Results
 ==========
 
 The worst and mean errors over 200 paths are given in the following table
-(percent, estimate against extraction, worst / mean). The figures of runs
-cg-r4 and pp-r4 come from copies of their final databases, those of cg-r6 and
-pp-r5 from their ``make``-built final databases, the calibrated column timed
-by hand with the factors applied (the same figures as
-``RC_FACTORS=flow/setup/rc_calibration.list`` gives).
+(percent, estimate against extraction, worst / mean). "First" is the first
+estimate without factors, "net totals" the factors of the first step at
+every corner, and "set-up" the RC that the set-up writes now. Runs cg-r4,
+cg-r6, pp-r4 and pp-r5 were built with the first estimate, cg-r8b with the
+net totals, cg-r8d with the net totals at ss and an earlier ff set, and
+cg-r8-rc and cg-r8-rc3 with the set-up's RC. The factors were refined on
+cg-r6, cg-r8b and cg-r8d, so the other partition databases are ones that they
+were not fitted on.
 
-==============  ======  ===============  ===============  ================================
-Database        Corner  First estimate   Calibrated       Worst path, first estimate
-==============  ======  ===============  ===============  ================================
-cg-r4 final     ss      5.19 / 3.77      4.05             ``hit1_pixel[7]``
-cg-r4 final     ff      5.69 / 3.72      3.51             ``hit1_valid``
-cg-r6 final     ss      5.33 / 3.34      3.79 / 2.18      ``hit1_pixel[2]``
-cg-r6 final     ff      5.58 / 3.28      3.85 / 2.35      ``hit1_valid``
-pp-r4 final     ss      7.65 / 3.79      7.86             ``u_group7/scan_en``
-pp-r4 final     ff      9.82 / 2.23      8.96             ``u_output_buffer.held[2]_reg/D``
-pp-r5 final     ss      7.59 / 3.37      7.84 / 2.56      ``u_group4/scan_en``
-pp-r5 final     ff      8.36 / 2.19      9.57 / 6.12      ``u_output_buffer.held[2]_reg/D``
-==============  ======  ===============  ===============  ================================
+==============  ======  ===========  ===========  ===========  ====================================
+Database        Corner  First        Net totals   Set-up       Worst path, set-up
+==============  ======  ===========  ===========  ===========  ====================================
+cg-r4 final     ss      5.19 / 3.77  4.05         4.21 / 1.53  ``record_turn[1]_reg/D``
+cg-r4 final     ff      5.69 / 3.72  3.51         3.87 / 1.69  ``record_turn[1]_reg/D``
+cg-r6 final     ss      5.33 / 3.34  3.79 / 2.18  4.33 / 1.30  ``record_turn[1]_reg/D``
+cg-r6 final     ff      5.58 / 3.28  3.85 / 2.35  3.97 / 1.49  ``record_turn[1]_reg/D``
+cg-r8b final    ss      4.18 / 1.72  4.23 / 2.02  4.35 / 1.90  ``read_enable_reg/RESET_B``
+cg-r8b final    ff      4.43 / 2.75  6.99 / 2.93  4.18 / 1.88  ``read_enable_reg/RESET_B``
+cg-r8d final    ss      6.05 / 1.11  5.86 / 1.01  4.37 / 1.26  ``u_registers.hits[31]_reg/RESET_B``
+cg-r8d final    ff      5.86 / 3.30               4.12 / 2.22  ``u_registers.records[6]_reg/RESET_B``
+cg-r8-rc final  ss                                2.64 / 0.88  ``hit1_turn[1]``
+cg-r8-rc final  ff                                2.52 / 1.18  ``table_data[1]_reg/D``
+cg-r8-rc3       ss                                3.94 / 0.84  ``record_window[0]_reg/D``
+cg-r8-rc3       ff                                3.57 / 1.22  ``record_window[0]_reg/D``
+pp-r4 final     ss      7.65 / 3.79  7.86         7.68 / 2.25  ``u_registers.queue_drops[31]_reg/D``
+pp-r4 final     ff      9.82 / 2.23  8.96         7.55 / 3.57  ``hit_valid_reg/D``
+pp-r5 final     ss      7.59 / 3.37  7.84 / 2.56  7.77 / 2.86  ``u_registers.link_words[31]_reg/D``
+pp-r5 final     ff      8.36 / 2.19  9.57 / 6.12  5.79 / 3.85  ``col_window_start``
+==============  ======  ===========  ===========  ===========  ====================================
 
-The calibration brings the partition within 5% at both corners, with 1.2
-points to spare on cg-r6, a database that it was not fitted on. The top stays
-outside it: its clock tree is about 5.7 ns deep at ss, so a few percent of
-clock capacitance is several hundred picoseconds, and its worst paths run
-along the long scan-enable and hit-ready nets. A set of capacitances fitted
-on the paths of both levels met 5% on cg-r4 and pp-r4, but it put met2 at
-less than half of OpenRCX's capacitance per routed micron, which is a fit to
-those databases rather than a correlation, and it was not taken. On cg-r6,
-two nets had no global route to one pin each (EST-0026), so their estimate
-leaves out that branch.
+The worst path of the partition moves between the reset buffers
+(``RESET_B`` endpoints), the output ports and the pixel-state loop from one
+database to the next, and the same RC gives errors up to 1.9 points apart on
+databases of one flow. With the set-up's RC every partition database reads
+4.4% or less, with 0.6 points to spare. Timed on the placement estimate, the
+paths of cg-r6's final database read 4.86% / 1.65% at ss and 1.84% / 0.66% at
+ff with the set-up's RC, against 9.63% / 2.15% and 9.10% / 1.76% with the
+first estimate.
 
-5. Open
+4. The top
+==========
+
+The top fails with either RC. On pp-r5 with the set-up's RC its paths fall
+into the classes given in the following table. Clock is the mean change in
+launch latency, data the mean error of the path from the launching clock pin.
+
+======  ==================  =====  ======  ==================  ==========  ======
+Corner  Class               Paths  Mean    Range               Clock (ns)  Data
+======  ==================  =====  ======  ==================  ==========  ======
+ss      register            134    +3.82%  -1.09 to +7.77%     +0.598      -0.14%
+ss      ``scan_en``         66     -0.88%  -2.27 to 0.00%      0           -0.88%
+ff      register            149    +3.90%  0.00 to +5.79%      +0.108      +1.61%
+ff      ``hit_ready`` etc.  45     +3.76%  0.00 to +5.74%      0           +3.76%
+ff      ``scan_en``         6      -3.25%  -4.62 to 0.00%      0           -3.25%
+======  ==================  =====  ======  ==================  ==========  ======
+
+At ss the error is the launch latency. The top's clock tree is about 5.7 ns
+deep, and the estimate makes it 0.48 to 0.81 ns longer (0.34 to 0.66 ns with
+the net-total factors). Its 24 root nets, which the tree builder routes with
+a non-default rule of double spacing, carry 1.36 times their extracted
+capacitance with the net-total factors (1,694 against 1,250 fF), while the
+other 1,883 clock nets carry 1.01 times and the signal nets 0.97 times. The
+trunks run on met3 and met4, whose capacitance the partition's paths raised
+by 10%. A per-layer value cannot tell a double-spaced trunk from a packed
+wire. At ff the ports ``hit_ready`` and ``test_mode`` and the paths of the
+output buffer read up to 5.74% high in their data alone, on short nets of
+many pins. Without the latency change the top's worst data paths are -7.66%
+at ss (``u_registers.group_data[25]_reg/D``) and +8.73% at ff
+(``col_window_start``).
+
+Whether one set of per-layer factors can serve both levels was tested on a
+linear model of every path's delay in the capacitance and resistance of met1
+to met4 and the four via layers, built from one step on each, at both
+corners of cg-r6 and pp-r5 (800 paths), with the net-total factors as the
+starting point. For each bound the set of least worst error was found, and
+the best one was checked by timing. The results are given in the following
+table (worst error in percent over the four database-corners).
+
+====================================================  ========  ========================
+Factors on the net-total RC                           Worst     met1 to met4 capacitance
+====================================================  ========  ========================
+none                                                  9.57
+capacitance only, any value, timed                    5.03      1.10, 0.66, 0.91, 1.18
+capacitance only, within 20%                          5.33      0.98, 0.80, 0.92, 1.00
+capacitance, resistance and vias, within 20%          5.26
+====================================================  ========  ========================
+
+No set meets 5% on both levels. The best one, timed, gives 3.22% and 3.02% on
+the partition but 5.03% at ss and 5.00% at ff on the top, and only by putting
+met2 at two thirds of the capacitance that OpenRCX extracts per routed micron,
+where the estimate's met2 length equals the routed one. It fits these two
+databases rather than the wires, so it was not taken. A separate ff set for
+both levels gets to 5.53% with every factor within 10% of the net-total
+values, and below 5% only with met2 at 0.80 (4.74%) or 0.70 (4.54%), the same
+departure. On the data paths alone no
+capacitance set does better than 6.5%, because the partition's short output
+paths (``hit1_window[1]``, -7.05% at ss on cg-r6) and the top's ``hit_ready``
+paths err in opposite directions.
+
+5. Stage margins
+================
+
+``make stage-margins`` (``scripts/stage_margins.py``) times the 200 endpoints
+of least routed slack on each stage's database at ss in the func mode, with
+the set-up's RC, and requires every stage's slack less its margin to be no
+more than the routed, extracted slack. It runs on the final database of each
+level, the top with its partition views (``make stage-margins-column_group``
+and ``stage-margins-pixel_periphery``). Required is the largest amount by
+which a stage's slack exceeded the routed slack, mean the mean of that
+difference. A stage whose required figure exceeds its margin overstated the
+routed slack by the difference. The figures are given in the following
+table (ns).
+
+======  ========  ========  ==============  ==============  =========  =========  =========
+Stage   Listed    Built     cg-r8-rc3       cg-r8-rc        cg-r8b     cg-r6      pp-r5
+        now       with      req. / mean     req. / mean     required   required   required
+======  ========  ========  ==============  ==============  =========  =========  =========
+synth   2.45      2.45      2.17 / 0.55     1.67 / 0.52     2.17       2.28       7.98
+place   2.65      2.15      2.58 / 1.23     2.06 / 0.79     1.68       1.69       1.69
+cts     1.30      1.30      0.41 / 0.11     1.23 / 0.09     0.22       0.39       0.45
+grt     0.60      0.60      0.32 / 0.18     0.32 / 0.07     0.19       0.25       1.11
+======  ========  ========  ==============  ==============  =========  =========  =========
+
+Runs cg-r6 and pp-r5 were built with the first estimate. Runs cg-r6 and
+cg-r8b are timed with the net-total factors, the others with the set-up's
+RC. The placement margin covers what the tree stage does
+to the ideal-clock timing: its clocks, and the hold repair that puts a 1.1 ns
+delay gate behind ``rst_core_n`` and slows the reset recovery paths. In
+cg-r8-rc global route added a second gate on the same paths, which the tree
+stage had not seen, so placement overstated the routed slack by 0.20 ns and
+the tree by 0.23 ns on ``cfg_rdata[*]_reg/RESET_B``. The margins were then
+raised to 2.15 and 1.30 ns for run cg-r8-rc3, which needed 2.58 ns at
+placement on ``cfg_rdata[19]_reg/RESET_B``, so the placement margin is now
+2.65 ns. With the listed margins the check passes on cg-r8-rc3 at every stage
+(``stage_margins_cg_r8_rc.txt`` in ``excerpts/``). The margins hold as bounds,
+and they also set how hard each stage repairs, so the next rebuild is made
+with the larger placement margin than the one this run was made with.
+
+The top fails. Its synthesis margin would have to be 7.98 ns, because its
+synthesized netlist has no wires while its register paths cross the block
+(``u_registers.group_data[25]_reg/D``, 9.20 ns at synthesis, 1.21 routed).
+Its global-route figure, 1.11 ns on ``u_merge.g_boundary[3]``, includes the
+post-route repair rounds of pp-r5. Both levels read the one list of the
+set-up, so the top needs either margins of its own or a rebuild on the
+calibrated RC before the figures mean more.
+
+6. Open
 =======
 
-The calibration was made after runs cg-r6 and pp-r5, which were built with the
-first estimate. A partition rebuilt with it in every stage (trial cg-r7,
-``column_group_r7.rst``) lost 1.37 ns of routed slack, because the placement
-estimate, which draws every net on met2 and met3, took those layers' factors
-without the met1 stubs that they offset, and the placement repair then
-over-buffered against margins fitted on the first estimate. The flow's
-estimate is therefore still the first one, and with it the partition's
-correlation fails (5.33% at ss, 5.58% at ff on cg-r6). The top's correlation
-fails with either RC, and the causes above point at the estimate's pin stubs
-and the top's clock trunks. The tt corner was not checked.
+- The top fails the correlation with every per-layer set (7.77% at ss and
+  5.79% at ff on pp-r5), and no set meets 5% on both levels (section 4). Its
+  clock trunks need an estimate that knows their spacing, or trunks routed
+  without the non-default rule.
+- The partition's margin against the 5% limit is small (4.4% on the fitted
+  databases, 4.2% on cg-r4, 3.9% on cg-r8-rc3). The error comes from the
+  estimate's stub to every pin of the reset buffers and clock leaves, which
+  per-layer values can only average.
+- The placement margin (2.65 ns) is set by hold repair on the reset port,
+  which the tree stage and the stages after it do; the partition has not yet
+  been rebuilt with it.
+- The top was not rebuilt, and its stage margins fail (section 5).
+- The tt corner was not checked.
