@@ -23,7 +23,7 @@ reference pin, which are constraints. At the top, a path ends at a
 partition's pin, which its Liberty view times. The check fails when any path
 differs by more than 5%, when fewer than 200 paths are found, or when a path
 is not found again. With every layer's RC raised by 30% it fails
-(``make rc-correlation-broken``, 12.91% at ss on cg-r6). The report also
+(``make rc-correlation-broken``, 8.43% at ss on cg-r8-rc3). The report also
 gives, for each path, the change in launch latency and the error of the data
 path from the launching clock pin, which the verdict does not use.
 ``ESTIMATE=placement`` times the same paths on the placement estimate.
