@@ -34,8 +34,9 @@ A record passes through the following units in order:
 
 Every shared size is a parameter of ``periphery_pkg``. The main ones are
 ``TIMEWALK_DEPTH`` (time-walk table depth, 16 entries) and ``MERGE_SPAN``
-(merge delay line, 4 cycles). Both were set in the package from the first
-synthesis (section 18.1) and are never overridden on an instance.
+(merge delay line, 8 cycles). The depth was set from the first synthesis
+(section 18.1) and the span by the merge rule (section 8). Neither is
+overridden on an instance.
 
 2. Time base, windows and turns
 ===============================
@@ -263,23 +264,20 @@ of group *b* are its left side, and hits from column 0 of group *b* + 1 its righ
 side. Hits from column 0 of group 0 and column 1 of group 7 have no partner.
 
 Every hit of both lanes of all eight groups passes a delay line of ``MERGE_SPAN``
-cycles after the merge's input register, so every hit leaves the merge after the
+(8) cycles after the merge's input register, so every hit leaves the merge after the
 same fixed delay and each group's hits keep their order. A left hit and a right
 hit are joined when all of the following hold:
 
 * they are in the same row;
 * their corrected times are within 2 bins, (*t*\ :sub:`1` - *t*\ :sub:`2`) mod
   1,024 in {0, 1, 2, 1022, 1023};
-* their closing windows are equal, (*w*\ :sub:`1` - *w*\ :sub:`2`) mod 4 = 0;
+* their closing windows are equal or adjacent, (*w*\ :sub:`1` - *w*\ :sub:`2`)
+  mod 4 in {0, 1, 3};
 * neither is joined already.
-
-The window tolerance follows from the span. It is zero below a span of 8, and one
-window (differences 0, 1 and 3 modulo 4) at a span of 8 or more. The RTL and the
-reference model derive it the same way.
 
 Matching is done when a hit enters the delay line (age 0). A hit probes the
 unjoined hits of the other side that entered in the previous ``MERGE_SPAN`` - 1
-cycles (ages 1 to 3). A right hit also probes the left hits that enter in the
+cycles (ages 1 to 7). A right hit also probes the left hits that enter in the
 same cycle. In one cycle the probers are taken in the order left lane 0, left
 lane 1, right lane 0, right lane 1. Each takes the matching candidate that
 entered earliest (largest age), lane 0 before lane 1 at equal age, among the
@@ -295,22 +293,28 @@ ToT, and is marked joined. It stays in Y's lane and goes to Y's group queue.
 
 Records of one window arrive within the four cycles of the next, and both groups
 have the same latency. Two hits with the same closing window therefore reach the
-merge at most 3 cycles apart, inside the span of 4, and are joined whatever the
-matrix's slot order. Hits of adjacent windows can arrive up to 7 cycles apart. A
-span of 4 reaches some of these pairs and not others, depending on the slot
-order, so the window rule excludes all of them to keep the result independent of
-the slot order. As an example, row 40 has a hit in group 2 column 1 and one in
-group 3 column 0, both starting at bin 83 with equal corrections, with ToT 3 and
-4. Both close in window 10 and are joined into one hit with time 83, group 2,
-pixel 81 and ToT 4. With ToT 4 and 5 the two close in windows 10 and 11 and leave
-the merge as two hits.
+merge at most 3 cycles apart, and two hits of adjacent windows at most 7 cycles
+apart. The span of 8 covers both, so these pairs are joined whatever the
+matrix's slot order. As an example, row 40 has a hit in group 2 column 1 and one
+in group 3 column 0, both starting at bin 83 and corrected by equal table
+entries, with ToT 4 and 5. They close in bin 7 of window 10 and in bin 0 of
+window 11, and are joined into one hit with the time of the group 2 hit,
+group 2, pixel 81 and ToT 5.
 
-The merge pairs hits by arrival, as the block requirements prescribe (Known
-risks), and this sets its limit. Pairs whose pulses close in different windows
-are never joined. This includes pairs with equal times whose halves close one
-bin apart, in bin 7 of one window and bin 0 of the next. Joining adjacent
-windows needs a span of 8, which the top's cell budget does not allow
-(section 18.1). The workload reports the joined fraction (section 19).
+The merge pairs hits by arrival through a fixed delay line of 8 cycles, and
+this sets its range. The range is a choice of this design, not a condition of
+the block requirements, which ask for every charge-shared pair within two bins
+to be joined. Pairs whose closing windows are two or more apart are never
+joined. Their halves arrive 5 or more cycles apart, so the span would reach
+some of them by slot order, and the window rule excludes them all to keep the
+result independent of the slot order. With equal corrections and equal times,
+two halves close as far apart as their ToTs differ. A pair whose closing bins
+are D bins apart is then always joined for D up to 8, joined for D from 9 to
+15 only when the earlier closing bin's place in its window plus D is at most
+15, and never joined for D of 16 or more. Joining every pair would need a
+span of about 132 cycles, because a ToT difference of 254 bins closes up to 32
+windows later and those records arrive up to 4 x 32 + 3 = 131 cycles apart.
+The workload reports the joined fraction (section 19).
 
 9. Turn tags and stale hits
 ===========================
@@ -325,9 +329,15 @@ queue the hit belongs to. They are removed at the following points:
   while the path downstream is stalled;
 * at the formatter input.
 
-A stale entry behind a fresh head is removed when it reaches the head, at worst
-within 8 cycles of becoming stale. A tag would need 2,048 cycles to wrap, so no
-stale hit can pass as current, and no stale hit reaches the link.
+A stale entry behind a fresh head is removed when it reaches the head. Under
+full load a queue is served once in 8 words, so an entry 8 deep reaches the
+head within 56 cycles. While the link is stalled it waits until the entries
+ahead of it leave or turn stale themselves, at the latest in the following
+turn. A tag would need 2,048 cycles to wrap, so no stale hit can pass as
+current, and no stale hit leaves the formatter. Words already in the output
+buffer are not checked again, so after a stall of more than a turn a hit word
+can reach the link after its tag has turned stale. Its frame places it in its
+own turn.
 
 10. Hit queues and arbiter
 ==========================
@@ -343,7 +353,7 @@ skid buffer. A skid stage between each half and the root keeps every wire hop
 under 1.2 mm (section 18.2). The west half needs it for wire length and the east
 half has one to match, so the tree is balanced and every group's hits take the
 same number of cycles from the merge to the link. On an idle block a record
-reaches the link as a hit word 24 core cycles after its C0, in every group
+reaches the link as a hit word 28 core cycles after its C0, in every group
 (``latency`` test). The root delivers one word per cycle, and with all queues
 busy each queue is served once in every 8 words. The formatter holds the
 arbiter off by dropping its ready at the root, and the skid buffers absorb the
@@ -584,15 +594,15 @@ flow. The chain allocation is given in the following table.
 Chains      Count                 Through
 ==========  ====================  =============================================
 0 to 15     2 per group           group *g* on ``scan_in[2g+1:2g]``
-16 to 23    8                     top, ``clk_core`` domain
-24          1                     top, ``clk_reg`` domain
+16 to 33    18                    top, ``clk_core`` domain
+34          1                     top, ``clk_reg`` domain
 ==========  ====================  =============================================
 
-The first synthesis gives 692 flip-flops per partition, about 350 on each of its
-two chains, and 8,069 at the top for both domains together (section 18.1). Most
-of the top's flip-flops are in the core domain (2,048 in the delay line and
-1,792 in the queues), so eight core chains hold about 1,000 each. Keeping to
-about 600 needs 14 core chains, and the count is fixed at RTL freeze.
+The synthesis gives 692 flip-flops per partition, about 350 on each of its two
+chains, and 10,097 at the top, 75 of them in the ``clk_reg`` domain (section
+18.1). Most of the core domain's 10,022 are in the merge's delay line and
+boundaries (5,940) and in the queues (1,792). Keeping to 600 a chain needs 17
+core chains, and 18 hold 557 each.
 
 16. Floorplan
 =============
@@ -603,11 +613,14 @@ about 600 needs 14 core chains, and the count is fixed at RTL freeze.
 The outline follows from the synthesized netlists of both levels, the nine SRAMs
 and the starting utilization of 46%, taken as standard-cell and SRAM area over
 the notched core. The partition pitch fixes the width at 8 x 508.76 um, so the
-height is the free term. At synthesis the top's cells take 370,433 um\ :sup:`2`,
-the eight partitions' cells 213,315 um\ :sup:`2` and the SRAMs
-1,810,239 um\ :sup:`2`, 2,393,986 um\ :sup:`2` in all. With a notch of a quarter
-of the width by half the height, the core that holds this at 46% is 1,469 um high,
-taken as 1,468.80 um (540 rows), which gives 46.01%. The outline is about 2.8:1.
+height is the free term. At synthesis with the merge at a span of 8 the top's
+cells take 449,895 um\ :sup:`2`, the eight partitions' cells
+213,315 um\ :sup:`2` and the SRAMs 1,810,239 um\ :sup:`2`,
+2,473,449 um\ :sup:`2` in all. With a notch of a quarter of the width by half
+the height, the core that holds this at 46% is 1,517.63 um high, taken as
+1,517.76 um (558 rows, so that the notch is a whole 279), which gives 46.00%.
+The outline is about 2.7:1. Its bounding box, which sign-off measures as
+``die_area_um2``, is 6,177,365 um\ :sup:`2`.
 The floorplan items are given in the following table, with the origin at the
 southwest corner.
 
@@ -619,19 +632,19 @@ southwest corner.
      - Size (um)
      - Place
    * - die outline
-     - 4,070.08 x 1,468.80
-     - 5,230,867 um\ :sup:`2` after the notch, 5,978,134 um\ :sup:`2` as a
+     - 4,070.08 x 1,517.76
+     - 5,405,229 um\ :sup:`2` after the notch, 6,177,365 um\ :sup:`2` as a
        bounding box
    * - notch
-     - 1,017.52 x 734.40
+     - 1,017.52 x 758.88
      - southeast corner, x from 3,052.56, no rows, wires or grid
    * - partitions
      - 8 of 505 x 600
-     - north band, y from 851.36, pitch 508.76, group 0 west, under their column
+     - north band, y from 900.32, pitch 508.76, group 0 west, under their column
        pins
    * - top channel
-     - 4,070.08 x 116.96
-     - y from 734.40 to 851.36, merge, queues and arbiter
+     - 4,070.08 x 141.44
+     - y from 758.88 to 900.32, merge, queues and arbiter
    * - output buffer
      - 683.1 x 416.5, not turned
      - south part, east edge 20 um west of the notch, 21.76 um above the south
@@ -644,7 +657,7 @@ The first outline was 1,379.04 um high with a notch of 680 um, which left an
 81.6 um channel above the notch (48.9% utilization). Every wire to groups 6 and 7
 and to the hit pins crosses that channel at the notch's northwest corner, 263
 nets in run pp-r3, and global routing there was short of tracks. The outline
-above gives the channel 116.96 um at the target utilization. The output buffer
+above gives the channel 141.44 um at the target utilization. The output buffer
 has met3 pins on both short sides (``addr1[6:2]`` and ``csb1`` east,
 ``addr0[8:2]``, ``csb0``, ``web0`` and ``clk0`` west). The 20 um gap to the notch
 keeps its east pins reachable, because no wire may enter the notch.
@@ -688,7 +701,7 @@ columns                         north, group 0 west, each group over its
 AXI4-Lite                       west, south half, by the register slave
 clocks and resets               west, at the height of the channel
 scan and mode pins              west, north half
-hit link                        south-facing edge of the notch (y = 734.40),
+hit link                        south-facing edge of the notch (y = 758.88),
                                 above the serializer
 ==============================  ===============================================
 
@@ -800,24 +813,41 @@ time base                            120          120
 bridge                               41           41
 ===================================  ===========  ===========
 
-The top must synthesize to at most 1.5 times its locked limit of 22,200 cells
-(twice its first estimate of 11,100), which is 33,300 cells. At a span of 8 it
-takes 47,704 cells and fails this bar, and at a span of 4 it takes 30,771, so
-``MERGE_SPAN`` is 4. The price is the merge limit of section 8.
+The top was first held to 1.5 times a locked limit of 22,200 cells, 33,300
+cells, which kept the merge at a span of 4. Joining pairs that close in
+adjacent windows needs a span of 8 (section 8), so the top's locked limit was
+raised to 96,000 cells, twice a corrected estimate of 48,000. The merge was
+then rebuilt leaner: the pixel and window are kept once per group and stage,
+rows are compared once per stage, and an absorbed hit hands its ToT and low
+time bits to its partner instead of a wide partner multiplexer at the exit.
+Through the present flow the top takes the counts given in the following table
+(run synth-r2). The other units are those of the first synthesis, whose
+figures moved by a few percent with the flow's later synthesis script.
 
-With the top fixed, the block comes to about 30,771 + 8 x 2,441 = 50,300 cells
-at a depth of 16 and about 53,200 at a depth of 32. Every accepted depth (16 to
-64) is above the 37,000 cells of the block requirements (Scope), so
-``TIMEWALK_DEPTH`` is 16, the smallest accepted depth and the one nearest the
-figure. The partition came
-out smaller than estimated. The excess is at the top, where the merge's
-comparators and delay line and the hit queues are larger than planned, because
-the estimate counted their storage and comparators but not the logic around
-them. Each prober must pick the earliest candidate not taken by an earlier
-prober, every delay-line entry can be rewritten as a joined hit, and each queue
-is written by two lanes and checks for stale hits at its input and head. At
-about 50,300 cells the standard-cell area is about 0.52 mm\ :sup:`2`, and the
-utilization rises to about 48%.
+===================================  ===========  ===========  ===========
+Unit                                 Span 4       Span 8,      Span 8,
+                                                  first        rebuilt
+===================================  ===========  ===========  ===========
+merge boundaries                     11,060       22,995       18,459
+merge delay line and exit            8,497        14,711       11,665
+hit queues                           6,656        6,656        6,656
+top registers                        4,211        4,211        4,211
+arbiter                              2,896        2,896        2,896
+flat total                           34,400       52,343       44,510
+flip-flops                           8,069        10,661       10,097
+===================================  ===========  ===========  ===========
+
+With ``TIMEWALK_DEPTH`` at 16, the smallest accepted depth and the one nearest
+the block requirements' estimate (Scope), the block comes to about
+44,501 + 8 x 2,571 = 65,100 standard cells, against the estimate of 37,000. The
+partition came out smaller than estimated. The excess is at the top, where the
+merge's comparators and delay line and the hit queues are larger than planned,
+because the estimate counted their storage and comparators but not the logic
+around them. Each prober must pick the earliest candidate not taken by an
+earlier prober, every delay-line entry can be rewritten as a joined hit, and
+each queue is written by two lanes and checks for stale hits at its input and
+head. The top's standard cells take 449,895 um\ :sup:`2`, which sets the
+outline of section 16.1.
 
 18.2 Timing
 -----------
@@ -941,7 +971,7 @@ the figures given in the following table.
        turn 2 (cycle 1,024) to the end of the run
      - at least 100
    * - ``joined_pct``
-     - 100 x sum of ``JOINED_g`` / sum of ``HITS_g``
+     - 100 x joined hit words / hit words at the link, over the run
      - reported only
 
 The word rate counts every cycle with ``hit_ready`` high once the block holds hit
@@ -952,14 +982,17 @@ words count as link words. The measured figures are in the run record.
 20. RTL freeze
 ==============
 
-The RTL is frozen. Its last change is commit 7353f27, and the freeze was
-declared with the sign-off runs cg-r4 and pp-r4, which call for no RTL change:
-their misses lie in the layout, the flow and the sign-off configuration. The
-frozen design has ``TIMEWALK_DEPTH`` 16, ``MERGE_SPAN`` 4 and 31 scan chains
-(two in each partition, 14 top core chains and one register chain). The
-outline that joins the block's locked limits is that of section 16.1,
-4,070.08 x 1,468.80 um with a 1,017.52 x 734.40 um notch at the southeast
-corner. The notched die is 5,230,867 um\ :sup:`2`. Sign-off's ``die_area_um2``
-figure takes the bounding box, 5,978,134 um\ :sup:`2` in run pp-r4. Coverage of
-at least 90% of lines and branches is checked on every landing. A later RTL
-change needs a reason from a report, a review or a failing test.
+The RTL is frozen again with the merge at a span of 8. The first freeze
+(commit 7353f27, runs cg-r4 and pp-r4) had ``MERGE_SPAN`` 4 and 31 scan chains.
+The span was raised to 8 after the freeze, so that pairs closing in adjacent
+windows are joined (section 8, and case R2-5 of the design review), and the
+top's core scan chains went from 14 to 18 to hold the longer delay line
+(section 15). The frozen design has ``TIMEWALK_DEPTH`` 16, ``MERGE_SPAN`` 8 and
+35 scan chains (two in each partition, 18 top core chains and one register
+chain), at commit 869af3f. The outline that joins the block's locked limits is
+that of section 16.1, 4,070.08 x 1,517.76 um with a 1,017.52 x 758.88 um notch
+at the southeast corner. The notched die is 5,405,229 um\ :sup:`2`, and
+sign-off's ``die_area_um2`` figure takes the bounding box,
+6,177,365 um\ :sup:`2`. Coverage of at least 90% of lines and branches is
+checked on every landing. A later RTL change needs a reason from a report, a
+review or a failing test.
