@@ -32,6 +32,7 @@ pt-1..6     pixel_periphery  trial    global route  +1.149    0.000     n/a     
 pp-r6b      pixel_periphery  321782f  detailed      +0.427    0.000     +0.009    1           26     n/a          pixel_periphery_r6.rst
 cg-r9-rc    column_group     cd548d8  GDS           +1.020    0.000     +0.115    n/a         22     47,466       column_group_r9_rc.rst
 cg-r10      column_group     1d008ac  GDS           +0.698    0.000     +0.050    n/a         0      44,685       column_group_r10.rst
+cg-r8-rc3   column_group     fe0d052  GDS           +0.868    0.000     +0.100    n/a         0      46,317       column_group_r8_rc.rst
 ==========  ===============  =======  ============  ========  ========  ========  ==========  =====  ===========  ==========================
 
 Run pp-r3 stopped in detailed routing (50,733 markers after two iterations); its
