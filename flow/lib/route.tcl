@@ -48,8 +48,13 @@ if {[file exists flow/$level/route.tcl]} {
 # violations instead.
 global_route -congestion_report_file $dir/congestion.rpt -allow_congestion
 
+# A level whose routes detour around congestion repairs slew below the limit
 estimate_parasitics -global_routing
-repair_design -cap_margin 20
+if {[info exists design(grt_slew_margin)]} {
+  repair_design -cap_margin 20 -slew_margin $design(grt_slew_margin)
+} else {
+  repair_design -cap_margin 20
+}
 repair_timing -setup -setup_margin $kit(margin,grt) -repair_tns 100
 
 use_cells hold
@@ -72,8 +77,12 @@ stage_reports grt
 # ------------------------------------------------------------------------------
 
 # Guides are shorter than the routes that follow them, so repair aims 30%
-# below each ratio limit.
-repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30 -allow_congestion
+# below each ratio limit, or by the level's own margin.
+set antenna_margin 30
+if {[info exists design(antenna_margin)]} {
+  set antenna_margin $design(antenna_margin)
+}
+repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin $antenna_margin -allow_congestion
 detailed_placement
 check_placement -verbose
 global_connect
@@ -98,6 +107,9 @@ write_db $build/5_route_detailed.odb
 # ------------------------------------------------------------------------------
 
 # Diodes are added to nets that still break a ratio and the router runs again.
+# Each round starts again from thousands of violations, so it gets more
+# passes than the first route (the pp-r6 rounds ended at 77, 117 and 141
+# violations after 12).
 # The incremental global route inside repair_antennas marks guides at the
 # bank's pins as congested, and the router refuses such guides (DRT-0352), so
 # the guides are written again unmarked. The router's own count decides.
@@ -121,7 +133,7 @@ while {[check_antennas] > 0 && $round < 3} {
       $guide setIsConnectedToTerm $term
     }
   }
-  detailed_route {*}$route_options
+  detailed_route {*}[lreplace $route_options 3 3 20]
 }
 
 set violations [detailed_route_num_drvs]

@@ -96,6 +96,17 @@ set design(fanout_limit)     500
 set design(fanout_buffer)    sky130_fd_sc_hd__buf_4
 
 # ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+
+# Routed nets in the merge's band detour round congestion. After run pp-r6's
+# route, extracted slew broke the 0.5 ns limit on 4,076 pins at ss (median
+# 0.05 ns over), and 277 nets broke an antenna ratio, mostly met3 side area
+# at a median of 1.42 times the limit, against a repair aimed 30% below it.
+set design(grt_slew_margin)  20
+set design(antenna_margin)   50
+
+# ------------------------------------------------------------------------------
 # Timing reports
 # ------------------------------------------------------------------------------
 
