@@ -43,7 +43,8 @@ The files shared by every level are given in the following table.
    * - ``flow/setup/margins.list``
      - Setup margin of each stage, with its reason.
    * - ``flow/setup/rc_calibration.list``
-     - Factors on the pre-route RC, read only by the RC correlation check.
+     - Factors by layer and corner that bring the pre-route RC to OpenRCX,
+       with their derivation.
    * - ``flow/lib/common.tcl``
      - Kit and level settings, corners, library reading, pre-route RC, the
        cells open to each kind of repair, constraint reading that stops on a
@@ -55,7 +56,8 @@ The files shared by every level are given in the following table.
        macro and grid checks.
    * - ``flow/lib/place.tcl``, ``fanout.tcl``, ``scan_stitch.tcl``
      - Placement, the split of very large nets, scan stitching by location,
-       repair and legalization.
+       repair, removal of rebuffer chains, moves out of the macro halos and
+       legalization.
    * - ``flow/lib/cts.tcl``
      - Clock tree, setup and hold repair.
    * - ``flow/lib/route.tcl``
@@ -153,8 +155,9 @@ after the clock tree read them again with the tree marked as built.
 
 ``make setup`` runs ``flow/setup/setup.py`` on the kit under ``$PDK_ROOT``. The
 script stops on a missing kit file, a list entry or margin without a reason, a
-pattern that matches no kit cell, or a cell that stands both in a working list
-and in the don't-use list. It writes the files given in the following table.
+pattern that matches no kit cell, a cell that stands both in a working list
+and in the don't-use list, or a calibration entry that names no routing layer,
+cut or corner of the kit. It writes the files given in the following table.
 
 .. list-table::
    :header-rows: 1
@@ -165,7 +168,8 @@ and in the don't-use list. It writes the files given in the following table.
    * - ``build/kit/setup.tcl``
      - Kit file paths, the site, the three corners with their roles and
        extraction rules, routing tracks, the SRAMs, the cell lists, the SRAM
-       derates, the stage margins and the pre-route RC of every layer and via.
+       derates, the stage margins and the calibrated pre-route RC of every
+       layer and via.
    * - ``build/kit/synth.tcl``
      - The slow-corner Liberty for mapping, the SRAM Liberty, the tie and
        buffer cells, and the don't-use list with the synthesis-only one.
@@ -253,29 +257,53 @@ The first estimate of every layer is a minimum-width wire over substrate with
 a neighbor about one pitch away on each side. It is read from the ``OVER 0``
 table of each corner's OpenRCX rules, at the spacing nearest the layer's pitch
 in the technology LEF, as twice the coupling plus the ground capacitance and
-the table's resistance. Via resistance is that of the technology LEF. Signal
-wires are estimated on met2 and met3 and clock wires on met3 and met4. The
-figures for the kit now installed are given in the following table.
+the table's resistance. Via resistance is that of the technology LEF. The
+set-up multiplies each layer's capacitance and resistance and each cut's
+resistance by the factors of ``flow/setup/rc_calibration.list``, and every
+stage from placement to global route, with its repairs, estimates wires with
+the result. An entry named ``LAYER@CORNER`` holds for that corner alone, and a
+layer or cut without an entry keeps the first estimate. Signal wires are
+estimated on met2 and met3 and clock wires on met3 and met4. The RC that the
+set-up writes for the kit now installed is given in the following table.
 
 =========  ==========================  ==========================
 Layer      C (fF/um), ss / tt / ff     R (ohm/um), ss / tt / ff
 =========  ==========================  ==========================
 li1        0.109 / 0.102 / 0.094       45.5 / 34.2 / 25.6
-met1       0.166 / 0.151 / 0.141       0.832 / 0.619 / 0.468
-met2       0.134 / 0.126 / 0.117       0.832 / 0.619 / 0.468
-met3       0.159 / 0.158 / 0.135       0.116 / 0.085 / 0.063
-met4       0.146 / 0.144 / 0.126       0.116 / 0.085 / 0.063
+met1       0.110 / 0.100 / 0.095       0.992 / 0.738 / 0.558
+met2       0.152 / 0.143 / 0.132       1.674 / 1.244 / 0.942
+met3       0.259 / 0.257 / 0.180       0.255 / 0.188 / 0.139
+met4       0.205 / 0.201 / 0.177       0.210 / 0.154 / 0.115
 met5       0.108 / 0.098 / 0.093       0.012 / 0.009 / 0.007
 =========  ==========================  ==========================
 
-OpenRCX takes wire resistance from its ``RESOVER`` tables, which hold twice
-the ``OVER 0`` column, so the estimate carries half of the extracted
-resistance. The factors of ``flow/setup/rc_calibration.list`` correct this and
-the estimate's pin stubs, but only the RC correlation check applies them. A
-partition rebuilt with them in every stage (trial cg-r7) over-buffered at
-placement and lost 1.37 ns of routed slack, so the set-up does not read them.
-The correlation on the 200 worst paths of the final database is kept in the
-correlation record of the runs.
+Via resistance is 5.08 ohm for mcon, 7.84 ohm for via, 5.23 ohm for via2,
+2.73 ohm for via3 and 0.38 ohm for via4.
+
+The factors were set in two steps. The first values make the global-route
+estimate's capacitance and resistance per layer equal to OpenRCX's over every
+net of run cg-r4's final database at ss. OpenRCX takes wire resistance from
+its ``RESOVER`` tables, which hold twice the ``OVER 0`` column. The estimate
+reaches every pin by a met1 stub and an mcon, and routed met3 and met4 lie
+among denser neighbors than the first estimate assumes. Those values left the
+many-pin reset and clock nets up to 19% heavy, so the capacitance factors of
+each corner were then refined, each by at most 10%, on the 200 worst paths of
+runs cg-r6, cg-r8b and cg-r8d at that corner. The correlation record of the
+runs gives the derivation and the correlation of each run. On the 200 worst
+paths of its final database, run cg-r11-rc, the partition built by make with
+this RC, reads a mean error of 1.04% and a worst of 3.14% at ss, and 1.02% and
+2.39% at ff, against the check's limit of 5%.
+
+At ss the calibrated estimate gives met3 1.62 times the capacitance and met2
+2.0 times the resistance of the first estimate, so placement finds more slew
+and setup misses to repair (621 slew misses in the first slew repair of run
+cg-r11-rc, 469 with the first estimate). The cell area of cg-r11-rc is
+47,617 um\ :sup:`2`, 6.6% over the 44,685 um\ :sup:`2` of run cg-r10, which
+was built with the first estimate, and all of the difference is added at
+placement. The first rebuild with calibrated factors in every stage (trial
+cg-r7) lost 1.37 ns of routed slack to a chain of rebuffer cells and left a
+reset buffer on a net across the history bank. Placement now removes such
+chains and moves cells out of the macro halos (section 4.1).
 
 3.4 SRAM derates
 ----------------
@@ -293,20 +321,29 @@ and win where they apply.
 -----------------
 
 Each optimizing stage repairs setup against a margin, so that its slack less
-the margin does not overstate the routed, extracted slack. The margins are
-given in the following table, with the margin that each stage needed on the
-200 endpoints of least routed slack in run cg-r10, the partition built with
-them.
+the margin does not overstate the routed, extracted slack. The margins were
+set above the most that partition runs cg-r6, cg-r8b, cg-r8-rc and cg-r8-rc3
+needed on the 200 endpoints of least routed slack (2.28, 2.58, 1.23 and
+0.32 ns).
+Placement needs most on the reset recovery paths, because hold repair in the
+tree stage and after it puts two delay gates of about 1.1 ns each behind
+``rst_core_n`` (run cg-r8-rc). The margins are also the repair targets of
+their stages, so the tree and global-route margins are held well above their
+need to leave slack on those paths once routed. The margins are given in the
+following table, with what each stage needed in run cg-r11-rc, the first
+partition built with them and with the calibrated RC.
 
-=========  ===========  ================  ==========================================
-Stage      Margin (ns)  cg-r10 need (ns)  Basis
-=========  ===========  ================  ==========================================
-synth      3.60         3.04              no wires and no clock tree
-place      1.86         1.55              wires estimated from placement
-cts        1.25         1.13              propagated clocks, placement wires
-grt        0.75         0.52              wires estimated from global-route guides
-=========  ===========  ================  ==========================================
+=========  ===========  ===================  ==========================================
+Stage      Margin (ns)  cg-r11-rc need (ns)  Basis
+=========  ===========  ===================  ==========================================
+synth      2.45         2.18                 no wires and no clock tree
+place      2.65         1.68                 wires estimated from placement
+cts        1.30         0.06                 propagated clocks, placement wires
+grt        0.60         0.16                 wires estimated from global-route guides
+=========  ===========  ===================  ==========================================
 
+In cg-r11-rc the flow's own slack was +1.635 ns at placement, +0.998 ns after
+the tree and +0.509 ns at global route, and sign-off found +0.879 ns at ss.
 Placement, clock tree and global route pass their margin to ``repair_timing``.
 Synthesis maps at the clock period, and its margin is used only by the stage
 margin check (``make stage-margins``).
@@ -346,7 +383,9 @@ OpenROAD session unless stated.
        again, tie fanout, the split of nets above the fanout limit, timing-
        and routability-driven placement, scan stitching along a snake of
        20 um bands, port buffers, a buffer on each listed macro pin, design
-       repair, setup repair at the place margin, and legalization.
+       repair, setup repair at the place margin, removal of rebuffer chains
+       with setup repaired again without buffering, moves of cells out of
+       the macro halos, and legalization.
    * - cts
      - ``4_cts.odb``
      - The level's clock tree with the clock cells open, the constraints read
@@ -355,16 +394,18 @@ OpenROAD session unless stated.
    * - route
      - ``5_route.odb``
      - Global route, design repair, setup repair at the grt margin, hold
-       repair, a second global route, diodes 30% below each antenna ratio,
-       detailed route, up to three rounds of antenna repair, and extraction
-       at every corner. ``5_route_global.odb`` keeps the global-route state.
+       repair, a second global route, diodes 30% (or the level's margin)
+       below each antenna ratio, detailed route, up to three rounds of
+       antenna repair with 20 router passes each, and extraction at every
+       corner. ``5_route_global.odb`` keeps the global-route state.
    * - repair
      - ``5_repair.odb``
      - Up to five rounds, each in its own session on the last extraction. The
        level's ECO enters the first round. Nets on SRAM pins are held. A net of
        more than 10 loads is split into 60 um clusters, another driver takes
        the next drive strength, and a driver at its largest size gets a buffer.
-       The changed nets are routed again, and the database is extracted in a
+       The changed nets are routed again, with a retry when the router stops
+       on a pin without an access point, and the database is extracted in a
        session of its own. The rounds stop when one changes nothing, and a
        last session counts what is left.
    * - final
@@ -387,6 +428,29 @@ OpenROAD session unless stated.
 level. Placement, clock tree and route see the slow corner for setup and the
 fast corner for hold in one session, and the repair rounds see all three.
 
+Placement repair can string rebuffer cells a micron apart along one net, each
+driving the next alone, which legalization then spreads (9.4 ns on the
+pixel-state loop in trial cg-r7). Every such chain is removed and setup is
+repaired again without buffering. Buffers that repair puts on Steiner trees
+across a macro would be legalized to the nearest free row, possibly on the far
+side of the macro from their loads. Each cell inside a macro's halo is
+therefore moved, loads first, to the edge whose distances to its drivers and
+loads around the macro have the least sum of squares, outside any region
+under a density limit. Cells on a macro pin are left to the legalizer.
+
+Two level settings adjust the route stage. ``grt_slew_margin`` makes design
+repair after global route aim that many percent below the slew limit, and
+``antenna_margin`` replaces the 30% by which diode insertion before detailed
+route aims below each antenna ratio. The top sets 20% and 50%, because its
+nets in the merge's band detour round congestion. After the route of run
+pp-r6, extracted slew broke the 0.5 ns limit on 4,076 pins at ss, and 277 nets
+broke an antenna ratio, at a median of 1.42 times the limit. In a repair
+round the detailed router can stop on a pin without an access point
+(DRT-1231), as it did in the first repair round of pp-r6 on a register's
+reset pin. The round then removes the wires of every net on that pin's cell
+and runs the router again, up to six times, and fails if the router still
+stops.
+
 4.2 Stamps
 ----------
 
@@ -403,7 +467,8 @@ file in ``constraints/LEVEL/``, and library means ``build/kit/setup.tcl`` and
 =========  ==================================================================
 Stamp      Inputs
 =========  ==================================================================
-kit        ``PDK_ROOT``, ``setup.py``, ``margins.list``, the cell lists
+kit        ``PDK_ROOT``, ``setup.py``, ``margins.list``,
+           ``rc_calibration.list``, the cell lists
 synth      kit ``synth.tcl``, ``synth.tcl``, level config, RTL, extra Liberty
 floorplan  ``1_synth.v``, library, ``floorplan.tcl``, ``scan_replace.tcl``,
            level config, floorplan, pins and grid, constraints
@@ -513,6 +578,10 @@ in the following table, and a level's own scripts may add more.
        ``route_adjust``
      - route, repair
      - Routing layers and the global-route capacity reduction.
+   * - ``grt_slew_margin``, ``antenna_margin``
+     - route
+     - Slew margin of design repair after global route and margin of diode
+       insertion below each antenna ratio (percent), if set.
    * - ``report_paths``
      - timing
      - Paths reported by name, as label and pins passed.
