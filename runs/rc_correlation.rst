@@ -23,9 +23,10 @@ reference pin, which are constraints. At the top, a path ends at a
 partition's pin, which its Liberty view times. The check fails when any path
 differs by more than 5%, when fewer than 200 paths are found, or when a path
 is not found again. With every layer's RC raised by 30% it fails
-(``make rc-correlation-broken``, 8.43% at ss on cg-r8-rc3). The report also
-gives, for each path, the change in launch latency and the error of the data
-path from the launching clock pin, which the verdict does not use.
+(``make rc-correlation-broken``, 6.30% at ss on cg-r11-rc and 8.43% on
+cg-r8-rc3). The report also gives, for each path, the change in launch
+latency and the error of the data path from the launching clock pin, which
+the verdict does not use.
 ``ESTIMATE=placement`` times the same paths on the placement estimate.
 
 2. Per-layer RC
@@ -96,9 +97,9 @@ estimate without factors, "net totals" the factors of the first step at
 every corner, and "set-up" the RC that the set-up writes now. Runs cg-r4,
 cg-r6, pp-r4 and pp-r5 were built with the first estimate, cg-r8b with the
 net totals, cg-r8d with the net totals at ss and an earlier ff set, and
-cg-r8-rc and cg-r8-rc3 with the set-up's RC. The factors were refined on
-cg-r6, cg-r8b and cg-r8d, so the other partition databases are ones that they
-were not fitted on.
+cg-r8-rc, cg-r8-rc3 and cg-r11-rc with the set-up's RC. The factors were
+refined on cg-r6, cg-r8b and cg-r8d, so the other partition databases are ones
+that they were not fitted on.
 
 ==============  ======  ===========  ===========  ===========  ====================================
 Database        Corner  First        Net totals   Set-up       Worst path, set-up
@@ -115,6 +116,8 @@ cg-r8-rc final  ss                                2.64 / 0.88  ``hit1_turn[1]``
 cg-r8-rc final  ff                                2.52 / 1.18  ``table_data[1]_reg/D``
 cg-r8-rc3       ss                                3.94 / 0.84  ``record_window[0]_reg/D``
 cg-r8-rc3       ff                                3.57 / 1.22  ``record_window[0]_reg/D``
+cg-r11-rc       ss                                3.14 / 1.04  ``record_window[2]_reg/D``
+cg-r11-rc       ff                                2.39 / 1.02  ``record_window[5]_reg/D``
 pp-r4 final     ss      7.65 / 3.79  7.86         7.68 / 2.25  ``u_registers.queue_drops[31]_reg/D``
 pp-r4 final     ff      9.82 / 2.23  8.96         7.55 / 3.57  ``hit_valid_reg/D``
 pp-r5 final     ss      7.59 / 3.37  7.84 / 2.56  7.77 / 2.86  ``u_registers.link_words[31]_reg/D``
@@ -124,14 +127,30 @@ pp-r5 final     ff      8.36 / 2.19  9.57 / 6.12  5.79 / 3.85  ``col_window_star
 The worst path of the partition moves between the reset buffers
 (``RESET_B`` endpoints), the output ports and the pixel-state loop from one
 database to the next, and the same RC gives errors up to 1.9 points apart on
-databases of one flow. With the set-up's RC every partition database reads
-4.4% or less, with 0.6 points to spare. Timed on the placement estimate, the
-paths of cg-r6's final database read 4.86% / 1.65% at ss and 1.84% / 0.66% at
-ff with the set-up's RC, against 9.63% / 2.15% and 9.10% / 1.76% with the
-first estimate.
+databases of one flow. With the set-up's RC every partition database of the
+table reads 4.4% or less, with 0.6 points to spare. Timed on the placement
+estimate, the paths of cg-r6's final database read 4.86% / 1.65% at ss and
+1.84% / 0.66% at ff with the set-up's RC, against 9.63% / 2.15% and
+9.10% / 1.76% with the first estimate.
+
+The partition's present figures are those of run cg-r11-rc, built by make
+from an empty build folder with the set-up's RC in every stage, on a database
+that the factors were not fitted on. It reads 3.14% at ss and 2.39% at ff,
+both worst paths on the record window registers. Run cg-r10, built with the
+first estimate and timed with the set-up's RC, failed with 6.69% at ss on the
+``cfg_busy`` output (mean 2.66%) and 5.93% at ff (mean 2.95%). That path was
+0.36 ns short of the extraction at ss, 0.20 ns of it in the launching clock's
+latency. On cg-r11-rc it is no longer among the 200, and timed over 2,000
+paths it reads +4.62% at ss and +1.92% at ff.
 
 4. The top
 ==========
+
+The top's figures are those of run pp-r5, on the span-4 RTL and built with
+the first estimate. The top is not yet measured on a routed span-8 database.
+Run pp-r6c reroutes it with the set-up's RC from the clock-tree database of
+run pp-r6, which was placed with the first estimate, and its correlation and
+stage margins are not yet measured.
 
 The top fails with either RC. On pp-r5 with the set-up's RC its paths fall
 into the classes given in the following table. Clock is the mean change in
@@ -204,21 +223,23 @@ difference. A stage whose required figure exceeds its margin overstated the
 routed slack by the difference. The figures are given in the following
 table (ns).
 
-======  ========  ========  ==============  ==============  =========  =========  =========
-Stage   Listed    Built     cg-r8-rc3       cg-r8-rc        cg-r8b     cg-r6      pp-r5
-        now       with      req. / mean     req. / mean     required   required   required
-======  ========  ========  ==============  ==============  =========  =========  =========
-synth   2.45      2.45      2.17 / 0.55     1.67 / 0.52     2.17       2.28       7.98
-place   2.65      2.15      2.58 / 1.23     2.06 / 0.79     1.68       1.69       1.69
-cts     1.30      1.30      0.41 / 0.11     1.23 / 0.09     0.22       0.39       0.45
-grt     0.60      0.60      0.32 / 0.18     0.32 / 0.07     0.19       0.25       1.11
-======  ========  ========  ==============  ==============  =========  =========  =========
+======  ======  ==============  ==============  ==============  =========  =========  =========
+Stage   Listed  cg-r11-rc       cg-r8-rc3       cg-r8-rc        cg-r8b     cg-r6      pp-r5
+                req. / mean     req. / mean     req. / mean     required   required   required
+======  ======  ==============  ==============  ==============  =========  =========  =========
+synth   2.45    2.18 / 0.33     2.17 / 0.55     1.67 / 0.52     2.17       2.28       7.98
+place   2.65    1.68 / 1.28     2.58 / 1.23     2.06 / 0.79     1.68       1.69       1.69
+cts     1.30    0.06 / -0.10    0.41 / 0.11     1.23 / 0.09     0.22       0.39       0.45
+grt     0.60    0.16 / -0.09    0.32 / 0.18     0.32 / 0.07     0.19       0.25       1.11
+======  ======  ==============  ==============  ==============  =========  =========  =========
 
-Runs cg-r6 and pp-r5 were built with the first estimate. Runs cg-r6 and
-cg-r8b are timed with the net-total factors, the others with the set-up's
-RC. The placement margin covers what the tree stage does
-to the ideal-clock timing: its clocks, and the hold repair that puts a 1.1 ns
-delay gate behind ``rst_core_n`` and slows the reset recovery paths. In
+Run cg-r11-rc was built with the listed margins, cg-r8-rc3 with 2.15 ns at
+placement and the others listed, and cg-r8-rc with 1.86 ns at placement and
+1.00 ns after the tree. Runs cg-r6 and pp-r5 were built with the first
+estimate. Runs cg-r6 and cg-r8b are timed with the net-total factors, the
+others with the set-up's RC. The placement margin covers what the tree stage
+does to the ideal-clock timing: its clocks, and the hold repair that puts a
+1.1 ns delay gate behind ``rst_core_n`` and slows the reset recovery paths. In
 cg-r8-rc global route added a second gate on the same paths, which the tree
 stage had not seen, so placement overstated the routed slack by 0.20 ns and
 the tree by 0.23 ns on ``cfg_rdata[*]_reg/RESET_B``. The margins were then
@@ -226,16 +247,24 @@ raised to 2.15 and 1.30 ns for run cg-r8-rc3, which needed 2.58 ns at
 placement on ``cfg_rdata[19]_reg/RESET_B``, so the placement margin is now
 2.65 ns. With the listed margins the check passes on cg-r8-rc3 at every stage
 (``stage_margins_cg_r8_rc.txt`` in ``excerpts/``). The margins hold as bounds,
-and they also set how hard each stage repairs, so the next rebuild is made
-with the larger placement margin than the one this run was made with.
+and they also set how hard each stage repairs, so the partition was rebuilt
+with them.
+
+Run cg-r11-rc, that rebuild, passes at every stage. Its placement needs
+1.68 ns, on the reset recovery of ``u_state.valid_c5_reg`` (2.493 ns at
+placement, 0.815 ns routed), and its synthesis 2.18 ns on
+``record_window[2]_reg/D``. After the tree and at global route the stages
+need 0.06 and 0.16 ns, and their mean figures are below zero, so on average
+those stages read less slack than the routed database. Margins of 0.05 ns
+fail at global route (``make stage-margins-broken``).
 
 The top fails. Its synthesis margin would have to be 7.98 ns, because its
 synthesized netlist has no wires while its register paths cross the block
 (``u_registers.group_data[25]_reg/D``, 9.20 ns at synthesis, 1.21 routed).
 Its global-route figure, 1.11 ns on ``u_merge.g_boundary[3]``, includes the
 post-route repair rounds of pp-r5. Both levels read the one list of the
-set-up, so the top needs either margins of its own or a rebuild on the
-calibrated RC before the figures mean more.
+set-up, so the top needs either margins of its own or figures from a routed
+database with the calibrated RC.
 
 6. Open
 =======
@@ -245,11 +274,10 @@ calibrated RC before the figures mean more.
   clock trunks need an estimate that knows their spacing, or trunks routed
   without the non-default rule.
 - The partition's margin against the 5% limit is small (4.4% on the fitted
-  databases, 4.2% on cg-r4, 3.9% on cg-r8-rc3). The error comes from the
-  estimate's stub to every pin of the reset buffers and clock leaves, which
-  per-layer values can only average.
-- The placement margin (2.65 ns) is set by hold repair on the reset port,
-  which the tree stage and the stages after it do; the partition has not yet
-  been rebuilt with it.
-- The top was not rebuilt, and its stage margins fail (section 5).
+  databases, 4.2% on cg-r4, 3.9% on cg-r8-rc3, 3.1% on cg-r11-rc). The error
+  comes from the estimate's stub to every pin of the reset buffers and clock
+  leaves, which per-layer values can only average.
+- The top's correlation and stage margins are not yet measured on a routed
+  span-8 database (run pp-r6c, rerouted with the calibrated RC). Those of
+  pp-r5 fail (sections 4 and 5).
 - The tt corner was not checked.
