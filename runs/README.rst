@@ -33,6 +33,7 @@ pp-r6b      pixel_periphery  321782f  detailed      +0.427    0.000     +0.009  
 cg-r9-rc    column_group     cd548d8  GDS           +1.020    0.000     +0.115    n/a         22     47,466       column_group_r9_rc.rst
 cg-r10      column_group     1d008ac  GDS           +0.698    0.000     +0.050    n/a         0      44,685       column_group_r10.rst
 cg-r8-rc3   column_group     fe0d052  GDS           +0.868    0.000     +0.100    n/a         0      46,317       column_group_r8_rc.rst
+cg-r11-rc   column_group     345670e  GDS           +0.879    0.000     +0.083    n/a         0      47,617       column_group_r11_rc.rst
 ==========  ===============  =======  ============  ========  ========  ========  ==========  =====  ===========  ==========================
 
 Run pp-r3 stopped in detailed routing (50,733 markers after two iterations); its
@@ -66,8 +67,11 @@ rounds, which were still running when the table was written. The trial row
 pt-1..6 gives the best placement trial (pt-6) at global route with met1 at
 0.35. Run cg-r9-rc, the clean rebuild with the
 calibrated set-up, failed sign-off, and its DRC column gives the router's
-shorts. Run cg-r10 is the partition of the landed flow, built by make from a
-clean checkout, and its sign-off run is the one recorded in ``signoff.csv``. The pictures are in ``pictures/``, drawn
+shorts. Run cg-r10 is the partition of the flow with the first RC estimate,
+built by make from a clean checkout. Trial cg-r8-rc3 tried the calibrated
+set-up on the partition. Run cg-r11-rc is the partition of the calibrated
+set-up, built by make from an empty build folder on six threads, and its
+sign-off run with ``--record`` is the one recorded in ``signoff.csv``. The pictures are in ``pictures/``, drawn
 by ``flow/lib/layout.py`` and cropped by ``scripts/crop_picture.py``.
 ``signoff.csv`` holds the figures of the last whole sign-off run of each level,
 written by ``signoff run --record``.

@@ -132,3 +132,17 @@ stage margins                        4 of 4 pass   4 of 4 pass
 The top was not built on this partition. The scan-shift, reset and flat
 timing checks were not run on this database, and the tt corner was not
 checked for correlation.
+
+7. Recorded sign-off
+====================
+
+The calibrated set-up was then taken into the main line (commit 7112f89,
+which differs from 345670e in records only, and 462072f's router retry in
+the repair rounds, which acts only when the router stops). Sign-off was run
+again on the same database with ``--record`` into a fresh folder, and
+``runs/signoff.csv`` holds its figures::
+
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS column_group: 28 passed; not applicable: frozen, rebuilt, levels, goals, faults, record
+
+This run, cg-r11-rc, is the partition that the top reads from here on.

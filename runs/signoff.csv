@@ -3,18 +3,18 @@ column_group,bench_cycles,8261
 column_group,bench_joined_pct,33.5
 column_group,bench_record_rate_pct,100
 column_group,bench_word_rate_pct,100
-column_group,cell_area_um2,44685.4
+column_group,cell_area_um2,47616.9
 column_group,core_area_um2,290258
 column_group,die_area_um2,303000
 column_group,excepted_endpoints,0
 column_group,exceptions,4
-column_group,hold_slack_ns,0.049585
+column_group,hold_slack_ns,0.082931
 column_group,period_ns,12.5
-column_group,power_mw,13.4545
-column_group,setup_slack_ns,0.697729
+column_group,power_mw,13.4687
+column_group,setup_slack_ns,0.878822
 column_group,synth_cells,2571
 column_group,timed_endpoints,3400
-column_group,wire_length_um,205294
+column_group,wire_length_um,206592
 pixel_periphery,bench_cycles,8261
 pixel_periphery,bench_joined_pct,31.5
 pixel_periphery,bench_record_rate_pct,100
