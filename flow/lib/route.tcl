@@ -43,18 +43,25 @@ set_global_routing_layer_adjustment $design(min_route_layer)-$design(max_route_l
 if {[file exists flow/$level/route.tcl]} {
   source flow/$level/route.tcl
 }
+
+# A level whose routes detour round congestion repairs slew below the limit
+# first, on placement estimates. With global-route parasitics every repaired
+# net is routed again at once, which on the pp-r6 tree database had not ended
+# after an hour.
+if {[info exists design(grt_slew_margin)]} {
+  estimate_parasitics -placement
+  repair_design -cap_margin 20 -slew_margin $design(grt_slew_margin)
+  detailed_placement
+  check_placement -verbose
+}
+
 # Gcells at the bank's pins read as full, so global routing may end with a
 # few overflows there. The stage is judged by the detailed router's
 # violations instead.
 global_route -congestion_report_file $dir/congestion.rpt -allow_congestion
 
-# A level whose routes detour around congestion repairs slew below the limit
 estimate_parasitics -global_routing
-if {[info exists design(grt_slew_margin)]} {
-  repair_design -cap_margin 20 -slew_margin $design(grt_slew_margin)
-} else {
-  repair_design -cap_margin 20
-}
+repair_design -cap_margin 20
 repair_timing -setup -setup_margin $kit(margin,grt) -repair_tns 100
 
 use_cells hold
