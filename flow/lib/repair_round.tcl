@@ -32,7 +32,7 @@ if {![file exists $violations_file]} {
 set violations [string trim [exec cat $violations_file]]
 set misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 set hold [sta::worst_slack -min]
-set result [dict create misses $misses sized 0 split 0 buffered 0 changed 0 violations $violations \
+set result [dict create misses $misses sized 0 split 0 buffered 0 delayed 0 changed 0 violations $violations \
   setup [sta::worst_slack -max] hold $hold antenna_nets -1]
 puts [format "repair %s: %d slew and capacitance misses, hold %.3f ns" $round $misses $hold]
 
@@ -346,6 +346,39 @@ if {[catch {repair_design -cap_margin 10} message]} {
 }
 use_cells hold
 repair_timing -hold -hold_margin 0.02 -setup_margin 0.0
+
+# Hold repair can leave an endpoint whose short path it shares with a
+# setup-critical one (run pp-r6c: a merge stage register whose gated clock
+# arrives 3.2 ns after its launching boundary register at ss). Such an
+# endpoint gets a delay cell at its own pin when that pin has room in setup.
+set hold_delay sky130_fd_sc_hd__dlygate4sd3_1
+set setup_room 1.5
+set hold_left {}
+foreach path [find_timing_paths -path_delay min -slack_max 0 -group_path_count 100 -sort_by_slack] {
+  set pin [get_property $path endpoint]
+  lappend hold_left [list [get_full_name $pin] [get_property $path slack] [get_property $pin slack_max]]
+}
+foreach entry $hold_left {
+  lassign $entry name hold setup
+  set pin [get_pins $name]
+  set iterm [sta::sta_to_db_pin $pin]
+  if {$iterm eq "NULL" || [[$iterm getInst] isDoNotTouch] || [[$iterm getNet] isDoNotTouch]} {
+    continue
+  }
+  if {$setup < $setup_room} {
+    puts [format "repair %s: hold %.3f ns at %s left, setup slack %.3f ns" $round $hold $name $setup]
+    continue
+  }
+  lassign [$iterm getAvgXY] found x y
+  if {[catch {insert_buffer -buffer_cell $hold_delay -net [get_full_name [get_nets -of_objects $pin]] -load_pins [list $name] \
+        -location [list [expr {$x / double($unit)}] [expr {$y / double($unit)}]] \
+        -buffer_name hold_delay -net_name hold_net} message]} {
+    puts "repair $round: $name not delayed: $message"
+    continue
+  }
+  puts [format "repair %s: hold %.3f ns at %s, %s added" $round $hold $name $hold_delay]
+  dict incr result delayed
+}
 use_cells data
 
 # ------------------------------------------------------------------------------

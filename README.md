@@ -22,9 +22,12 @@ registers are in `doc/interface.rst`, the review table is
 
 ## Status
 
-The partition `column_group` is signed off: run cg-r10, built by make from a
-clean checkout of commit 1d008ac, gives SIGNOFF PASS with all 28 checks
-passing, recorded in `runs/signoff.csv`, and passes the stage-margins check. The top
+The partition `column_group` is signed off: run cg-r11-rc, built by make from
+an empty build folder with the set-up calibrated to OpenRCX (commit 345670e,
+taken into the main line as 7112f89), gives SIGNOFF PASS with all 28 checks
+passing, recorded in `runs/signoff.csv`, and passes the RC correlation and
+stage-margins checks. A second build by make from a clean clone of commit
+31e1cdd on the same thread count reproduced its sign-off figures exactly. The top
 `pixel_periphery` is not signed off. Its RTL changed after the last top
 sign-off run: the merge now joins pairs whose pulses close in adjacent
 windows (a span of 8 cycles), which needed 18 core scan chains and a taller
@@ -43,11 +46,11 @@ The targets of the specification against the measured results are given below.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 80 MHz (12.5 ns) | partition routed and extracted: setup +0.698 ns at ss, hold +0.050 ns; top (span-4 RTL): setup +0.519 ns at ss, hold +0.011 ns, flat across both levels the same; top (span-8 RTL) at global route: setup +0.427 ns, hold +0.009 ns (estimate; after the clock tree -0.022 ns on the merge's candidate selection) | cg-r10, pp-r5, pp-r6 |
+| Core clock | 80 MHz (12.5 ns) | partition routed and extracted: setup +0.879 ns at ss, hold +0.083 ns; top (span-4 RTL): setup +0.519 ns at ss, hold +0.011 ns, flat across both levels the same; top (span-8 RTL) at global route: setup +0.427 ns, hold +0.009 ns (estimate; after the clock tree -0.022 ns on the merge's candidate selection) | cg-r11-rc, pp-r5, pp-r6 |
 | Register clock | 40 MHz, synchronous | timed with clk_core, no false path between them | pp-r5 |
-| Corners | ss 1.60 V 100 C, hold also at ff | all three corners, both modes, at both levels | cg-r10, pp-r5 |
-| Uncertainty | setup 3%, hold 50 ps | in the SDC of both levels; sign-off's sdc check passes | cg-r10, pp-r5 |
-| Port budgets | columns 4.4 ns in, AXI 12.5 ns, hit link 5.0 ns out | sign-off's constrained and slack checks pass at both levels | cg-r10, pp-r5 |
+| Corners | ss 1.60 V 100 C, hold also at ff | all three corners, both modes, at both levels | cg-r11-rc, pp-r5 |
+| Uncertainty | setup 3%, hold 50 ps | in the SDC of both levels; sign-off's sdc check passes | cg-r11-rc, pp-r5 |
+| Port budgets | columns 4.4 ns in, AXI 12.5 ns, hit link 5.0 ns out | sign-off's constrained and slack checks pass at both levels | cg-r11-rc, pp-r5 |
 | Throughput | one record per group per cycle, one word per cycle out | record_rate_pct 100.0, word_rate_pct 100.0 | bench, test=workload |
 | Latency to the merge | at most 8 cycles, equal in every group | 7 cycles; 28 cycles record to link in all eight groups | bench, test=latency |
 | Merge | joins charge-shared hits within two bins | pairs closing in the same or adjacent windows, in every slot order; joined_pct 33.5 (31.5 at span 4) | bench, test=merge, test=workload |
@@ -55,12 +58,12 @@ The targets of the specification against the measured results are given below.
 | Time-walk depth | 32 planned, 16 to 64 | 16 | synth-r1 |
 | Starting utilization | 46% over the notched core | 46.00% at synthesis on a 4,070.08 x 1,517.76 um die with a 1,017.52 x 758.88 um notch: 5,405,229 um2 notched, 6,177,365 um2 as sign-off measures die_area_um2 (bounding box); 53.01% after placement | utilization check, pp-r6 |
 | Static IR drop | 3% per rail, 1.5% inside the block | partition 0.068%, top 0.063% (span-4 RTL), each fed at its met5 pins | cg-r6, pp-r5 |
-| Power | reported | partition 13.46 mW, top 141.9 mW with the eight partitions (span-4 RTL), on the workload | cg-r10, pp-r5 |
-| Slew | 0.5 ns (SDC) | partition passes; top (span-4 RTL) 60 pins over at ss (up to 0.646 ns), none at tt | cg-r10, pp-r5 |
-| Clock slew and port skew | sign-off limits | partition passes; top (span-4 RTL) port skew passes, 31 register clock pins over 150 ps at tt (up to 167.5 ps); the reworked tree leaves none over 150 ps on pp-r5's placement in the calibrated estimate | cg-r10, pp-r5, trial ct-6 |
-| RC correlation | within 5% on the 200 worst paths of the final database | partition with the flow's RC: mean 2.66% at ss and 2.95% at ff, 199 of 200 paths within 5%, worst -6.69% and -5.93% (the cfg_busy output); top not measured with the span-8 RTL | cg-r10 |
-| Stage setup margins | none overstates the routed slack | partition: all four pass (synthesis needs 3.04 ns against 3.60, placement 1.55 against 1.86, the tree 1.13 against 1.25, global route 0.52 against 0.75); top not measured with the span-8 RTL | cg-r10 |
-| DRC, LVS | clean | clean at the partition; at the top for the span-4 RTL | cg-r10, pp-r5 |
+| Power | reported | partition 13.47 mW, top 141.9 mW with the eight partitions (span-4 RTL), on the workload | cg-r11-rc, pp-r5 |
+| Slew | 0.5 ns (SDC) | partition passes; top (span-4 RTL) 60 pins over at ss (up to 0.646 ns), none at tt | cg-r11-rc, pp-r5 |
+| Clock slew and port skew | sign-off limits | partition passes; top (span-4 RTL) port skew passes, 31 register clock pins over 150 ps at tt (up to 167.5 ps); the reworked tree leaves none over 150 ps on pp-r5's placement in the calibrated estimate | cg-r11-rc, pp-r5, trial ct-6 |
+| RC correlation | within 5% on the 200 worst paths of the final database | partition with the calibrated set-up: mean 1.04% at ss and 1.02% at ff, worst -3.14% and -2.39%; top not measured with the span-8 RTL | cg-r11-rc |
+| Stage setup margins | none overstates the routed slack | partition: all four pass (synthesis needs 2.18 ns against 2.45, placement 1.68 against 2.65, the tree 0.06 against 1.30, global route 0.16 against 0.60); top not measured with the span-8 RTL | cg-r11-rc |
+| DRC, LVS | clean | clean at the partition; at the top for the span-4 RTL | cg-r11-rc, pp-r5 |
 
 ## Closed and open
 
@@ -70,7 +73,7 @@ a span of 8; the RTL of both levels at full size, frozen again at the span of
 new merge cases); coverage (99.7% of lines and 99.0% of branches at the top,
 checked in CI) and mutants (29 of 30 at the top, 28 of 30 at the partition);
 constraints by mode for both levels; the outline at 46.00% utilization;
-sign-off of the partition (cg-r10, SIGNOFF PASS) and its stage margins; the four-state reset
+sign-off of the partition (cg-r11-rc, SIGNOFF PASS), its RC correlation and its stage margins, with the pre-route RC calibrated to OpenRCX in the set-up; the four-state reset
 simulation on the RTL itself (Icarus elaborates the merge), on Yosys's
 elaborated RTL and on the synthesized netlist; the scan shift simulation
 through all 35 chains on the placed top (pp-r6) and the partition; the top's
@@ -89,10 +92,6 @@ Open (each failing check stands in `signoff/pending` with its figure):
   The fixes (repeated tree nets, confined leaves, branch balance, sized
   partition port drivers, SRAM pin buffers, two-level scan enable) are in
   the flow, but not yet routed.
-- RC correlation: with the flow's RC one path of the partition's 200 misses
-  5% (the cfg_busy output, -6.69% at ss, 0.20 ns of it in clock latency). A set-up calibrated to OpenRCX met 5% on trials, but its
-  clean rebuild (cg-r9-rc) failed sign-off on router shorts into the history
-  bank, so the set-up keeps the first estimate.
 - Stage margins and RC correlation at the top: not measured on the span-8
   RTL, which has no routed database.
 - Flat timing across both levels was not run on the span-8 top, which has no
