@@ -438,13 +438,18 @@ therefore moved, loads first, to the edge whose distances to its drivers and
 loads around the macro have the least sum of squares, outside any region
 under a density limit. Cells on a macro pin are left to the legalizer.
 
-Two level settings adjust the route stage. ``grt_slew_margin`` makes design
-repair after global route aim that many percent below the slew limit, and
-``antenna_margin`` replaces the 30% by which diode insertion before detailed
-route aims below each antenna ratio. The top sets 20% and 50%, because its
-nets in the merge's band detour round congestion. After the route of run
-pp-r6, extracted slew broke the 0.5 ns limit on 4,076 pins at ss, and 277 nets
-broke an antenna ratio, at a median of 1.42 times the limit. In a repair
+Two level settings adjust the route stage. ``grt_slew_margin`` adds a design
+repair on placement estimates before global routing that aims that many
+percent below the slew limit, and ``antenna_margin`` replaces the 30% by
+which diode insertion before detailed route aims below each antenna ratio.
+The top sets 20% and 50%, because its nets in the merge's band detour round
+congestion. After the route of run pp-r6, extracted slew broke the 0.5 ns
+limit on 4,076 pins at ss, and 277 nets broke an antenna ratio, at a median
+of 1.42 times the limit. The slew repair runs before global routing because
+on global-route parasitics every repaired net is routed again at once, which
+had not ended after an hour on pp-r6's tree. In run pp-r6c the margin of 50%
+left 242 nets over an antenna ratio after detailed routing, against 277 at
+30%, so the post-route antenna rounds remain. In a repair
 round the detailed router can stop on a pin without an access point
 (DRT-1231), as it did in the first repair round of pp-r6 on a register's
 reset pin. The round then removes the wires of every net on that pin's cell
@@ -580,8 +585,8 @@ in the following table, and a level's own scripts may add more.
      - Routing layers and the global-route capacity reduction.
    * - ``grt_slew_margin``, ``antenna_margin``
      - route
-     - Slew margin of design repair after global route and margin of diode
-       insertion below each antenna ratio (percent), if set.
+     - Slew margin of a design repair before global routing and margin of
+       diode insertion below each antenna ratio (percent), if set.
    * - ``report_paths``
      - timing
      - Paths reported by name, as label and pins passed.

@@ -106,13 +106,67 @@ its first pass, mostly met1 and met3 shorts, and ended its passes with 26::
     Number of violations = 72382, 37184, 33775, 7739, 2080, 894, 404, 276,
                            177, 131, 53, 28, 26
 
-The antenna repair that follows reroutes with its diodes. Its first round
-started again from 25,378 violations and was at 154 after nine passes when
-this record was written, so the run has no routed database, extraction,
-repair or sign-off yet. The met1 setting of 0.35 therefore routes, slowly and
-not yet clean.
+After these passes 277 nets broke an antenna ratio, almost all on met3 side
+area (234 of 349 pins), at a median of 568 against the limit of 400, although
+the repair before routing had aimed 30% below each limit. The antenna rounds
+that follow added 741, 74 and 16 diodes, and each round started the router
+again from thousands of violations (25,378, 3,908 and 1,208) and ended its 12
+passes higher than the last (77, 117 and 141). The stage took four hours and
+ended with 141 violations (met1 spacing and shorts, met4 shorts) and one
+antenna net.
 
-7. Next
+7. Repair on the routed database
+================================
+
+The repair stage, with the set-up of HEAD and the partition views of cg-r10,
+counted 4,076 pins over the 0.5 ns slew limit at ss (median 0.05 ns over;
+1,080 on placement buffers, 890 on diodes) and hold at -0.197 ns. Its first
+round sized and buffered them and sent 2,768 nets to the router, which stopped
+on a register's reset pin without an access point (DRT-1231)::
+
+    [ERROR DRT-1231] Pin u_registers.stale_event\[20\]_reg/RESET_B does not have access point
+
+With the retry of commit 462072f the router went on, but it stayed at 14,233
+violations (10,000 shorts, mostly on met1 to met3 across the merge's band)
+from its tenth pass to its twentieth, and the stage was stopped. The slew
+misses come from the first RC estimate, which carries about half of the
+extracted wire resistance, so global-route repair saw no miss on these nets.
+
+8. Run pp-r6c: the calibrated set-up from the tree
+==================================================
+
+The route stage was run again from pp-r6's clock-tree database with the
+set-up calibrated to OpenRCX (commit 7112f89) and the partition views of
+cg-r11-rc, with two new settings of the top (commits 31e1cdd and 32c3325):
+slew repaired 20% below the limit on placement estimates before global
+routing, and antenna repair aimed 50% below each limit. Repair before
+global routing found 7,157 slew misses and added 7,288 buffers (+1.7% area).
+Global routing ended with five gcells over by one track, and its estimate
+gave::
+
+    setup wns (ns)                0.138
+    hold wns (ns)                -0.416
+    instances                    111563
+    utilization (%)                59.0
+
+The hold miss is the merge's candidate selection at ss, from
+``u_merge.g_boundary[4].u_boundary.left_match[23]_reg`` to
+``u_merge.g_group[4].g_lane[1].g_stage[2].g_index.held_index[3]_reg``: its
+launching register is clocked at 6.787 ns and the stage's gated clock at
+9.970 ns. The tree of pp-r6, balanced on the first estimate, already put
+them 2.395 ns apart (hold -0.171 ns after the tree), and the calibrated RC
+adds 0.8 ns. Hold repair leaves it, since the short path is shared with a
+setup-critical one. The repair rounds now give such an endpoint a delay cell
+at its own pin where setup has 1.5 ns of room (commit b2e2df9). Run pp-r7,
+whose tree was built on the calibrated RC from a new synthesis, ends its tree
+stage with hold at +0.020 ns; whether the same skew is there was not
+measured.
+
+Antenna repair before routing added 7,322 diodes. Detailed routing then ran::
+
+    Number of violations = DRT_SEQUENCE
+
+9. Next
 =======
 
 Guiding each group's lanes, exit and queue below its own partition did not
@@ -122,4 +176,5 @@ strip under partitions 2 to 4, so the lasting fix belongs in the floorplan: a
 taller channel, or the output buffer moved away from the notch corner. The
 antenna rounds restart detailed routing from thousands of violations, which
 doubles its time at this size; they should reroute only the nets that got a
-diode.
+diode. The clock tree's gated merge stages must be balanced against the
+boundary registers that feed them.
