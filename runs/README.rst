@@ -29,11 +29,13 @@ cg-r8       column_group     8307afa  GDS           +0.646    0.000     +0.050  
 ct-1..6     pixel_periphery  trial    clock tree    n/a       n/a       n/a       n/a         n/a    n/a          pixel_periphery_clock_trials.rst
 pp-r6       pixel_periphery  177aa30  global route  -0.022    -0.033    -0.171    4,939       n/a    n/a          pixel_periphery_r6.rst
 pt-1..6     pixel_periphery  trial    global route  +1.149    0.000     n/a       0           n/a    n/a          pixel_periphery_r6_placement.rst
-pp-r6b      pixel_periphery  321782f  detailed      +0.427    0.000     +0.009    1           26     n/a          pixel_periphery_r6.rst
+pp-r6b      pixel_periphery  321782f  route         +0.427    0.000     +0.009    1           141    n/a          pixel_periphery_r6.rst
 cg-r9-rc    column_group     cd548d8  GDS           +1.020    0.000     +0.115    n/a         22     47,466       column_group_r9_rc.rst
 cg-r10      column_group     1d008ac  GDS           +0.698    0.000     +0.050    n/a         0      44,685       column_group_r10.rst
 cg-r8-rc3   column_group     fe0d052  GDS           +0.868    0.000     +0.100    n/a         0      46,317       column_group_r8_rc.rst
 cg-r11-rc   column_group     345670e  GDS           +0.879    0.000     +0.083    n/a         0      47,617       column_group_r11_rc.rst
+pp-r6c      pixel_periphery  32c3325  detailed      -0.117    -0.134    -0.129    5           34     n/a          pixel_periphery_r6.rst
+pp-r7       pixel_periphery  b2e2df9  clock tree    -1.305    -5.641    +0.020    n/a         n/a    n/a          pixel_periphery_r7.rst
 ==========  ===============  =======  ============  ========  ========  ========  ==========  =====  ===========  ==========================
 
 Run pp-r3 stopped in detailed routing (50,733 markers after two iterations); its
@@ -65,7 +67,15 @@ estimate, its overflow that of the global route, and its DRC column the
 detailed router's violations at the end of its passes, before the antenna
 rounds, which were still running when the table was written. The trial row
 pt-1..6 gives the best placement trial (pt-6) at global route with met1 at
-0.35. Run cg-r9-rc, the clean rebuild with the
+0.35. Run pp-r6b's DRC column now gives the router's violations at the end of
+its route stage, after three antenna rounds, and its repair stage was stopped
+(record, section 7). Run pp-r6c is pp-r6's tree routed again with the
+calibrated set-up: its slack and hold are those of its detailed-routed
+database before the antenna rounds, extracted with OpenRCX and timed with the
+flow SDC, its overflow that of the global route and its DRC column the
+router's violations after its passes. Run pp-r7 is the clean build of both
+levels by make; its partition equalled cg-r11-rc, and its top figures are
+those of its tree stage (flow's estimate). Run cg-r9-rc, the clean rebuild with the
 calibrated set-up, failed sign-off, and its DRC column gives the router's
 shorts. Run cg-r10 is the partition of the flow with the first RC estimate,
 built by make from a clean checkout. Trial cg-r8-rc3 tried the calibrated

@@ -162,9 +162,50 @@ whose tree was built on the calibrated RC from a new synthesis, ends its tree
 stage with hold at +0.020 ns; whether the same skew is there was not
 measured.
 
-Antenna repair before routing added 7,322 diodes. Detailed routing then ran::
+Antenna repair before routing added 7,322 diodes. Detailed routing then took
+62 minutes and ended its 13 passes with 34 violations (met1 spacing and
+shorts, met4 shorts)::
 
-    Number of violations = DRT_SEQUENCE
+    Number of violations = 78093, 43371, 39478, 10074, 3648, 2105, 1238, 818,
+                           567, 382, 179, 92, 34
+
+After them 242 nets broke an antenna ratio, against 277 with the repair aimed
+30% below the limits, so the larger margin bought little. The first antenna
+round added 591 diodes and started the router again from 26,217 violations.
+
+The detailed-routed database, before the antenna rounds and without repair,
+was extracted with OpenRCX and timed with the flow SDC at all three corners::
+
+    setup  -0.117 ns at ss   u_merge.g_boundary[3].u_boundary.right_match[3]_reg
+                             to ...g_group[4].g_lane[1].g_stage[2].g_index.held_index[2]_reg
+    hold   -0.129 ns at tt   ...g_boundary[4].u_boundary.left_match[23]_reg
+                             to ...g_group[4].g_lane[1].g_stage[2].g_index.held_index[3]_reg
+    hold   -0.028 ns at tt   col7_data[10] to u_group7
+    slew   1,133 pins over 0.5 ns (756 on diodes, 147 on placement buffers),
+           worst 0.59 ns over; 2 capacitance misses
+
+The 4,076 slew misses of pp-r6 fell to 1,133, and most of those left sit on
+the diodes of long nets, which the repair rounds strip before buffering. The
+merge's stage 2 of group 4, lane 1 holds both the worst setup and the worst
+hold path, from different boundary registers. Its gated clock arrives 0.62 ns
+after the launching register of the setup path at ss and 1.52 ns after that
+of the hold path at tt. Repair has not run on this database. If it cannot
+close both, the candidate selection is to be pipelined inside the merge,
+with the latency kept equal in every group.
+
+On the same database the RC correlation (flow's calibrated estimate against
+OpenRCX, 200 worst paths) fails at both corners::
+
+    FAIL 200 paths at ss_100C_1v60: mean error 4.98%, worst -7.24% at
+         u_merge.g_group[7].g_lane[0].g_stage[2].u_stage_gate.u_cell/SCE
+    FAIL 200 paths at ff_n40C_1v95: mean error 4.15%, worst 23.82% at
+         u_output_buffer.prefetch[98]_reg/D
+
+At ss the scan enable's long nets read 4% to 7% short in the estimate, and at
+ff the output buffer's SRAM read data reads up to 0.3 ns long. The database
+is not final (no antenna rounds, no repair), so these figures do not decide
+the check, but they show that the top needs factors of its own for the scan
+enable tree and the SRAM's output pins.
 
 9. Next
 =======

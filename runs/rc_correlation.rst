@@ -149,8 +149,21 @@ paths it reads +4.62% at ss and +1.92% at ff.
 The top's figures are those of run pp-r5, on the span-4 RTL and built with
 the first estimate. The top is not yet measured on a routed span-8 database.
 Run pp-r6c reroutes it with the set-up's RC from the clock-tree database of
-run pp-r6, which was placed with the first estimate, and its correlation and
-stage margins are not yet measured.
+run pp-r6, which was placed with the first estimate. Its detailed-routed
+database, before the antenna rounds and repair, was measured with this check
+(``ODB``, ``SPEF`` and ``REPORT`` pointed at it), and fails at both corners::
+
+    FAIL 200 paths at ss_100C_1v60: mean error 4.98%, worst -7.24% at
+         u_merge.g_group[7].g_lane[0].g_stage[2].u_stage_gate.u_cell/SCE
+    FAIL 200 paths at ff_n40C_1v95: mean error 4.15%, worst 23.82% at
+         u_output_buffer.prefetch[98]_reg/D
+
+At ss the scan enable's paths into the merge and the output buffer read 4%
+to 7% short in the estimate, with no change in clock latency, so the long
+scan enable nets carry more RC than the per-layer factors give. At ff the
+output buffer's SRAM read data into the prefetch registers reads up to
+0.3 ns long. That database is not final, so the figures do not decide the
+check. The stage margins were not measured on it.
 
 The top fails with either RC. On pp-r5 with the set-up's RC its paths fall
 into the classes given in the following table. Clock is the mean change in
@@ -277,7 +290,8 @@ database with the calibrated RC.
   databases, 4.2% on cg-r4, 3.9% on cg-r8-rc3, 3.1% on cg-r11-rc). The error
   comes from the estimate's stub to every pin of the reset buffers and clock
   leaves, which per-layer values can only average.
-- The top's correlation and stage margins are not yet measured on a routed
-  span-8 database (run pp-r6c, rerouted with the calibrated RC). Those of
-  pp-r5 fail (sections 4 and 5).
+- The top's correlation and stage margins are not yet measured on a final
+  span-8 database. Its detailed-routed database of run pp-r6c fails the
+  correlation (4.98% mean at ss with the scan enable 7.24% short, 23.82% at
+  ff on the SRAM read data), and those of pp-r5 fail too (sections 4 and 5).
 - The tt corner was not checked.

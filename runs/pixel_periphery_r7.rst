@@ -1,0 +1,58 @@
+==================================================================
+Run record: both levels by make with the calibrated set-up (r7)
+==================================================================
+
+1. Run
+======
+
+``make signoff`` was started on six threads in a clean clone of commit
+31e1cdd with an empty build folder. The partition was built and signed off
+first. Its sign-off failed only the record check, because the clone's
+``runs/signoff.csv`` still held run cg-r10's figures. Every figure equalled
+run cg-r11-rc's, built at commit 345670e on the same thread count::
+
+    cell_area_um2=47617 wire_length_um=2.0659e+05 power_mw=13.469
+    setup_slack_ns=0.87882 hold_slack_ns=0.082931
+    SIGNOFF FAIL column_group (not signed off): 28 passed; failed: record
+
+The clone was brought to commit e8ff335, which records cg-r11-rc, and make
+was started again. No partition stage ran again, the partition's sign-off
+passed, and the top was built from synthesis. The clone was moved on to
+commits 32c3325 and b2e2df9 before the top's route and repair stages began,
+which change only those two stages.
+
+2. Top synthesis, placement and tree
+====================================
+
+Synthesis gave the netlist of run pp-r6 again, byte for byte (44,510 cells).
+Placement with the calibrated RC took 1,816 s. It adds about 7,300 more
+instances of repair than pp-r6's placement with the first estimate, as the
+partition did. The tree took 871 s. The stages gave the figures of the
+following table (flow's estimate, ss for setup).
+
+==========================  ==============  ==============  ==============
+Figure                      pp-r6 place     pp-r7 place     pp-r7 tree
+==========================  ==============  ==============  ==============
+instances                   98,255          105,528         111,156
+utilization of the core     56.5%           58.3%           59.7%
+setup slack                 +1.714 ns       -0.692 ns       -1.305 ns
+hold slack                  -1.026 ns       -1.020 ns       +0.020 ns
+==========================  ==============  ==============  ==============
+
+Every setup miss of pp-r7's placement and tree is the scan enable input
+into the partitions of the far east end (``scan_en`` to ``u_group7``,
+``u_group6``, ``u_group5`` and ``u_group4``) and into two exit gates of the
+merge. The flow SDC leaves the scan enable free and times it against
+``clk_core`` as the shift mode's budget, so repair after global routing is
+to buffer it. Hold after the tree is clean in the estimate, its worst path a
+queue's input register into its entries at ff.
+
+3. Route stage
+==============
+
+Repair before global routing found 3,559 slew misses against the 20% margin
+and added 5,514 buffers (+0.9% area), and repair after global routing found
+168 more. Its setup repair then ran for more than an hour on the scan enable
+paths, since on global-route parasitics each move routes the changed nets
+again. The run was still in that step when these records were written, so it
+has no routed database yet.

@@ -25,28 +25,37 @@ registers are in `doc/interface.rst`, the review table is
 The partition `column_group` is signed off: run cg-r11-rc, built by make from
 an empty build folder with the set-up calibrated to OpenRCX (commit 345670e,
 taken into the main line as 7112f89), gives SIGNOFF PASS with all 28 checks
-passing, recorded in `runs/signoff.csv`, and passes the RC correlation and
-stage-margins checks. A second build by make from a clean clone of commit
-31e1cdd on the same thread count reproduced its sign-off figures exactly. The top
-`pixel_periphery` is not signed off. Its RTL changed after the last top
-sign-off run: the merge now joins pairs whose pulses close in adjacent
+passing, recorded in `runs/signoff.csv`, and passes the RC correlation,
+stage-margins and scan shift checks. A second build by make from a clean
+clone of commit 31e1cdd on the same thread count (run pp-r7) reproduced its
+sign-off figures exactly.
+
+The top `pixel_periphery` is not signed off. Its RTL changed after the last
+top sign-off run: the merge now joins pairs whose pulses close in adjacent
 windows (a span of 8 cycles), which needed 18 core scan chains and a taller
 outline, and the RTL is frozen again at that point (block specification,
-section 20). Its first run with that RTL, pp-r6, was placed and given the
-reworked clock tree. Its global route overflowed on a dense placement of the
-merge until met1 was given more room, and its detailed routing then went from
-72,382 violations to 26 and was in its antenna rounds when these figures were
-taken, with no routed database, repair or sign-off yet
-(`runs/pixel_periphery_r6.rst`). The last
-signed-off figures of the top are those of run pp-r5, on the span-4 RTL,
-which left two checks open. The figures below come from runs cg-r10 (commit
-1d008ac), pp-r6 (commits 94871df and 177aa30) and pp-r5 (commit 210d3fd); the run table is `runs/README.rst`.
+section 20). No span-8 top has a final database yet. Run pp-r6, routed with
+the first RC estimate, ended its route stage with 141 router violations after
+three antenna rounds and 4,076 pins over the slew limit, which its repair
+could not route. Run pp-r6c routed the same clock tree again with the
+calibrated set-up and slew repaired before global routing: its detailed
+routing ended with 34 violations, and on OpenRCX extraction before antenna
+rounds and repair it has setup -0.117 ns and hold -0.129 ns, both on the
+merge's candidate selection in one stage, and 1,133 pins over the slew limit.
+Its antenna rounds were running at this landing. Run pp-r7, the clean build
+by make, has placed the top with the calibrated RC and built its tree (hold
++0.020 ns, setup -1.305 ns on the scan enable into the partitions in the
+estimate), and was in its route stage. The last signed-off figures of the
+top are those of run pp-r5, on the span-4 RTL, which left two checks open.
+The figures below come from runs cg-r11-rc (commit 345670e), pp-r6c (commit
+32c3325), pp-r7 (commit b2e2df9), pp-r6 (commits 94871df and 177aa30) and
+pp-r5 (commit 210d3fd); the run table is `runs/README.rst`.
 
 The targets of the specification against the measured results are given below.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 80 MHz (12.5 ns) | partition routed and extracted: setup +0.879 ns at ss, hold +0.083 ns; top (span-4 RTL): setup +0.519 ns at ss, hold +0.011 ns, flat across both levels the same; top (span-8 RTL) at global route: setup +0.427 ns, hold +0.009 ns (estimate; after the clock tree -0.022 ns on the merge's candidate selection) | cg-r11-rc, pp-r5, pp-r6 |
+| Core clock | 80 MHz (12.5 ns) | partition routed and extracted: setup +0.879 ns at ss, hold +0.083 ns; top (span-4 RTL): setup +0.519 ns at ss, hold +0.011 ns, flat across both levels the same; top (span-8 RTL, calibrated set-up) detailed-routed and extracted before antenna rounds and repair: setup -0.117 ns at ss, hold -0.129 ns at tt, both on the merge's candidate selection | cg-r11-rc, pp-r5, pp-r6c |
 | Register clock | 40 MHz, synchronous | timed with clk_core, no false path between them | pp-r5 |
 | Corners | ss 1.60 V 100 C, hold also at ff | all three corners, both modes, at both levels | cg-r11-rc, pp-r5 |
 | Uncertainty | setup 3%, hold 50 ps | in the SDC of both levels; sign-off's sdc check passes | cg-r11-rc, pp-r5 |
@@ -59,9 +68,9 @@ The targets of the specification against the measured results are given below.
 | Starting utilization | 46% over the notched core | 46.00% at synthesis on a 4,070.08 x 1,517.76 um die with a 1,017.52 x 758.88 um notch: 5,405,229 um2 notched, 6,177,365 um2 as sign-off measures die_area_um2 (bounding box); 53.01% after placement | utilization check, pp-r6 |
 | Static IR drop | 3% per rail, 1.5% inside the block | partition 0.068%, top 0.063% (span-4 RTL), each fed at its met5 pins | cg-r6, pp-r5 |
 | Power | reported | partition 13.47 mW, top 141.9 mW with the eight partitions (span-4 RTL), on the workload | cg-r11-rc, pp-r5 |
-| Slew | 0.5 ns (SDC) | partition passes; top (span-4 RTL) 60 pins over at ss (up to 0.646 ns), none at tt | cg-r11-rc, pp-r5 |
+| Slew | 0.5 ns (SDC) | partition passes; top (span-4 RTL) 60 pins over at ss (up to 0.646 ns), none at tt; top (span-8 RTL) before repair 1,133 pins over at ss | cg-r11-rc, pp-r5, pp-r6c |
 | Clock slew and port skew | sign-off limits | partition passes; top (span-4 RTL) port skew passes, 31 register clock pins over 150 ps at tt (up to 167.5 ps); the reworked tree leaves none over 150 ps on pp-r5's placement in the calibrated estimate | cg-r11-rc, pp-r5, trial ct-6 |
-| RC correlation | within 5% on the 200 worst paths of the final database | partition with the calibrated set-up: mean 1.04% at ss and 1.02% at ff, worst -3.14% and -2.39%; top not measured with the span-8 RTL | cg-r11-rc |
+| RC correlation | within 5% on the 200 worst paths of the final database | partition with the calibrated set-up: mean 1.04% at ss and 1.02% at ff, worst -3.14% and -2.39%; top (span-8 RTL) before repair: mean 4.98% at ss and 4.15% at ff, worst -7.24% (scan enable) and 23.82% (SRAM read data), fails | cg-r11-rc, pp-r6c |
 | Stage setup margins | none overstates the routed slack | partition: all four pass (synthesis needs 2.18 ns against 2.45, placement 1.68 against 2.65, the tree 0.06 against 1.30, global route 0.16 against 0.60); top not measured with the span-8 RTL | cg-r11-rc |
 | DRC, LVS | clean | clean at the partition; at the top for the span-4 RTL | cg-r11-rc, pp-r5 |
 
@@ -81,21 +90,29 @@ placement and clock tree with the span-8 RTL.
 
 Open (each failing check stands in `signoff/pending` with its figure):
 
-- Top routing with the span-8 RTL (pp-r6): the merge is placed as one dense
-  band across the south part. With met1 at an adjustment of 0.35 the global
-  route is clean (+0.427 ns setup, +0.009 ns hold in its estimate) and
-  detailed routing reaches 26 violations, but the run has not yet finished
-  routing, repair or sign-off. A taller channel or an output buffer away from
-  the notch corner is the lasting fix.
-- Top slew and clock slew: measured last on the span-4 RTL (pp-r5), where 60
-  pins were over 0.5 ns at ss and 31 register clock pins over 150 ps at tt.
-  The fixes (repeated tree nets, confined leaves, branch balance, sized
-  partition port drivers, SRAM pin buffers, two-level scan enable) are in
-  the flow, but not yet routed.
-- Stage margins and RC correlation at the top: not measured on the span-8
-  RTL, which has no routed database.
+- Top sign-off with the span-8 RTL: no run has a final database. pp-r6c
+  (calibrated set-up from pp-r6's tree) was in its antenna rounds and pp-r7
+  (clean make) in its route stage at this landing. The merge is placed as
+  one dense band across the south part, which makes detailed routing slow
+  (an hour for its passes, and again for each antenna round, because some
+  240 nets still break an antenna ratio after routing). A taller channel or
+  an output buffer away from the notch corner is the lasting fix.
+- The merge's candidate selection in stage 2 of group 4, lane 1 holds both
+  the worst setup (-0.117 ns at ss) and the worst hold path (-0.129 ns at tt)
+  of pp-r6c's routed database. The tree of pp-r6, balanced on the first
+  estimate, clocks that stage up to 1.5 ns after the boundary registers that
+  feed it. Repair has not run on it; if it cannot close both, the selection
+  is to be pipelined inside the merge with equal latency in every group.
+- Top slew and clock slew: measured last in sign-off on the span-4 RTL
+  (pp-r5), where 60 pins were over 0.5 ns at ss and 31 register clock pins
+  over 150 ps at tt. pp-r6c has 1,133 pins over at ss before its repair, 756
+  of them on antenna diodes.
+- RC correlation at the top: on pp-r6c's routed database before repair it
+  fails (mean 4.98% at ss, scan enable up to 7.24% short; 23.82% at ff on the
+  SRAM read data), so the top needs factors of its own. Stage margins at the
+  top were not measured.
 - Flat timing across both levels was not run on the span-8 top, which has no
-  routed database.
+  final database.
 
 ## Building and testing
 
