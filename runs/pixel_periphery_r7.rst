@@ -54,5 +54,25 @@ Repair before global routing found 3,559 slew misses against the 20% margin
 and added 5,514 buffers (+0.9% area), and repair after global routing found
 168 more. Its setup repair then ran for more than an hour on the scan enable
 paths, since on global-route parasitics each move routes the changed nets
-again. The run was still in that step when these records were written, so it
-has no routed database yet.
+again. It started from -1.902 ns with 370 endpoints under the margin of
+0.60 ns, all on the scan enable::
+
+    0* |   0 |   0 |   0 |   0 |   0 | +0.0% | -1.902 | -404.6 | -30.4 | 370 | u_group7/scan_en
+
+The run was still in that step when these records were written, so it has no
+routed database yet.
+
+4. Cause and next step
+======================
+
+The flow SDC times ``scan_en`` as an input with 2.5 ns of the func period,
+the same share of the cycle that the tester's 10 ns takes of the 50 ns shift
+period. Neither sign-off mode times it, because both hold it by case
+analysis, and on silicon it changes only at the shift period. With the
+calibrated RC, the two-level scan enable tree from the west edge to
+partition 7, about 4 mm, reads about 2 ns late against that budget, and
+repair spends the global-route step on it. Timing the scan enable at the
+shift period in the flow needs a multicycle path inside ``clk_core``, which
+must come with a proof or a testbench assertion that it changes only at
+that period, so it was not added in this run. Until then the top's route
+stage is slow wherever the scan enable misses its flow budget.
