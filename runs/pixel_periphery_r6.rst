@@ -170,7 +170,11 @@ shorts, met4 shorts)::
                            567, 382, 179, 92, 34
 
 After them 242 nets broke an antenna ratio, against 277 with the repair aimed
-30% below the limits, so the larger margin bought little. The first antenna
+30% below the limits, so the larger margin bought little. 237 of the 242 nets
+carry no diode at all, so the check on global-route guides passed them, and
+their routed wires break the side-area ratio, mostly on met3 (190 of 292
+pins, median ratio 551 against 400). The repair before routing therefore
+misjudges these nets' side area rather than falling short of its margin. The first antenna
 round added 591 diodes and started the router again from 26,217 violations.
 
 The detailed-routed database, before the antenna rounds and without repair,
