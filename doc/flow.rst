@@ -454,7 +454,10 @@ round the detailed router can stop on a pin without an access point
 (DRT-1231), as it did in the first repair round of pp-r6 on a register's
 reset pin. The round then removes the wires of every net on that pin's cell
 and runs the router again, up to six times, and fails if the router still
-stops.
+stops. After its hold repair, a round gives each endpoint still short of hold
+a delay cell (``dlygate4sd3_1``) at its own pin when that pin has 1.5 ns of
+setup slack, because hold repair leaves endpoints whose short path it shares
+with a setup-critical one.
 
 4.2 Stamps
 ----------
