@@ -73,7 +73,8 @@ its route stage, after three antenna rounds, and its repair stage was stopped
 calibrated set-up: its slack and hold are those of its detailed-routed
 database before the antenna rounds, extracted with OpenRCX and timed with the
 flow SDC, its overflow that of the global route and its DRC column the
-router's violations after its passes. Run pp-r7 is the clean build of both
+router's violations after its passes; its route stage ended with 72
+violations and no antenna net after three antenna rounds. Run pp-r7 is the clean build of both
 levels by make; its partition equalled cg-r11-rc, and its top figures are
 those of its tree stage (flow's estimate). Run cg-r9-rc, the clean rebuild with the
 calibrated set-up, failed sign-off, and its DRC column gives the router's

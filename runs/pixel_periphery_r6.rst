@@ -176,6 +176,17 @@ their routed wires break the side-area ratio, mostly on met3 (190 of 292
 pins, median ratio 551 against 400). The repair before routing therefore
 misjudges these nets' side area rather than falling short of its margin. The first antenna
 round added 591 diodes and started the router again from 26,217 violations.
+Three rounds (591, 77 and a few more diodes) ended with 48, 60 and 72
+violations and left no antenna net, and the route stage took 10,294 s in
+all::
+
+    router violations                72     (met1 12 spacing, 12 shorts; met4 48 shorts)
+    antenna nets                      0
+    antenna repair rounds             3
+
+The repair stage started from this database and counted 1,125 slew and
+capacitance misses and hold at -0.135 ns before its first round; it was
+still in that round at this landing.
 
 The detailed-routed database, before the antenna rounds and without repair,
 was extracted with OpenRCX and timed with the flow SDC at all three corners::

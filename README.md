@@ -42,7 +42,9 @@ calibrated set-up and slew repaired before global routing: its detailed
 routing ended with 34 violations, and on OpenRCX extraction before antenna
 rounds and repair it has setup -0.117 ns and hold -0.129 ns, both on the
 merge's candidate selection in one stage, and 1,133 pins over the slew limit.
-Its antenna rounds were running at this landing. Run pp-r7, the clean build
+Its route stage then ended after three antenna rounds with 72 router
+violations (48 of them met4 shorts) and no antenna net, and its repair stage
+had started at this landing. Run pp-r7, the clean build
 by make, has placed the top with the calibrated RC and built its tree (hold
 +0.020 ns, setup -1.305 ns on the scan enable into the partitions in the
 estimate), and was in its route stage. The last signed-off figures of the
@@ -91,7 +93,8 @@ placement and clock tree with the span-8 RTL.
 Open (each failing check stands in `signoff/pending` with its figure):
 
 - Top sign-off with the span-8 RTL: no run has a final database. pp-r6c
-  (calibrated set-up from pp-r6's tree) was in its antenna rounds and pp-r7
+  (calibrated set-up from pp-r6's tree) has finished its route stage (72
+  router violations, no antenna net) and was in its repair stage, and pp-r7
   (clean make) in its route stage at this landing. The merge is placed as
   one dense band across the south part, which makes detailed routing slow
   (an hour for its passes, and again for each antenna round, because some
