@@ -185,8 +185,12 @@ all::
     antenna repair rounds             3
 
 The repair stage started from this database and counted 1,125 slew and
-capacitance misses and hold at -0.135 ns before its first round; it was
-still in that round at this landing.
+capacitance misses and hold at -0.135 ns before its first round. In that
+round the top's own ECO delayed 13 of 79 port registers, design repair found
+35 slew misses on its estimate, and hold repair closed every endpoint to its
+margin with 24 buffers (from -0.219 to +0.020 ns, on the route stage's
+extraction), so the delay cell for left endpoints was not needed. The round's
+detailed routing was running at this landing.
 
 The detailed-routed database, before the antenna rounds and without repair,
 was extracted with OpenRCX and timed with the flow SDC at all three corners::
