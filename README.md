@@ -104,8 +104,10 @@ Open (each failing check stands in `signoff/pending` with its figure):
   the worst setup (-0.117 ns at ss) and the worst hold path (-0.129 ns at tt)
   of pp-r6c's routed database. The tree of pp-r6, balanced on the first
   estimate, clocks that stage up to 1.5 ns after the boundary registers that
-  feed it. Repair has not run on it; if it cannot close both, the selection
-  is to be pipelined inside the merge with equal latency in every group.
+  feed it. The first repair round's hold repair reached +0.020 ns on the
+  route stage's extraction; whether setup holds after its routing was not yet
+  known at this landing. If repair cannot close both, the selection is to be
+  pipelined inside the merge with equal latency in every group.
 - Top slew and clock slew: measured last in sign-off on the span-4 RTL
   (pp-r5), where 60 pins were over 0.5 ns at ss and 31 register clock pins
   over 150 ps at tt. pp-r6c has 1,133 pins over at ss before its repair, 756
