@@ -4,9 +4,11 @@
 # ==============================================================================
 
 .PHONY: checks reset-sim reset-sim-rtl reset-sim-elaborated reset-sim-netlist \
-        reset-sim-broken scan-shift-column_group scan-shift-pixel_periphery scan-shift-broken
+        reset-sim-broken scan-shift-column_group scan-shift-pixel_periphery scan-shift-broken \
+        scan-shift-scan-en-late
 
-checks: reset-sim reset-sim-broken scan-shift-column_group scan-shift-pixel_periphery scan-shift-broken
+checks: reset-sim reset-sim-broken scan-shift-column_group scan-shift-pixel_periphery scan-shift-broken \
+        scan-shift-scan-en-late
 
 # ------------------------------------------------------------------------------
 # Four-state reset
@@ -47,6 +49,16 @@ scan-shift-broken: build/column_group/3_place.odb
 	  cat build/scan_shift/broken.log; echo "scan-shift-broken: the check passed a broken chain"; exit 1; \
 	fi
 	@grep "^FAIL  chain 1 " build/scan_shift/broken.log
+
+# scan_en changed 5 ns before a rising edge must fail the bench's protocol
+# assertion, on which the top's multicycle path from scan_en rests
+scan-shift-scan-en-late: build/column_group/3_place.odb
+	@mkdir -p build/scan_shift
+	@if $(PYTHON) scripts/scan_shift.py column_group --case tests/cases/scan_en_late.toml \
+	    > build/scan_shift/scan_en_late.log 2>&1; then \
+	  cat build/scan_shift/scan_en_late.log; echo "scan-shift-scan-en-late: the check passed a late scan_en"; exit 1; \
+	fi
+	@grep "^FAIL  scan_en " build/scan_shift/scan_en_late.log
 
 # ------------------------------------------------------------------------------
 # Timing and floorplan targets

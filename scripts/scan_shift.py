@@ -298,9 +298,22 @@ def level_netlist(level, work):
     raise CheckFailed(f"no netlist or placed database for {level} under build/{level}")
 
 
+def case_plusargs(case_path):
+    """Bench arguments that a case file sets (scan_en_delay: a late scan_en)."""
+    if not case_path:
+        return []
+    case = tomllib.loads(Path(case_path).read_text())
+    if "scan_en_delay" in case:
+        print(f"case: {case_path}, scan_en changes {case['scan_en_delay']} ns after the falling edge")
+        return [f"+scan_en_delay={float(case['scan_en_delay'])}"]
+    return []
+
+
 def break_chain(case_path, netlist, chains, work):
     """Ties one SCD pin of a run-time copy, as the case file says."""
     case = tomllib.loads(Path(case_path).read_text())
+    if "chain" not in case:
+        return netlist
     flops = chains[case["chain"]]["flops"]
     if case["position"] >= len(flops):
         raise CheckFailed(f"case: chain {case['chain']} has {len(flops)} flops")
@@ -417,7 +430,7 @@ def check(args):
         raise CheckFailed(f"iverilog: {failure} (log {shown(work / 'compile.log')})")
 
     log = work / "sim.log"
-    failure = run(["vvp", "-n", str(image), f"+chains={chain_file}"], log, RUN_SECONDS)
+    failure = run(["vvp", "-n", str(image), f"+chains={chain_file}"] + case_plusargs(args.case), log, RUN_SECONDS)
     text = log.read_text(errors="replace")
     if failure or "SCAN_SHIFT_TB DONE" not in text:
         raise CheckFailed(f"simulation did not finish: {failure or 'no end line'} "
@@ -437,7 +450,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("level", choices=[PARTITION, TOP])
     parser.add_argument("--netlist", help="netlist of the level, instead of the flow's latest")
-    parser.add_argument("--case", help="TOML file naming one SCD pin to tie")
+    parser.add_argument("--case", help="TOML file naming one SCD pin to tie, or a scan_en delay")
     args = parser.parse_args()
     try:
         return check(args)

@@ -40,8 +40,19 @@ set_output_delay {*}$reg_edge  -min 0.0          $reg_scan_out
 # The sign-off modes hold scan_en and test_mode by case analysis. The flow
 # leaves them free so that the shift paths and the reset bypass are repaired.
 if {$sdc_mode eq "flow"} {
-    set_input_delay {*}$core_edge -max $scan_budget [get_ports scan_en]
-    set_input_delay {*}$core_edge -min 0.0          [get_ports scan_en]
+    # The tester changes scan_en only at a falling edge of the shift clock,
+    # with the shift budget of its own delay, so scan_en has half a shift
+    # period, two func periods, to settle before the next rising edge. Timed
+    # over one func period, its tree across the whole die and into every
+    # partition was 1.3 to 1.9 ns short after the tree and kept global-route
+    # repair busy for over an hour (run pp-r7). The path from the port is
+    # therefore a multicycle of two func periods, with hold at the launching
+    # edge; the scan shift bench asserts the tester's protocol at every change
+    # of scan_en and fails when a change comes later (scan_en_late case).
+    set_input_delay {*}$core_edge -max 10.0 [get_ports scan_en]
+    set_input_delay {*}$core_edge -min 0.0  [get_ports scan_en]
+    set_multicycle_path -setup 2 -from [get_ports scan_en]
+    set_multicycle_path -hold  1 -from [get_ports scan_en]
     set_input_delay 0.0 -clock clk_core             [get_ports test_mode]
 
     # test_mode only changes while the clocks are stopped. Bound it like the

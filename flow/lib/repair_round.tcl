@@ -385,10 +385,15 @@ use_cells data
 # Legalization and routing
 # ------------------------------------------------------------------------------
 
-# Only new and resized cells move in legalization
+# Only new and resized cells move in legalization, and tie cells, whose
+# padding a locked neighbour can break: the route stage's antenna repair put a
+# diode against one (run pp-r6c, DPL-0033 after legalization).
 set fixed {}
 foreach inst [[ord::get_db_block] getInsts] {
   set name [$inst getName]
+  if {[[$inst getMaster] getName] eq $kit(tie_cell)} {
+    continue
+  }
   if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name]
       && [dict get $masters $name] eq [[$inst getMaster] getName]} {
     $inst setPlacementStatus LOCKED

@@ -4,7 +4,15 @@
 # ==============================================================================
 
 source flow/lib/common.tcl
-load_stage $build/4_cts.odb
+
+# ROUTE_FROM=global starts again from the stage's saved global route
+# (5_route_global.odb), when only what follows it has changed.
+set resume [expr {[info exists ::env(ROUTE_FROM)] && $::env(ROUTE_FROM) eq "global"}]
+if {$resume} {
+  load_stage $build/5_route_global.odb
+} else {
+  load_stage $build/4_cts.odb
+}
 use_cells data
 set_placement_padding -masters $kit(tie_cell) -left 1 -right 1
 set dir $build/reports/route
@@ -43,6 +51,8 @@ set_global_routing_layer_adjustment $design(min_route_layer)-$design(max_route_l
 if {[file exists flow/$level/route.tcl]} {
   source flow/$level/route.tcl
 }
+
+if {!$resume} {
 
 # A level whose routes detour round congestion repairs slew below the limit
 # first, on placement estimates. With global-route parasitics every repaired
@@ -97,6 +107,8 @@ global_connect
 # Global-route parasitics of each corner, for the per-mode reports
 estimate_parasitics -global_routing -spef_file $build/5_route_global.spef
 write_db $build/5_route_global.odb
+
+}
 
 # ------------------------------------------------------------------------------
 # Detailed route

@@ -18,7 +18,7 @@ module scan_shift_tb;
   logic              clk_reg    = 1'b0;
   logic              rst_core_n = 1'b1;
   logic              rst_reg_n  = 1'b1;
-  logic              scan_en    = 1'b1;
+  logic              scan_en    = 1'b0;
   logic              test_mode  = 1'b1;
   logic [CHAINS-1:0] scan_in    = '0;
   wire  [CHAINS-1:0] scan_out;
@@ -129,6 +129,52 @@ module scan_shift_tb;
 `endif
 
   // ==========================================================================
+  // scan_en protocol
+  // ==========================================================================
+
+  // The tester changes scan_en only at a falling edge of the shift clock, so
+  // it settles over half a shift period, two func periods, before the next
+  // rising edge. The top's flow constraints time scan_en over those two
+  // periods (a multicycle path from the port), so the bench asserts the
+  // protocol at every change. +scan_en_delay=NS moves each change later than
+  // the falling edge, which must fail the assertion once it leaves less than
+  // half a shift period.
+  real scan_en_delay = 0.0;
+  real last_change   = -1.0;
+  int  scan_en_changes = 0;
+  int  scan_en_late    = 0;
+
+  initial begin
+    if (!$value$plusargs("scan_en_delay=%f", scan_en_delay)) begin
+      scan_en_delay = 0.0;
+    end
+  end
+
+  task automatic set_scan_en(logic value);
+    @(negedge clk_core);
+    #(scan_en_delay);
+    scan_en = value;
+  endtask
+
+  always @(scan_en) begin
+    if ($realtime > 0.0) begin
+      last_change = $realtime;
+      scan_en_changes++;
+    end
+  end
+
+  always @(posedge clk_core) begin
+    if (last_change >= 0.0 && $realtime - last_change < SHIFT_PERIOD / 2) begin
+      if (scan_en_late == 0) begin
+        $display("FAIL  scan_en  changed %.3f ns before the rising edge at %.3f ns, less than half a shift period",
+                 $realtime - last_change, $realtime);
+      end
+      scan_en_late++;
+    end
+    last_change = -1.0;
+  end
+
+  // ==========================================================================
   // Chain lengths
   // ==========================================================================
 
@@ -197,10 +243,16 @@ module scan_shift_tb;
     segment = longest + 4;
     cycles  = 4 * segment;
 
+    // Shift begins at the first falling edge, as the tester raises scan_en
+    set_scan_en(1'b1);
+
     // Bit k enters on rising edge k and must leave a chain of length L
-    // between edges k + L - 1 and k + L, where it is sampled.
+    // between edges k + L - 1 and k + L, where it is sampled. The first
+    // pattern bit is applied at the falling edge where scan_en rises.
     for (int cycle = 0; cycle < cycles; cycle++) begin
-      @(negedge clk_core);
+      if (cycle > 0) begin
+        @(negedge clk_core);
+      end
       for (int chain = 0; chain < CHAINS; chain++) begin
         if (length[chain] > 0 && cycle >= length[chain]) begin
           logic expected;
@@ -222,6 +274,11 @@ module scan_shift_tb;
       end
     end
 
+    // Shift ends as the tester lowers scan_en at a falling edge
+    set_scan_en(1'b0);
+    @(posedge clk_core);
+    #1;
+
     // ========================================================================
     // Results
     // ========================================================================
@@ -236,6 +293,11 @@ module scan_shift_tb;
       end else begin
         $display("PASS  chain %0d  %0d flops  %0d bits", chain, length[chain], cycles - length[chain]);
       end
+    end
+    if (scan_en_changes != 2) begin
+      $display("FAIL  scan_en  %0d changes, expected a rise and a fall", scan_en_changes);
+    end else if (scan_en_late == 0) begin
+      $display("PASS  scan_en  both changes half a shift period or more before the next rising edge");
     end
 `ifdef TOP_LEVEL
     for (int g = 0; g < 8; g++) begin
