@@ -125,7 +125,10 @@ scripts source them by the level's name.
    * - ``constraints/LEVEL/flow.sdc``
      - yes
      - The flow's constraints: ``func`` periods, with ``scan_en`` and
-       ``test_mode`` free so that repair also sees the shift paths. Until it
+       ``test_mode`` free so that repair also sees the shift paths. At the
+       top ``scan_en`` is a multicycle path of two periods from its pin,
+       because the tester changes it only at a falling edge of the shift
+       clock (asserted in the scan shift simulation). Until the file
        exists, ``build/LEVEL/provisional.sdc`` stands in.
    * - ``constraints/LEVEL/func.sdc``, ``shift.sdc``
      - no

@@ -317,6 +317,15 @@ Mode       ``scan_en``  ``test_mode``  Use
 
 In ``test_mode`` the reset synchronizers are bypassed and the partitions take
 ``rst_core_n`` straight from the pin. Every clock gate opens on ``scan_en``.
+
+The tester must change ``scan_en`` only at a falling edge of the shift clock,
+with at most the 10 ns of the scan ports' budget of its own delay, so that
+``scan_en`` settles over half a shift period before the next rising edge. The
+top's flow constraints time ``scan_en`` from its pin over those 25 ns, two
+``func`` periods, as a multicycle path. The scan shift simulation asserts the
+protocol at each change of ``scan_en`` and fails on a change 5 ns before a
+rising edge. Neither sign-off mode times ``scan_en``, which each holds by case
+analysis.
 The 35 scan chains are given in the following table, with the flip-flops of
 each as stitched in runs cg-r8 and pp-r6. Every chain runs within one clock
 domain.

@@ -580,7 +580,10 @@ register tree. The ``clk_reg`` tree is balanced to the ``clk_core`` latency at t
 bridge.
 
 Clock gates are the ``clock_gate`` wrapper around ``sky130_fd_sc_hd__sdlclkp_1``,
-with ``scan_en`` on its test enable. The SRAMs have typical-only timing views. The
+with ``scan_en`` on its test enable. The tester changes ``scan_en`` only at a
+falling edge of the shift clock, so the top's flow constraints time it from its
+pin over two ``func`` periods, the one multicycle path of the design. The scan
+shift simulation asserts that protocol. The SRAMs have typical-only timing views. The
 flow and the constraints derate them late by the kit's ss/tt cell delay ratio
 (about 2.1, from ``dfxtp_1`` clock to output of 0.57 ns against 0.27 ns) and early
 by its ff/tt ratio (about 0.62). This is stricter than the 10% required for such
