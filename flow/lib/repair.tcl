@@ -39,8 +39,27 @@ file copy -force $build/reports/route/summary.txt $dir/route_summary.txt
 
 set max_rounds 5
 set rerouted 0
+# A round whose router stops on a pin without an access point records the
+# cell and is routed again in a new session (flow/lib/repair_round.tcl).
+proc run_round {round} {
+  global dir
+  file delete -force $dir/no_access_$round.txt
+  set status [catch {run_session flow/lib/repair_round.tcl ROUND=$round} message]
+  for {set attempt 1} {$status && [file exists $dir/no_access_$round.txt] && $attempt <= 6} {incr attempt} {
+    set stopped [llength [split [string trim [exec cat $dir/no_access_$round.txt]] "\n"]]
+    if {$stopped != $attempt} {
+      break
+    }
+    puts "repair round $round: routed again in a new session (attempt $attempt)"
+    set status [catch {run_session flow/lib/repair_round.tcl ROUND=$round REROUTE=1} message]
+  }
+  if {$status} {
+    error $message
+  }
+}
+
 for {set round 1} {$round <= $max_rounds} {incr round} {
-  run_session flow/lib/repair_round.tcl ROUND=$round
+  run_round $round
   set result [dict create {*}[exec cat $dir/round_$round.txt]]
   puts [format "repair round %d: %d misses before, %d drivers sized, %d nets split, %d buffered, %d nets routed again, %d router violations" \
     $round [dict get $result misses] [dict get $result sized] [dict get $result split] \

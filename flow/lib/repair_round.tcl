@@ -7,8 +7,17 @@ source flow/lib/common.tcl
 set round $::env(ROUND)
 set dir   $build/reports/repair
 set corners $kit(corners)
-load_stage $build/5_repair.odb $corners
-use_cells data
+set violations_file $dir/violations.txt
+
+# REROUTE=1 routes the round again from its database before routing
+set reroute [expr {[info exists ::env(REROUTE)] && $::env(REROUTE) eq "1"}]
+if {$reroute} {
+  read_physical
+  read_db $build/5_repair_preroute.odb
+} else {
+  load_stage $build/5_repair.odb $corners
+  use_cells data
+}
 set_placement_padding -masters $kit(tie_cell) -left 1 -right 1
 
 set_routing_layers -signal $design(min_route_layer)-$design(max_route_layer) \
@@ -18,12 +27,21 @@ if {[file exists flow/$level/route.tcl]} {
   source flow/$level/route.tcl
 }
 
+proc finish {result} {
+  global dir round
+  set stream [open $dir/round_$round.txt w]
+  puts $stream $result
+  close $stream
+  exit
+}
+
+if {!$reroute} {
+
 foreach corner $corners {
   read_spef -corner $corner $build/5_repair_$corner.spef
 }
 report_check_types -max_slew -max_capacitance -violators > $dir/electrical_$round.rpt
 
-set violations_file $dir/violations.txt
 if {![file exists $violations_file]} {
   set stream [open $violations_file w]
   puts $stream [lindex [exec grep "router violations" $dir/route_summary.txt] end]
@@ -46,14 +64,6 @@ if {$round eq "1" && [file exists flow/$level/eco.tcl]} {
       set eco_pending 1
     }
   }
-}
-
-proc finish {result} {
-  global dir round
-  set stream [open $dir/round_$round.txt w]
-  puts $stream $result
-  close $stream
-  exit
 }
 
 if {$round eq "check"} {
@@ -429,6 +439,8 @@ if {$changed == 0} {
   finish $result
 }
 
+}
+
 # The incremental global route inside repair_antennas marks guides at the
 # bank's pins as congested, and the router refuses such guides (DRT-0352), so
 # they are written again unmarked, as in the route stage.
@@ -453,31 +465,39 @@ proc unmark_guides {} {
 
 # The router can stop on a pin without an access point (DRT-1231) on a net
 # whose old wires it kept, beside cells that this round placed (run pp-r6,
-# round 1: a register's reset pin). That net's wires, and those of every net
-# on the same cell, are removed and the router runs again.
+# round 1: a register's reset pin). A second detailed_route in the same
+# session then left its 2,883 violations untouched for 15 passes (run pp-r6c,
+# round 1), so the cell is recorded and the round's routing starts again in a
+# new session from the database saved before it, with the wires of every net
+# on the recorded cells removed.
 proc route_round {} {
-  global route_options round
-  for {set attempt 1} {$attempt <= 6} {incr attempt} {
-    if {![catch {detailed_route {*}$route_options} message]} {
-      return
-    }
-    # The pin is named in the router's log line, not in the error message
-    set found [regexp -all -inline {Pin (\S+) does not have access point} \
-      "$message [exec tail -c 200000 $::build/logs/5_repair_rounds.log]"]
-    if {![llength $found]} {
-      error $message
-    }
-    set pin_name [lindex $found end]
-    set slash [string last / $pin_name]
-    set inst_name [string range $pin_name 0 [expr {$slash - 1}]]
+  global route_options dir round
+  if {![catch {detailed_route {*}$route_options} message]} {
+    return
+  }
+  set found [regexp -all -inline {Pin (\S+) does not have access point} \
+    "$message [exec tail -c 200000 $::build/logs/5_repair_rounds.log]"]
+  if {![llength $found]} {
+    error $message
+  }
+  set pin_name [lindex $found end]
+  set inst_name [string map {\\ {}} [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]]
+  set stream [open $dir/no_access_$round.txt a]
+  puts $stream $inst_name
+  close $stream
+  puts "repair $round: router stopped on $pin_name without an access point; routing again in a new session"
+  exit 3
+}
+
+# Wires of every net on the cells that stopped the router before
+proc clear_no_access {} {
+  global dir round
+  set nets 0
+  foreach inst_name [split [string trim [exec cat $dir/no_access_$round.txt]] "\n"] {
     set inst [[ord::get_db_block] findInst $inst_name]
     if {$inst eq "NULL"} {
-      set inst [[ord::get_db_block] findInst [string map {\\ {}} $inst_name]]
+      error "repair $round: cell $inst_name of a pin without access point not found"
     }
-    if {$inst eq "NULL"} {
-      error "DRT-1231 on $pin_name, whose cell is not found: $message"
-    }
-    set nets 0
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net eq "NULL" || [$net isSpecial]} {
@@ -489,31 +509,49 @@ proc route_round {} {
         incr nets
       }
     }
-    puts "repair $round: router stopped on $pin_name without an access point; $nets nets of its cell routed again (attempt $attempt)"
   }
-  error "repair $round: the router stopped six times on pins without access points"
+  puts "repair $round: wires of $nets nets on cells without access removed"
+}
+
+proc route_and_finish {result} {
+  global route_options build dir round violations_file
+  unmark_guides
+  route_round
+  set antenna 0
+  while {[check_antennas] > 0 && $antenna < 3} {
+    incr antenna
+    repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30
+    unmark_guides
+    route_round
+  }
+  set violations [detailed_route_num_drvs]
+  set stream [open $violations_file w]
+  puts $stream $violations
+  close $stream
+  dict set result violations $violations
+  write_db $build/5_repair.odb
+  write_def $build/5_repair.def
+  finish $result
 }
 
 set route_options [list -output_drc $dir/drc.rpt -droute_end_iter 20 -verbose 1 \
   -via_in_pin_bottom_layer met3 -via_in_pin_top_layer met4]
-unmark_guides
-route_round
-set antenna 0
-while {[check_antennas] > 0 && $antenna < 3} {
-  incr antenna
-  repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30
-  unmark_guides
-  route_round
-}
-set violations [detailed_route_num_drvs]
-set stream [open $violations_file w]
-puts $stream $violations
-close $stream
-dict set result violations $violations
 
+if {$reroute} {
+  set result [string trim [exec cat $dir/round_${round}_preroute.txt]]
+  global_route -start_incremental
+  clear_no_access
+  global_route -end_incremental -allow_congestion
+  route_and_finish $result
+}
+
+# The held flags guard only the repair. The database before routing is kept
+# for a new session if the router stops on a pin.
 foreach object [concat $held_nets $held_cells] {
   $object setDoNotTouch 0
 }
-write_db $build/5_repair.odb
-write_def $build/5_repair.def
-finish $result
+write_db $build/5_repair_preroute.odb
+set stream [open $dir/round_${round}_preroute.txt w]
+puts $stream $result
+close $stream
+route_and_finish $result
