@@ -49,10 +49,13 @@ if {$sdc_mode eq "flow"} {
     # therefore a multicycle of two func periods, with hold at the launching
     # edge; the scan shift bench asserts the tester's protocol at every change
     # of scan_en and fails when a change comes later (scan_en_late case).
+    # Both counts are in launch periods (-start). Counted at the capture end,
+    # the hold check into clk_reg registers moved a whole clk_reg period and
+    # asked for 12.5 ns of hold (pp-r6c repair, -12.108 ns).
     set_input_delay {*}$core_edge -max 10.0 [get_ports scan_en]
     set_input_delay {*}$core_edge -min 0.0  [get_ports scan_en]
-    set_multicycle_path -setup 2 -from [get_ports scan_en]
-    set_multicycle_path -hold  1 -from [get_ports scan_en]
+    set_multicycle_path -setup -start 2 -from [get_ports scan_en]
+    set_multicycle_path -hold  -start 1 -from [get_ports scan_en]
     set_input_delay 0.0 -clock clk_core             [get_ports test_mode]
 
     # test_mode only changes while the clocks are stopped. Bound it like the

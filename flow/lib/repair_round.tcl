@@ -363,10 +363,16 @@ repair_timing -hold -hold_margin 0.02 -setup_margin 0.0
 # endpoint gets a delay cell at its own pin when that pin has room in setup.
 set hold_delay sky130_fd_sc_hd__dlygate4sd3_1
 set setup_room 1.5
-set hold_left {}
+# A pin's setup slack is read only after every path end has been read,
+# since the search behind it frees them (a crash in getProperty otherwise).
+set hold_ends {}
 foreach path [find_timing_paths -path_delay min -slack_max 0 -group_path_count 100 -sort_by_slack] {
-  set pin [get_property $path endpoint]
-  lappend hold_left [list [get_full_name $pin] [get_property $path slack] [get_property $pin slack_max]]
+  lappend hold_ends [list [get_full_name [get_property $path endpoint]] [get_property $path slack]]
+}
+set hold_left {}
+foreach entry $hold_ends {
+  lassign $entry name hold
+  lappend hold_left [list $name $hold [get_property [get_pins $name] slack_max]]
 }
 foreach entry $hold_left {
   lassign $entry name hold setup
