@@ -487,7 +487,7 @@ proc route_round {} {
     error $message
   }
   set pin_name [lindex $found end]
-  set inst_name [string map {\\ {}} [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]]
+  set inst_name [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]
   set stream [open $dir/no_access_$round.txt a]
   puts $stream $inst_name
   close $stream
@@ -500,7 +500,12 @@ proc clear_no_access {} {
   global dir round
   set nets 0
   foreach inst_name [split [string trim [exec cat $dir/no_access_$round.txt]] "\n"] {
+    # The router's log escapes the brackets of the cell name, which the
+    # database may or may not hold
     set inst [[ord::get_db_block] findInst $inst_name]
+    if {$inst eq "NULL"} {
+      set inst [[ord::get_db_block] findInst [string map {\\ {}} $inst_name]]
+    }
     if {$inst eq "NULL"} {
       error "repair $round: cell $inst_name of a pin without access point not found"
     }
