@@ -25,13 +25,17 @@ proc run_session {script args} {
   }
 }
 
-file copy -force $build/5_route.odb $build/5_repair.odb
-file copy -force $build/5_route.def $build/5_repair.def
-file delete -force $dir/violations.txt
-foreach corner $kit(corners) {
-  file copy -force $build/5_route_$corner.spef $build/5_repair_$corner.spef
+# REPAIR_CONTINUE=1 goes on from the stage's own last database and
+# extraction, for a level ECO added after the stage had ended.
+if {![info exists ::env(REPAIR_CONTINUE)] || $::env(REPAIR_CONTINUE) ne "1"} {
+  file copy -force $build/5_route.odb $build/5_repair.odb
+  file copy -force $build/5_route.def $build/5_repair.def
+  file delete -force $dir/violations.txt
+  foreach corner $kit(corners) {
+    file copy -force $build/5_route_$corner.spef $build/5_repair_$corner.spef
+  }
+  file copy -force $build/reports/route/summary.txt $dir/route_summary.txt
 }
-file copy -force $build/reports/route/summary.txt $dir/route_summary.txt
 
 # ------------------------------------------------------------------------------
 # Rounds

@@ -71,7 +71,7 @@ if {$round eq "check"} {
   report_check_types -max_slew -max_capacitance -max_fanout -violators > $dir/electrical.rpt
   finish $result
 }
-if {$misses == 0 && $hold >= 0 && !$eco_pending} {
+if {$misses == 0 && $hold >= 0 && [sta::worst_slack -max] >= 0 && !$eco_pending} {
   finish $result
 }
 
@@ -354,6 +354,11 @@ if {[catch {repair_design -cap_margin 10} message]} {
     puts "repair $round: repair_design stopped again: $message"
   }
 }
+# Setup misses that routing left get a repair on the extracted wires
+if {[sta::worst_slack -max] < 0} {
+  repair_timing -setup -setup_margin 0.05
+}
+
 use_cells hold
 repair_timing -hold -hold_margin 0.02 -setup_margin 0.0
 

@@ -214,7 +214,27 @@ foreach pin $port_pins {
       }
     }
     if {$best eq "" || $arrival - $best_arrival < 0.1} {
-      puts [format "eco: %s %.3f ns after the mean %.3f ns, no earlier leaf nearby" [get_full_name $pin] [expr {$arrival - $mean}] $mean]
+      # Without an earlier leaf the register moves one level up, onto the
+      # input net of its own leaf buffer (run pp-r6c: a merge stage register
+      # 0.629 ns late under its stage's clock gate).
+      set driver [[$iterm getNet] getFirstOutput]
+      if {$driver eq "NULL" || ![string match *clkbuf* [[[$driver getInst] getMaster] getName]]} {
+        puts [format "eco: %s %.3f ns after the mean %.3f ns, no earlier leaf nearby" [get_full_name $pin] [expr {$arrival - $mean}] $mean]
+        continue
+      }
+      set old [$iterm getNet]
+      set up [[[$driver getInst] findITerm A] getNet]
+      $iterm disconnect
+      $iterm connect $up
+      foreach net [list $old $up] {
+        if {[$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+        }
+        lappend eco_nets $net
+      }
+      puts [format "eco: %s %.3f ns after the mean %.3f ns, moved above its leaf buffer to %s" [get_full_name $pin] \
+        [expr {$arrival - $mean}] $mean [$up getName]]
+      incr late
       continue
     }
     set old [$iterm getNet]
@@ -232,3 +252,174 @@ foreach pin $port_pins {
   }
 }
 puts "eco: [llength $port_pins] port registers, $early delayed, $late moved to earlier leaves"
+
+# ------------------------------------------------------------------------------
+# SRAM outputs over their capacitance limit
+# ------------------------------------------------------------------------------
+
+# The SRAM's typical view limits each output to 27.6 fF. A read data net that
+# runs to a distant load (57.8 fF on dout1[10] in run pp-r6c) gets a buffer
+# beside the macro, just outside its top or bottom edge.
+set sram_buffers 0
+set report [open $dir/electrical_$round.rpt]
+set text [read $report]
+close $report
+foreach line [split $text "\n"] {
+  if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)} $line -> name]} {
+    continue
+  }
+  set pin [get_pins -quiet $name]
+  if {[llength $pin] != 1 || [get_property $pin direction] ne "output"} {
+    continue
+  }
+  set iterm [sta::sta_to_db_pin $pin]
+  set macro [$iterm getInst]
+  if {[[$macro getMaster] getName] ni $kit(macros)} {
+    continue
+  }
+  set net [$iterm getNet]
+  if {[lsearch -exact $eco_nets $net] >= 0} {
+    continue
+  }
+  $net setDoNotTouch 0
+  foreach other [$net getITerms] {
+    [$other getInst] setDoNotTouch 0
+  }
+  $macro setDoNotTouch 1
+  set loads {}
+  foreach load [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==input"] {
+    lappend loads [get_full_name $load]
+  }
+  lassign [$iterm getAvgXY] found x y
+  set box [$macro getBBox]
+  set y [expr {abs($y - [$box yMax]) < abs($y - [$box yMin]) ? [$box yMax] + 2 * $unit : [$box yMin] - 2 * $unit}]
+  insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -net [get_full_name [get_nets -of_objects $pin]] -load_pins $loads \
+    -location [list [expr {$x / double($unit)}] [expr {$y / double($unit)}]] \
+    -buffer_name sram_out_buffer -net_name sram_out_net
+  puts "eco: $name over its capacitance limit, sky130_fd_sc_hd__buf_4 beside the macro"
+  incr sram_buffers
+}
+puts "eco: $sram_buffers SRAM outputs buffered"
+
+# ------------------------------------------------------------------------------
+# Clock nets over the slew limit
+# ------------------------------------------------------------------------------
+
+# A clock net whose largest buffer cannot hold the 0.5 ns slew at ss (run
+# pp-r6c: 26 leaf buffers over 268 x 129 um, 0.532 ns) is split between its
+# buffer and a copy of it on the same input net, so that both halves keep
+# the same depth in the tree. The copy drives the half of the loads away from
+# the buffer, from their centre.
+set clock_copies 0
+set split_nets {}
+foreach line [split $text "\n"] {
+  if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)} $line -> name]} {
+    continue
+  }
+  set pin [get_pins -quiet $name]
+  if {[llength $pin] != 1} {
+    continue
+  }
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "CLOCK" || [lsearch -exact $split_nets $net] >= 0} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || [[$driver getInst] getMaster] ne [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]} {
+    continue
+  }
+  lappend split_nets $net
+  set buffer [$driver getInst]
+  lassign [$buffer getLocation] bx by
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      lappend loads [list $iterm $x $y [expr {abs($x - $bx) + abs($y - $by)}]]
+    }
+  }
+  set far [lrange [lsort -integer -index 3 $loads] [expr {[llength $loads] / 2}] end]
+  set sum_x 0
+  set sum_y 0
+  foreach load $far {
+    incr sum_x [lindex $load 1]
+    incr sum_y [lindex $load 2]
+  }
+  set copy [odb::dbInst_create [ord::get_db_block] [$buffer getMaster] [$buffer getName]_copy]
+  set copy_net [odb::dbNet_create [ord::get_db_block] [$net getName]_copy]
+  $copy_net setSigType CLOCK
+  [$copy findITerm A] connect [[$buffer findITerm A] getNet]
+  [$copy findITerm X] connect $copy_net
+  foreach load $far {
+    set iterm [lindex $load 0]
+    $iterm disconnect
+    $iterm connect $copy_net
+  }
+  $copy setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
+  $copy setPlacementStatus PLACED
+  foreach changed [list $net [[$buffer findITerm A] getNet]] {
+    if {[$changed getWire] ne "NULL"} {
+      odb::dbWire_destroy [$changed getWire]
+    }
+    lappend eco_nets $changed
+  }
+  lappend eco_nets $copy_net
+  puts "eco: [$net getName] over the slew limit, [llength $far] of [llength $loads] loads moved to [$copy getName]"
+  incr clock_copies
+}
+puts "eco: $clock_copies clock buffers copied"
+
+# ------------------------------------------------------------------------------
+# Register clock slew at tt
+# ------------------------------------------------------------------------------
+
+# Sign-off holds register clock pins to 150 ps at tt, which the SDC's slew
+# limit does not show. A buffer that drives such a pin (run pp-r6c: a buf_8
+# repeater on the partition 5 trunk with 14 merge registers, 174 ps) takes
+# the next size of its kind.
+set clock_sized 0
+set sized {}
+foreach pin [get_pins -hierarchical */CLK] {
+  if {![get_property $pin is_register_clock]} {
+    continue
+  }
+  if {[sta::time_sta_ui [get_property $pin slew_max]] < 0.14} {
+    continue
+  }
+  # slew_max is the worst corner's, so tt is read from its own report
+  with_output_to_variable line "report_slews -corner tt_025C_1v80 $pin"
+  if {![regexp {\^ \S+:(\S+) v \S+:(\S+)} $line -> rise fall]} {
+    error "eco: no tt slew read for [get_full_name $pin]: $line"
+  }
+  set slew [expr {max($rise, $fall)}]
+  if {$slew < 0.14} {
+    continue
+  }
+  set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
+  if {$driver eq "NULL" || [lsearch -exact $sized [$driver getInst]] >= 0} {
+    continue
+  }
+  set inst [$driver getInst]
+  lappend sized $inst
+  if {![regexp {^(.*_)(\d+)$} [[$inst getMaster] getName] -> family strength]} {
+    continue
+  }
+  set bigger NULL
+  foreach size {4 6 8 12 16} {
+    if {$size > $strength && "$family$size" ni $kit(dont_use)} {
+      set master [[ord::get_db] findMaster $family$size]
+      if {$master ne "NULL"} {
+        set bigger $master
+        break
+      }
+    }
+  }
+  if {$bigger eq "NULL"} {
+    puts [format "eco: %s at %.3f ns, its driver %s at its largest size" [get_full_name $pin] $slew [$inst getName]]
+    continue
+  }
+  $inst swapMaster $bigger
+  puts [format "eco: %s at %.3f ns, %s sized to %s" [get_full_name $pin] $slew [$inst getName] [$bigger getName]]
+  incr clock_sized
+}
+puts "eco: $clock_sized clock drivers sized for register clock slew"
