@@ -226,8 +226,78 @@ is not final (no antenna rounds, no repair), so these figures do not decide
 the check, but they show that the top needs factors of its own for the scan
 enable tree and the SRAM's output pins.
 
-9. Next
-=======
+9. Repair and sign-off of pp-r6c
+=================================
+
+The first start of pp-r6c's repair stage failed in legalization, because the
+route stage's antenna repair had put a diode against a tie cell, which the
+round had locked with every unchanged cell::
+
+    [WARNING DPL-0011] Padding check failed (1).
+     u_group1_27
+    [ERROR DPL-0033] detailed placement checks failed.
+
+Tie cells now stay free in the round's legalization (commit 5b613f8). The
+second start stopped the router on a register's reset pin without an access
+point, as in pp-r6, and the retry inside the same session left 2,883
+violations untouched for fifteen passes, each of which took no time::
+
+    [ERROR DRT-1231] Pin u_merge.g_boundary\[5\].u_boundary.right_match\[27\]_reg/RESET_B does not have access point
+    [INFO DRT-0199]   Number of violations = 2888.   (passes 6 to 16)
+
+This is also how pp-r6's repair ended at 14,233. A round whose router stops
+on a pin now records the cell, ends its session, and is routed again in a
+new session from its database before routing, with the wires of every net
+on that cell removed (commits 698d8f2 and 075c907). A third start, with the
+scan enable's new multicycle path counted at the capture end, asked for
+12.1 ns of hold at every clk_reg register that scan_en reaches and crashed
+in the hold-ECO step (reading path ends after a search had freed them). Both
+were fixed (commit b6808c1): the multicycle counts launch periods, which a
+small OpenSTA case confirmed for both clocks, and the step reads all path
+ends first.
+
+The fourth start ran through. Round 1 met the same reset pin in its first
+router session and was routed again in a new one, which went from 4,496
+violations to none in 20 passes. The rounds gave the figures of the
+following table (flow's estimate on the extracted wires before each round).
+
+==========  ============  ===========  =============  ===========  ============
+Round       Misses        Hold (ns)    Nets routed    Diodes       Violations
+==========  ============  ===========  =============  ===========  ============
+1           1,125         -0.135       449            25           0
+2           106           +0.024       28             2            0
+3           41            +0.025       0              0            0
+==========  ============  ===========  =============  ===========  ============
+
+The stage took 4,424 s. Its last 41 misses sit on clock nets driven by
+``clkbuf_16`` at its largest size, which the rounds leave alone. The first
+sign-off run of a span-8 top (pp-r6c, 8 threads) passed every check but
+three, with DRC still running when the ECO below was started::
+
+    OPEN  electrical   11 of 19 items passed
+          slew/func/ss: 39 pins over; worst clkbuf_copy_54/A 0.5351 ns (at most 0.5)
+          capacitance/func/ss: 2 pins over; worst u_output_buffer.u_ram.u_sram/dout1[10] 57.81 fF (at most 27.56)
+    FAIL  slack        44 of 45 items passed
+          setup/func/ss: -0.098886 ns, u_merge.g_boundary[3].u_boundary.right_match[3]_reg/Q
+          to u_merge.g_group[4].g_lane[1].g_stage[2].g_index.held_index[2]_reg/D; 1 of 20934 endpoints
+    OPEN  clocks       13 of 16 items passed
+          port_skew/func/ss/clk_core: 0.62882 ns (at most 0.5), u_merge.g_group[2].g_lane[1].data[185]_reg/CLK
+          slew/func/tt: 174.29 ps (at most 150), u_merge.g_group[5].g_lane[1].data[45]_reg/CLK; 23 of 10097 pins
+    PASS  lvs, routing, antenna, equiv, crossings, power, ir, gatesim, corners, macros and the rest
+
+The 39 slew pins are the loads of two nets: ``clknet_5_0_0_clk_core_regs``
+(26 leaf buffers over 268 x 129 um) and the root of the gated clock of stage
+2 in group 4, lane 1 (11 loads over 326 x 351 um), each driven by one
+``clkbuf_16``. The SRAM pins are two output buffer read data bits whose nets
+run to distant loads. The setup miss carries four hold delay cells (5.0 ns)
+that hold repair put on the shared part of the candidate selection, whose
+gated clock arrives 0.63 ns after the launching boundary register. The
+register clock pins over 150 ps at tt hang on ``buf_8`` repeaters of the
+partition 5 trunk and on one leaf of group 5, and the late port register
+hangs on a leaf below its stage's clock gate, with no earlier leaf nearby.
+
+10. Next
+========
 
 Guiding each group's lanes, exit and queue below its own partition did not
 work as a placement setting (fences starved the placer, seeds were pulled

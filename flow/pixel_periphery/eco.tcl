@@ -364,6 +364,7 @@ foreach line [split $text "\n"] {
     lappend eco_nets $changed
   }
   lappend eco_nets $copy_net
+  lappend split_nets $copy_net
   puts "eco: [$net getName] over the slew limit, [llength $far] of [llength $loads] loads moved to [$copy getName]"
   incr clock_copies
 }
