@@ -59,8 +59,14 @@ again. It started from -1.902 ns with 370 endpoints under the margin of
 
     0* |   0 |   0 |   0 |   0 |   0 | +0.0% | -1.902 | -404.6 | -30.4 | 370 | u_group7/scan_en
 
-The run was still in that step when these records were written, so it has no
-routed database yet.
+The step ended after 1 h 50 min of the route stage with every setup miss
+still on the scan enable, and the stage went on into detailed routing, where
+the session's stop ended it::
+
+    setup wns (ns)               -2.218
+    hold wns (ns)                 0.019
+    instances                    117148
+    utilization (%)                60.4
 
 4. Cause and next step
 ======================
@@ -74,5 +80,25 @@ partition 7, about 4 mm, reads about 2 ns late against that budget, and
 repair spends the global-route step on it. Timing the scan enable at the
 shift period in the flow needs a multicycle path inside ``clk_core``, which
 must come with a proof or a testbench assertion that it changes only at
-that period, so it was not added in this run. Until then the top's route
-stage is slow wherever the scan enable misses its flow budget.
+that period, so it was not added in this run.
+
+The flow SDC now times ``scan_en`` from its pin over two func periods, with
+the tester's 10 ns of input delay, because the tester changes it only at a
+falling edge of the shift clock. The scan shift simulation asserts that
+protocol at every change of ``scan_en`` and fails on a change 5 ns before a
+rising edge (commit 5b613f8). Counted at the capture end, the multicycle
+moved the hold check into clk_reg registers by a whole clk_reg period, so
+both counts are in launch periods (commit b6808c1). On pp-r7's global route
+every setup miss above gains 5 ns by it.
+
+5. Run pp-r7b: pp-r7 continued from its global route
+====================================================
+
+Run pp-r7b takes pp-r7's global-route database and goes on with the route
+stage from there (a restart point added in commit 5b613f8), then repair,
+final, GDS and views, on seven threads with the flow of commit 075c907.
+Detailed routing went from 75,701 violations to 69 in its passes, and three
+antenna rounds inserted 536, 40 and 4 diodes. The route stage took 8,421 s
+and ended with 105 router violations and one antenna net. Its repair stage
+started from 581 slew and capacitance misses at ss and hold +0.053 ns, half
+of pp-r6c's misses.

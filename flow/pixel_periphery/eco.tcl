@@ -424,3 +424,35 @@ foreach pin [get_pins -hierarchical */CLK] {
   incr clock_sized
 }
 puts "eco: $clock_sized clock drivers sized for register clock slew"
+
+# ------------------------------------------------------------------------------
+# Partition inputs on hold
+# ------------------------------------------------------------------------------
+
+# The partition's Liberty view reads its input registers alone. Timed flat
+# with the partition's own netlist and extraction, two column inputs of run
+# pp-r6d missed hold at ff by 1 ps where the view gave them 20 ps, so a
+# partition input pin under 40 ps of hold gets a delay cell in front of it.
+set partition_hold 0.04
+set partition_delayed 0
+set partition_pins {}
+foreach path [find_timing_paths -path_delay min -slack_max $partition_hold -group_path_count 1000 -endpoint_path_count 1] {
+  set pin [get_property $path endpoint]
+  set iterm [sta::sta_to_db_pin $pin]
+  if {$iterm eq "NULL" || [[[$iterm getInst] getMaster] getName] ne $design(group_master)} {
+    continue
+  }
+  lappend partition_pins [list [get_full_name $pin] [get_property $path slack]]
+}
+foreach entry $partition_pins {
+  lassign $entry name slack
+  set pin [get_pins $name]
+  set iterm [sta::sta_to_db_pin $pin]
+  lassign [$iterm getAvgXY] found x y
+  insert_buffer -buffer_cell sky130_fd_sc_hd__dlygate4sd1_1 -net [get_full_name [get_nets -of_objects $pin]] -load_pins [list $name] \
+    -location [list [expr {$x / double($unit)}] [expr {$y / double($unit)}]] \
+    -buffer_name partition_hold -net_name partition_hold_net
+  puts [format "eco: %s hold %.3f ns, sky130_fd_sc_hd__dlygate4sd1_1 added" $name $slack]
+  incr partition_delayed
+}
+puts "eco: $partition_delayed partition inputs delayed for hold"
