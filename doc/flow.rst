@@ -400,17 +400,20 @@ OpenROAD session unless stated.
        repair, a second global route, diodes 30% (or the level's margin)
        below each antenna ratio, detailed route, up to three rounds of
        antenna repair with 20 router passes each, and extraction at every
-       corner. ``5_route_global.odb`` keeps the global-route state.
+       corner. ``5_route_global.odb`` keeps the global-route state, and
+       ``ROUTE_FROM=global`` starts the stage again from it.
    * - repair
      - ``5_repair.odb``
      - Up to five rounds, each in its own session on the last extraction. The
        level's ECO enters the first round. Nets on SRAM pins are held. A net of
        more than 10 loads is split into 60 um clusters, another driver takes
        the next drive strength, and a driver at its largest size gets a buffer.
-       The changed nets are routed again, with a retry when the router stops
-       on a pin without an access point, and the database is extracted in a
-       session of its own. The rounds stop when one changes nothing, and a
-       last session counts what is left.
+       Setup misses are repaired by sizing, then hold. The changed nets are
+       routed again, in a new session when the router stops on a pin without
+       an access point, and the database is extracted in a session of its
+       own. The rounds stop when one changes nothing, and a last session
+       counts what is left. ``REPAIR_CONTINUE=1`` goes on from the stage's
+       own last database, for an ECO rule added after it ended.
    * - final
      - ``6_final.odb``
      - Fill, placement and grid checks, the database and DEF, the netlist
@@ -454,13 +457,29 @@ had not ended after an hour on pp-r6's tree. In run pp-r6c the margin of 50%
 left 242 nets over an antenna ratio after detailed routing, against 277 at
 30%, so the post-route antenna rounds remain. In a repair
 round the detailed router can stop on a pin without an access point
-(DRT-1231), as it did in the first repair round of pp-r6 on a register's
-reset pin. The round then removes the wires of every net on that pin's cell
-and runs the router again, up to six times, and fails if the router still
-stops. After its hold repair, a round gives each endpoint still short of hold
+(DRT-1231), as it did in every round of pp-r6c on the reset pins of one
+boundary's registers. A second router call in the same session left the
+violations of the first untouched (2,883 for fifteen passes in pp-r6c, and
+14,233 in pp-r6), so the round records the cell and ends, and the stage
+routes the round again in a new session from the database saved before
+routing, with the wires of every net on the recorded cells removed, up to
+six times. After its hold repair, a round gives each endpoint still short of hold
 a delay cell (``dlygate4sd3_1``) at its own pin when that pin has 1.5 ns of
 setup slack, because hold repair leaves endpoints whose short path it shares
 with a setup-critical one.
+
+The top's ECO file (``flow/pixel_periphery/eco.tcl``) holds rules that find
+their objects by query, so that it can run again on a database that they
+have already changed. Besides the strap cut over the column pins and the
+port register clocks, it buffers an SRAM output over its capacitance limit
+beside the macro, splits a clock net over the slew limit whose buffer is at
+its largest size between that buffer and a copy at the same depth, sizes up
+the driver of a register clock pin over 140 ps at tt (sign-off's clock slew
+limit is 150 ps there, and the SDC does not show it), moves a late port
+register without an earlier leaf above its leaf buffer, and delays a
+partition input pin under 40 ps of hold, because flat timing reads the
+partition's input registers a few picoseconds worse than its views. These
+rules closed the top in runs pp-r6d and pp-r6e.
 
 4.2 Stamps
 ----------

@@ -36,6 +36,9 @@ cg-r8-rc3   column_group     fe0d052  GDS           +0.868    0.000     +0.100  
 cg-r11-rc   column_group     345670e  GDS           +0.879    0.000     +0.083    n/a         0      47,617       column_group_r11_rc.rst
 pp-r6c      pixel_periphery  32c3325  detailed      -0.117    -0.134    -0.129    5           34     n/a          pixel_periphery_r6.rst
 pp-r7       pixel_periphery  b2e2df9  clock tree    -1.305    -5.641    +0.020    n/a         n/a    n/a          pixel_periphery_r7.rst
+pp-r6d      pixel_periphery  ef5889b  GDS           +0.218    0.000     +0.020    n/a         0      n/a          pixel_periphery_r6.rst
+pp-r6e      pixel_periphery  82d79d2  GDS           +0.217    0.000     +0.024    n/a         0      897,357      pixel_periphery_r6.rst
+pp-r7b      pixel_periphery  075c907  repair        -0.559    n/a       +0.024    n/a         0      n/a          pixel_periphery_r7.rst
 ==========  ===============  =======  ============  ========  ========  ========  ==========  =====  ===========  ==========================
 
 Run pp-r3 stopped in detailed routing (50,733 markers after two iterations); its
@@ -86,3 +89,13 @@ sign-off run with ``--record`` is the one recorded in ``signoff.csv``. The pictu
 by ``flow/lib/layout.py`` and cropped by ``scripts/crop_picture.py``.
 ``signoff.csv`` holds the figures of the last whole sign-off run of each level,
 written by ``signoff run --record``.
+
+Run pp-r6d is pp-r6c's repair stage continued with the top's ECO rules, and
+its figures are the flow's on its final extraction; its sign-off passed
+slack, electrical and clocks and was stopped in DRC for pp-r6e. Run pp-r6e
+adds the partition input hold rule to pp-r6d and is the top's first SIGNOFF
+PASS with the span-8 RTL; its slack, hold and area are those of its
+sign-off run, the one recorded in ``signoff.csv``. Run pp-r7b is pp-r7
+carried on from its global route with the scan enable's multicycle path; its
+figures are the flow's after its third repair round (the router's count in
+the DRC column).

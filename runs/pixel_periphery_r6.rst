@@ -296,7 +296,85 @@ register clock pins over 150 ps at tt hang on ``buf_8`` repeaters of the
 partition 5 trunk and on one leaf of group 5, and the late port register
 hangs on a leaf below its stage's clock gate, with no earlier leaf nearby.
 
-10. Next
+10. Closure ECO: run pp-r6d
+===========================
+
+The misses above were closed by rules in the top's ECO file, which the
+repair stage's first round runs, and the stage was continued from its own
+last database (commits 111aed5 and ef5889b)::
+
+    eco: u_merge.g_group[2].g_lane[1].data[185]_reg/CLK 0.629 ns after the mean 7.225 ns,
+         moved above its leaf buffer to clknet_0_u_merge.g_group\[2\].g_lane\[1\].g_stage\[9\].stage_clk
+    eco: u_output_buffer.u_ram.u_sram/dout1[10] over its capacitance limit, sky130_fd_sc_hd__buf_4 beside the macro
+    eco: u_output_buffer.u_ram.u_sram/dout1[24] over its capacitance limit, sky130_fd_sc_hd__buf_4 beside the macro
+    eco: clknet_0_u_merge.g_group\[4\].g_lane\[1\].g_stage\[2\].stage_clk over the slew limit, 6 of 11 loads moved to ..._copy
+    eco: clknet_5_0_0_clk_core_regs over the slew limit, 13 of 26 loads moved to clkbuf_5_0_0_clk_core_regs_copy
+    eco: u_merge.g_group[5].g_lane[0].data[40]_reg/CLK at 0.160 ns, wire56279 sized to sky130_fd_sc_hd__clkbuf_16
+    eco: u_merge.g_group[5].g_lane[1].data[40]_reg/CLK at 0.170 ns, wire56342 sized to sky130_fd_sc_hd__buf_12
+
+The copy on the stage clock moves its capture edge earlier, and the new
+setup repair of the rounds then took the candidate selection from -0.475 ns
+in the round's own estimate to +0.110 ns by sizing 19 gates up. The first
+try split each copy again within the same round (seven copies in all) and
+was stopped before routing; a net is now split once per round. Three rounds
+routed 87 nets (each met the reset pin of section 9 and was routed again in
+a new session) and ended with no router violation, no antenna net, no slew
+or capacitance miss, setup +0.218 ns and hold +0.020 ns in the flow's
+timing (2,515 s). Sign-off (8 threads) then passed slack, electrical and
+clocks, leaving only the two pending rows that no longer apply.
+
+The project's own checks on the same database gave the figures below.
+
+=====================  =====================================================
+Check                  Result
+=====================  =====================================================
+flat timing, func ss   setup +0.218 ns, hold +0.096 ns, pass
+flat timing, func ff   setup +3.829 ns, hold -0.001 ns, fail
+flat timing, shift     ss pass; ff hold -0.001 ns, fail
+RC correlation, ss     mean 3.12%, worst 5.94% (``link_words[31]``), fail
+RC correlation, ff     mean 3.63%, worst 24.36% (output buffer prefetch), fail
+stage margins          7.93, 3.02, 2.68 and 0.77 ns needed, all four fail
+=====================  =====================================================
+
+The flat hold misses are two column inputs into partition 0
+(``col0_data[22]`` and ``col0_data[8]`` to ``record_data``), which the top's
+timing against the partition views gives 20 ps or more. The ff correlation
+miss is the SRAM read data, whose nets the check's global route detours
+along the macro's edge (about 80 fF in the estimate against 10 fF
+extracted, on a pin whose typical view ends at 27.6 fF and is derated by
+2.29); a met3 capacitance factor of 0.88 would bring ss within 5% and keep
+the partition passing, which was measured on the paths it was fitted on and
+is not yet in the set-up. The stage margins measure a run whose placement
+and tree were made with the first RC estimate and whose route with the
+calibrated one, so they do not describe the present set-up.
+
+11. Partition input hold: run pp-r6e
+====================================
+
+A last rule of the ECO file gives each partition input pin under 40 ps of
+hold on the views a ``dlygate4sd1_1`` in front of it (commit 82d79d2). Run
+pp-r6e continued pp-r6d's repair stage with it on a copy of its database::
+
+    eco: u_group0/col_data[8] hold 0.020 ns, sky130_fd_sc_hd__dlygate4sd1_1 added
+    eco: u_group7/col_data[12] hold 0.024 ns, sky130_fd_sc_hd__dlygate4sd1_1 added
+    eco: u_group0/col_data[22] hold 0.025 ns, sky130_fd_sc_hd__dlygate4sd1_1 added
+    eco: 8 partition inputs delayed for hold
+
+Two rounds (788 s) routed 16 nets and ended with no router violation, no
+antenna net, no slew or capacitance miss, setup +0.217 ns and hold +0.024 ns
+in the flow's timing. Flat timing with the partition's netlist and
+extraction (cg-r11-rc) then passed in both modes at both corners::
+
+    PASS  flat func ff_n40C_1v95: setup 3.829 ns, hold 0.010 ns
+    PASS  flat func ss_100C_1v60: setup 0.217 ns, hold 0.096 ns
+    PASS  flat shift ff_n40C_1v95: setup 6.651 ns, hold 0.010 ns
+    PASS  flat shift ss_100C_1v60: setup 3.021 ns, hold 0.096 ns
+
+The sign-off run of pp-r6d with ``--record`` had passed every check up to
+LVS and was stopped in DRC, so that pp-r6e, which differs from it by the
+eight delay cells, is the run that is recorded.
+
+12. Next
 ========
 
 Guiding each group's lanes, exit and queue below its own partition did not

@@ -101,4 +101,22 @@ Detailed routing went from 75,701 violations to 69 in its passes, and three
 antenna rounds inserted 536, 40 and 4 diodes. The route stage took 8,421 s
 and ended with 105 router violations and one antenna net. Its repair stage
 started from 581 slew and capacitance misses at ss and hold +0.053 ns, half
-of pp-r6c's misses.
+of pp-r6c's misses. Its rounds, made with the stage before its setup repair
+and the top's ECO rules were added, gave the figures of the following table
+(flow's timing on the extraction before each round; the run was paused for
+an hour while pp-r6d and pp-r6e were signed off).
+
+==========  ============  ===========  ===========  =============
+Round       Misses        Setup (ns)   Hold (ns)    Nets routed
+==========  ============  ===========  ===========  =============
+1           581           -0.563       +0.053       324
+2           128           -0.559       +0.024       42
+3           95            -0.559       +0.025       6
+4           90            -0.558       +0.025       2
+5           89            -0.558       +0.025       0
+==========  ============  ===========  ===========  =============
+
+Its router ended every round without a violation. The 89 misses left are
+the kind that the ECO rules closed in pp-r6d (clock nets at their largest
+buffer), and its setup miss was not repaired, since these rounds had no
+setup repair. It was not signed off in this session.

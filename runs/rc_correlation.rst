@@ -279,7 +279,34 @@ post-route repair rounds of pp-r5. Both levels read the one list of the
 set-up, so the top needs either margins of its own or figures from a routed
 database with the calibrated RC.
 
-6. Open
+6. The signed-off span-8 top
+============================
+
+On the final database of run pp-r6e, timed with the flow SDC in which the
+scan enable is now a multicycle path of two periods, the scan enable paths
+leave the 200 worst, and the check gives::
+
+    FAIL 200 paths at ss_100C_1v60: mean error 3.11%, worst 5.93% at u_registers.link_words[31]_reg/D, limit 5.0%
+    FAIL 200 paths at ff_n40C_1v95: mean error 3.63%, worst 24.36% at u_output_buffer.prefetch[108]_reg/D, limit 5.0%
+
+All the ff paths over the limit start at five of the 32 read data pins of
+the output buffer SRAM (bits 2, 12, 28, 29 and 31 on pp-r6c's database). The
+check's global route enters each from the met4 pin, runs along the gcell row
+on the macro's edge to its corner and back (150 to 390 um of met3 guide
+against 34 to 54 um routed), so the estimate loads the pin with about 80 fF
+where OpenRCX finds about 10. The SRAM's typical view ends its table at
+27.6 fF, and the late derate of 2.29 turns the extrapolation into about
+13 ps per fF. The other 180 ff paths stay within 3.71%. No per-layer factor
+corrects a detour, and a met4 adjustment of 0 left it as it was. At ss the
+rest of the error is the launch clock's latency (0.65 ns late on average on
+pp-r6c's paths), where met3 capacitance carries most of the weight. Scaled by
+0.88 at every corner, met3 brought the top to 4.36% worst at ss on pp-r6c's
+detailed database and kept the partition at 3.43% and 2.52%; these figures
+come from the same paths the factor was fitted on, and the factor is not in
+the set-up. The stage margins of the top fail on pp-r6e (7.93, 3.02, 2.68
+and 0.77 ns needed), whose placement and tree used the first RC estimate.
+
+7. Open
 =======
 
 - The top fails the correlation with every per-layer set (7.77% at ss and
@@ -290,8 +317,7 @@ database with the calibrated RC.
   databases, 4.2% on cg-r4, 3.9% on cg-r8-rc3, 3.1% on cg-r11-rc). The error
   comes from the estimate's stub to every pin of the reset buffers and clock
   leaves, which per-layer values can only average.
-- The top's correlation and stage margins are not yet measured on a final
-  span-8 database. Its detailed-routed database of run pp-r6c fails the
-  correlation (4.98% mean at ss with the scan enable 7.24% short, 23.82% at
-  ff on the SRAM read data), and those of pp-r5 fail too (sections 4 and 5).
+- The top's correlation fails on its signed-off database (section 6), at ff
+  on the SRAM read data detours of the check's global route, and its stage
+  margins need a top placed with the calibrated set-up.
 - The tt corner was not checked.

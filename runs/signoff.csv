@@ -16,19 +16,19 @@ column_group,synth_cells,2571
 column_group,timed_endpoints,3400
 column_group,wire_length_um,206592
 pixel_periphery,bench_cycles,8261
-pixel_periphery,bench_joined_pct,31.5
+pixel_periphery,bench_joined_pct,33.5
 pixel_periphery,bench_record_rate_pct,100
 pixel_periphery,bench_word_rate_pct,100
-pixel_periphery,cell_area_um2,651052
-pixel_periphery,core_area_um2,5.95061e+06
-pixel_periphery,die_area_um2,5.97813e+06
-pixel_periphery,excepted_endpoints,3472
+pixel_periphery,cell_area_um2,897357
+pixel_periphery,core_area_um2,6.1497e+06
+pixel_periphery,die_area_um2,6.1774e+06
+pixel_periphery,excepted_endpoints,4230
 pixel_periphery,exceptions,6
-pixel_periphery,hold_slack_ns,0.010611
+pixel_periphery,hold_slack_ns,0.02419
 pixel_periphery,max_delays_ns,12.5
 pixel_periphery,period_ns,12.5
-pixel_periphery,power_mw,141.939
-pixel_periphery,setup_slack_ns,0.519181
-pixel_periphery,synth_cells,34391
-pixel_periphery,timed_endpoints,37164
-pixel_periphery,wire_length_um,3.87707e+06
+pixel_periphery,power_mw,152.203
+pixel_periphery,setup_slack_ns,0.216996
+pixel_periphery,synth_cells,44501
+pixel_periphery,timed_endpoints,46079
+pixel_periphery,wire_length_um,5.26826e+06
