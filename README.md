@@ -43,8 +43,8 @@ make, with the set-up of two commits, so a clean `make signoff` of both
 levels has not yet reproduced them. The top's RC correlation (24.36% at ff
 on the SRAM read data, 5.93% at ss) and its stage margins still fail.
 The figures below come from runs cg-r11-rc (commit 345670e), cg-r6 (commit
-210d3fd), pp-r6e (ECO rules of commit 82d79d2, signed off at this commit's
-parent) and pp-r6c (commit 32c3325); the run table is `runs/README.rst`.
+210d3fd), pp-r6e (ECO rules of commit 82d79d2, sign-off recorded in commit
+6f8c988) and pp-r6c (commit 32c3325); the run table is `runs/README.rst`.
 
 The targets of the specification against the measured results are given below.
 
