@@ -38,7 +38,7 @@ pp-r6c      pixel_periphery  32c3325  detailed      -0.117    -0.134    -0.129  
 pp-r7       pixel_periphery  b2e2df9  clock tree    -1.305    -5.641    +0.020    n/a         n/a    n/a          pixel_periphery_r7.rst
 pp-r6d      pixel_periphery  ef5889b  GDS           +0.218    0.000     +0.020    n/a         0      n/a          pixel_periphery_r6.rst
 pp-r6e      pixel_periphery  82d79d2  GDS           +0.217    0.000     +0.024    n/a         0      897,357      pixel_periphery_r6.rst
-pp-r7b      pixel_periphery  075c907  repair        -0.559    n/a       +0.024    n/a         0      n/a          pixel_periphery_r7.rst
+pp-r7b      pixel_periphery  075c907  GDS           -0.558    n/a       +0.025    n/a         0      n/a          pixel_periphery_r7.rst
 ==========  ===============  =======  ============  ========  ========  ========  ==========  =====  ===========  ==========================
 
 Run pp-r3 stopped in detailed routing (50,733 markers after two iterations); its
@@ -97,5 +97,5 @@ adds the partition input hold rule to pp-r6d and is the top's first SIGNOFF
 PASS with the span-8 RTL; its slack, hold and area are those of its
 sign-off run, the one recorded in ``signoff.csv``. Run pp-r7b is pp-r7
 carried on from its global route with the scan enable's multicycle path; its
-figures are the flow's after its third repair round (the router's count in
-the DRC column).
+figures are the flow's on the extraction after its last repair round (the
+router's count in the DRC column), and it was not signed off.

@@ -116,7 +116,9 @@ Round       Misses        Setup (ns)   Hold (ns)    Nets routed
 5           89            -0.558       +0.025       0
 ==========  ============  ===========  ===========  =============
 
-Its router ended every round without a violation. The 89 misses left are
-the kind that the ECO rules closed in pp-r6d (clock nets at their largest
-buffer), and its setup miss was not repaired, since these rounds had no
-setup repair. It was not signed off in this session.
+Its router ended every round without a violation, and no antenna net was
+left. The 89 misses left include the diodes of long nets (0.58 ns at ss),
+and which of them the ECO rules of pp-r6d would close was not checked. Its
+setup miss was not repaired, since these rounds had no setup repair, and its
+path was not read. The final stage and the GDS were made, and the run was
+not signed off.

@@ -93,8 +93,9 @@ Open (each failing check stands in `signoff/pending` with its figure):
   (pp-r6), its route and repair with the calibrated set-up and the repair
   stage of this commit. The clean make of pp-r7, carried on from its global
   route as pp-r7b, routed with 105 router violations after three antenna
-  rounds and was left in its repair stage with 95 slew misses and setup
-  -0.56 ns in the flow's timing, without the ECO rules that closed pp-r6e.
+  rounds and ended its repair with no router violation, 89 slew misses and
+  setup -0.558 ns in the flow's timing, without the setup repair and the ECO
+  rules that closed pp-r6e; it was not signed off.
 - The top's route stage takes about 2.5 hours, half of it in three antenna
   rounds. The detailed router changes met1 and met3 tracks through short
   hops on the layer above, which leaves the gate side of a net without the
