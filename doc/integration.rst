@@ -16,11 +16,10 @@ are routed on met1 to met4, and the supply grid uses met4 and met5.
 
 The outline, pins, straps and scan chains in these notes are those of the
 present design, with the merge at a span of 8, as placed in run pp-r6 of the
-top. The span-8 top signs off in run pp-r6e, whose drop and power are
-given below. The clock insertion delays, the skew between the clocks and
+top. The span-8 top signs off in run pp-r6e, whose drop, power and clock
+insertion delays are given below. The skew allowed between the clocks and
 the read-back of the hand-off views in sections 4 and 9 are still those of
-run pp-r5 of the top on the earlier span-4 RTL, because the hand-off set
-has not been built from pp-r6e (section 10). Partition figures come from run
+run pp-r5 of the top on the earlier span-4 RTL (section 10). Partition figures come from run
 cg-r6 or cg-r10. Figures that rest on the SRAMs' typical-only timing views
 are estimates (section 8).
 
@@ -213,17 +212,17 @@ slacks between the domains are larger. ``clk_reg`` may therefore reach its pin
 at most 43 ps before and at most 454 ps after ``clk_core``.
 
 The insertion delay from each clock pin to the block's registers, from the
-sign-off reports of run pp-r5, is given in the following table. The mean is
+sign-off reports of run pp-r6e, is given in the following table. The mean is
 over all registers of the clock, and the spread is the largest distance of a
 port register from that mean. Port budgets count from the mean (section 6).
 
 ============================  ============  ============  ============
 Figure (ns)                   ss            tt            ff
 ============================  ============  ============  ============
-``clk_core``, mean            5.708         3.194         2.113
-``clk_core``, port spread     0.480         0.271         0.184
-``clk_reg``, mean             5.196         2.884         1.925
-``clk_reg``, port spread      0.310         0.162         0.101
+``clk_core``, mean            7.222         3.991         2.639
+``clk_core``, port spread     0.371         0.229         0.191
+``clk_reg``, mean             6.910         3.847         2.572
+``clk_reg``, port spread      0.214         0.107         0.067
 ============================  ============  ============  ============
 
 Inside the block, the ``clk_core`` tree reaches each partition's clock pin
@@ -423,8 +422,13 @@ The span-8 top signs off in run pp-r6e (SIGNOFF PASS, setup +0.217 ns at ss,
 hold +0.024 ns), and flat timing with the partition's netlist and extraction
 passes in both modes at ss and ff. Its databases were made stage by stage
 outside make, and a clean build of both levels by make has not yet
-reproduced them. The hand-off set has not been built from it, so sections 4
-and 9 still give the figures of run pp-r5 on the span-4 RTL. The top's RC
+reproduced them. The hand-off set was built from runs pp-r6e and cg-r11-rc
+by ``make handoff`` with ``HANDOFF_FROM`` naming a folder of those runs, and
+its manifest finds the layout, database, partition views and constraints
+that the top's sign-off read equal to the files handed off. The skew allowed
+between the clocks (section 4) and the read-back of the hand-off views
+(section 9) were not repeated on it and still give the figures of run pp-r5
+on the span-4 RTL. The top's RC
 correlation (24.36% at ff on the SRAM read data) and its stage margins fail.
 
 The following were not checked:

@@ -83,8 +83,10 @@ PASS), its RC correlation and its stage margins, with the pre-route RC
 calibrated to OpenRCX in the set-up; sign-off of the top with the span-8 RTL
 (pp-r6e, SIGNOFF PASS, recorded in `runs/signoff.csv`), its flat timing
 across both levels and the scan shift simulation through all 35 chains on
-its final netlist; the four-state reset simulation on the RTL itself, on
-Yosys's elaborated RTL and on the synthesized netlist.
+its final netlist; the hand-off set built from the signed-off runs, whose
+manifest matches the files that the top's sign-off read; the four-state
+reset simulation on the RTL itself, on Yosys's elaborated RTL and on the
+synthesized netlist.
 
 Open (each failing check stands in `signoff/pending` with its figure):
 
