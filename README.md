@@ -39,8 +39,9 @@ above its leaf buffer, setup repaired by sizing 19 gates, eight partition
 inputs delayed for hold). Flat timing across both levels passes in both
 modes at ss and ff, and the scan shift simulation passes all 35 chains on
 its final netlist. Its databases were made by the stage scripts outside
-make, with the set-up of two commits, so a clean `make signoff` of both
-levels has not yet reproduced them. The top's RC correlation (24.36% at ff
+make, with the first RC estimate up to the tree and the calibrated one from
+routing on, so a clean `make signoff` of both levels has not yet reproduced
+them. The top's RC correlation (24.36% at ff
 on the SRAM read data, 5.93% at ss) and its stage margins still fail.
 The figures below come from runs cg-r11-rc (commit 345670e), cg-r6 (commit
 210d3fd), pp-r6e (ECO rules of commit 82d79d2, sign-off recorded in commit
