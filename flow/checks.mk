@@ -35,14 +35,14 @@ reset-sim-broken:
 # Scan shift
 # ------------------------------------------------------------------------------
 
-scan-shift-column_group: build/column_group/3_place.odb
+scan-shift-column_group: build/column_group/6_final.odb
 	$(PYTHON) scripts/scan_shift.py column_group
 
-scan-shift-pixel_periphery: build/pixel_periphery/3_place.odb build/column_group/3_place.odb
+scan-shift-pixel_periphery: build/pixel_periphery/6_final.odb build/column_group/6_final.odb
 	$(PYTHON) scripts/scan_shift.py pixel_periphery
 
 # Chain 1 with one scan-data pin tied must fail by name
-scan-shift-broken: build/column_group/3_place.odb
+scan-shift-broken: build/column_group/6_final.odb
 	@mkdir -p build/scan_shift
 	@if $(PYTHON) scripts/scan_shift.py column_group --case tests/cases/scan_chain1_tied.toml \
 	    > build/scan_shift/broken.log 2>&1; then \
@@ -52,7 +52,7 @@ scan-shift-broken: build/column_group/3_place.odb
 
 # scan_en changed 5 ns before a rising edge must fail the bench's protocol
 # assertion, on which the top's multicycle path from scan_en rests
-scan-shift-scan-en-late: build/column_group/3_place.odb
+scan-shift-scan-en-late: build/column_group/6_final.odb
 	@mkdir -p build/scan_shift
 	@if $(PYTHON) scripts/scan_shift.py column_group --case tests/cases/scan_en_late.toml \
 	    > build/scan_shift/scan_en_late.log 2>&1; then \
@@ -107,13 +107,23 @@ utilization-broken: build/pixel_periphery/1_synth.v build/column_group/1_synth.v
 	@grep "^FAIL  utilization 48" build/checks/utilization_broken.log
 
 # Flat timing
-# Until the top has a final netlist, its newest database is written out with
-# placement-estimate parasitics.
+# The checks read both levels' final netlists and extraction. The early
+# target times the top's newest database on placement-estimate parasitics
+# before it has a final netlist. Its inputs are looked up when make starts,
+# so it is never a prerequisite of the sign-off run.
 flat_top_database = $(firstword $(shell ls -t build/pixel_periphery/5_route.odb build/pixel_periphery/4_cts.odb \
                       build/pixel_periphery/3_place.odb 2>/dev/null))
-flat_top_inputs   = $(if $(wildcard build/pixel_periphery/6_final.v),build/pixel_periphery/6_final.v,$(flat_dir)/source.txt)
+flat_final        = build/column_group/6_final.odb build/pixel_periphery/6_final.odb
+
+.PHONY: flat-timing-early flat-timing-run
+
+flat-timing-early: $(flat_dir)/source.txt
+	@test -n "$(flat_top_database)" || { echo "flat-timing-early: the top has no placed database"; exit 1; }
+	@test ! -e build/pixel_periphery/6_final.v || { echo "flat-timing-early: the top has a final netlist, run flat-timing"; exit 1; }
+	@$(MAKE) --no-print-directory flat-timing-run
 
 $(flat_dir)/source.txt: $(flat_top_database)
+	@test -n "$<" || { echo "flat timing: the top has no placed database"; exit 1; }
 	@mkdir -p $(@D)
 	@for corner in $(flat_corners); do \
 	  CORNER=$$corner ODB=$< OUT=$(@D) $(call stage_env,pixel_periphery) NUM_THREADS=$(CHECK_THREADS) \
@@ -121,8 +131,11 @@ $(flat_dir)/source.txt: $(flat_top_database)
 	    || { tail -20 $(@D)/export_$$corner.log; exit 1; }; \
 	done
 
+flat-timing: $(flat_final)
+	@$(MAKE) --no-print-directory flat-timing-run
+
 # Two sessions at a time, one per mode
-flat-timing: build/column_group/6_final.odb $$(flat_top_inputs)
+flat-timing-run:
 	@mkdir -p $(flat_dir)
 	@for mode in $(flat_modes); do \
 	  for corner in $(flat_corners); do \
@@ -138,7 +151,7 @@ flat-timing: build/column_group/6_final.odb $$(flat_top_inputs)
 	done; done; exit $$status
 
 # A partition netlist under another module name leaves every u_group unlinked
-flat-timing-broken: build/column_group/6_final.odb $$(flat_top_inputs)
+flat-timing-broken: $(flat_final)
 	@mkdir -p $(flat_dir)
 	@sed 's/^module column_group /module column_group_renamed /' build/column_group/6_final.v > $(flat_dir)/column_group_unlinked.v
 	@if CORNER=ss_100C_1v60 MODE=func PARTITION_NETLIST=$(flat_dir)/column_group_unlinked.v \
