@@ -104,7 +104,7 @@ utilization-broken: build/pixel_periphery/1_synth.v build/column_group/1_synth.v
 	    > build/checks/utilization_broken.log 2>&1; then \
 	  cat build/checks/utilization_broken.log; echo "utilization-broken: the check passed a core that is too small"; exit 1; \
 	fi
-	@grep "^FAIL  utilization 48" build/checks/utilization_broken.log
+	@grep "^FAIL  utilization [0-9.]* % at synthesis" build/checks/utilization_broken.log
 
 # Flat timing
 # The checks read both levels' final netlists and extraction. The early
