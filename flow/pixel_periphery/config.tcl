@@ -103,7 +103,13 @@ set design(fanout_buffer)    sky130_fd_sc_hd__buf_4
 # route, extracted slew broke the 0.5 ns limit on 4,076 pins at ss (median
 # 0.05 ns over), and 277 nets broke an antenna ratio, mostly met3 side area
 # at a median of 1.42 times the limit, against a repair aimed 30% below it.
-set design(grt_slew_margin)  20
+# A slew margin of 20% asks 0.40 ns of the a222oi_1 register read gates, whose
+# rise alone takes up to 0.42 ns at ss, and repair then strung buf_1 cells one
+# behind another (5,514 cells, 3,633 of them driving only the next, on run
+# pp-r7b's tree database; 21 of them cost 3.94 ns on its worst routed path).
+# At 10% it added 739 cells, 32 of them in strings, and left the same 71 pins
+# over the limit.
+set design(grt_slew_margin)  10
 set design(antenna_margin)   50
 
 # ------------------------------------------------------------------------------
