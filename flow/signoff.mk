@@ -9,11 +9,16 @@
 # Sign-off
 # ------------------------------------------------------------------------------
 
-# The top's levels check reads the partition's run, so the partition goes first
+# The top's levels check reads the partition's run, so the partition goes first.
+# RECORD=1 writes each level's figures into runs/signoff.csv, for a release run
+# whose figures are then committed. Without it the record check compares the
+# run with the figures committed there.
+signoff_record := $(if $(filter 1,$(RECORD)),--record)
+
 signoff: signoff-column_group signoff-pixel_periphery checks
 
 signoff-column_group: column_group-all
-	signoff run signoff/column_group.toml -j $(NUM_THREADS) --out build/signoff/column_group
+	signoff run signoff/column_group.toml -j $(NUM_THREADS) $(signoff_record) --out build/signoff/column_group
 
 signoff-pixel_periphery: signoff-column_group pixel_periphery-all
-	signoff run signoff/pixel_periphery.toml -j $(NUM_THREADS) --out build/signoff/pixel_periphery
+	signoff run signoff/pixel_periphery.toml -j $(NUM_THREADS) $(signoff_record) --out build/signoff/pixel_periphery
