@@ -37,8 +37,14 @@ level_files  = $(wildcard $(foreach name,$(2),flow/$(1)/$(name).tcl))
 # added in flow/<level>/rules.mk.
 -include flow/*/rules.mk
 
+# The detailed router's result depends on its thread count, so each level's
+# stages run on a fixed count. The partition's signed-off run, cg-r11-rc, was
+# built on six, and a second build on six reproduced it exactly (run pp-r7).
+NUM_THREADS_column_group    ?= 6
+NUM_THREADS_pixel_periphery ?= 8
+
 define stage_env
-LEVEL=$(1) BUILD=build/$(1) SDC=$(call sdc_file,$(1)) \
+LEVEL=$(1) BUILD=build/$(1) SDC=$(call sdc_file,$(1)) NUM_THREADS=$(or $(NUM_THREADS_$(1)),$(NUM_THREADS)) \
 EXTRA_LIBS="$(EXTRA_LIBS_$(1))" EXTRA_LEFS="$(EXTRA_LEFS_$(1))"
 endef
 

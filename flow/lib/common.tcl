@@ -44,11 +44,20 @@ proc read_timing {corners} {
   }
 }
 
+# A level may scale the set-up's capacitance of a layer (design(rc_factors),
+# pairs of layer and factor), for wires that the kit's factors misjudge there.
 proc set_estimate_rc {corners} {
-  global kit
+  global kit design
+  set factors {}
+  if {[info exists design(rc_factors)]} {
+    set factors $design(rc_factors)
+  }
   foreach corner $corners {
     foreach layer {li1 met1 met2 met3 met4 met5} {
       lassign $kit(rc,$corner,$layer) capacitance resistance
+      if {[dict exists $factors $layer]} {
+        set capacitance [expr {$capacitance * [dict get $factors $layer]}]
+      }
       set_layer_rc -corner $corner -layer $layer -capacitance $capacitance -resistance $resistance
     }
     foreach via {mcon via via2 via3 via4} {
@@ -57,6 +66,17 @@ proc set_estimate_rc {corners} {
     set_wire_rc -corner $corner -signal -layers {met2 met3}
     set_wire_rc -corner $corner -clock -layers {met3 met4}
   }
+}
+
+# Setup margin that hold repair keeps on the paths it lengthens. A level that
+# sets design(hold_keeps_stage_margin) keeps the stage's own margin, others
+# none.
+proc hold_setup_margin {stage} {
+  global kit design
+  if {[info exists design(hold_keeps_stage_margin)] && $design(hold_keeps_stage_margin)} {
+    return $kit(margin,$stage)
+  }
+  return 0.0
 }
 
 # Cells open to each kind of repair. Data-path repair leaves out the delay

@@ -30,12 +30,9 @@ report_clock_skew > $build/reports/cts/skew.rpt
 repair_timing -setup -setup_margin $kit(margin,cts) -repair_tns 100
 
 # Hold is repaired to 0.08 ns. With 0.02 ns a routed database once missed
-# reset removal from rst_core_n by 74 ps at the slow corner. Hold cells keep
-# the stage's setup margin on the paths they lengthen. With none, one delay
-# gate at the root of a fanout tree fixed a single gated-clock endpoint and
-# put 1.33 ns on 105 of the top's 200 worst routed paths (run pp-r7b).
+# reset removal from rst_core_n by 74 ps at the slow corner.
 use_cells hold
-repair_timing -hold -hold_margin 0.08 -setup_margin $kit(margin,cts)
+repair_timing -hold -hold_margin 0.08 -setup_margin [hold_setup_margin cts]
 use_cells data
 
 # ------------------------------------------------------------------------------

@@ -75,7 +75,7 @@ repair_design -cap_margin 20
 repair_timing -setup -setup_margin $kit(margin,grt) -repair_tns 100
 
 use_cells hold
-repair_timing -hold -hold_margin 0.08 -setup_margin $kit(margin,grt)
+repair_timing -hold -hold_margin 0.08 -setup_margin [hold_setup_margin grt]
 use_cells data
 
 detailed_placement

@@ -23,6 +23,20 @@ set design(scan_groups) {
 }
 
 # ------------------------------------------------------------------------------
+# Parasitic estimate
+# ------------------------------------------------------------------------------
+
+# The top's clock trunks run far on met3, where the set-up's estimate carried
+# 0.250 fF per global-route micron against OpenRCX's 0.229 on the long nets
+# (run pp-r6c, 200 worst paths at ss: mean error 3.21%, worst 6.26%, mostly
+# launch latency). met3 capacitance is lowered by 12% here, a factor taken
+# from the 200 worst paths of both levels at ss and ff and checked on the
+# same paths. The partition keeps the set-up as calibrated. Two builds of it
+# with the factor in the kit (runs cg-r12 and cg-r12b) ended detailed routing
+# with 2,115 and 1,472 violations, where run cg-r11-rc had none.
+set design(rc_factors)       {met3 0.88}
+
+# ------------------------------------------------------------------------------
 # Synthesis
 # ------------------------------------------------------------------------------
 
@@ -94,6 +108,12 @@ set design(pin_buffer)       sky130_fd_sc_hd__buf_4
 # into local clusters before the timing-driven pass.
 set design(fanout_limit)     500
 set design(fanout_buffer)    sky130_fd_sc_hd__buf_4
+
+# Hold cells after the tree and at global route keep the stage's setup
+# margin on the paths they lengthen. With none, one delay gate at the root of
+# a fanout tree fixed a single gated-clock endpoint and put 1.33 ns on 105 of
+# the 200 worst routed paths (run pp-r7b).
+set design(hold_keeps_stage_margin) 1
 
 # ------------------------------------------------------------------------------
 # Routing
