@@ -39,9 +39,11 @@ level_files  = $(wildcard $(foreach name,$(2),flow/$(1)/$(name).tcl))
 
 # The detailed router's result depends on its thread count, so each level's
 # stages run on a fixed count. The partition's signed-off run, cg-r11-rc, was
-# built on six, and a second build on six reproduced it exactly (run pp-r7).
+# built on six, and builds on six reproduced it exactly (runs pp-r7 and
+# cg-r13). The top takes twelve, so that both levels build in under five
+# hours on a machine of fifteen cores.
 NUM_THREADS_column_group    ?= 6
-NUM_THREADS_pixel_periphery ?= 8
+NUM_THREADS_pixel_periphery ?= 12
 
 define stage_env
 LEVEL=$(1) BUILD=build/$(1) SDC=$(call sdc_file,$(1)) NUM_THREADS=$(or $(NUM_THREADS_$(1)),$(NUM_THREADS)) \

@@ -306,7 +306,29 @@ come from the same paths the factor was fitted on, and the factor is not in
 the set-up. The stage margins of the top fail on pp-r6e (7.93, 3.02, 2.68
 and 0.77 ns needed), whose placement and tree used the first RC estimate.
 
-7. Open
+7. Per-level set-up and the read pins
+=====================================
+
+A routed database keeps the guides of its route stage, and global routing
+skips every net that already has wires, so the check's estimate on a final
+database is made from the flow's own global route. The detours of section 6
+were therefore in the flow's route stage too. The SRAM's met2 and met4
+obstructions leave the gcell row of its read pins without a crossing to the
+row above, while met1 and met3 stay open along it, and the top's global
+route settings now close those two layers along that row (run record r8,
+section 2). A fresh global route of pp-r6e's final placement with the
+setting gave 2.16% mean and 8.56% worst at ff, with no SRAM path over 5%.
+The worst paths left are three column inputs into the partitions, 0.080 ns
+long, whose 3 um nets get a whole gcell of guide.
+
+The met3 factor of 0.88 is applied at the top only, as a setting of the
+level (``design(rc_factors)``) that every stage, the check, the stage-margin
+sessions and the flat timing export read through the same procedure. Two
+partition builds with the factor in the set-up failed detailed routing
+(run record r8, section 3), so the partition keeps the calibrated set-up of
+cg-r11-rc, with which it passes.
+
+8. Open
 =======
 
 - The top fails the correlation with every per-layer set (7.77% at ss and

@@ -1,0 +1,130 @@
+=====================================================================
+Run record: the make-built top's stage gaps and their fixes (r8)
+=====================================================================
+
+1. Stage gaps of run pp-r7b
+===========================
+
+Run pp-r7b is the top built by make (pp-r7) with the calibrated set-up, and
+its stage-margins check was run on its final database at ss in the func
+mode. Every stage overstated the routed slack by more than its margin, as
+the following table gives.
+
+==========  ============  ==========  ==========================================================
+Stage       Needed (ns)   Margin      Worst endpoint (stage slack, routed slack)
+==========  ============  ==========  ==========================================================
+synthesis   8.86          2.45        ``u_registers.group_data[20]_reg/D`` (9.097, 0.234)
+placement   3.48          2.65        ``u_merge.g_group[3].g_lane[0].partner[9]_reg/D`` (4.566, 1.091)
+tree        2.33          1.30        ``u_output_buffer.prefetch[12]_reg/D`` (2.743, 0.415)
+global      1.05          0.60        ``u_merge.g_boundary[4].u_boundary.left_match[17]_reg/D`` (2.269, 1.216)
+==========  ============  ==========  ==========================================================
+
+Each of the 200 endpoints was timed again through the same pins in every
+stage's database, and its gap was split into launch and capture clock
+latency, cell delay, wire delay and the cells that later stages added. The
+three largest terms were made by the flow, not by the estimates.
+
+- Strings of ``buf_1`` cells, added by the slew repair ahead of global
+  routing. It aimed at 0.40 ns (a margin of 20%), which the single-size
+  ``a222oi_1`` register read gates cannot reach (up to 0.42 ns of rise at
+  ss), so buffers were put one behind another: 4,929 of the final cells
+  first appear at global route, in 926 strings of three or more, the
+  longest of 22. The routed worst path (-0.558 ns) carries 21 of them in
+  130 um, 3.94 ns in all.
+- One delay gate (``dlygate4sd3_1``, 1.33 ns at ss) that hold repair after
+  the tree put at the root of the ``turn[1]`` fanout tree, for a single
+  gated-clock endpoint at ff that now has 0.408 ns of hold slack. It lies on
+  105 of the 200 paths, because hold repair kept no setup margin.
+- Clock skew that only the tree shows. The merge's gated branches arrive
+  about 2 ns late, and the partitions' clock pins are reached 1.5 to 2.1 ns
+  after the source while their views insert 2.59 to 2.69 ns, so partition
+  outputs launch 0.5 to 1.4 ns after the top's registers.
+
+The first two were removed in the flow (section 4). A repair of pp-r7b's
+routed database with the setup repair and ECO rules of commit d6b7478 (run
+pp-r7c) could not repair the -0.563 ns path in its first round, since the
+buffer string is the path, and the run was stopped.
+
+2. Read data detour at the output buffer
+========================================
+
+The top's RC correlation at ff failed on five read data nets of the output
+buffer SRAM. The check times the stored global-route guides of the final
+database, and those are the route stage's own, so the detour was in the
+flow's global route. The read pins lie in a gcell row that the SRAM's met2
+and met4 obstructions leave without a crossing to the row above (0 of 15
+met2 and 0 of 7 met4 tracks over 98 columns), while met3 and met1 in that
+row stay open. Nets that lost the few crossings at the bank's corners ran
+along the row to a corner and back (462 um of guide for a 52 um route on
+``dout1[2]`` in run pp-r6e), and their estimate carried about 80 fF against
+10 fF extracted.
+
+met1 and met3 are now closed along that row over the bank's width in the
+top's global-route settings, which the route stage, the repair rounds and
+the check all read. A fresh global route of pp-r6e's final placement then
+gave the results of the following table. Detailed routing with the setting
+has not been run yet.
+
+=============================  =================  ==================  ==================
+Global route                   Excess guide (um)  ff mean / worst     ss mean / worst
+=============================  =================  ==================  ==================
+stored guides of pp-r6e        n/a                3.63% / 24.36%      3.11% / 5.93%
+fresh, without the setting     2,808              5.14% / 28.98%      3.17% / 6.66%
+fresh, with the setting        -90                2.16% / 8.56%       3.15% / 6.65%
+=============================  =================  ==================  ==================
+
+With the setting, no SRAM path is over 5%. The ff figure is then set by
+three column input paths into the partitions (``col4_valid`` to
+``u_group4/col_valid``: 0.080 ns extracted, 0.087 ns estimated, slack
+6.56 ns), whose 3 um nets get a whole gcell of guide in the estimate
+(2.8 fF of wire against 0.5 fF). That miss stands.
+
+3. Partition builds with the top's settings
+===========================================
+
+The met3 capacitance factor of 0.88, fitted for the top, was first put in
+the set-up, where both levels read it. Two clean builds of the partition
+with it failed detailed routing, as the following table gives. Run cg-r11-rc,
+without it, routed with no violation.
+
+===========  =================================  ============  ================  ===============
+Run          Settings                           Threads       After first pass  After antennas
+===========  =================================  ============  ================  ===============
+cg-r11-rc    set-up as calibrated               6             0                 0
+cg-r12       met3 x0.88 in the set-up           8             660               2,115
+cg-r12b      as cg-r12, hold with setup margin  6             686               1,472
+===========  =================================  ============  ================  ===============
+
+Most of cg-r12's violations are shorts on met1 to met4 in one patch over
+the upper part of the bank (x 300 to 425 um, y 450 to 550 um). The
+partition's standard cells fill 82.6% of its free rows, so its
+routing turns on small changes in placement, and the factor was moved into
+the top's settings. The partition keeps the calibrated set-up and the flow
+of its signed-off run, and each level runs on a pinned thread count.
+
+4. Flow changes
+===============
+
+The changes of the following table were made for the next top build.
+
+=================================================  ============================================
+Change                                             Reason
+=================================================  ============================================
+pre-route slew repair at 10% at the top            20% strung buf_1 cells (5,514 added on
+                                                   pp-r7b's tree database, 3,633 driving only
+                                                   the next); 10% added 739 (32 in strings)
+                                                   and left the same 71 pins over the limit
+hold repair keeps the stage's setup margin at      the delay gate at the ``turn[1]`` tree root
+the top, after the tree and at global route
+met1 and met3 closed along the read-pin row        section 2
+met3 capacitance x0.88 at the top only             top clock trunks on met3 (rc correlation
+                                                   record, section 6); section 3
+stage threads pinned: six for the partition,       the detailed router's result follows the
+eight for the top                                  thread count
+=================================================  ============================================
+
+A clean ``make -j2 signoff`` also stopped twice in its first minute. Flat
+timing found its inputs when make started, so it ran before the partition
+had views, and the case that must fail the utilization check was matched by
+an old figure. Both were fixed, and the scan shift checks now wait for the
+final databases.
