@@ -308,6 +308,14 @@ cg-r7) lost 1.37 ns of routed slack to a chain of rebuffer cells and left a
 reset buffer on a net across the history bank. Placement now removes such
 chains and moves cells out of the macro halos (section 4.1).
 
+A level can scale a layer's capacitance in its own settings
+(``design(rc_factors)``), and every stage, the RC correlation check, the
+stage-margin sessions and the flat timing export apply it through the same
+procedure. The top lowers met3 by 12%, because its clock trunks run far on
+met3 (correlation record, section 7). The partition keeps the kit's values,
+since two builds of it with the factor in the kit ended detailed routing
+with 2,115 and 1,472 violations (run record r8, section 3).
+
 3.4 SRAM derates
 ----------------
 
@@ -448,8 +456,15 @@ Two level settings adjust the route stage. ``grt_slew_margin`` adds a design
 repair on placement estimates before global routing that aims that many
 percent below the slew limit, and ``antenna_margin`` replaces the 30% by
 which diode insertion before detailed route aims below each antenna ratio.
-The top sets 20% and 50%, because its nets in the merge's band detour round
-congestion. After the route of run pp-r6, extracted slew broke the 0.5 ns
+The top sets 10% and 50%, because its nets in the merge's band detour round
+congestion. At 20% the slew repair strung ``buf_1`` cells behind the
+single-size ``a222oi_1`` gates, which cannot reach 0.40 ns (5,514 cells on
+run pp-r7b's tree database, against 739 at 10%). A third setting,
+``hold_keeps_stage_margin``, makes hold repair after the tree and at global
+route keep the stage's setup margin on the paths that it lengthens. The top
+sets it, since one delay gate at a fanout root put 1.33 ns on 105 of pp-r7b's
+200 worst routed paths, and the partition keeps the hold repair of its
+signed-off run. After the route of run pp-r6, extracted slew broke the 0.5 ns
 limit on 4,076 pins at ss, and 277 nets broke an antenna ratio, at a median
 of 1.42 times the limit. The slew repair runs before global routing because
 on global-route parasitics every repaired net is routed again at once, which
@@ -515,6 +530,11 @@ gds        ``6_final.def``, ``layout.py``, kit ``setup.tcl``, hardened
            blocks' LEF and GDS
 views      ``6_final.odb``, library, ``views.tcl``, constraints
 =========  ==================================================================
+
+The detailed router's result depends on its thread count, so each level's
+stages run on a count fixed in the Makefile: six for the partition, on which
+two builds from an empty folder reproduced run cg-r11-rc byte for byte, and
+twelve for the top.
 
 5. Reports, checks and hand-off
 ===============================
