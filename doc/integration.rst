@@ -17,10 +17,9 @@ are routed on met1 to met4, and the supply grid uses met4 and met5.
 The outline, pins, straps and scan chains in these notes are those of the
 present design, with the merge at a span of 8, as placed in run pp-r6 of the
 top. The span-8 top signs off in run pp-r6e, whose drop, power and clock
-insertion delays are given below. The skew allowed between the clocks and
-the read-back of the hand-off views in sections 4 and 9 are still those of
-run pp-r5 of the top on the earlier span-4 RTL (section 10). Partition figures come from run
-cg-r6 or cg-r10. Figures that rest on the SRAMs' typical-only timing views
+insertion delays are given below, and the skew allowed between the clocks
+and the read-back of the hand-off views (sections 4 and 9) come from its
+hand-off set. Partition figures come from run cg-r6, cg-r10 or cg-r11-rc. Figures that rest on the SRAMs' typical-only timing views
 are estimates (section 8).
 
 The outline is a rectangle with a notch cut from its southeast corner. Its
@@ -205,11 +204,19 @@ Clock          ``func``       ``shift``     Source
 
 Both come from the 40 MHz reference with their rising edges aligned at the
 block's pins, and the block times every path between them as synchronous, with
-no false path. On the hand-off views of run pp-r5 in ``func``, the worst hold
-slack from ``clk_reg`` to ``clk_core`` registers is 0.043 ns and from
-``clk_core`` to ``clk_reg`` registers 0.454 ns, both at ff, and the setup
-slacks between the domains are larger. ``clk_reg`` may therefore reach its pin
-at most 43 ps before and at most 454 ps after ``clk_core``.
+no false path. The slack of the paths between the domains, read back from
+the hand-off set of run pp-r6e in ``func`` (section 9), is given in the
+following table.
+
+==============================  ============  ============
+Paths                           Setup, ss     Hold, ff
+==============================  ============  ============
+``clk_reg`` to ``clk_core``     0.592 ns      0.171 ns
+``clk_core`` to ``clk_reg``     5.513 ns      0.311 ns
+==============================  ============  ============
+
+``clk_reg`` may therefore reach its pin at most 171 ps before and at most
+311 ps after ``clk_core``. The tt corner was not read.
 
 The insertion delay from each clock pin to the block's registers, from the
 sign-off reports of run pp-r6e, is given in the following table. The mean is
@@ -409,11 +416,22 @@ views are given in the following table with the stage that wrote them.
 
 The top's abstract and Liberty views, both netlists, the extractions and the
 written constraints are therefore read by no check of the sign-off command.
-Read back with the kit's Liberty and the SRAMs' own views, the handed-off
-netlist, extraction and ``func`` constraints of run pp-r5 give the setup and
-hold slack of its sign-off report (+0.519 ns and +0.188 ns at ss, +4.389 ns
-and +0.011 ns at ff), and those of run cg-r6 give +0.944 ns of setup slack at
-ss.
+``make handoff-readback`` times the set again in sta from its own files in
+``func`` at ss and ff: the kit's Liberty, the SRAMs' own views, the handed-off
+partition Liberty under the top, and each level's netlist, extraction and
+written constraints. On the set of runs pp-r6e and cg-r11-rc it gives the
+slack of the sign-off reports, as the following table shows. The drivers
+without parasitics are those of unconnected nets (unused port bits, tie
+cells, SRAM outputs without loads and the tree's dummy loads).
+
+===================  ====================  ====================  ========================
+Level                Setup ss / ff (ns)    Hold ss / ff (ns)     Sign-off setup, hold
+===================  ====================  ====================  ========================
+``column_group``     +0.879 / +2.906       +0.302 / +0.083       +0.879, +0.083
+``pixel_periphery``  +0.217 / +3.829       +0.096 / +0.024       +0.217, +0.024
+===================  ====================  ====================  ========================
+
+The shift mode and the tt corner were not read back.
 
 10. Open and not checked
 ========================
@@ -426,10 +444,9 @@ reproduced them. The hand-off set was built from runs pp-r6e and cg-r11-rc
 by ``make handoff`` with ``HANDOFF_FROM`` naming a folder of those runs, and
 its manifest finds the layout, database, partition views and constraints
 that the top's sign-off read equal to the files handed off. The skew allowed
-between the clocks (section 4) and the read-back of the hand-off views
-(section 9) were not repeated on it and still give the figures of run pp-r5
-on the span-4 RTL. The top's RC
-correlation (24.36% at ff on the SRAM read data) and its stage margins fail.
+between the clocks (section 4) and the read-back (section 9) come from that
+set. The top's RC correlation (24.36% at ff on the SRAM read data) and its
+stage margins fail on pp-r6e.
 
 The following were not checked:
 

@@ -64,3 +64,27 @@ handoff-%: $(KIT)/setup.tcl $$(call handoff_inputs,$$*) FORCE
 	@$(PYTHON) scripts/handoff_manifest.py $* --source $(HANDOFF_FROM)/$* --out $(HANDOFF_DIR)/$* --kit $(KIT) \
 	  --corners "$(handoff_corners)" --modes "$(handoff_modes)" \
 	  --run "$(HANDOFF_RUN_$*)" --report "$(HANDOFF_REPORT_$*)"
+
+# ------------------------------------------------------------------------------
+# Read-back
+# ------------------------------------------------------------------------------
+
+# The hand-off set timed again in sta from its own files, in func at ss and
+# ff, as a chip team would read it. A set without the partition's extraction
+# must fail.
+.PHONY: handoff-readback handoff-readback-broken
+
+handoff-readback:
+	@for level in $(handoff_levels); do for corner in ss_100C_1v60 ff_n40C_1v95; do \
+	  LEVEL=$$level CORNER=$$corner MODE=func HANDOFF=$(HANDOFF_DIR) \
+	    sta -threads 1 -no_init -exit scripts/handoff_readback.tcl 2>&1 | grep "^\(readback\|FAIL\)" || exit 1; \
+	done; done
+
+handoff-readback-broken:
+	@rm -rf build/checks/readback_broken && mkdir -p build/checks/readback_broken/column_group
+	@cp $(HANDOFF_DIR)/column_group/column_group.v build/checks/readback_broken/column_group/
+	@if LEVEL=column_group CORNER=ss_100C_1v60 MODE=func HANDOFF=build/checks/readback_broken \
+	    sta -threads 1 -no_init -exit scripts/handoff_readback.tcl > build/checks/readback_broken/log 2>&1; then \
+	  echo "handoff-readback-broken: the read-back passed a set without extraction"; exit 1; \
+	fi
+	@grep "^FAIL  readback column_group func ss_100C_1v60: .*column_group_ss_100C_1v60.spef is missing" build/checks/readback_broken/log
