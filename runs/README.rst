@@ -39,6 +39,11 @@ pp-r7       pixel_periphery  b2e2df9  clock tree    -1.305    -5.641    +0.020  
 pp-r6d      pixel_periphery  ef5889b  GDS           +0.218    0.000     +0.020    n/a         0      n/a          pixel_periphery_r6.rst
 pp-r6e      pixel_periphery  82d79d2  GDS           +0.217    0.000     +0.024    n/a         0      897,357      pixel_periphery_r6.rst
 pp-r7b      pixel_periphery  075c907  GDS           -0.558    n/a       +0.025    n/a         0      n/a          pixel_periphery_r7.rst
+pp-r7c      pixel_periphery  d6b7478  repair        -0.563    n/a       +0.053    n/a         0      n/a          pixel_periphery_r8.rst
+cg-r12      column_group     57c5a74  route         +0.458    0.000     +0.047    n/a         2,115  n/a          pixel_periphery_r8.rst
+cg-r12b     column_group     ca5a5b3  route         n/a       n/a       n/a       n/a         1,472  n/a          pixel_periphery_r8.rst
+cg-r13      column_group     3e540b0  GDS           +0.879    0.000     +0.083    n/a         0      47,617       pixel_periphery_r8.rst
+ct-7        pixel_periphery  trial    global route  +1.216    0.000     +0.032    n/a         n/a    n/a          pixel_periphery_r8.rst
 ==========  ===============  =======  ============  ========  ========  ========  ==========  =====  ===========  ==========================
 
 Run pp-r3 stopped in detailed routing (50,733 markers after two iterations); its
@@ -99,3 +104,14 @@ sign-off run, the one recorded in ``signoff.csv``. Run pp-r7b is pp-r7
 carried on from its global route with the scan enable's multicycle path; its
 figures are the flow's on the extraction after its last repair round (the
 router's count in the DRC column), and it was not signed off.
+
+Run pp-r7c is pp-r7b's routed database repaired with the setup repair and
+ECO rules of commit d6b7478, stopped after its first round; its figures are
+the flow's before that round. Runs cg-r12 and cg-r12b are partition builds
+with the top's met3 factor in the set-up, whose routes failed; cg-r12's
+slack and hold are those of its global route, and the DRC column gives the
+router's violations after the antenna rounds. Run cg-r13 is the partition
+built by make from an empty folder at commit 3e540b0 on six threads, byte for
+byte equal to cg-r11-rc, and signed off again in the release-candidate run
+(SIGNOFF PASS). Trial ct-7 is a clock balance change on pp-r8's placement,
+judged at global route.

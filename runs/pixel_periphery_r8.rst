@@ -128,3 +128,47 @@ timing found its inputs when make started, so it ran before the partition
 had views, and the case that must fail the utilization check was matched by
 an old figure. Both were fixed, and the scan shift checks now wait for the
 final databases.
+
+5. Clock balance trial ct-7
+===========================
+
+A change of the top's tree script removes the tree builder's 68 delay
+buffers and then brings each clock gate's registers and each partition pin
+(with the view's 2.688 ns of insertion at ss) to the latest group, with delay
+cells in front of the gate or pin. On pp-r7b's placement at the tree stage
+it put every gate's mean within -0.10 to +0.19 ns of the ungated registers
+(-0.97 to +1.42 ns before), and the partitions' internal arrival within
+-0.07 to +0.14 ns of them, for 1,111 more cells and 0.94 ns more latency.
+It left the 71 clock pins over 0.5 ns at ss and the 15 register clock pins
+over 150 ps at tt as they were. On run pp-r8's placement, with the rest of
+that run's flow, it gave the figures of the following table.
+
+==============  ==================  ==================  ==========  ===========
+Stage           pp-r8 setup, hold   ct-7 setup, hold    Cells       clk_core
+==============  ==================  ==================  ==========  ===========
+tree            +1.165, +0.043      +1.365, +0.028      +1,185      +1.10 ns
+global route    +1.180, -0.014      +1.216, +0.032      +1,380
+==============  ==================  ==================  ==========  ===========
+
+The gain at global route is 0.036 ns of setup and 0.046 ns of hold, for a
+tree 1.1 ns longer, so the change was not taken into the flow. It was not
+routed.
+
+6. Build r8 by make
+===================
+
+``make column_group-all`` was started in a clean checkout of commit 3e540b0
+with an empty build folder (run cg-r13). The partition stages ran on six
+threads, and every stage's database, the final DEF and the three Liberty
+views came out byte for byte equal to run cg-r11-rc's. The checkout was then
+moved to commit ac28b3b, which changes only the top's thread count and
+records, and ``make -k -j2 signoff RECORD=1`` was started in it. No partition
+stage ran again. The partition's sign-off gave::
+
+    figures: cell_area_um2=47617 wire_length_um=2.0659e+05 power_mw=13.469 setup_slack_ns=0.87882 hold_slack_ns=0.082931
+    SIGNOFF PASS column_group: 27 passed; not applicable: lock, frozen, rebuilt, levels, goals, faults, record
+
+Its stage margins passed at all four stages, and the top (run pp-r8) was
+built from synthesis on twelve threads. The top's placement took 1,252 s and
+its tree 286 s. After the tree the flow read setup +1.165 ns and hold
++0.043 ns at ss, where pp-r7 read -1.305 ns.
