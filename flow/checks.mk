@@ -93,8 +93,8 @@ stage-margins-broken: build/column_group/6_final.odb
 	fi
 	@grep "^FAIL  grt " build/checks/stage_margins/broken.log
 
-# Utilization
-utilization: build/pixel_periphery/1_synth.v build/column_group/1_synth.v
+# Utilization, at synthesis and after both levels' placement
+utilization: build/pixel_periphery/3_place.odb build/column_group/3_place.odb
 	$(PYTHON) scripts/utilization.py
 
 # The first outline, 1,379.04 um high, must fail

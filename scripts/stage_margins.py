@@ -119,12 +119,17 @@ def stage_slack(level, stage, corner, threads, out):
 def main():
     parser = argparse.ArgumentParser(prog="stage_margins.py")
     parser.add_argument("level", nargs="?", default="column_group")
-    parser.add_argument("--margins", type=Path, default=Path("flow/setup/margins.list"))
+    parser.add_argument("--margins", type=Path)
     parser.add_argument("--corner", default="ss_100C_1v60")
     parser.add_argument("--endpoints", type=int, default=200)
     parser.add_argument("--threads", type=int, default=int(os.environ.get("NUM_THREADS", 2)))
     options = parser.parse_args()
 
+    # A level may list margins of its own for this check. The kit's margins
+    # stay the repair targets of its stages.
+    if options.margins is None:
+        own = Path("flow") / options.level / "margins.list"
+        options.margins = own if own.is_file() else Path("flow/setup/margins.list")
     if not options.margins.is_file():
         fail(f"{options.margins} is missing")
     margins = read_margins(options.margins)
