@@ -44,6 +44,7 @@ cg-r12      column_group     57c5a74  route         +0.458    0.000     +0.047  
 cg-r12b     column_group     ca5a5b3  route         n/a       n/a       n/a       n/a         1,472  n/a          pixel_periphery_r8.rst
 cg-r13      column_group     3e540b0  GDS           +0.879    0.000     +0.083    n/a         0      47,617       pixel_periphery_r8.rst
 ct-7        pixel_periphery  trial    global route  +1.216    0.000     +0.032    n/a         n/a    n/a          pixel_periphery_r8.rst
+pp-r8       pixel_periphery  ac28b3b  GDS           +0.892    0.000     +0.045    n/a         0      914,230      pixel_periphery_r8.rst
 ==========  ===============  =======  ============  ========  ========  ========  ==========  =====  ===========  ==========================
 
 Run pp-r3 stopped in detailed routing (50,733 markers after two iterations); its
@@ -114,4 +115,6 @@ router's violations after the antenna rounds. Run cg-r13 is the partition
 built by make from an empty folder at commit 3e540b0 on six threads, byte for
 byte equal to cg-r11-rc, and signed off again in the release-candidate run
 (SIGNOFF PASS). Trial ct-7 is a clock balance change on pp-r8's placement,
-judged at global route.
+judged at global route. Run pp-r8 is the top of build r8, made by ``make signoff`` from synthesis
+in the checkout of cg-r13; its figures are those of its sign-off run, which
+failed on clock slew and slew (run record r8, section 6).

@@ -172,3 +172,47 @@ Its stage margins passed at all four stages, and the top (run pp-r8) was
 built from synthesis on twelve threads. The top's placement took 1,252 s and
 its tree 286 s. After the tree the flow read setup +1.165 ns and hold
 +0.043 ns at ss, where pp-r7 read -1.305 ns.
+
+The top's route stage took 4,460 s (8,421 s for pp-r7b on seven threads).
+Detailed routing ended its first passes at 20 violations, and three antenna
+rounds inserted 574, 49 and a few more diodes, leaving 56 router violations
+and no antenna net. The repair stage took 3,898 s in five rounds, which went
+from 1,059 slew and capacitance misses to 106, 20, 2 and 12, and ended with
+no router violation, no antenna net, two misses, setup +0.892 ns and hold
++0.045 ns in the flow's timing. The final stage, GDS and views followed,
+and the top's sign-off gave::
+
+    FAIL  electrical   17 of 19 items passed
+            fail slew/func/ss_100C_1v60: 2 pins over; worst _43108_/B 0.5262 ns (at most 0.5), _43106_/Y 0.5261 ns (at most 0.5)
+    FAIL  clocks       14 of 16 items passed
+            fail slew/func/tt_025C_1v80: 168.25 ps (at most 150), u_merge.g_group[7].g_lane[0].data[101]_reg/CLK; 13 of 10097 pins over
+    SIGNOFF FAIL pixel_periphery (not signed off): 27 passed; failed: clocks, electrical
+
+Setup is +0.892 ns at ss and hold +0.045 ns, DRC and LVS are clean, and the
+power on the workload is 152.55 mW. The project's checks on the build gave
+the results of the following table (excerpt
+``excerpts/pixel_periphery_r8_signoff.txt``).
+
+=================================  ==================================================
+Check                              Result
+=================================  ==================================================
+scan shift, top, final netlist     44 passed, 0 failed
+flat timing, func and shift        passes at ss and ff, setup +0.892 ns, hold +0.008 ns
+RC correlation, top, ff            passes, mean 0.48%, worst -4.15%
+RC correlation, top, ss            fails, mean 1.94%, worst -5.78% (a merge scan
+                                   enable pin, estimate short)
+stage margins, top, kit's list     fails, 7.97, 2.71, 0.83 and 0.86 ns needed
+stage margins, top, own list       passes with 8.40, 2.85, 1.30 and 0.90 ns,
+                                   fitted on this run
+reset simulation, utilization      pass
+=================================  ==================================================
+
+The two failing sign-off checks are the classes that the top's ECO rules
+closed on pp-r6e. The 13 register clock pins lie on merge leaves whose
+driver the rule found at its largest size (eight of them at 0.140 to
+0.170 ns in the flow's report), so a copy at the same depth, as the rule
+does for overloaded clock nets, is the next step. The slow net
+``_43106_`` came back in the last repair round after the fourth had fixed
+it. Neither was mended in this session, so the build is not signed off.
+The met3 factor that brought ff within the limit leaves one ss path 5.78%
+short, so the factor was not refitted either.
