@@ -22,30 +22,38 @@ registers are in `doc/interface.rst`, the review table is
 
 ## Status
 
-The partition `column_group` is signed off: run cg-r11-rc, built by make from
-an empty build folder with the set-up calibrated to OpenRCX (commit 345670e,
-taken into the main line as 7112f89), gives SIGNOFF PASS with all 28 checks
-passing, and passes the RC correlation, stage-margins and scan shift checks.
-A second build by make from a clean clone on the same thread count (run
-pp-r7) reproduced its sign-off figures exactly.
+The partition `column_group` is signed off. Run cg-r11-rc (commit 345670e)
+gives SIGNOFF PASS with all 28 checks passing, and passes the RC
+correlation, stage-margins and scan shift checks. Build r8 rebuilt it by
+make from an empty build folder at commit 3e540b0 on six threads (run
+cg-r13): every database and view came out byte for byte the same, and its
+sign-off in `make signoff` passed again (27 checks, the record check left
+out by `--record`).
 
 The top `pixel_periphery` with the span-8 RTL is signed off on run pp-r6e:
-SIGNOFF PASS with all 30 checks passing (setup +0.217 ns at ss, hold +0.024 ns, 152.2 mW on the workload, static drop 0.063%), recorded with `--record` in `runs/signoff.csv`. It is run pp-r6's placement and
-tree, routed again with the calibrated set-up (pp-r6c), repaired on
-extracted wires, and closed by the top's ECO rules (pp-r6d, pp-r6e: SRAM
-read data buffered beside the macro, two overloaded clock buffers copied at
-the same depth, two clock repeaters sized up, one late port register moved
-above its leaf buffer, setup repaired by sizing 19 gates, eight partition
-inputs delayed for hold). Flat timing across both levels passes in both
-modes at ss and ff, and the scan shift simulation passes all 35 chains on
-its final netlist. Its databases were made by the stage scripts outside
-make, with the first RC estimate up to the tree and the calibrated one from
-routing on, so a clean `make signoff` of both levels has not yet reproduced
-them. The top's RC correlation (24.36% at ff
-on the SRAM read data, 5.93% at ss) and its stage margins still fail.
+SIGNOFF PASS with all 30 checks passing (setup +0.217 ns at ss, hold +0.024 ns, 152.2 mW on the workload, static drop 0.063%), recorded with `--record` in `runs/signoff.csv`. Its databases were made by the
+stage scripts outside make (placement and tree with the first RC estimate,
+route with the calibrated one, closed by the top's ECO rules), and its
+hand-off set reads back to the sign-off slack at both levels.
+
+Build r8 is the first top built by make with the present flow (run pp-r8,
+`make -k -j2 signoff RECORD=1` at commit ac28b3b in the checkout of
+cg-r13, the top on twelve threads). It routes in 4,460 s and repairs in
+3,898 s, with setup +0.892 ns at ss and hold +0.045 ns, DRC and LVS clean,
+and flat timing, scan shift (44 items) and the ff RC correlation passing.
+Its sign-off fails on two checks: 13 register clock pins over 150 ps at tt
+(168.25 ps worst, on merge leaves) and two pins at 0.526 ns of slew at ss.
+It is therefore not signed off, and `runs/signoff.csv` keeps pp-r6e's
+figures. The gains over the earlier make-built top (pp-r7b, setup
+-0.558 ns) come from fixes at the causes that its stage gaps showed: no
+strings of buf_1 behind the register read gates, hold repair that keeps the
+stage's setup margin, the output buffer's read pins reached straight, and
+the top's own met3 factor.
+
 The figures below come from runs cg-r11-rc (commit 345670e), cg-r6 (commit
 210d3fd), pp-r6e (ECO rules of commit 82d79d2, sign-off recorded in commit
-6f8c988) and pp-r6c (commit 32c3325); the run table is `runs/README.rst`.
+6f8c988), pp-r6c (commit 32c3325) and pp-r8 (commit ac28b3b); the run table
+is `runs/README.rst`.
 
 The targets of the specification against the measured results are given below.
 
@@ -66,8 +74,8 @@ The targets of the specification against the measured results are given below.
 | Power | reported | partition 13.47 mW, top 152.2 mW with the eight partitions, on the workload at tt | cg-r11-rc, pp-r6e |
 | Slew | 0.5 ns (SDC) | passes at both levels; the top had 1,133 pins over at ss before its repair | cg-r11-rc, pp-r6e, pp-r6c |
 | Clock slew and port skew | sign-off limits | pass at both levels; the top before its ECO rules had 23 register clock pins over 150 ps at tt and one port register 0.629 ns late | cg-r11-rc, pp-r6e, pp-r6c |
-| RC correlation | within 5% on the 200 worst paths of the final database | partition with the calibrated set-up: mean 1.04% at ss and 1.02% at ff, worst -3.14% and -2.39%; top: mean 3.11% at ss and 3.63% at ff, worst 5.93% and 24.36% (SRAM read data), fails | cg-r11-rc, pp-r6e |
-| Stage setup margins | none overstates the routed slack | partition: all four pass (synthesis needs 2.18 ns against 2.45, placement 1.68 against 2.65, the tree 0.06 against 1.30, global route 0.16 against 0.60); top: all four fail (7.93, 3.02, 2.68, 0.77 ns needed) on a run placed with the first RC estimate | cg-r11-rc, pp-r6e |
+| RC correlation | within 5% on the 200 worst paths of the final database | partition with the calibrated set-up: mean 1.04% at ss and 1.02% at ff, worst -3.14% and -2.39%; top with its met3 factor: ff passes (mean 0.48%, worst -4.15%), ss fails (mean 1.94%, worst -5.78%) | cg-r11-rc, pp-r8 |
+| Stage setup margins | none overstates the routed slack | partition: all four pass (synthesis needs 2.18 ns against 2.45, placement 1.68 against 2.65, the tree 0.06 against 1.30, global route 0.16 against 0.60); top built by make: 7.97, 2.71, 0.83 and 0.86 ns needed, within the top's own list (8.40, 2.85, 1.30, 0.90) fitted on the same run | cg-r11-rc, pp-r8 |
 | DRC, LVS | clean | clean at both levels | cg-r11-rc, pp-r6e |
 
 ## Closed and open
@@ -81,40 +89,43 @@ constraints by mode for both levels, with the scan enable's one multicycle
 path in the top's flow constraints and the bench assertion behind it; the
 outline at 46.00% utilization; sign-off of the partition (cg-r11-rc, SIGNOFF
 PASS), its RC correlation and its stage margins, with the pre-route RC
-calibrated to OpenRCX in the set-up; sign-off of the top with the span-8 RTL
+calibrated to OpenRCX in the set-up, reproduced by make from an empty
+folder (cg-r13) and signed off again in build r8; sign-off of the top with the span-8 RTL
 (pp-r6e, SIGNOFF PASS, recorded in `runs/signoff.csv`), its flat timing
 across both levels and the scan shift simulation through all 35 chains on
 its final netlist; the hand-off set built from the signed-off runs, whose
-manifest matches the files that the top's sign-off read; the four-state
+manifest matches the files that the top's sign-off read, and whose
+read-back gives the sign-off slack at both levels; the four-state
 reset simulation on the RTL itself, on Yosys's elaborated RTL and on the
 synthesized netlist.
 
 Open (each failing check stands in `signoff/pending` with its figure):
 
-- A clean `make signoff` of both levels. The signed-off top was built stage
-  by stage outside make: its placement and tree with the first RC estimate
-  (pp-r6), its route and repair with the calibrated set-up and the repair
-  stage of this commit. The clean make of pp-r7, carried on from its global
-  route as pp-r7b, routed with 105 router violations after three antenna
-  rounds and ended its repair with no router violation, 89 slew misses and
-  setup -0.558 ns in the flow's timing, without the setup repair and the ECO
-  rules that closed pp-r6e; it was not signed off.
-- The top's route stage takes about 2.5 hours, half of it in three antenna
-  rounds. The detailed router changes met1 and met3 tracks through short
-  hops on the layer above, which leaves the gate side of a net without the
-  driver's diffusion, so 242 nets that the global-route check passes break
-  the no-diffusion side-area limit after routing. A diode pass before
-  detailed routing, judged without that credit, is the planned fix; it has
-  not been routed yet.
-- RC correlation at the top fails on pp-r6e: at ff the check's global route
-  detours five SRAM read data nets along the macro's edge (about 80 fF in
-  the estimate against 10 fF extracted), which no per-layer factor can
-  correct; at ss a met3 capacitance factor of 0.88, fitted on the same
-  paths, would pass both levels and is not yet in the set-up.
-- Stage margins at the top fail on pp-r6e (7.93, 3.02, 2.68 and 0.77 ns
-  needed against 2.45, 2.65, 1.30 and 0.60), since its placement and tree
-  used the first RC estimate; they need a top built by make with the
-  calibrated set-up.
+- A clean `make signoff` of both levels that passes. Build r8 made both by
+  make; the partition passes, and the top (pp-r8) fails sign-off on 13
+  register clock pins over 150 ps at tt (168.25 ps worst) and two pins at 0.526 ns
+  of slew. The clock pins sit on merge leaves whose driver is at its
+  largest size, so the ECO rule that copies an overloaded clock buffer at
+  the same depth must also take such leaves; the slow net came back in the
+  last of the five repair rounds. Release 1.0 waits for that run.
+- RC correlation at the top fails at ss on pp-r8 (worst -5.78%, estimate
+  short on a merge scan-enable path) with the met3 factor of 0.88 that
+  brought ff within 5% (0.48% mean). The factor was fitted on pp-r6c's and
+  cg-r11-rc's paths and needs a fit on a make-built top.
+- The top's stage margins pass only with a list fitted on pp-r8 itself
+  (8.40, 2.85, 1.30, 0.90 ns). Synthesis cannot see the buffer trees of
+  the die-crossing nets, and global route misses the detours in the
+  merge's band. The list has not been measured on a second run.
+- The partition routes clean only on its signed-off settings: two builds
+  with the top's met3 factor in the set-up ended with 1,472 and 2,115
+  router violations over the bank. Its standard cells fill 82.6% of its
+  free rows.
+- Antennas still take three rounds of detailed routing at the top. A diode
+  pass before detailed routing, judged without the driver's diffusion
+  credit, is prepared and not routed.
+- A clock balance change (trial ct-7) levels the merge's gated branches and
+  the partitions' internal arrival to within 0.2 ns at the tree, but gained
+  only 0.036 ns at global route for a tree 1.1 ns longer, and was not taken.
 - The merge is placed as one dense band across the south part, which makes
   detailed routing slow. A taller channel or an output buffer away from the
   notch corner is the lasting fix.
@@ -140,6 +151,15 @@ level under `build/handoff/` (GDS, LEF, Liberty per corner, netlists with and
 without supplies, SPEF per corner, the SDC of both modes and a manifest of the
 run that made them). `make pixel_periphery-unit-picture` draws the top's cells
 coloured by unit.
+
+`make signoff RECORD=1` writes each level's figures into `runs/signoff.csv`
+for a release run; without it the record check compares a run with the
+committed figures. Each level's stages run on a thread count fixed in the
+`Makefile` (six for the partition, twelve for the top), because the
+detailed router's result depends on it. On a machine of fifteen cores a
+whole `make -j2 signoff` took about 3 h 45 min in build r8. `make
+handoff-readback` times the hand-off set again in sta from its own files at
+ss and ff.
 
 Tools needed, all on the PATH: the `signoff` command (the project's sign-off;
 only SIGNOFF PASS is signed off), OpenROAD, Yosys with `read_slang`, Verilator,
