@@ -328,6 +328,16 @@ partition builds with the factor in the set-up failed detailed routing
 (run record r8, section 3), so the partition keeps the calibrated set-up of
 cg-r11-rc, with which it passes.
 
+On the final database of run pp-r8, the first top built by make with both
+settings, the check gives::
+
+    PASS 200 paths at ff_n40C_1v95: mean error 0.48%, worst -4.15% at u_registers.link_event_reg/D, limit 5.0%
+    FAIL 200 paths at ss_100C_1v60: mean error 1.94%, worst -5.78% at u_merge.g_group[6].g_lane[0].data[192]_reg/SCE, limit 5.0%
+
+No SRAM path is among the misses. At ss the estimate is now short on the
+worst path, so the met3 factor that was fitted on pp-r6c's paths goes too
+far there, and it needs a fit on pp-r8's paths.
+
 8. Open
 =======
 
@@ -339,7 +349,6 @@ cg-r11-rc, with which it passes.
   databases, 4.2% on cg-r4, 3.9% on cg-r8-rc3, 3.1% on cg-r11-rc). The error
   comes from the estimate's stub to every pin of the reset buffers and clock
   leaves, which per-layer values can only average.
-- The top's correlation fails on its signed-off database (section 6), at ff
-  on the SRAM read data detours of the check's global route, and its stage
-  margins need a top placed with the calibrated set-up.
+- The top's correlation fails at ss on pp-r8 (section 7), and its stage
+  margins pass only with a list fitted on that run.
 - The tt corner was not checked.
