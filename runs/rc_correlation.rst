@@ -279,6 +279,14 @@ post-route repair rounds of pp-r5. Both levels read the one list of the
 set-up, so the top needs either margins of its own or figures from a routed
 database with the calibrated RC.
 
+At the top, built by make in run pp-r8, the stages overstated the routed
+slack of its 200 worst endpoints by up to 7.97 ns at synthesis, 2.71 ns at
+placement, 0.83 ns after the tree and 0.86 ns at global route (means 3.84,
+1.56, 0.03 and 0.22 ns). The tree stays within the kit's margin, while the
+other three exceed it, so the check holds the top to a list of its own
+(``flow/pixel_periphery/margins.list``: 8.40, 2.85, 1.30 and 0.90 ns), fitted
+on that run. The kit's margins remain the repair targets at both levels.
+
 6. The signed-off span-8 top
 ============================
 
