@@ -114,6 +114,14 @@ scripts source them by the level's name.
      - Changes to the routed database, made in the first repair round. Nets
        that it disconnects go into ``eco_nets`` to be routed again. A file of
        comments makes no change.
+   * - ``flow/LEVEL/clock_slew.tcl``
+     - no
+     - A rule for register clock slew that every repair round reads: it
+       defines ``register_clock_slew_misses``, whose misses keep the rounds
+       going and are counted in the repair summary, and
+       ``repair_register_clock_slew``, which each round applies after the
+       level's ECO file. The top's sizes a driver up and copies a buffer at
+       its largest size.
    * - ``flow/LEVEL/route.tcl``
      - no
      - Global-route capacity by layer, read by the route and repair stages.
@@ -412,15 +420,17 @@ OpenROAD session unless stated.
        ``ROUTE_FROM=global`` starts the stage again from it.
    * - repair
      - ``5_repair.odb``
-     - Up to five rounds, each in its own session on the last extraction. The
-       level's ECO enters the first round. Nets on SRAM pins are held. A net of
+     - Up to eight rounds, each in its own session on the last extraction.
+       The level's ECO enters the first round, and its register clock slew
+       rule every round. Nets on SRAM pins are held. A net of
        more than 10 loads is split into 60 um clusters, another driver takes
        the next drive strength, and a driver at its largest size gets a buffer.
        Setup misses are repaired by sizing, then hold. The changed nets are
        routed again, in a new session when the router stops on a pin without
        an access point, and the database is extracted in a session of its
-       own. The rounds stop when one changes nothing, and a last session
-       counts what is left. ``REPAIR_CONTINUE=1`` goes on from the stage's
+       own. The rounds stop when one changes nothing (no slew, capacitance or
+       register clock miss, no hold or setup miss), and a last session counts
+       what is left. ``REPAIR_CONTINUE=1`` goes on from the stage's
        own last database, for an ECO rule added after it ended.
    * - final
      - ``6_final.odb``
@@ -488,13 +498,19 @@ their objects by query, so that it can run again on a database that they
 have already changed. Besides the strap cut over the column pins and the
 port register clocks, it buffers an SRAM output over its capacitance limit
 beside the macro, splits a clock net over the slew limit whose buffer is at
-its largest size between that buffer and a copy at the same depth, sizes up
-the driver of a register clock pin over 140 ps at tt (sign-off's clock slew
-limit is 150 ps there, and the SDC does not show it), moves a late port
+its largest size between that buffer and a copy at the same depth, moves a late port
 register without an earlier leaf above its leaf buffer, and delays a
 partition input pin under 40 ps of hold, because flat timing reads the
 partition's input registers a few picoseconds worse than its views. These
-rules closed the top in runs pp-r6d and pp-r6e.
+rules closed the top in runs pp-r6d and pp-r6e. The register clock rule
+(``flow/pixel_periphery/clock_slew.tcl``) runs in every round after them: a
+register clock pin at 140 ps or more at tt (sign-off's clock slew limit is
+150 ps there, and the SDC does not show it) is a miss of the round; its
+driver takes the next size of its kind, and a buffer at its largest size
+gets a copy on the same input net that takes the far half of its loads. In
+run pp-r8 the rule ran only in the first round and stopped at the largest
+size, and 13 pins ended at 152 to 168 ps on merge stage clock nets whose
+registers spread over up to 270 um.
 
 4.2 Stamps
 ----------
@@ -524,7 +540,8 @@ cts        ``3_place.odb``, library, ``cts.tcl``, level config and clock,
 route      ``4_cts.odb``, library, ``route.tcl``, level config and route,
            constraints
 repair     ``5_route.odb``, library, ``repair.tcl``, ``repair_round.tcl``,
-           ``extract.tcl``, level config, route and ECO, constraints
+           ``extract.tcl``, level config, route, ECO and clock slew rule,
+           constraints
 final      ``5_repair.odb``, library, ``final.tcl``, level config
 gds        ``6_final.def``, ``layout.py``, kit ``setup.tcl``, hardened
            blocks' LEF and GDS

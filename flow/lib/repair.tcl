@@ -41,7 +41,10 @@ if {![info exists ::env(REPAIR_CONTINUE)] || $::env(REPAIR_CONTINUE) ne "1"} {
 # Rounds
 # ------------------------------------------------------------------------------
 
-set max_rounds 5
+# Rounds go on while one changes the database. Five were not enough in run
+# pp-r8: its fifth round mended 12 slew misses and its routing left two new
+# ones behind.
+set max_rounds 8
 set rerouted 0
 # A round whose router stops on a pin without an access point records the
 # cell and is routed again in a new session (flow/lib/repair_round.tcl).
@@ -65,9 +68,9 @@ proc run_round {round} {
 for {set round 1} {$round <= $max_rounds} {incr round} {
   run_round $round
   set result [dict create {*}[exec cat $dir/round_$round.txt]]
-  puts [format "repair round %d: %d misses before, %d drivers sized, %d nets split, %d buffered, %d nets routed again, %d router violations" \
-    $round [dict get $result misses] [dict get $result sized] [dict get $result split] \
-    [dict get $result buffered] [dict get $result changed] [dict get $result violations]]
+  puts [format "repair round %d: %d misses before, %d register clock misses, %d drivers sized, %d clock drivers changed, %d nets split, %d buffered, %d nets routed again, %d router violations" \
+    $round [dict get $result misses] [dict get $result clock_misses] [dict get $result sized] [dict get $result clock_changed] \
+    [dict get $result split] [dict get $result buffered] [dict get $result changed] [dict get $result violations]]
   incr rerouted [dict get $result changed]
   if {[dict get $result changed] == 0} {
     incr round -1
@@ -90,6 +93,7 @@ puts $stream [format "%-24s %10d" "nets routed again" $rerouted]
 puts $stream [format "%-24s %10d" "router violations" [dict get $result violations]]
 puts $stream [format "%-24s %10d" "antenna nets" [dict get $result antenna_nets]]
 puts $stream [format "%-24s %10d" "slew and cap misses" [dict get $result misses]]
+puts $stream [format "%-24s %10d" "clock slew misses (tt)" [dict get $result clock_misses]]
 puts $stream [format "%-24s %10.3f" "setup wns (ns)" [dict get $result setup]]
 puts $stream [format "%-24s %10.3f" "hold wns (ns)" [dict get $result hold]]
 close $stream

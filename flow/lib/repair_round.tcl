@@ -50,9 +50,19 @@ if {![file exists $violations_file]} {
 set violations [string trim [exec cat $violations_file]]
 set misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 set hold [sta::worst_slack -min]
+
+# A level's rule for register clock slew (flow/LEVEL/clock_slew.tcl) names
+# its misses in every round, the check round included, and repairs them
+# after the level's own changes.
+set clock_misses {}
+if {!$reroute && [file exists flow/$level/clock_slew.tcl]} {
+  source flow/$level/clock_slew.tcl
+  set clock_misses [register_clock_slew_misses]
+}
 set result [dict create misses $misses sized 0 split 0 buffered 0 delayed 0 changed 0 violations $violations \
-  setup [sta::worst_slack -max] hold $hold antenna_nets -1]
-puts [format "repair %s: %d slew and capacitance misses, hold %.3f ns" $round $misses $hold]
+  setup [sta::worst_slack -max] hold $hold antenna_nets -1 clock_misses [llength $clock_misses] clock_changed 0]
+puts [format "repair %s: %d slew and capacitance misses, %d register clock slew misses, hold %.3f ns" \
+  $round $misses [llength $clock_misses] $hold]
 
 # A level's own changes to the routed database (flow/LEVEL/eco.tcl) go into
 # the first round, which then routes the nets that they list in eco_nets.
@@ -71,7 +81,7 @@ if {$round eq "check"} {
   report_check_types -max_slew -max_capacitance -max_fanout -violators > $dir/electrical.rpt
   finish $result
 }
-if {$misses == 0 && $hold >= 0 && [sta::worst_slack -max] >= 0 && !$eco_pending} {
+if {$misses == 0 && ![llength $clock_misses] && $hold >= 0 && [sta::worst_slack -max] >= 0 && !$eco_pending} {
   finish $result
 }
 
@@ -208,6 +218,11 @@ global_route -start_incremental
 set eco_nets {}
 if {$eco_pending} {
   source flow/$level/eco.tcl
+}
+if {[llength $clock_misses]} {
+  lassign [repair_register_clock_slew $clock_misses $eco_nets] clock_nets clock_sized clock_copied
+  lappend eco_nets {*}$clock_nets
+  dict set result clock_changed [expr {$clock_sized + $clock_copied}]
 }
 
 # ------------------------------------------------------------------------------

@@ -328,44 +328,10 @@ foreach line [split $text "\n"] {
   if {$driver eq "NULL" || [[$driver getInst] getMaster] ne [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]} {
     continue
   }
-  lappend split_nets $net
-  set buffer [$driver getInst]
-  lassign [$buffer getLocation] bx by
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      lassign [$iterm getAvgXY] found x y
-      lappend loads [list $iterm $x $y [expr {abs($x - $bx) + abs($y - $by)}]]
-    }
-  }
-  set far [lrange [lsort -integer -index 3 $loads] [expr {[llength $loads] / 2}] end]
-  set sum_x 0
-  set sum_y 0
-  foreach load $far {
-    incr sum_x [lindex $load 1]
-    incr sum_y [lindex $load 2]
-  }
-  set copy [odb::dbInst_create [ord::get_db_block] [$buffer getMaster] [$buffer getName]_copy]
-  set copy_net [odb::dbNet_create [ord::get_db_block] [$net getName]_copy]
-  $copy_net setSigType CLOCK
-  [$copy findITerm A] connect [[$buffer findITerm A] getNet]
-  [$copy findITerm X] connect $copy_net
-  foreach load $far {
-    set iterm [lindex $load 0]
-    $iterm disconnect
-    $iterm connect $copy_net
-  }
-  $copy setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
-  $copy setPlacementStatus PLACED
-  foreach changed [list $net [[$buffer findITerm A] getNet]] {
-    if {[$changed getWire] ne "NULL"} {
-      odb::dbWire_destroy [$changed getWire]
-    }
-    lappend eco_nets $changed
-  }
-  lappend eco_nets $copy_net
-  lappend split_nets $copy_net
-  puts "eco: [$net getName] over the slew limit, [llength $far] of [llength $loads] loads moved to [$copy getName]"
+  # copy_clock_driver (flow/pixel_periphery/clock_slew.tcl)
+  set nets [copy_clock_driver $net]
+  lappend eco_nets {*}$nets
+  lappend split_nets {*}$nets
   incr clock_copies
 }
 puts "eco: $clock_copies clock buffers copied"
@@ -374,56 +340,9 @@ puts "eco: $clock_copies clock buffers copied"
 # Register clock slew at tt
 # ------------------------------------------------------------------------------
 
-# Sign-off holds register clock pins to 150 ps at tt, which the SDC's slew
-# limit does not show. A buffer that drives such a pin (run pp-r6c: a buf_8
-# repeater on the partition 5 trunk with 14 merge registers, 174 ps) takes
-# the next size of its kind.
-set clock_sized 0
-set sized {}
-foreach pin [get_pins -hierarchical */CLK] {
-  if {![get_property $pin is_register_clock]} {
-    continue
-  }
-  if {[sta::time_sta_ui [get_property $pin slew_max]] < 0.14} {
-    continue
-  }
-  # slew_max is the worst corner's, so tt is read from its own report
-  with_output_to_variable line "report_slews -corner tt_025C_1v80 $pin"
-  if {![regexp {\^ \S+:(\S+) v \S+:(\S+)} $line -> rise fall]} {
-    error "eco: no tt slew read for [get_full_name $pin]: $line"
-  }
-  set slew [expr {max($rise, $fall)}]
-  if {$slew < 0.14} {
-    continue
-  }
-  set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
-  if {$driver eq "NULL" || [lsearch -exact $sized [$driver getInst]] >= 0} {
-    continue
-  }
-  set inst [$driver getInst]
-  lappend sized $inst
-  if {![regexp {^(.*_)(\d+)$} [[$inst getMaster] getName] -> family strength]} {
-    continue
-  }
-  set bigger NULL
-  foreach size {4 6 8 12 16} {
-    if {$size > $strength && "$family$size" ni $kit(dont_use)} {
-      set master [[ord::get_db] findMaster $family$size]
-      if {$master ne "NULL"} {
-        set bigger $master
-        break
-      }
-    }
-  }
-  if {$bigger eq "NULL"} {
-    puts [format "eco: %s at %.3f ns, its driver %s at its largest size" [get_full_name $pin] $slew [$inst getName]]
-    continue
-  }
-  $inst swapMaster $bigger
-  puts [format "eco: %s at %.3f ns, %s sized to %s" [get_full_name $pin] $slew [$inst getName] [$bigger getName]]
-  incr clock_sized
-}
-puts "eco: $clock_sized clock drivers sized for register clock slew"
+# Read and repaired in every round, after these changes
+# (flow/pixel_periphery/clock_slew.tcl); the nets split above are left to the
+# next round.
 
 # ------------------------------------------------------------------------------
 # Partition inputs on hold
