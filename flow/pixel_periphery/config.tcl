@@ -34,7 +34,19 @@ set design(scan_groups) {
 # same paths. The partition keeps the set-up as calibrated. Two builds of it
 # with the factor in the kit (runs cg-r12 and cg-r12b) ended detailed routing
 # with 2,115 and 1,472 violations, where run cg-r11-rc had none.
-set design(rc_factors)       {met3 0.88}
+#
+# The merge's band routes real wires on met1 between its dense registers,
+# where the set-up's met1 factor assumes met1 only as pin stubs (the
+# partition's calibration). On the final database of run pp-r8 the scan-enable
+# chain into the merge (25 buffers over 2,593 um of met1, 1,734 of met2 and
+# 1,049 of met3) was estimated 5.78% short at ss, while most other paths were
+# estimated long, so met3 could not serve both (0.94: ss worst -5.24%; 1.00:
+# ss worst +5.27%). met1 capacitance is raised by 15% here, between two
+# factors that both pass on pp-r8's 200 worst paths with met3 at 0.88: 1.10
+# (ss mean 2.19%, worst -4.58%; ff 0.65%, -3.37%) and 1.20 (ss 2.53%,
+# +4.43%; ff 0.85%, +3.97%). The placement estimate averages met2 and met3,
+# so the factor acts from global route on.
+set design(rc_factors)       {met3 0.88 met1 1.15}
 
 # ------------------------------------------------------------------------------
 # Synthesis
