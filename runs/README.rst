@@ -45,6 +45,9 @@ cg-r12b     column_group     ca5a5b3  route         n/a       n/a       n/a     
 cg-r13      column_group     3e540b0  GDS           +0.879    0.000     +0.083    n/a         0      47,617       pixel_periphery_r8.rst
 ct-7        pixel_periphery  trial    global route  +1.216    0.000     +0.032    n/a         n/a    n/a          pixel_periphery_r8.rst
 pp-r8       pixel_periphery  ac28b3b  GDS           +0.892    0.000     +0.045    n/a         0      914,230      pixel_periphery_r8.rst
+rp-9        pixel_periphery  trial    repair        +0.911    n/a       +0.031    n/a         0      n/a          pixel_periphery_r9.rst
+cg-r14      column_group     4d47c7a  GDS           +0.879    0.000     +0.083    n/a         0      47,617       pixel_periphery_r9.rst
+pp-r9       pixel_periphery  544fe10  GDS           +0.793    0.000     +0.042    n/a         0      913,758      pixel_periphery_r9.rst
 ==========  ===============  =======  ============  ========  ========  ========  ==========  =====  ===========  ==========================
 
 Run pp-r3 stopped in detailed routing (50,733 markers after two iterations); its
@@ -118,3 +121,13 @@ byte equal to cg-r11-rc, and signed off again in the release-candidate run
 judged at global route. Run pp-r8 is the top of build r8, made by ``make signoff`` from synthesis
 in the checkout of cg-r13; its figures are those of its sign-off run, which
 failed on clock slew and slew (run record r8, section 6).
+
+Trial rp-9 is the repair stage of commit 4d47c7a (register clock slew rule
+in every round) run on pp-r8's routed database on four threads: three
+rounds, no slew or clock miss left, and its figures are the flow's on the
+extraction after its last round; it was not signed off. Run cg-r14 is the
+partition of build r9, made by make from an empty build folder at commit
+4d47c7a, byte for byte equal to cg-r13 and signed off (SIGNOFF PASS). Run
+pp-r9 is the top of build r9, made from synthesis at commit 544fe10; its
+figures are those of its sign-off run, which failed only on the slew of one
+net driven by a partition output (run record r9, section 4).

@@ -346,7 +346,24 @@ No SRAM path is among the misses. At ss the estimate is now short on the
 worst path, so the met3 factor that was fitted on pp-r6c's paths goes too
 far there, and it needs a fit on pp-r8's paths.
 
-8. Open
+8. The top's met1 factor (build r9)
+===================================
+
+The worst path of pp-r8 at ss ran on the merge's scan-enable chain, most of
+whose length is on met1. A sweep of the met1 and met3 factors over pp-r8's
+200 worst paths at ss and ff (run record r9, section 3) gave a met1 factor
+of 1.15 beside met3 at 0.88, both in the top's ``design(rc_factors)``
+(commit 544fe10). On the final database of pp-r9, the top built by make with
+that setting, the check gives a pass at both corners::
+
+    PASS 200 paths at ss_100C_1v60: mean error 2.44%, worst -4.74%, limit 5.0%
+    PASS 200 paths at ff_n40C_1v95: mean error 0.84%, worst -3.87%, limit 5.0%
+
+The partition of the same build (cg-r14) equals cg-r11-rc and passes as in
+section 6. The factors were fitted on pp-r8's paths and measured on pp-r9's,
+a second database routed from the same placement with the new estimate.
+
+9. Open
 =======
 
 - The top fails the correlation with every per-layer set (7.77% at ss and
@@ -357,6 +374,7 @@ far there, and it needs a fit on pp-r8's paths.
   databases, 4.2% on cg-r4, 3.9% on cg-r8-rc3, 3.1% on cg-r11-rc). The error
   comes from the estimate's stub to every pin of the reset buffers and clock
   leaves, which per-layer values can only average.
-- The top's correlation fails at ss on pp-r8 (section 7), and its stage
-  margins pass only with a list fitted on that run.
+- The top's stage margins pass only with the top's own list, fitted on
+  pp-r8 and met on pp-r9. The top's factors have been measured on one
+  placement only.
 - The tt corner was not checked.

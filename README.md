@@ -36,23 +36,28 @@ stage scripts outside make (placement and tree with the first RC estimate,
 route with the calibrated one, closed by the top's ECO rules), and its
 hand-off set reads back to the sign-off slack at both levels.
 
-Build r8 is the first top built by make with the present flow (run pp-r8,
-`make -k -j2 signoff RECORD=1` at commit ac28b3b in the checkout of
-cg-r13, the top on twelve threads). It routes in 4,460 s and repairs in
-3,898 s, with setup +0.892 ns at ss and hold +0.045 ns, DRC and LVS clean,
-and flat timing, scan shift (44 items) and the ff RC correlation passing.
-Its sign-off fails on two checks: 13 register clock pins over 150 ps at tt
-(168.25 ps worst, on merge leaves) and two pins at 0.526 ns of slew at ss.
-It is therefore not signed off, and `runs/signoff.csv` keeps pp-r6e's
-figures. The gains over the earlier make-built top (pp-r7b, setup
--0.558 ns) come from fixes at the causes that its stage gaps showed: no
-strings of buf_1 behind the register read gates, hold repair that keeps the
-stage's setup margin, the output buffer's read pins reached straight, and
-the top's own met3 factor.
+Build r9 is the latest top built by make with the present flow (run pp-r9,
+`make -k -j2 signoff RECORD=1` from an empty build folder; the partition
+cg-r14 at commit 4d47c7a, byte for byte equal to cg-r13 and signed off again;
+the top from synthesis at commit 544fe10 on twelve threads). It routes in
+4,024 s and repairs in 3,118 s, with setup +0.793 ns at ss and hold
++0.042 ns, DRC and LVS clean, the clocks check passing (no register clock
+pin over 150 ps at tt), the RC correlation passing at ss and ff, and scan
+shift (44 items) passing. Its sign-off fails on one check: one net driven
+by the output pin `cfg_rdata[16]` of partition `u_group5` over 1,357 um
+reaches 0.6305 ns of slew at ss, since the repair sizes no driver inside a
+hardened block and inserts no buffer on its nets. Flat timing at ff misses
+hold by 5 ps on a partition input in both modes, which the partition's view
+reads with more slack. It is therefore not signed off, and
+`runs/signoff.csv` keeps pp-r6e's figures. Build r8 (pp-r8, commit
+ac28b3b) had failed on 13 register clock pins over 150 ps at tt; the
+register clock slew rule in every repair round (commit 4d47c7a) and the
+top's met1 factor (commit 544fe10) closed both of its failures.
 
 The figures below come from runs cg-r11-rc (commit 345670e), cg-r6 (commit
 210d3fd), pp-r6e (ECO rules of commit 82d79d2, sign-off recorded in commit
-6f8c988), pp-r6c (commit 32c3325) and pp-r8 (commit ac28b3b); the run table
+6f8c988), pp-r6c (commit 32c3325), pp-r8 (commit ac28b3b) and pp-r9 (commit
+544fe10); the run table
 is `runs/README.rst`.
 
 The targets of the specification against the measured results are given below.
@@ -74,8 +79,8 @@ The targets of the specification against the measured results are given below.
 | Power | reported | partition 13.47 mW, top 152.2 mW with the eight partitions, on the workload at tt | cg-r11-rc, pp-r6e |
 | Slew | 0.5 ns (SDC) | passes at both levels; the top had 1,133 pins over at ss before its repair | cg-r11-rc, pp-r6e, pp-r6c |
 | Clock slew and port skew | sign-off limits | pass at both levels; the top before its ECO rules had 23 register clock pins over 150 ps at tt and one port register 0.629 ns late | cg-r11-rc, pp-r6e, pp-r6c |
-| RC correlation | within 5% on the 200 worst paths of the final database | partition with the calibrated set-up: mean 1.04% at ss and 1.02% at ff, worst -3.14% and -2.39%; top with its met3 factor: ff passes (mean 0.48%, worst -4.15%), ss fails (mean 1.94%, worst -5.78%) | cg-r11-rc, pp-r8 |
-| Stage setup margins | none overstates the routed slack | partition: all four pass (synthesis needs 2.18 ns against 2.45, placement 1.68 against 2.65, the tree 0.06 against 1.30, global route 0.16 against 0.60); top built by make: 7.97, 2.71, 0.83 and 0.86 ns needed, within the top's own list (8.40, 2.85, 1.30, 0.90) fitted on the same run | cg-r11-rc, pp-r8 |
+| RC correlation | within 5% on the 200 worst paths of the final database | partition with the calibrated set-up: mean 1.04% at ss and 1.02% at ff, worst -3.14% and -2.39%; top with its met3 and met1 factors: passes at ss (mean 2.44%, worst -4.74%) and ff (mean 0.84%, worst -3.87%); pp-r8 without the met1 factor failed at ss (worst -5.78%) | cg-r11-rc, pp-r9 |
+| Stage setup margins | none overstates the routed slack | partition: all four pass (synthesis needs 2.18 ns against 2.45, placement 1.68 against 2.65, the tree 0.06 against 1.30, global route 0.16 against 0.60); top built by make: 7.97, 2.71, 0.83 and 0.86 ns needed on pp-r8, on which the top's own list (8.40, 2.85, 1.30, 0.90) was fitted, and 7.95, 2.75, 0.79 and 0.69 on pp-r9, within it; over the kit's margins at synthesis, placement and global route | cg-r11-rc, pp-r8, pp-r9 |
 | DRC, LVS | clean | clean at both levels | cg-r11-rc, pp-r6e |
 
 ## Closed and open
@@ -97,25 +102,26 @@ its final netlist; the hand-off set built from the signed-off runs, whose
 manifest matches the files that the top's sign-off read, and whose
 read-back gives the sign-off slack at both levels; the four-state
 reset simulation on the RTL itself, on Yosys's elaborated RTL and on the
-synthesized netlist.
+synthesized netlist; the RC correlation of the top
+within 5% at ss and ff on the final database of a make-built top (pp-r9,
+with the top's met3 and met1 factors in its set-up).
 
 Open (each failing check stands in `signoff/pending` with its figure):
 
-- A clean `make signoff` of both levels that passes. Build r8 made both by
-  make; the partition passes, and the top (pp-r8) fails sign-off on 13
-  register clock pins over 150 ps at tt (168.25 ps worst) and two pins at 0.526 ns
-  of slew. The clock pins sit on merge leaves whose driver is at its
-  largest size, so the ECO rule that copies an overloaded clock buffer at
-  the same depth must also take such leaves; the slow net came back in the
-  last of the five repair rounds. Release 1.0 waits for that run.
-- RC correlation at the top fails at ss on pp-r8 (worst -5.78%, estimate
-  short on a merge scan-enable path) with the met3 factor of 0.88 that
-  brought ff within 5% (0.48% mean). The factor was fitted on pp-r6c's and
-  cg-r11-rc's paths and needs a fit on a make-built top.
-- The top's stage margins pass only with a list fitted on pp-r8 itself
-  (8.40, 2.85, 1.30, 0.90 ns). Synthesis cannot see the buffer trees of
-  the die-crossing nets, and global route misses the detours in the
-  merge's band. The list has not been measured on a second run.
+- A clean `make signoff` of both levels that passes. Build r9 made both by
+  make; the partition passes, and the top (pp-r9) fails sign-off only on
+  the slew of one net driven by a partition output (0.6305 ns at ss,
+  `cfg_rdata[176]` from `u_group5`), and its flat timing at ff misses hold
+  by 5 ps on a partition input. The repair must buffer a long net driven by
+  a partition beside the partition's pin, as the top's ECO rules do for the
+  SRAM outputs, and the partition input hold rule must keep a margin that
+  covers the difference between the view and flat timing. Release 1.0 waits
+  for that run.
+- The top's stage margins pass only with the top's own list (8.40, 2.85,
+  1.30, 0.90 ns), fitted on pp-r8 and met again on pp-r9 (7.95, 2.75, 0.79,
+  0.69 needed). The kit's margins are exceeded at synthesis, placement and
+  global route: synthesis cannot see the buffer trees of the die-crossing
+  nets, and global route misses the detours in the merge's band.
 - The partition routes clean only on its signed-off settings: two builds
   with the top's met3 factor in the set-up ended with 1,472 and 2,115
   router violations over the bank. Its standard cells fill 82.6% of its
