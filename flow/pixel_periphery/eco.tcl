@@ -302,6 +302,64 @@ foreach line [split $text "\n"] {
 puts "eco: $sram_buffers SRAM outputs buffered"
 
 # ------------------------------------------------------------------------------
+# Partition outputs over the slew limit
+# ------------------------------------------------------------------------------
+
+# The repair sizes no driver inside a hardened block and buffers none of its
+# nets, so a partition output whose net runs far stays over the slew limit
+# through every round (run pp-r9: cfg_rdata[16] of u_group5, 1,357 um to
+# two loads, 0.6305 ns at ss, the top's one sign-off miss). Such a net gets a
+# buffer just outside the partition's edge nearest to the pin, and the
+# buffer's net is repaired as any other in the rounds that follow.
+set partition_buffers 0
+set partition_nets {}
+foreach line [split $text "\n"] {
+  if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)} $line -> name]} {
+    continue
+  }
+  set pin [get_pins -quiet $name]
+  if {[llength $pin] != 1} {
+    continue
+  }
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  if {$net eq "NULL" || [$net getSigType] eq "CLOCK" || [lsearch -exact $partition_nets $net] >= 0 \
+      || [lsearch -exact $eco_nets $net] >= 0} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] ne $design(group_master)} {
+    continue
+  }
+  lappend partition_nets $net
+  set partition [$driver getInst]
+  $net setDoNotTouch 0
+  foreach other [$net getITerms] {
+    [$other getInst] setDoNotTouch 0
+  }
+  $partition setDoNotTouch 1
+  set driver_pin [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+  set loads {}
+  foreach load [get_pins -of_objects [get_nets -of_objects $driver_pin] -filter "direction==input"] {
+    lappend loads [get_full_name $load]
+  }
+  lassign [$driver getAvgXY] found x y
+  set box [$partition getBBox]
+  set gap [expr {2 * $unit}]
+  set sides [list \
+    [list [expr {$x - [$box xMin]}] [expr {[$box xMin] - $gap}] $y] \
+    [list [expr {[$box xMax] - $x}] [expr {[$box xMax] + $gap}] $y] \
+    [list [expr {$y - [$box yMin]}] $x [expr {[$box yMin] - $gap}]] \
+    [list [expr {[$box yMax] - $y}] $x [expr {[$box yMax] + $gap}]]]
+  lassign [lindex [lsort -integer -index 0 $sides] 0] distance x y
+  insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -net [get_full_name [get_nets -of_objects $driver_pin]] -load_pins $loads \
+    -location [list [expr {$x / double($unit)}] [expr {$y / double($unit)}]] \
+    -buffer_name partition_out_buffer -net_name partition_out_net
+  puts "eco: [get_full_name $driver_pin] drives $name over the slew limit, sky130_fd_sc_hd__buf_8 beside the partition"
+  incr partition_buffers
+}
+puts "eco: $partition_buffers partition outputs buffered"
+
+# ------------------------------------------------------------------------------
 # Clock nets over the slew limit
 # ------------------------------------------------------------------------------
 
@@ -350,15 +408,25 @@ puts "eco: $clock_copies clock buffers copied"
 
 # The partition's Liberty view reads its input registers alone. Timed flat
 # with the partition's own netlist and extraction, two column inputs of run
-# pp-r6d missed hold at ff by 1 ps where the view gave them 20 ps, so a
-# partition input pin under 40 ps of hold gets a delay cell in front of it.
-set partition_hold 0.04
+# pp-r6d missed hold at ff by 1 ps where the view gave them 20 ps, and with a
+# margin of 40 ps one input of run pp-r9 (u_group7, record_data[11]) still
+# missed by 5 ps at ff in both modes. A partition input pin under 80 ps of
+# hold therefore gets a delay cell in front of it, where its setup slack
+# leaves at least 1 ns for the cell.
+set partition_hold 0.08
+set partition_setup_room 1.0
 set partition_delayed 0
 set partition_pins {}
 foreach path [find_timing_paths -path_delay min -slack_max $partition_hold -group_path_count 1000 -endpoint_path_count 1] {
   set pin [get_property $path endpoint]
   set iterm [sta::sta_to_db_pin $pin]
   if {$iterm eq "NULL" || [[[$iterm getInst] getMaster] getName] ne $design(group_master)} {
+    continue
+  }
+  set setup [lindex [find_timing_paths -to $pin -path_delay max] 0]
+  if {$setup ne "" && [get_property $setup slack] < $partition_setup_room} {
+    puts [format "eco: %s hold %.3f ns left, setup %.3f ns leaves no room" \
+      [get_full_name $pin] [get_property $path slack] [get_property $setup slack]]
     continue
   }
   lappend partition_pins [list [get_full_name $pin] [get_property $path slack]]

@@ -115,8 +115,10 @@ Open (each failing check stands in `signoff/pending` with its figure):
   by 5 ps on a partition input. The repair must buffer a long net driven by
   a partition beside the partition's pin, as the top's ECO rules do for the
   SRAM outputs, and the partition input hold rule must keep a margin that
-  covers the difference between the view and flat timing. Release 1.0 waits
-  for that run.
+  covers the difference between the view and flat timing. The top's ECO
+  file now holds both rules (a `buf_8` beside the partition's pin for such a
+  net; a delay cell on partition inputs under 80 ps of hold where setup
+  leaves 1 ns); they have not yet been run. Release 1.0 waits for that run.
 - The top's stage margins pass only with the top's own list (8.40, 2.85,
   1.30, 0.90 ns), fitted on pp-r8 and met again on pp-r9 (7.95, 2.75, 0.79,
   0.69 needed). The kit's margins are exceeded at synthesis, placement and
