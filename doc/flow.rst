@@ -499,9 +499,13 @@ have already changed. Besides the strap cut over the column pins and the
 port register clocks, it buffers an SRAM output over its capacitance limit
 beside the macro, splits a clock net over the slew limit whose buffer is at
 its largest size between that buffer and a copy at the same depth, moves a late port
-register without an earlier leaf above its leaf buffer, and delays a
-partition input pin under 40 ps of hold, because flat timing reads the
-partition's input registers a few picoseconds worse than its views. These
+register without an earlier leaf above its leaf buffer, buffers a net that
+a partition output drives over the slew limit with a ``buf_8`` just outside
+the partition's nearest edge (the repair sizes nothing inside a hardened
+block), and delays a partition input pin under 80 ps of hold where its setup
+slack leaves 1 ns, because flat timing reads the partition's input registers
+worse than its views (by 21 ps in pp-r6d and by more than 40 ps on one input
+of pp-r9). The last two rules came after pp-r9 and have not yet been run. These
 rules closed the top in runs pp-r6d and pp-r6e. The register clock rule
 (``flow/pixel_periphery/clock_slew.tcl``) runs in every round after them: a
 register clock pin at 140 ps or more at tt (sign-off's clock slew limit is
