@@ -280,3 +280,62 @@ modulo 4, time wrap with turn tags, the joined hit's fields and the latency of
        passes as current, because a tag needs 2,048 cycles to wrap.
      - test=stall3 and test=stall5.
 
+
+4. Cover at release 1.0
+=======================
+
+Every row above was covered again by the release run (build r11: partition
+run cg-r15, top run pp-r11, ``make signoff RECORD=1`` from an empty build
+folder at the release candidate), as the following table gives. The bench
+tests are the nine runs of the sign-off bench check on the RTL of the top,
+which the partition's bench check also reads through the top's testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 50 30
+
+   * - Rows
+     - Test or run at the release
+     - Result
+   * - DR-1, R2-5, R3-1
+     - test=merge and test=workload in the bench check of pp-r11 and cg-r15
+     - pass: bench check, 13 of 13 items at pp-r11 and 12 of 12 at cg-r15
+   * - DR-2, DR-3, DR-4
+     - test=splitter in the same bench checks
+     - pass: bench check, 13 of 13 items at pp-r11 and 12 of 12 at cg-r15
+   * - DR-5, R2-4
+     - test=workload, ``word_rate_pct``
+     - pass: 100.0
+   * - DR-6, R2-1, R3-4
+     - test=stall3 and test=stall5
+     - pass: bench check, 13 of 13 items at pp-r11 and 12 of 12 at cg-r15
+   * - DR-7
+     - test=edges
+     - pass: bench check, 13 of 13 items at pp-r11 and 12 of 12 at cg-r15
+   * - R2-2
+     - test=registers and test=edges; the four-state reset simulation of
+       ``make checks`` on the RTL, the elaborated RTL and the final netlist
+     - pass: bench check; reset simulation 58 of 58 items on each of the three
+   * - DR-8, R3-3
+     - Scan shift simulation of ``make checks`` through every chain of the
+       final netlists of cg-r15 and pp-r11; utilization check
+     - pass: 3 items at the partition, 44 at the top (35 chains); utilization 46.00%
+   * - DR-9, R2-3
+     - Sign-off's grid, ir and lvs checks of cg-r15 and pp-r11, each level
+       fed at its met5 pins
+     - pass at both levels: static drop 0.049% (partition) and 0.063% (top)
+   * - DR-10, DR-13
+     - Floorplan check in CI; sign-off's routing, drc and lvs checks of
+       cg-r15 and pp-r11
+     - pass at both levels: no router violation, DRC and LVS clean
+   * - DR-11
+     - Sign-off's slack check of cg-r15 (the bank read path, on the typical
+       view derated)
+     - pass: 48 of 48 items, setup +0.879 ns at ss
+   * - DR-12
+     - Sign-off's size check of cg-r15 and pp-r11 (cell count against the
+       locked limit)
+     - pass at both levels
+   * - R3-2
+     - Specification text, unchanged at the release
+     - n/a

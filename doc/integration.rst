@@ -15,12 +15,12 @@ copies of the ``column_group`` partition stand along its north edge. Signals
 are routed on met1 to met4, and the supply grid uses met4 and met5.
 
 The outline, pins, straps and scan chains in these notes are those of the
-present design, with the merge at a span of 8, as placed in run pp-r6 of the
-top. The span-8 top signs off in run pp-r6e, whose drop, power and clock
-insertion delays are given below, and the skew allowed between the clocks
-and the read-back of the hand-off views (sections 4 and 9) come from its
-hand-off set. Partition figures come from run cg-r6, cg-r10 or cg-r11-rc. Figures that rest on the SRAMs' typical-only timing views
-are estimates (section 8).
+present design, with the merge at a span of 8. Figures come from the
+release run of release 1.0 (build r11: partition run cg-r15, top run
+pp-r11, ``make signoff`` from an empty build folder at commit f3fd10d),
+whose hand-off set gives the skew allowed between the clocks and the
+read-back (sections 4 and 9), unless a figure names another run. Figures
+that rest on the SRAMs' typical-only timing views are estimates (section 8).
 
 The outline is a rectangle with a notch cut from its southeast corner. Its
 figures are given in the following table, with the origin at the block's
@@ -180,12 +180,12 @@ chip's drop up to the block's pins is not part of either figure.
 ===============  ==========  ==================================  =========
 Level            Share       Measured, worst rail                Run
 ===============  ==========  ==================================  =========
-partition        1.5%        0.068% (1.23 mV, ``vssd1``)         cg-r6
-top              1.5%        0.063% (1.14 mV, ``vssd1``)         pp-r6e
-block, summed    1.5%        0.131%                              cg-r6, pp-r6e
+partition        1.5%        0.049% (0.88 mV)                    cg-r15
+top              1.5%        0.063% (1.14 mV)                    pp-r11
+block, summed    1.5%        0.112%                              cg-r15, pp-r11
 ===============  ==========  ==================================  =========
 
-The analysis takes the power of the workload at the typical corner, 152.2 mW
+The analysis takes the power of the workload at the typical corner, 152.55 mW
 for the block with each partition at the 13.47 mW of its own run, about
 85 mA per rail. Each history bank adds 6 mW and the output buffer 4 mW to the
 power of its typical view, so the power and the drop are estimates.
@@ -205,36 +205,37 @@ Clock          ``func``       ``shift``     Source
 Both come from the 40 MHz reference with their rising edges aligned at the
 block's pins, and the block times every path between them as synchronous, with
 no false path. The slack of the paths between the domains, read back from
-the hand-off set of run pp-r6e in ``func`` (section 9), is given in the
+the hand-off set of run pp-r11 in ``func`` (section 9), is given in the
 following table.
 
 ==============================  ============  ============
 Paths                           Setup, ss     Hold, ff
 ==============================  ============  ============
-``clk_reg`` to ``clk_core``     0.592 ns      0.171 ns
-``clk_core`` to ``clk_reg``     5.513 ns      0.311 ns
+``clk_reg`` to ``clk_core``     1.804 ns      0.096 ns
+``clk_core`` to ``clk_reg``     5.283 ns      0.273 ns
 ==============================  ============  ============
 
-``clk_reg`` may therefore reach its pin at most 171 ps before and at most
-311 ps after ``clk_core``. The tt corner was not read.
+``clk_reg`` may therefore reach its pin at most 96 ps before and at most
+273 ps after ``clk_core``. The tt corner was not read.
 
 The insertion delay from each clock pin to the block's registers, from the
-sign-off reports of run pp-r6e, is given in the following table. The mean is
-over all registers of the clock, and the spread is the largest distance of a
-port register from that mean. Port budgets count from the mean (section 6).
+clocks check of run pp-r11's sign-off, is given in the following table. The
+mean is over all registers of the clock, and the spread is the largest
+distance of a port register from that mean. Port budgets count from the mean
+(section 6).
 
 ============================  ============  ============  ============
 Figure (ns)                   ss            tt            ff
 ============================  ============  ============  ============
-``clk_core``, mean            7.222         3.991         2.639
-``clk_core``, port spread     0.371         0.229         0.191
-``clk_reg``, mean             6.910         3.847         2.572
-``clk_reg``, port spread      0.214         0.107         0.067
+``clk_core``, mean            6.578         3.663         2.433
+``clk_core``, port spread     0.387         0.235         0.171
+``clk_reg``, mean             6.941         3.863         2.582
+``clk_reg``, port spread      0.266         0.134         0.084
 ============================  ============  ============  ============
 
 Inside the block, the ``clk_core`` tree reaches each partition's clock pin
-earlier by the partition's own insertion delay (2.340 ns at ss, 1.318 ns at tt
-and 0.879 ns at ff in run cg-r6), so that partition and top registers see the
+earlier by the partition's own insertion delay (2.628 ns at ss, 1.472 ns at tt
+and 0.984 ns at ff in run cg-r15), so that partition and top registers see the
 edge together. The ``clk_reg`` tree is balanced to the ``clk_core`` registers
 at the register bridge. The Liberty views carry the insertion delay in their
 arcs.
@@ -419,7 +420,7 @@ written constraints are therefore read by no check of the sign-off command.
 ``make handoff-readback`` times the set again in sta from its own files in
 ``func`` at ss and ff: the kit's Liberty, the SRAMs' own views, the handed-off
 partition Liberty under the top, and each level's netlist, extraction and
-written constraints. On the set of runs pp-r6e and cg-r11-rc it gives the
+written constraints. On the set of runs pp-r11 and cg-r15 it gives the
 slack of the sign-off reports, as the following table shows. The drivers
 without parasitics are those of unconnected nets (unused port bits, tie
 cells, SRAM outputs without loads and the tree's dummy loads).
@@ -428,7 +429,7 @@ cells, SRAM outputs without loads and the tree's dummy loads).
 Level                Setup ss / ff (ns)    Hold ss / ff (ns)     Sign-off setup, hold
 ===================  ====================  ====================  ========================
 ``column_group``     +0.879 / +2.906       +0.302 / +0.083       +0.879, +0.083
-``pixel_periphery``  +0.217 / +3.829       +0.096 / +0.024       +0.217, +0.024
+``pixel_periphery``  +0.767 / +4.036       +0.247 / +0.041       +0.767, +0.041
 ===================  ====================  ====================  ========================
 
 The shift mode and the tt corner were not read back.
@@ -436,17 +437,24 @@ The shift mode and the tt corner were not read back.
 10. Open and not checked
 ========================
 
-The span-8 top signs off in run pp-r6e (SIGNOFF PASS, setup +0.217 ns at ss,
-hold +0.024 ns), and flat timing with the partition's netlist and extraction
-passes in both modes at ss and ff. Its databases were made stage by stage
-outside make, and a clean build of both levels by make has not yet
-reproduced them. The hand-off set was built from runs pp-r6e and cg-r11-rc
-by ``make handoff`` with ``HANDOFF_FROM`` naming a folder of those runs, and
-its manifest finds the layout, database, partition views and constraints
-that the top's sign-off read equal to the files handed off. The skew allowed
+Both levels sign off in the release run of release 1.0 (cg-r15 and pp-r11,
+SIGNOFF PASS, from one ``make signoff`` in an empty build folder; top setup
++0.767 ns at ss, hold +0.041 ns at ff). The hand-off set was built from that
+run by ``make handoff``, and its manifest finds the layout, database,
+partition views and constraints that the top's sign-off read equal to the
+files handed off (its checkout reads ``f3fd10d-dirty`` because the run's
+``--record`` had rewritten the sign-off record file). The skew allowed
 between the clocks (section 4) and the read-back (section 9) come from that
-set. The top's RC correlation (24.36% at ff on the SRAM read data) and its
-stage margins fail on pp-r6e.
+set. The RC correlation passes at both levels at ss and ff; the top's stage
+margins pass only with the top's own list.
+
+Flat timing with the partition's netlist and extraction misses hold at ff
+by 5 ps in both modes, at ``u_group7/record_data[11]_reg/D`` from the column
+port ``col7_data[11]``, which the partition's ff view reads with 52 ps. A
+chip team that times the block on the partition views sees up to 57 ps more
+hold on the column inputs of ``u_group7`` than the flat netlist has; the
+column inputs' hold at ff should be judged flat, with the partition netlists
+and extractions of the hand-off set.
 
 The following were not checked:
 

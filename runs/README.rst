@@ -48,6 +48,8 @@ pp-r8       pixel_periphery  ac28b3b  GDS           +0.892    0.000     +0.045  
 rp-9        pixel_periphery  trial    repair        +0.911    n/a       +0.031    n/a         0      n/a          pixel_periphery_r9.rst
 cg-r14      column_group     4d47c7a  GDS           +0.879    0.000     +0.083    n/a         0      47,617       pixel_periphery_r9.rst
 pp-r9       pixel_periphery  544fe10  GDS           +0.793    0.000     +0.042    n/a         0      913,758      pixel_periphery_r9.rst
+cg-r15      column_group     f3fd10d  GDS           +0.879    0.000     +0.083    n/a         0      47,617       pixel_periphery_r11.rst
+pp-r11      pixel_periphery  f3fd10d  GDS           +0.767    0.000     +0.041    n/a         0      913,841      pixel_periphery_r11.rst
 ==========  ===============  =======  ============  ========  ========  ========  ==========  =====  ===========  ==========================
 
 Run pp-r3 stopped in detailed routing (50,733 markers after two iterations); its
@@ -94,7 +96,7 @@ shorts. Run cg-r10 is the partition of the flow with the first RC estimate,
 built by make from a clean checkout. Trial cg-r8-rc3 tried the calibrated
 set-up on the partition. Run cg-r11-rc is the partition of the calibrated
 set-up, built by make from an empty build folder on six threads, and its
-sign-off run with ``--record`` is the one recorded in ``signoff.csv``. The pictures are in ``pictures/``, drawn
+sign-off run with ``--record`` was recorded in ``signoff.csv`` until the release run. The pictures are in ``pictures/``, drawn
 by ``flow/lib/layout.py`` and cropped by ``scripts/crop_picture.py``.
 ``signoff.csv`` holds the figures of the last whole sign-off run of each level,
 written by ``signoff run --record``.
@@ -104,7 +106,7 @@ its figures are the flow's on its final extraction; its sign-off passed
 slack, electrical and clocks and was stopped in DRC for pp-r6e. Run pp-r6e
 adds the partition input hold rule to pp-r6d and is the top's first SIGNOFF
 PASS with the span-8 RTL; its slack, hold and area are those of its
-sign-off run, the one recorded in ``signoff.csv``. Run pp-r7b is pp-r7
+sign-off run, recorded in ``signoff.csv`` until the release run. Run pp-r7b is pp-r7
 carried on from its global route with the scan enable's multicycle path; its
 figures are the flow's on the extraction after its last repair round (the
 router's count in the DRC column), and it was not signed off.
@@ -131,3 +133,13 @@ partition of build r9, made by make from an empty build folder at commit
 pp-r9 is the top of build r9, made from synthesis at commit 544fe10; its
 figures are those of its sign-off run, which failed only on the slew of one
 net driven by a partition output (run record r9, section 4).
+
+Runs cg-r15 and pp-r11 are build r11, the release run of release 1.0:
+``make -k -j2 signoff RECORD=1`` once in a clean clone of the release
+candidate (commit f3fd10d) with an empty build folder, the partition on six
+threads and the top on twelve. cg-r15 equals cg-r14 and signs off. pp-r11's
+figures are those of its sign-off run, recorded with ``--record`` in
+``signoff.csv``; its route stage equalled pp-r9's, and the top's ECO file
+buffered pp-r9's partition-driven slew miss (run record r11). An earlier
+build (r10) was lost with its machine before the top left detailed routing
+and is not listed.

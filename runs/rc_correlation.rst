@@ -363,18 +363,44 @@ The partition of the same build (cg-r14) equals cg-r11-rc and passes as in
 section 6. The factors were fitted on pp-r8's paths and measured on pp-r9's,
 a second database routed from the same placement with the new estimate.
 
-9. Open
-=======
+9. The release run (build r11)
+==============================
 
-- The top fails the correlation with every per-layer set (7.77% at ss and
-  5.79% at ff on pp-r5), and no set meets 5% on both levels (section 4). Its
-  clock trunks need an estimate that knows their spacing, or trunks routed
-  without the non-default rule.
+The release run (``make signoff RECORD=1`` from an empty build folder at
+commit f3fd10d, runs cg-r15 and pp-r11) ran the check at both levels on
+their final databases in ``make checks``::
+
+    PASS 200 paths at ss_100C_1v60: mean error 1.04%, worst -3.14% at record_window[2]_reg/D, limit 5.0%      (column_group)
+    PASS 200 paths at ff_n40C_1v95: mean error 1.02%, worst -2.39% at record_window[5]_reg/D, limit 5.0%      (column_group)
+    PASS 200 paths at ss_100C_1v60: mean error 2.44%, worst -4.78% at u_merge.g_group[6].g_lane[0].data[195]_reg/SCE, limit 5.0%
+    PASS 200 paths at ff_n40C_1v95: mean error 0.80%, worst -3.89% at u_registers.link_event_reg/D, limit 5.0%
+
+The top's placement and route equal pp-r9's; its repair differs by the ECO
+file's partition output buffers, so this is the same placement measured a
+second time, not a new one. The stage margins on the same databases are
+given in the following table (ns needed against the list each level uses).
+
+==========  ===================  ===================
+Stage       Partition (kit)      Top (own list)
+==========  ===================  ===================
+synthesis   2.17 / 2.45          7.95 / 8.40
+placement   1.68 / 2.65          2.74 / 2.85
+tree        0.06 / 1.30          0.79 / 1.30
+global      0.16 / 0.60          0.69 / 0.90
+==========  ===================  ===================
+
+10. Open
+========
+
+- No one per-layer set meets 5% on both levels (section 4): the top passes
+  only with its own met3 and met1 factors on top of the set-up's (sections
+  7 and 8), and its clock trunks would need an estimate that knows their
+  spacing for one set to serve both.
 - The partition's margin against the 5% limit is small (4.4% on the fitted
   databases, 4.2% on cg-r4, 3.9% on cg-r8-rc3, 3.1% on cg-r11-rc). The error
   comes from the estimate's stub to every pin of the reset buffers and clock
   leaves, which per-layer values can only average.
 - The top's stage margins pass only with the top's own list, fitted on
-  pp-r8 and met on pp-r9. The top's factors have been measured on one
-  placement only.
+  pp-r8 and met on pp-r9 and pp-r11. The top's factors have been measured
+  on one placement only (pp-r9 and pp-r11 share it).
 - The tt corner was not checked.
