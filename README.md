@@ -22,7 +22,7 @@ registers are in `doc/interface.rst`, the review table is
 
 ## Status: release 1.0
 
-Release 1.0 is the commit tagged `v1.0`. Its figures come from one
+Release 1.0 is commit efee0af, tagged `v1.0`. Its figures come from one
 `make -k -j2 signoff RECORD=1` run in a clean clone of the release
 candidate, commit f3fd10d, with an empty build folder (build r11: partition
 run cg-r15, top run pp-r11; record `runs/pixel_periphery_r11.rst`).
