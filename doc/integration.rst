@@ -38,7 +38,7 @@ channel            4,070.08 x 141.44                           y from 758.88 to 
 partitions         8 of 505 x 600, pitch 508.76                group *G* at (1.84 + 508.76 *G*, 900.32)
 port buffer strip  4,070.08 x 17.44                            y from 1,500.32
 core margin        1.84 west and east, 2.72 elsewhere          inside the die edge
-die area           5,405,229 um2 (6,177,365 um2 bounding box)
+die area           5,405,229 um2 (6,177,405 um2 bounding box)
 =================  ==========================================  ========================================
 
 The block has no rows, cells, wires, grid or pin shapes in the notch, and the

@@ -623,7 +623,7 @@ cells take 449,895 um\ :sup:`2`, the eight partitions' cells
 the height, the core that holds this at 46% is 1,517.63 um high, taken as
 1,517.76 um (558 rows, so that the notch is a whole 279), which gives 46.00%.
 The outline is about 2.7:1. Its bounding box, which sign-off measures as
-``die_area_um2``, is 6,177,365 um\ :sup:`2`.
+``die_area_um2``, is 6,177,405 um\ :sup:`2`.
 The floorplan items are given in the following table, with the origin at the
 southwest corner.
 
@@ -636,7 +636,7 @@ southwest corner.
      - Place
    * - die outline
      - 4,070.08 x 1,517.76
-     - 5,405,229 um\ :sup:`2` after the notch, 6,177,365 um\ :sup:`2` as a
+     - 5,405,229 um\ :sup:`2` after the notch, 6,177,405 um\ :sup:`2` as a
        bounding box
    * - notch
      - 1,017.52 x 758.88
@@ -996,6 +996,6 @@ chain), at commit 869af3f. The outline that joins the block's locked limits is
 that of section 16.1, 4,070.08 x 1,517.76 um with a 1,017.52 x 758.88 um notch
 at the southeast corner. The notched die is 5,405,229 um\ :sup:`2`, and
 sign-off's ``die_area_um2`` figure takes the bounding box,
-6,177,365 um\ :sup:`2`. Coverage of at least 90% of lines and branches is
+6,177,405 um\ :sup:`2`. Coverage of at least 90% of lines and branches is
 checked on every landing. A later RTL change needs a reason from a report, a
 review or a failing test.

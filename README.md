@@ -65,7 +65,7 @@ The targets of the specification against the measured results are given below.
 | Merge | joins charge-shared hits within two bins | pairs closing in the same or adjacent windows, in every slot order; joined_pct 33.5 (31.5 at span 4) | bench check, pp-r11 |
 | Cells | about 37,000 (estimate) | about 65,100 synthesized (top 44,501, partition 2,571 x 8) | synth-r2 |
 | Time-walk depth | 32 planned, 16 to 64 | 16 | synth-r1 |
-| Starting utilization | 46% over the notched core | 46.00% at synthesis on a 4,070.08 x 1,517.76 um die with a 1,017.52 x 758.88 um notch: 5,405,229 um2 notched, 6,177,365 um2 as sign-off measures die_area_um2 (bounding box); 54.95% after placement | utilization check, pp-r11 |
+| Starting utilization | 46% over the notched core | 46.00% at synthesis on a 4,070.08 x 1,517.76 um die with a 1,017.52 x 758.88 um notch: 5,405,229 um2 notched, 6,177,405 um2 as sign-off measures die_area_um2 (bounding box); 54.95% after placement | utilization check, pp-r11 |
 | Static IR drop | 3% per rail, 1.5% inside the block | partition 0.049%, top 0.063% (1.14 mV), each fed at its met5 pins | cg-r15, pp-r11 |
 | Power | reported | partition 13.47 mW, top 152.55 mW with the eight partitions, on the workload at tt | cg-r15, pp-r11 |
 | Slew | 0.5 ns (SDC) | sign-off's electrical check passes at both levels; the top had 1,067 pins over at ss before its repair | cg-r15, pp-r11 |
