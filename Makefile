@@ -99,7 +99,7 @@ build/%/stamps/route: build/%/4_cts.odb FORCE
 	@$(PYTHON) flow/lib/stamp.py $@ -- $< $(KIT)/setup.tcl flow/lib/common.tcl flow/lib/route.tcl $(call level_files,$*,config route) $(call sdc_inputs,$*)
 
 build/%/stamps/repair: build/%/5_route.odb FORCE
-	@$(PYTHON) flow/lib/stamp.py $@ -- $< $(KIT)/setup.tcl flow/lib/common.tcl flow/lib/repair.tcl flow/lib/repair_round.tcl flow/lib/extract.tcl $(call level_files,$*,config route eco clock_slew) $(call sdc_inputs,$*)
+	@$(PYTHON) flow/lib/stamp.py $@ -- $< $(KIT)/setup.tcl flow/lib/common.tcl flow/lib/repair.tcl flow/lib/repair_round.tcl flow/lib/extract.tcl $(call level_files,$*,config route eco clock_slew partition_hold) $(call sdc_inputs,$*)
 
 build/%/stamps/final: build/%/5_repair.odb FORCE
 	@$(PYTHON) flow/lib/stamp.py $@ -- $< $(KIT)/setup.tcl flow/lib/common.tcl flow/lib/final.tcl $(call level_files,$*,config)

@@ -68,9 +68,10 @@ proc run_round {round} {
 for {set round 1} {$round <= $max_rounds} {incr round} {
   run_round $round
   set result [dict create {*}[exec cat $dir/round_$round.txt]]
-  puts [format "repair round %d: %d misses before, %d register clock misses, %d drivers sized, %d clock drivers changed, %d nets split, %d buffered, %d nets routed again, %d router violations" \
-    $round [dict get $result misses] [dict get $result clock_misses] [dict get $result sized] [dict get $result clock_changed] \
-    [dict get $result split] [dict get $result buffered] [dict get $result changed] [dict get $result violations]]
+  puts [format "repair round %d: %d misses before, %d register clock misses, %d partition input hold misses, %d drivers sized, %d clock drivers changed, %d nets split, %d buffered, %d partition inputs delayed, %d nets routed again, %d router violations" \
+    $round [dict get $result misses] [dict get $result clock_misses] [dict get $result partition_misses] \
+    [dict get $result sized] [dict get $result clock_changed] [dict get $result split] [dict get $result buffered] \
+    [dict get $result partition_delayed] [dict get $result changed] [dict get $result violations]]
   incr rerouted [dict get $result changed]
   if {[dict get $result changed] == 0} {
     incr round -1
@@ -94,6 +95,7 @@ puts $stream [format "%-24s %10d" "router violations" [dict get $result violatio
 puts $stream [format "%-24s %10d" "antenna nets" [dict get $result antenna_nets]]
 puts $stream [format "%-24s %10d" "slew and cap misses" [dict get $result misses]]
 puts $stream [format "%-24s %10d" "clock slew misses (tt)" [dict get $result clock_misses]]
+puts $stream [format "%-24s %10d" "partition hold misses" [dict get $result partition_misses]]
 puts $stream [format "%-24s %10.3f" "setup wns (ns)" [dict get $result setup]]
 puts $stream [format "%-24s %10.3f" "hold wns (ns)" [dict get $result hold]]
 close $stream

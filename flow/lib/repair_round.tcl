@@ -59,10 +59,19 @@ if {!$reroute && [file exists flow/$level/clock_slew.tcl]} {
   source flow/$level/clock_slew.tcl
   set clock_misses [register_clock_slew_misses]
 }
+# A level's rule for hold at its partitions' input pins
+# (flow/LEVEL/partition_hold.tcl) likewise names its misses in every round
+# and repairs them after the round's own hold repair.
+set partition_misses {}
+if {!$reroute && [file exists flow/$level/partition_hold.tcl]} {
+  source flow/$level/partition_hold.tcl
+  set partition_misses [partition_hold_misses "repair $round"]
+}
 set result [dict create misses $misses sized 0 split 0 buffered 0 delayed 0 changed 0 violations $violations \
-  setup [sta::worst_slack -max] hold $hold antenna_nets -1 clock_misses [llength $clock_misses] clock_changed 0]
-puts [format "repair %s: %d slew and capacitance misses, %d register clock slew misses, hold %.3f ns" \
-  $round $misses [llength $clock_misses] $hold]
+  setup [sta::worst_slack -max] hold $hold antenna_nets -1 clock_misses [llength $clock_misses] clock_changed 0 \
+  partition_misses [llength $partition_misses] partition_delayed 0]
+puts [format "repair %s: %d slew and capacitance misses, %d register clock slew misses, %d partition input hold misses, hold %.3f ns" \
+  $round $misses [llength $clock_misses] [llength $partition_misses] $hold]
 
 # A level's own changes to the routed database (flow/LEVEL/eco.tcl) go into
 # the first round, which then routes the nets that they list in eco_nets.
@@ -81,7 +90,8 @@ if {$round eq "check"} {
   report_check_types -max_slew -max_capacitance -max_fanout -violators > $dir/electrical.rpt
   finish $result
 }
-if {$misses == 0 && ![llength $clock_misses] && $hold >= 0 && [sta::worst_slack -max] >= 0 && !$eco_pending} {
+if {$misses == 0 && ![llength $clock_misses] && ![llength $partition_misses] && $hold >= 0 \
+    && [sta::worst_slack -max] >= 0 && !$eco_pending} {
   finish $result
 }
 
@@ -414,6 +424,12 @@ foreach entry $hold_left {
   }
   puts [format "repair %s: hold %.3f ns at %s, %s added" $round $hold $name $hold_delay]
   dict incr result delayed
+}
+
+# Partition input pins still under the level's hold margin, read again after
+# this round's changes
+if {[llength [info procs repair_partition_hold]]} {
+  dict set result partition_delayed [repair_partition_hold "repair $round" [partition_hold_misses "repair $round"]]
 }
 use_cells data
 

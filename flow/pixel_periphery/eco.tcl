@@ -406,40 +406,6 @@ puts "eco: $clock_copies clock buffers copied"
 # Partition inputs on hold
 # ------------------------------------------------------------------------------
 
-# The partition's Liberty view reads its input registers alone. Timed flat
-# with the partition's own netlist and extraction, two column inputs of run
-# pp-r6d missed hold at ff by 1 ps where the view gave them 20 ps, and with a
-# margin of 40 ps one input of run pp-r9 (u_group7, record_data[11]) still
-# missed by 5 ps at ff in both modes. A partition input pin under 80 ps of
-# hold therefore gets a delay cell in front of it, where its setup slack
-# leaves at least 1 ns for the cell.
-set partition_hold 0.08
-set partition_setup_room 1.0
-set partition_delayed 0
-set partition_pins {}
-foreach path [find_timing_paths -path_delay min -slack_max $partition_hold -group_path_count 1000 -endpoint_path_count 1] {
-  set pin [get_property $path endpoint]
-  set iterm [sta::sta_to_db_pin $pin]
-  if {$iterm eq "NULL" || [[[$iterm getInst] getMaster] getName] ne $design(group_master)} {
-    continue
-  }
-  set setup [lindex [find_timing_paths -to $pin -path_delay max] 0]
-  if {$setup ne "" && [get_property $setup slack] < $partition_setup_room} {
-    puts [format "eco: %s hold %.3f ns left, setup %.3f ns leaves no room" \
-      [get_full_name $pin] [get_property $path slack] [get_property $setup slack]]
-    continue
-  }
-  lappend partition_pins [list [get_full_name $pin] [get_property $path slack]]
-}
-foreach entry $partition_pins {
-  lassign $entry name slack
-  set pin [get_pins $name]
-  set iterm [sta::sta_to_db_pin $pin]
-  lassign [$iterm getAvgXY] found x y
-  insert_buffer -buffer_cell sky130_fd_sc_hd__dlygate4sd1_1 -net [get_full_name [get_nets -of_objects $pin]] -load_pins [list $name] \
-    -location [list [expr {$x / double($unit)}] [expr {$y / double($unit)}]] \
-    -buffer_name partition_hold -net_name partition_hold_net
-  puts [format "eco: %s hold %.3f ns, sky130_fd_sc_hd__dlygate4sd1_1 added" $name $slack]
-  incr partition_delayed
-}
-puts "eco: $partition_delayed partition inputs delayed for hold"
+# Read and repaired in every round, after the round's hold repair
+# (flow/pixel_periphery/partition_hold.tcl). Here, in the first round only,
+# it had missed the later rounds' clock changes (run pp-r11).

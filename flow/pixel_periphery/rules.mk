@@ -19,8 +19,13 @@ build/pixel_periphery/stamps/synth build/pixel_periphery/1_synth.v: EXTRA_LIBS_p
 column_group_view_files := $(COLUMN_GROUP_VIEWS)/column_group.lef \
   $(foreach corner,ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95,$(COLUMN_GROUP_VIEWS)/column_group_$(corner).lib)
 
-# A new partition view reruns the top from the floorplan
-build/pixel_periphery/2_floorplan.odb: $(column_group_view_files)
+# A partition view whose content changed reruns the top from the floorplan;
+# views written again with equal content leave the top's stages as they are,
+# as every stage is redone only when its inputs' content changes.
+build/pixel_periphery/stamps/views_in: $(column_group_view_files) FORCE
+	@$(PYTHON) flow/lib/stamp.py $@ -- $(column_group_view_files)
+
+build/pixel_periphery/2_floorplan.odb: build/pixel_periphery/stamps/views_in
 
 ifeq ($(COLUMN_GROUP_VIEWS),build/column_group/views)
 $(column_group_view_files): build/column_group/views/done ;
