@@ -502,10 +502,7 @@ its largest size between that buffer and a copy at the same depth, moves a late 
 register without an earlier leaf above its leaf buffer, buffers a net that
 a partition output drives over the slew limit with a ``buf_8`` just outside
 the partition's nearest edge (the repair sizes nothing inside a hardened
-block), and delays a partition input pin under 80 ps of hold where its setup
-slack leaves 1 ns, because flat timing reads the partition's input registers
-worse than its views (by 21 ps in pp-r6d and by more than 40 ps on one input
-of pp-r9). The last two rules came after pp-r9 and have not yet been run. These
+block). The last rule came after pp-r9 and first ran in pp-r11. These
 rules closed the top in runs pp-r6d and pp-r6e. The register clock rule
 (``flow/pixel_periphery/clock_slew.tcl``) runs in every round after them: a
 register clock pin at 140 ps or more at tt (sign-off's clock slew limit is
@@ -515,6 +512,30 @@ gets a copy on the same input net that takes the far half of its loads. In
 run pp-r8 the rule ran only in the first round and stopped at the largest
 size, and 13 pins ended at 152 to 168 ps on merge stage clock nets whose
 registers spread over up to 270 um.
+
+The partition input hold rule (``flow/pixel_periphery/partition_hold.tcl``)
+also runs in every round, after the round's own hold repair. The top times
+the partitions through their Liberty views, and OpenROAD's
+``write_timing_model`` writes their hold arcs without the constraints' 5%
+derates and as single values, whatever the slew at the partition's clock
+pin; sign-off and the flat timing check time the partition's own cells with
+both. ``scripts/view_derate_gap.tcl``, a probe that no target runs, reads
+the gap on the partition's final database at ff: 55 to 76 ps of derate on
+the 56 timed inputs and 21 ps more for the 70 ps clock slew that the top
+gives the pin. A partition input pin under 130 ps of hold on the view is
+therefore a miss of the round and gets a ``dlygate4sd1_1`` just outside the
+partition's nearest edge where its setup slack leaves 1 ns. Before reading
+the pins, the file reads the constraints again: a round reads them on the
+placement estimate and the extraction only after them, and the ports'
+delays count from a register clock pin near the mean arrival that
+``at_mean_arrival`` chooses on the wires that the session has, so the round
+counted the column inputs from another pin than sign-off does (on pp-r11's
+final database, ``u_group7/col_data[11]`` read 0.114 ns on the view that
+way and 0.052 ns with the extraction read first). In pp-r11 the rule ran
+in the first round only, with 80 ps, and found no pin; flat timing then
+missed hold by 5 ps at that pin. The partition's own rounds still read the
+constraints before the extraction; changing that would rebuild the signed-off
+partition.
 
 4.2 Stamps
 ----------
@@ -544,12 +565,14 @@ cts        ``3_place.odb``, library, ``cts.tcl``, level config and clock,
 route      ``4_cts.odb``, library, ``route.tcl``, level config and route,
            constraints
 repair     ``5_route.odb``, library, ``repair.tcl``, ``repair_round.tcl``,
-           ``extract.tcl``, level config, route, ECO and clock slew rule,
-           constraints
+           ``extract.tcl``, level config, route, ECO, clock slew and
+           partition input hold rules, constraints
 final      ``5_repair.odb``, library, ``final.tcl``, level config
 gds        ``6_final.def``, ``layout.py``, kit ``setup.tcl``, hardened
            blocks' LEF and GDS
 views      ``6_final.odb``, library, ``views.tcl``, constraints
+views_in   the top's only: the partition's abstract LEF and Liberty views,
+           which the top's floorplan follows
 =========  ==================================================================
 
 The detailed router's result depends on its thread count, so each level's

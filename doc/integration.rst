@@ -390,7 +390,14 @@ views are given in the following table with the stage that wrote them.
    * - ``LEVEL_CORNER.lib``
      - Timing model of one corner, written in a session of its own on the final
        database and that corner's extraction, from the flow's constraints
-       without driving cells, so it holds the arcs of both modes.
+       without driving cells, so it holds the arcs of both modes. OpenROAD's
+       ``write_timing_model`` leaves the constraints' 5% derates out, and
+       gives each arc one value whatever the slew at the clock pin: on the
+       partition of build r11 at ff, the hold arcs of its 56 timed inputs
+       read 55 to 76 ps less than the derated partition, and a 70 ps slew
+       at the clock pin adds 21 ps more (``scripts/view_derate_gap.tcl``).
+       A chip that times the block on these views derates them itself or
+       keeps that margin at the inputs.
      - The partition's, by the top's timing, and its pins by the top's macro
        check. Its arcs are not judged against the partition's layout. The
        top's by no check.
