@@ -15,11 +15,12 @@ copies of the ``column_group`` partition stand along its north edge. Signals
 are routed on met1 to met4, and the supply grid uses met4 and met5.
 
 The outline, pins, straps and scan chains in these notes are those of the
-present design, with the merge at a span of 8. Figures come from the
-release run of release 1.0 (build r11: partition run cg-r15, top run
-pp-r11, ``make signoff`` from an empty build folder at commit f3fd10d),
-whose hand-off set gives the skew allowed between the clocks and the
-read-back (sections 4 and 9), unless a figure names another run. Figures
+present design, with the merge at a span of 8. Figures come from build
+r12 (partition run cg-r16, top run pp-r12, ``make signoff`` at commit
+29782b9 on the folder of build r11, the release run of release 1.0, whose
+partition and top stages through routing it kept by their stamps), whose
+hand-off set gives the skew allowed between the clocks and the read-back
+(sections 4 and 9), unless a figure names another run. Figures
 that rest on the SRAMs' typical-only timing views are estimates (section 8).
 
 The outline is a rectangle with a notch cut from its southeast corner. Its
@@ -180,9 +181,9 @@ chip's drop up to the block's pins is not part of either figure.
 ===============  ==========  ==================================  =========
 Level            Share       Measured, worst rail                Run
 ===============  ==========  ==================================  =========
-partition        1.5%        0.049% (0.88 mV)                    cg-r15
-top              1.5%        0.063% (1.14 mV)                    pp-r11
-block, summed    1.5%        0.112%                              cg-r15, pp-r11
+partition        1.5%        0.049% (0.88 mV)                    cg-r16
+top              1.5%        0.063% (1.14 mV)                    pp-r12
+block, summed    1.5%        0.112%                              cg-r16, pp-r12
 ===============  ==========  ==================================  =========
 
 The analysis takes the power of the workload at the typical corner, 152.55 mW
@@ -205,21 +206,21 @@ Clock          ``func``       ``shift``     Source
 Both come from the 40 MHz reference with their rising edges aligned at the
 block's pins, and the block times every path between them as synchronous, with
 no false path. The slack of the paths between the domains, read back from
-the hand-off set of run pp-r11 in ``func`` (section 9), is given in the
+the hand-off set of run pp-r12 in ``func`` (section 9), is given in the
 following table.
 
 ==============================  ============  ============
 Paths                           Setup, ss     Hold, ff
 ==============================  ============  ============
-``clk_reg`` to ``clk_core``     1.804 ns      0.096 ns
-``clk_core`` to ``clk_reg``     5.283 ns      0.273 ns
+``clk_reg`` to ``clk_core``     1.817 ns      0.096 ns
+``clk_core`` to ``clk_reg``     5.284 ns      0.272 ns
 ==============================  ============  ============
 
 ``clk_reg`` may therefore reach its pin at most 96 ps before and at most
-273 ps after ``clk_core``. The tt corner was not read.
+272 ps after ``clk_core``. The tt corner was not read.
 
 The insertion delay from each clock pin to the block's registers, from the
-clocks check of run pp-r11's sign-off, is given in the following table. The
+clocks check of run pp-r12's sign-off, is given in the following table. The
 mean is over all registers of the clock, and the spread is the largest
 distance of a port register from that mean. Port budgets count from the mean
 (section 6).
@@ -227,18 +228,18 @@ distance of a port register from that mean. Port budgets count from the mean
 ============================  ============  ============  ============
 Figure (ns)                   ss            tt            ff
 ============================  ============  ============  ============
-``clk_core``, mean            6.578         3.663         2.433
-``clk_core``, port spread     0.387         0.235         0.171
-``clk_reg``, mean             6.941         3.863         2.582
+``clk_core``, mean            6.579         3.663         2.433
+``clk_core``, port spread     0.386         0.234         0.171
+``clk_reg``, mean             6.942         3.863         2.582
 ``clk_reg``, port spread      0.266         0.134         0.084
 ============================  ============  ============  ============
 
 Inside the block, the ``clk_core`` tree reaches each partition's clock pin
 earlier by the partition's own insertion delay (2.628 ns at ss, 1.472 ns at tt
-and 0.984 ns at ff in run cg-r15), so that partition and top registers see the
-edge together. The ``clk_reg`` tree is balanced to the ``clk_core`` registers
-at the register bridge. The Liberty views carry the insertion delay in their
-arcs.
+and 0.984 ns at ff in run cg-r15, whose database cg-r16 kept), so that
+partition and top registers see the edge together. The ``clk_reg`` tree is
+balanced to the ``clk_core`` registers at the register bridge. The Liberty
+views carry the insertion delay in their arcs.
 
 5. Resets
 =========
@@ -393,7 +394,7 @@ views are given in the following table with the stage that wrote them.
        without driving cells, so it holds the arcs of both modes. OpenROAD's
        ``write_timing_model`` leaves the constraints' 5% derates out, and
        gives each arc one value whatever the slew at the clock pin: on the
-       partition of build r11 at ff, the hold arcs of its 56 timed inputs
+       partition of builds r11 and r12 at ff, the hold arcs of its 56 timed inputs
        read 55 to 76 ps less than the derated partition, and a 70 ps slew
        at the clock pin adds 21 ps more (``scripts/view_derate_gap.tcl``).
        A chip that times the block on these views derates them itself or
@@ -427,7 +428,7 @@ written constraints are therefore read by no check of the sign-off command.
 ``make handoff-readback`` times the set again in sta from its own files in
 ``func`` at ss and ff: the kit's Liberty, the SRAMs' own views, the handed-off
 partition Liberty under the top, and each level's netlist, extraction and
-written constraints. On the set of runs pp-r11 and cg-r15 it gives the
+written constraints. On the set of runs pp-r12 and cg-r16 it gives the
 slack of the sign-off reports, as the following table shows. The drivers
 without parasitics are those of unconnected nets (unused port bits, tie
 cells, SRAM outputs without loads and the tree's dummy loads).
@@ -436,7 +437,7 @@ cells, SRAM outputs without loads and the tree's dummy loads).
 Level                Setup ss / ff (ns)    Hold ss / ff (ns)     Sign-off setup, hold
 ===================  ====================  ====================  ========================
 ``column_group``     +0.879 / +2.906       +0.302 / +0.083       +0.879, +0.083
-``pixel_periphery``  +0.767 / +4.036       +0.247 / +0.041       +0.767, +0.041
+``pixel_periphery``  +0.781 / +4.030       +0.246 / +0.041       +0.781, +0.041
 ===================  ====================  ====================  ========================
 
 The shift mode and the tt corner were not read back.
@@ -445,23 +446,28 @@ The shift mode and the tt corner were not read back.
 ========================
 
 Both levels sign off in the release run of release 1.0 (cg-r15 and pp-r11,
-SIGNOFF PASS, from one ``make signoff`` in an empty build folder; top setup
-+0.767 ns at ss, hold +0.041 ns at ff). The hand-off set was built from that
-run by ``make handoff``, and its manifest finds the layout, database,
-partition views and constraints that the top's sign-off read equal to the
-files handed off (its checkout reads ``f3fd10d-dirty`` because the run's
-``--record`` had rewritten the sign-off record file). The skew allowed
-between the clocks (section 4) and the read-back (section 9) come from that
-set. The RC correlation passes at both levels at ss and ff; the top's stage
-margins pass only with the top's own list.
+SIGNOFF PASS, from one ``make signoff`` in an empty build folder) and in
+build r12 (cg-r16 and pp-r12, SIGNOFF PASS; top setup +0.781 ns at ss, hold
++0.041 ns at ff), which kept build r11's partition and the top's stages
+through routing by their stamps and repaired the top again. The hand-off
+set was built from build r12 by ``make handoff``, and its manifest finds
+the layout, database, partition views and constraints that the top's
+sign-off read equal to the files handed off (its checkout reads
+``v1.0-3-g29782b9-dirty`` because the run's ``--record`` had rewritten the
+sign-off record file). The skew allowed between the clocks (section 4) and
+the read-back (section 9) come from that set. The RC correlation passes at
+both levels at ss and ff; the top's stage margins pass only with the top's
+own list.
 
-Flat timing with the partition's netlist and extraction misses hold at ff
-by 5 ps in both modes, at ``u_group7/record_data[11]_reg/D`` from the column
-port ``col7_data[11]``, which the partition's ff view reads with 52 ps. A
-chip team that times the block on the partition views sees up to 57 ps more
-hold on the column inputs of ``u_group7`` than the flat netlist has; the
-column inputs' hold at ff should be judged flat, with the partition netlists
-and extractions of the hand-off set.
+Flat timing with the partition's netlist and extraction passes at ss and ff
+in both modes in build r12 (hold +0.041 ns at ff); in release 1.0 it missed
+hold by 5 ps at ``u_group7/record_data[11]_reg/D``, from the column port
+``col7_data[11]``. The top keeps 130 ps of hold on the partition views at
+every partition input, because the views read hold up to 97 ps better than
+the derated partition with the top's clock slew (section 9); a chip team
+that times the block on the views should keep the same allowance, or judge
+the column inputs' hold flat with the partition netlists and extractions
+of the hand-off set.
 
 The following were not checked:
 

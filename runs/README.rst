@@ -50,6 +50,8 @@ cg-r14      column_group     4d47c7a  GDS           +0.879    0.000     +0.083  
 pp-r9       pixel_periphery  544fe10  GDS           +0.793    0.000     +0.042    n/a         0      913,758      pixel_periphery_r9.rst
 cg-r15      column_group     f3fd10d  GDS           +0.879    0.000     +0.083    n/a         0      47,617       pixel_periphery_r11.rst
 pp-r11      pixel_periphery  f3fd10d  GDS           +0.767    0.000     +0.041    n/a         0      913,841      pixel_periphery_r11.rst
+cg-r16      column_group     29782b9  GDS           +0.879    0.000     +0.083    n/a         0      47,617       pixel_periphery_r12.rst
+pp-r12      pixel_periphery  29782b9  GDS           +0.781    0.000     +0.041    n/a         0      914,102      pixel_periphery_r12.rst
 ==========  ===============  =======  ============  ========  ========  ========  ==========  =====  ===========  ==========================
 
 Run pp-r3 stopped in detailed routing (50,733 markers after two iterations); its
@@ -143,3 +145,11 @@ figures are those of its sign-off run, recorded with ``--record`` in
 buffered pp-r9's partition-driven slew miss (run record r11). An earlier
 build (r10) was lost with its machine before the top left detailed routing
 and is not listed.
+
+Runs cg-r16 and pp-r12 are build r12: ``make -k -j2 signoff RECORD=1`` in a
+clean clone of commit 29782b9 on build r11's folder, so that the stamps
+reran only the partition's repair (same database) and the top from its
+repair on; one new stamp was written by hand (run record r12, section 1).
+Both sign off, and every project check passes, flat timing at ff included
+(hold +0.041 ns, against pp-r11's -0.005 ns). ``signoff.csv`` holds pp-r12's
+figures, written by ``--record``.

@@ -389,7 +389,18 @@ tree        0.06 / 1.30          0.79 / 1.30
 global      0.16 / 0.60          0.69 / 0.90
 ==========  ===================  ===================
 
-10. Open
+10. Build r12
+=============
+
+Build r12 (run record r12) kept build r11's partition and the top's stages
+through routing and repaired the top again. On its final databases the RC
+correlation passes at both levels: partition ss mean 1.04%, worst -3.14%,
+ff 1.02%, -2.39% (the database of cg-r15); top ss 2.45%, -4.78%, ff 0.82%,
+-3.93%. The stage margins pass at the partition with the kit's list (2.17,
+1.68, 0.06, 0.16 ns needed) and at the top only with the top's own list
+(7.96, 2.74, 0.79, 0.68 ns needed against 8.40, 2.85, 1.30, 0.90).
+
+11. Open
 ========
 
 - No one per-layer set meets 5% on both levels (section 4): the top passes
@@ -401,6 +412,6 @@ global      0.16 / 0.60          0.69 / 0.90
   comes from the estimate's stub to every pin of the reset buffers and clock
   leaves, which per-layer values can only average.
 - The top's stage margins pass only with the top's own list, fitted on
-  pp-r8 and met on pp-r9 and pp-r11. The top's factors have been measured
-  on one placement only (pp-r9 and pp-r11 share it).
+  pp-r8 and met on pp-r9, pp-r11 and pp-r12. The top's factors have been
+  measured on one placement only (pp-r9, pp-r11 and pp-r12 share it).
 - The tt corner was not checked.

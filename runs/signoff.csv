@@ -19,16 +19,16 @@ pixel_periphery,bench_cycles,8261
 pixel_periphery,bench_joined_pct,33.5
 pixel_periphery,bench_record_rate_pct,100
 pixel_periphery,bench_word_rate_pct,100
-pixel_periphery,cell_area_um2,913841
+pixel_periphery,cell_area_um2,914102
 pixel_periphery,core_area_um2,6.1497e+06
 pixel_periphery,die_area_um2,6.1774e+06
 pixel_periphery,excepted_endpoints,4212
 pixel_periphery,exceptions,6
-pixel_periphery,hold_slack_ns,0.041351
+pixel_periphery,hold_slack_ns,0.041294
 pixel_periphery,max_delays_ns,12.5
 pixel_periphery,period_ns,12.5
-pixel_periphery,power_mw,152.55
-pixel_periphery,setup_slack_ns,0.767459
+pixel_periphery,power_mw,152.556
+pixel_periphery,setup_slack_ns,0.780672
 pixel_periphery,synth_cells,44501
 pixel_periphery,timed_endpoints,46070
-pixel_periphery,wire_length_um,5.34804e+06
+pixel_periphery,wire_length_um,5.34945e+06
