@@ -18,7 +18,7 @@ slave and register bridge. The specification is `doc/plan.rst`, the ports and
 registers are in `doc/interface.rst`, the review table is
 `doc/design_review.rst` and the integration notes are `doc/integration.rst`.
 
-![Release 1.0, run pp-r11: standard cells of the top coloured by unit (merge blue, hit queues orange, arbiter red, formatter and output buffer green, register port purple, time base yellow, clock, reset and scan trees grey), the eight partitions and the output buffer SRAM outlined](runs/pictures/pixel_periphery_units_r11.png)
+![Build r12, run pp-r12: standard cells of the top coloured by unit (merge blue, hit queues orange, arbiter red, formatter and output buffer green, register port purple, time base yellow, clock, reset and scan trees grey), the eight partitions and the output buffer SRAM outlined](runs/pictures/pixel_periphery_units_r12.png)
 
 ## Status: release 1.0 and build r12
 
