@@ -339,3 +339,16 @@ which the partition's bench check also reads through the top's testbench.
    * - R3-2
      - Specification text, unchanged at the release
      - n/a
+
+5. Cover at release 1.1
+=======================
+
+The release run of release 1.1 (build r13: partition run cg-r17, top run
+pp-r13, ``make signoff RECORD=1`` from an empty build folder at commit
+04b9090) ran every test and check of the table in section 4 again with the
+same results: bench check 13 of 13 items at pp-r13 and 12 of 12 at cg-r17;
+reset simulation 58 of 58 items on the RTL, the elaborated RTL and the
+netlist; scan shift 3 items at the partition and 44 at the top (35 chains);
+utilization 46.00%; static drop 0.049% and 0.063%; no router violation,
+DRC and LVS clean at both levels; the partition's slack check 48 of 48
+items, setup +0.879 ns at ss; the size check at both levels.

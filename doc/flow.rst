@@ -535,7 +535,13 @@ way and 0.052 ns with the extraction read first). In pp-r11 the rule ran
 in the first round only, with 80 ps, and found no pin; flat timing then
 missed hold by 5 ps at that pin. The partition's own rounds still read the
 constraints before the extraction; changing that would rebuild the signed-off
-partition.
+partition. ``scripts/constraint_order.tcl``, a probe that no target runs,
+reads what that costs on a level's final database: on cg-r17's (build r13,
+the signed-off partition) the reference edge moves by 64 ps, so the rounds
+read setup 0.815 ns where sign-off reads 0.879 ns, and the ports' hold up to
+18 ps better than it is (the worst hold through a port 0.116 ns before and
+0.098 ns after reading again; the largest change 18 ps, at ``cfg_addr[7]``);
+the worst hold, 0.083 ns, is inside the partition and does not move.
 
 4.2 Stamps
 ----------

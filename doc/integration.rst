@@ -16,10 +16,10 @@ are routed on met1 to met4, and the supply grid uses met4 and met5.
 
 The outline, pins, straps and scan chains in these notes are those of the
 present design, with the merge at a span of 8. Figures come from build
-r12 (partition run cg-r16, top run pp-r12, ``make signoff`` at commit
-29782b9 on the folder of build r11, the release run of release 1.0, whose
-partition and top stages through routing it kept by their stamps), whose
-hand-off set gives the skew allowed between the clocks and the read-back
+r13, the release run of release 1.1 (partition run cg-r17, top run pp-r13,
+``make signoff`` at commit 04b9090 from an empty build folder), whose
+layouts, netlists and views are byte for byte those of build r12 (cg-r16,
+pp-r12), and whose hand-off set gives the skew allowed between the clocks and the read-back
 (sections 4 and 9), unless a figure names another run. Figures
 that rest on the SRAMs' typical-only timing views are estimates (section 8).
 
@@ -181,9 +181,9 @@ chip's drop up to the block's pins is not part of either figure.
 ===============  ==========  ==================================  =========
 Level            Share       Measured, worst rail                Run
 ===============  ==========  ==================================  =========
-partition        1.5%        0.049% (0.88 mV)                    cg-r16
-top              1.5%        0.063% (1.14 mV)                    pp-r12
-block, summed    1.5%        0.112%                              cg-r16, pp-r12
+partition        1.5%        0.049% (0.88 mV)                    cg-r17
+top              1.5%        0.063% (1.14 mV)                    pp-r13
+block, summed    1.5%        0.112%                              cg-r17, pp-r13
 ===============  ==========  ==================================  =========
 
 The analysis takes the power of the workload at the typical corner, 152.55 mW
@@ -206,7 +206,7 @@ Clock          ``func``       ``shift``     Source
 Both come from the 40 MHz reference with their rising edges aligned at the
 block's pins, and the block times every path between them as synchronous, with
 no false path. The slack of the paths between the domains, read back from
-the hand-off set of run pp-r12 in ``func`` (section 9), is given in the
+the hand-off set of run pp-r13 in ``func`` (section 9), is given in the
 following table.
 
 ==============================  ============  ============
@@ -220,7 +220,7 @@ Paths                           Setup, ss     Hold, ff
 272 ps after ``clk_core``. The tt corner was not read.
 
 The insertion delay from each clock pin to the block's registers, from the
-clocks check of run pp-r12's sign-off, is given in the following table. The
+clocks check of run pp-r13's sign-off, is given in the following table. The
 mean is over all registers of the clock, and the spread is the largest
 distance of a port register from that mean. Port budgets count from the mean
 (section 6).
@@ -236,7 +236,7 @@ Figure (ns)                   ss            tt            ff
 
 Inside the block, the ``clk_core`` tree reaches each partition's clock pin
 earlier by the partition's own insertion delay (2.628 ns at ss, 1.472 ns at tt
-and 0.984 ns at ff in run cg-r15, whose database cg-r16 kept), so that
+and 0.984 ns at ff in runs cg-r15 and cg-r17, whose databases are the same), so that
 partition and top registers see the edge together. The ``clk_reg`` tree is
 balanced to the ``clk_core`` registers at the register bridge. The Liberty
 views carry the insertion delay in their arcs.
@@ -428,7 +428,7 @@ written constraints are therefore read by no check of the sign-off command.
 ``make handoff-readback`` times the set again in sta from its own files in
 ``func`` at ss and ff: the kit's Liberty, the SRAMs' own views, the handed-off
 partition Liberty under the top, and each level's netlist, extraction and
-written constraints. On the set of runs pp-r12 and cg-r16 it gives the
+written constraints. On the set of runs pp-r13 and cg-r17 it gives the
 slack of the sign-off reports, as the following table shows. The drivers
 without parasitics are those of unconnected nets (unused port bits, tie
 cells, SRAM outputs without loads and the tree's dummy loads).
@@ -445,22 +445,22 @@ The shift mode and the tt corner were not read back.
 10. Open and not checked
 ========================
 
-Both levels sign off in the release run of release 1.0 (cg-r15 and pp-r11,
-SIGNOFF PASS, from one ``make signoff`` in an empty build folder) and in
-build r12 (cg-r16 and pp-r12, SIGNOFF PASS; top setup +0.781 ns at ss, hold
-+0.041 ns at ff), which kept build r11's partition and the top's stages
-through routing by their stamps and repaired the top again. The hand-off
-set was built from build r12 by ``make handoff``, and its manifest finds
-the layout, database, partition views and constraints that the top's
-sign-off read equal to the files handed off (its checkout reads
-``v1.0-3-g29782b9-dirty`` because the run's ``--record`` had rewritten the
-sign-off record file). The skew allowed between the clocks (section 4) and
-the read-back (section 9) come from that set. The RC correlation passes at
-both levels at ss and ff; the top's stage margins pass only with the top's
-own list.
+Both levels sign off in the release run of release 1.1 (build r13: cg-r17
+and pp-r13, SIGNOFF PASS; top setup +0.781 ns at ss, hold +0.041 ns at ff),
+one ``make signoff`` at commit 04b9090 from an empty build folder, which the
+machine's session stopped once in the top's detailed routing and the same
+command resumed by the stages' stamps. Its final databases are those of
+build r12 byte for byte. They also signed off in release 1.0 (build r11,
+cg-r15 and pp-r11). The hand-off set was built from build r13 by ``make
+handoff``, and its manifest finds the layout, database, partition views and
+constraints that the top's sign-off read equal to the files handed off (its
+checkout reads ``v1.0-6-g04b9090``, clean). The skew allowed between the clocks (section
+4) and the read-back (section 9) come from that set. The RC correlation
+passes at both levels at ss and ff; the top's stage margins pass only with
+the top's own list.
 
 Flat timing with the partition's netlist and extraction passes at ss and ff
-in both modes in build r12 (hold +0.041 ns at ff); in release 1.0 it missed
+in both modes in builds r12 and r13 (hold +0.041 ns at ff); in release 1.0 it missed
 hold by 5 ps at ``u_group7/record_data[11]_reg/D``, from the column port
 ``col7_data[11]``. The top keeps 130 ps of hold on the partition views at
 every partition input, because the views read hold up to 97 ps better than

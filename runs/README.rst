@@ -52,6 +52,8 @@ cg-r15      column_group     f3fd10d  GDS           +0.879    0.000     +0.083  
 pp-r11      pixel_periphery  f3fd10d  GDS           +0.767    0.000     +0.041    n/a         0      913,841      pixel_periphery_r11.rst
 cg-r16      column_group     29782b9  GDS           +0.879    0.000     +0.083    n/a         0      47,617       pixel_periphery_r12.rst
 pp-r12      pixel_periphery  29782b9  GDS           +0.781    0.000     +0.041    n/a         0      914,102      pixel_periphery_r12.rst
+cg-r17      column_group     04b9090  GDS           +0.879    0.000     +0.083    n/a         0      47,617       pixel_periphery_r13.rst
+pp-r13      pixel_periphery  04b9090  GDS           +0.781    0.000     +0.041    n/a         0      914,102      pixel_periphery_r13.rst
 ==========  ===============  =======  ============  ========  ========  ========  ==========  =====  ===========  ==========================
 
 Run pp-r3 stopped in detailed routing (50,733 markers after two iterations); its
@@ -151,5 +153,13 @@ clean clone of commit 29782b9 on build r11's folder, so that the stamps
 reran only the partition's repair (same database) and the top from its
 repair on; one new stamp was written by hand (run record r12, section 1).
 Both sign off, and every project check passes, flat timing at ff included
-(hold +0.041 ns, against pp-r11's -0.005 ns). ``signoff.csv`` holds pp-r12's
-figures, written by ``--record``.
+(hold +0.041 ns, against pp-r11's -0.005 ns).
+
+Runs cg-r17 and pp-r13 are build r13, the release run of release 1.1:
+``make -k -j2 signoff RECORD=1`` in a clean clone of commit 04b9090 (the
+flow of 29782b9) with an empty build folder. The machine's session stopped
+it once in the top's detailed routing, and the same command in the same
+clone and folder resumed it there by the stamps (run record r13, section 1).
+Both levels sign off and every project check passes; the final layouts,
+netlists and views of both levels are byte for byte those of cg-r16 and
+pp-r12. ``signoff.csv`` holds build r13's figures, written by ``--record``.

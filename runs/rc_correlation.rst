@@ -400,7 +400,19 @@ ff 1.02%, -2.39% (the database of cg-r15); top ss 2.45%, -4.78%, ff 0.82%,
 1.68, 0.06, 0.16 ns needed) and at the top only with the top's own list
 (7.96, 2.74, 0.79, 0.68 ns needed against 8.40, 2.85, 1.30, 0.90).
 
-11. Open
+11. Build r13
+=============
+
+Build r13 (run record r13), the release run of release 1.1, built both
+levels from an empty folder and gave the final databases of build r12 byte
+for byte. The RC correlation and stage margins in its ``make checks``:
+partition ss mean 1.04%, worst -3.14%, ff 1.02%, -2.39%; top ss 2.45%,
+-4.78%, ff 0.82%, -3.93%; stage margins at the partition with the kit's
+list (2.17, 1.68, 0.06, 0.16 ns needed) and at the top only with the top's
+own list (7.96, 2.74, 0.79, 0.68 ns needed against 8.40, 2.85, 1.30, 0.90).
+These are build r12's figures, as the databases are the same.
+
+12. Open
 ========
 
 - No one per-layer set meets 5% on both levels (section 4): the top passes
@@ -412,6 +424,7 @@ ff 1.02%, -2.39% (the database of cg-r15); top ss 2.45%, -4.78%, ff 0.82%,
   comes from the estimate's stub to every pin of the reset buffers and clock
   leaves, which per-layer values can only average.
 - The top's stage margins pass only with the top's own list, fitted on
-  pp-r8 and met on pp-r9, pp-r11 and pp-r12. The top's factors have been
-  measured on one placement only (pp-r9, pp-r11 and pp-r12 share it).
+  pp-r8 and met on pp-r9, pp-r11, pp-r12 and pp-r13. The top's factors have
+  been measured on one placement only (pp-r9, pp-r11, pp-r12 and pp-r13
+  share it).
 - The tt corner was not checked.

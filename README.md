@@ -18,33 +18,33 @@ slave and register bridge. The specification is `doc/plan.rst`, the ports and
 registers are in `doc/interface.rst`, the review table is
 `doc/design_review.rst` and the integration notes are `doc/integration.rst`.
 
-![Build r12, run pp-r12: standard cells of the top coloured by unit (merge blue, hit queues orange, arbiter red, formatter and output buffer green, register port purple, time base yellow, clock, reset and scan trees grey), the eight partitions and the output buffer SRAM outlined](runs/pictures/pixel_periphery_units_r12.png)
+![Build r12, run pp-r12, whose layout build r13 gives byte for byte: standard cells of the top coloured by unit (merge blue, hit queues orange, arbiter red, formatter and output buffer green, register port purple, time base yellow, clock, reset and scan trees grey), the eight partitions and the output buffer SRAM outlined](runs/pictures/pixel_periphery_units_r12.png)
 
-## Status: release 1.0 and build r12
+## Status: release 1.1, build r13
 
-Release 1.0 is commit efee0af, tagged `v1.0`. Its figures come from one
-`make -k -j2 signoff RECORD=1` run in a clean clone of the release
-candidate, commit f3fd10d, with an empty build folder (build r11: partition
-run cg-r15, top run pp-r11; record `runs/pixel_periphery_r11.rst`). Both
-levels signed off there, and every project check passed except flat timing
-at ff, which missed hold by 5 ps at one partition input
-(`u_group7/record_data[11]_reg/D`, from the column port `col7_data[11]`).
+Release 1.1 is the commit that records build r13, tagged `v1.1`. Its
+figures come from `make -k -j2 signoff RECORD=1` in a clean clone of commit
+04b9090 with an empty build folder (build r13: partition run cg-r17, top run
+pp-r13; record `runs/pixel_periphery_r13.rst`). The machine's session
+stopped the run once, in the top's detailed routing; the same command in the
+same clone and folder resumed it there by the stages' stamps, with no stage
+run and no stamp written by hand (record r13, section 1). Both levels sign
+off and every project check passes. The final layouts, netlists and views of
+both levels are byte for byte those of build r12 (commit 29782b9, whose flow
+04b9090 keeps), which reused build r11's stages by their stamps.
 
-Build r12 (record `runs/pixel_periphery_r12.rst`) is the same command in a
-clean clone of commit 29782b9 on build r11's folder: the stamps reran only
-the partition's repair, which wrote the same database, and the top from its
-post-route repair on. Commit 29782b9 runs the top's partition input hold
-rule in every repair round with 130 ps of margin on the partition views,
-which `write_timing_model` writes without the constraints' 5% derates and
-without the clock pin's slew (97 ps at most on this partition), and reads
-the constraints again once a round has read the extraction. One new stamp
-was written by hand in that folder (section 1 of the record); a build of
-this commit from an empty folder has not been run.
+Release 1.0 (commit efee0af, tag `v1.0`, build r11 at commit f3fd10d) signed
+off both levels but missed flat timing at ff by 5 ps at one partition input
+(`u_group7/record_data[11]_reg/D`); commit 29782b9 fixed its cause (the
+partition views lack the constraints' derates and the clock pin's slew, and
+the repair rounds chose the ports' reference pins before reading the
+extraction), and build r13 shows the fix from an empty folder.
 
-- `column_group`, run cg-r16: **SIGNOFF PASS** (27 checks passing; the
+- `column_group`, run cg-r17: **SIGNOFF PASS** (27 checks passing; the
   lock, frozen, rebuilt, levels, goals, faults and record checks not
-  applicable), with the figures of cg-r15, cg-r14, cg-r13 and cg-r11-rc.
-- `pixel_periphery`, run pp-r12: **SIGNOFF PASS** (29 checks passing; the
+  applicable), with the figures of cg-r16, cg-r15, cg-r14, cg-r13 and
+  cg-r11-rc.
+- `pixel_periphery`, run pp-r13: **SIGNOFF PASS** (29 checks passing; the
   lock, frozen, rebuilt, faults and record checks not applicable): setup
   +0.781 ns at ss, hold +0.041 ns at ff, cell area 914,102 um2, 152.56 mW
   on the workload, static drop 0.063%, DRC and LVS clean, no register clock
@@ -54,33 +54,33 @@ this commit from an empty folder has not been run.
   levels, and every broken case fails as it must. The top's stage margins
   pass only with the top's own list (see Open).
 
-The figures below come from runs cg-r16 and pp-r12 of build r12 at commit
-29782b9 unless a row names another run; the run table is `runs/README.rst`
-and `runs/signoff.csv` holds build r12's sign-off figures, written by
+The figures below come from runs cg-r17 and pp-r13 of build r13 at commit
+04b9090 unless a row names another run; the run table is `runs/README.rst`
+and `runs/signoff.csv` holds build r13's sign-off figures, written by
 `signoff run --record`.
 
 The targets of the specification against the measured results are given below.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 80 MHz (12.5 ns) | partition: setup +0.879 ns at ss, hold +0.083 ns; top: setup +0.781 ns at ss, hold +0.041 ns at ff; flat across both levels: setup +0.781 ns at ss, hold +0.246 ns at ss and +0.041 ns at ff | cg-r16, pp-r12 |
-| Register clock | 40 MHz, synchronous | timed with clk_core, no false path between them | pp-r12 |
-| Corners | ss 1.60 V 100 C, hold also at ff | all three corners, both modes, at both levels (sign-off's corners check) | cg-r16, pp-r12 |
-| Uncertainty | setup 3%, hold 50 ps | in the SDC of both levels; sign-off's sdc check passes | cg-r16, pp-r12 |
-| Port budgets | columns 4.4 ns in, AXI 12.5 ns, hit link 5.0 ns out | sign-off's constrained and slack checks pass at both levels | cg-r16, pp-r12 |
-| Throughput | one record per group per cycle, one word per cycle out | record_rate_pct 100.0, word_rate_pct 100.0 | bench check, pp-r12 |
+| Core clock | 80 MHz (12.5 ns) | partition: setup +0.879 ns at ss, hold +0.083 ns; top: setup +0.781 ns at ss, hold +0.041 ns at ff; flat across both levels: setup +0.781 ns at ss, hold +0.246 ns at ss and +0.041 ns at ff | cg-r17, pp-r13 |
+| Register clock | 40 MHz, synchronous | timed with clk_core, no false path between them | pp-r13 |
+| Corners | ss 1.60 V 100 C, hold also at ff | all three corners, both modes, at both levels (sign-off's corners check) | cg-r17, pp-r13 |
+| Uncertainty | setup 3%, hold 50 ps | in the SDC of both levels; sign-off's sdc check passes | cg-r17, pp-r13 |
+| Port budgets | columns 4.4 ns in, AXI 12.5 ns, hit link 5.0 ns out | sign-off's constrained and slack checks pass at both levels | cg-r17, pp-r13 |
+| Throughput | one record per group per cycle, one word per cycle out | record_rate_pct 100.0, word_rate_pct 100.0 | bench check, pp-r13 |
 | Latency to the merge | at most 8 cycles, equal in every group | 7 cycles; 28 cycles record to link in all eight groups | bench, test=latency |
-| Merge | joins charge-shared hits within two bins | pairs closing in the same or adjacent windows, in every slot order; joined_pct 33.5 (31.5 at span 4) | bench check, pp-r12 |
+| Merge | joins charge-shared hits within two bins | pairs closing in the same or adjacent windows, in every slot order; joined_pct 33.5 (31.5 at span 4) | bench check, pp-r13 |
 | Cells | about 37,000 (estimate) | about 65,100 synthesized (top 44,501, partition 2,571 x 8) | synth-r2 |
 | Time-walk depth | 32 planned, 16 to 64 | 16 | synth-r1 |
-| Starting utilization | 46% over the notched core | 46.00% at synthesis on a 4,070.08 x 1,517.76 um die with a 1,017.52 x 758.88 um notch: 5,405,229 um2 notched, 6,177,405 um2 as sign-off measures die_area_um2 (bounding box); 54.95% after placement | utilization check, pp-r12 |
-| Static IR drop | 3% per rail, 1.5% inside the block | partition 0.049%, top 0.063% (1.14 mV), each fed at its met5 pins | cg-r16, pp-r12 |
-| Power | reported | partition 13.47 mW, top 152.56 mW with the eight partitions, on the workload at tt | cg-r16, pp-r12 |
-| Slew | 0.5 ns (SDC) | sign-off's electrical check passes at both levels; the top had 1,067 pins over at ss before its repair | cg-r16, pp-r12 |
-| Clock slew and port skew | sign-off limits | sign-off's clocks check passes at both levels; top: no register clock pin over 150 ps at tt (worst 138.21 ps), port registers within 0.386 ns of the mean at ss (limit 0.5) | cg-r16, pp-r12 |
-| RC correlation | within 5% on the 200 worst paths of the final database | partition: ss mean 1.04%, worst -3.14%; ff 1.02%, -2.39%; top: ss 2.45%, -4.78%; ff 0.82%, -3.93% | cg-r16, pp-r12 |
-| Stage setup margins | none overstates the routed slack | partition passes with the kit's margins (2.17, 1.68, 0.06, 0.16 ns needed against 2.45, 2.65, 1.30, 0.60); top passes only with its own list (7.96, 2.74, 0.79, 0.68 needed against 8.40, 2.85, 1.30, 0.90), over the kit's margins at synthesis, placement and global route | cg-r16, pp-r12 |
-| DRC, LVS | clean | clean at both levels (sign-off drc and lvs checks) | cg-r16, pp-r12 |
+| Starting utilization | 46% over the notched core | 46.00% at synthesis on a 4,070.08 x 1,517.76 um die with a 1,017.52 x 758.88 um notch: 5,405,229 um2 notched, 6,177,405 um2 as sign-off measures die_area_um2 (bounding box); 54.95% after placement | utilization check, pp-r13 |
+| Static IR drop | 3% per rail, 1.5% inside the block | partition 0.049%, top 0.063% (1.14 mV), each fed at its met5 pins | cg-r17, pp-r13 |
+| Power | reported | partition 13.47 mW, top 152.56 mW with the eight partitions, on the workload at tt | cg-r17, pp-r13 |
+| Slew | 0.5 ns (SDC) | sign-off's electrical check passes at both levels; the top had 1,067 pins over at ss before its repair | cg-r17, pp-r13 |
+| Clock slew and port skew | sign-off limits | sign-off's clocks check passes at both levels; top: no register clock pin over 150 ps at tt (worst 138.21 ps), port registers within 0.386 ns of the mean at ss (limit 0.5) | cg-r17, pp-r13 |
+| RC correlation | within 5% on the 200 worst paths of the final database | partition: ss mean 1.04%, worst -3.14%; ff 1.02%, -2.39%; top: ss 2.45%, -4.78%; ff 0.82%, -3.93% | cg-r17, pp-r13 |
+| Stage setup margins | none overstates the routed slack | partition passes with the kit's margins (2.17, 1.68, 0.06, 0.16 ns needed against 2.45, 2.65, 1.30, 0.60); top passes only with its own list (7.96, 2.74, 0.79, 0.68 needed against 8.40, 2.85, 1.30, 0.90), over the kit's margins at synthesis, placement and global route | cg-r17, pp-r13 |
+| DRC, LVS | clean | clean at both levels (sign-off drc and lvs checks) | cg-r17, pp-r13 |
 
 ## Closed and open
 
@@ -94,30 +94,31 @@ the partition, each survivor argued in `runs/merge_span8.rst`); constraints
 by mode for both levels, with the scan enable's one multicycle path in the
 top's flow constraints and the bench assertion behind it; the outline at
 46.00% utilization; sign-off of both levels from a clean `make signoff` in
-an empty build folder (release 1.0: cg-r15 and pp-r11, SIGNOFF PASS), and
-again in build r12 (cg-r16 and pp-r12, SIGNOFF PASS); flat timing across
-both levels at ss and ff (build r12); the RC correlation within 5% at ss and
+an empty build folder with every project check passing (release 1.1, build
+r13: cg-r17 and pp-r13, SIGNOFF PASS; release 1.0, build r11, signed off
+with flat timing 5 ps short); flat timing across both levels at ss and ff
+(builds r12 and r13); the RC correlation within 5% at ss and
 ff at both levels, with the calibrated RC in the set-up that every stage
 uses; the partition's stage margins with the kit's list; the scan shift
 simulation through all 35 chains of the top's final netlist; the four-state
 reset simulation on the RTL, the elaborated RTL and the netlist; the
-hand-off set (`make handoff`) and its read-back, for the release run and
-again for build r12.
+hand-off set (`make handoff`) and its read-back, for release 1.0, build r12
+and build r13.
 
 Open (each failing check stands in `signoff/pending` with its figure):
 
-- Build r12 reused build r11's partition and the top's stages through
-  routing by their stamps, with one stamp written by hand; the commit that
-  it signs off (29782b9) has not been built from an empty folder, which
-  takes about six and a half hours on this machine.
 - The partition views carry neither the 5% derates nor the clock pin's
   slew (`write_timing_model`); the top keeps 130 ps at the partition inputs
   for it, and a chip that times the block on its views has to allow for the
   same (`doc/integration.rst`, section 9). The partition's own repair rounds
-  still read the constraints before the extraction.
+  still read the constraints before the extraction; on cg-r17's final
+  database (`scripts/constraint_order.tcl`) that moves the ports' reference
+  edge by 64 ps, so the rounds read setup 0.815 ns for sign-off's 0.879 ns
+  and hold through a port up to 18 ps better than it is (worst 0.098 ns).
+  Changing it rebuilds the signed-off partition.
 - The top's stage margins pass only with the top's own list (8.40, 2.85,
-  1.30, 0.90 ns), fitted on pp-r8 and met on pp-r9, pp-r11 and pp-r12
-  (pp-r12: 7.96, 2.74, 0.79, 0.68 needed). The kit's margins are exceeded at synthesis,
+  1.30, 0.90 ns), fitted on pp-r8 and met on pp-r9, pp-r11, pp-r12 and
+  pp-r13 (pp-r13: 7.96, 2.74, 0.79, 0.68 needed). The kit's margins are exceeded at synthesis,
   placement and global route: synthesis cannot see the buffer trees of the
   die-crossing nets, and global route misses the detours in the merge's
   band.
@@ -126,8 +127,8 @@ Open (each failing check stands in `signoff/pending` with its figure):
   router violations over the bank. Its standard cells fill 82.6% of its
   free rows.
 - Antennas still take three rounds of detailed routing at the top, and the
-  top's route and repair took 7,232 s and 6,283 s in the release run
-  (repair 7,028 s in pp-r12). A
+  top's route and repair took 7,232 s and 6,283 s in build r11 and 8,089 s
+  and 5,714 s in build r13. A
   diode pass before detailed routing, judged without the driver's diffusion
   credit, is prepared and not routed.
 - A clock balance change (trial ct-7) levels the merge's gated branches and
