@@ -22,8 +22,8 @@ Port             Dir   Width  Clock         Budget (ns)              Edge
 ``rst_reg_n``    in    1      none          max delay 12.5           west
 ``scan_en``      in    1      none          static in each mode      west
 ``test_mode``    in    1      none          static in each mode      west
-``scan_in``      in    25     shift clocks  in 10 (``shift``)        west
-``scan_out``     out   25     shift clocks  out 10 (``shift``)       west
+``scan_in``      in    35     shift clocks  in 10 (``shift``)        west
+``scan_out``     out   35     shift clocks  out 10 (``shift``)       west
 ===============  ====  =====  ============  =======================  ======
 
 The column ports are given in the following table. *G* runs from 0 to 7.
@@ -72,7 +72,7 @@ Port               Dir   Width
 ``axi_rresp``      out   2
 =================  ====  =====
 
-Scan chains 0 to 23 are on ``clk_core`` and chain 24 on ``clk_reg``, both at 50 ns
+Scan chains 0 to 33 are on ``clk_core`` and chain 34 on ``clk_reg``, both at 50 ns
 in ``shift``. Chains 2\ *g* and 2\ *g* + 1 pass through group *g*.
 
 2. Ports of column_group
@@ -202,6 +202,11 @@ section 13, when the core is ready, the same for every register. Reads have no s
 4.2 Register map
 ----------------
 
+Release 1.2 adds the group mask register ``GROUP_MASK`` and the ``REVISION``
+field of ``CONFIG``. Release 1.1 answers every access to 0x010 with SLVERR and
+reads ``REVISION`` as 0. Every other register is the same in both releases.
+Software takes a ``REVISION`` of 1 or more to mean that the block has the mask.
+
 The registers are given in the following table. *g* is the group, 0 to 7, and *i*
 the table entry, 0 to ``TIMEWALK_DEPTH`` - 1.
 
@@ -228,8 +233,15 @@ the table entry, 0 to ``TIMEWALK_DEPTH`` - 1.
    * - 0x00C
      - ``CONFIG``
      - RO
-     - [7:0] ``TIMEWALK_DEPTH``, [15:8] ``MERGE_SPAN``, others 0 (0x00000810 at a
-       depth of 16 and a span of 8)
+     - [7:0] ``TIMEWALK_DEPTH``, [15:8] ``MERGE_SPAN``, [23:16] ``REVISION``
+       (1 in release 1.2, 0 in release 1.1), others 0. At a depth of 16 and a
+       span of 8 it reads 0x00010810 in release 1.2 and 0x00000810 in
+       release 1.1.
+   * - 0x010
+     - ``GROUP_MASK``
+     - RW
+     - [7:0] bit *g* set discards the hits of group *g* at the merge input,
+       [31:8] read as 0 (release 1.2)
    * - 0x100 + 0x20 *g*
      - ``RECORDS_g``
      - RO
@@ -259,30 +271,37 @@ the table entry, 0 to ``TIMEWALK_DEPTH`` - 1.
      - RW
      - [7:0] time-walk entry *i* of group *g*, [31:8] read as 0
 
-Every other address is unmapped. This includes offsets 0x18 and 0x1C of each
-group's counter block and table entries at or above ``TIMEWALK_DEPTH``.
+Every other address is unmapped. This includes 0x014 to 0x0FC (0x010 to 0x0FC
+in release 1.1), offsets 0x18 and 0x1C of each group's counter block and table
+entries at or above ``TIMEWALK_DEPTH``.
 
 Every counter is 32 bits wide, wraps, and is cleared by a core reset and not by a
 register reset. A record is counted in ``RECORDS_g`` when it is taken for
 processing, outside the reset and the bank clear. ``STATUS[0]`` reads as 0 over
 this port, because no access is accepted while the clear runs. The time-walk
 entries are unknown after power-up and keep their contents through both resets.
+``GROUP_MASK`` is the only register that the register reset clears, and a core
+reset keeps it. It is unknown after power-up until the first register reset.
+What the mask does to hits and counters, and the first hit that a write
+applies to, are given in the block specification, sections 8 and 13.
 
 4.3 Responses
 -------------
 
 The responses are given in the following table.
 
-==========================================  ========  ==========================
-Access                                      Response  Effect
-==========================================  ========  ==========================
-read of a mapped register                   OKAY      data returned
-read of an unmapped address                 SLVERR    data 0
-write to a table entry, ``wstrb[0]`` = 1    OKAY      entry takes ``wdata[7:0]``
-write to a table entry, ``wstrb[0]`` = 0    OKAY      no change
-write to a read-only or unmapped address    SLVERR    no change
-transfer cut by a core reset (section 4.4)  SLVERR    read data 0
-==========================================  ========  ==========================
+============================================  ========  ===================================
+Access                                        Response  Effect
+============================================  ========  ===================================
+read of a mapped register                     OKAY      data returned
+read of an unmapped address                   SLVERR    data 0
+write to a table entry, ``wstrb[0]`` = 1      OKAY      entry takes ``wdata[7:0]``
+write to a table entry, ``wstrb[0]`` = 0      OKAY      no change
+write to ``GROUP_MASK``, ``wstrb[0]`` = 1     OKAY      ``GROUP_MASK`` takes ``wdata[7:0]``
+write to ``GROUP_MASK``, ``wstrb[0]`` = 0     OKAY      no change
+write to a read-only or unmapped address      SLVERR    no change
+transfer cut by a core reset (section 4.4)    SLVERR    read data 0
+============================================  ========  ===================================
 
 Strobes other than ``wstrb[0]`` are ignored.
 
@@ -312,21 +331,34 @@ outcome listed.
      - The read returns the value before that cycle's count.
    * - access in the first cycle after the register reset ends
      - Accepted in that cycle if the core is out of reset and the clear has
-       ended, and performed normally.
+       ended, and performed normally. A read of ``GROUP_MASK`` returns 0.
    * - access in the first cycle after the core reset ends
      - Not accepted while the clear runs (core cycles 0 to 255). A request held
-       valid is accepted once the readies rise and is performed normally.
+       valid is accepted once the readies rise and is performed normally. A
+       read of ``GROUP_MASK`` returns the value kept through the reset.
    * - transfer accepted before the core enters reset, not yet answered
      - Answered SLVERR with read data 0. A transfer not yet performed is not
        performed. A write to a table entry that the core had already performed
        stays in effect, so the entry holds the old or the new value (order
        free).
+   * - ``GROUP_MASK`` write accepted before the core enters reset, not yet
+       answered
+     - Answered SLVERR. The core reset keeps ``GROUP_MASK``, so it holds the
+       new value if the core performed the write before entering reset and the
+       old value otherwise (order free).
    * - write offered as the core enters reset, before the readies fall
      - Answered SLVERR and not performed.
    * - register reset asserted while a transfer crosses the bridge
      - No response is given. A write is performed if the core took the request
        before the reset reached it, so a table entry holds the old or the new
        value (order free). A read has no effect.
+   * - register reset asserted with ``GROUP_MASK`` set, a write to it in flight
+     - No response is given. ``GROUP_MASK`` is 0 from the core cycle that begins
+       at the ``clk_reg`` edge at which the synchronized register reset asserts
+       (block specification, section 14.3), whether or not the write was
+       performed, and stays 0 until it is written after the reset. A write
+       performed before that edge applies to the hits presented from its cycle
+       A + 1 until then. Processing carries on.
    * - records during the core reset and the bank clear
      - Discarded and not counted. Pulses left open by them are dropped by the
        gap rule.
@@ -338,6 +370,16 @@ outcome listed.
        specification, section 4).
    * - two merge probers matching one candidate
      - Settled by the prober order of the block specification, section 8.
+   * - ``GROUP_MASK`` write and hits at the merge input
+     - A hit presented on a partition's ``hitL_*`` ports in the write's access
+       cycle A or earlier is judged by the old value, and one presented in cycle
+       A + 1 or later by the new value (block specification, section 13).
+   * - mask change while a charge-shared pair is half inside the merge
+     - The half in the delay line finishes as before. A partner whose group is
+       masked when it is presented is discarded, and the stored half leaves
+       unjoined. A stored half whose own group is masked later is still joined
+       by an unmasked partner, and the joined hit goes to the stored half's
+       queue and counts in its ``JOINED_g`` (block specification, section 8).
    * - two lanes writing a queue with one free slot
      - Lane 0 is written, lane 1 is dropped and counted.
    * - trailer, header and hit ready in one cycle

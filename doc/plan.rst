@@ -27,7 +27,7 @@ A record passes through the following units in order:
    splitter and writes the word back (section 4 to section 6);
 2. time-walk correction in the group (section 7);
 3. the merge at the top, which joins hits across the seven group boundaries
-   (section 8);
+   and, from release 1.2, discards the hits of masked groups (section 8);
 4. one hit queue per group and a round-robin arbiter tree (section 10);
 5. the formatter, which wraps the hits of each turn in a frame (section 11);
 6. the output buffer and the link (section 12).
@@ -316,6 +316,38 @@ span of about 132 cycles, because a ToT difference of 254 bins closes up to 32
 windows later and those records arrive up to 4 x 32 + 3 = 131 cycles apart.
 The workload reports the joined fraction (section 19).
 
+Release 1.2 adds the group mask register ``GROUP_MASK`` (port and register
+interface, section 4.2), which switches noisy groups off at the merge input.
+Both lane valids of group *g* are gated with the inverse of ``GROUP_MASK[g]``
+ahead of the merge's input register and its input clock gates. A hit of a
+masked group is therefore discarded as it is presented and never enters the
+delay line. It is never a join candidate, never reaches a queue, a frame or the
+link, and is not counted in ``JOINED_g``, ``QUEUE_DROPS_g``, ``STALE_g`` or
+``LINK_WORDS``. The partition is unchanged and still processes the records of a
+masked group, so its ``RECORDS_g``, ``HITS_g`` and ``DROPPED_CLOSES_g`` keep
+counting. The first hit that a mask write applies to is given in section 13.
+
+The mask acts only at the input. Hits already in the delay line when it changes
+finish as before and are joined, absorbed or passed as they would have been. A
+stored hit whose group becomes masked stays a candidate until it leaves the
+line, so an unmasked prober can still join it, and the joined hit goes to the
+stored hit's queue. A boundary hit whose partner is discarded passes alone, as
+an unpaired hit.
+
+In the example above, let group 3 be masked by a write whose access cycle
+comes before the cycle in which the group 3 hit is presented. The group 3 hit
+is discarded. The group 2 hit leaves the line unjoined after the same fixed
+delay and reaches the link as an unjoined hit word of group 2, pixel 81 and
+ToT 4, with its own time. ``JOINED_2`` counts no joined hit, while
+``RECORDS_3`` and ``HITS_3`` still count the group 3 records and the close. If instead group 2 is
+masked by a write whose access cycle is no earlier than the cycle in which the
+group 2 hit is presented, the group 3 hit still joins it, and the joined hit
+reaches the link through queue 2 as before.
+
+With ``GROUP_MASK`` at 0 the block behaves exactly as release 1.1. Throughput,
+the latency (7 cycles to the merge and 28 to the link, equal in every group)
+and every other register are unchanged by the mask.
+
 9. Turn tags and stale hits
 ===========================
 
@@ -482,9 +514,33 @@ When the core is ready, ``axi_bvalid`` or ``axi_rvalid`` rises at the third
 register. The write address and write data may arrive in either order, and a
 write whose two halves are accepted in different cycles counts from the later
 one. The partitions see only the core-domain ``cfg_`` ports, with read data valid exactly
-``CFG_READ_LATENCY`` (2) cycles after ``cfg_valid``. The register map, the
-responses and the order of colliding requests are given in the port and
-register interface, section 4.
+``CFG_READ_LATENCY`` (2) cycles after ``cfg_valid``.
+
+Each transfer is performed in one core cycle, its access cycle A. The register
+side launches the request at the ``clk_reg`` edge that accepts the transfer
+(for a write, the edge that accepts its later half) and holds it for one
+``clk_reg`` cycle. The core side performs it in the first core cycle of that
+``clk_reg`` cycle, provided the core is ready, so cycle A is the core cycle that
+begins at the accepting edge. The answer leaves the register file in cycle
+A + 4, and ``axi_bvalid`` or ``axi_rvalid`` rises at the end of cycle A + 5.
+A read accepted at the same edge as a
+write is launched once the write has been answered, so its cycle A comes
+8 core cycles after the write's. The same holds for a read accepted at the same
+edge as one half of a write. A table write reaches the ``cfg_`` ports in
+cycle A + 1 (section 7).
+
+A ``GROUP_MASK`` write is taken at the end of cycle A, and the register holds
+the new value from cycle A + 1. A hit presented on a partition's ``hitL_*``
+ports in cycle A + 1 or later, which enters the merge's input register at the
+end of that cycle, is judged by the new value. A hit presented in cycle A or
+earlier is judged by the old value. The hit of a record taken at the column
+port in C0 is presented in C0 + 7 (section 4), so the new value applies to the
+hits of records taken from cycle A - 6 on. Counted from the B response, the
+first hit judged by the new value is presented in the core cycle that begins
+5 core cycles before ``axi_bvalid`` rises.
+
+The register map, the responses and the order of colliding requests are given
+in the port and register interface, section 4.
 
 14. Resets
 ==========
@@ -499,6 +555,11 @@ clock edge. The synchronized reset drives the domain's asynchronous clear pins
 and is timed by recovery and removal. A reset therefore needs its clock running,
 and each pin must stay low for at least 4 ``clk_reg`` cycles (100 ns). In
 ``test_mode`` the synchronizer is bypassed.
+
+From release 1.2 the ``GROUP_MASK`` flip-flops are the one exception to this
+rule. They are in the core domain, but their clear pins take the synchronized
+register reset, which is timed by recovery and removal against ``clk_core``
+because the two clocks are synchronous.
 
 The partitions take the core reset from one top register without a reset pin,
 whose input is the synchronized core reset, so all eight release in the same
@@ -517,22 +578,38 @@ formatter. It empties the output buffer, holds ``hit_valid`` low and holds
 256 words in cycles 0 to 255, counted in top cycles from the end of the core
 reset, and ``cfg_busy`` stays high until the end of cycle 255. Records that arrive
 during the reset or up to cycle 255 are discarded and not counted, and records
-are accepted from cycle 256. The time-walk tables keep their contents.
+are accepted from cycle 256. The time-walk tables keep their contents, and
+``GROUP_MASK`` keeps its value, so a core reset that restarts data taking keeps
+the masked groups masked.
 
 The register domain keeps running. A transfer already accepted and not yet
 performed is not performed and is answered with SLVERR (read data 0). A write
 offered as the core enters reset, before the readies have fallen, is also
 answered SLVERR and is not performed. A transfer that was in flight may already
-have been performed, so a table entry it wrote holds either the old or the new
-value.
+have been performed, so a table entry or ``GROUP_MASK`` that it wrote holds
+either the old or the new value.
 
 14.3 Register reset alone
 -------------------------
 
-A register reset resets the AXI slave and the register side of the bridge only.
-Processing, counters and the link carry on. The core ignores a request while the
-register domain is in reset, and no response is given for a transfer that was
-outstanding when the reset was asserted.
+A register reset resets the AXI slave and the register side of the bridge, and
+from release 1.2 it also clears ``GROUP_MASK``. Processing, counters and the
+link carry on. The core ignores a request while the register domain is in
+reset, and no response is given for a transfer that was outstanding when the
+reset was asserted.
+
+Assertion passes both synchronizer flops. When ``rst_reg_n`` is first sampled
+low at a ``clk_reg`` edge, the synchronized reset asserts at the next
+``clk_reg`` edge, 2 core cycles later. If the pin meets the setup time of the
+first flop, this is less than 2 ``clk_reg`` cycles (50 ns) after the pin falls.
+``GROUP_MASK`` is 0 from the core cycle that begins at the asserting edge, and
+hits presented in that cycle or later are judged by the cleared mask. A
+``GROUP_MASK`` write that the core performed before that edge is cleared with
+it, and a transfer accepted at that edge or later is not performed, so
+``GROUP_MASK`` reads 0 after every register reset until it is written again.
+
+``GROUP_MASK`` is unknown after power-up until the first register reset. Both
+resets are applied at power-up, as in release 1.1, after which it reads 0.
 
 14.4 Ports during reset
 -----------------------
@@ -543,8 +620,8 @@ because each reset passes its synchronizer first. They stay low while either
 domain is in reset and while the bank clear runs. No reset pin has a
 combinational path to any output. Column records are discarded while the core is
 in reset and during the clear, and ``hit_valid`` stays low while the core is in
-reset. Time-walk table writes are performed only in a cycle in which neither
-domain is in reset.
+reset. Time-walk table and ``GROUP_MASK`` writes are performed only in a cycle in
+which neither domain is in reset.
 
 15. Clocks, modes and scan
 ==========================
@@ -605,7 +682,16 @@ The synthesis gives 692 flip-flops per partition, about 350 on each of its two
 chains, and 10,097 at the top, 75 of them in the ``clk_reg`` domain (section
 18.1). Most of the core domain's 10,022 are in the merge's delay line and
 boundaries (5,940) and in the queues (1,792). Keeping to 600 a chain needs 17
-core chains, and 18 hold 557 each.
+core chains, and 18 hold at most 557 each (17 of 557 and one of 553).
+
+Release 1.2 adds the eight ``GROUP_MASK`` flip-flops to the top's ``clk_core``
+domain. They are clocked by the register file's existing request clock gate
+(``u_registers.u_request_gate``, enabled in the access cycle), with a hold
+multiplexer selecting the write, so no clock gate or clock buffer is added. They
+are stitched into one of the 18 top core chains, which grows by 8 to at most
+565 flip-flops, and the block keeps its 35 chains. In ``shift`` the register
+reset synchronizer is bypassed, so their clear pins follow the ``rst_reg_n``
+pin, which the tester holds high while shifting.
 
 16. Floorplan
 =============
@@ -852,6 +938,16 @@ each queue is written by two lanes and checks for stale hits at its input and
 head. The top's standard cells take 449,895 um\ :sup:`2`, which sets the
 outline of section 16.1.
 
+The group mask of release 1.2 is made as an ECO on the routed release 1.1 top,
+and the partition is not touched. It adds about 8 flip-flops and some tens of
+gates at the top: the eight mask flip-flops with their hold multiplexers, the
+address decode and read-back of ``GROUP_MASK``, and one AND gate on each of the
+16 lane valids at the merge input, plus the repeaters of the mask wires. The
+exact figures come from the ECO run. The flip-flops are placed in the register
+block at the west end of the south part, by the AXI pins. Each mask bit runs east to the merge inputs of its group, up to
+about 4 mm for group 7, with repeaters. That path has a full core cycle
+(section 18.2) and changes only on a register write.
+
 18.2 Timing
 -----------
 
@@ -999,3 +1095,8 @@ sign-off's ``die_area_um2`` figure takes the bounding box,
 6,177,405 um\ :sup:`2`. Coverage of at least 90% of lines and branches is
 checked on every landing. A later RTL change needs a reason from a report, a
 review or a failing test.
+
+Release 1.2 adds the group mask (section 8) as an ECO on this frozen design.
+The released RTL, testbench and flow scripts stay as they are, so that the
+release 1.1 database can still be rebuilt, and the mask is a patch applied to a
+copy of the RTL.
