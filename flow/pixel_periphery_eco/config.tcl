@@ -1,0 +1,7 @@
+# ==============================================================================
+# config.tcl
+# Settings of the group mask ECO
+# ==============================================================================
+
+# The ECO is repaired and routed with the top's own rules
+source flow/pixel_periphery/config.tcl

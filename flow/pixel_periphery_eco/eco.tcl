@@ -1,0 +1,413 @@
+# ==============================================================================
+# eco.tcl
+# Group mask ECO on the routed top
+# ==============================================================================
+
+# Sourced by the first repair round, inside its incremental global route. The
+# changed cones come from cones.py, which compares the release synthesis with
+# the patched one. Net references in that file are resolved here against the
+# routed database.
+set block [ord::get_db_block]
+set unit  [$block getDbUnitsPerMicron]
+source $build/cones.tcl
+
+set eco_report [open $build/reports/repair/eco.txt w]
+set eco_nets {}
+
+# ------------------------------------------------------------------------------
+# Net references
+# ------------------------------------------------------------------------------
+
+proc eco_inst {name} {
+  set inst [[ord::get_db_block] findInst $name]
+  if {$inst eq "NULL"} {
+    error "eco: instance $name is not in the database"
+  }
+  return $inst
+}
+
+proc eco_location {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc distance {a b} {
+  expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
+}
+
+# A reused net is taken at its driver. Where repair has removed the driver,
+# or for a clock, whose registers hang on leaf nets, it is taken at the
+# nearest of its release loads.
+proc eco_net {reference {near ""} {clock 0}} {
+  global eco_nets
+  set block [ord::get_db_block]
+  set kind [lindex $reference 0]
+  switch $kind {
+    net {
+      set name [lindex $reference 1]
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block $name]
+        lappend eco_nets $net
+      }
+      return $net
+    }
+    port {
+      return [[$block findBTerm [lindex $reference 1]] getNet]
+    }
+    pin {
+      return [[[eco_inst [lindex $reference 1]] findITerm [lindex $reference 2]] getNet]
+    }
+    sinks {
+      lassign $reference kind driver loads
+      lassign $driver inst_name pin_name
+      set inst [$block findInst $inst_name]
+      if {!$clock && $inst ne "NULL"} {
+        return [[$inst findITerm $pin_name] getNet]
+      }
+      set best ""
+      set best_distance 0
+      foreach load $loads {
+        lassign $load inst_name pin_name
+        set inst [$block findInst $inst_name]
+        if {$inst eq "NULL" || [string match *__diode* [[$inst getMaster] getName]]} {
+          continue
+        }
+        set d [expr {$near eq "" ? 0 : [distance $near [eco_location $inst]]}]
+        if {$best eq "" || $d < $best_distance} {
+          set best [[$inst findITerm $pin_name] getNet]
+          set best_distance $d
+        }
+      }
+      if {$best eq ""} {
+        error "eco: no load of $driver is left in the database"
+      }
+      return $best
+    }
+    default {
+      error "eco: reference $reference"
+    }
+  }
+}
+
+# ------------------------------------------------------------------------------
+# New registers
+# ------------------------------------------------------------------------------
+
+# The mask registers are clocked by the register file's request gate. They
+# are placed among that gate's registers, which keeps them on its leaf and
+# keeps their write and read-back paths local. Only the mask bits run east.
+set scan_map [dict create]
+foreach pair $kit(scan_map) {
+  dict set scan_map {*}$pair
+}
+set new_flops {}
+foreach entry $eco_flops {
+  lassign $entry name master pins
+  set scan_master [dict get $scan_map $master]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $scan_master] $name]
+  set clock_reference [lrange [lsearch -inline -index 0 $pins CLK] 1 end]
+  set xs {}
+  set ys {}
+  foreach load [lindex $clock_reference 2] {
+    set sibling [$block findInst [lindex $load 0]]
+    if {$sibling ne "NULL"} {
+      lassign [eco_location $sibling] x y
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
+  set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  foreach pin $pins {
+    set pin_name [lindex $pin 0]
+    set net [eco_net [lrange $pin 1 end] [list $x $y] [expr {$pin_name eq "CLK"}]]
+    [$inst findITerm $pin_name] connect $net
+  }
+  lappend new_flops $inst
+  puts $eco_report [format "register %-28s %-26s at %.1f %.1f" $name $scan_master \
+    [expr {$x / double($unit)}] [expr {$y / double($unit)}]]
+}
+
+# ------------------------------------------------------------------------------
+# Changed cones
+# ------------------------------------------------------------------------------
+
+set new_gates {}
+foreach entry $eco_gates {
+  lassign $entry name master pins
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  foreach pin $pins {
+    [$inst findITerm [lindex $pin 0]] connect [eco_net [lrange $pin 1 end]]
+  }
+  lappend new_gates $inst
+}
+
+# Endpoints move to the new cones, and the nets they leave are swept below
+set left_nets {}
+foreach entry $eco_endpoints {
+  lassign $entry inst_name pin_name
+  set net [eco_net [lrange $entry 2 end]]
+  if {$inst_name eq "port"} {
+    set bterm [$block findBTerm $pin_name]
+    lappend left_nets [[$bterm getNet] getName]
+    $bterm disconnect
+    $bterm connect $net
+    continue
+  }
+  set iterm [[eco_inst $inst_name] findITerm $pin_name]
+  lappend left_nets [[$iterm getNet] getName]
+  $iterm disconnect
+  $iterm connect $net
+}
+
+# ------------------------------------------------------------------------------
+# Dead logic
+# ------------------------------------------------------------------------------
+
+# A net that no longer has a load loses its driver, unless that is a
+# register, a macro or a partition, and then the sweep goes on through the
+# driver's inputs. Antenna diodes on a dead net go with it.
+set removed {}
+set pending [lsort -unique $left_nets]
+while {[llength $pending]} {
+  set net [$block findNet [lindex $pending 0]]
+  set pending [lrange $pending 1 end]
+  if {$net eq "NULL" || [$net isSpecial] || [llength [$net getBTerms]]} {
+    continue
+  }
+  set driver ""
+  set loads 0
+  set diodes {}
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } elseif {[string match *__diode* [$master getName]]} {
+      lappend diodes [$iterm getInst]
+    } elseif {[$iterm isInputSignal]} {
+      incr loads
+    }
+  }
+  if {$loads} {
+    continue
+  }
+  if {$driver ne ""} {
+    set master [$driver getMaster]
+    if {[$master isBlock] || [$master isSequential] || [$driver getName] in [lmap inst $new_gates {$inst getName}]} {
+      continue
+    }
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getName] ni $pending} {
+        lappend pending [[$iterm getNet] getName]
+      }
+    }
+    lappend removed [list [$driver getName] [$master getName]]
+    odb::dbInst_destroy $driver
+  }
+  foreach diode $diodes {
+    lappend removed [list [$diode getName] [[$diode getMaster] getName]]
+    odb::dbInst_destroy $diode
+  }
+  odb::dbNet_destroy $net
+}
+foreach entry $removed {
+  puts $eco_report "removed $entry"
+}
+
+# ------------------------------------------------------------------------------
+# Placement by data flow
+# ------------------------------------------------------------------------------
+
+# A gate of a changed cone is placed at the centre of its loads, so each cone
+# sits at the register it feeds. Gates whose loads are still unplaced wait
+# for a later pass.
+proc placed {inst} {
+  expr {[$inst getPlacementStatus] in {PLACED LOCKED FIRM COVER}}
+}
+
+set unplaced $new_gates
+while {[llength $unplaced]} {
+  set waiting {}
+  foreach inst $unplaced {
+    set points {}
+    set open 0
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      foreach load [[$iterm getNet] getITerms] {
+        if {![$load isInputSignal] || [$load getInst] eq $inst} {
+          continue
+        }
+        if {[placed [$load getInst]]} {
+          lappend points [eco_location [$load getInst]]
+        } else {
+          incr open
+        }
+      }
+      foreach bterm [[$iterm getNet] getBTerms] {
+        lassign [$bterm getFirstPinLocation] found x y
+        lappend points [list $x $y]
+      }
+    }
+    if {$open || ![llength $points]} {
+      lappend waiting $inst
+      continue
+    }
+    set x [expr {round([tcl::mathop::+ {*}[lmap p $points {lindex $p 0}]] / double([llength $points]))}]
+    set y [expr {round([tcl::mathop::+ {*}[lmap p $points {lindex $p 1}]] / double([llength $points]))}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+  }
+  if {[llength $waiting] == [llength $unplaced]} {
+    error "eco: [llength $waiting] gates have no placed load"
+  }
+  set unplaced $waiting
+}
+
+# ------------------------------------------------------------------------------
+# Repeaters
+# ------------------------------------------------------------------------------
+
+# A mask bit runs from the register file to its group's merge input, up to
+# about 4 mm. Loads beyond the level's longest wire from the driver get a
+# chain of buffers along an L, up from the driver and then along the merge's
+# channel, one every repeater_step.
+set repeater_master [[ord::get_db] findMaster sky130_fd_sc_hd__buf_6]
+set repeater_step   [expr {round(0.9 * $design(max_wire_length) * $unit)}]
+set repeaters 0
+
+# One chain from the driver to a group of loads that lie together
+proc repeater_chain {net start loads} {
+  global block unit repeater_master repeater_step repeaters eco_nets eco_report
+  set points [lmap load $loads {eco_location [$load getInst]}]
+  set end_x [expr {round([tcl::mathop::+ {*}[lmap p $points {lindex $p 0}]] / double([llength $points]))}]
+  set end_y [expr {round([tcl::mathop::+ {*}[lmap p $points {lindex $p 1}]] / double([llength $points]))}]
+  lassign $start x y
+  set rise   [expr {abs($end_y - $y)}]
+  set length [expr {$rise + abs($end_x - $x)}]
+  set count  [expr {int($length / $repeater_step)}]
+  set previous $net
+  set chain {}
+  for {set index 1} {$index <= $count} {incr index} {
+    set along [expr {$index * $length / ($count + 1)}]
+    if {$along <= $rise} {
+      set point [list $x [expr {$y + ($end_y > $y ? $along : -$along)}]]
+    } else {
+      set run [expr {$along - $rise}]
+      set point [list [expr {$x + ($end_x > $x ? $run : -$run)}] $end_y]
+    }
+    set name "eco_repeater_${repeaters}"
+    set buffer [odb::dbInst_create $block $repeater_master $name]
+    $buffer setLocation {*}$point
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $previous
+    set previous [odb::dbNet_create $block "eco_repeater_net_${repeaters}"]
+    lappend eco_nets $previous
+    [$buffer findITerm X] connect $previous
+    lappend chain $name
+    incr repeaters
+  }
+  foreach load $loads {
+    $load disconnect
+    $load connect $previous
+  }
+  puts $eco_report [format "net %-28s %5.0f um to %d loads, repeaters %s" [$net getName] \
+    [expr {$length / double($unit)}] [llength $loads] $chain]
+}
+
+foreach inst [concat $new_flops $new_gates] {
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set net [$iterm getNet]
+    set start [eco_location $inst]
+    set far {}
+    foreach load [$net getITerms] {
+      if {[$load isInputSignal] && [distance $start [eco_location [$load getInst]]] > $repeater_step} {
+        lappend far $load
+      }
+    }
+    # Far loads within half a step of a group's first load join that group
+    while {[llength $far]} {
+      set first [eco_location [[lindex $far 0] getInst]]
+      set group {}
+      set rest {}
+      foreach load $far {
+        if {[distance $first [eco_location [$load getInst]]] <= $repeater_step / 2} {
+          lappend group $load
+        } else {
+          lappend rest $load
+        }
+      }
+      repeater_chain $net $start $group
+      set far $rest
+    }
+  }
+}
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+
+# The new registers join the core chain of the request gate's registers,
+# between the nearest of those registers and its successor, in order of
+# distance from it.
+set centre [list [expr {round([tcl::mathop::+ {*}[lmap f $new_flops {lindex [eco_location $f] 0}]] / double([llength $new_flops]))}] \
+                 [expr {round([tcl::mathop::+ {*}[lmap f $new_flops {lindex [eco_location $f] 1}]] / double([llength $new_flops]))}]]
+set clock_net [[[lindex $new_flops 0] findITerm CLK] getNet]
+set host ""
+set host_distance 0
+foreach iterm [$clock_net getITerms] {
+  set inst [$iterm getInst]
+  if {$inst in $new_flops || [[$iterm getMTerm] getName] ne "CLK" || [$inst findITerm SCD] eq "NULL"} {
+    continue
+  }
+  set successor ""
+  foreach load [[[$inst findITerm Q] getNet] getITerms] {
+    if {[[$load getMTerm] getName] eq "SCD"} {
+      set successor $load
+    }
+  }
+  if {$successor eq ""} {
+    continue
+  }
+  set d [distance $centre [eco_location $inst]]
+  if {$host eq "" || $d < $host_distance} {
+    set host $inst
+    set host_successor $successor
+    set host_distance $d
+  }
+}
+if {$host eq ""} {
+  error "eco: no chain register on the request clock has a successor on its own Q net"
+}
+set previous [[$host findITerm Q] getNet]
+set ordered [lsort -command {apply {{a b} {
+  global host
+  expr {[distance [eco_location $host] [eco_location $a]] - [distance [eco_location $host] [eco_location $b]]}
+}}} $new_flops]
+set scan_enable [[$host findITerm SCE] getNet]
+foreach inst $ordered {
+  [$inst findITerm SCD] connect $previous
+  [$inst findITerm SCE] connect $scan_enable
+  set previous [[$inst findITerm Q] getNet]
+}
+$host_successor disconnect
+$host_successor connect $previous
+puts $eco_report "scan: [llength $ordered] registers after [$host getName], before [[$host_successor getInst] getName]"
+
+# ------------------------------------------------------------------------------
+# Counts
+# ------------------------------------------------------------------------------
+
+puts $eco_report [format "%-24s %6d" "registers added" [llength $new_flops]]
+puts $eco_report [format "%-24s %6d" "gates added" [llength $new_gates]]
+puts $eco_report [format "%-24s %6d" "repeaters added" $repeaters]
+puts $eco_report [format "%-24s %6d" "cells removed" [llength $removed]]
+close $eco_report
+puts [exec tail -4 $build/reports/repair/eco.txt]
