@@ -85,11 +85,16 @@ def stage_slack(level, stage, corner, threads, out):
     sources = [database, SESSION, *Path(f"constraints/{level}").glob("*.sdc")]
     if stage == "final":
         sources.append(build / f"6_final_{corner}.spef")
-    if stage == "grt" and (build / f"5_route_global_{corner}.spef").is_file():
+    if stage == "grt":
         sources.append(build / f"5_route_global_{corner}.spef")
     for source in sources:
         if not source.is_file():
             fail(f"{stage}: {source} is missing")
+
+    # The route stage writes its estimate just before the database, so one
+    # older than the tree's database was left by an earlier route run
+    if stage == "grt" and sources[-1].stat().st_mtime < (build / INPUTS["cts"]).stat().st_mtime:
+        fail(f"{stage}: {sources[-1]} is older than {build / INPUTS['cts']}")
 
     result = out / f"{stage}_{corner}.slack"
     if not stale(result, sources):

@@ -60,19 +60,10 @@ switch $stage {
     set parasitics "placement estimate"
   }
   grt {
-    # The database is saved after antenna repair, diodes included. Without
-    # the route stage's own estimate, its placement is routed again with
-    # the same settings.
-    set estimate $build/5_route_global_$corner.spef
-    if {[file isfile $estimate] && [file mtime $estimate] >= [file mtime $build/5_route_global.odb]} {
-      read_spef $estimate
-    } else {
-      set_routing_layers -signal $design(min_route_layer)-$design(max_route_layer) \
-        -clock $design(min_clock_layer)-$design(max_route_layer)
-      set_global_routing_layer_adjustment $design(min_route_layer)-$design(max_route_layer) $design(route_adjust)
-      global_route -allow_congestion
-      estimate_parasitics -global_routing
-    }
+    # The route stage's own estimate, written with the database after
+    # antenna repair. A global route here would miss the level's layer and
+    # region adjustments, and the top's slack would depend on which one ran.
+    read_spef $build/5_route_global_$corner.spef
     set parasitics "global-route estimate"
   }
   final {
