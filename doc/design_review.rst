@@ -352,3 +352,137 @@ netlist; scan shift 3 items at the partition and 44 at the top (35 chains);
 utilization 46.00%; static drop 0.049% and 0.063%; no router violation,
 DRC and LVS clean at both levels; the partition's slack check 48 of 48
 items, setup +0.879 ns at ss; the size check at both levels.
+
+6. Review of the group mask change (release 1.2)
+================================================
+
+The group mask of release 1.2 was reviewed in the same way, against the block
+requirements, sections 8, 13, 14, 15 and 18.1 of the block specification,
+section 4 of the port and register interface, the RTL patch with the released
+``top_registers``, ``pixel_periphery``, ``register_bridge``, ``reset_sync`` and
+``hit_merge``, and the ECO script with its cone comparison. Cases were worked
+cycle by cycle through the patched RTL. The mask wire was timed in OpenSTA on a
+small netlist of the path (an ``sdfrtp_1`` mask register on a gate and leaf
+buffer, 4,000 um in eight segments of 500 um with seven ``buf_6``, an
+``and2b_1``, the valid register and the ``sdlclkp_1`` input gate of one lane),
+with the wire's RC from the kit's technology LEF (met3 at 0.157 ohm/um or met1
+at 0.89 ohm/um, 0.17 fF/um with coupling) and the kit's ss 1.60 V 100 C and
+ff -40 C 1.95 V views, 3% setup uncertainty and 5% OCV. It was not timed on
+the ECO database. No ECO run, bench run, scan shift simulation or four-state
+simulation was made or read for this review. The testbench patch, the new test
+cases, the sign-off configuration, the integration notes and section 18.3 of
+the block specification were not read.
+
+The following cases were worked and found sound.
+
+* Pairs at boundary 2, with the left hit presented in cycle P and the right
+  hit in P + 3. If group 3 is masked with cycle A = P + 2, the AND gate clears
+  both group 3 valids in P + 3, so the right hit never enters the line. The left
+  hit then leaves unjoined as group 2, pixel 81, ToT 4. With A = P + 3 the right
+  hit enters and joins. Take instead a pair whose right hit comes first, in
+  P + 3, with its left hit in P + 6. If group 3 is masked at A = P - 7 and
+  unmasked at A = P + 3 (two writes are at least 8 core cycles apart), the
+  right hit is discarded, and the left hit finds no stored partner and leaves
+  alone. If group 2 is masked at A = P, the left hit is judged by the
+  old value and enters. The right hit probes it at age 3, and the joined hit
+  leaves through queue 2. If both halves are presented in one cycle with
+  group 2 masked in the cycle before, the right hit's same-cycle probe finds no
+  valid left entry. Both lanes of a group are masked together, so the merge's
+  rule that lane 1 is filled only with lane 0 still holds.
+* Core reset with a ``GROUP_MASK`` write in flight. A reset asserted at the
+  edge that begins cycle A clears ``core_ready`` in the high phase. The latch
+  of the request gate is closed then and sees ``access_valid`` low, so the
+  mask keeps its old value. Asserted at the edge that ends A or later, the
+  reset finds the write already taken. Both outcomes are allowed by the
+  interface, section 4.4. During the reset ``access_valid`` is low, so the mask
+  registers get no edge.
+* Register reset with a write in flight. Cycle A ends in the middle of a
+  ``clk_reg`` cycle, so the last write that can be performed is taken one core
+  cycle before the asserting edge, and it is then cleared. A transfer accepted
+  at the asserting edge gives ``request_pulse`` a pulse of about 1 ns in the
+  high phase, which the request gate ignores. In the first access after the
+  register reset, cycle A begins one ``clk_reg`` cycle after the release at
+  the earliest, and recovery is timed over a core cycle. Removal at ff is
+  checked against the gated request clock, whose leaf comes later than the
+  ``clk_reg`` leaf. The model puts it at +0.045 ns, so the figure must come from
+  the ECO run. After a core reset the first access waits for the clear and
+  reads the kept value.
+* Register map. ``CONFIG`` reads 0x00010810 at a depth of 16 and a span of 8.
+  The mask decode is an exact compare on word 4, so 0x014 to 0x0FC answer
+  SLVERR. A write with ``wstrb[0]`` at 0 is a quiet write (OKAY, no change),
+  bits 31 to 8 read 0, and a read after a write returns the new value.
+* Scan. In ``shift`` the request gate passes every edge through its test
+  enable. The new registers are stitched between a chain register on the same
+  leaf and that register's successor, so shift hold is that of neighbours on
+  one leaf. The host chain stays under 600 (R4-1). Their clear follows the
+  ``rst_reg_n`` pin in ``shift``, and this is safe only while the tester and
+  the scan shift simulation hold both reset pins high.
+* Mask wire at ss. The mask reaches the merge input gate at 6.09 ns (met3) to
+  6.17 ns (met1). The gate's own clock pin is 0.47 ns earlier than the launch
+  leaf, and its setup is 0.42 ns, so the required time is 11.97 ns. The path
+  has a slack of +5.8 ns, and +5.9 to +6.0 ns at the valid register. The first
+  segment is driven by the register itself, with a slew of 1.16 ns against the
+  Liberty limit of 1.5 ns. Hold at ff is +1.5 ns. The margin is large enough
+  for the top's real clock tree and the OCV of its non-common part, which the
+  model leaves out.
+* Power-up. Both documents say that the mask is unknown until the first
+  register reset. A four-state run that applies only ``rst_core_n`` has
+  ``group_mask`` unknown, and ``hit_valid`` becomes unknown once a record
+  reaches the merge. The four-state simulation and every bench run must
+  therefore assert ``rst_reg_n`` at the start.
+
+The findings are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 38 8 27 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Decision
+     - Cover
+   * - R4-1
+     - Section 15 adds eight flip-flops and gives a host chain of at most 565.
+       The patch also adds ``mask_pending``, the read-back select on the
+       request gate, and the ECO script stitches every new register. The cone
+       comparison therefore gives 9 new registers, so the host chain grows by
+       9, to at most 566. Section 18.1's "some tens of gates" can be set
+       against the 298 gates that the comparison copies.
+     - low
+     - Sections 15 and 18.1 corrected (9 registers, at most 566 in a chain,
+       298 copied gates, counts of the ECO run in its run record). No design
+       change, because 566 is within the limit of about 600.
+     - Scan shift simulation through every chain of the ECO netlist, with the
+       host chain at its new length. The CI scan check.
+   * - R4-2
+     - Sections 14.3 and 4.4 say that ``GROUP_MASK`` is 0 from the core cycle
+       that begins at the asserting edge, so a hit presented in that cycle is
+       discarded. The path runs from the synchronizer through the mask
+       registers' clear-to-output arc and about 4 mm of repeaters to the merge
+       input registers and gates. The installed OpenSTA times no path through
+       a clear pin by default (``sta_preset_clear_arcs_enabled`` 0). In the
+       model, ``report_checks`` from the synchronizer to the merge gate finds
+       no path. With the variable set, it gives an arrival of 6.26 ns and a
+       slack of +5.9 ns.
+     - low
+     - No design change, because the estimate leaves about 6 ns. The ECO's own
+       timing script must report these paths at ss with clear arcs enabled.
+       Otherwise the text must promise only "within two core cycles".
+     - Timing report of the ECO database from ``u_reg_reset`` to the 16 merge
+       valid registers and input gates. Bench: register reset in traffic with
+       a hit presented in the asserting cycle.
+   * - R4-3
+     - Section 8 says that a hit of a masked group is not counted in
+       ``JOINED_g``, ``QUEUE_DROPS_g``, ``STALE_g`` or ``LINK_WORDS``. Take
+       group 2 masked at A = P with its left hit already in the line. That hit
+       is joined after the write, written into queue 2 and counted in
+       ``JOINED_2``, as section 4.4 says. With queue 2 full it is counted in
+       ``QUEUE_DROPS_2`` instead, and group 2 words already queued go on
+       counting in ``STALE_2`` and ``LINK_WORDS``. Read as "while the group
+       is masked", the sentence contradicts these counts.
+     - low
+     - Section 8 corrected: "a discarded hit", and hits presented up to cycle
+       A go on being counted.
+     - Bench: mask a group with its queue full and its hits in the line, and
+       check the counters against the reference model.

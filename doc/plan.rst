@@ -322,8 +322,10 @@ Both lane valids of group *g* are gated with the inverse of ``GROUP_MASK[g]``
 ahead of the merge's input register and its input clock gates. A hit of a
 masked group is therefore discarded as it is presented and never enters the
 delay line. It is never a join candidate, never reaches a queue, a frame or the
-link, and is not counted in ``JOINED_g``, ``QUEUE_DROPS_g``, ``STALE_g`` or
-``LINK_WORDS``. The partition is unchanged and still processes the records of a
+link, and a discarded hit is not counted in ``JOINED_g``, ``QUEUE_DROPS_g``,
+``STALE_g`` or ``LINK_WORDS``. Hits of the group presented up to the write's
+access cycle go on as before and are counted as before, in the queue of the
+hit they join included. The partition is unchanged and still processes the records of a
 masked group, so its ``RECORDS_g``, ``HITS_g`` and ``DROPPED_CLOSES_g`` keep
 counting. The first hit that a mask write applies to is given in section 13.
 
@@ -684,12 +686,13 @@ chains, and 10,097 at the top, 75 of them in the ``clk_reg`` domain (section
 boundaries (5,940) and in the queues (1,792). Keeping to 600 a chain needs 17
 core chains, and 18 hold at most 557 each (17 of 557 and one of 553).
 
-Release 1.2 adds the eight ``GROUP_MASK`` flip-flops to the top's ``clk_core``
-domain. They are clocked by the register file's existing request clock gate
-(``u_registers.u_request_gate``, enabled in the access cycle), with a hold
-multiplexer selecting the write, so no clock gate or clock buffer is added. They
-are stitched into one of the 18 top core chains, which grows by 8 to at most
-565 flip-flops, and the block keeps its 35 chains. In ``shift`` the register
+Release 1.2 adds nine flip-flops to the top's ``clk_core`` domain, the eight
+``GROUP_MASK`` bits and the read-back select ``mask_pending``. They are clocked
+by the register file's existing request clock gate (``u_registers.u_request_gate``,
+enabled in the access cycle), with a hold multiplexer selecting the write, so
+no clock gate or clock buffer is added. They are stitched into one of the 18
+top core chains, which grows by 9 to at most 566 flip-flops, and the block
+keeps its 35 chains. In ``shift`` the register
 reset synchronizer is bypassed, so their clear pins follow the ``rst_reg_n``
 pin, which the tester holds high while shifting.
 
@@ -939,11 +942,13 @@ head. The top's standard cells take 449,895 um\ :sup:`2`, which sets the
 outline of section 16.1.
 
 The group mask of release 1.2 is made as an ECO on the routed release 1.1 top,
-and the partition is not touched. It adds about 8 flip-flops and some tens of
-gates at the top: the eight mask flip-flops with their hold multiplexers, the
-address decode and read-back of ``GROUP_MASK``, and one AND gate on each of the
-16 lane valids at the merge input, plus the repeaters of the mask wires. The
-exact figures come from the ECO run. The flip-flops are placed in the register
+and the partition is not touched. The patched synthesis differs from the
+release synthesis in 9 flip-flops and the fan-in cones of 66 endpoints: the
+eight mask flip-flops with their hold multiplexers and ``mask_pending``, the
+address decode and the read-back multiplexer of ``top_data``, and one AND gate
+on each of the 16 lane valids at the merge input. The ECO copies those cones,
+298 gates, and sweeps the release gates that they replace, and the mask wires
+take repeaters. The counts of the ECO run are in its run record. The flip-flops are placed in the register
 block at the west end of the south part, by the AXI pins. Each mask bit runs east to the merge inputs of its group, up to
 about 4 mm for group 7, with repeaters. That path has a full core cycle
 (section 18.2) and changes only on a register write.
