@@ -227,4 +227,4 @@ clean-kit:
 # ------------------------------------------------------------------------------
 
 include flow/checks.mk flow/signoff.mk
--include flow/handoff.mk flow/pictures.mk flow/eco.mk
+-include flow/handoff.mk flow/pictures.mk flow/eco.mk flow/eco_checks.mk

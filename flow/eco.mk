@@ -48,7 +48,7 @@ $(ECO_BUILD)/1_synth.v: $(ECO_BUILD)/stamps/synth
 # Changed cones
 # ------------------------------------------------------------------------------
 
-.PHONY: eco-cones eco-start eco-repair eco-final eco-gds eco-all
+.PHONY: eco-cones eco-start eco-repair eco-final eco-gds eco-views eco-all
 
 ECO_LIBERTY  := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
 ECO_RELEASE  := build/pixel_periphery
@@ -130,4 +130,18 @@ $(ECO_BUILD)/6_final.gds: $(ECO_BUILD)/6_final.odb
 	  > $(ECO_BUILD)/logs/6_gds.log 2>&1 || { tail -40 $(ECO_BUILD)/logs/6_gds.log; exit 1; }
 
 eco-gds: $(ECO_BUILD)/6_final.gds
-eco-all: eco-gds
+eco-all: eco-gds eco-views
+
+# Views of the patched top, one session for each corner
+$(ECO_BUILD)/views/done: $(ECO_BUILD)/6_final.odb
+	$(call eco_stage,flow/lib/views.tcl,7_views)
+	@for corner in ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95; do \
+	  CORNER=$$corner $(eco_env) $(OPENROAD) -no_init -exit flow/lib/views.tcl \
+	    > $(ECO_BUILD)/logs/7_views_$$corner.log 2>&1 & \
+	done; wait
+	@for corner in ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95; do \
+	  test -s $(ECO_BUILD)/views/pixel_periphery_$$corner.lib || { tail -20 $(ECO_BUILD)/logs/7_views_$$corner.log; exit 1; }; \
+	done
+	@touch $@
+
+eco-views: $(ECO_BUILD)/views/done

@@ -3,7 +3,7 @@
 # Whole rebuild and sign-off runs
 # ==============================================================================
 
-.PHONY: signoff signoff-column_group signoff-pixel_periphery
+.PHONY: signoff signoff-column_group signoff-pixel_periphery signoff-pixel_periphery_eco
 
 # ------------------------------------------------------------------------------
 # Sign-off
@@ -15,10 +15,15 @@
 # run with the figures committed there.
 signoff_record := $(if $(filter 1,$(RECORD)),--record)
 
-signoff: signoff-column_group signoff-pixel_periphery checks
+signoff: signoff-column_group signoff-pixel_periphery signoff-pixel_periphery_eco checks eco-checks
 
 signoff-column_group: column_group-all
 	signoff run signoff/column_group.toml -j $(NUM_THREADS) $(signoff_record) --out build/signoff/column_group
 
 signoff-pixel_periphery: signoff-column_group pixel_periphery-all
 	signoff run signoff/pixel_periphery.toml -j $(NUM_THREADS) $(signoff_record) --out build/signoff/pixel_periphery
+
+# The group mask ECO on the release top. Its frozen check compares the ECO's
+# final database with the top's, so the top is signed off first.
+signoff-pixel_periphery_eco: signoff-pixel_periphery eco-all
+	signoff run signoff/pixel_periphery_eco.toml -j $(NUM_THREADS) $(signoff_record) --out build/signoff/pixel_periphery_eco
