@@ -132,8 +132,10 @@ scan shift, top, final netlist     passes: 44 items, all 35 chains
 utilization                        46.00% at synthesis, 54.95% after placement
 stage margins, partition           passes with the kit's list (2.17, 1.68, 0.06,
                                    0.16 ns needed against 2.45, 2.65, 1.30, 0.60)
-stage margins, top (own list)      passes: 7.96, 2.74, 0.79 and 0.68 ns needed
-                                   against 8.40, 2.85, 1.30 and 0.90
+stage margins, top (own list)      passes: 7.96, 2.74, 0.79 and 0.84 ns needed
+                                   against 8.40, 2.85, 1.30 and 0.90 (0.68 at
+                                   global route as first recorded, see the note
+                                   below the table of run record r13)
 RC correlation, partition          passes: ss mean 1.04%, worst -3.14%; ff 1.02%,
                                    -2.39%
 RC correlation, top                passes: ss mean 2.45%, worst -4.78%; ff 0.82%,
@@ -157,7 +159,7 @@ the flat report's 30 worst hold paths end at no partition pin.
   routing by their stamps, with one stamp written by hand (section 1). A
   build of this commit from an empty folder has not been run.
 - The top's stage margins exceed the kit's list at synthesis, placement and
-  global route (7.96, 2.74 and 0.68 ns needed against 2.45, 2.65 and 0.60);
+  global route (7.96, 2.74 and 0.84 ns needed against 2.45, 2.65 and 0.60);
   the top's own list holds.
 - The partition's repair rounds read the constraints before the extraction,
   as the top's did before this commit; changing that rebuilds the signed-off

@@ -128,8 +128,9 @@ scan shift, top, final netlist     passes: 44 items, all 35 chains
 utilization                        46.00% at synthesis, 54.95% after placement
 stage margins, partition           passes with the kit's list (2.17, 1.68, 0.06,
                                    0.16 ns needed against 2.45, 2.65, 1.30, 0.60)
-stage margins, top (own list)      passes: 7.96, 2.74, 0.79 and 0.68 ns needed
-                                   against 8.40, 2.85, 1.30 and 0.90
+stage margins, top (own list)      passes: 7.96, 2.74, 0.79 and 0.84 ns needed
+                                   against 8.40, 2.85, 1.30 and 0.90 (first
+                                   recorded as 0.68 at global route, see below)
 RC correlation, partition          passes: ss mean 1.04%, worst -3.14%; ff 1.02%,
                                    -2.39%
 RC correlation, top                passes: ss mean 2.45%, worst -4.78%; ff 0.82%,
@@ -147,6 +148,24 @@ no stamps, so the second call of make ran every one of them; the table
 gives the second call's results, and the partition's checks that the first
 call had already run (reset simulation, scan shift, stage margins, RC
 correlation) gave the same there.
+
+The top's global-route margin was first recorded here as 0.68 ns. The check
+then read the route stage's own estimate only when that file and
+``5_route_global.odb`` carried the same time stamp to the second. The
+estimate is written just before the database, which takes about 0.7 s at the
+top, so in builds r11, r12 and r13 the write crossed a second and the check
+routed the placement again itself, without the top's layer and region
+adjustments. That gave 0.68 ns, worst at
+``u_merge.g_boundary[5].u_boundary.left_match[22]_reg/D`` (1.513 ns at global
+route, 0.835 ns routed). A clean run of release 1.1 on another machine
+wrote both within one second, read the estimate and needed 0.84 ns, worst at
+``u_registers.group_data[19]_reg/D`` (2.380 ns at global route, 1.547 ns
+routed). The check now always reads the route stage's estimate and fails
+when it is missing or older than the tree's database. On the databases of
+this build it then needs 7.96, 2.74, 0.79 and 0.84 ns, within the top's own
+list. The partition's figures are unchanged, because it already read the
+estimate. Build r11's figure under the corrected check was not measured,
+since its final database is no longer kept.
 
 6. Open
 =======

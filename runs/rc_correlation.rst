@@ -398,7 +398,8 @@ correlation passes at both levels: partition ss mean 1.04%, worst -3.14%,
 ff 1.02%, -2.39% (the database of cg-r15); top ss 2.45%, -4.78%, ff 0.82%,
 -3.93%. The stage margins pass at the partition with the kit's list (2.17,
 1.68, 0.06, 0.16 ns needed) and at the top only with the top's own list
-(7.96, 2.74, 0.79, 0.68 ns needed against 8.40, 2.85, 1.30, 0.90).
+(7.96, 2.74, 0.79, 0.84 ns needed against 8.40, 2.85, 1.30, 0.90; first
+recorded as 0.68 at global route, run record r13).
 
 11. Build r13
 =============
@@ -409,7 +410,8 @@ for byte. The RC correlation and stage margins in its ``make checks``:
 partition ss mean 1.04%, worst -3.14%, ff 1.02%, -2.39%; top ss 2.45%,
 -4.78%, ff 0.82%, -3.93%; stage margins at the partition with the kit's
 list (2.17, 1.68, 0.06, 0.16 ns needed) and at the top only with the top's
-own list (7.96, 2.74, 0.79, 0.68 ns needed against 8.40, 2.85, 1.30, 0.90).
+own list (7.96, 2.74, 0.79, 0.84 ns needed against 8.40, 2.85, 1.30, 0.90;
+first recorded as 0.68 at global route, run record r13).
 These are build r12's figures, as the databases are the same.
 
 12. Open
