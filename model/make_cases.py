@@ -33,7 +33,12 @@ LINK_LATENCY = pm.MERGE_INPUT_LATENCY + SPAN + 13
 OPS = ("config", "sync", "ready", "write", "read", "both", "core_reset", "reg_reset", "inflight",
        "latency", "records_start", "records_end", "rate_start", "rate_end", "drops",
        "skipped_min", "link_check", "shadow", "pins", "entering", "lag", "test_reset", "rotation",
-       "end")
+       "mask_write", "end")
+
+# Core cycles from a GROUP_MASK write's command to its access cycle, and from
+# a register reset's command to the first hit judged by the cleared mask
+MASK_ACCESS_DELAY = (4, 5)
+MASK_CLEAR_DELAY = (5, 7)
 
 
 def table_value(group, index):
@@ -87,6 +92,8 @@ class Run:
         self.commands = []
         self.tables = [[None] * DEPTH for _ in range(pm.GROUPS)]
         self.events = {0: []}
+        self.masks = {0: pm.GroupMask()}
+        self.mask_commands = {0: []}
         self.optional = {}
         self.racing = {}
         self.models = {}
@@ -138,8 +145,25 @@ class Run:
         assert op in OPS
         if cycle is None:
             cycle = self.cursor
+        if op == "reg_reset":
+            self.mask_change(cycle, MASK_CLEAR_DELAY, 0)
         self.commands.append((self.epoch, cycle, len(self.commands), op, a, b, c, d))
         self.cursor = max(self.cursor, cycle) + cost
+
+    def mask_change(self, cycle, delay, value):
+        self.masks[self.epoch].change(cycle + delay[0], cycle + delay[1], value)
+        self.mask_commands[self.epoch].append(len(self.commands))
+
+    def mask_write(self, value, strobe=0x1, cycle=None):
+        if cycle is None:
+            cycle = self.cursor
+        if strobe & 1:
+            # judged by the new value from the cycle after the access
+            self.mask_change(cycle, (MASK_ACCESS_DELAY[0] + 1, MASK_ACCESS_DELAY[1] + 1), value)
+        self.command("mask_write", value, strobe, cycle=cycle, cost=ACCESS_CYCLES)
+
+    def mask(self):
+        return self.masks[self.epoch].final
 
     def write(self, address, data, strobe=0xF, response=OKAY, cycle=None):
         self.command("write", address, data, strobe, response, cycle, ACCESS_CYCLES)
@@ -165,13 +189,26 @@ class Run:
         self.command("sync", cycle=start - 4)
         return start
 
-    def core_reset(self, hold=12):
-        self.command("core_reset", hold, cycle=self.cursor)
+    def core_reset(self, hold=12, first_read=None):
+        if first_read is None:
+            self.command("core_reset", hold, cycle=self.cursor)
+        else:
+            self.command("core_reset", hold, first_read[0], 1, first_read[1], cycle=self.cursor)
         self.next_epoch()
 
+    def reg_reset(self, hold=6, first_read=None):
+        if first_read is None:
+            self.command("reg_reset", hold, cost=40)
+        else:
+            self.command("reg_reset", hold, first_read[0], 1, first_read[1], cost=40)
+
     def next_epoch(self):
+        # the group mask is kept through a core reset
+        mask = self.masks[self.epoch].final
         self.epoch += 1
         self.events[self.epoch] = []
+        self.masks[self.epoch] = pm.GroupMask(mask)
+        self.mask_commands[self.epoch] = []
         self.cursor = pm.CLEAR_CYCLES + 8
 
     def counters(self, exact=True):
@@ -191,7 +228,7 @@ class Run:
     def model(self, epoch, upto=None):
         tables = [list(t) for t in self.tables_at_epoch(epoch)]
         racing_table = None
-        periphery = pm.Periphery(tables, SPAN)
+        periphery = pm.Periphery(tables, SPAN, self.masks[epoch])
         for cycle, kind, group, data in sorted(self.events[epoch], key=lambda e: (e[0], e[1], e[2])):
             if upto is not None and cycle > upto:
                 break
@@ -306,14 +343,26 @@ class Run:
             for epoch, cycle, _, op, a, b, c, d in sorted(self.commands):
                 handle.write("%s %d %d %x %x %x %x\n" % (op, epoch, cycle, a, b, c, d))
 
+        # The bench numbers mask changes in the order of their commands
+        change_numbers = {}
+        for epoch, cycle, sequence, op, a, b, c, d in sorted(self.commands):
+            if op in ("mask_write", "reg_reset"):
+                change_numbers[sequence] = len(change_numbers)
+
         total = 0
         with open(OUTPUT / (self.name + ".hit"), "w") as handle:
             handle.write(banner)
             for epoch in sorted(self.events):
+                changes = [change_numbers[sequence] for sequence in self.mask_commands[epoch]]
                 for hit in self.hits(epoch):
                     kind = 1 if hit.cycle >= self.optional.get(epoch, 1 << 30) else 0
                     other_time, other_turn = hit.time, hit.true_turn
-                    if hit.alternative is not None and hit.alternative != hit.corrected:
+                    if hit.switch is not None:
+                        if kind != 0 or hit.alternative is not None:
+                            raise ValueError("%s: %s uncertain at a mask change and optional" % (self.name, hit))
+                        kind = 4 if hit.switch[1] else 3
+                        other_time, other_turn = changes[hit.switch[0]], 0
+                    elif hit.alternative is not None and hit.alternative != hit.corrected:
                         kind = 2
                         other_time = hit.alternative % pm.BINS_PER_TURN
                         other_turn = hit.alternative // pm.BINS_PER_TURN
@@ -1006,28 +1055,75 @@ def register_traffic(run, base):
                       span(start, start + rng.randrange(1, 5)))
 
 
-def registers_run():
-    run = Run("registers")
+def group_mask_accesses(run):
+    # byte 0 only, and only with wstrb[0]
+    run.write(pm.GROUP_MASK, 0xFFFFFF5A, 0xF)
+    run.read(pm.GROUP_MASK, 0x5A)
+    run.write(pm.GROUP_MASK, 0x000000A5, 0xE)
+    run.read(pm.GROUP_MASK, 0x5A)
+    run.write(pm.GROUP_MASK, 0x000000A5, 0x0)
+    run.read(pm.GROUP_MASK, 0x5A)
+    run.write(pm.GROUP_MASK, 0x123456C3, 0x1)
+    run.read(pm.GROUP_MASK, 0xC3)
+
+    # Writes elsewhere leave it alone. It is read twice, because a read that
+    # took the last write data would show only in the next one.
+    for address in (pm.CONFIG, 0x014, pm.LINK_WORDS):
+        run.write(address, 0xFFFFFFFF, 0xF, SLVERR)
+    run.read(pm.GROUP_MASK, 0xC3)
+    run.read(pm.GROUP_MASK, 0xC3)
+    run.write(pm.timewalk_address(2, 3), 0x99, 0x1)
+    run.read(pm.GROUP_MASK, 0xC3)
+    run.read(pm.GROUP_MASK, 0xC3)
+
+    # write and read offered together, then back to back, then halves apart
+    run.command("both", pm.GROUP_MASK, 0x3C, pm.GROUP_MASK, 0x3C, cost=2 * ACCESS_CYCLES)
+    burst = run.cursor
+    run.write(pm.GROUP_MASK, 0xFF, 0x1, cycle=burst)
+    run.read(pm.GROUP_MASK, 0xFF, cycle=burst)
+    run.write(pm.GROUP_MASK, 0x01, 0x1, cycle=burst)
+    run.read(pm.GROUP_MASK, 0x01, cycle=burst)
+    run.cursor = burst + 4 * ACCESS_CYCLES
+    for lag, value in ((2, 0x80), (-3, 0x42), (1, 0x24)):
+        run.command("lag", lag & 0xFFFFFFFF)
+        run.write(pm.GROUP_MASK, value, 0x1)
+        run.read(pm.GROUP_MASK, value)
+    run.command("lag", 0)
+    run.write(pm.GROUP_MASK, 0, 0x1)
+    run.read(pm.GROUP_MASK, 0)
+
+
+def registers_run(mask=False):
+    run = Run("registers_mask" if mask else "registers")
+    config = pm.config_value(DEPTH, SPAN) if mask else DEPTH | SPAN << 8
     run.command("pins", 1)
 
     # values after reset
     run.read(pm.STATUS, 0, 0x0000FFFF)
     run.read(pm.SKIPPED, 0)
-    run.read(pm.CONFIG, DEPTH | SPAN << 8)
+    run.read(pm.CONFIG, config)
+    if mask:
+        run.read(pm.GROUP_MASK, 0)
     for group in range(pm.GROUPS):
         for offset in (pm.RECORDS, pm.HITS, pm.DROPPED_CLOSES, pm.JOINED, pm.QUEUE_DROPS, pm.STALE):
             run.read(pm.counter_address(group, offset), 0)
 
-    # unmapped and read-only
-    for address in (0x010, 0x0FC, 0x118, 0x11C, 0x1F8, 0x200, 0x3FC,
-                    pm.timewalk_address(0, DEPTH), pm.timewalk_address(5, 63), 0xC00, 0xFFC):
+    # unmapped and read-only, with the words one address bit from GROUP_MASK in release 1.2
+    unmapped = [0x010, 0x0FC, 0x118, 0x11C, 0x1F8, 0x200, 0x3FC,
+                pm.timewalk_address(0, DEPTH), pm.timewalk_address(5, 63), 0xC00, 0xFFC]
+    if mask:
+        unmapped[0:1] = [0x014, 0x018, 0x030, 0x050, 0x090]
+    for address in unmapped:
         run.read(address, 0, 0xFFFFFFFF, SLVERR)
         run.write(address, 0x12345678, 0xF, SLVERR)
     for address in (pm.STATUS, pm.SKIPPED, pm.LINK_WORDS, pm.CONFIG,
                     pm.counter_address(2, pm.RECORDS), pm.counter_address(6, pm.STALE)):
         run.write(address, 0xFFFFFFFF, 0xF, SLVERR)
-    run.read(pm.CONFIG, DEPTH | SPAN << 8)
+    run.read(pm.CONFIG, config)
     run.read(pm.SKIPPED, 0)
+    if mask:
+        run.read(pm.GROUP_MASK, 0)
+        group_mask_accesses(run)
     run.program_all()
 
     # write and read of one register offered together, then back to back
@@ -1074,10 +1170,17 @@ def registers_run():
     run.read(pm.counter_address(3, pm.RECORDS), 0)
 
     reset_traffic(run)
+    if mask:
+        # in test_mode the register reset pin clears the mask directly
+        run.write(pm.GROUP_MASK, 0x77, 0x1)
+        run.read(pm.GROUP_MASK, 0x77)
     run.command("test_reset", 4, cost=40)
-    run.read(pm.CONFIG, DEPTH | SPAN << 8)
+    run.read(pm.CONFIG, config)
+    if mask:
+        run.read(pm.GROUP_MASK, 0)
     run.command("end")
-    run.save("addresses, responses, ordering, each reset alone in traffic, transfers at reset entry")
+    run.save("addresses, responses, ordering, each reset alone in traffic, transfers at reset entry"
+             + (", group mask" if mask else ""))
 
 
 # -----------------------------------------------------------------------------
@@ -1198,6 +1301,336 @@ def workload_run():
     run.save("every group offered a record in every cycle")
 
 
+# -----------------------------------------------------------------------------
+# Group mask
+# -----------------------------------------------------------------------------
+
+def masked_groups(mask):
+    return [group for group in range(pm.GROUPS) if (mask >> group) & 1]
+
+
+def discarded_counters(run, mask):
+    # the top counts nothing of a masked group's hits
+    for group in masked_groups(mask):
+        for offset in (pm.JOINED, pm.QUEUE_DROPS, pm.STALE):
+            run.read(pm.counter_address(group, offset), 0)
+
+
+def probe_train(run, group, first, last, row):
+    """One unpaired hit of the group presented in every cycle from first to last.
+
+    Four pixels of column 0, one per slot, each send a two-bin pulse in every
+    window of the train and a zero record after it.
+    """
+    first_record = first - pm.MERGE_INPUT_LATENCY
+    last_record = last - pm.MERGE_INPUT_LATENCY
+    last_window = {}
+    for cycle in range(first_record, last_record + 1):
+        window, slot = cycle // 4 - 1, cycle % 4
+        run.put(group, pixel_of(row + slot, 0), window, 0x0C, slot=slot)
+        last_window[slot] = window
+    for slot, window in last_window.items():
+        run.put(group, pixel_of(row + slot, 0), window + 1, 0x00)
+
+
+def mask_step(run, value, cycle, row, margin=4):
+    """Writes the mask at a planned cycle, with probes of every group whose bit changes."""
+    old = run.mask()
+    run.mask_write(value, cycle=cycle)
+    first = cycle + MASK_ACCESS_DELAY[0] + 1
+    last = cycle + MASK_ACCESS_DELAY[1] + 1
+    for group in range(pm.GROUPS):
+        if ((old ^ value) >> group) & 1:
+            probe_train(run, group, first - margin, last + margin - 1, row)
+    return old ^ value
+
+
+def background_traffic(run, first_window, windows, seed, quiet):
+    """A pulse per group every other window, away from the (group, window) pairs in quiet."""
+    rng = random.Random(seed)
+    for group in range(pm.GROUPS):
+        for window in range(first_window, first_window + windows, 2):
+            start = 8 * window + rng.randrange(8)
+            length = rng.randrange(1, 6)
+            row = 64 + window % 60
+            column = rng.randrange(2)
+            if any((group, w) in quiet for w in range(window - 1, window + 3)):
+                continue
+            run.pulse(group, pixel_of(row, column), span(start, start + length - 1))
+
+
+MASK_STEP_CYCLES = 48
+
+
+def mask_steps_traffic(run, base):
+    """Every group masked alone and unmasked in record traffic, then all at once and the end groups."""
+    values = []
+    for group in range(pm.GROUPS):
+        values += [1 << group, 0]
+    values += [0xFF, 0x7E, 0x00]
+    quiet = set()
+    row = 0
+    for step, value in enumerate(values):
+        cycle = base + 64 + MASK_STEP_CYCLES * step
+        changed = mask_step(run, value, cycle, row)
+        for group in masked_groups(changed):
+            quiet.update((group, cycle // 4 + k) for k in range(-4, 5))
+        row = (row + 4) % 60
+
+        # four closes in one record of a masked group, two of them dropped
+        for group in masked_groups(value):
+            if not (changed >> group) & 1:
+                continue
+            window = (cycle + 16) // 4
+            run.put(group, pixel_of(62, 1), window, 0x55)
+            run.put(group, pixel_of(62, 1), window + 1, 0x00)
+    end = base + 64 + MASK_STEP_CYCLES * len(values)
+    background_traffic(run, base // 4, (end - base) // 4, 31, quiet)
+    return end
+
+
+MASK_WORKLOAD_WINDOWS = 256
+MASK_STALL_CYCLES = 600
+WORKLOAD_MASK = 0xA4
+
+
+def mask_traffic_run():
+    run = Run("mask_traffic")
+    run.program_all(smooth_table)
+
+    # set and cleared in record traffic, group by group
+    base = run.start_at(pm.CYCLES_PER_TURN)
+    end = mask_steps_traffic(run, base)
+    run.cursor = end + 100
+    run.counters()
+    run.command("link_check", cost=3 * ACCESS_CYCLES)
+
+    # kept through a core reset, then under the workload
+    run.mask_write(WORKLOAD_MASK)
+    run.core_reset(first_read=(pm.GROUP_MASK, WORKLOAD_MASK))
+    run.optional[run.epoch] = 0
+    run.command("records_start", cost=8 * ACCESS_CYCLES)
+    base = run.start_at(4)
+    workload_traffic(run, base // 4 - 1, MASK_WORKLOAD_WINDOWS)
+    last = base + 4 * MASK_WORKLOAD_WINDOWS + 3
+    run.command("rate_start", cycle=2 * pm.CYCLES_PER_TURN)
+    run.command("rate_end", 1, cycle=last)
+    run.cursor = last + 40
+    run.command("records_end", 1, cost=8 * ACCESS_CYCLES)
+
+    # a stall past a turn, so the other groups lose hits to full queues and stale tags
+    stall = run.cursor + 8
+    heavy_traffic(run, stall // 4, (MASK_STALL_CYCLES + 200) // 4, 37, 0.5)
+    run.command("ready", 0, cycle=stall)
+    run.command("ready", 1, cycle=stall + MASK_STALL_CYCLES)
+    run.cursor = stall + MASK_STALL_CYCLES + 1000
+    run.command("drops", 1)
+    run.counters(exact=False)
+    discarded_counters(run, WORKLOAD_MASK)
+    run.command("link_check", cost=3 * ACCESS_CYCLES)
+    run.command("end")
+    run.save("group mask set and cleared in traffic, masked groups under the workload")
+
+
+def straddle_pair(run, boundary, first_side, row, window, slots=(0, 3)):
+    """A pair from bin 6 of the window, the first half closing in it and the second in the next.
+
+    The closing records take the given slots, so the second half is presented
+    4 + slots[1] - slots[0] cycles after the first. Returns the halves as
+    (group, pixel, start bin, closing window, lane), left first.
+    """
+    halves = {}
+    for side in ("left", "right"):
+        group = boundary if side == "left" else boundary + 1
+        pixel = pixel_of(row, 1 if side == "left" else 0)
+        if side == first_side:
+            run.put(group, pixel, window, 0x40, slot=slots[0])
+            run.put(group, pixel, window + 1, 0x00)
+            closing = window
+        else:
+            run.put(group, pixel, window, 0xC0)
+            run.put(group, pixel, window + 1, 0x00, slot=slots[1])
+            closing = window + 1
+        halves[side] = (group, pixel, 8 * window + 6, closing, 0)
+    return halves["left"], halves["right"]
+
+
+def presented(window, slot):
+    return 4 * (window + 1) + slot + pm.MERGE_INPUT_LATENCY
+
+
+def expect_masked_pair(run, left, right, outcome):
+    run.expected.append((run.epoch, "masked", left, right, outcome))
+
+
+def check_mask_expectations(run):
+    """Holds the model to the planned outcome of every pair that meets the mask."""
+    for epoch, kind, left_half, right_half, outcome in run.expected:
+        if kind != "masked":
+            continue
+        run.hits(epoch)
+        found = {h.origin: h for h in run.models[epoch].lane_hits}
+        left, right = (found[half[:3]] for half in (left_half, right_half))
+        if outcome == "joined":
+            stored, prober = (left, right) if left.arrival <= right.arrival else (right, left)
+            good = not left.discarded and not right.discarded and stored.joined and not stored.removed \
+                and prober.removed and stored.corrected == left.own[0] and stored.pixel == left.pixel
+        else:
+            alone, gone = (left, right) if outcome == "left" else (right, left)
+            good = gone.discarded and not alone.discarded and not alone.joined and not alone.removed
+            if outcome == "none":
+                good = left.discarded and right.discarded
+        if not good:
+            raise ValueError("%s: pair %s %s not %s" % (run.name, left, right, outcome))
+
+
+PAIR_CASE_WINDOWS = 22
+
+
+def mask_pair_cases(run, window, row):
+    """The mask changes while one half of a pair is in the delay line, at every boundary.
+
+    The write's access cycle falls between the two presentations, which are 7
+    cycles apart, whichever of the two possible clk_reg phases it takes.
+    """
+    cases = (
+        # first half, group whose bit is set before, group whose bit the write flips, outcome
+        ("left", None, "right", "left"),
+        ("right", None, "left", "right"),
+        ("right", "right", "right", "left"),
+        ("left", "left", "left", "right"),
+        ("left", None, "left", "joined"),
+        ("right", None, "right", "joined"),
+    )
+    for first_side, before, flipped, outcome in cases:
+        for boundary in range(pm.GROUPS - 1):
+            group_of = {"left": boundary, "right": boundary + 1}
+            first_presented = presented(window, 0)
+            write = first_presented + 1 - MASK_ACCESS_DELAY[0]
+            if write + MASK_ACCESS_DELAY[1] + 1 > first_presented + 7:
+                raise ValueError("mask_pairs: the write cannot fall between the halves")
+            if before:
+                run.mask_write(1 << group_of[before], cycle=write - 28)
+            left, right = straddle_pair(run, boundary, first_side, row, window)
+            run.mask_write(run.mask() ^ (1 << group_of[flipped]), cycle=write)
+            if run.mask():
+                run.mask_write(0, cycle=write + 28)
+            expect_masked_pair(run, left, right, outcome)
+            window += PAIR_CASE_WINDOWS
+            row = (row + 1) % 64
+    return window, row
+
+
+def static_mask_pairs(run, window, row):
+    """Pairs at every boundary with one side, or both, masked throughout."""
+    for mask in (0x55, 0xAA, 0x18):
+        run.mask_write(mask, cycle=4 * window)
+        window += 4
+        for first_side, slots in itertools.product(("left", "right"), ((0, 3), (3, 0))):
+            for parity in (0, 1):
+                for boundary in range(parity, pm.GROUPS - 1, 2):
+                    left, right = straddle_pair(run, boundary, first_side, row, window, slots)
+                    left_masked, right_masked = (mask >> boundary) & 1, (mask >> (boundary + 1)) & 1
+                    if left_masked and right_masked:
+                        outcome = "none"
+                    elif left_masked:
+                        outcome = "right"
+                    elif right_masked:
+                        outcome = "left"
+                    else:
+                        outcome = "joined"
+                    expect_masked_pair(run, left, right, outcome)
+                    row = (row + 1) % 64
+                window += 3
+        window += 4
+    run.mask_write(0, cycle=4 * window)
+    return window + 4, row
+
+
+def mask_pairs_run():
+    run = Run("mask_pairs")
+    run.program_all(flat_table)
+    base = run.start_at(4)
+    window, row = static_mask_pairs(run, base // 4, 0)
+    window, row = mask_pair_cases(run, window, row)
+    check_mask_expectations(run)
+    print("mask_pairs %d planned pairs checked" % len(run.expected))
+    run.cursor = 4 * window + 100
+    run.counters()
+    run.command("link_check", cost=3 * ACCESS_CYCLES)
+    run.command("end")
+    run.save("pairs with one side masked, mask changes with a pair half inside the merge")
+
+
+def reset_probes(run, cycle, delay, row):
+    """Probes of every masked group around the mask clear of a register reset at the given command cycle."""
+    first = cycle + delay[0]
+    last = cycle + delay[1]
+    quiet = set()
+    for group in masked_groups(run.mask()):
+        probe_train(run, group, first - 4, last + 3, row)
+        quiet.update((group, cycle // 4 + k) for k in range(-4, 5))
+    return quiet
+
+
+def mask_resets_run():
+    run = Run("mask_resets")
+    run.program_all()
+
+    # register reset alone in traffic clears the mask, and processing goes on
+    run.mask_write(0x99)
+    base = run.start_at(pm.CYCLES_PER_TURN)
+    clear = base + 300
+    quiet = reset_probes(run, clear, MASK_CLEAR_DELAY, 0)
+    for group in masked_groups(run.mask()):
+        run.put(group, pixel_of(62, 1), base // 4 + 20, 0x55)
+        run.put(group, pixel_of(62, 1), base // 4 + 21, 0x00)
+    background_traffic(run, base // 4, 150, 41, quiet)
+    run.cursor = clear
+    run.reg_reset(first_read=(pm.GROUP_MASK, 0))
+    run.cursor = base + 4 * 150 + 100
+    run.counters()
+    run.command("link_check", cost=3 * ACCESS_CYCLES)
+
+    # core reset alone in traffic keeps it
+    run.mask_write(0x24)
+    second = run.start_at(4)
+    background_traffic(run, second // 4, 60, 43, set())
+    run.optional[run.epoch] = second + 4 * 30 - 80
+    run.cursor = second + 4 * 30
+    run.core_reset(first_read=(pm.GROUP_MASK, 0x24))
+    for group in range(pm.GROUPS):
+        for cycle in range(4, pm.CLEAR_CYCLES - 2, 5):
+            run.junk(group, cycle, (cycle * 7 + group) & 0xFF)
+    base = run.start_at(4)
+    for group in masked_groups(run.mask()):
+        run.put(group, pixel_of(62, 0), base // 4 + 4, 0x55)
+        run.put(group, pixel_of(62, 0), base // 4 + 5, 0x00)
+    background_traffic(run, base // 4, 100, 47, set())
+    run.cursor = base + 4 * 100 + 100
+    run.counters()
+    run.command("link_check", cost=3 * ACCESS_CYCLES)
+
+    # Mask writes caught by a core reset. The bench reads the mask back after
+    # each, so the next traffic waits for a plain write.
+    run.command("inflight", 1, pm.GROUP_MASK, 0x0F, 0x24)
+    run.next_epoch()
+    run.cursor += ACCESS_CYCLES
+    run.mask_write(0x33)
+    run.command("entering", pm.GROUP_MASK, 0xCC, 0x33)
+    run.next_epoch()
+    run.cursor += ACCESS_CYCLES
+    run.mask_write(0x81)
+    base = run.start_at(4)
+    background_traffic(run, base // 4, 100, 53, set())
+    run.cursor = base + 4 * 100 + 100
+    run.counters()
+    run.read(pm.GROUP_MASK, 0x81)
+    run.command("link_check", cost=3 * ACCESS_CYCLES)
+    run.command("end")
+    run.save("group mask through each reset alone, mask writes caught by a core reset")
+
+
 def main():
     for old in OUTPUT.glob("*.*"):
         if old.suffix in (".rec", ".cmd", ".hit"):
@@ -1211,6 +1644,10 @@ def main():
     timewalk_run()
     registers_run()
     workload_run()
+    registers_run(mask=True)
+    mask_traffic_run()
+    mask_pairs_run()
+    mask_resets_run()
 
 
 if __name__ == "__main__":

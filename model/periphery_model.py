@@ -27,6 +27,7 @@ STATUS = 0x000
 SKIPPED = 0x004
 LINK_WORDS = 0x008
 CONFIG = 0x00C
+GROUP_MASK = 0x010
 GROUP_BASE = 0x100
 GROUP_STRIDE = 0x20
 RECORDS = 0x00
@@ -37,6 +38,7 @@ QUEUE_DROPS = 0x10
 STALE = 0x14
 TIMEWALK_BASE = 0x400
 TIMEWALK_STRIDE = 0x100
+REVISION = 1
 
 
 def package_value(name, path=None):
@@ -47,6 +49,10 @@ def package_value(name, path=None):
     if not match:
         raise ValueError("%s not found in %s" % (name, path))
     return int(match.group(1))
+
+
+def config_value(depth, span, revision=REVISION):
+    return depth | span << 8 | revision << 16
 
 
 def counter_address(group, offset):
@@ -383,15 +389,59 @@ def merge(hits, span):
 
 
 # -----------------------------------------------------------------------------
+# Group mask
+# -----------------------------------------------------------------------------
+
+class GroupMask:
+    """GROUP_MASK as seen at the merge input, by the cycle in which a hit is presented.
+
+    Each change gives the range of cycles in which the first hit judged by the
+    new value can be presented, because a port access or a reset synchronizer
+    places it to within a cycle or two. A hit presented inside that range in a
+    group whose bit changes is uncertain.
+    """
+
+    def __init__(self, value=0):
+        self.initial = value & 0xFF
+        self.changes = []
+
+    def change(self, first, last, value):
+        if self.changes and first <= self.changes[-1][1]:
+            raise ValueError("mask changes at cycles %d and %d overlap" % (self.changes[-1][1], first))
+        self.changes.append((first, last, value & 0xFF))
+
+    @property
+    def final(self):
+        return self.changes[-1][2] if self.changes else self.initial
+
+    def judge(self, group, presented):
+        """Returns (kept, uncertain change or None, kept by the new value)."""
+        value = self.initial
+        for index, (first, last, new) in enumerate(self.changes):
+            if presented >= last:
+                value = new
+            elif presented >= first:
+                old_kept = not (value >> group) & 1
+                new_kept = not (new >> group) & 1
+                if old_kept == new_kept:
+                    return old_kept, None, new_kept
+                return True, index, new_kept
+            else:
+                break
+        return not (value >> group) & 1, None, None
+
+
+# -----------------------------------------------------------------------------
 # Block
 # -----------------------------------------------------------------------------
 
 class Periphery:
-    """One epoch between core resets. The time-walk tables are passed in because they survive a reset."""
+    """One epoch between core resets. The time-walk tables and the group mask are passed in because they survive it."""
 
-    def __init__(self, tables, span):
+    def __init__(self, tables, span, mask=None):
         self.tables = tables
         self.span = span
+        self.mask = mask if mask is not None else GroupMask()
         self.groups = [ColumnGroup(g, tables[g]) for g in range(GROUPS)]
         self.lane_hits = []
 
@@ -410,7 +460,22 @@ class Periphery:
     def finish(self):
         if hasattr(self, "final"):
             return self.final
-        hits = merge(self.lane_hits, self.span)
+
+        # discarded at the merge input
+        entering = []
+        for hit in self.lane_hits:
+            kept, change, new_kept = self.mask.judge(hit.group, hit.arrival)
+            hit.discarded = not kept
+            hit.switch = None if change is None else (change, new_kept)
+            if kept:
+                entering.append(hit)
+
+        # An uncertain hit is merged as present. Unless it joins, its absence
+        # changes nothing else, so the result holds either way.
+        hits = merge(entering, self.span)
+        for hit in entering:
+            if hit.switch is not None and (hit.joined or hit.removed):
+                raise ValueError("%s, uncertain at mask change %d, takes part in a join" % (hit, hit.switch[0]))
         self.final = hits
         joined = [0] * GROUPS
         for hit in hits:
@@ -494,6 +559,29 @@ def self_test():
             kept = merge([left, right], 8)
             expect("%s first, %d cycles apart, %s at a span of 8" % (first_side, gap, "joins" if joined else "apart"),
                    len(kept) == (1 if joined else 2) and kept[0].joined == joined)
+
+    # group mask on the example pair, right half presented 2 cycles after the left
+    for masked, first, outcome in ((3, 100, "left alone"), (2, 101, "joined"), (2, 100, "right alone"),
+                                   (3, 103, "joined")):
+        left = Hit(2, 0, 81, 83, 4, 10, 100)
+        right = Hit(3, 0, 80, 83, 5, 11, 102)
+        left.corrected = right.corrected = 83
+        periphery = Periphery([[0] * 16 for _ in range(GROUPS)], 8, GroupMask())
+        periphery.mask.change(first, first, 1 << masked)
+        periphery.lane_hits = [left, right]
+        kept = periphery.finish()
+        if outcome == "joined":
+            good = len(kept) == 1 and kept[0].joined and kept[0].group == 2 and kept[0].tot == 5
+        else:
+            alone = left if outcome == "left alone" else right
+            good = kept == [alone] and not alone.joined
+        expect("group %d masked from cycle %d: %s" % (masked, first, outcome), good)
+    mask = GroupMask(0x80)
+    mask.change(100, 102, 0x08)
+    expect("mask change uncertain inside its range only",
+           mask.judge(3, 99) == (True, None, None) and mask.judge(3, 101) == (True, 0, False)
+           and mask.judge(3, 102) == (False, None, None) and mask.judge(7, 101) == (True, 0, True)
+           and mask.judge(7, 99) == (False, None, None) and mask.judge(5, 101) == (True, None, True))
 
     # frame checker rejects a corrupted word
     words = build_frame(0, [hit_word(1, 2, 3, 4, 0, False), hit_word(2, 3, 4, 5, 0, True)])
