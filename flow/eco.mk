@@ -145,3 +145,22 @@ $(ECO_BUILD)/views/done: $(ECO_BUILD)/6_final.odb
 	@touch $@
 
 eco-views: $(ECO_BUILD)/views/done
+
+# Register-reset clear of the mask, timed with clear arcs at ss and ff
+.PHONY: eco-reset-clear
+eco-reset-clear: $(ECO_BUILD)/6_final.odb
+	@for corner in ss_100C_1v60 ff_n40C_1v95; do \
+	  CORNER=$$corner $(eco_env) NUM_THREADS=2 $(OPENROAD) -no_init -exit flow/pixel_periphery_eco/reset_clear.tcl \
+	    > $(ECO_BUILD)/logs/reset_clear_$$corner.log 2>&1; \
+	  grep "^\(PASS\|FAIL\)  reset clear" $(ECO_BUILD)/logs/reset_clear_$$corner.log || { tail -5 $(ECO_BUILD)/logs/reset_clear_$$corner.log; exit 1; }; \
+	done
+	@! grep -q "^FAIL  reset clear" $(ECO_BUILD)/logs/reset_clear_*.log
+
+# Without clear arcs the path is not seen, which must fail
+.PHONY: eco-reset-clear-broken
+eco-reset-clear-broken: $(ECO_BUILD)/6_final.odb
+	@if CORNER=ss_100C_1v60 CLEAR_ARCS=0 $(eco_env) NUM_THREADS=2 $(OPENROAD) -no_init -exit \
+	    flow/pixel_periphery_eco/reset_clear.tcl > $(ECO_BUILD)/logs/reset_clear_broken.log 2>&1; then \
+	  echo "eco-reset-clear-broken: the check passed without clear arcs"; exit 1; \
+	fi
+	@grep "^FAIL  reset clear ss_100C_1v60: no path" $(ECO_BUILD)/logs/reset_clear_broken.log

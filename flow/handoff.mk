@@ -14,7 +14,14 @@ handoff_modes   := func shift
 # Sign-off report of each level, and the run of the run table that made its
 # database (HANDOFF_RUN_<level>, empty for a build of this checkout)
 HANDOFF_REPORT_column_group    ?= build/signoff/column_group/report.json
-HANDOFF_REPORT_pixel_periphery ?= build/signoff/pixel_periphery/report.json
+HANDOFF_REPORT_pixel_periphery ?= build/signoff/pixel_periphery_eco/report.json
+
+# The top is handed off from the group mask ECO's database, which the ECO
+# made on the release top. Its manifest names the stamps of both.
+handoff_source  = $(HANDOFF_FROM)/$(1)
+handoff_source_pixel_periphery = $(HANDOFF_FROM)/pixel_periphery_eco
+handoff_eco_of_pixel_periphery = --eco-of $(HANDOFF_FROM)/pixel_periphery
+source_of       = $(or $(handoff_source_$(1)),$(call handoff_source,$(1)))
 
 # From build/ the flow's own targets write the layout and views first, the
 # top's views included. Any other folder must hold a finished copy of each
@@ -22,7 +29,7 @@ HANDOFF_REPORT_pixel_periphery ?= build/signoff/pixel_periphery/report.json
 # stamps/. It must not lie under build/, where the flow's rules would take it
 # for a level.
 ifeq ($(HANDOFF_FROM),build)
-handoff_inputs = build/$(1)/6_final.gds build/$(1)/views/done
+handoff_inputs = $(call source_of,$(1))/6_final.gds $(call source_of,$(1))/views/done
 endif
 
 # Views that a level reads from build/ (the partition's, at the top) come from
@@ -39,20 +46,20 @@ handoff: $(addprefix handoff-,$(handoff_levels))
 handoff-pixel_periphery: handoff-column_group
 
 handoff-%: $(KIT)/setup.tcl $$(call handoff_inputs,$$*) FORCE
-	@echo "[$*] hand-off from $(HANDOFF_FROM)/$*"
+	@echo "[$*] hand-off from $(call source_of,$*)"
 	@rm -rf $(HANDOFF_DIR)/$* && mkdir -p $(HANDOFF_DIR)/$* $(HANDOFF_DIR)/logs
 
-	@cp $(HANDOFF_FROM)/$*/6_final.gds $(HANDOFF_DIR)/$*/$*.gds
-	@$(PYTHON) scripts/handoff_lef.py $(HANDOFF_FROM)/$*/views/$*.lef $(HANDOFF_FROM)/$*/6_final.def $(HANDOFF_DIR)/$*/$*.lef
-	@cp $(HANDOFF_FROM)/$*/6_final.v $(HANDOFF_DIR)/$*/$*.v
-	@cp $(HANDOFF_FROM)/$*/6_final_pg.v $(HANDOFF_DIR)/$*/$*_pg.v
+	@cp $(call source_of,$*)/6_final.gds $(HANDOFF_DIR)/$*/$*.gds
+	@$(PYTHON) scripts/handoff_lef.py $(call source_of,$*)/views/$*.lef $(call source_of,$*)/6_final.def $(HANDOFF_DIR)/$*/$*.lef
+	@cp $(call source_of,$*)/6_final.v $(HANDOFF_DIR)/$*/$*.v
+	@cp $(call source_of,$*)/6_final_pg.v $(HANDOFF_DIR)/$*/$*_pg.v
 	@for corner in $(handoff_corners); do \
-	  cp $(HANDOFF_FROM)/$*/views/$*_$$corner.lib $(HANDOFF_DIR)/$*/$*_$$corner.lib || exit 1; \
-	  cp $(HANDOFF_FROM)/$*/6_final_$$corner.spef $(HANDOFF_DIR)/$*/$*_$$corner.spef || exit 1; \
+	  cp $(call source_of,$*)/views/$*_$$corner.lib $(HANDOFF_DIR)/$*/$*_$$corner.lib || exit 1; \
+	  cp $(call source_of,$*)/6_final_$$corner.spef $(HANDOFF_DIR)/$*/$*_$$corner.spef || exit 1; \
 	done
 
 	@for mode in $(handoff_modes); do \
-	  LEVEL=$* BUILD=$(HANDOFF_FROM)/$* MODE=$$mode OUT=$(HANDOFF_DIR)/$*/$*_$$mode.sdc \
+	  LEVEL=$* BUILD=$(call source_of,$*) MODE=$$mode OUT=$(HANDOFF_DIR)/$*/$*_$$mode.sdc \
 	  EXTRA_LIBS="$(call handoff_files,$(EXTRA_LIBS_$*))" EXTRA_LEFS="$(call handoff_files,$(EXTRA_LEFS_$*))" \
 	    $(OPENROAD) -no_init -exit flow/lib/handoff_sdc.tcl > $(HANDOFF_DIR)/logs/$*_$$mode.log 2>&1 & \
 	done; wait
@@ -61,7 +68,7 @@ handoff-%: $(KIT)/setup.tcl $$(call handoff_inputs,$$*) FORCE
 	    || { tail -20 $(HANDOFF_DIR)/logs/$*_$$mode.log; rm -f $(HANDOFF_DIR)/$*/$*_$$mode.sdc; exit 1; }; \
 	done
 
-	@$(PYTHON) scripts/handoff_manifest.py $* --source $(HANDOFF_FROM)/$* --out $(HANDOFF_DIR)/$* --kit $(KIT) \
+	@$(PYTHON) scripts/handoff_manifest.py $* --source $(call source_of,$*) $(handoff_eco_of_$*) --out $(HANDOFF_DIR)/$* --kit $(KIT) \
 	  --corners "$(handoff_corners)" --modes "$(handoff_modes)" \
 	  --run "$(HANDOFF_RUN_$*)" --report "$(HANDOFF_REPORT_$*)"
 

@@ -20,6 +20,7 @@ import sys
 from pathlib import Path
 
 STAMPS = ["synth", "floorplan", "place", "cts", "route", "repair", "final", "gds", "views"]
+ECO_STAMPS = ["synth", "start", "repair", "final"]
 
 
 def fail(message):
@@ -162,6 +163,7 @@ def main():
     parser.add_argument("--modes", required=True)
     parser.add_argument("--run", default="")
     parser.add_argument("--report", default="")
+    parser.add_argument("--eco-of", type=Path, help="release level folder that an ECO source was made on")
     args = parser.parse_args()
     level, source, out = args.level, args.source, args.out
     corners, modes = args.corners.split(), args.modes.split()
@@ -172,11 +174,14 @@ def main():
             fail(f"{out / name} is missing or empty")
 
     stamps = []
-    for stage in STAMPS:
-        path = source / "stamps" / stage
+    stages = [(args.eco_of, stage, stage) for stage in STAMPS] if args.eco_of else [(source, stage, stage) for stage in STAMPS]
+    if args.eco_of:
+        stages += [(source, stage, f"eco {stage}") for stage in ECO_STAMPS]
+    for folder, stage, label in stages:
+        path = folder / "stamps" / stage
         if not path.is_file():
             fail(f"{path} is missing, so the database cannot be named")
-        stamps.append((stage, path.read_text().strip()))
+        stamps.append((label, path.read_text().strip()))
 
     if args.run:
         run = f"{args.run}, flow of commit {run_commit(args.run)} (run table)"
@@ -191,7 +196,7 @@ def main():
         "",
         f"{'checkout':16}{git('describe', '--always', '--dirty')} ({git('rev-parse', 'HEAD')})",
         f"{'run':16}{run}",
-        f"{'source':16}{source}",
+        f"{'source':16}{source}" + (f", the group mask ECO on {args.eco_of}" if args.eco_of else ""),
         f"{'database':16}6_final.odb, sha256 {sha256(source / '6_final.odb')}",
         "",
         "Stage stamps of the source (hash of each stage's inputs):",

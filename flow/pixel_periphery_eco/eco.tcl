@@ -221,79 +221,187 @@ foreach entry $removed {
 # Placement by data flow
 # ------------------------------------------------------------------------------
 
-# A gate of a changed cone is placed at the centre of its loads, so each cone
-# sits at the register it feeds. Gates whose loads are still unplaced wait
-# for a later pass.
+# A gate of a changed cone is placed at the centre of the pins it connects
+# to, first those of release cells, then of gates already placed, and then
+# three passes over all of them. The mask bits are left out of that pull:
+# they are the only nets meant to cross the die, and they get repeaters.
 proc placed {inst} {
   expr {[$inst getPlacementStatus] in {PLACED LOCKED FIRM COVER}}
 }
 
-set unplaced $new_gates
-while {[llength $unplaced]} {
-  set waiting {}
-  foreach inst $unplaced {
-    set points {}
-    set open 0
-    foreach iterm [$inst getITerms] {
-      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+proc pin_point {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    return [eco_location [$iterm getInst]]
+  }
+  list $x $y
+}
+
+set new_names [dict create]
+foreach inst [concat $new_flops $new_gates] {
+  dict set new_names [$inst getName] 1
+}
+set long_drivers [lmap inst $new_flops {$inst getName}]
+
+proc neighbour_points {inst only_release} {
+  global new_names long_drivers
+  set points {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {CLOCK RESET}} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL" && [[$driver getInst] getName] in $long_drivers} {
+      continue
+    }
+    if {[$net getITermCount] > 24} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      set neighbour [$other getInst]
+      if {$neighbour eq $inst || [string match *__diode* [[$neighbour getMaster] getName]]} {
         continue
       }
-      foreach load [[$iterm getNet] getITerms] {
-        if {![$load isInputSignal] || [$load getInst] eq $inst} {
-          continue
-        }
-        if {[placed [$load getInst]]} {
-          lappend points [eco_location [$load getInst]]
-        } else {
-          incr open
-        }
+      if {$only_release && [dict exists $new_names [$neighbour getName]]} {
+        continue
       }
-      foreach bterm [[$iterm getNet] getBTerms] {
-        lassign [$bterm getFirstPinLocation] found x y
+      if {[placed $neighbour]} {
+        lappend points [pin_point $other]
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      lassign [$bterm getFirstPinLocation] found x y
+      if {$found} {
         lappend points [list $x $y]
       }
     }
-    if {$open || ![llength $points]} {
+  }
+  return $points
+}
+
+proc centre {points} {
+  list [expr {round([tcl::mathop::+ {*}[lmap p $points {lindex $p 0}]] / double([llength $points]))}] \
+       [expr {round([tcl::mathop::+ {*}[lmap p $points {lindex $p 1}]] / double([llength $points]))}]
+}
+
+set unplaced $new_gates
+set only_release 1
+while {[llength $unplaced]} {
+  set waiting {}
+  foreach inst $unplaced {
+    set points [neighbour_points $inst $only_release]
+    if {![llength $points]} {
       lappend waiting $inst
       continue
     }
-    set x [expr {round([tcl::mathop::+ {*}[lmap p $points {lindex $p 0}]] / double([llength $points]))}]
-    set y [expr {round([tcl::mathop::+ {*}[lmap p $points {lindex $p 1}]] / double([llength $points]))}]
-    $inst setLocation $x $y
+    $inst setLocation {*}[centre $points]
     $inst setPlacementStatus PLACED
   }
   if {[llength $waiting] == [llength $unplaced]} {
-    error "eco: [llength $waiting] gates have no placed load"
+    if {!$only_release} {
+      error "eco: [llength $waiting] gates have no placed neighbour"
+    }
+    set only_release 0
   }
   set unplaced $waiting
 }
+for {set pass 0} {$pass < 3} {incr pass} {
+  foreach inst $new_gates {
+    set points [neighbour_points $inst 0]
+    if {[llength $points]} {
+      $inst setLocation {*}[centre $points]
+    }
+  }
+}
 
 # ------------------------------------------------------------------------------
-# Repeaters
+# Nearest point of a signal
 # ------------------------------------------------------------------------------
 
-# A mask bit runs from the register file to its group's merge input, up to
-# about 4 mm. Loads beyond the level's longest wire from the driver get a
-# chain of buffers along an L, up from the driver and then along the merge's
-# channel, one every repeater_step.
+# Repair has buffered many release nets into trees. A new input is moved to
+# the net of that tree nearest to it, which carries the same signal, so that
+# no release driver takes a long new branch (the reset root and the turn
+# register in the first trial, at 3.7 and 2.8 ns of slew).
+proc buffer_cell {inst} {
+  regexp {__(buf|clkbuf|dlygate4sd3|dlymetal6s2s)_\d+$} [[$inst getMaster] getName]
+}
+
+proc signal_tree {net} {
+  set tree [list $net]
+  for {set index 0} {$index < [llength $tree]} {incr index} {
+    foreach iterm [[lindex $tree $index] getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [buffer_cell $inst]} {
+        set output [[$inst findITerm X] getNet]
+        if {$output ne "NULL" && $output ni $tree} {
+          lappend tree $output
+        }
+      }
+    }
+  }
+  return $tree
+}
+
+set moved_inputs 0
+foreach inst [concat $new_flops $new_gates] {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] || $net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK"
+        || [[$iterm getMTerm] getName] eq "CLK"} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL" && [dict exists $new_names [[$driver getInst] getName]]} {
+      continue
+    }
+    set here [eco_location $inst]
+    set best $net
+    set best_distance ""
+    foreach candidate [signal_tree $net] {
+      foreach other [$candidate getITerms] {
+        if {[$other getInst] eq $inst} {
+          continue
+        }
+        set d [distance $here [pin_point $other]]
+        if {$best_distance eq "" || $d < $best_distance} {
+          set best $candidate
+          set best_distance $d
+        }
+      }
+    }
+    if {$best ne $net} {
+      $iterm disconnect
+      $iterm connect $best
+      incr moved_inputs
+    }
+  }
+}
+puts $eco_report "inputs moved to a nearer net of their signal: $moved_inputs"
+
+# ------------------------------------------------------------------------------
+# Repeaters and drivers
+# ------------------------------------------------------------------------------
+
+# Loads beyond the level's longest wire from a new driver get a chain of
+# buffers along an L, up from the driver and then along, the first one beside
+# the driver and then one every repeater_step. A mask bit runs to its group's
+# merge input, up to about 4 mm.
 set repeater_master [[ord::get_db] findMaster sky130_fd_sc_hd__buf_6]
 set repeater_step   [expr {round(0.9 * $design(max_wire_length) * $unit)}]
 set repeaters 0
 
-# One chain from the driver to a group of loads that lie together
 proc repeater_chain {net start loads} {
   global block unit repeater_master repeater_step repeaters eco_nets eco_report
-  set points [lmap load $loads {eco_location [$load getInst]}]
-  set end_x [expr {round([tcl::mathop::+ {*}[lmap p $points {lindex $p 0}]] / double([llength $points]))}]
-  set end_y [expr {round([tcl::mathop::+ {*}[lmap p $points {lindex $p 1}]] / double([llength $points]))}]
+  lassign [centre [lmap load $loads {pin_point $load}]] end_x end_y
   lassign $start x y
   set rise   [expr {abs($end_y - $y)}]
   set length [expr {$rise + abs($end_x - $x)}]
-  set count  [expr {int($length / $repeater_step)}]
+  set count  [expr {int(ceil($length / double($repeater_step)))}]
   set previous $net
   set chain {}
-  for {set index 1} {$index <= $count} {incr index} {
-    set along [expr {$index * $length / ($count + 1)}]
+  for {set index 0} {$index < $count} {incr index} {
+    set along [expr {$index * $length / $count}]
     if {$along <= $rise} {
       set point [list $x [expr {$y + ($end_y > $y ? $along : -$along)}]]
     } else {
@@ -319,26 +427,53 @@ proc repeater_chain {net start loads} {
     [expr {$length / double($unit)}] [llength $loads] $chain]
 }
 
+# A gate of the synthesis that drives more than a short wire takes a
+# stronger size of its own function
+proc stronger {inst length} {
+  global unit kit
+  if {![regexp {^(.*_)(\d+)$} [[$inst getMaster] getName] -> family strength]} {
+    return 0
+  }
+  set wanted [expr {$length > 350 * $unit ? 4 : ($length > 150 * $unit ? 2 : $strength)}]
+  if {$wanted <= $strength || "$family$wanted" in $kit(dont_use)} {
+    return 0
+  }
+  set master [[ord::get_db] findMaster $family$wanted]
+  if {$master eq "NULL"} {
+    return 0
+  }
+  $inst swapMaster $master
+  return 1
+}
+
+set resized 0
 foreach inst [concat $new_flops $new_gates] {
   foreach iterm [$inst getITerms] {
     if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
       continue
     }
     set net [$iterm getNet]
-    set start [eco_location $inst]
+    set start [pin_point $iterm]
     set far {}
+    set reach 0
     foreach load [$net getITerms] {
-      if {[$load isInputSignal] && [distance $start [eco_location [$load getInst]]] > $repeater_step} {
+      if {![$load isInputSignal]} {
+        continue
+      }
+      set d [distance $start [pin_point $load]]
+      if {$d > $repeater_step} {
         lappend far $load
+      } elseif {$d > $reach} {
+        set reach $d
       }
     }
     # Far loads within half a step of a group's first load join that group
     while {[llength $far]} {
-      set first [eco_location [[lindex $far 0] getInst]]
+      set first [pin_point [lindex $far 0]]
       set group {}
       set rest {}
       foreach load $far {
-        if {[distance $first [eco_location [$load getInst]]] <= $repeater_step / 2} {
+        if {[distance $first [pin_point $load]] <= $repeater_step / 2} {
           lappend group $load
         } else {
           lappend rest $load
@@ -347,8 +482,12 @@ foreach inst [concat $new_flops $new_gates] {
       repeater_chain $net $start $group
       set far $rest
     }
+    if {$inst in $new_gates} {
+      incr resized [stronger $inst $reach]
+    }
   }
 }
+puts $eco_report "gates sized up for their wire: $resized"
 
 # ------------------------------------------------------------------------------
 # Scan
@@ -408,6 +547,7 @@ puts $eco_report "scan: [llength $ordered] registers after [$host getName], befo
 puts $eco_report [format "%-24s %6d" "registers added" [llength $new_flops]]
 puts $eco_report [format "%-24s %6d" "gates added" [llength $new_gates]]
 puts $eco_report [format "%-24s %6d" "repeaters added" $repeaters]
+puts $eco_report [format "%-24s %6d" "gates sized up" $resized]
 puts $eco_report [format "%-24s %6d" "cells removed" [llength $removed]]
 close $eco_report
 puts [exec tail -4 $build/reports/repair/eco.txt]
