@@ -263,7 +263,8 @@ table (block specification, section 14).
      - Returns all core state to reset: the time base, the turn counter, every
        counter, the merge, the queues, the arbiter and the formatter. The output
        buffer is emptied, ``hit_valid`` is held low and ``col_window_start``
-       high. The time-walk tables keep their contents. The register domain
+       high. The time-walk tables keep their contents, and from release 1.2
+       so does ``GROUP_MASK``. The register domain
        keeps running, and a transfer accepted but not performed is answered
        SLVERR with read data 0.
      - The first core cycle after the release is cycle 0 of window 0. The
@@ -272,8 +273,9 @@ table (block specification, section 14).
        clear ends. A request held valid is accepted once the readies rise and
        is performed normally.
    * - ``rst_reg_n``
-     - Resets the AXI slave and the register side of the bridge only.
-       Processing, counters and the link carry on. No response is given for a
+     - Resets the AXI slave and the register side of the bridge, and from
+       release 1.2 clears ``GROUP_MASK``. Processing, counters and the link
+       carry on. No response is given for a
        transfer outstanding when the reset is asserted.
      - A transfer in the first cycle after the release is accepted if the core
        is out of reset and the clear has ended, and is performed normally.
@@ -283,7 +285,10 @@ falling and within 4 ``clk_reg`` cycles of ``rst_reg_n`` falling. Software
 must expect SLVERR on a write offered as the core enters reset, which is not
 performed, and must take a table write in flight at that moment as possibly
 performed. The time-walk tables are not reset and must be written after
-power-up, before hits are used. In ``shift`` both resets must be held high.
+power-up, before hits are used. ``GROUP_MASK`` is unknown at power-up until
+the first register reset, so both resets must be applied at power-up. In
+``shift`` both resets must be held high, and the ``GROUP_MASK`` flip-flops
+then take their clear from the ``rst_reg_n`` pin.
 
 6. Port budgets
 ===============
@@ -347,6 +352,12 @@ Chains      Clock          Flip-flops      Through
 16 to 33    ``clk_core``   553 to 557      top
 34          ``clk_reg``    75              top, register side
 ==========  =============  ==============  ==================================
+
+Release 1.2 stitches its nine new ``clk_core`` flip-flops (``group_mask[0]`` to
+``group_mask[7]`` and ``u_registers.mask_pending``) into the top chain that
+passes ``cfg_addr[3]_reg``, after that register and before
+``u_merge.g_group[0].g_lane[0].data[39]_reg``, so that chain grows by 9. The
+ports and the number of chains are unchanged.
 
 8. SRAM views
 =============
@@ -454,7 +465,7 @@ build r12 byte for byte. They also signed off in release 1.0 (build r11,
 cg-r15 and pp-r11). The hand-off set was built from build r13 by ``make
 handoff``, and its manifest finds the layout, database, partition views and
 constraints that the top's sign-off read equal to the files handed off (its
-checkout reads ``v1.0-6-g04b9090``, clean). The skew allowed between the clocks (section
+checkout is commit 04b9090, clean). The skew allowed between the clocks (section
 4) and the read-back (section 9) come from that set. The RC correlation
 passes at both levels at ss and ff; the top's stage margins pass only with
 the top's own list.
@@ -479,3 +490,38 @@ The following were not checked:
   timed mode;
 * current density and dynamic drop in the grid;
 * the SRAM timing and power beyond their typical views (section 8).
+
+11. Changes since release 1.1
+=============================
+
+Release 1.2 adds the group mask. The change is an ECO on the routed top of
+release 1.1, and the partition is not touched. What an integrator sees is
+given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Item
+     - Change
+   * - ``GROUP_MASK`` (0x010, RW)
+     - Bit *g* discards the hits of group *g* at the merge input. Written with
+       ``wstrb[0]``, cleared by the register reset, kept through a core reset
+       (port and register interface, section 4.2).
+   * - ``CONFIG`` (0x00C)
+     - ``REVISION`` in bits 23 to 16 reads 1 (0 in release 1.1), so
+       ``CONFIG`` reads 0x00010810.
+   * - Unmapped addresses
+     - 0x010 answers OKAY. 0x014 to 0x0FC still answer SLVERR.
+   * - Ports, pins, outline, supplies
+     - Unchanged.
+   * - Scan chains
+     - One top ``clk_core`` chain is 9 flip-flops longer (section 7).
+   * - Hand-off
+     - ``make handoff`` takes the top's views from the ECO's database, and
+       the manifest names the stamps of both the release stages and the ECO
+       stages.
+
+Release 1.2 is not signed off yet. The figures of these notes are those of
+release 1.1 unless a sentence names the ECO.
+

@@ -10,6 +10,8 @@ The top joins charge-shared hits across the seven group boundaries, queues and
 arbitrates them, frames each 6.4 us turn with a CRC-16 trailer in a 512 x 32
 SRAM buffer, and sends one 32-bit word per cycle to the serializer in the notch
 at the southeast corner. Registers are reached over AXI4-Lite on the west edge.
+Release 1.2 adds a group mask register that switches off noisy groups at the
+merge input, made as an ECO on the routed release 1.1 top.
 
 The design has two levels. The partition `column_group` holds one group and is
 hardened once and placed eight times. The top `pixel_periphery` holds the
@@ -20,25 +22,32 @@ registers are in `doc/interface.rst`, the review table is
 
 ![Build r12, run pp-r12, whose layout build r13 gives byte for byte: standard cells of the top coloured by unit (merge blue, hit queues orange, arbiter red, formatter and output buffer green, register port purple, time base yellow, clock, reset and scan trees grey), the eight partitions and the output buffer SRAM outlined](runs/pictures/pixel_periphery_units_r12.png)
 
-## Status: release 1.1, build r13
+## Status: release 1.1 signed off, release 1.2 in progress
 
-Release 1.1 is the commit that records build r13, tagged `v1.1`. Its
-figures come from `make -k -j2 signoff RECORD=1` in a clean clone of commit
-04b9090 with an empty build folder (build r13: partition run cg-r17, top run
-pp-r13; record `runs/pixel_periphery_r13.rst`). The machine's session
-stopped the run once, in the top's detailed routing; the same command in the
-same clone and folder resumed it there by the stages' stamps, with no stage
-run and no stamp written by hand (record r13, section 1). Both levels sign
-off and every project check passes. The final layouts, netlists and views of
-both levels are byte for byte those of build r12 (commit 29782b9, whose flow
-04b9090 keeps), which reused build r11's stages by their stamps.
+Release 1.1 is commit 6c04c2e, which records build r13. Its figures come
+from `make -k -j2 signoff RECORD=1` in a clean clone of commit 04b9090 with
+an empty build folder (build r13: partition run cg-r17, top run pp-r13;
+record `runs/pixel_periphery_r13.rst`). The machine's session stopped the
+run once, in the top's detailed routing; the same command in the same clone
+and folder resumed it there by the stages' stamps, with no stage run and no
+stamp written by hand (record r13, section 1). Both levels sign off and every
+project check passes. The final layouts, netlists and views of both levels
+are byte for byte those of build r12 (commit 29782b9, whose flow 04b9090
+keeps), which reused build r11's stages by their stamps.
 
-Release 1.0 (commit efee0af, tag `v1.0`, build r11 at commit f3fd10d) signed
+Release 1.0 is commit efee0af (build r11 at commit f3fd10d). It signed
 off both levels but missed flat timing at ff by 5 ps at one partition input
 (`u_group7/record_data[11]_reg/D`); commit 29782b9 fixed its cause (the
 partition views lack the constraints' derates and the clock pin's slew, and
 the repair rounds chose the ports' reference pins before reading the
 extraction), and build r13 shows the fix from an empty folder.
+
+Release 1.2 (the group mask, section "Group mask ECO" below) is not signed
+off and has no release run yet. Its specification, reference model, patched
+RTL and bench, review, ECO flow and sign-off configuration have landed, and
+the patched design passes the sign-off command's lock, design, bench,
+mutants and coverage checks in CI. The ECO has been run on the release
+database as trials only (runs eco-r1 and eco-r2).
 
 - `column_group`, run cg-r17: **SIGNOFF PASS** (27 checks passing; the
   lock, frozen, rebuilt, levels, goals, faults and record checks not
@@ -52,7 +61,10 @@ extraction), and build r13 shows the fix from an empty folder.
 - The project's own checks (`make checks`, same run) all pass, flat timing
   included: hold +0.041 ns at ff in both modes over all paths of both
   levels, and every broken case fails as it must. The top's stage margins
-  pass only with the top's own list (see Open).
+  pass only with the top's own list (see Open). The top's global-route
+  figure is 0.84 ns needed under the corrected check (commit 48fe7f6);
+  build r13's record first gave 0.68 ns, which the check had read from a
+  global route of its own (record r13, section 5).
 
 The figures below come from runs cg-r17 and pp-r13 of build r13 at commit
 04b9090 unless a row names another run; the run table is `runs/README.rst`
@@ -79,7 +91,7 @@ The targets of the specification against the measured results are given below.
 | Slew | 0.5 ns (SDC) | sign-off's electrical check passes at both levels; the top had 1,067 pins over at ss before its repair | cg-r17, pp-r13 |
 | Clock slew and port skew | sign-off limits | sign-off's clocks check passes at both levels; top: no register clock pin over 150 ps at tt (worst 138.21 ps), port registers within 0.386 ns of the mean at ss (limit 0.5) | cg-r17, pp-r13 |
 | RC correlation | within 5% on the 200 worst paths of the final database | partition: ss mean 1.04%, worst -3.14%; ff 1.02%, -2.39%; top: ss 2.45%, -4.78%; ff 0.82%, -3.93% | cg-r17, pp-r13 |
-| Stage setup margins | none overstates the routed slack | partition passes with the kit's margins (2.17, 1.68, 0.06, 0.16 ns needed against 2.45, 2.65, 1.30, 0.60); top passes only with its own list (7.96, 2.74, 0.79, 0.68 needed against 8.40, 2.85, 1.30, 0.90), over the kit's margins at synthesis, placement and global route | cg-r17, pp-r13 |
+| Stage setup margins | none overstates the routed slack | partition passes with the kit's margins (2.17, 1.68, 0.06, 0.16 ns needed against 2.45, 2.65, 1.30, 0.60); top passes only with its own list (7.96, 2.74, 0.79, 0.84 needed against 8.40, 2.85, 1.30, 0.90, global route under the corrected check), over the kit's margins at synthesis, placement and global route | cg-r17, pp-r13 |
 | DRC, LVS | clean | clean at both levels (sign-off drc and lvs checks) | cg-r17, pp-r13 |
 
 ## Closed and open
@@ -118,7 +130,7 @@ Open (each failing check stands in `signoff/pending` with its figure):
   Changing it rebuilds the signed-off partition.
 - The top's stage margins pass only with the top's own list (8.40, 2.85,
   1.30, 0.90 ns), fitted on pp-r8 and met on pp-r9, pp-r11, pp-r12 and
-  pp-r13 (pp-r13: 7.96, 2.74, 0.79, 0.68 needed). The kit's margins are exceeded at synthesis,
+  pp-r13 (pp-r13: 7.96, 2.74, 0.79, 0.84 needed). The kit's margins are exceeded at synthesis,
   placement and global route: synthesis cannot see the buffer trees of the
   die-crossing nets, and global route misses the detours in the merge's
   band.
