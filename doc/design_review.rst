@@ -450,9 +450,9 @@ The findings are given in the following table.
        9, to at most 566. Section 18.1's "some tens of gates" can be set
        against the 298 gates that the comparison copies.
      - low
-     - Sections 15 and 18.1 corrected (9 registers, at most 566 in a chain,
-       298 copied gates, counts of the ECO run in its run record). No design
-       change, because 566 is within the limit of about 600.
+     - Sections 15 and 18.1 corrected (9 registers, 298 copied gates, counts
+       of the ECO run in its run record). The ECO stitches them into chain 33,
+       which grows from 553 to 562, within the limit of about 600.
      - Scan shift simulation through every chain of the ECO netlist, with the
        host chain at its new length. The CI scan check.
    * - R4-2

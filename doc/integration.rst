@@ -356,8 +356,9 @@ Chains      Clock          Flip-flops      Through
 Release 1.2 stitches its nine new ``clk_core`` flip-flops (``group_mask[0]`` to
 ``group_mask[7]`` and ``u_registers.mask_pending``) into the top chain that
 passes ``cfg_addr[3]_reg``, after that register and before
-``u_merge.g_group[0].g_lane[0].data[39]_reg``, so that chain grows by 9. The
-ports and the number of chains are unchanged.
+``u_merge.g_group[0].g_lane[0].data[39]_reg``. That is chain 33, which grows
+by 9 from 553 to 562 flip-flops (scan shift trace of the first trial ECO, run
+eco-r1). The ports and the number of chains are unchanged.
 
 8. SRAM views
 =============

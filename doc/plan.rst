@@ -690,8 +690,8 @@ Release 1.2 adds nine flip-flops to the top's ``clk_core`` domain, the eight
 ``GROUP_MASK`` bits and the read-back select ``mask_pending``. They are clocked
 by the register file's existing request clock gate (``u_registers.u_request_gate``,
 enabled in the access cycle), with a hold multiplexer selecting the write, so
-no clock gate or clock buffer is added. They are stitched into one of the 18
-top core chains, which grows by 9 to at most 566 flip-flops, and the block
+no clock gate or clock buffer is added. They are stitched into chain 33, after
+``cfg_addr[3]``, which grows by 9 from 553 to 562 flip-flops, and the block
 keeps its 35 chains. In ``shift`` the register
 reset synchronizer is bypassed, so their clear pins follow the ``rst_reg_n``
 pin, which the tester holds high while shifting.

@@ -15,7 +15,10 @@
 # run with the figures committed there.
 signoff_record := $(if $(filter 1,$(RECORD)),--record)
 
-signoff: signoff-column_group signoff-pixel_periphery signoff-pixel_periphery_eco checks eco-checks
+# The ECO's own checks read its final database and find no rule to make it,
+# so they run once the ECO is signed off.
+signoff: signoff-column_group signoff-pixel_periphery signoff-pixel_periphery_eco checks
+	$(MAKE) --no-print-directory eco-checks eco-reset-clear eco-reset-clear-broken
 
 signoff-column_group: column_group-all
 	signoff run signoff/column_group.toml -j $(NUM_THREADS) $(signoff_record) --out build/signoff/column_group

@@ -5,14 +5,16 @@
 
 # Run from the project root in sta, one session per corner and mode:
 #   CORNER=ss_100C_1v60 MODE=func sta -no_init -exit scripts/flat_timing.tcl
-# PARTITION_NETLIST and TOP_NETLIST replace the build's netlists.
+# PARTITION_NETLIST and TOP_NETLIST replace the build's netlists. TOP_BUILD
+# names another build folder of the top (an ECO), and OUT the report folder.
 
 set top        pixel_periphery
 set partition  column_group
 set instances  {u_group0 u_group1 u_group2 u_group3 u_group4 u_group5 u_group6 u_group7}
 set corner     $::env(CORNER)
 set mode       $::env(MODE)
-set out        build/checks/flat_timing
+set out        [expr {[info exists ::env(OUT)] ? $::env(OUT) : "build/checks/flat_timing"}]
+set top_build  [expr {[info exists ::env(TOP_BUILD)] ? $::env(TOP_BUILD) : "build/$top"}]
 set kit_file   [expr {[info exists ::env(KIT)] ? "$::env(KIT)/setup.tcl" : "build/kit/setup.tcl"}]
 file mkdir $out
 
@@ -44,13 +46,13 @@ if {[info exists ::env(TOP_NETLIST)]} {
   set top_netlist $::env(TOP_NETLIST)
   set top_spef    ""
   set top_stage   "given"
-} elseif {[file isfile build/$top/6_final.v]} {
-  set top_netlist build/$top/6_final.v
-  set top_spef    build/$top/6_final_$corner.spef
+} elseif {[file isfile $top_build/6_final.v]} {
+  set top_netlist $top_build/6_final.v
+  set top_spef    $top_build/6_final_$corner.spef
   set top_stage   "final"
 } else {
   set databases [lsort -command {apply {{a b} {expr {[file mtime $b] - [file mtime $a]}}}} \
-    [glob -nocomplain build/$top/3_place.odb build/$top/4_cts.odb build/$top/5_route.odb]]
+    [glob -nocomplain $top_build/3_place.odb $top_build/4_cts.odb $top_build/5_route.odb]]
   if {![llength $databases]} {
     fail "the top has neither a final netlist nor a placed database"
   }

@@ -6,6 +6,8 @@
 #
 # Run from the repository root:
 #   python3 scripts/reset_sim.py rtl|elaborated|netlist [--case FILE]
+#       [--design FILE] [--netlist TOP PARTITION] [--out DIR] [--group-mask] [--chains N]
+#       [--no-scan-out]
 
 import argparse
 import json
@@ -43,8 +45,8 @@ def sram_models():
     return sorted((ROOT / "tb/models").glob("*.v"))
 
 
-def design_files():
-    design = json.loads((ROOT / "design.json").read_text())
+def design_files(path):
+    design = json.loads((ROOT / path).read_text())
     return [ROOT / name for name in design["files"]]
 
 
@@ -79,14 +81,20 @@ def apply_case(case_path, files, work):
     """Copies the case's file under build/ with its text removed, once."""
     case = tomllib.loads(Path(case_path).read_text())
     target = (ROOT / case["file"]).resolve()
+
+    # A patched copy of the RTL keeps the released file's path below its own
+    # folder, so the case names the same file in both
     if target not in files:
-        sys.exit(f"FAIL  case  {case['file']} is not in the file list")
+        matches = [path for path in files if path.as_posix().endswith("/" + case["file"])]
+        if len(matches) != 1:
+            sys.exit(f"FAIL  case  {case['file']} is not in the file list")
+        target = matches[0]
     text = target.read_text()
     if text.count(case["remove"]) != 1:
         sys.exit(f"FAIL  case  the text to remove is not found exactly once in {case['file']}")
     copy = work / target.name
     copy.write_text(text.replace(case["remove"], "", 1))
-    print(f"case: {case_path}, {case['file']} copied to {copy.relative_to(ROOT)} with the text removed")
+    print(f"case: {case_path}, {target.relative_to(ROOT)} copied to {copy.relative_to(ROOT)} with the text removed")
     return [copy if path == target else path for path in files]
 
 
@@ -115,17 +123,18 @@ def elaborate(files, work):
     return [netlist]
 
 
-def sources(mode, case, work):
+def sources(mode, case, work, design, netlists):
     if mode == "netlist":
         if case:
             sys.exit("FAIL  case  cases apply to rtl and elaborated runs only")
-        for path in (TOP_NETLIST, PARTITION_NETLIST):
+        netlists = [ROOT / path for path in netlists]
+        for path in netlists:
             if not path.is_file():
                 print(f"FAIL  netlist  {path.relative_to(ROOT)} is missing")
                 print("reset_sim: 0 passed, 1 failed")
                 sys.exit(1)
-        return [TOP_NETLIST, PARTITION_NETLIST]
-    files = design_files()
+        return netlists
+    files = design_files(design)
     if case:
         files = apply_case(case, files, work)
     if mode == "elaborated":
@@ -141,13 +150,21 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("mode", choices=["rtl", "elaborated", "netlist"])
     parser.add_argument("--case", help="TOML file naming a reset term to remove")
+    parser.add_argument("--design", default="design.json", help="design description with the RTL file list")
+    parser.add_argument("--netlist", nargs=2, metavar=("TOP", "PARTITION"),
+                        default=[TOP_NETLIST.relative_to(ROOT), PARTITION_NETLIST.relative_to(ROOT)],
+                        help="netlists of the top and the partition for the netlist run")
+    parser.add_argument("--out", type=Path, default=OUT, help="folder of the runs")
+    parser.add_argument("--group-mask", action="store_true", help="read GROUP_MASK after reset, expecting 0")
+    parser.add_argument("--chains", type=int, help="scan_out bits watched, instead of the bench's own count")
+    parser.add_argument("--no-scan-out", action="store_true", help="leave scan_out unwatched")
     args = parser.parse_args()
 
     name = args.mode + ("-" + Path(args.case).stem if args.case else "")
-    work = OUT / name
+    work = (ROOT / args.out) / name
     work.mkdir(parents=True, exist_ok=True)
 
-    design = sources(args.mode, args.case, work)
+    design = sources(args.mode, args.case, work, args.design, args.netlist)
 
     # The kit's clock gate is the only cell model the RTL needs. Flops in the
     # netlists get a 1 ns clock-to-Q and gates none, so gated clocks never race
@@ -155,6 +172,15 @@ def main():
     image = work / "reset_tb.vvp"
     command = ["iverilog", "-g2012", "-DFUNCTIONAL", "-DUNIT_DELAY=#1",
                "-s", "reset_tb", "-o", str(image)]
+    if args.group_mask:
+        command.append("-DGROUP_MASK")
+    if args.chains:
+        command.append(f"-Preset_tb.CHAINS={args.chains}")
+
+    # A stitched netlist drives scan_out from the last flop of each chain,
+    # which may have no reset, so scan_out is watched before stitching only
+    if args.no_scan_out:
+        command.append("-Preset_tb.WATCH_SCAN_OUT=0")
     command += [str(path) for path in kit_models() + sram_models() + design + [BENCH]]
     log = work / "compile.log"
     failure = run(command, log, COMPILE_SECONDS)

@@ -6,6 +6,7 @@
 #
 # Run from the repository root:
 #   python3 scripts/scan_shift.py column_group|pixel_periphery [--netlist FILE] [--case FILE]
+#       [--reference FILE] [--out DIR]
 
 import argparse
 import os
@@ -312,6 +313,12 @@ def case_plusargs(case_path):
 def break_chain(case_path, netlist, chains, work):
     """Ties one SCD pin of a run-time copy, as the case file says."""
     case = tomllib.loads(Path(case_path).read_text())
+    if "instance" in case:
+        found = [(index, chain["flops"].index(case["instance"]))
+                 for index, chain in enumerate(chains) if case["instance"] in chain["flops"]]
+        if not found:
+            raise CheckFailed(f"case: {case['instance']} is on no chain")
+        case["chain"], case["position"] = found[0]
     if "chain" not in case:
         return netlist
     flops = chains[case["chain"]]["flops"]
@@ -344,10 +351,32 @@ def kit_models():
     return [folder / "primitives.v", folder / "sky130_fd_sc_hd.v"]
 
 
+def compare_chains(chains, reference):
+    """Chains against a reference netlist's: each must hold the reference
+    chain's flops in the same order, with only flops that the reference lacks
+    added."""
+    known = {flop for chain in reference for flop in chain["flops"]}
+    failures = []
+    if len(chains) != len(reference):
+        return [f"{len(chains)} chains, {len(reference)} in the reference"]
+    for index, (chain, old) in enumerate(zip(chains, reference)):
+        if chain["problem"] or old["problem"]:
+            continue
+        added = [flop for flop in chain["flops"] if flop not in known]
+        kept = [flop for flop in chain["flops"] if flop in known]
+        if kept != old["flops"]:
+            failures.append(f"chain {index}: the reference chain's flops are not kept in order")
+        elif added:
+            print(f"reference chain {index:2d}: {old['length']} to {chain['length']} flops, "
+                  f"{len(added)} added: {', '.join(added)}")
+    return failures
+
+
 def check(args):
-    work = OUT / (args.level + ("-" + Path(args.case).stem if args.case else ""))
+    work = ROOT / args.out / (args.level + ("-" + Path(args.case).stem if args.case else ""))
     work.mkdir(parents=True, exist_ok=True)
     failures = []
+    passes = []
 
     # Partition first, since the top passes its chains through it
     partition_file = level_netlist(PARTITION, work)
@@ -382,6 +411,19 @@ def check(args):
         chains, unchained, plain = trace_chains(
             top, {PARTITION: [chain["length"] for chain in partition_chains]})
         files = [top_file, partition_file]
+
+        if args.reference:
+            print(f"reference {TOP}: {shown(args.reference)}")
+            reference = read_netlist(args.reference).get(TOP)
+            if reference is None:
+                raise CheckFailed(f"no module {TOP} in {args.reference}")
+            reference_chains, _, _ = trace_chains(
+                reference, {PARTITION: [chain["length"] for chain in partition_chains]})
+            differences = compare_chains(chains, reference_chains)
+            failures += differences
+            if not differences:
+                added = sum(chain["length"] for chain in chains) - sum(chain["length"] for chain in reference_chains)
+                passes.append(f"PASS  reference  every chain keeps the reference's flops in order, {added} flops added")
 
         # The top's stitch report counts only the top's own flops
         report = {}
@@ -437,12 +479,12 @@ def check(args):
                           f"(log {shown(log)})")
 
     results = [line for line in text.splitlines() if re.match(r"^(PASS|FAIL)  ", line)]
-    for line in results:
+    for line in results + passes:
         print(line)
     for problem in failures:
         print(f"FAIL  structure  {problem}")
     failed = sum(line.startswith("FAIL") for line in results) + len(failures)
-    print(f"scan_shift {args.level}: {len(results) + len(failures) - failed} passed, {failed} failed")
+    print(f"scan_shift {args.level}: {len(results) + len(passes) + len(failures) - failed} passed, {failed} failed")
     return 1 if failed else 0
 
 
@@ -451,6 +493,8 @@ def main():
     parser.add_argument("level", choices=[PARTITION, TOP])
     parser.add_argument("--netlist", help="netlist of the level, instead of the flow's latest")
     parser.add_argument("--case", help="TOML file naming one SCD pin to tie, or a scan_en delay")
+    parser.add_argument("--reference", type=Path, help="top netlist whose chains the traced ones must extend")
+    parser.add_argument("--out", type=Path, default=OUT, help="folder of the runs")
     args = parser.parse_args()
     try:
         return check(args)

@@ -6,6 +6,7 @@
 #
 # Run from the repository root:
 #   python3 scripts/stage_margins.py [LEVEL] [--margins FILE] [--corner CORNER]
+#       [--final-build DIR] [--out DIR]
 #
 # A stage's margin holds when, on each of the endpoints with the least routed
 # slack, the stage's slack less the margin is no more than the routed slack.
@@ -77,8 +78,7 @@ def stale(output, sources):
     return any(source.stat().st_mtime > output.stat().st_mtime for source in sources)
 
 
-def stage_slack(level, stage, corner, threads, out):
-    build = Path("build") / level
+def stage_slack(level, stage, corner, threads, out, build):
     database = build / INPUTS[stage]
     if not database.is_file():
         fail(f"{stage}: {database} is missing")
@@ -128,6 +128,8 @@ def main():
     parser.add_argument("--corner", default="ss_100C_1v60")
     parser.add_argument("--endpoints", type=int, default=200)
     parser.add_argument("--threads", type=int, default=int(os.environ.get("NUM_THREADS", 2)))
+    parser.add_argument("--final-build", type=Path, help="build folder of the routed database, such as an ECO's")
+    parser.add_argument("--out", type=Path, help="folder of the slack files")
     options = parser.parse_args()
 
     # A level may list margins of its own for this check. The kit's margins
@@ -138,12 +140,13 @@ def main():
     if not options.margins.is_file():
         fail(f"{options.margins} is missing")
     margins = read_margins(options.margins)
-    out = Path("build/checks/stage_margins") / options.level
+    out = options.out or Path("build/checks/stage_margins") / options.level
     out.mkdir(parents=True, exist_ok=True)
 
     # A stage rebuilt after the routed database belongs to another run
     build = Path("build") / options.level
-    order = [build / INPUTS[stage] for stage in STAGES + ["final"]]
+    final_build = options.final_build or build
+    order = [build / INPUTS[stage] for stage in STAGES] + [final_build / INPUTS["final"]]
     for path in order:
         if not path.is_file():
             fail(f"{path} is missing")
@@ -151,12 +154,25 @@ def main():
         if earlier.stat().st_mtime > later.stat().st_mtime:
             fail(f"{earlier} is newer than {later}, so the stages are not from one run")
 
-    final = stage_slack(options.level, "final", options.corner, options.threads, out)
-    slacks = {stage: stage_slack(options.level, stage, options.corner, options.threads, out) for stage in STAGES}
-    worst = sorted(final, key=final.get)[:options.endpoints]
+    final = stage_slack(options.level, "final", options.corner, options.threads, out, final_build)
+    slacks = {stage: stage_slack(options.level, stage, options.corner, options.threads, out, build)
+              for stage in STAGES}
+
+    # Registers that an ECO added on the routed database have no stage slack.
+    # An endpoint that no stage times is taken as such and left out, and one
+    # that only some stages miss still fails.
+    added = []
+    if final_build != build:
+        added = sorted((pin for pin in final if not any(pin in slack for slack in slacks.values())), key=final.get)
+        if added:
+            print(f"\n{len(added)} endpoints only in {final_build / INPUTS['final']}, left out: "
+                  + ", ".join(f"{pin} ({final[pin]:.3f} routed)" for pin in added[:12])
+                  + (", ..." if len(added) > 12 else ""))
+    worst = sorted((pin for pin in final if pin not in added), key=final.get)[:options.endpoints]
     if len(worst) < options.endpoints:
         fail(f"the routed level has {len(worst)} endpoints, fewer than {options.endpoints}")
-    print(f"\n{options.level} func {options.corner}: {options.endpoints} endpoints of least routed slack, "
+    routed = "" if final_build == build else f" in {final_build}"
+    print(f"\n{options.level} func {options.corner}: {options.endpoints} endpoints of least routed slack{routed}, "
           f"{final[worst[0]]:.3f} to {final[worst[-1]]:.3f} ns")
     print(f"margins from {options.margins}\n")
 

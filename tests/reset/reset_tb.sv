@@ -7,7 +7,8 @@
 
 module reset_tb;
 
-  localparam int  CHAINS           = 25;
+  parameter  int  CHAINS           = 25;
+  parameter  bit  WATCH_SCAN_OUT   = 1'b1;
   localparam real CORE_PERIOD      = 12.5;
   localparam int  RESET_REG_CYCLES = 8;
   localparam int  CLEAR_CYCLES     = 256;
@@ -165,6 +166,9 @@ module reset_tb;
     end
     qualified[7] = (axi_bvalid === 1'b1);
     qualified[8] = (axi_rvalid === 1'b1);
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      qualified[TOP_SIGNALS + chain] = WATCH_SCAN_OUT;
+    end
   endtask
 
   initial begin
@@ -249,6 +253,30 @@ module reset_tb;
     repeat (8) @(negedge clk_reg);
   endtask
 
+`ifdef GROUP_MASK
+
+  // GROUP_MASK is cleared by the register reset alone, so it reads 0 here
+  // only if that reset was applied at power-up
+  logic [31:0] mask_word     = 'x;
+  logic [1:0]  mask_response = 'x;
+  bit          mask_answered = 1'b0;
+
+  task automatic read_group_mask();
+    fork
+      axi_read(12'h010);
+      for (int cycle = 0; cycle < 48 && !mask_answered; cycle++) begin
+        @(negedge clk_reg);
+        if (axi_rvalid === 1'b1) begin
+          mask_answered = 1'b1;
+          mask_word     = axi_rdata;
+          mask_response = axi_rresp;
+        end
+      end
+    join
+  endtask
+
+`endif
+
   // ==========================================================================
   // Sequence
   // ==========================================================================
@@ -265,10 +293,16 @@ module reset_tb;
     // CONFIG is read-only, so the write is answered SLVERR
     axi_write(12'h00C, 32'h0);
     axi_read(12'h000);
+`ifdef GROUP_MASK
+    read_group_mask();
+`endif
     repeat (CHECK_CYCLES) @(posedge clk_core);
     checking = 1'b0;
 
     for (int index = 0; index < SIGNALS; index++) begin
+      if (!WATCH_SCAN_OUT && index >= TOP_SIGNALS && index < TOP_SIGNALS + CHAINS) begin
+        continue;
+      end
       if (seen[index] == 0) begin
         $display("FAIL  %-22s never sampled", name[index]);
       end else if (unknown[index] != 0) begin
@@ -278,6 +312,15 @@ module reset_tb;
         $display("PASS  %-22s %0d samples", name[index], seen[index]);
       end
     end
+`ifdef GROUP_MASK
+    if (!mask_answered) begin
+      $display("FAIL  %-22s read never answered", "GROUP_MASK");
+    end else if (mask_word !== 32'h0 || mask_response !== 2'b00) begin
+      $display("FAIL  %-22s read %h, response %b, expected 0 with OKAY", "GROUP_MASK", mask_word, mask_response);
+    end else begin
+      $display("PASS  %-22s reads 0 after both resets", "GROUP_MASK");
+    end
+`endif
     $display("RESET_TB DONE");
     $finish;
   end
