@@ -164,58 +164,53 @@ foreach entry $eco_endpoints {
 }
 
 # ------------------------------------------------------------------------------
-# Dead logic
+# Cells left without loads
 # ------------------------------------------------------------------------------
 
-# A net that no longer has a load loses its driver, unless that is a
-# register, a macro or a partition, and then the sweep goes on through the
-# driver's inputs. Antenna diodes on a dead net go with it.
-set removed {}
-set pending [lsort -unique $left_nets]
-while {[llength $pending]} {
-  set net [$block findNet [lindex $pending 0]]
-  set pending [lrange $pending 1 end]
-  if {$net eq "NULL" || [$net isSpecial] || [llength [$net getBTerms]]} {
-    continue
-  }
-  set driver ""
-  set loads 0
-  set diodes {}
-  foreach iterm [$net getITerms] {
-    set master [[$iterm getInst] getMaster]
-    if {[$iterm isOutputSignal]} {
-      set driver [$iterm getInst]
-    } elseif {[string match *__diode* [$master getName]]} {
-      lappend diodes [$iterm getInst]
-    } elseif {[$iterm isInputSignal]} {
-      incr loads
-    }
-  }
-  if {$loads} {
-    continue
-  }
-  if {$driver ne ""} {
-    set master [$driver getMaster]
-    if {[$master isBlock] || [$master isSequential] || [$driver getName] in [lmap inst $new_gates {$inst getName}]} {
+# The release cells that the new cones leave without loads are found first,
+# so that placement does not pull the new gates toward them. They are
+# removed only after the new inputs have taken the nearest net of their
+# signal, which keeps the release's buffer trees that still serve.
+proc doomed_cells {net_names} {
+  global new_gates
+  set block [ord::get_db_block]
+  set doomed [dict create]
+  set pending [lsort -unique $net_names]
+  while {[llength $pending]} {
+    set net [$block findNet [lindex $pending 0]]
+    set pending [lrange $pending 1 end]
+    if {$net eq "NULL" || [$net isSpecial] || [llength [$net getBTerms]]} {
       continue
     }
+    set driver ""
+    set loads 0
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal]} {
+        set driver $inst
+      } elseif {[$iterm isInputSignal] && ![string match *__diode* [[$inst getMaster] getName]]
+                && ![dict exists $doomed [$inst getName]]} {
+        incr loads
+      }
+    }
+    if {$loads || $driver eq "" || [dict exists $doomed [$driver getName]]} {
+      continue
+    }
+    set master [$driver getMaster]
+    if {[$master isBlock] || [$master isSequential] || $driver in $new_gates} {
+      continue
+    }
+    dict set doomed [$driver getName] 1
     foreach iterm [$driver getITerms] {
-      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getName] ni $pending} {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
         lappend pending [[$iterm getNet] getName]
       }
     }
-    lappend removed [list [$driver getName] [$master getName]]
-    odb::dbInst_destroy $driver
   }
-  foreach diode $diodes {
-    lappend removed [list [$diode getName] [[$diode getMaster] getName]]
-    odb::dbInst_destroy $diode
-  }
-  odb::dbNet_destroy $net
+  return $doomed
 }
-foreach entry $removed {
-  puts $eco_report "removed $entry"
-}
+set doomed [doomed_cells $left_nets]
+puts $eco_report "release cells without loads before the new inputs settle: [dict size $doomed]"
 
 # ------------------------------------------------------------------------------
 # Placement by data flow
@@ -223,7 +218,8 @@ foreach entry $removed {
 
 # A gate of a changed cone is placed at the centre of the pins it connects
 # to, first those of release cells, then of gates already placed, and then
-# three passes over all of them. The mask bits are left out of that pull:
+# three passes over all of them. The input pins of the new registers weigh
+# four times, so the write multiplexers stay by the registers. The mask bits are left out of that pull:
 # they are the only nets meant to cross the die, and they get repeaters.
 proc placed {inst} {
   expr {[$inst getPlacementStatus] in {PLACED LOCKED FIRM COVER}}
@@ -244,7 +240,7 @@ foreach inst [concat $new_flops $new_gates] {
 set long_drivers [lmap inst $new_flops {$inst getName}]
 
 proc neighbour_points {inst only_release} {
-  global new_names long_drivers
+  global new_names long_drivers doomed new_flops
   set points {}
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
@@ -260,13 +256,19 @@ proc neighbour_points {inst only_release} {
     }
     foreach other [$net getITerms] {
       set neighbour [$other getInst]
-      if {$neighbour eq $inst || [string match *__diode* [[$neighbour getMaster] getName]]} {
+      if {$neighbour eq $inst || [string match *__diode* [[$neighbour getMaster] getName]]
+          || [dict exists $doomed [$neighbour getName]]} {
         continue
       }
       if {$only_release && [dict exists $new_names [$neighbour getName]]} {
         continue
       }
-      if {[placed $neighbour]} {
+      if {![placed $neighbour]} {
+        continue
+      }
+      # A new register anchors the gates of its own input cone
+      set weight [expr {$neighbour in $new_flops && [$other isInputSignal] ? 4 : 1}]
+      for {set copy 0} {$copy < $weight} {incr copy} {
         lappend points [pin_point $other]
       }
     }
@@ -378,6 +380,60 @@ foreach inst [concat $new_flops $new_gates] {
   }
 }
 puts $eco_report "inputs moved to a nearer net of their signal: $moved_inputs"
+
+# ------------------------------------------------------------------------------
+# Dead logic
+# ------------------------------------------------------------------------------
+
+# A net that no longer has a load loses its driver, unless that is a
+# register, a macro or a partition, and then the sweep goes on through the
+# driver's inputs. Antenna diodes on a dead net go with it.
+set removed {}
+set pending [lsort -unique $left_nets]
+while {[llength $pending]} {
+  set net [$block findNet [lindex $pending 0]]
+  set pending [lrange $pending 1 end]
+  if {$net eq "NULL" || [$net isSpecial] || [llength [$net getBTerms]]} {
+    continue
+  }
+  set driver ""
+  set loads 0
+  set diodes {}
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } elseif {[string match *__diode* [$master getName]]} {
+      lappend diodes [$iterm getInst]
+    } elseif {[$iterm isInputSignal]} {
+      incr loads
+    }
+  }
+  if {$loads} {
+    continue
+  }
+  if {$driver ne ""} {
+    set master [$driver getMaster]
+    if {[$master isBlock] || [$master isSequential] || [$driver getName] in [lmap inst $new_gates {$inst getName}]} {
+      continue
+    }
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getName] ni $pending} {
+        lappend pending [[$iterm getNet] getName]
+      }
+    }
+    lappend removed [list [$driver getName] [$master getName]]
+    odb::dbInst_destroy $driver
+  }
+  foreach diode $diodes {
+    lappend removed [list [$diode getName] [[$diode getMaster] getName]]
+    odb::dbInst_destroy $diode
+  }
+  odb::dbNet_destroy $net
+}
+foreach entry $removed {
+  puts $eco_report "removed $entry"
+}
 
 # ------------------------------------------------------------------------------
 # Repeaters and drivers
