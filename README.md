@@ -94,6 +94,34 @@ The targets of the specification against the measured results are given below.
 | Stage setup margins | none overstates the routed slack | partition passes with the kit's margins (2.17, 1.68, 0.06, 0.16 ns needed against 2.45, 2.65, 1.30, 0.60); top passes only with its own list (7.96, 2.74, 0.79, 0.84 needed against 8.40, 2.85, 1.30, 0.90, global route under the corrected check), over the kit's margins at synthesis, placement and global route | cg-r17, pp-r13 |
 | DRC, LVS | clean | clean at both levels (sign-off drc and lvs checks) | cg-r17, pp-r13 |
 
+## Group mask ECO (release 1.2)
+
+`GROUP_MASK` (0x010) discards the hits of the groups whose bits are set as
+they enter the merge; a register reset clears it and a core reset keeps it,
+and `CONFIG` gains a revision field (0x00010810). The specification is in
+`doc/plan.rst` (sections 8, 13 to 15) and `doc/interface.rst` (section 4),
+and its review in `doc/design_review.rst`, section 6. The released `rtl/` and
+`tb/` stay as they are: `eco/group_mask_rtl.patch` and
+`eco/group_mask_tb.patch` are applied to a copy (`make eco-sources`), and
+`eco/design.json` describes the patched design with twelve bench runs
+(`registers_mask`, `mask_traffic`, `mask_pairs` and `mask_resets` new). On
+the patched RTL the bench passes in 18 s, with 99.7% of lines and 99.0% of
+branches covered and 29 of 30 mutants caught (the survivor is release 1.1's
+`time_base` one).
+
+The ECO runs on the release top's routed database. `make eco-cones`
+compares the release and patched syntheses and finds 66 changed endpoints, 9
+new registers and 298 gates to copy; `make eco-all` applies them in the
+first repair round with the top's own rules, then fills and writes the GDS
+and views. Its sign-off configuration is `signoff/pixel_periphery_eco.toml`,
+with a `[frozen]` table against the release top and goals on the cells
+added, removed and moved. `make eco-checks` runs the project's checks on its
+final database. Two trials (runs eco-r1 and eco-r2, `runs/pixel_periphery_eco_r1.rst`)
+routed the first round cleanly but left 1,379 and then 828 slew and
+capacitance misses for the later rounds; the fix for the second trial's
+causes (commit c8e009a) has been tried only as a dry run. No ECO database has
+reached the final stage, so the ECO is not signed off.
+
 ## Closed and open
 
 Closed: the specification and review table, with the review of the merge at
@@ -115,9 +143,21 @@ uses; the partition's stage margins with the kit's list; the scan shift
 simulation through all 35 chains of the top's final netlist; the four-state
 reset simulation on the RTL, the elaborated RTL and the netlist; the
 hand-off set (`make handoff`) and its read-back, for release 1.0, build r12
-and build r13.
+and build r13. For release 1.2: the specification and its review, the
+reference model, the patched RTL and bench with their coverage and mutants,
+the ECO flow and its sign-off configuration, and the stage-margin check that
+now reads the route stage's own global-route estimate.
 
 Open (each failing check stands in `signoff/pending` with its figure):
+
+- Release 1.2: the ECO has not reached a final database (trials eco-r1
+  and eco-r2), so its sign-off configuration, the base configurations on
+  the unchanged databases, the ECO's project checks and `make handoff` from
+  its database have not been run. The release run (`make signoff RECORD=1`
+  from a clean checkout with an empty build folder) follows once a trial
+  closes. A register reset while a `GROUP_MASK` write crosses the bridge has
+  no bench case, and every mask write of the bench falls in the same
+  `clk_reg` phase.
 
 - The partition views carry neither the 5% derates nor the clock pin's
   slew (`write_timing_model`); the top keeps 130 ps at the partition inputs
@@ -153,7 +193,8 @@ Open (each failing check stands in `signoff/pending` with its figure):
 ## Building and testing
 
 The test command is `make ci`. It runs the sign-off command's lock, design,
-bench, mutants and coverage checks at both levels, takes `column_group` through
+bench, mutants and coverage checks at both levels and on the patched design
+of the group mask ECO, takes `column_group` through
 global placement, runs the early constraint checks on the placed partition and
 on the synthesized top, and holds the placed partition to the floorplan and scan
 targets. `.ci/run` installs what it needs and calls it.
@@ -170,7 +211,9 @@ with a case that must fail). `make handoff` builds the hand-off views of each
 level under `build/handoff/` (GDS, LEF, Liberty per corner, netlists with and
 without supplies, SPEF per corner, the SDC of both modes and a manifest of the
 run that made them). `make pixel_periphery-unit-picture` draws the top's cells
-coloured by unit.
+coloured by unit. `make eco-all` builds the group mask ECO on the top's
+final database, and `make signoff` then signs it off too and runs its own
+checks (`make eco-checks`, `make eco-reset-clear`).
 
 `make signoff RECORD=1` writes each level's figures into `runs/signoff.csv`
 for a release run; without it the record check compares a run with the
