@@ -16,7 +16,7 @@ following table.
 Run       Commit   Stages                                      End
 ========  =======  ==========================================  ==========================
 eco-r1    4f97aec  cones, start, repair rounds 1 and 2         stopped in round 2
-eco-r2    e3f75bb  cones, start, repair rounds 1, 2 and on     see section 5
+eco-r2    e3f75bb  cones, start, repair rounds 1 and 2         crashed in round 2
 ========  =======  ==========================================  ==========================
 
 The repair stage ran on twelve threads, as the top's stages do. Its first
@@ -101,6 +101,27 @@ release cells blue. The copied read-back cone of ``top_data`` lies in the
 southwest beside its registers, the mask registers among the request gate's
 registers, and the mask AND gates along the merge's channel.
 
+The second round stopped in its antenna repair, after its detailed route had
+ended with no violation:
+
+::
+
+   [INFO GRT-0012] Found 30 antenna violations.
+   Signal 11 received
+    2# odb::dbInst::getBBox()
+    3# grt::RepairAntennas::setDiodeLoc(...)
+   Error: repair.tcl, 81 flow/lib/repair_round.tcl stopped: child killed: segmentation violation
+
+A round that removes antenna diodes first renames the diodes in place from
+``ANTENNA_n`` to ``ANTENNA_<round>_n``, because ``repair_antennas`` crashes on
+a name in use. The ECO's rounds count from 1 again on a database whose
+diodes already carry the release rounds' names, so the second round's
+renaming met the release's own ``ANTENNA_2_n`` (17 of them) for the same
+numbers, and the first-round diodes kept their names. The round scripts are
+inputs of the release's repair stage and stay as they are. The ECO needs a
+driver of its own for the rounds after the first, with round names that the
+release did not use; it has not been written.
+
 The picture also shows the cause of most of the remaining misses. The blue
 cells east of x = 3,000 um are the release buffers between the partitions of
 groups 6 and 7 and their merge input registers. The sweep removed them before
@@ -121,6 +142,13 @@ of 391 and moves 178 new inputs to a nearer net. It has not been routed.
 
 7. Not run
 ==========
+
+A ``make eco-final`` with ``ECO_BUILD`` set on the command line, meant to run
+a third trial in a folder of its own, began the release top's synthesis. It
+was stopped before that wrote its netlist; only the synthesis log was
+overwritten and then restored from the build's copy, and no release stage
+file changed. The cause was not found, so a second ECO folder must not be
+made that way.
 
 No trial reached the ECO's final stage, so there is no ECO sign-off run, no
 frozen, equivalence or timing figure, and none of the project's checks on an

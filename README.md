@@ -118,9 +118,14 @@ with a `[frozen]` table against the release top and goals on the cells
 added, removed and moved. `make eco-checks` runs the project's checks on its
 final database. Two trials (runs eco-r1 and eco-r2, `runs/pixel_periphery_eco_r1.rst`)
 routed the first round cleanly but left 1,379 and then 828 slew and
-capacitance misses for the later rounds; the fix for the second trial's
-causes (commit c8e009a) has been tried only as a dry run. No ECO database has
-reached the final stage, so the ECO is not signed off.
+capacitance misses for the later rounds, and the second stopped in its
+second round's antenna repair on diode names that the release's rounds had
+already used. The fix for the misses' causes (commit c8e009a) has been tried
+only as a dry run, and the rounds after the first still need a driver of the
+ECO's own with round names of their own. No ECO database has reached the
+final stage, so the ECO is not signed off. The picture
+`runs/pictures/pixel_periphery_eco_r2_round1.png` shows eco-r2's first round
+with the ECO's cells red and the removed release cells blue.
 
 ## Closed and open
 
