@@ -100,7 +100,7 @@ eco_level_files = $(wildcard flow/pixel_periphery_eco/*.tcl flow/pixel_periphery
 
 $(ECO_BUILD)/stamps/repair: $(ECO_BUILD)/5_eco_start.odb $(ECO_BUILD)/cones.tcl FORCE
 	@$(PYTHON) flow/lib/stamp.py $@ -- $(ECO_BUILD)/5_eco_start.odb $(ECO_BUILD)/cones.tcl $(KIT)/setup.tcl \
-	  flow/lib/common.tcl flow/lib/repair.tcl flow/lib/repair_round.tcl flow/lib/extract.tcl \
+	  flow/lib/common.tcl flow/lib/repair_round.tcl flow/lib/extract.tcl \
 	  $(eco_level_files) constraints/pixel_periphery/flow.sdc
 
 # The ECO is the first repair round's own change. The rounds start from the
@@ -112,7 +112,7 @@ $(ECO_BUILD)/5_repair.odb: $(ECO_BUILD)/stamps/repair
 	@for corner in ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95; do \
 	  cp $(ECO_RELEASE)/6_final_$$corner.spef $(ECO_BUILD)/5_repair_$$corner.spef; done
 	@echo 0 > $(ECO_BUILD)/reports/repair/violations.txt
-	$(call eco_stage,flow/lib/repair.tcl,5_repair)
+	$(call eco_stage,flow/pixel_periphery_eco/repair.tcl,5_repair)
 
 eco-repair: $(ECO_BUILD)/5_repair.odb
 
