@@ -56,6 +56,7 @@ cg-r17      column_group     04b9090  GDS           +0.879    0.000     +0.083  
 pp-r13      pixel_periphery  04b9090  GDS           +0.781    0.000     +0.041    n/a         0      914,102      pixel_periphery_r13.rst
 eco-r1      pixel_periphery  4f97aec  repair 2      n/a       n/a       +0.041    n/a         0      n/a          pixel_periphery_eco_r1.rst
 eco-r2      pixel_periphery  e3f75bb  repair 2      -1.421    n/a       +0.041    n/a         0      n/a          pixel_periphery_eco_r1.rst
+eco-r3      pixel_periphery  50ae655  repair e2     +0.011    n/a       +0.041    n/a         0      n/a          pixel_periphery_eco_r1.rst
 ==========  ===============  =======  ============  ========  ========  ========  ==========  =====  ===========  ==========================
 
 Run pp-r3 stopped in detailed routing (50,733 markers after two iterations); its
@@ -166,7 +167,7 @@ Both levels sign off and every project check passes; the final layouts,
 netlists and views of both levels are byte for byte those of cg-r16 and
 pp-r12. ``signoff.csv`` holds build r13's figures, written by ``--record``.
 
-Runs eco-r1 and eco-r2 are trials of the group mask ECO on a copy of build
+Runs eco-r1 to eco-r3 are trials of the group mask ECO on a copy of build
 r13's top. Their slack and hold are the second repair round's reading of the
 first round's extraction, and their DRC column gives the first round's
 router markers. Neither reached the ECO's final stage (run record eco-r1).

@@ -1,5 +1,5 @@
 ==========================================================================
-Run record eco-r1 and eco-r2: group mask ECO trials on the release top
+Run record eco-r1 to eco-r3: group mask ECO trials on the release top
 ==========================================================================
 
 1. What was run
@@ -7,9 +7,8 @@ Run record eco-r1 and eco-r2: group mask ECO trials on the release top
 
 The group mask of release 1.2 was carried into the routed top of release
 1.1 (build r13, run pp-r13) by ``make eco-all``, in a build folder holding a
-copy of build r13. Both runs are trials: they start from the release
-database in that copy, not from a release run of this checkout, and neither
-reached a final database within the session. They are given in the
+copy of build r13, not a release run of this checkout. No run reached a
+final database. They are given in the
 following table.
 
 ========  =======  ==========================================  ==========================
@@ -17,8 +16,10 @@ Run       Commit   Stages                                      End
 ========  =======  ==========================================  ==========================
 eco-r1    4f97aec  cones, start, repair rounds 1 and 2         stopped in round 2
 eco-r2    e3f75bb  cones, start, repair rounds 1 and 2         crashed in round 2
+eco-r3    50ae655  cones, start, repair rounds 1 and e2        stopped in round e2
 ========  =======  ==========================================  ==========================
 
+All three are trials: they start from the release database in that copy.
 The repair stage ran on twelve threads, as the top's stages do. Its first
 round applies the ECO (``flow/pixel_periphery_eco/eco.tcl``) inside its
 incremental global route, then repairs and routes with the top's own rules
@@ -138,7 +139,34 @@ nearest net of their signal (which may revive a marked buffer), and only then
 removes what is left without loads. The new registers' input pins weigh four
 times in placement, so the write multiplexers stay beside the mask registers.
 A dry run of that script on the release database removes 294 cells instead
-of 391 and moves 178 new inputs to a nearer net. It has not been routed.
+of 391 and moves 178 new inputs to a nearer net. Commit 50ae655 adds the
+ECO's own round driver (``flow/pixel_periphery_eco/repair.tcl``), which names
+the rounds after the first e2, e3 and on.
+
+Run eco-r3 took both. Its first round routed 1,141 nets again with no
+router violation and three antenna routes (29, 2 and 0 nets), in 45
+minutes. Its second round read the first round's extraction as follows,
+against eco-r2:
+
+=====================================  ==========  ==========
+Second round, on the first's wires     eco-r2      eco-r3
+=====================================  ==========  ==========
+release cells removed                  391         294
+slew and capacitance misses            828         783
+setup WNS at ss (ns)                   -1.421      +0.011
+hold WNS (ns)                          +0.041      +0.041
+drivers sized, nets split, buffered    244, 8, 27  250, 9, 13
+nets routed again                      776         718
+=====================================  ==========  ==========
+
+Setup now holds, but the misses barely fell. They lie on the copied gates
+of the register file (46 pins in ``u_registers``, 34 on the mask registers'
+nets, 29 in ``u_merge``), the worst at ``u_registers.mask_pending_reg/D``
+(2.11 ns, from the decode gate ``eco_42544``). The rounds resize and buffer
+them, but each round takes about half an hour at the top. The run was
+stopped in round e2's routing to land the work; the next step is to size
+the copied gates for their placed, legalized wires before the first route,
+so that the first round leaves few misses.
 
 7. Not run
 ==========

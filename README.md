@@ -47,7 +47,7 @@ off and has no release run yet. Its specification, reference model, patched
 RTL and bench, review, ECO flow and sign-off configuration have landed, and
 the patched design passes the sign-off command's lock, design, bench,
 mutants and coverage checks in CI. The ECO has been run on the release
-database as trials only (runs eco-r1 and eco-r2).
+database as trials only (runs eco-r1 to eco-r3).
 
 - `column_group`, run cg-r17: **SIGNOFF PASS** (27 checks passing; the
   lock, frozen, rebuilt, levels, goals, faults and record checks not
@@ -123,7 +123,10 @@ second round's antenna repair on diode names that the release's rounds had
 already used. The fix for the misses' causes (commit c8e009a) has been tried
 only as a dry run, and the rounds after the first still need a driver of the
 ECO's own with round names of their own. No ECO database has reached the
-final stage, so the ECO is not signed off. The picture
+final stage, so the ECO is not signed off. A third trial (eco-r3) with both
+fixes held setup (+0.011 ns at ss on the first round's wires, against
+-1.421 ns) but still left 783 slew and capacitance misses on the copied
+gates, and was stopped in its second round. The picture
 `runs/pictures/pixel_periphery_eco_r2_round1.png` shows eco-r2's first round
 with the ECO's cells red and the removed release cells blue.
 
@@ -156,7 +159,8 @@ now reads the route stage's own global-route estimate.
 Open (each failing check stands in `signoff/pending` with its figure):
 
 - Release 1.2: the ECO has not reached a final database (trials eco-r1
-  and eco-r2), so its sign-off configuration, the base configurations on
+  to eco-r3; eco-r3 left 783 slew and capacitance misses after its first
+  round), so its sign-off configuration, the base configurations on
   the unchanged databases, the ECO's project checks and `make handoff` from
   its database have not been run. The release run (`make signoff RECORD=1`
   from a clean checkout with an empty build folder) follows once a trial
