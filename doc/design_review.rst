@@ -486,3 +486,19 @@ The findings are given in the following table.
        A go on being counted.
      - Bench: mask a group with its queue full and its hits in the line, and
        check the counters against the reference model.
+
+After the review, the register reset with a ``GROUP_MASK`` write in flight
+was added to the bench, in run ``test=mask_resets``. Sixteen cases let
+``rst_reg_n`` fall in the first or second core cycle after a ``clk_reg``
+edge E0, with the write accepted at E0 - 1, E0, E0 + 1 or E0 + 2, and each
+case begun in either ``clk_reg`` phase. A group masked by the old value
+only, one masked by both values and one masked by the new value only send a
+hit in every cycle around the write and the clear, the asserting cycle
+included. The bench checks that a write accepted before E0 + 2 judges the
+hits from its cycle A + 1, that one accepted at E0 + 2 is not performed,
+that the hits are judged by 0 from the cycle that begins at E0 + 2, that the
+write gets no response and that the first read after the release returns 0
+(port and register interface, section 4.4; block specification, sections 13
+and 14.3). The patched RTL passes every case. The run fails when the clear
+is expected one cycle late, and when the register reset leaves
+``axi_bvalid`` set, which no other run catches.

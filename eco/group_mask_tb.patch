@@ -170,7 +170,7 @@
      if (accept_cycle < release_cycle || accept_cycle - release_cycle > 6)
        fail($sformatf("first access after the register reset taken %0d cycles after the release",
                       accept_cycle - release_cycle));
-@@ -896,6 +945,19 @@
+@@ -896,6 +945,128 @@
      end
    endtask
  
@@ -187,10 +187,119 @@
 +    mask_changes.push_back('{epoch: write_accept_epoch, first: access + 1, last: access + 1});
 +  endtask
 +
++  function automatic string edge_name(int from_pin_edge);
++    return $sformatf("E0%s%0d", from_pin_edge < 0 ? "-" : "+", from_pin_edge < 0 ? -from_pin_edge : from_pin_edge);
++  endfunction
++
++  // A register reset whose pin falls while a GROUP_MASK write crosses the
++  // bridge (port and register interface, section 4.4; block specification,
++  // sections 13 and 14.3). The pin falls after clk_reg edge E0, in its first
++  // core cycle or, with late_pin, in its second, so E0 + 1 samples it low and
++  // the synchronized reset asserts at E0 + 2. The write is offered alone on
++  // the idle port, whose readies stay high until that edge, and is accepted
++  // at E0 + offset, from E0 - 1 to E0 + 2. A write accepted before E0 + 2 is
++  // performed in the cycle A that begins at its acceptance and judges the hits
++  // from A + 1. One accepted at E0 + 2 is not performed. Either way the mask
++  // judges the hits by 0 from the cycle that begins at E0 + 2, the write gets
++  // no response, and the first read after the release returns 0.
++  task automatic reg_inflight(logic [7:0] data, int offset, bit late_pin, int hold);
++    int pin_edge, offer_edge, accept_edge, taken_edge;
++    int start_cycle, clear_cycle, release_cycle;
++    bit watching, answered;
++    realtime edge_time;
++    string outcome;
++    logic [31:0] read_data;
++    logic [1:0] response;
++    pin_edge = offset > 0 ? 0 : 1 - offset;
++    offer_edge = pin_edge + offset - 1;
++    accept_edge = pin_edge + offset;
++    taken_edge = -1;
++    watching = 1;
++    answered = 0;
++    fork
++      // no write response from the offer until the first read after the release has its answer
++      while (watching) begin
++        @(posedge clk_reg);
++        #(drive_delay + reg_sample_delay);
++        if (watching && axi_bvalid && !answered) begin
++          answered = 1;
++          fail($sformatf("GROUP_MASK write met by a register reset answered %0d in cycle %0d", axi_bresp, cycle));
++        end
++      end
++      begin
++        // edges counted from the first one, S; E0 is edge pin_edge
++        for (int i = 0; i <= pin_edge + 2; i++) begin
++          reg_edge();
++          edge_time = $realtime;
++          if (i == accept_edge) begin
++            axi_awvalid = 1'b0;
++            axi_wvalid = 1'b0;
++          end
++          if (i == offer_edge) begin
++            axi_awaddr = GROUP_MASK_ADDRESS;
++            axi_wdata = 32'(data);
++            axi_wstrb = 4'h1;
++            axi_awvalid = 1'b1;
++            axi_wvalid = 1'b1;
++            axi_bready = 1'b1;
++          end
++          if (i == pin_edge) begin
++            if (late_pin)
++              #(period_ns);
++            set_pin(rst_reg_n, 1'b0, "rst_reg_n falling");
++          end
++          #(edge_time + reg_sample_delay - $realtime);
++          if (i == 0)
++            start_cycle = cycle - 1;
++          if (axi_awvalid && axi_awready && axi_wvalid && axi_wready)
++            taken_edge = i + 1;
++          else if ((axi_awvalid && axi_awready) || (axi_wvalid && axi_wready))
++            fail($sformatf("GROUP_MASK write met by a register reset: one half only taken at %s",
++                           edge_name(i + 1 - pin_edge)));
++        end
++        if (taken_edge != accept_edge)
++          fail($sformatf("GROUP_MASK write offered for %s taken %s", edge_name(offset),
++                         taken_edge < 0 ? "never" : {"at ", edge_name(taken_edge - pin_edge)}));
++        clear_cycle = start_cycle + 2 * (pin_edge + 2);
++        if (offset < 2)
++          mask_changes.push_back('{epoch: epoch, first: start_cycle + 2 * accept_edge + 1,
++                                   last: start_cycle + 2 * accept_edge + 1});
++        mask_changes.push_back('{epoch: epoch, first: clear_cycle, last: clear_cycle});
++        outcome = offset < 2 ? "before the clear" : "at the clear, not performed";
++        $display("GROUP_MASK write of %02h at %s, pin in core cycle %0d, access cycle %0d %s, mask 0 from cycle %0d",
++                 data, edge_name(offset), start_cycle + 2 * pin_edge + late_pin, start_cycle + 2 * accept_edge,
++                 outcome, clear_cycle);
++
++        // released as by reg_reset, with the first read offered from inside the reset
++        fork
++          begin
++            repeat (hold - 3) reg_edge();
++            set_pin(rst_reg_n, 1'b1, "rst_reg_n rising");
++            release_cycle = cycle;
++          end
++          begin
++            repeat (REG_RESET_GRACE - 3) reg_edge();
++            transfer_end = $realtime;
++            axi_read(GROUP_MASK_ADDRESS, read_data, response);
++          end
++        join
++        watching = 0;
++      end
++    join
++    $display("register reset on the write: first access to %03h accepted %0d core cycles after the release",
++             GROUP_MASK_ADDRESS, accept_cycle - release_cycle);
++    if (response !== OKAY || read_data !== 0)
++      fail($sformatf("first read of GROUP_MASK after a register reset on a write of %02h gave %08h response %0d",
++                     data, read_data, response));
++    if (accept_cycle < release_cycle || accept_cycle - release_cycle > 6)
++      fail($sformatf("first access after the register reset taken %0d cycles after the release",
++                     accept_cycle - release_cycle));
++  endtask
++
    // ==========================================================================
    // Checks on request
    // ==========================================================================
-@@ -1030,6 +1092,46 @@
+@@ -1030,6 +1201,46 @@
      end
    endtask
  
@@ -237,7 +346,7 @@
    task automatic finish_run();
      int missing;
      if (finishing)
-@@ -1047,6 +1149,7 @@
+@@ -1047,6 +1258,7 @@
      if (missing > 0)
        fail($sformatf("%0d expected hits never received", missing));
      check_either();
@@ -245,7 +354,7 @@
      errors += main_checker.errors;
      if (shadow_armed) begin
        $display("shadow checker on corrupted words: %0d CRC errors, %0d order errors",
-@@ -1116,8 +1219,9 @@
+@@ -1116,8 +1328,10 @@
              fail($sformatf("write and read together: responses %0d %0d, read %08h, expected %08h",
                             write_response, read_response, read_data, d));
          end
@@ -254,10 +363,11 @@
 +        "core_reset": core_reset(int'(a), c[0] ? b[11:0] : CONFIG_ADDRESS, c[0] ? d : CONFIG_VALUE);
 +        "reg_reset": reg_reset(int'(a), c[0] ? b[11:0] : CONFIG_ADDRESS, c[0] ? d : CONFIG_VALUE);
 +        "mask_write": mask_write(command_cycle, a, b[3:0]);
++        "reg_inflight": reg_inflight(a[7:0], int'(signed'(b)), c[0], int'(d));
          "inflight": inflight(a[0], b[11:0], c, d);
          "entering": entering(a[11:0], b, c);
          "pins": pin_check = a[0];
-@@ -1136,8 +1240,13 @@
+@@ -1136,8 +1350,13 @@
            for (int g = 0; g < GROUPS; g++)
              processed += records_after[g] - records_before[g];
            $display("records offered %0d, processed %0d", offered_records, processed);
@@ -273,7 +383,7 @@
          end
          "rate_start": begin
            rate_active = 1;
-@@ -1146,8 +1255,13 @@
+@@ -1146,8 +1365,13 @@
          end
          "rate_end": begin
            rate_active = 0;

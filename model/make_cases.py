@@ -33,12 +33,15 @@ LINK_LATENCY = pm.MERGE_INPUT_LATENCY + SPAN + 13
 OPS = ("config", "sync", "ready", "write", "read", "both", "core_reset", "reg_reset", "inflight",
        "latency", "records_start", "records_end", "rate_start", "rate_end", "drops",
        "skipped_min", "link_check", "shadow", "pins", "entering", "lag", "test_reset", "rotation",
-       "mask_write", "end")
+       "mask_write", "reg_inflight", "end")
 
 # Core cycles from a GROUP_MASK write's command to its access cycle, and from
 # a register reset's command to the first hit judged by the cleared mask
 MASK_ACCESS_DELAY = (4, 5)
 MASK_CLEAR_DELAY = (5, 7)
+
+# Core cycles from a command to the clk_reg edge at which the bench begins it
+REG_EDGE_DELAY = (MASK_ACCESS_DELAY[0] - 2, MASK_ACCESS_DELAY[1] - 2)
 
 
 def table_value(group, index):
@@ -94,6 +97,7 @@ class Run:
         self.events = {0: []}
         self.masks = {0: pm.GroupMask()}
         self.mask_commands = {0: []}
+        self.change_counts = {}
         self.optional = {}
         self.racing = {}
         self.models = {}
@@ -164,6 +168,42 @@ class Run:
 
     def mask(self):
         return self.masks[self.epoch].final
+
+    def reg_inflight(self, value, offset, late_pin, hold=6, cycle=None):
+        """A register reset whose pin falls while a GROUP_MASK write crosses the bridge.
+
+        The bench begins at a clk_reg edge S and lets the pin fall after edge
+        E0, in its first core cycle or, with late_pin, in its second. E0 is S,
+        or a later edge when the write must be accepted first. The write is
+        offered on the idle port and accepted at E0 + offset, from E0 - 1 to
+        E0 + 2. The edge after E0 samples the pin low and the synchronized
+        reset asserts at E0 + 2, which clears the mask from the core cycle that
+        begins there (block specification, section 14.3). A write accepted
+        before that edge is performed in the cycle A that begins at its
+        acceptance and judges the hits from A + 1 (section 13). One accepted at
+        that edge is not performed. Both changes move with S, so the window of
+        the clear may touch the write's. Returns the first and last cycle in
+        which the hits can meet a change.
+        """
+        if cycle is None:
+            cycle = self.cursor
+        pin_edge = max(0, 1 - offset)
+        sequence = len(self.commands)
+        mask = self.masks[self.epoch]
+        windows = []
+        if offset < 2:
+            windows.append((2 * (pin_edge + offset) + 1, value))
+        windows.append((2 * (pin_edge + 2), 0))
+        for delay, new in windows:
+            first, last = cycle + REG_EDGE_DELAY[0] + delay, cycle + REG_EDGE_DELAY[1] + delay
+            if mask.changes and first < mask.changes[-1][1]:
+                raise ValueError("%s: mask changes at cycles %d and %d overlap"
+                                 % (self.name, mask.changes[-1][1], first))
+            mask.changes.append((first, last, new & 0xFF))
+            self.mask_commands[self.epoch].append(sequence)
+        self.change_counts[sequence] = len(windows)
+        self.command("reg_inflight", value, offset & 0xFFFFFFFF, late_pin, hold, cycle=cycle, cost=64)
+        return cycle + REG_EDGE_DELAY[0] + windows[0][0], cycle + REG_EDGE_DELAY[1] + windows[-1][0]
 
     def write(self, address, data, strobe=0xF, response=OKAY, cycle=None):
         self.command("write", address, data, strobe, response, cycle, ACCESS_CYCLES)
@@ -343,17 +383,23 @@ class Run:
             for epoch, cycle, _, op, a, b, c, d in sorted(self.commands):
                 handle.write("%s %d %d %x %x %x %x\n" % (op, epoch, cycle, a, b, c, d))
 
-        # The bench numbers mask changes in the order of their commands
+        # The bench numbers mask changes in the order of their commands. A
+        # register reset that meets a performed GROUP_MASK write makes two.
         change_numbers = {}
+        number = 0
         for epoch, cycle, sequence, op, a, b, c, d in sorted(self.commands):
-            if op in ("mask_write", "reg_reset"):
-                change_numbers[sequence] = len(change_numbers)
+            if op in ("mask_write", "reg_reset", "reg_inflight"):
+                count = self.change_counts.get(sequence, 1)
+                change_numbers[sequence] = list(range(number, number + count))
+                number += count
 
         total = 0
         with open(OUTPUT / (self.name + ".hit"), "w") as handle:
             handle.write(banner)
             for epoch in sorted(self.events):
-                changes = [change_numbers[sequence] for sequence in self.mask_commands[epoch]]
+                changes = []
+                for position, sequence in enumerate(self.mask_commands[epoch]):
+                    changes.append(change_numbers[sequence][self.mask_commands[epoch][:position].count(sequence)])
                 for hit in self.hits(epoch):
                     kind = 1 if hit.cycle >= self.optional.get(epoch, 1 << 30) else 0
                     other_time, other_turn = hit.time, hit.true_turn
@@ -1573,6 +1619,39 @@ def reset_probes(run, cycle, delay, row):
     return quiet
 
 
+# Register resets whose pin falls around the acceptance of a GROUP_MASK
+# write: the acceptance edge counted from the pin's clk_reg edge E0, the pin
+# falling in the first or second core cycle after E0, and the commands moved
+# by a core cycle, so that they begin in either clk_reg phase
+REG_INFLIGHT_CASES = list(itertools.product((-1, 0, 1, 2), (0, 1), (0, 1)))
+REG_INFLIGHT_SPACING = 112
+
+
+def reg_inflight_traffic(run, base):
+    """Each case writes an old mask, then meets a write of a new one with a register reset.
+
+    Group g is masked by the old value only, g + 1 by both and g + 2 by the
+    new value only, and each of them sends a probe in every cycle around the
+    write and the clear. Returns the end and the (group, window) pairs that
+    background traffic must leave alone.
+    """
+    quiet = set()
+    for number, (offset, late_pin, phase) in enumerate(REG_INFLIGHT_CASES):
+        group = 3 * number % pm.GROUPS
+        bits = [1 << (group + k) % pm.GROUPS for k in range(3)]
+        old, value = bits[0] | bits[1], bits[1] | bits[2]
+        write = base + REG_INFLIGHT_SPACING * number + phase
+        changed = run.mask() ^ old
+        run.mask_write(old, cycle=write)
+        quiet.update((g, write // 4 + k) for g in masked_groups(changed) for k in range(-4, 5))
+        cycle = write + 64
+        first, last = run.reg_inflight(value, offset, late_pin, cycle=cycle)
+        for g in masked_groups(old | value):
+            probe_train(run, g, first - 2, last + 2, 4 * number)
+            quiet.update((g, cycle // 4 + k) for k in range(-4, 7))
+    return base + REG_INFLIGHT_SPACING * len(REG_INFLIGHT_CASES), quiet
+
+
 def mask_resets_run():
     run = Run("mask_resets")
     run.program_all()
@@ -1627,8 +1706,17 @@ def mask_resets_run():
     run.counters()
     run.read(pm.GROUP_MASK, 0x81)
     run.command("link_check", cost=3 * ACCESS_CYCLES)
+
+    # register resets meeting a GROUP_MASK write in flight, in traffic
+    base = run.start_at(4)
+    end, quiet = reg_inflight_traffic(run, base + 64)
+    background_traffic(run, base // 4, (end - base) // 4 + 16, 59, quiet)
+    run.cursor = end + 100
+    run.counters()
+    run.read(pm.GROUP_MASK, 0)
+    run.command("link_check", cost=3 * ACCESS_CYCLES)
     run.command("end")
-    run.save("group mask through each reset alone, mask writes caught by a core reset")
+    run.save("group mask through each reset alone, mask writes caught by a core reset or meeting a register reset")
 
 
 def main():
