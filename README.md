@@ -104,10 +104,11 @@ and its review in `doc/design_review.rst`, section 6. The released `rtl/` and
 `tb/` stay as they are: `eco/group_mask_rtl.patch` and
 `eco/group_mask_tb.patch` are applied to a copy (`make eco-sources`), and
 `eco/design.json` describes the patched design with twelve bench runs
-(`registers_mask`, `mask_traffic`, `mask_pairs` and `mask_resets` new). On
-the patched RTL the bench passes in 18 s, with 99.7% of lines and 99.0% of
-branches covered and 29 of 30 mutants caught (the survivor is release 1.1's
-`time_base` one).
+(`registers_mask`, `mask_traffic`, `mask_pairs` and `mask_resets` new;
+`mask_resets` includes sixteen register resets that meet a `GROUP_MASK`
+write, commit 4e2395b). On the patched RTL the bench passes in 20 s, with
+99.7% of lines and 99.0% of branches covered and 29 of 30 mutants caught
+(the survivor is release 1.1's `time_base` one).
 
 The ECO runs on the release top's routed database. `make eco-cones`
 compares the release and patched syntheses and finds 66 changed endpoints, 9
@@ -164,9 +165,11 @@ Open (each failing check stands in `signoff/pending` with its figure):
   the unchanged databases, the ECO's project checks and `make handoff` from
   its database have not been run. The release run (`make signoff RECORD=1`
   from a clean checkout with an empty build folder) follows once a trial
-  closes. A register reset while a `GROUP_MASK` write crosses the bridge has
-  no bench case, and every mask write of the bench falls in the same
-  `clk_reg` phase.
+  closes. The bench's register resets that meet a `GROUP_MASK` write (run
+  `mask_resets`) leave four points that the specification does not fix
+  untested: readies that fall before the synchronized reset, a response
+  already under way at the asserting edge, a write pin that misses setup,
+  and a write accepted two `clk_reg` edges before the pin falls.
 
 - The partition views carry neither the 5% derates nor the clock pin's
   slew (`write_timing_model`); the top keeps 130 ps at the partition inputs
