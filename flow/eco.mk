@@ -33,8 +33,10 @@ $(ECO_SRC)/stamp: $(eco_patches) $(wildcard rtl/*.sv tb/*.sv tb/models/*.v)
 
 eco-synth: $(ECO_BUILD)/1_synth.v
 
+# Synthesis reads only the RTL patch, so a testbench change leaves the ECO's
+# stages as they are.
 $(ECO_BUILD)/stamps/synth: $(KIT)/setup.tcl $(ECO_SRC)/stamp FORCE
-	@$(PYTHON) flow/lib/stamp.py $@ -- $(KIT)/synth.tcl flow/lib/synth.tcl flow/pixel_periphery/config.tcl eco/design.json $(eco_patches) $(wildcard rtl/*.sv)
+	@$(PYTHON) flow/lib/stamp.py $@ -- $(KIT)/synth.tcl flow/lib/synth.tcl flow/pixel_periphery/config.tcl eco/design.json $(wildcard eco/*_rtl.patch) $(wildcard rtl/*.sv)
 
 $(ECO_BUILD)/1_synth.v: $(ECO_BUILD)/stamps/synth
 	@mkdir -p $(ECO_BUILD)/logs $(ECO_BUILD)/reports/synth
@@ -146,6 +148,29 @@ $(ECO_BUILD)/views/done: $(ECO_BUILD)/6_final.odb
 
 eco-views: $(ECO_BUILD)/views/done
 
+# Change list against the release top, and from it the exceptions of the
+# ECO's frozen table. eco-frozen writes the committed table again after a run
+# that changed the ECO.
+.PHONY: eco-changes eco-frozen
+$(ECO_BUILD)/reports/start.tsv: $(ECO_RELEASE)/6_final.odb scripts/eco_inventory.tcl
+$(ECO_BUILD)/reports/final.tsv: $(ECO_BUILD)/6_final.odb scripts/eco_inventory.tcl
+$(ECO_BUILD)/reports/start.tsv $(ECO_BUILD)/reports/final.tsv:
+	@mkdir -p $(@D)
+	@ODB=$< OUT=$@ $(eco_env) NUM_THREADS=2 $(OPENROAD) -no_init -exit scripts/eco_inventory.tcl \
+	  > $(ECO_BUILD)/logs/$(basename $(@F))_inventory.log 2>&1 || { tail -20 $(ECO_BUILD)/logs/$(basename $(@F))_inventory.log; exit 1; }
+
+eco_change_inputs = $(ECO_BUILD)/reports/start.tsv $(ECO_BUILD)/reports/final.tsv $(ECO_BUILD)/reports/repair/eco.txt
+
+$(ECO_BUILD)/reports/changes.txt: $(eco_change_inputs) scripts/eco_changes.py
+	$(PYTHON) scripts/eco_changes.py $(eco_change_inputs) $@
+	@head -8 $@
+
+eco-changes: $(ECO_BUILD)/reports/changes.txt
+
+eco-frozen: $(eco_change_inputs)
+	$(PYTHON) scripts/eco_changes.py $(eco_change_inputs) $(ECO_BUILD)/reports/changes.txt \
+	  --frozen signoff/pixel_periphery_eco_frozen.toml
+
 # Register-reset clear of the mask, timed with clear arcs at ss and ff
 .PHONY: eco-reset-clear
 eco-reset-clear: $(ECO_BUILD)/6_final.odb
@@ -155,6 +180,16 @@ eco-reset-clear: $(ECO_BUILD)/6_final.odb
 	  grep "^\(PASS\|FAIL\)  reset clear" $(ECO_BUILD)/logs/reset_clear_$$corner.log || { tail -5 $(ECO_BUILD)/logs/reset_clear_$$corner.log; exit 1; }; \
 	done
 	@! grep -q "^FAIL  reset clear" $(ECO_BUILD)/logs/reset_clear_*.log
+
+# Worst setup paths at ss and hold paths at ff through the ECO's cells, a
+# report for the run record (sign-off judges the slack)
+.PHONY: eco-paths
+eco-paths: $(ECO_BUILD)/6_final.odb
+	@for corner in ss_100C_1v60 ff_n40C_1v95; do \
+	  CORNER=$$corner $(eco_env) NUM_THREADS=2 $(OPENROAD) -no_init -exit scripts/eco_paths.tcl \
+	    > $(ECO_BUILD)/logs/eco_paths_$$corner.log 2>&1; \
+	  grep "^eco paths .*worst" $(ECO_BUILD)/logs/eco_paths_$$corner.log || { tail -5 $(ECO_BUILD)/logs/eco_paths_$$corner.log; exit 1; }; \
+	done
 
 # Without clear arcs the path is not seen, which must fail
 .PHONY: eco-reset-clear-broken

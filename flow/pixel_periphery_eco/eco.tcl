@@ -385,45 +385,37 @@ puts $eco_report "inputs moved to a nearer net of their signal: $moved_inputs"
 # Dead logic
 # ------------------------------------------------------------------------------
 
-# A net that no longer has a load loses its driver, unless that is a
-# register, a macro or a partition, and then the sweep goes on through the
-# driver's inputs. Antenna diodes on a dead net go with it.
+# The cells without loads are found again now that the new inputs have
+# settled, and removed, with the nets they leave without a driver or a load
+# and the antenna diodes on those nets.
 set removed {}
-set pending [lsort -unique $left_nets]
-while {[llength $pending]} {
-  set net [$block findNet [lindex $pending 0]]
-  set pending [lrange $pending 1 end]
+set dead_nets $left_nets
+dict for {name flag} [doomed_cells $left_nets] {
+  set inst [$block findInst $name]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend dead_nets [[$iterm getNet] getName]
+    }
+  }
+  lappend removed [list $name [[$inst getMaster] getName]]
+  odb::dbInst_destroy $inst
+}
+foreach name [lsort -unique $dead_nets] {
+  set net [$block findNet $name]
   if {$net eq "NULL" || [$net isSpecial] || [llength [$net getBTerms]]} {
     continue
   }
-  set driver ""
-  set loads 0
   set diodes {}
+  set others 0
   foreach iterm [$net getITerms] {
-    set master [[$iterm getInst] getMaster]
-    if {[$iterm isOutputSignal]} {
-      set driver [$iterm getInst]
-    } elseif {[string match *__diode* [$master getName]]} {
+    if {[string match *__diode* [[[$iterm getInst] getMaster] getName]]} {
       lappend diodes [$iterm getInst]
-    } elseif {[$iterm isInputSignal]} {
-      incr loads
+    } else {
+      incr others
     }
   }
-  if {$loads} {
+  if {$others} {
     continue
-  }
-  if {$driver ne ""} {
-    set master [$driver getMaster]
-    if {[$master isBlock] || [$master isSequential] || [$driver getName] in [lmap inst $new_gates {$inst getName}]} {
-      continue
-    }
-    foreach iterm [$driver getITerms] {
-      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getName] ni $pending} {
-        lappend pending [[$iterm getNet] getName]
-      }
-    }
-    lappend removed [list [$driver getName] [$master getName]]
-    odb::dbInst_destroy $driver
   }
   foreach diode $diodes {
     lappend removed [list [$diode getName] [[$diode getMaster] getName]]
@@ -597,6 +589,151 @@ $host_successor connect $previous
 puts $eco_report "scan: [llength $ordered] registers after [$host getName], before [[$host_successor getInst] getName]"
 
 # ------------------------------------------------------------------------------
+# Slew and capacitance of the change, on estimated wires
+# ------------------------------------------------------------------------------
+
+# The round has the release's extracted wires for every release net and none
+# for the nets of the change, so its repair saw those as wireless, and the
+# first route left 783 slew and capacitance misses on them (run eco-r3).
+# Each net on a pin of a new cell gets placement wires (a Steiner estimate
+# from the cell positions above), and a net that misses the slew or
+# capacitance limit on them, with margins for the route's detours, or is
+# longer than the level's longest wire, is repaired alone by the resizer's
+# net repair, which sizes its driver or buffers its wire. The round's own
+# repairs then see the same estimates.
+set eco_slew_margin 20
+set eco_cap_margin  20
+proc new_cell {inst} {
+  expr {[string match eco_* [$inst getName]] || [dict exists $::new_names [$inst getName]]}
+}
+
+proc change_nets {} {
+  set nets [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![new_cell $inst]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {CLOCK POWER GROUND}
+          || [[$iterm getMTerm] getName] in {CLK GCLK GATE}} {
+        continue
+      }
+      dict set nets [$net getName] $net
+    }
+  }
+  dict values $nets
+}
+
+proc sta_net {net} {
+  set found [sta::find_net [$net getName]]
+  if {$found eq "NULL" || $found eq ""} {
+    error "eco: net [$net getName] is not in the timing graph"
+  }
+  return $found
+}
+
+proc estimate_change {} {
+  foreach net [change_nets] {
+    est::estimate_parasitic_net [sta_net $net]
+  }
+}
+
+# Pins over a slew or capacitance limit, without margin, on the nets of the
+# change and in the whole design
+proc limit_misses {} {
+  global build
+  set change [dict create]
+  foreach net [change_nets] {
+    dict set change [$net getName] 1
+  }
+  set file $build/reports/repair/eco_limits.rpt
+  report_check_types -max_slew -max_capacitance -violators > $file
+  set stream [open $file]
+  set on_change 0
+  foreach line [split [read $stream] "\n"] {
+    if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)} $line -> name]} {
+      continue
+    }
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] == 1} {
+      set iterm [sta::sta_to_db_pin $pin]
+      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && [dict exists $change [[$iterm getNet] getName]]} {
+        incr on_change
+      }
+    }
+  }
+  close $stream
+  list $on_change [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+}
+
+set insts_before [llength [$block getInsts]]
+set names_before [dict create]
+foreach inst [$block getInsts] {
+  dict set names_before [$inst getName] 1
+}
+# Cells that the net repair adds join the change, so that their nets are
+# estimated too
+proc adopt_new_cells {} {
+  global names_before new_names
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![dict exists $names_before [$inst getName]]} {
+      dict set new_names [$inst getName] 1
+    }
+  }
+}
+# A single net's estimate needs the placement source, which only the estimate
+# of every net sets. The release nets then take their extracted wires again
+# from the round's own parasitics files; the new nets keep their estimate,
+# and nets that later repairs make get one as they are made.
+estimate_parasitics -placement
+foreach corner $corners {
+  read_spef -corner $corner $build/5_repair_$corner.spef
+}
+# Release nets that the change gave new loads are routed again, so they are
+# estimated too
+estimate_change
+set misses_before [limit_misses]
+set max_length [expr {$design(max_wire_length) * 1e-6}]
+
+for {set pass 1} {$pass <= 3} {incr pass} {
+  foreach net [change_nets] {
+    if {[$net getFirstOutput] eq "NULL"} {
+      continue
+    }
+    set name [$net getName]
+    set driver [[$net getFirstOutput] getInst]
+    set master [[$driver getMaster] getName]
+    # A release driver keeps its size and place, so that the release's
+    # placement and clock tree sinks stand, and its net is buffered instead
+    set hold [expr {![new_cell $driver] && ![$driver isDoNotTouch]}]
+    if {$hold} {
+      $driver setDoNotTouch 1
+    }
+    if {[catch {rsz::repair_net_cmd [sta_net $net] $max_length $eco_slew_margin $eco_cap_margin} message]} {
+      puts $eco_report "estimate repair $name not repaired: $message"
+    }
+    if {$hold} {
+      $driver setDoNotTouch 0
+    }
+    set added [rsz::repair_design_buffer_count]
+    if {$added || [[$driver getMaster] getName] ne $master} {
+      puts $eco_report [format "estimate repair %-36s driver %-30s %s -> %s, %d buffers" $name \
+        [$driver getName] $master [[$driver getMaster] getName] $added]
+    }
+  }
+  adopt_new_cells
+  estimate_change
+  set misses [limit_misses]
+  puts $eco_report [format "estimate repair pass %d: %d slew and capacitance misses on the change's nets, %d in all (%d and %d before)" \
+    $pass {*}$misses {*}$misses_before]
+  if {[lindex $misses 0] == 0} {
+    break
+  }
+}
+set estimate_added [expr {[llength [$block getInsts]] - $insts_before}]
+
+# ------------------------------------------------------------------------------
 # Counts
 # ------------------------------------------------------------------------------
 
@@ -604,6 +741,7 @@ puts $eco_report [format "%-24s %6d" "registers added" [llength $new_flops]]
 puts $eco_report [format "%-24s %6d" "gates added" [llength $new_gates]]
 puts $eco_report [format "%-24s %6d" "repeaters added" $repeaters]
 puts $eco_report [format "%-24s %6d" "gates sized up" $resized]
+puts $eco_report [format "%-24s %6d" "estimate repair cells" $estimate_added]
 puts $eco_report [format "%-24s %6d" "cells removed" [llength $removed]]
 close $eco_report
 puts [exec tail -4 $build/reports/repair/eco.txt]
