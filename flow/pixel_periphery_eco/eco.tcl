@@ -597,12 +597,14 @@ puts $eco_report "scan: [llength $ordered] registers after [$host getName], befo
 # first route left 783 slew and capacitance misses on them (run eco-r3).
 # Each net on a pin of a new cell gets placement wires (a Steiner estimate
 # from the cell positions above), and a net that misses the slew or
-# capacitance limit on them, with margins for the route's detours, or is
-# longer than the level's longest wire, is repaired alone by the resizer's
-# net repair, which sizes its driver or buffers its wire. The round's own
-# repairs then see the same estimates.
-set eco_slew_margin 20
-set eco_cap_margin  20
+# capacitance limit on them, or is longer than the level's longest wire, is
+# repaired alone by the resizer's net repair, which sizes its driver or
+# buffers its wire. The round's own repairs then see the same estimates.
+# The margins are the round's own. A slew margin of 20% made the net repair
+# string buf_1 cells 10 um apart (14 on one 190 um net in run eco-r4, with
+# 416 buffers and -0.066 ns through the change, against 244 and +1.422 ns).
+set eco_slew_margin 0
+set eco_cap_margin  10
 proc new_cell {inst} {
   expr {[string match eco_* [$inst getName]] || [dict exists $::new_names [$inst getName]]}
 }
