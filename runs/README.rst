@@ -57,6 +57,8 @@ pp-r13      pixel_periphery  04b9090  GDS           +0.781    0.000     +0.041  
 eco-r1      pixel_periphery  4f97aec  repair 2      n/a       n/a       +0.041    n/a         0      n/a          pixel_periphery_eco_r1.rst
 eco-r2      pixel_periphery  e3f75bb  repair 2      -1.421    n/a       +0.041    n/a         0      n/a          pixel_periphery_eco_r1.rst
 eco-r3      pixel_periphery  50ae655  repair e2     +0.011    n/a       +0.041    n/a         0      n/a          pixel_periphery_eco_r1.rst
+cg-r18      column_group     2d58558  GDS           +0.879    0.000     +0.083    n/a         0      47,617       pixel_periphery_eco_r4.rst
+eco-r4      pixel_periphery  266d6ab  dry run       n/a       n/a       n/a       n/a         n/a    n/a          pixel_periphery_eco_r4.rst
 ==========  ===============  =======  ============  ========  ========  ========  ==========  =====  ===========  ==========================
 
 Run pp-r3 stopped in detailed routing (50,733 markers after two iterations); its
@@ -172,3 +174,10 @@ r13's top. Their slack and hold are the second repair round's reading of the
 first round's extraction, and their DRC column gives the first round's
 router markers. Neither reached the ECO's final stage (run record eco-r1).
 
+Run cg-r18 is the partition of build r14, made from an empty build folder on
+a new machine by ``make -j2 column_group-all pixel_periphery-all`` in a
+checkout of commit 2d58558 (release 1.1's flow), and signed off in the same
+session (SIGNOFF PASS) with cg-r17's figures. The top of build r14 (pp-r14)
+was still in its repair stage when the session's work was landed. Run eco-r4
+is a dry run of the ECO script of commits b5120c6 and 266d6ab on build r14's route-stage
+database, with no repair round routed (run record eco-r4).

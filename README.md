@@ -131,6 +131,17 @@ gates, and was stopped in its second round. The picture
 `runs/pictures/pixel_periphery_eco_r2_round1.png` shows eco-r2's first round
 with the ECO's cells red and the removed release cells blue.
 
+The cause of those misses was that the first round had no wires for the new
+nets. The ECO script (commit b5120c6) now estimates them from the placement
+and repairs each new net on that estimate before the first route. Release
+1.1 was built again on a new machine from an empty folder (build r14; the
+partition, run cg-r18, signs off with cg-r17's figures). A dry run of the
+script on build r14's route-stage database (run eco-r4,
+`runs/pixel_periphery_eco_r4.rst`) takes the 761 misses on the new nets to
+0 in two passes with 244 buffers (commit 266d6ab, at the round's own margins),
+which the goals of the ECO's sign-off (cells added at most 410) do not yet
+allow for. No repair round with it has been routed.
+
 ## Closed and open
 
 Closed: the specification and review table, with the review of the merge at
@@ -161,11 +172,16 @@ Open (each failing check stands in `signoff/pending` with its figure):
 
 - Release 1.2: the ECO has not reached a final database (trials eco-r1
   to eco-r3; eco-r3 left 783 slew and capacitance misses after its first
-  round), so its sign-off configuration, the base configurations on
-  the unchanged databases, the ECO's project checks and `make handoff` from
-  its database have not been run. The release run (`make signoff RECORD=1`
+  round; the repair on estimated wires of commits b5120c6 and 266d6ab has only been dry
+  run, eco-r4), so its sign-off configuration, its frozen exceptions, its
+  goals restated for the net repair, the top's base configuration on build
+  r14, the ECO's project checks and `make handoff` from its database have
+  not been run. The release run (`make signoff RECORD=1`
   from a clean checkout with an empty build folder) follows once a trial
-  closes. The bench's register resets that meet a `GROUP_MASK` write (run
+  closes. On this machine it takes longer than one session (build r14's
+  top took 2,617 s to place and 7,641 s to route, and its repair rounds
+  about 5,700 s in build r13), so it will be resumed by the same command in
+  the same clone, as build r13 was. The bench's register resets that meet a `GROUP_MASK` write (run
   `mask_resets`) leave four points that the specification does not fix
   untested: readies that fall before the synchronized reset, a response
   already under way at the asserting edge, a write pin that misses setup,
