@@ -54,9 +54,10 @@ endef
 define openroad_stage
 @mkdir -p build/$*/logs build/$*/reports
 @echo "[$*] $(2)"
-@start=$$(date +%s); \
+@mv -f $< $<.running; start=$$(date +%s); \
 $(call stage_env,$*) $(OPENROAD) -no_init -exit flow/lib/$(1).tcl > build/$*/logs/$(2).log 2>&1 \
   || { tail -40 build/$*/logs/$(2).log; exit 1; }; \
+mv -f $<.running $<; \
 echo "[$*] $(2) done in $$(( $$(date +%s) - start )) s"
 endef
 
@@ -82,6 +83,12 @@ $(KIT)/setup.tcl $(KIT)/synth.tcl &: $(KIT)/stamp
 # ------------------------------------------------------------------------------
 # Stage stamps
 # ------------------------------------------------------------------------------
+
+# A stage rewrites its database in place (the repair rounds after each round),
+# so a stage stopped half-way left a database newer than its stamp and make
+# took it as done (build r14, top repair stage). Each stage now sets its stamp
+# aside while it runs and puts it back only when it has ended: a stopped stage
+# leaves no stamp, and the next make writes a new one and runs it again.
 
 build/%/stamps/synth: $(KIT)/setup.tcl FORCE
 	@$(PYTHON) flow/lib/stamp.py $@ EXTRA="$(EXTRA_LIBS_$*)" -- $(KIT)/synth.tcl flow/lib/synth.tcl flow/$*/config.tcl $(call rtl_files,$*) $(EXTRA_LIBS_$*)
@@ -117,8 +124,10 @@ build/%/stamps/views: build/%/6_final.odb FORCE
 build/%/1_synth.v: build/%/stamps/synth
 	@mkdir -p build/$*/logs build/$*/reports/synth
 	@echo "[$*] synth"
-	@$(call stage_env,$*) RTL_FILES="$(call rtl_files,$*)" $(YOSYS) -c flow/lib/synth.tcl > build/$*/logs/1_synth.log 2>&1 \
-	  || { tail -40 build/$*/logs/1_synth.log; exit 1; }
+	@mv -f $< $<.running; \
+	$(call stage_env,$*) RTL_FILES="$(call rtl_files,$*)" $(YOSYS) -c flow/lib/synth.tcl > build/$*/logs/1_synth.log 2>&1 \
+	  || { tail -40 build/$*/logs/1_synth.log; exit 1; }; \
+	mv -f $<.running $<
 	@grep -A3 "Chip area" build/$*/reports/synth/stat.txt | head -2
 
 build/%/2_floorplan.odb: build/%/stamps/floorplan
@@ -144,8 +153,10 @@ layout_blocks = -rd lefs="$(EXTRA_LEFS_$(1))" -rd gds="$(EXTRA_GDS_$(1))"
 
 build/%/6_final.gds: build/%/stamps/gds
 	@echo "[$*] gds"
-	@$(KLAYOUT) -zz -r flow/lib/layout.py -rd kit=$(KIT) $(call layout_blocks,$*) -rd def=build/$*/6_final.def -rd out=$@ > build/$*/logs/6_gds.log 2>&1 \
-	  || { tail -40 build/$*/logs/6_gds.log; exit 1; }
+	@mv -f $< $<.running; \
+	$(KLAYOUT) -zz -r flow/lib/layout.py -rd kit=$(KIT) $(call layout_blocks,$*) -rd def=build/$*/6_final.def -rd out=$@ > build/$*/logs/6_gds.log 2>&1 \
+	  || { tail -40 build/$*/logs/6_gds.log; exit 1; }; \
+	mv -f $<.running $<
 
 build/%/views/done: build/%/stamps/views
 	$(call openroad_stage,views,7_views)

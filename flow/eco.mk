@@ -41,9 +41,11 @@ $(ECO_BUILD)/stamps/synth: $(KIT)/setup.tcl $(ECO_SRC)/stamp FORCE
 $(ECO_BUILD)/1_synth.v: $(ECO_BUILD)/stamps/synth
 	@mkdir -p $(ECO_BUILD)/logs $(ECO_BUILD)/reports/synth
 	@echo "[pixel_periphery_eco] synth"
-	@LEVEL=pixel_periphery BUILD=$(ECO_BUILD) EXTRA_LIBS= RTL_FILES="$(eco_rtl)" \
+	@mv -f $< $<.running; \
+	LEVEL=pixel_periphery BUILD=$(ECO_BUILD) EXTRA_LIBS= RTL_FILES="$(eco_rtl)" \
 	  $(YOSYS) -c flow/lib/synth.tcl > $(ECO_BUILD)/logs/1_synth.log 2>&1 \
-	  || { tail -40 $(ECO_BUILD)/logs/1_synth.log; exit 1; }
+	  || { tail -40 $(ECO_BUILD)/logs/1_synth.log; exit 1; }; \
+	mv -f $<.running $<
 	@grep -A3 "Chip area" $(ECO_BUILD)/reports/synth/stat.txt | head -2
 
 # ------------------------------------------------------------------------------
@@ -83,9 +85,11 @@ $(ECO_BUILD)/cones.tcl: $(ECO_BUILD)/release.json $(ECO_BUILD)/patched.json flow
 define eco_stage
 @mkdir -p $(ECO_BUILD)/logs $(ECO_BUILD)/reports
 @echo "[pixel_periphery_eco] $(2)"
-@start=$$(date +%s); \
+@case "$<" in */stamps/*) test -f $<.running || mv -f $< $<.running;; esac; \
+start=$$(date +%s); \
 $(eco_env) $(OPENROAD) -no_init -exit $(1) > $(ECO_BUILD)/logs/$(2).log 2>&1 \
   || { tail -40 $(ECO_BUILD)/logs/$(2).log; exit 1; }; \
+case "$<" in */stamps/*) mv -f $<.running $<;; esac; \
 echo "[pixel_periphery_eco] $(2) done in $$(( $$(date +%s) - start )) s"
 endef
 
@@ -109,6 +113,7 @@ $(ECO_BUILD)/stamps/repair: $(ECO_BUILD)/5_eco_start.odb $(ECO_BUILD)/cones.tcl 
 # release extraction and continue until one changes nothing.
 $(ECO_BUILD)/5_repair.odb: $(ECO_BUILD)/stamps/repair
 	@mkdir -p $(ECO_BUILD)/reports/repair
+	@mv -f $< $<.running
 	@cp $(ECO_BUILD)/5_eco_start.odb $@
 	@cp $(ECO_BUILD)/5_eco_start.def $(ECO_BUILD)/5_repair.def
 	@for corner in ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95; do \
