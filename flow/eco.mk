@@ -204,3 +204,11 @@ eco-reset-clear-broken: $(ECO_BUILD)/6_final.odb
 	  echo "eco-reset-clear-broken: the check passed without clear arcs"; exit 1; \
 	fi
 	@grep "^FAIL  reset clear ss_100C_1v60: no path" $(ECO_BUILD)/logs/reset_clear_broken.log
+
+# Picture of the top with the ECO's cells marked: added red, removed blue
+.PHONY: eco-picture
+eco-picture: $(ECO_BUILD)/reports/eco_cells.png
+$(ECO_BUILD)/reports/eco_cells.png: $(ECO_RELEASE)/6_final.def $(ECO_BUILD)/6_final.def flow/pixel_periphery_eco/eco_picture.py
+	@mkdir -p $(@D)
+	$(PYTHON) flow/pixel_periphery_eco/eco_picture.py $(ECO_RELEASE)/6_final.def $(ECO_BUILD)/6_final.def $@ \
+	  $(EXTRA_LEFS_pixel_periphery) $(wildcard $(KIT)/lef/sky130_sram_*.lef)

@@ -28,19 +28,23 @@ reason = "the group mask is an ECO on the released top's routed database"
 # ECO size, from the statement made before the run
 # ----------------------------------------------------------------------------
 
-# The cone comparison adds 9 registers and 298 gates and removes the 391
-# release cells of the cones they replace (gates, their repair and hold
-# buffers and antenna diodes). The placed mask wires take 41 repeaters.
-# Repair of the new long nets was estimated from the first trial's first
-# round (27 buffers, 3 hold cells, 6 resized drivers), taken twice over.
-# Moved cells are the legalized neighbours of resized drivers.
+# Statement made before run eco-r5, from a dry run of the ECO script on build
+# r14's repaired release top (run record eco-r5, section 2): the cone
+# comparison adds 9 registers and 298 gates, the placed mask wires take 41
+# repeaters, and the net repair of the new nets on estimated wires adds 244
+# buffers (592 cells); the sweep removes 294 release cells. The repair rounds
+# are expected to add antenna diodes on the rerouted nets (94 to 108 in the
+# first rounds of eco-r1 and eco-r2) and a few buffers and hold cells (30 at
+# most), and to remove diodes and buffers of the nets that they buffer again
+# (30 at most). Moved cells are the legalized neighbours of new and resized
+# cells.
 [[goal]]
 figure = "cells_added"
-max    = 410
+max    = 770
 
 [[goal]]
 figure = "cells_removed"
-max    = 420
+max    = 340
 
 [[goal]]
 figure = "cells_moved"
