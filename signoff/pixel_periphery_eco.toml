@@ -3,7 +3,8 @@
 # Sign-off configuration of the group mask ECO on the top
 # ============================================================================
 
-include = ["signoff/pixel_periphery.limits.toml", "signoff/pixel_periphery_common.toml"]
+include = ["signoff/pixel_periphery.limits.toml", "signoff/pixel_periphery_common.toml",
+           "signoff/pixel_periphery_eco_frozen.toml"]
 design  = "eco/design.json"
 
 [files]
@@ -18,11 +19,12 @@ gds   = "build/pixel_periphery_eco/6_final.gds"
 # The release top is the start. Its ports, pins, outline and the place of
 # every cell that the change leaves stand, and the clock tree keeps its cells
 # and places; the new mask and read registers are new sinks of the request
-# gate's leaf.
+# gate's leaf. The exceptions are generated from the ECO's change list by
+# scripts/eco_changes.py (make eco-frozen) into an included file.
 [frozen]
 start  = "build/pixel_periphery/6_final.odb"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-reason = "the group mask is an ECO on the released top's routed database"
+reason = "the group mask is an ECO on the released top's routed database; the exceptions, in signoff/pixel_periphery_eco_frozen.toml and grouped there by cause, are the release cells that the sweep and the repair rounds removed, those that the rounds resized or legalized beside new cells, and the new registers as new sinks of the clock tree"
 
 # ----------------------------------------------------------------------------
 # ECO size, from the statement made before the run
