@@ -59,6 +59,8 @@ eco-r2      pixel_periphery  e3f75bb  repair 2      -1.421    n/a       +0.041  
 eco-r3      pixel_periphery  50ae655  repair e2     +0.011    n/a       +0.041    n/a         0      n/a          pixel_periphery_eco_r1.rst
 cg-r18      column_group     2d58558  GDS           +0.879    0.000     +0.083    n/a         0      47,617       pixel_periphery_eco_r4.rst
 eco-r4      pixel_periphery  266d6ab  dry run       n/a       n/a       n/a       n/a         n/a    n/a          pixel_periphery_eco_r4.rst
+pp-r14      pixel_periphery  2d58558  GDS           +0.781    0.000     +0.041    n/a         0      914,102      pixel_periphery_eco_r5.rst
+eco-r5      pixel_periphery  35531a0  GDS           +0.779    0.000     +0.041    n/a         0      917,750      pixel_periphery_eco_r5.rst
 ==========  ===============  =======  ============  ========  ========  ========  ==========  =====  ===========  ==========================
 
 Run pp-r3 stopped in detailed routing (50,733 markers after two iterations); its
@@ -181,3 +183,9 @@ session (SIGNOFF PASS) with cg-r17's figures. The top of build r14 (pp-r14)
 was still in its repair stage when the session's work was landed. Run eco-r4
 is a dry run of the ECO script of commits b5120c6 and 266d6ab on build r14's route-stage
 database, with no repair round routed (run record eco-r4).
+
+Run pp-r14 is the top of build r14, completed at commit 1a420d8 (its flow is
+that of 2d58558); its base configuration signs off with pp-r13's figures.
+Run eco-r5 is the first ECO trial to reach a final database: its
+configuration passes every check but record, which only the release run
+writes (run record eco-r5).

@@ -20,8 +20,15 @@ file mkdir $dir
 set report $dir/reset_clear_$corner.rpt
 set masks  [get_pins -hierarchical group_mask*_reg/Q]
 set sync   [get_cells -hierarchical u_reg_reset.u_sync.*]
-set inputs [concat [get_pins -hierarchical u_merge.g_group*.g_lane*.valid\\\[0\\\]_reg/D] \
+# OpenSTA matches the bus bit in these names unescaped; the escaped pattern
+# of the first version found no pin, which only a final database showed
+# (run eco-r5). Each list must find its 16 pins.
+set inputs [concat [get_pins -hierarchical {u_merge.g_group*.g_lane*.valid[0]_reg/D}] \
                    [get_pins -hierarchical u_merge.g_group*.g_lane*.u_input_gate.u_cell/GATE]]
+if {[llength $inputs] != 32 || [llength $masks] != 8 || [llength $sync] == 0} {
+  puts "FAIL  reset clear $corner: [llength $masks] mask outputs, [llength $sync] reset synchronizer cells and [llength $inputs] merge inputs found, against 8, at least 1 and 32"
+  exit 1
+}
 report_checks -path_delay [expr {$::env(CORNER) eq "ff_n40C_1v95" ? "min" : "max"}] \
   -from $sync -through $masks -to $inputs -group_path_count 16 -endpoint_path_count 1 \
   -fields {slew cap fanout} -digits 3 > $report

@@ -46,8 +46,11 @@ Release 1.2 (the group mask, section "Group mask ECO" below) is not signed
 off and has no release run yet. Its specification, reference model, patched
 RTL and bench, review, ECO flow and sign-off configuration have landed, and
 the patched design passes the sign-off command's lock, design, bench,
-mutants and coverage checks in CI. The ECO has been run on the release
-database as trials only (runs eco-r1 to eco-r3).
+mutants and coverage checks in CI. Trial eco-r5 (build r14, commits 35531a0
+and ad0e438) reached a final database: its sign-off configuration passes
+every check but record, which only the release run writes, and the top's and
+partition's base configurations pass on build r14 (record
+`runs/pixel_periphery_eco_r5.rst`).
 
 - `column_group`, run cg-r17: **SIGNOFF PASS** (27 checks passing; the
   lock, frozen, rebuilt, levels, goals, faults and record checks not
@@ -142,6 +145,20 @@ script on build r14's route-stage database (run eco-r4,
 which the goals of the ECO's sign-off (cells added at most 410) do not yet
 allow for. No repair round with it has been routed.
 
+Trial eco-r5 (record `runs/pixel_periphery_eco_r5.rst`) completed build
+r14's top (pp-r14, SIGNOFF PASS, 31 checks) and then ran `make eco-all` on
+it after the statement (592 cells added, 294 removed; commit 35531a0). Five
+repair rounds took the new nets from 98 misses to 0 with no router
+violation, and the ECO took about 5,700 s against about 19,900 s for the
+top's own stages. Sign-off counts 584 cells added, 281 removed, 2 moved and
+1,883 nets rerouted (antenna diodes are not counted); its configuration
+gives setup +0.779 ns, hold +0.041 ns, 152.59 mW, and fails only record.
+The ECO's reset simulation, scan shift (chain 33 at 562 flops), flat timing,
+RC correlation and stage margins pass; its reset clear check failed on a pin
+pattern that found no pin and is corrected but not yet run again. The
+picture `runs/pictures/pixel_periphery_eco_r5.png` shows the ECO's cells
+red and the removed release cells blue.
+
 ## Closed and open
 
 Closed: the specification and review table, with the review of the merge at
@@ -170,13 +187,13 @@ now reads the route stage's own global-route estimate.
 
 Open (each failing check stands in `signoff/pending` with its figure):
 
-- Release 1.2: the ECO has not reached a final database (trials eco-r1
-  to eco-r3; eco-r3 left 783 slew and capacitance misses after its first
-  round; the repair on estimated wires of commits b5120c6 and 266d6ab has only been dry
-  run, eco-r4), so its sign-off configuration, its frozen exceptions, its
-  goals restated for the net repair, the top's base configuration on build
-  r14, the ECO's project checks and `make handoff` from its database have
-  not been run. The release run (`make signoff RECORD=1`
+- Release 1.2: trial eco-r5 passes every sign-off check but record (the
+  row that only the release run writes); the corrected reset clear check,
+  the ff hold report through the ECO's cells, a bound on the rerouted nets
+  and `make handoff` from the ECO's database have not been run. In separate
+  makes, an ECO target twice began the release top's synthesis although
+  its stamp was older than its netlist; it was stopped, the cause is not
+  found, and the ECO's targets were run with `YOSYS=/bin/false`. The release run (`make signoff RECORD=1`
   from a clean checkout with an empty build folder) follows once a trial
   closes. On this machine it takes longer than one session (build r14's
   top took 2,617 s to place and 7,641 s to route, and its repair rounds
