@@ -265,13 +265,15 @@ table (block specification, section 14).
        buffer is emptied, ``hit_valid`` is held low and ``col_window_start``
        high. The time-walk tables keep their contents, and from release 1.2
        so does ``GROUP_MASK``. The register domain
-       keeps running, and a transfer accepted but not performed is answered
-       SLVERR with read data 0.
+       keeps running. A transfer accepted and not yet answered is answered
+       SLVERR with read data 0, except in the cases given in the port and
+       register interface, section 4.4.
      - The first core cycle after the release is cycle 0 of window 0. The
-       history banks clear in cycles 0 to 255 (3.2 us). Records are accepted
-       from cycle 256, and the register port accepts no transfer before the
-       clear ends. A request held valid is accepted once the readies rise and
-       is performed normally.
+       history banks clear until the end of cycle 256 (3.2 us), and records
+       are accepted from cycle 257. The register port accepts no transfer
+       before the clear ends. Its readies rise at the first ``clk_reg`` edge
+       from the start of cycle 260, and a request held valid through the
+       clear is performed normally in cycle 262 or 263.
    * - ``rst_reg_n``
      - Resets the AXI slave and the register side of the bridge, and from
        release 1.2 clears ``GROUP_MASK``. Processing, counters and the link

@@ -111,8 +111,8 @@ Port                Dir   Width  Meaning                              Budget (ns
 ``cfg_wdata``       in    8      write data                           in 8.0       south
 ``cfg_rdata``       out   32     read data, valid exactly 2 cycles    out 8.0      south
                                  after ``cfg_valid``
-``cfg_busy``        out   1      high from reset until the end of     out 8.0      south
-                                 cycle 255 of the bank clear
+``cfg_busy``        out   1      high while the bank clears, from     out 8.0      south
+                                 reset to the end of top cycle 256
 ==================  ====  =====  ===================================  ===========  ======
 
 *L* is the lane, 0 or 1. The ``cfg_addr`` word addresses are 0x00 (``RECORDS``), 0x01 (``HITS``), 0x02
@@ -146,12 +146,15 @@ core reset     high throughout         none taken
 0 to 3         high in cycle 0         of window 127 of the previous turn
 4 to 7         high in cycle 4         of window 0
 8 to 11        high in cycle 8         of window 1
+256 to 259     high in cycle 256       of window 63, taken from cycle 257
+260 to 263     high in cycle 260       of window 64
 =============  ======================  =====================================
 
 The strobe's register resets high, so the strobe is high during the core reset
 and in cycle 0. The matrix takes the first cycle after the core reset ends as the
-start of window 0. Records presented in cycles 0 to 255 fall in the bank clear
-and are discarded.
+start of window 0. Records presented up to cycle 256 fall in the bank clear and
+are discarded, and records are taken from cycle 257 (block specification,
+section 14.2).
 
 3.2 Hit link
 ------------
@@ -185,14 +188,20 @@ cases:
   after ``rst_core_n`` falls and at most 4 ``clk_reg`` cycles after ``rst_reg_n``
   falls;
 * while the bank clear runs;
-* from the acceptance of a transfer until the cycle after its response has been
-  taken, except for the other half of a write.
+* from the acceptance of a transfer until its response is taken, except for the
+  other half of a write.
+
+The readies rise in the ``clk_reg`` cycle that begins at the edge at which the
+response is taken.
 
 The write address and the write data can be accepted in the same cycle or in
 different cycles, in either order. Once one of them has been accepted, the ready of the other
 stays high until it is accepted too, and the write is then performed. A read
 accepted in the same cycle as a write's address or data is performed after that
-write. Apart from that case, one transfer is outstanding at a time.
+write. Apart from that case, one transfer is outstanding at a time. The other
+half's ready is also low during a core reset and the bank clear. A write whose
+halves straddle a core reset, with a read accepted with its first half, is
+performed and answered normally after the clear.
 
 Every accepted transfer is answered exactly once. ``axi_bvalid`` and
 ``axi_rvalid`` are held until ``axi_bready`` and ``axi_rready``. A response
@@ -221,7 +230,8 @@ the table entry, 0 to ``TIMEWALK_DEPTH`` - 1.
    * - 0x000
      - ``STATUS``
      - RO
-     - [0] bank clear busy, [31:16] current turn number, others 0
+     - [0] bank clear busy, [31:16] the turn of cycle A + 1 for a read whose
+       access cycle is A, others 0
    * - 0x004
      - ``SKIPPED``
      - RO
@@ -303,7 +313,8 @@ write to a read-only or unmapped address      SLVERR    no change
 transfer cut by a core reset (section 4.4)    SLVERR    read data 0
 ============================================  ========  ===================================
 
-Strobes other than ``wstrb[0]`` are ignored.
+Strobes other than ``wstrb[0]`` are ignored. A transfer cut by a core reset is
+answered at most 8 core cycles after the core enters reset.
 
 4.4 Colliding requests and resets
 ---------------------------------
@@ -328,26 +339,37 @@ outcome listed.
        the next cycle returns the old value, and later lookups the new value
        (block specification, section 7).
    * - counter read in a cycle in which the counter counts
-     - The read returns the value before that cycle's count.
+     - The read returns the value before that cycle's count. A partition
+       counter is read in cycle A + 2 (block specification, section 13).
    * - access in the first cycle after the register reset ends
      - Accepted in that cycle if the core is out of reset and the clear has
        ended, and performed normally. A read of ``GROUP_MASK`` returns 0.
    * - access in the first cycle after the core reset ends
-     - Not accepted while the clear runs (core cycles 0 to 255). A request held
-       valid is accepted once the readies rise and is performed normally. A
-       read of ``GROUP_MASK`` returns the value kept through the reset.
+     - Not accepted while the clear runs, to the end of core cycle 256. The
+       readies rise at the first ``clk_reg`` edge from the start of core cycle
+       260, and a request held valid through the clear is performed normally
+       in cycle 262 or 263. A read of ``GROUP_MASK`` returns the value kept
+       through the reset.
    * - transfer accepted before the core enters reset, not yet answered
-     - Answered SLVERR with read data 0. A transfer not yet performed is not
-       performed. A write to a table entry that the core had already performed
-       stays in effect, so the entry holds the old or the new value (order
-       free).
+     - The core enters reset in the core cycle that begins at the edge at
+       which its synchronized reset asserts. If that is cycle A + 6 or later,
+       the transfer is answered normally. If it is earlier, the transfer is
+       answered SLVERR with read data 0, at most 8 core cycles after the core
+       enters reset, and a transfer not yet performed is not performed. A
+       write to a table entry that the core had already performed stays in
+       effect, so the entry holds the old or the new value (order free). The
+       exception is a write whose halves straddle the reset. The other half's
+       ready is also low during the core reset and the clear, and the write,
+       with a read accepted with its first half, is performed and answered
+       normally after the clear.
    * - ``GROUP_MASK`` write accepted before the core enters reset, not yet
        answered
-     - Answered SLVERR. The core reset keeps ``GROUP_MASK``, so it holds the
-       new value if the core performed the write before entering reset and the
-       old value otherwise (order free).
+     - Answered as in the row above. The core reset keeps ``GROUP_MASK``, so
+       it holds the new value if the core performed the write before entering
+       reset and the old value otherwise (order free).
    * - write offered as the core enters reset, before the readies fall
-     - Answered SLVERR and not performed.
+     - Answered SLVERR at most 8 core cycles after the core enters reset, and
+       not performed.
    * - register reset asserted while a transfer crosses the bridge
      - No response is given. A write is performed if the core took the request
        before the reset reached it, so a table entry holds the old or the new

@@ -378,7 +378,9 @@ own turn.
 
 After the merge each group has a queue of 8 words in flip-flops, written by up to
 two hits per cycle, lane 0 first. A hit that finds no room is dropped and counted
-(``QUEUE_DROPS_g``).
+(``QUEUE_DROPS_g``). A stale hit at the queue input is removed before room is
+counted, so it counts in ``STALE_g`` alone and not in ``QUEUE_DROPS_g``, also
+when the queue is full.
 
 The arbiter is an elastic valid/ready tree of 2:1 round-robin nodes. The first
 level pairs queues (0, 1), (2, 3), (4, 5) and (6, 7), the second level joins
@@ -495,11 +497,13 @@ time 83, ToT 5 and parity 0 is 0x80000001, 0x12885305, 0xC0018926.
 
 The output buffer is a 512 x 32 FIFO in the 2 kB SRAM, written through port 0 and
 read through port 1, with a small flip-flop prefetch so that ``hit_data`` can move
-one word per cycle. ``hit_valid`` is high while a word is presented. The word
-moves when ``hit_valid`` and ``hit_ready`` are both high at a rising edge, and the
-next word, if any, is presented in the following cycle. A presented word stays on
-``hit_data`` until it moves. The buffer is empty after a core reset, and
-``hit_valid`` is low during and after the reset until a word is written.
+one word per cycle. While the link is stalled the buffer holds 516 words, 512 in
+the SRAM and 4 in the prefetch and link registers. ``hit_valid`` is high while a
+word is presented. The word moves when ``hit_valid`` and ``hit_ready`` are both
+high at a rising edge, and the next word, if any, is presented in the following
+cycle. A presented word stays on ``hit_data`` until it moves. The buffer is empty
+after a core reset, and ``hit_valid`` is low during and after the reset until a
+word is written.
 
 13. Register access
 ===================
@@ -529,7 +533,11 @@ A read accepted at the same edge as a
 write is launched once the write has been answered, so its cycle A comes
 8 core cycles after the write's. The same holds for a read accepted at the same
 edge as one half of a write. A table write reaches the ``cfg_`` ports in
-cycle A + 1 (section 7).
+cycle A + 1 (section 7). A read of a partition counter (``RECORDS_g``,
+``HITS_g`` or ``DROPPED_CLOSES_g``) reads it in cycle A + 2, so it returns the
+value before that cycle's count. ``RECORDS_g`` then includes the records with
+C0 up to A, and ``HITS_g`` and ``DROPPED_CLOSES_g`` the closes of the records
+with C0 up to A - 4 (section 4).
 
 A ``GROUP_MASK`` write is taken at the end of cycle A, and the register holds
 the new value from cycle A + 1. A hit presented on a partition's ``hitL_*``
@@ -576,16 +584,20 @@ and clearing every partition chain.
 A core reset returns all core state to reset. This includes the time base, the
 turn counter, every counter, the merge, the queues, the arbiter and the
 formatter. It empties the output buffer, holds ``hit_valid`` low and holds
-``col_window_start`` high. After it ends, port 0 of each history bank clears the
-256 words in cycles 0 to 255, counted in top cycles from the end of the core
-reset, and ``cfg_busy`` stays high until the end of cycle 255. Records that arrive
-during the reset or up to cycle 255 are discarded and not counted, and records
-are accepted from cycle 256. The time-walk tables keep their contents, and
+``col_window_start`` high. After it ends, port 0 of each history bank clears its
+256 words, one per cycle, counted from the partition's own release one cycle
+after the top (section 14.1). In top cycles counted from the end of the core
+reset, the clear runs to the end of cycle 256 and ``cfg_busy`` is high until the
+end of cycle 256. Records presented during the reset or up to cycle 256 are
+discarded and not counted, and records are accepted from cycle 257. The matrix
+must therefore present no record that is to be processed before cycle 257, the
+second slot of window 64. The time-walk tables keep their contents, and
 ``GROUP_MASK`` keeps its value, so a core reset that restarts data taking keeps
 the masked groups masked.
 
 The register domain keeps running. A transfer already accepted and not yet
-performed is not performed and is answered with SLVERR (read data 0). A write
+performed is not performed and is answered with SLVERR (read data 0), with the
+exceptions given in the port and register interface, section 4.4. A write
 offered as the core enters reset, before the readies have fallen, is also
 answered SLVERR and is not performed. A transfer that was in flight may already
 have been performed, so a table entry or ``GROUP_MASK`` that it wrote holds

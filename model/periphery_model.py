@@ -18,6 +18,9 @@ BINS_PER_WINDOW = 8
 CYCLES_PER_WINDOW = 4
 CYCLES_PER_TURN = 512
 CLEAR_CYCLES = 256
+# The partitions leave reset one cycle after the top, so their clear ends
+# with top cycle 256
+FIRST_RECORD_CYCLE = CLEAR_CYCLES + 1
 MERGE_INPUT_LATENCY = 7
 CRC_POLY = 0x8005
 CRC_INIT = 0xFFFF
@@ -446,7 +449,7 @@ class Periphery:
         self.lane_hits = []
 
     def record(self, cycle, group, data, racing_table=None):
-        if cycle < CLEAR_CYCLES:
+        if cycle < FIRST_RECORD_CYCLE:
             return []
         lanes = self.groups[group].record(cycle, data, racing_table)
         self.lane_hits.extend(lanes)

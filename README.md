@@ -85,7 +85,7 @@ The targets of the specification against the measured results are given below.
 | Port budgets | columns 4.4 ns in, AXI 12.5 ns, hit link 5.0 ns out | sign-off's constrained and slack checks pass at both levels | cg-r17, pp-r13 |
 | Throughput | one record per group per cycle, one word per cycle out | record_rate_pct 100.0, word_rate_pct 100.0 | bench check, pp-r13 |
 | Latency to the merge | at most 8 cycles, equal in every group | 7 cycles; 28 cycles record to link in all eight groups | bench, test=latency |
-| Merge | joins charge-shared hits within two bins | pairs closing in the same or adjacent windows, in every slot order; joined_pct 33.5 (31.5 at span 4) | bench check, pp-r13 |
+| Merge | joins charge-shared hits within two bins | met in part: pairs closing in the same or adjacent windows are joined in every slot order, and pairs closing two or more windows apart are not joined; joined_pct 33.5 (31.5 at span 4) | bench check, pp-r13 |
 | Cells | about 37,000 (estimate) | about 65,100 synthesized (top 44,501, partition 2,571 x 8) | synth-r2 |
 | Time-walk depth | 32 planned, 16 to 64 | 16 | synth-r1 |
 | Starting utilization | 46% over the notched core | 46.00% at synthesis on a 4,070.08 x 1,517.76 um die with a 1,017.52 x 758.88 um notch: 5,405,229 um2 notched, 6,177,405 um2 as sign-off measures die_area_um2 (bounding box); 54.95% after placement | utilization check, pp-r13 |
