@@ -109,7 +109,7 @@ build/%/stamps/repair: build/%/5_route.odb FORCE
 	@$(PYTHON) flow/lib/stamp.py $@ -- $< $(KIT)/setup.tcl flow/lib/common.tcl flow/lib/repair.tcl flow/lib/repair_round.tcl flow/lib/extract.tcl $(call level_files,$*,config route eco clock_slew partition_hold) $(call sdc_inputs,$*)
 
 build/%/stamps/final: build/%/5_repair.odb FORCE
-	@$(PYTHON) flow/lib/stamp.py $@ -- $< $(KIT)/setup.tcl flow/lib/common.tcl flow/lib/final.tcl $(call level_files,$*,config)
+	@$(PYTHON) flow/lib/stamp.py $@ -- $< $(KIT)/setup.tcl flow/lib/common.tcl flow/lib/final.tcl flow/lib/routed_check.tcl $(call level_files,$*,config)
 
 build/%/stamps/gds: build/%/6_final.odb FORCE
 	@$(PYTHON) flow/lib/stamp.py $@ -- build/$*/6_final.def flow/lib/layout.py $(KIT)/setup.tcl $(EXTRA_LEFS_$*) $(EXTRA_GDS_$*)

@@ -319,8 +319,12 @@ chains and moves cells out of the macro halos (section 4.1).
 A level can scale a layer's capacitance in its own settings
 (``design(rc_factors)``), and every stage, the RC correlation check, the
 stage-margin sessions and the flat timing export apply it through the same
-procedure. The top lowers met3 by 12%, because its clock trunks run far on
-met3 (correlation record, section 7). The partition keeps the kit's values,
+procedure. The top lowers met3 capacitance by 12% (factor 0.88), because its
+clock trunks run far on met3, and raises met1 capacitance by 15% (factor
+1.15), for the scan-enable chain into the merge (correlation record,
+section 7). Both factors were fitted on the top's own worst paths. With the
+set-up's RC alone the top misses the 5% bound (``make rc-correlation-setup``,
+README), so the set-up delivers the correlation for the partition only. The partition keeps the kit's values,
 since two builds of it with the factor in the kit ended detailed routing
 with 2,115 and 1,472 violations (run record r8, section 3).
 

@@ -141,17 +141,17 @@ the partitions' south edge.
      - Heights
      - Pins
    * - south part
-     - 5.0
-     - ``vccd1`` from 20 um above the south edge every 60 um, ``vssd1`` 7 um
+     - 12.0
+     - ``vccd1`` from 10 um above the south edge every 60 um, ``vssd1`` 14 um
        above each, 13 pairs
      - west edge
    * - channel
-     - 5.0
+     - 12.0
      - the same 60 um pitch, 2 pairs
      - west and east edges
    * - north band
-     - 4.0
-     - ``vccd1`` at 16, 46, 160, 280, 400, 510 and 572 um, ``vssd1`` 6 um
+     - 9.0
+     - ``vccd1`` at 16, 46, 100, 160, 280, 400 and 510 um, ``vssd1`` 11 um
        above each
      - west and east edges
    * - north band, over the banks
@@ -174,22 +174,32 @@ The specification's static drop of 3% per rail runs from the chip's supply to
 the cells. The block takes 1.5% of it inside its outline and leaves 1.5% to the
 chip's grid up to the block's met5 pins. Inside the block the two levels' drops
 add, and sign-off holds each level to 1.5% of its own, so their sum must also
-stay within the block's 1.5%. The measured drops are given in the following
-table. Each level is analyzed with ideal supplies at its own met5 pins, so the
-chip's drop up to the block's pins is not part of either figure.
+stay within the block's 1.5% (``make ir-share``). Each level is fed only where
+the chip meets its straps: the partition at both ends of its straps, and the
+top at the edges named above. The chip's drop up to those points is not part
+of either figure.
+
+Sign-off's analysis at the top joins each partition to the grid at a single
+node, so it does not see the row current that runs through the partitions'
+straps. That drop is computed on its own (``make band-drop``), with the
+partitions' 66.48 um of met5 per net fed from both edges, and the larger of
+the two figures is the top's. The measured drops are given in the following
+table.
 
 ===============  ==========  ==================================  =========
 Level            Share       Measured, worst rail                Run
 ===============  ==========  ==================================  =========
-partition        1.5%        0.049% (0.88 mV)                    cg-r17
-top              1.5%        0.063% (1.14 mV)                    pp-r13
-block, summed    1.5%        0.112%                              cg-r17, pp-r13
+partition        1.5%        0.184% (3.32 mV), at the bank       cg-r19
+north band       1.5%        0.724% (13.04 mV), mid-row          cg-r19
+top              1.5%        not yet measured on a final top     pp-r16
 ===============  ==========  ==================================  =========
 
-The analysis takes the power of the workload at the typical corner, 152.55 mW
-for the block with each partition at the 13.47 mW of its own run, about
-85 mA per rail. Each history bank adds 6 mW and the output buffer 4 mW to the
-power of its typical view, so the power and the drop are estimates.
+The analysis takes the power of the workload at the typical corner, with each
+partition at the 13.45 mW of its own run, about 60 mA per rail for the row.
+Each history bank adds 6 mW and the output buffer 4 mW to the power of its
+typical view, so the power and the drop are estimates. On the placement of
+run pp-r15, with the south part's straps at 5 um, the top's own grid was
+estimated at 1.63% (``make ir-estimate``), so those straps are now 12 um.
 
 4. Clocks
 =========

@@ -833,17 +833,20 @@ The north band's met5 straps carry the whole row's current, because the
 partitions leave no other path. Each partition's straps are sized for that
 current and fed from both ends. For a uniform load *I* on straps of total width
 *W* and length *L* fed from both ends, the drop at the middle is *I* x *R* / 8,
-where *R* = 0.0285 ohm/sq x *L* / *W* for met5. With *L* = 4,070 um and a drop of at most 27 mV
-(1.5% of 1.8 V), *W* must be at least 0.54 um per mA of row current. The banks
-alone draw 8 x 6 mW / 1.8 V = 26.7 mA, which needs 14.3 um of met5 per net, against
-3.5 um over the bank rings. The row current with the cells comes from the
-workload's power and is checked at the top's grid and IR run; see the run
-record.
+where *R* = 0.0285 ohm/sq x *L* / *W* for met5. The row draws about 60 mA per
+net (eight partitions of 13.45 mW). Half of the top's 1.5% (13.5 mV) is given
+to the band, so with *L* = 4,070 um *W* must be at least 64 um per net. Seven
+9 um straps and the 1.74 um strap over the bank ring give 66.5 um, for a drop
+of 0.72% at the middle of the row.
 
-The static drop limit of 3% per rail is shared as 1.5% in the partition and 1.5%
-at the top, since their drops add. The drop along the north band's straps is part
-of the top's share. IR analysis takes 6 mW per history bank and 4 mW for the
-output buffer.
+The south part is fed from the west edge only, so its straps carry the top's
+own logic (about 41 mW) up to 3 mm from the feed. They are 12 um wide at a
+60 um pitch.
+
+The static drop limit of 3% per rail is shared as 1.5% inside the block and
+1.5% in the chip's grid. Inside the block the partition's and the top's drops
+add, and each level is fed only where the chip or the top meets its straps.
+IR analysis takes 6 mW per history bank and 4 mW for the output buffer.
 
 18. Budgets
 ===========

@@ -180,3 +180,140 @@ rc-correlation-broken: build/column_group/6_final.odb
 	  tail -3 $(rc_correlation_dir)/broken.log; echo "rc-correlation-broken: the check passed an estimate 30% high"; exit 1; \
 	fi
 	@grep "^FAIL 200 paths at ss_100C_1v60" $(rc_correlation_dir)/broken.txt
+
+# ------------------------------------------------------------------------------
+# Supply feed points and static drop
+# ------------------------------------------------------------------------------
+
+.PHONY: power-sources power-sources-check power-sources-broken ir-share ir-share-broken \
+        $(power_levels:%=power-sources-check-%)
+
+checks: power-sources-check power-sources-broken
+
+power_levels := column_group pixel_periphery
+
+# Writes the committed [power] table of each level from its floorplan
+power-sources: $(power_levels:%=%-power-sources)
+
+%-power-sources: build/%/2_floorplan.odb
+	ODB=$< OUT=signoff/$*_power.toml $(call stage_env,$*) NUM_THREADS=1 \
+	  $(OPENROAD) -no_init -exit scripts/power_sources.tcl > build/$*/logs/power_sources.log 2>&1 \
+	  || { tail -20 build/$*/logs/power_sources.log; exit 1; }
+	@tail -2 build/$*/logs/power_sources.log
+
+# The committed tables must be those of the present floorplans
+power-sources-check: $(power_levels:%=power-sources-check-%)
+
+power-sources-check-%: build/%/2_floorplan.odb
+	@mkdir -p build/checks/power_sources
+	@ODB=$< OUT=build/checks/power_sources/$*.toml $(call stage_env,$*) NUM_THREADS=1 \
+	  $(OPENROAD) -no_init -exit scripts/power_sources.tcl > build/checks/power_sources/$*.log 2>&1 \
+	  || { tail -20 build/checks/power_sources/$*.log; exit 1; }
+	@if diff -q signoff/$*_power.toml build/checks/power_sources/$*.toml > /dev/null; then \
+	  echo "PASS  power sources $*: signoff/$*_power.toml matches the floorplan"; \
+	else \
+	  echo "FAIL  power sources $*: signoff/$*_power.toml differs from the floorplan"; exit 1; \
+	fi
+
+# A table with one feed point moved must fail
+power-sources-broken: power-sources-check-column_group
+	@sed '0,/\["met5", 1.00,/s//["met5", 2.00,/' signoff/column_group_power.toml > build/checks/power_sources/moved.toml
+	@if diff -q build/checks/power_sources/moved.toml build/checks/power_sources/column_group.toml > /dev/null; then \
+	  echo "power-sources-broken: a moved feed point matched the floorplan"; exit 1; \
+	fi
+	@echo "FAIL  power sources column_group: a moved feed point differs from the floorplan (expected)"
+
+# ------------------------------------------------------------------------------
+# Routed timing and the core reset clear
+# ------------------------------------------------------------------------------
+
+.PHONY: routed-check-broken core-reset-clear core-reset-clear-broken
+
+checks: routed-check-broken core-reset-clear core-reset-clear-broken
+
+# The final stage stops on a flow-mode miss. A scan_en that arrives 24 ns
+# after the edge must fail it on the top's final database.
+routed-check-broken: build/pixel_periphery/6_final.odb
+	@mkdir -p build/checks/routed_check
+	@if ODB=$< OUT=build/checks/routed_check EXTRA_SDC=tests/cases/scan_en_setup_late.sdc \
+	    $(call stage_env,pixel_periphery) NUM_THREADS=$(CHECK_THREADS) \
+	    $(OPENROAD) -no_init -exit flow/lib/routed_check.tcl > build/checks/routed_check/broken.log 2>&1; then \
+	  tail -5 build/checks/routed_check/broken.log; echo "routed-check-broken: the check passed a late scan_en"; exit 1; \
+	fi
+	@grep "^FAIL  routed check: .*scan_en setup -" build/checks/routed_check/broken.log
+
+# Setup at ss and hold at ff, with clear arcs
+core-reset-clear: build/pixel_periphery/6_final.odb
+	@mkdir -p build/checks/core_reset_clear
+	@status=0; for corner in ss_100C_1v60 ff_n40C_1v95; do \
+	  CORNER=$$corner OUT=build/checks/core_reset_clear $(call stage_env,pixel_periphery) NUM_THREADS=$(CHECK_THREADS) \
+	    $(OPENROAD) -no_init -exit flow/pixel_periphery/core_reset_clear.tcl \
+	    > build/checks/core_reset_clear/$$corner.log 2>&1 || status=1; \
+	  grep "^\(PASS\|FAIL\)  core reset clear" build/checks/core_reset_clear/$$corner.log || { tail -5 build/checks/core_reset_clear/$$corner.log; status=1; }; \
+	done; exit $$status
+
+# Without clear arcs no such path exists, and the check must say so
+core-reset-clear-broken: build/pixel_periphery/6_final.odb
+	@mkdir -p build/checks/core_reset_clear
+	@if CORNER=ss_100C_1v60 CLEAR_ARCS=0 OUT=build/checks/core_reset_clear/broken $(call stage_env,pixel_periphery) \
+	    NUM_THREADS=$(CHECK_THREADS) $(OPENROAD) -no_init -exit flow/pixel_periphery/core_reset_clear.tcl \
+	    > build/checks/core_reset_clear/broken.log 2>&1; then \
+	  tail -3 build/checks/core_reset_clear/broken.log; echo "core-reset-clear-broken: the check passed without clear arcs"; exit 1; \
+	fi
+	@grep "^FAIL  core reset clear ss_100C_1v60: no path" build/checks/core_reset_clear/broken.log
+
+# The top's correlation with the set-up's RC alone, without the top's own
+# factors. It misses the 5% bound at ss, a listed miss (signoff/pending,
+# rc_setup), so the sign-off run reports it and goes on.
+.PHONY: rc-correlation-setup
+rc-correlation-setup: build/pixel_periphery/6_final.odb
+	@mkdir -p $(rc_correlation_dir)
+	@for corner in ss_100C_1v60 ff_n40C_1v95; do \
+	  CORNER=$$corner SETUP_RC=1 REPORT=$(rc_correlation_dir)/setup_rc_$$corner.txt $(call stage_env,pixel_periphery) \
+	    $(OPENROAD) -no_init -exit scripts/rc_correlation.tcl > $(rc_correlation_dir)/setup_rc_$$corner.log 2>&1 & \
+	done; wait
+	@cat $(rc_correlation_dir)/setup_rc_*.txt | grep "paths at" | tee $(rc_correlation_dir)/setup_rc.txt
+	@test $$(grep -c "paths at" $(rc_correlation_dir)/setup_rc.txt) -eq 2 && ! grep -q FAIL $(rc_correlation_dir)/setup_rc.txt
+
+# Both levels' drops against the block's share of 1.5%, from their sign-off
+# runs (called by the sign-off run once both have run)
+ir-share:
+	$(PYTHON) scripts/ir_share.py
+
+# A share of 0.1% must fail
+ir-share-broken:
+	@mkdir -p build/checks
+	@if $(PYTHON) scripts/ir_share.py --share 0.1 > build/checks/ir_share_broken.log 2>&1; then \
+	  cat build/checks/ir_share_broken.log; echo "ir-share-broken: the check passed a share of 0.1%"; exit 1; \
+	fi
+	@grep "^FAIL  ir share: partition .* against 0.10%" build/checks/ir_share_broken.log
+
+# The north band's drop, which sign-off's analysis at the top does not see.
+# It reads the partition's sign-off run, so the sign-off run calls it.
+.PHONY: band-drop band-drop-broken
+band-drop: build/pixel_periphery/6_final.odb
+	$(PYTHON) scripts/band_drop.py
+
+# The straps of release 1.1, 31.48 um of met5 per net, must fail
+band-drop-broken: build/pixel_periphery/6_final.odb
+	@mkdir -p build/checks
+	@if $(PYTHON) scripts/band_drop.py --width 31.48 > build/checks/band_drop_broken.log 2>&1; then \
+	  cat build/checks/band_drop_broken.log; echo "band-drop-broken: the check passed release 1.1's straps"; exit 1; \
+	fi
+	@grep "^FAIL  band drop: 1\.5" build/checks/band_drop_broken.log
+
+# Drop estimate on the top's placement, for sizing the grid before routing.
+# The top's own logic is taken at 40.8 mW and each partition at 13.45 mW
+# (runs pp-r14 and cg-r19). Not a check: the figure only guides the grid.
+.PHONY: ir-estimate
+IR_STD_MW   ?= 40.8
+IR_GROUP_MW ?= 13.45
+ir-estimate: build/pixel_periphery/3_place.odb
+	@mkdir -p build/checks/ir_estimate
+	@for net in vccd1 vssd1; do \
+	  NET=$$net ODB=$< OUT=build/checks/ir_estimate/$$net.csv STD_MW=$(IR_STD_MW) GROUP_MW=$(IR_GROUP_MW) PYTHON=$(PYTHON) \
+	    $(call stage_env,pixel_periphery) NUM_THREADS=$(CHECK_THREADS) \
+	    $(OPENROAD) -no_init -exit scripts/ir_estimate.tcl > build/checks/ir_estimate/$$net.log 2>&1 \
+	    || { tail -5 build/checks/ir_estimate/$$net.log; exit 1; }; \
+	  echo "$$net: $$(grep 'Worstcase IR drop' build/checks/ir_estimate/$$net.log), $$(grep 'Percentage drop' build/checks/ir_estimate/$$net.log)"; \
+	done

@@ -14,13 +14,16 @@ handoff_modes   := func shift
 # Sign-off report of each level, and the run of the run table that made its
 # database (HANDOFF_RUN_<level>, empty for a build of this checkout)
 HANDOFF_REPORT_column_group    ?= build/signoff/column_group/report.json
-HANDOFF_REPORT_pixel_periphery ?= build/signoff/pixel_periphery_eco/report.json
+HANDOFF_REPORT_pixel_periphery ?= build/signoff/pixel_periphery/report.json
 
-# The top is handed off from the group mask ECO's database, which the ECO
-# made on the release top. Its manifest names the stamps of both.
+# HANDOFF_ECO=1 hands the top off from the group mask ECO's database, made on
+# the layout of release 1.1, and its manifest names the stamps of both.
 handoff_source  = $(HANDOFF_FROM)/$(1)
+ifeq ($(HANDOFF_ECO),1)
+HANDOFF_REPORT_pixel_periphery := build/signoff/pixel_periphery_eco/report.json
 handoff_source_pixel_periphery = $(HANDOFF_FROM)/pixel_periphery_eco
 handoff_eco_of_pixel_periphery = --eco-of $(HANDOFF_FROM)/pixel_periphery
+endif
 source_of       = $(or $(handoff_source_$(1)),$(call handoff_source,$(1)))
 
 # From build/ the flow's own targets write the layout and views first, the

@@ -15,10 +15,13 @@
 # run with the figures committed there.
 signoff_record := $(if $(filter 1,$(RECORD)),--record)
 
-# The ECO's own checks read its final database and find no rule to make it,
-# so they run once the ECO is signed off.
-signoff: signoff-column_group signoff-pixel_periphery signoff-pixel_periphery_eco checks
-	$(MAKE) --no-print-directory eco-checks eco-reset-clear eco-reset-clear-broken
+# The north band's drop, the drop share and the set-up RC correlation read
+# both levels' results, so they run once both are signed off. The last is a
+# listed miss (rc_setup in signoff/pending): its failure is reported and the
+# run goes on.
+signoff: signoff-column_group signoff-pixel_periphery checks
+	$(MAKE) --no-print-directory band-drop band-drop-broken ir-share ir-share-broken
+	-$(MAKE) --no-print-directory rc-correlation-setup
 
 signoff-column_group: column_group-all
 	signoff run signoff/column_group.toml -j $(NUM_THREADS) $(signoff_record) --out build/signoff/column_group
@@ -26,7 +29,7 @@ signoff-column_group: column_group-all
 signoff-pixel_periphery: signoff-column_group pixel_periphery-all
 	signoff run signoff/pixel_periphery.toml -j $(NUM_THREADS) $(signoff_record) --out build/signoff/pixel_periphery
 
-# The group mask ECO on the release top. Its frozen check compares the ECO's
-# final database with the top's, so the top is signed off first.
+# The group mask ECO on the layout of release 1.1. It is not part of the
+# sign-off run, since its frozen table and goals hold only for that layout.
 signoff-pixel_periphery_eco: signoff-pixel_periphery eco-all
 	signoff run signoff/pixel_periphery_eco.toml -j $(NUM_THREADS) $(signoff_record) --out build/signoff/pixel_periphery_eco

@@ -47,11 +47,6 @@ expect_failure() {
 step "bench column_group"    signoff run signoff/column_group.toml    --only "$bench_checks" --out $out/column_group
 step "bench pixel_periphery" signoff run signoff/pixel_periphery.toml --only "$bench_checks" --out $out/pixel_periphery
 
-# The group mask ECO's patched RTL and bench, from a copy of rtl/ and tb/
-step "patch pixel_periphery_eco" $make eco-sources
-step "bench pixel_periphery_eco" signoff run signoff/pixel_periphery_eco.toml --only "$bench_checks" \
-    --out $out/pixel_periphery_eco
-
 # ----------------------------------------------------------------------------
 # Partition through placement
 # ----------------------------------------------------------------------------

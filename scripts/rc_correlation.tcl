@@ -87,6 +87,11 @@ if {$factors ne ""} {
     }
   }
 }
+# SETUP_RC=1 leaves out the level's own factors (design(rc_factors)), so
+# that the set-up's RC is judged alone
+if {[setting SETUP_RC 0]} {
+  unset -nocomplain design(rc_factors)
+}
 set_estimate_rc [list $corner]
 derate_macros $corner
 read_constraints $::env(SDC)

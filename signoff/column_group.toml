@@ -3,7 +3,9 @@
 # Sign-off configuration of the column_group partition
 # ============================================================================
 
-include = "signoff/column_group.limits.toml"
+# The [power] table, with the feed points at the straps' ends, is generated
+# from the floorplan (make column_group-power-sources).
+include = ["signoff/column_group.limits.toml", "signoff/column_group_power.toml"]
 design  = "designs/column_group.json"
 
 # A run may judge a saved copy of the build: -D build=build/runs/NAME
@@ -117,14 +119,6 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "the flow swaps in scan flops after the floorplan and stitches the chains after placement"
-
-# ----------------------------------------------------------------------------
-# Power
-# ----------------------------------------------------------------------------
-
-# Fed at the met5 supply pins, where the top joins its straps.
-[power]
-mode = "func"
 
 # ----------------------------------------------------------------------------
 # Structure

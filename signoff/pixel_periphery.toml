@@ -3,7 +3,10 @@
 # Sign-off configuration of the pixel_periphery top level
 # ============================================================================
 
-include = ["signoff/pixel_periphery.limits.toml", "signoff/pixel_periphery_common.toml"]
+# The [power] table, with the feed points where the chip meets the straps, is
+# generated from the floorplan (make pixel_periphery-power-sources).
+include = ["signoff/pixel_periphery.limits.toml", "signoff/pixel_periphery_common.toml",
+           "signoff/pixel_periphery_power.toml"]
 design  = "design.json"
 
 [files]

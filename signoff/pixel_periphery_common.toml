@@ -137,12 +137,3 @@ scheme = "other"
 from   = ["rst_core_n", "rst_reg_n"]
 modes  = ["shift"]
 reason = "test_mode bypasses the reset synchronizers, and the tester changes the resets only with the clocks stopped"
-
-# ----------------------------------------------------------------------------
-# Power
-# ----------------------------------------------------------------------------
-
-# Fed at the top's met5 supply pins, where the chip's ring meets the straps at
-# the west edge and at the east edge of the north band.
-[power]
-mode = "func"

@@ -56,3 +56,11 @@ max    = 100
 # recorded without a bound (1,152 nets in the second trial's first round).
 [[goal]]
 figure = "nets_rerouted"
+
+# ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+
+# As signed off on the layout of release 1.1, fed at the top's met5 pins
+[power]
+mode = "func"

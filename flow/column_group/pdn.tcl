@@ -21,13 +21,14 @@ set_voltage_domain -power vccd1 -ground vssd1
 # Core grid
 # ------------------------------------------------------------------------------
 
-# The met5 straps carry the whole row's current: eight partitions of about
-# 10 mW each (6 mW bank, up to 4 mW logic), 44 mA per net, fed only from the
-# block's west and east edges 4,070 um apart. Under a uniform load fed from
-# both ends the drop at the middle is I R / 8, and 1.5% of 1.8 V (27 mV) with
-# met5 at 0.0285 ohm/sq needs W >= 44 mA * 0.0285 * 4070 um / (8 * 27 mV),
-# about 24 um of met5 per net. Seven 4 um straps and the 1.74 um bank strap
-# pair give 31.5 um per net.
+# The met5 straps carry the whole row's current: eight partitions of
+# 13.47 mW each (run cg-r17), 60 mA per net, fed only from the block's west
+# and east edges 4,070 um apart. Under a uniform load fed from both ends the
+# drop at the middle is I R / 8. Holding it to 0.75% of 1.8 V (13.5 mV), half
+# the level's share of the static drop, leaves the other half to the top's
+# own grid; with met5 at 0.0285 ohm/sq that needs
+# W >= 60 mA * 0.0285 * 4070 um / (8 * 13.5 mV), about 64 um of met5 per net.
+# Seven 9 um straps and the 1.74 um bank strap pair give 66.5 um per net.
 
 define_pdn_grid -name core -voltage_domains Core -pins {met5}
 
@@ -37,9 +38,9 @@ add_pdn_stripe -grid core -layer met4 -width 1.6 -pitch 40.0 -offset 10.0
 
 # Strap offsets count to the strap's centre line from the core's lower edge
 set core_y [expr {[[[ord::get_db_block] getCoreArea] yMin] / 1000.0}]
-foreach height {16 46 160 280 400 510 572} {
-  add_pdn_stripe -grid core -layer met5 -width 4.0 -spacing 2.0 -pitch 600.0 -number_of_straps 1 \
-    -offset [expr {$height + 2.0 - $core_y}] -starts_with POWER -extend_to_boundary
+foreach height {16 46 100 160 280 400 510} {
+  add_pdn_stripe -grid core -layer met5 -width 9.0 -spacing 2.0 -pitch 600.0 -number_of_straps 1 \
+    -offset [expr {$height + 4.5 - $core_y}] -starts_with POWER -extend_to_boundary
 }
 
 # ------------------------------------------------------------------------------

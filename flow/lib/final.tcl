@@ -34,22 +34,12 @@ foreach corner $kit(corners) {
 }
 
 # ------------------------------------------------------------------------------
-# Routed hold check
+# Routed timing check
 # ------------------------------------------------------------------------------
 
-# Hold is checked on the extracted wires of the slow and fast corners. A miss
+# Setup and hold on the extracted wires of the slow and fast corners. A miss
 # here stops the flow before the layout and views are written.
 foreach corner $optimize_corners {
   read_spef -corner $corner $build/6_final_$corner.spef
 }
-report_checks -path_delay min -group_path_count 20 -fields {slew cap fanout input_pin} -digits 3 > $dir/hold.rpt
-set hold [sta::worst_slack -min]
-set stream [open $dir/summary.txt w]
-puts $stream [format "%-24s %10.3f" "setup wns (ns)" [sta::worst_slack -max]]
-puts $stream [format "%-24s %10.3f" "hold wns (ns)" $hold]
-close $stream
-puts [exec cat $dir/summary.txt]
-if {$hold < 0} {
-  error [format "routed hold slack %.3f ns" $hold]
-}
-
+source flow/lib/routed_check.tcl

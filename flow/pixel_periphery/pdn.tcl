@@ -50,11 +50,16 @@ foreach net {vccd1 vssd1} offset {-2.5 2.5} {
 }
 
 # The south part is fed from the west edge only, since the notch takes its
-# east end. The pairs in the channel run the full width.
+# east end. The pairs in the channel run the full width. With 5 um straps its
+# far end read 1.63% of static drop at placement (run pp-r15), nearly all of
+# it along met5, so the straps are 12 um wide. The first pair starts 10 um up,
+# so that no pair straddles the notch's top edge.
 set south_pitch 60.0
-set south_count [expr {int(($channel_top - 20.0) / $south_pitch) + 1}]
-add_pdn_stripe -grid core -layer met5 -width 5.0 -spacing 2.0 -pitch $south_pitch \
-  -number_of_straps $south_count -offset [expr {20.0 + 2.5 - $core_y}] -starts_with POWER \
+set south_first 10.0
+set south_width 12.0
+set south_count [expr {int(($channel_top - $south_first) / $south_pitch) + 1}]
+add_pdn_stripe -grid core -layer met5 -width $south_width -spacing 2.0 -pitch $south_pitch \
+  -number_of_straps $south_count -offset [expr {$south_first + $south_width / 2 - $core_y}] -starts_with POWER \
   -extend_to_boundary
 
 add_pdn_connect -grid core -layers {met1 met4}

@@ -10,8 +10,8 @@ The top joins charge-shared hits across the seven group boundaries, queues and
 arbitrates them, frames each 6.4 us turn with a CRC-16 trailer in a 512 x 32
 SRAM buffer, and sends one 32-bit word per cycle to the serializer in the notch
 at the southeast corner. Registers are reached over AXI4-Lite on the west edge.
-Release 1.2 adds a group mask register that switches off noisy groups at the
-merge input, made as an ECO on the routed release 1.1 top.
+A group mask register that switches off noisy groups at the merge input was
+made as an ECO on the routed release 1.1 top and is not released.
 
 The design has two levels. The partition `column_group` holds one group and is
 hardened once and placed eight times. The top `pixel_periphery` holds the
@@ -22,57 +22,67 @@ registers are in `doc/interface.rst`, the review table is
 
 ![Build r12, run pp-r12, whose layout build r13 gives byte for byte: standard cells of the top coloured by unit (merge blue, hit queues orange, arbiter red, formatter and output buffer green, register port purple, time base yellow, clock, reset and scan trees grey), the eight partitions and the output buffer SRAM outlined](runs/pictures/pixel_periphery_units_r12.png)
 
-## Status: release 1.1 signed off, release 1.2 in progress
+## Status: release 1.1 signed off, its supply grid rebuilt (build r15)
 
 Release 1.1 is commit 6c04c2e, which records build r13. Its figures come
 from `make -k -j2 signoff RECORD=1` in a clean clone of commit 04b9090 with
 an empty build folder (build r13: partition run cg-r17, top run pp-r13;
-record `runs/pixel_periphery_r13.rst`). The machine's session stopped the
-run once, in the top's detailed routing; the same command in the same clone
-and folder resumed it there by the stages' stamps, with no stage run and no
-stamp written by hand (record r13, section 1). Both levels sign off and every
-project check passes. The final layouts, netlists and views of both levels
-are byte for byte those of build r12 (commit 29782b9, whose flow 04b9090
-keeps), which reused build r11's stages by their stamps.
+record `runs/pixel_periphery_r13.rst`). Both levels gave SIGNOFF PASS and
+every project check passed then. The final layouts, netlists and views of
+both levels are byte for byte those of build r12 (commit 29782b9).
 
 Release 1.0 is commit efee0af (build r11 at commit f3fd10d). It signed
 off both levels but missed flat timing at ff by 5 ps at one partition input
-(`u_group7/record_data[11]_reg/D`); commit 29782b9 fixed its cause (the
-partition views lack the constraints' derates and the clock pin's slew, and
-the repair rounds chose the ports' reference pins before reading the
-extraction), and build r13 shows the fix from an empty folder.
+(`u_group7/record_data[11]_reg/D`); commit 29782b9 fixed its cause, and
+build r13 shows the fix from an empty folder.
 
-Release 1.2 (the group mask, section "Group mask ECO" below) is not signed
-off and has no release run yet. Its specification, reference model, patched
-RTL and bench, review, ECO flow and sign-off configuration have landed, and
-the patched design passes the sign-off command's lock, design, bench,
-mutants and coverage checks in CI. Trial eco-r5 (build r14, commits 35531a0
-and ad0e438) reached a final database: its sign-off configuration passes
-every check but record, which only the release run writes, and the top's and
-partition's base configurations pass on build r14 (record
-`runs/pixel_periphery_eco_r5.rst`).
+Four checks of release 1.1 measured less than the specification asks, and
+their repairs are being laid out once, as build r15:
 
-- `column_group`, run cg-r17: **SIGNOFF PASS** (27 checks passing; the
-  lock, frozen, rebuilt, levels, goals, faults and record checks not
-  applicable), with the figures of cg-r16, cg-r15, cg-r14, cg-r13 and
-  cg-r11-rc.
-- `pixel_periphery`, run pp-r13: **SIGNOFF PASS** (29 checks passing; the
-  lock, frozen, rebuilt, faults and record checks not applicable): setup
-  +0.781 ns at ss, hold +0.041 ns at ff, cell area 914,102 um2, 152.56 mW
-  on the workload, static drop 0.063%, DRC and LVS clean, no register clock
-  pin over 150 ps at tt (worst 138.21 ps).
-- The project's own checks (`make checks`, same run) all pass, flat timing
-  included: hold +0.041 ns at ff in both modes over all paths of both
-  levels, and every broken case fails as it must. The top's stage margins
-  pass only with the top's own list (see Open). The top's global-route
-  figure is 0.84 ns needed under the corrected check (commit 48fe7f6);
-  build r13's record first gave 0.68 ns, which the check had read from a
-  global route of its own (record r13, section 5).
+- Static drop. Both levels' analyses were fed along the whole length of
+  their met5 pins, so the row current never ran along the 4 mm straps. Each
+  level is now fed only where the chip (or, for the partition, its
+  neighbour) meets its straps (`signoff/*_power.toml`, generated from the
+  floorplans by `make power-sources`). Sign-off's analysis at the top joins
+  a partition to the grid at one node, so the north band's drop is computed
+  by `make band-drop`: release 1.1's 31.48 um of met5 per net reads 1.529%
+  against the top's share of 1.5% (at build r15's power), a miss. The partition's straps are now
+  9 um (66.48 um per net, 0.724%), and the south part's 12 um, after its
+  5 um straps were estimated at 1.63% on the placement of run pp-r15
+  (`make ir-estimate`). `make ir-share` holds the two levels' sum to the
+  block's 1.5%.
+- RC correlation at the top. The top meets 5% only with its own capacitance
+  factors (met3 0.88, met1 1.15), fitted on its own paths; with the set-up's
+  RC alone it misses (run pp-r6c: 6.26% worst at ss).
+  `make rc-correlation-setup` measures it on the final database and stands
+  as a listed miss.
+- The core reset's clear of the register bridge into `clk_reg`
+  (`core_ready`, `response_pulse`, `response_error`, `response_data`) is
+  timed only with clear arcs enabled: `make core-reset-clear` checks setup
+  at ss and hold at ff on the final extraction.
+- The `scan_en` multicycle path is timed only in the flow constraints. The
+  final stage now stops on any flow-mode setup miss on the extracted wires,
+  `scan_en` paths included (`flow/lib/routed_check.tcl`).
 
-The figures below come from runs cg-r17 and pp-r13 of build r13 at commit
-04b9090 unless a row names another run; the run table is `runs/README.rst`
-and `runs/signoff.csv` holds build r13's sign-off figures, written by
-`signoff run --record`.
+Build r15's partition, run cg-r19 (record `runs/pixel_periphery_r15.rst`), gives
+**SIGNOFF PASS** (29 checks): setup +0.753 ns at ss, hold +0.071 ns, cell
+area 48,094 um2, 13.449 mW, static drop 0.184% fed at its straps' ends. Its
+routed check reads setup +0.571 ns in flow mode (scan_en paths +1.045 ns).
+The top, run pp-r16, is being built and has no final database yet, so the
+top's sign-off, its static drop, the core reset clear and the set-up RC
+correlation on it have not been run.
+
+The group mask ECO (release 1.2, section "Group mask ECO" below) was made
+and signed off on release 1.1's layout (trial eco-r5, all checks but
+record). Its frozen table and goals hold only for that layout, so it is
+outside the sign-off run and CI from build r15 on. Its scripts and patches
+stay in `eco/`, `flow/pixel_periphery_eco/` and `flow/eco*.mk` and run at
+commit d9789f5.
+
+The figures below come from runs cg-r17 and pp-r13 of build r13 (release
+1.1) at commit 04b9090 unless a row names another run; the run table is
+`runs/README.rst` and `runs/signoff.csv` holds build r13's sign-off figures,
+written by `signoff run --record`.
 
 The targets of the specification against the measured results are given below.
 
@@ -89,15 +99,15 @@ The targets of the specification against the measured results are given below.
 | Cells | about 37,000 (estimate) | about 65,100 synthesized (top 44,501, partition 2,571 x 8) | synth-r2 |
 | Time-walk depth | 32 planned, 16 to 64 | 16 | synth-r1 |
 | Starting utilization | 46% over the notched core | 46.00% at synthesis on a 4,070.08 x 1,517.76 um die with a 1,017.52 x 758.88 um notch: 5,405,229 um2 notched, 6,177,405 um2 as sign-off measures die_area_um2 (bounding box); 54.95% after placement | utilization check, pp-r13 |
-| Static IR drop | 3% per rail, 1.5% inside the block | partition 0.049%, top 0.063% (1.14 mV), each fed at its met5 pins | cg-r17, pp-r13 |
+| Static IR drop | 3% per rail, 1.5% inside the block | release 1.1 missed: fed along its whole pins it read 0.049% and 0.063%, but its north band reads 1.529% fed from the edges. Build r15: partition 0.184% fed at its straps' ends, north band 0.724%, top not yet measured | cg-r17, pp-r13; cg-r19 |
 | Power | reported | partition 13.47 mW, top 152.56 mW with the eight partitions, on the workload at tt | cg-r17, pp-r13 |
 | Slew | 0.5 ns (SDC) | sign-off's electrical check passes at both levels; the top had 1,067 pins over at ss before its repair | cg-r17, pp-r13 |
 | Clock slew and port skew | sign-off limits | sign-off's clocks check passes at both levels; top: no register clock pin over 150 ps at tt (worst 138.21 ps), port registers within 0.386 ns of the mean at ss (limit 0.5) | cg-r17, pp-r13 |
-| RC correlation | within 5% on the 200 worst paths of the final database | partition: ss mean 1.04%, worst -3.14%; ff 1.02%, -2.39%; top: ss 2.45%, -4.78%; ff 0.82%, -3.93% | cg-r17, pp-r13 |
+| RC correlation | within 5% on the 200 worst paths of the final database | partition: ss mean 1.04%, worst -3.14%; ff 1.02%, -2.39%; top, with its own factors (met3 0.88, met1 1.15): ss 2.45%, -4.78%; ff 0.82%, -3.93%. Missed at the top with the set-up's RC alone: 6.26% worst at ss | cg-r17, pp-r13; pp-r6c |
 | Stage setup margins | none overstates the routed slack | partition passes with the kit's margins (2.17, 1.68, 0.06, 0.16 ns needed against 2.45, 2.65, 1.30, 0.60); top passes only with its own list (7.96, 2.74, 0.79, 0.84 needed against 8.40, 2.85, 1.30, 0.90, global route under the corrected check), over the kit's margins at synthesis, placement and global route | cg-r17, pp-r13 |
 | DRC, LVS | clean | clean at both levels (sign-off drc and lvs checks) | cg-r17, pp-r13 |
 
-## Group mask ECO (release 1.2)
+## Group mask ECO (not released)
 
 `GROUP_MASK` (0x010) discards the hits of the groups whose bits are set as
 they enter the merge; a register reset clears it and a core reset keeps it,
@@ -175,34 +185,43 @@ an empty build folder with every project check passing (release 1.1, build
 r13: cg-r17 and pp-r13, SIGNOFF PASS; release 1.0, build r11, signed off
 with flat timing 5 ps short); flat timing across both levels at ss and ff
 (builds r12 and r13); the RC correlation within 5% at ss and
-ff at both levels, with the calibrated RC in the set-up that every stage
-uses; the partition's stage margins with the kit's list; the scan shift
+ff at both levels, with the set-up's calibrated RC at the partition and the
+top's own two factors on top of it at the top; the partition's stage margins with the kit's list; the scan shift
 simulation through all 35 chains of the top's final netlist; the four-state
 reset simulation on the RTL, the elaborated RTL and the netlist; the
 hand-off set (`make handoff`) and its read-back, for release 1.0, build r12
-and build r13. For release 1.2: the specification and its review, the
-reference model, the patched RTL and bench with their coverage and mutants,
-the ECO flow and its sign-off configuration, and the stage-margin check that
-now reads the route stage's own global-route estimate.
+and build r13; the stage-margin check that reads the route stage's own
+global-route estimate. For the group mask: the specification and its review,
+the reference model, the patched RTL and bench with their coverage and
+mutants, the ECO flow and its sign-off configuration (on release 1.1's
+layout, commit d9789f5).
 
 Open (each failing check stands in `signoff/pending` with its figure):
 
-- Release 1.2: trial eco-r5 passes every sign-off check but record (the
-  row that only the release run writes); the corrected reset clear check,
-  the ff hold report through the ECO's cells, a bound on the rerouted nets
-  and `make handoff` from the ECO's database have not been run. In separate
-  makes, an ECO target twice began the release top's synthesis although
-  its stamp was older than its netlist; it was stopped, the cause is not
-  found, and the ECO's targets were run with `YOSYS=/bin/false`. The release run (`make signoff RECORD=1`
-  from a clean checkout with an empty build folder) follows once a trial
-  closes. On this machine it takes longer than one session (build r14's
-  top took 2,617 s to place and 7,641 s to route, and its repair rounds
-  about 5,700 s in build r13), so it will be resumed by the same command in
-  the same clone, as build r13 was. The bench's register resets that meet a `GROUP_MASK` write (run
-  `mask_resets`) leave four points that the specification does not fix
-  untested: readies that fall before the synchronized reset, a response
-  already under way at the asserting edge, a write pin that misses setup,
-  and a write accepted two `clk_reg` edges before the pin falls.
+- Build r15 (section "Status"): the top, run pp-r16, has no final database
+  yet. Its sign-off, the static drop of its own grid, `make band-drop` and
+  `make ir-share` on its final DEF, the core reset clear at ss and ff, the
+  routed check of its final stage (scan_en included) and the set-up RC
+  correlation have not been run on it. The north band's drop is computed
+  by the project's own check, because sign-off's analysis at the top joins
+  each partition at one node (`signoff/pending`, row ir, a `tool:` row).
+- RC correlation at the top with the set-up's RC alone misses 5% (run
+  pp-r6c, 6.26% worst at ss); the set-up is calibrated for the partition
+  only (`signoff/pending`, row rc_setup).
+- The group mask ECO is not released: trial eco-r5 on release 1.1's layout
+  passes every sign-off check but record. Its reset clear check, the ff
+  hold report through the ECO's cells, a bound on the rerouted nets and
+  `make handoff` from its database have not been run, and it is outside
+  the sign-off run and CI (commit d9789f5 runs it). In separate makes, an
+  ECO target twice began the release top's synthesis although its stamp
+  was older than its netlist, and the cause is not found. A `make` of any
+  level's target while that level's stages run in another `make` can do
+  the same, since a running stage sets its stamp aside. The bench's
+  register resets that meet a `GROUP_MASK` write (run `mask_resets`) leave
+  four points that the specification does not fix untested: readies that
+  fall before the synchronized reset, a response already under way at the
+  asserting edge, a write pin that misses setup, and a write accepted two
+  `clk_reg` edges before the pin falls.
 
 - The partition views carry neither the 5% derates nor the clock pin's
   slew (`write_timing_model`); the top keeps 130 ps at the partition inputs
@@ -238,8 +257,7 @@ Open (each failing check stands in `signoff/pending` with its figure):
 ## Building and testing
 
 The test command is `make ci`. It runs the sign-off command's lock, design,
-bench, mutants and coverage checks at both levels and on the patched design
-of the group mask ECO, takes `column_group` through
+bench, mutants and coverage checks at both levels, takes `column_group` through
 global placement, runs the early constraint checks on the placed partition and
 on the synthesized top, and holds the placed partition to the floorplan and scan
 targets. `.ci/run` installs what it needs and calls it.
@@ -249,7 +267,11 @@ views and pictures, through the stages synthesis, floorplan, placement, clock
 tree, route, repair (on extracted wires) and final. `make signoff` rebuilds both levels and runs the sign-off
 command on each, then the project's own checks (`make checks`: the four-state
 reset simulation, the scan shift simulation through every chain, the stage
-margins, utilization and flat timing, each with a case that must fail).
+margins, utilization, flat timing, the feed points of both levels' drop
+analysis, the routed check and the core reset clear, each with a case that
+must fail), and last the north band's drop, the two levels' summed drop and
+the top's set-up RC correlation (`make band-drop`, `make ir-share`,
+`make rc-correlation-setup`).
 `make L-rc-correlation` compares the global-route estimate of level L with
 its extraction on the final database (`make checks` runs it at both levels,
 with a case that must fail). `make handoff` builds the hand-off views of each
@@ -257,8 +279,8 @@ level under `build/handoff/` (GDS, LEF, Liberty per corner, netlists with and
 without supplies, SPEF per corner, the SDC of both modes and a manifest of the
 run that made them). `make pixel_periphery-unit-picture` draws the top's cells
 coloured by unit. `make eco-all` builds the group mask ECO on the top's
-final database, and `make signoff` then signs it off too and runs its own
-checks (`make eco-checks`, `make eco-reset-clear`).
+final database and `make signoff-pixel_periphery_eco` signs it off, both
+only on release 1.1's layout.
 
 `make signoff RECORD=1` writes each level's figures into `runs/signoff.csv`
 for a release run; without it the record check compares a run with the
