@@ -24,12 +24,13 @@ set dir [expr {[info exists ::env(OUT)] ? $::env(OUT) : "$build/reports/final"}]
 file mkdir $dir
 set report $dir/core_reset_clear_$corner.rpt
 
-# Each of the four registers must be found
-set sync     [get_cells -quiet u_core_reset.u_sync.*]
+# Synthesis names the bridge's registers after the top's nets they drive.
+# Each of the four must be found.
+set sync     [get_cells -quiet u_core_reset.*_reg]
 set outputs  {}
 set counts   {}
 foreach register {core_ready response_pulse response_error response_data} {
-  set pins [get_pins -quiet "u_bridge.${register}*_reg/Q"]
+  set pins [get_pins -quiet "${register}*_reg/Q"]
   lappend counts "$register [llength $pins]"
   set outputs [concat $outputs $pins]
 }
