@@ -61,6 +61,9 @@ cg-r18      column_group     2d58558  GDS           +0.879    0.000     +0.083  
 eco-r4      pixel_periphery  266d6ab  dry run       n/a       n/a       n/a       n/a         n/a    n/a          pixel_periphery_eco_r4.rst
 pp-r14      pixel_periphery  2d58558  GDS           +0.781    0.000     +0.041    n/a         0      914,102      pixel_periphery_eco_r5.rst
 eco-r5      pixel_periphery  35531a0  GDS           +0.779    0.000     +0.041    n/a         0      917,750      pixel_periphery_eco_r5.rst
+cg-r19      column_group     8c5440e  GDS           +0.753    0.000     +0.071    n/a         0      48,094       pixel_periphery_r15.rst
+pp-r15      pixel_periphery  trial    placement     n/a       n/a       n/a       n/a         n/a    n/a          pixel_periphery_r15.rst
+pp-r16      pixel_periphery  8c5440e  placement     +2.523    n/a       -0.953    n/a         n/a    n/a          pixel_periphery_r15.rst
 ==========  ===============  =======  ============  ========  ========  ========  ==========  =====  ===========  ==========================
 
 Run pp-r3 stopped in detailed routing (50,733 markers after two iterations); its
@@ -189,3 +192,11 @@ that of 2d58558); its base configuration signs off with pp-r13's figures.
 Run eco-r5 is the first ECO trial to reach a final database: its
 configuration passes every check but record, which only the release run
 writes (run record eco-r5).
+
+Build r15 (run record r15) changes release 1.1's supply grid: the
+partition's met5 straps are 9 um wide (cg-r19, signed off) and the top's
+south straps 12 um. Run pp-r15 placed the top with release 1.1's south
+straps and was stopped after the drop estimate on its placement; its
+commit is that of cg-r19's flow before the south straps changed. Run
+pp-r16 is the top with both changes, given at placement (hold before its
+repair) while it is built.
