@@ -65,7 +65,9 @@ The files shared by every level are given in the following table.
    * - ``flow/lib/repair.tcl``, ``repair_round.tcl``, ``extract.tcl``
      - Post-route repair in rounds on extracted wires.
    * - ``flow/lib/final.tcl``
-     - Fill, final database, netlists, extraction and the routed hold check.
+     - Fill, final database, netlists, extraction and the routed check, which
+       stops the flow on a flow-mode setup or hold miss on the extracted wires
+       (``flow/lib/routed_check.tcl``).
    * - ``flow/lib/views.tcl``
      - Abstract LEF and one Liberty view per corner.
    * - ``flow/lib/layout.py``
@@ -611,7 +613,19 @@ The targets around the stages are given in the following table.
    * - ``make checks``
      - The project's own checks, each with a case that must fail: reset
        simulation, scan shift simulation, stage margins, utilization, flat
-       timing and RC correlation.
+       timing, RC correlation, the feed points of the drop analysis, the
+       routed check and the core reset clear of the register bridge.
+   * - ``make power-sources``
+     - Writes each level's ``[power]`` table (``signoff/LEVEL_power.toml``)
+       from its floorplan: one feed point on every met5 strap end at the die
+       edge.
+   * - ``make ir-estimate``
+     - Static drop of the top's grid on its placement, with the top's logic
+       spread evenly, for sizing the grid before routing.
+   * - ``make band-drop``, ``make ir-share``
+     - The north band's drop along the partitions' straps, which sign-off's
+       analysis at the top does not see, and both levels' summed drop against
+       the block's 1.5%. ``make signoff`` runs them after both sign-offs.
    * - ``make ci``
      - The checks of every landing, through global placement of the
        partition.
