@@ -110,13 +110,37 @@ database).
 ==============================
 
 pp-r15 was stopped in its clock tree stage once the estimate above was
-read. pp-r16 took 2,583 s to place and is still being built. Its sign-off,
-the routed check of its final stage, the core reset clear, the north band
-and summed drop on its final database, and the RC correlation with the
-set-up's RC alone have not been run. The core reset clear check was tried
-on pp-r16's placement with estimated wires and ideal clocks only: it found
-all four registers (35 outputs) and 38 ``clk_reg`` endpoints, read setup
-+3.583 ns at ss and hold +1.364 ns at ff, and failed without clear arcs.
+read. pp-r16's stages to the route are given in the following table, with
+the first repair round's reading of the route's extraction.
+
+=============  ==========  ==============================================
+Stage          Time (s)    Result
+=============  ==========  ==============================================
+place          2,583       drop estimate 0.29% (vccd1), 0.30% (vssd1)
+tree           569         setup +1.222 ns, hold +0.033 ns
+route          6,509       global route +0.964 ns, -0.016 ns; 56 router
+                           violations (48 met4 shorts at the foot of the
+                           top's vccd1 met4 straps above the partitions,
+                           8 on met1), no antenna net
+repair         running     round 1 reads 966 slew and capacitance misses,
+                           62 register clock and 31 partition input hold
+                           misses, setup +0.857 ns, hold -0.039 ns
+=============  ==========  ==============================================
+
+Build r13's route stage also left router violations (83 in pp-r11) for the
+repair rounds to route again. The first round's detailed route stopped on
+DRT-1231 (no access point at
+``u_merge.g_boundary[2].u_boundary.right_match[5]_reg/RESET_B``) and was
+started again in a new session, as the repair stage provides. The repair,
+final and views stages had not ended when this record was written. The
+top's sign-off, the routed check of its final stage, the core reset clear,
+the north band and summed drop on its final database, and the RC
+correlation with the set-up's RC alone have therefore not been run.
+
+The core reset clear check was tried on pp-r16's placement with estimated
+wires and ideal clocks only. It found all four registers (35 outputs) and
+38 ``clk_reg`` endpoints, read setup +3.583 ns at ss and hold +1.364 ns at
+ff, and failed without clear arcs.
 
 The picture ``runs/pictures/column_group_routed_r19.png`` shows cg-r19
 routed, with the seven 9 um met5 pairs and the two bank pairs in yellow

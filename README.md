@@ -68,9 +68,12 @@ Build r15's partition, run cg-r19 (record `runs/pixel_periphery_r15.rst`), gives
 **SIGNOFF PASS** (29 checks): setup +0.753 ns at ss, hold +0.071 ns, cell
 area 48,094 um2, 13.449 mW, static drop 0.184% fed at its straps' ends. Its
 routed check reads setup +0.571 ns in flow mode (scan_en paths +1.045 ns).
-The top, run pp-r16, is being built and has no final database yet, so the
-top's sign-off, its static drop, the core reset clear and the set-up RC
-correlation on it have not been run.
+The top, run pp-r16, is being built: placement estimates its own grid's drop
+at 0.30%, and its route stage ended with 56 router violations for the repair
+rounds (as build r13's did) and setup +0.857 ns, hold -0.039 ns before the
+repair. It has no final database yet, so the top's sign-off, its static
+drop, the routed check, the core reset clear and the set-up RC correlation
+on it have not been run.
 
 The group mask ECO (release 1.2, section "Group mask ECO" below) was made
 and signed off on release 1.1's layout (trial eco-r5, all checks but
