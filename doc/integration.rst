@@ -526,15 +526,17 @@ given in the following table.
        ``CONFIG`` reads 0x00010810.
    * - Unmapped addresses
      - 0x010 answers OKAY. 0x014 to 0x0FC still answer SLVERR.
-   * - Ports, pins, outline, supplies
+   * - Ports, pins, outline
      - Unchanged.
    * - Scan chains
      - One top ``clk_core`` chain is 9 flip-flops longer (section 7).
    * - Hand-off
-     - ``make handoff`` takes the top's views from the ECO's database, and
-       the manifest names the stamps of both the release stages and the ECO
-       stages.
+     - ``make handoff HANDOFF_ECO=1`` takes the top's views from the ECO's
+       database, and the manifest names the stamps of both the release
+       stages and the ECO stages.
 
-Release 1.2 is not signed off yet. The figures of these notes are those of
-release 1.1 unless a sentence names the ECO.
+Release 1.2 is not released. Its ECO was made on release 1.1's layout, and
+the supply grid of section 3 is that of build r15, which the ECO has not
+been applied to. The figures of these notes are those of release 1.1 unless
+a sentence names the ECO or another run.
 
