@@ -108,7 +108,10 @@ build/%/stamps/route: build/%/4_cts.odb FORCE
 build/%/stamps/repair: build/%/5_route.odb FORCE
 	@$(PYTHON) flow/lib/stamp.py $@ -- $< $(KIT)/setup.tcl flow/lib/common.tcl flow/lib/repair.tcl flow/lib/repair_round.tcl flow/lib/extract.tcl $(call level_files,$*,config route eco clock_slew partition_hold) $(call sdc_inputs,$*)
 
-build/%/stamps/final: build/%/5_repair.odb FORCE
+build/%/stamps/closing: build/%/5_repair.odb FORCE
+	@$(PYTHON) flow/lib/stamp.py $@ -- $< $(KIT)/setup.tcl flow/lib/common.tcl flow/lib/closing.tcl flow/lib/closing_round.tcl flow/lib/extract.tcl $(call level_files,$*,config route closing clock_slew) $(call sdc_inputs,$*)
+
+build/%/stamps/final: build/%/5_closing.odb FORCE
 	@$(PYTHON) flow/lib/stamp.py $@ -- $< $(KIT)/setup.tcl flow/lib/common.tcl flow/lib/final.tcl flow/lib/routed_check.tcl $(call level_files,$*,config)
 
 build/%/stamps/gds: build/%/6_final.odb FORCE
@@ -144,6 +147,9 @@ build/%/5_route.odb: build/%/stamps/route
 
 build/%/5_repair.odb: build/%/stamps/repair
 	$(call openroad_stage,repair,5_repair)
+
+build/%/5_closing.odb: build/%/stamps/closing
+	$(call openroad_stage,closing,5_closing)
 
 build/%/6_final.odb: build/%/stamps/final
 	$(call openroad_stage,final,6_final)
@@ -210,6 +216,7 @@ STAGE_ODB_cts   = 4_cts.odb
 STAGE_ODB_grt   = 5_route_global.odb
 STAGE_ODB_route = 5_route.odb
 STAGE_ODB_repair = 5_repair.odb
+STAGE_ODB_closing = 5_closing.odb
 STAGE_ODB_final = 6_final.odb
 
 # ------------------------------------------------------------------------------
@@ -222,6 +229,7 @@ STAGE_ODB_final = 6_final.odb
 %-cts:       build/%/4_cts.odb ;
 %-route:     build/%/5_route.odb ;
 %-repair:    build/%/5_repair.odb ;
+%-closing:   build/%/5_closing.odb ;
 %-final:     build/%/6_final.odb ;
 %-gds:       build/%/6_final.gds ;
 %-views:     build/%/views/done ;

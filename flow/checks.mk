@@ -3,11 +3,18 @@
 # Reset and scan shift simulations
 # ==============================================================================
 
+# Each section adds its targets to check_targets. Checks that fail as listed
+# misses (signoff/pending) are named in listed_misses: the sign-off run runs
+# them after the others, reports their failure and goes on.
+check_targets :=
+listed_misses := stage-margins-column_group stage-margins-pixel_periphery \
+                 column_group-rc-correlation pixel_periphery-rc-correlation rc-correlation-setup
+
 .PHONY: checks reset-sim reset-sim-rtl reset-sim-elaborated reset-sim-netlist \
         reset-sim-broken scan-shift-column_group scan-shift-pixel_periphery scan-shift-broken \
         scan-shift-scan-en-late
 
-checks: reset-sim reset-sim-broken scan-shift-column_group scan-shift-pixel_periphery scan-shift-broken \
+check_targets += reset-sim reset-sim-broken scan-shift-column_group scan-shift-pixel_periphery scan-shift-broken \
         scan-shift-scan-en-late
 
 # ------------------------------------------------------------------------------
@@ -69,7 +76,7 @@ stage_margin_levels := column_group pixel_periphery
 .PHONY: stage-margins $(stage_margin_levels:%=stage-margins-%) stage-margins-broken utilization utilization-broken \
         flat-timing flat-timing-broken
 
-checks: stage-margins stage-margins-broken utilization utilization-broken \
+check_targets += stage-margins stage-margins-broken utilization utilization-broken \
         flat-timing flat-timing-broken
 
 CHECK_THREADS ?= 2
@@ -166,7 +173,7 @@ flat-timing-broken: $(flat_final)
 
 .PHONY: rc-correlation rc-correlation-broken
 
-checks: rc-correlation rc-correlation-broken
+check_targets += rc-correlation rc-correlation-broken
 
 rc_correlation_dir := build/checks/rc_correlation
 
@@ -188,7 +195,7 @@ rc-correlation-broken: build/column_group/6_final.odb
 .PHONY: power-sources power-sources-check power-sources-broken ir-share ir-share-broken \
         $(power_levels:%=power-sources-check-%)
 
-checks: power-sources-check power-sources-broken
+check_targets += power-sources-check power-sources-broken
 
 power_levels := column_group pixel_periphery
 
@@ -229,7 +236,7 @@ power-sources-broken: power-sources-check-column_group
 
 .PHONY: routed-check-broken core-reset-clear core-reset-clear-broken
 
-checks: routed-check-broken core-reset-clear core-reset-clear-broken
+check_targets += routed-check-broken core-reset-clear core-reset-clear-broken
 
 # The final stage stops on a flow-mode miss. A scan_en that arrives 24 ns
 # after the edge must fail it on the top's final database.
@@ -317,3 +324,21 @@ ir-estimate: build/pixel_periphery/3_place.odb
 	    || { tail -5 build/checks/ir_estimate/$$net.log; exit 1; }; \
 	  echo "$$net: $$(grep 'Worstcase IR drop' build/checks/ir_estimate/$$net.log), $$(grep 'Percentage drop' build/checks/ir_estimate/$$net.log)"; \
 	done
+
+# ------------------------------------------------------------------------------
+# All checks
+# ------------------------------------------------------------------------------
+
+.PHONY: checks checks-unlisted listed-misses
+checks: $(check_targets)
+
+# Every check but the listed misses, whose aggregate targets are expanded
+checks-unlisted: $(filter-out stage-margins rc-correlation $(listed_misses),$(check_targets)) \
+                 $(filter-out $(listed_misses),$(stage_margin_levels:%=stage-margins-%) \
+                   column_group-rc-correlation pixel_periphery-rc-correlation)
+
+# The listed misses, each run to its end; fails if any of them fails
+listed-misses:
+	@status=0; for target in $(listed_misses); do \
+	  $(MAKE) --no-print-directory $$target || { echo "listed miss: $$target failed (signoff/pending)"; status=1; }; \
+	done; exit $$status

@@ -126,7 +126,10 @@ eco-repair: $(ECO_BUILD)/5_repair.odb
 $(ECO_BUILD)/stamps/final: $(ECO_BUILD)/5_repair.odb FORCE
 	@$(PYTHON) flow/lib/stamp.py $@ -- $< $(KIT)/setup.tcl flow/lib/common.tcl flow/lib/final.tcl $(eco_level_files)
 
+# The final stage reads the closing stage's database, which the ECO takes
+# from its repair as it is
 $(ECO_BUILD)/6_final.odb: $(ECO_BUILD)/stamps/final
+	@cp $(ECO_BUILD)/5_repair.odb $(ECO_BUILD)/5_closing.odb
 	$(call eco_stage,flow/lib/final.tcl,6_final)
 
 eco-final: $(ECO_BUILD)/6_final.odb

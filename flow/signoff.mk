@@ -15,13 +15,13 @@
 # run with the figures committed there.
 signoff_record := $(if $(filter 1,$(RECORD)),--record)
 
-# The north band's drop, the drop share and the set-up RC correlation read
-# both levels' results, so they run once both are signed off. The last is a
-# listed miss (rc_setup in signoff/pending): its failure is reported and the
-# run goes on.
-signoff: signoff-column_group signoff-pixel_periphery checks
+# The north band's drop and the drop share read both levels' results, so
+# they run once both are signed off. The checks that stand as listed misses
+# in signoff/pending (listed_misses, flow/checks.mk) run last: their failure
+# is reported and the run goes on.
+signoff: signoff-column_group signoff-pixel_periphery checks-unlisted
 	$(MAKE) --no-print-directory band-drop band-drop-broken ir-share ir-share-broken
-	-$(MAKE) --no-print-directory rc-correlation-setup
+	-$(MAKE) --no-print-directory listed-misses
 
 signoff-column_group: column_group-all
 	signoff run signoff/column_group.toml -j $(NUM_THREADS) $(signoff_record) --out build/signoff/column_group

@@ -4,7 +4,7 @@
 # ==============================================================================
 
 source flow/lib/common.tcl
-load_stage $build/5_repair.odb
+load_stage $build/5_closing.odb
 set dir $build/reports/final
 file mkdir $dir
 
