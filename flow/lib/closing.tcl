@@ -14,7 +14,6 @@
 source flow/lib/common.tcl
 set dir $build/reports/closing
 file mkdir $dir
-file delete -force {*}[glob -nocomplain $dir/round_*.txt]
 
 proc copy_repaired {} {
   global build kit
@@ -34,7 +33,9 @@ if {![file exists flow/$level/closing.tcl]} {
 }
 
 set log $build/logs/5_closing_rounds.log
-close [open $log w]
+if {![info exists ::env(CLOSING_FROM)]} {
+  close [open $log w]
+}
 proc run_session {script args} {
   global log
   if {[catch {exec env {*}$args openroad -no_init -exit $script >> $log 2>@1} message]} {
@@ -43,9 +44,19 @@ proc run_session {script args} {
   }
 }
 
-set max_rounds 4
-set changed_rounds 0
-for {set round 1} {$round <= $max_rounds + 1} {incr round} {
+# CLOSING_FROM=N goes on from the stage's own database and extraction at
+# round N, for a rule added after rounds 1 to N-1 had run: their databases
+# are those that the new rule would have given, since it acts only once no
+# earlier rule has anything left to do.
+set max_rounds 5
+set first 1
+if {[info exists ::env(CLOSING_FROM)]} {
+  set first $::env(CLOSING_FROM)
+} else {
+  file delete -force {*}[glob -nocomplain $dir/round_*.txt]
+}
+set changed_rounds [expr {$first - 1}]
+for {set round $first} {$round <= $max_rounds + 1} {incr round} {
   run_session flow/lib/closing_round.tcl ROUND=$round
   set result [dict create {*}[exec cat $dir/round_$round.txt]]
   puts "closing round $round: $result"

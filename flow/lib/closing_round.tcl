@@ -9,7 +9,8 @@
 # returns the misses, and closing_repair changes the database and returns
 # the nets whose wires must be routed again. New and changed cells are
 # legalized with every other cell locked, the changed nets are routed again,
-# and the round writes 5_closing.odb. DRY=1 reports the misses and the planned
+# and the round writes 5_closing.odb. Once no such miss is left, a round
+# repairs hold endpoints under zero slack as the repair rounds do. DRY=1 reports the misses and the planned
 # changes and writes nothing.
 source flow/lib/common.tcl
 set round $::env(ROUND)
@@ -39,12 +40,29 @@ proc finish {text} {
   exit
 }
 
+# Hold endpoints under zero slack at any corner. They are repaired once no
+# slew or capacitance miss is left, since those repairs move clock arrivals.
+proc hold_misses {} {
+  set ends {}
+  foreach path [find_timing_paths -path_delay min -slack_max 0 -group_path_count 10000 -endpoint_path_count 1] {
+    lappend ends [list [get_full_name [get_property $path endpoint]] [get_property $path slack]]
+  }
+  return $ends
+}
+
 set misses [closing_misses]
-puts "closing $round: [llength $misses] misses"
+set holds {}
+if {![llength $misses]} {
+  set holds [hold_misses]
+}
+puts "closing $round: [llength $misses] misses, [llength $holds] hold endpoints under zero"
 foreach miss $misses {
   puts "closing $round: miss $miss"
 }
-if {![llength $misses]} {
+foreach hold $holds {
+  puts [format "closing %s: hold %.3f ns at %s" $round [lindex $hold 1] [lindex $hold 0]]
+}
+if {![llength $misses] && ![llength $holds]} {
   finish "misses 0 changed 0 setup [sta::worst_slack -max] hold [sta::worst_slack -min]"
 }
 
@@ -53,7 +71,15 @@ foreach inst [[ord::get_db_block] getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 global_route -start_incremental
-set changed_nets [closing_repair $misses]
+if {[llength $misses]} {
+  set changed_nets [closing_repair $misses]
+} else {
+  # As the repair rounds do (flow/lib/repair_round.tcl)
+  use_cells hold
+  repair_timing -hold -hold_margin 0.02 -setup_margin 0.0
+  use_cells data
+  set changed_nets {}
+}
 if {$dry} {
   puts "closing $round: dry run, [llength $changed_nets] nets would be routed again"
   exit
@@ -111,4 +137,4 @@ while {[check_antennas] > 0 && $antenna < 3} {
 set violations [detailed_route_num_drvs]
 write_db $build/5_closing.odb
 write_def $build/5_closing.def
-finish "misses [llength $misses] changed [llength $changed_nets] violations $violations antenna_rounds $antenna"
+finish "misses [expr {[llength $misses] + [llength $holds]}] changed [llength $changed_nets] violations $violations antenna_rounds $antenna"
