@@ -29,10 +29,9 @@ proc closing_misses {} {
 # buffer (copy_clock_driver, flow/pixel_periphery/clock_slew.tcl), so that
 # both halves keep the same depth in the tree: on a long net the wire, not
 # the driver, sets the slew. A split lengthens the input net, which the next
-# round reads again. A clock net driven by a clock gate takes the gate's next
-# size (next_clock_size). In a trial of this stage on pp-r16, two splits
-# carried the miss up to the merge stage's sdlclkp_1, which the stage then
-# had no rule for. Any other miss has no rule here and stops the stage.
+# round reads again. A clock net driven by a clock gate takes the gate's
+# next size (next_clock_size), and so does the driver of a signal net. Any
+# other miss has no rule here and stops the stage.
 # Returns the nets whose wires must go.
 proc closing_repair {misses} {
   # Every miss is read to its net before any net changes, since a split
@@ -60,7 +59,15 @@ proc closing_repair {misses} {
     set inst [$driver getInst]
     set master [[$inst getMaster] getName]
     if {[$net getSigType] ne "CLOCK"} {
-      error "closing: [$net getName] (driver [$inst getName], $master) has no closing rule"
+      # A signal net's driver takes its next size
+      set bigger [next_clock_size $inst]
+      if {$bigger eq "NULL" || [[$inst getMaster] isBlock]} {
+        error "closing: [$net getName] (driver [$inst getName], $master) has no closing rule"
+      }
+      $inst swapMaster $bigger
+      puts "closing: [$net getName], [$inst getName] sized to [$bigger getName]"
+      lappend changed $net
+      continue
     }
     if {[string match *buf_* $master] && [$inst findITerm A] ne "NULL"} {
       lappend changed {*}[copy_clock_driver $net]
