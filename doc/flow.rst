@@ -64,6 +64,9 @@ The files shared by every level are given in the following table.
      - Global route, repair, antennas, detailed route and extraction.
    * - ``flow/lib/repair.tcl``, ``repair_round.tcl``, ``extract.tcl``
      - Post-route repair in rounds on extracted wires.
+   * - ``flow/lib/closing.tcl``, ``closing_round.tcl``
+     - Closing ECO on the repaired database, in rounds, by the level's
+       closing rules.
    * - ``flow/lib/final.tcl``
      - Fill, final database, netlists, extraction and the routed check, which
        stops the flow on a flow-mode setup or hold miss on the extracted wires
@@ -124,6 +127,14 @@ scripts source them by the level's name.
        ``repair_register_clock_slew``, which each round applies after the
        level's ECO file. The top's sizes a driver up and copies a buffer at
        its largest size.
+   * - ``flow/LEVEL/closing.tcl``
+     - no
+     - The closing rules: ``closing_misses`` names the pins over a slew or
+       capacitance limit on the extracted wires, and ``closing_repair``
+       changes the database for them and returns the nets to route again. The
+       top's split a buffered clock net (``copy_clock_driver``) and give a
+       clock gate or a signal net's driver its next size. Without the file
+       the closing stage takes the repaired database as it is.
    * - ``flow/LEVEL/route.tcl``
      - no
      - Global-route capacity by layer, read by the route and repair stages.
@@ -326,7 +337,10 @@ clock trunks run far on met3, and raises met1 capacitance by 15% (factor
 1.15), for the scan-enable chain into the merge (correlation record,
 section 7). Both factors were fitted on the top's own worst paths. With the
 set-up's RC alone the top misses the 5% bound (``make rc-correlation-setup``,
-README), so the set-up delivers the correlation for the partition only. The partition keeps the kit's values,
+README), so the set-up was calibrated for the partition only. On build r15
+both levels miss the bound on a few short paths, the partition with the
+set-up's RC and the top at ff with its factors too (README, target table).
+The partition keeps the kit's values,
 since two builds of it with the factor in the kit ended detailed routing
 with 2,115 and 1,472 violations (run record r8, section 3).
 
@@ -438,12 +452,24 @@ OpenROAD session unless stated.
        register clock miss, no hold or setup miss), and a last session counts
        what is left. ``REPAIR_CONTINUE=1`` goes on from the stage's
        own last database, for an ECO rule added after it ended.
+   * - closing
+     - ``5_closing.odb``
+     - Rounds, each in its own session on the last extraction, while the
+       level's closing rules find a slew or capacitance miss at any corner;
+       once none is left, a round repairs hold endpoints under zero slack as
+       the repair rounds do. New and changed cells are legalized with the
+       others locked, the changed nets are routed again with antenna repair,
+       and the database is extracted. The stage stops with an error on a miss
+       that no rule mends, on router violations, or when misses are left
+       after five rounds. A level without closing rules takes
+       ``5_repair.odb`` byte for byte. ``CLOSING_FROM=N`` goes on from the
+       stage's own database at round N.
    * - final
      - ``6_final.odb``
      - Fill, placement and grid checks, the database and DEF, the netlist
-       without and with supply pins, extraction at every corner, and a hold
-       check on the slow and fast extraction that stops the flow on a negative
-       slack.
+       without and with supply pins, extraction at every corner, and the
+       routed check on the slow and fast extraction, which stops the flow on
+       a flow-mode setup or hold miss.
    * - gds
      - ``6_final.gds``
      - KLayout. Streams the final DEF with the kit's cell and SRAM layouts and
@@ -579,7 +605,11 @@ route      ``4_cts.odb``, library, ``route.tcl``, level config and route,
 repair     ``5_route.odb``, library, ``repair.tcl``, ``repair_round.tcl``,
            ``extract.tcl``, level config, route, ECO, clock slew and
            partition input hold rules, constraints
-final      ``5_repair.odb``, library, ``final.tcl``, level config
+closing    ``5_repair.odb``, library, ``closing.tcl``, ``closing_round.tcl``,
+           ``extract.tcl``, level config, route, closing and clock slew
+           rules, constraints
+final      ``5_closing.odb``, library, ``final.tcl``, ``routed_check.tcl``,
+           level config
 gds        ``6_final.def``, ``layout.py``, kit ``setup.tcl``, hardened
            blocks' LEF and GDS
 views      ``6_final.odb``, library, ``views.tcl``, constraints
@@ -629,8 +659,15 @@ The targets around the stages are given in the following table.
    * - ``make ci``
      - The checks of every landing, through global placement of the
        partition.
+   * - ``make checks-unlisted``, ``make listed-misses``
+     - Every check but the listed misses, and the listed misses alone
+       (``listed_misses`` in ``flow/checks.mk``: both levels' stage margins
+       and RC correlation, and the top's correlation with the set-up's RC),
+       each of which stands in ``signoff/pending``.
    * - ``make signoff``
-     - Both levels rebuilt, the sign-off command run on each, then the checks.
+     - Both levels rebuilt, the sign-off command run on each, every check but
+       the listed misses, the band drop and drop share, and then the listed
+       misses, whose failure is reported and does not stop the run.
    * - ``make handoff``
      - The hand-off views of every level in ``build/handoff/LEVEL/``, with a
        manifest.

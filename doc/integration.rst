@@ -191,7 +191,10 @@ Level            Share       Measured, worst rail                Run
 ===============  ==========  ==================================  =========
 partition        1.5%        0.184% (3.32 mV), at the bank       cg-r19
 north band       1.5%        0.724% (13.04 mV), mid-row          cg-r19
-top              1.5%        not yet measured on a final top     pp-r16
+top              1.5%        0.350% (6.30 mV), at the output     pp-r16
+                             buffer SRAM
+sum              1.5%        0.909%, partition and north band    cg-r19,
+                                                                 pp-r16
 ===============  ==========  ==================================  =========
 
 The analysis takes the power of the workload at the typical corner, with each

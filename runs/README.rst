@@ -63,7 +63,7 @@ pp-r14      pixel_periphery  2d58558  GDS           +0.781    0.000     +0.041  
 eco-r5      pixel_periphery  35531a0  GDS           +0.779    0.000     +0.041    n/a         0      917,750      pixel_periphery_eco_r5.rst
 cg-r19      column_group     8c5440e  GDS           +0.753    0.000     +0.071    n/a         0      48,094       pixel_periphery_r15.rst
 pp-r15      pixel_periphery  trial    placement     n/a       n/a       n/a       n/a         n/a    n/a          pixel_periphery_r15.rst
-pp-r16      pixel_periphery  8c5440e  route         +0.857    n/a       -0.039    n/a         56     n/a          pixel_periphery_r15.rst
+pp-r16      pixel_periphery  6fe1b8f  GDS           +0.850    0.000     +0.041    n/a         0      917,186      pixel_periphery_r15.rst
 ==========  ===============  =======  ============  ========  ========  ========  ==========  =====  ===========  ==========================
 
 Run pp-r3 stopped in detailed routing (50,733 markers after two iterations); its
@@ -198,6 +198,8 @@ partition's met5 straps are 9 um wide (cg-r19, signed off) and the top's
 south straps 12 um. Run pp-r15 placed the top with release 1.1's south
 straps and was stopped after the drop estimate on its placement; its
 commit is that of cg-r19's flow before the south straps changed. Run
-pp-r16 is the top with both changes. Its row gives the route stage as the
-first repair round read it (router markers in the DRC column), while its
-repair stage runs.
+pp-r16 is the top with both changes, from the floorplan at commit 8c5440e
+and from the closing stage at commit 6fe1b8f, whose flow only adds that
+stage after the repair. Its row gives sign-off's figures on its second
+final database; the first, without the closing stage, failed sign-off's
+electrical check on four clock buffer inputs (run record r15, section 5).

@@ -110,8 +110,8 @@ database).
 ==============================
 
 pp-r15 was stopped in its clock tree stage once the estimate above was
-read. pp-r16's stages to the route are given in the following table, with
-the first repair round's reading of the route's extraction.
+read. pp-r16's stages are given in the following table, with the first
+repair round's reading of the route's extraction.
 
 =============  ==========  ==============================================
 Stage          Time (s)    Result
@@ -122,25 +122,128 @@ route          6,509       global route +0.964 ns, -0.016 ns; 56 router
                            violations (48 met4 shorts at the foot of the
                            top's vccd1 met4 straps above the partitions,
                            8 on met1), no antenna net
-repair         running     round 1 reads 966 slew and capacitance misses,
-                           62 register clock and 31 partition input hold
-                           misses, setup +0.857 ns, hold -0.039 ns
+repair         6,246       three rounds (966, 81 and 19 misses before
+                           them), 712 nets routed again, no router
+                           violation; setup +0.851 ns, hold +0.029 ns;
+                           four slew misses left
+closing        see below   five rounds that change the database and a
+                           sixth that finds no miss; setup +0.850 ns,
+                           hold +0.041 ns
+final          436         routed check: setup +0.850 ns (scan_en
+                           paths +1.023 ns), hold +0.041 ns
 =============  ==========  ==============================================
 
-Build r13's route stage also left router violations (83 in pp-r11) for the
-repair rounds to route again. The first round's detailed route stopped on
+The repair stage was killed by the end of a session in its first round and
+ran again from its stamp. Its first round's detailed route stopped on
 DRT-1231 (no access point at
 ``u_merge.g_boundary[2].u_boundary.right_match[5]_reg/RESET_B``) and was
-started again in a new session, as the repair stage provides. The repair,
-final and views stages had not ended when this record was written. The
-top's sign-off, the routed check of its final stage, the core reset clear,
-the north band and summed drop on its final database, and the RC
-correlation with the set-up's RC alone have therefore not been run.
+started again in a new session, as the repair stage provides.
 
-The core reset clear check was tried on pp-r16's placement with estimated
-wires and ideal clocks only. It found all four registers (35 outputs) and
-38 ``clk_reg`` endpoints, read setup +3.583 ns at ss and hold +1.364 ns at
-ff, and failed without clear arcs.
+The repair ended when its fourth round changed nothing, with four clock
+buffer inputs over the 0.5 ns slew limit at ss (0.585 ns worst), all on
+one net: a buf_12 repeater (``max_length74372``) below the root buffer of
+the clock of merge group 5, lane 0, stage 4, driving four clkbuf_16 over
+515 x 217 um. The final stage's routed check does not read slew, so the
+first final database was built, and sign-off's electrical check failed on
+it (run on that database and stopped after its ir check; its other checks
+up to ir passed).
+
+The new closing stage (``flow/lib/closing.tcl``) mends on the routed
+database what the repair leaves, one round a session, and stops on any
+miss that its rules cannot mend. Its rounds on pp-r16:
+
+=====  ==========================================================  ======
+Round  Change                                                      Nets
+=====  ==========================================================  ======
+1      the buf_12's net split: a copy drives the two far loads     3
+2      the copy's longer input net split below the root clkbuf_16  3
+3      the merge stage's clock gate sized from sdlclkp_1 to        4
+       sdlclkp_4, whose output now ran over the limit
+4      hold -0.031 ns at ``right_stamp[41]_reg/SCD`` of merge      6
+       boundary 4 (a shift path from the stage's earlier clock),
+       repaired as the repair rounds do
+5      five SCE pins over the limit on the scan-enable net         2
+       ``net71505``, whose load the larger gate's SCE pin raised:
+       its buf_4 sized to buf_6
+6      no miss                                                     0
+=====  ==========================================================  ======
+
+Rounds 1 to 3 ran with the rules for clock nets alone, and the stage then
+stopped on the clock gate. The gate's sizing was added and the stage run
+again from round 1, giving the same rounds 1 and 2. Rounds 4 and 5 were
+added after round 3 had run, and the stage went on from its own database
+(``CLOSING_FROM=4``, then ``5``). A fresh build gives the same rounds, since
+neither rule acts while round 1 to 3's misses stand.
+
+The second final database gives the figures of section 6. The closing
+stage's sessions took 2,793 s for rounds 1 to 3 and about 38 minutes for
+rounds 4 to 6.
+
+6. Sign-off and checks of build r15
+===================================
+
+``signoff run signoff/pixel_periphery.toml`` on pp-r16's second final
+database (commit 6fe1b8f's flow) gives SIGNOFF FAIL, on the record check alone (30 checks pass, and
+frozen, rebuilt and faults have nothing to judge). Record compares the run
+with build r13's figures in ``runs/signoff.csv`` and finds 4,228 excepted
+endpoints against 4,212 (within 0.02 allowed); that file is written only
+by a release run. Its figures are given
+in the following table, with pp-r13's.
+
+=======================  ==========  ==========
+Figure                   pp-r13      pp-r16
+=======================  ==========  ==========
+setup at ss (ns)         +0.781      +0.850
+hold (ns)                +0.041      +0.041
+cell area (um2)          914,102     917,186
+power (mW)               152.56      152.15
+static drop              0.063%      0.350%
+=======================  ==========  ==========
+
+The project's checks on build r15 (``make checks-unlisted`` and ``make
+listed-misses``, then ``make band-drop ir-share`` and their broken cases)
+are given in the following table.
+
+=========================  ==================================================
+Check                      Result on cg-r19 and pp-r16
+=========================  ==================================================
+reset simulation           58 of 58 at RTL, elaborated and netlist; broken
+                           case fails
+scan shift                 all 35 chains of the top and the partition's;
+                           broken and late scan_en cases fail
+flat timing                func ss setup +0.775, hold +0.150 ns; func ff
+                           hold +0.041 ns; shift ss +2.548, ff hold
+                           +0.041 ns; unlinked case fails
+core reset clear           38 endpoints; setup +2.472 ns at ss, hold
+                           +1.018 ns at ff; fails without clear arcs
+routed check               setup +0.850 ns, scan_en +1.023 ns, hold
+                           +0.041 ns; scan_en at 24 ns fails at -12.570 ns
+power sources              both tables match the floorplans; a moved point
+                           fails
+utilization                46.00% at synthesis; small outline fails
+band drop                  0.724% (13.04 mV at x = 2037 um); 31.48 um
+                           fails at 1.529%
+drop share                 0.184% + 0.724% = 0.909% against 1.5%; a 0.1%
+                           share fails
+stage margins (listed)     partition grt 0.62 ns against 0.60; top cts 1.38
+                           and grt 1.42 ns against its own 1.30 and 0.90
+RC correlation (listed)    partition ss +5.35%, ff -6.47%; top ff +8.64%
+                           with its factors, ss -3.75%
+set-up RC (listed)         top ss +4.34% (passes), ff +8.66%
+=========================  ==================================================
+
+Sign-off's ir check at the top was run again with signoff 1.6d: the eight
+partitions' nodes stay within 0.63 mV of the supply, so the band's drop
+is still not seen (row ir_band). The RC correlation misses are on short
+paths (the top's 77 ps from ``col2_data[17]`` to ``u_group2/col_data[17]``,
+the partition's 0.53 ns into ``table_data[3]_reg/D``) and on
+``cfg_rdata[5]``, whose 0.249 ns error is 0.233 ns of estimated launch
+clock latency; the means stay within 2.0%. The stage margin misses are led
+by ``u_output_buffer.held[2]_reg/D``, estimated 3.066 ns at global route
+against 1.652 ns routed. Neither cause was traced.
+
+The picture ``runs/pictures/pixel_periphery_units_r16.png`` shows pp-r16's
+final placement by unit.
 
 The picture ``runs/pictures/column_group_routed_r19.png`` shows cg-r19
 routed, with the seven 9 um met5 pairs and the two bank pairs in yellow

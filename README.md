@@ -20,9 +20,9 @@ slave and register bridge. The specification is `doc/plan.rst`, the ports and
 registers are in `doc/interface.rst`, the review table is
 `doc/design_review.rst` and the integration notes are `doc/integration.rst`.
 
-![Build r12, run pp-r12, whose layout build r13 gives byte for byte: standard cells of the top coloured by unit (merge blue, hit queues orange, arbiter red, formatter and output buffer green, register port purple, time base yellow, clock, reset and scan trees grey), the eight partitions and the output buffer SRAM outlined](runs/pictures/pixel_periphery_units_r12.png)
+![Build r15, run pp-r16: standard cells of the top coloured by unit (merge blue, hit queues orange, arbiter red, formatter and output buffer green, register port purple, time base yellow, clock, reset and scan trees grey), the eight partitions and the output buffer SRAM outlined](runs/pictures/pixel_periphery_units_r16.png)
 
-## Status: release 1.1 signed off, its supply grid rebuilt (build r15)
+## Status: release 1.1 signed off; build r15, its supply grid rebuilt, passes every sign-off check but the top's record
 
 Release 1.1 is commit 6c04c2e, which records build r13. Its figures come
 from `make -k -j2 signoff RECORD=1` in a clean clone of commit 04b9090 with
@@ -36,44 +36,54 @@ off both levels but missed flat timing at ff by 5 ps at one partition input
 (`u_group7/record_data[11]_reg/D`); commit 29782b9 fixed its cause, and
 build r13 shows the fix from an empty folder.
 
-Four checks of release 1.1 measured less than the specification asks, and
-their repairs are being laid out once, as build r15:
+Four checks of release 1.1 measured less than the specification asks. Build
+r15 (partition run cg-r19, top run pp-r16; record
+`runs/pixel_periphery_r15.rst`) lays out their repairs once, and its figures
+come from sign-off runs and checks made at commit 6fe1b8f in a build
+folder carried over from earlier runs, not from an empty folder:
 
 - Static drop. Both levels' analyses were fed along the whole length of
   their met5 pins, so the row current never ran along the 4 mm straps. Each
   level is now fed only where the chip (or, for the partition, its
   neighbour) meets its straps (`signoff/*_power.toml`, generated from the
-  floorplans by `make power-sources`). Sign-off's analysis at the top joins
-  a partition to the grid at one node, so the north band's drop is computed
-  by `make band-drop`: release 1.1's 31.48 um of met5 per net reads 1.529%
-  against the top's share of 1.5% (at build r15's power), a miss. The partition's straps are now
-  9 um (66.48 um per net, 0.724%), and the south part's 12 um, after its
-  5 um straps were estimated at 1.63% on the placement of run pp-r15
-  (`make ir-estimate`). `make ir-share` holds the two levels' sum to the
-  block's 1.5%.
+  floorplans by `make power-sources`). Release 1.1's north band (31.48 um
+  of met5 per net) reads 1.529% against the top's share of 1.5%, a miss, so
+  the partition's straps are now 9 um (66.48 um per net) and the south
+  part's 12 um. Build r15 reads 0.184% in the partition, 0.350% (6.30 mV, at the output buffer SRAM) at the top
+  and 0.724% in the north band, which sign-off's analysis at the top does
+  not see (`make band-drop`); `make ir-share` holds the sum,
+  0.909% (0.184% plus the band's 0.724%), to the block's 1.5%.
 - RC correlation at the top. The top meets 5% only with its own capacitance
-  factors (met3 0.88, met1 1.15), fitted on its own paths; with the set-up's
-  RC alone it misses (run pp-r6c: 6.26% worst at ss).
-  `make rc-correlation-setup` measures it on the final database and stands
-  as a listed miss.
+  factors (met3 0.88, met1 1.15), fitted on its own paths. With the set-up's
+  RC alone it misses (`make rc-correlation-setup`, on pp-r16 ss passes with mean 2.83% and worst +4.34%, ff misses with mean 1.51% and worst +8.66% at `u_group2/col_data[17]`), a listed
+  miss. On build r15's final databases the correlation also misses with
+  each level's own RC: the partition at ss (worst +5.35%) and ff (-6.47%) with the set-up's RC, and the top at ff with its factors (+8.64%, on the same 77 ps path from a column input to a partition pin); every mean is within 2.0%, and build r13 met 5% at both levels.
 - The core reset's clear of the register bridge into `clk_reg`
   (`core_ready`, `response_pulse`, `response_error`, `response_data`) is
-  timed only with clear arcs enabled: `make core-reset-clear` checks setup
-  at ss and hold at ff on the final extraction.
+  timed only with clear arcs enabled: `make core-reset-clear` reads setup +2.472 ns at ss and hold +1.018 ns at ff over 38 endpoints
+  on pp-r16's final extraction.
 - The `scan_en` multicycle path is timed only in the flow constraints. The
-  final stage now stops on any flow-mode setup miss on the extracted wires,
-  `scan_en` paths included (`flow/lib/routed_check.tcl`).
+  final stage now stops on any flow-mode setup or hold miss on the extracted
+  wires (`flow/lib/routed_check.tcl`): pp-r16 reads setup +0.850 ns at ss (scan_en paths +1.023 ns) and hold +0.041 ns, and a scan_en
+  24 ns late fails it (`make routed-check-broken`, -12.570 ns).
 
-Build r15's partition, run cg-r19 (record `runs/pixel_periphery_r15.rst`), gives
-**SIGNOFF PASS** (29 checks): setup +0.753 ns at ss, hold +0.071 ns, cell
-area 48,094 um2, 13.449 mW, static drop 0.184% fed at its straps' ends. Its
-routed check reads setup +0.571 ns in flow mode (scan_en paths +1.045 ns).
-The top, run pp-r16, is being built: placement estimates its own grid's drop
-at 0.30%, and its route stage ended with 56 router violations for the repair
-rounds (as build r13's did) and setup +0.857 ns, hold -0.039 ns before the
-repair. It has no final database yet, so the top's sign-off, its static
-drop, the routed check, the core reset clear and the set-up RC correlation
-on it have not been run.
+The partition, run cg-r19, gives **SIGNOFF PASS** (29 checks): setup
++0.753 ns at ss, hold +0.071 ns, cell area 48,094 um2, 13.449 mW. The top,
+run pp-r16, gives **SIGNOFF FAIL** on the record check alone, with 30 checks passing:
+setup +0.850 ns at ss, hold +0.041 ns at ff, cell area 917,186 um2,
+152.15 mW, static drop 0.350%. The record check compares the run with
+build r13's figures in `runs/signoff.csv`, which only a release run
+writes, and finds 4,228 excepted endpoints against 4,212 recorded (row
+record in `signoff/pending`). Its repair rounds left four clock buffer
+inputs over the slew limit at ss (0.585 ns worst), which sign-off's
+electrical check failed on the first final database; a closing stage
+(`flow/lib/closing.tcl`, rules in `flow/pixel_periphery/closing.tcl`) now
+mends what the rounds leave on the routed database. On pp-r16 it split two
+clock nets, sized a merge stage's clock gate, repaired one hold endpoint
+and sized one scan-enable driver, in five rounds. Its rounds 4 and 5 were
+added after rounds 1 to 3 had run and went on from their database
+(`CLOSING_FROM`), which a fresh build repeats since each later rule acts
+only once the earlier ones have nothing left.
 
 The group mask ECO (release 1.2, section "Group mask ECO" below) was made
 and signed off on release 1.1's layout (trial eco-r5, all checks but
@@ -83,15 +93,16 @@ stay in `eco/`, `flow/pixel_periphery_eco/` and `flow/eco*.mk` and run at
 commit d9789f5.
 
 The figures below come from runs cg-r17 and pp-r13 of build r13 (release
-1.1) at commit 04b9090 unless a row names another run; the run table is
-`runs/README.rst` and `runs/signoff.csv` holds build r13's sign-off figures,
-written by `signoff run --record`.
+1.1) at commit 04b9090 unless a row names another run; rows that changed
+give build r15's figures (cg-r19, pp-r16) after them. The run table is
+`runs/README.rst`, and `runs/signoff.csv` holds build r13's sign-off
+figures, written by `signoff run --record`.
 
 The targets of the specification against the measured results are given below.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 80 MHz (12.5 ns) | partition: setup +0.879 ns at ss, hold +0.083 ns; top: setup +0.781 ns at ss, hold +0.041 ns at ff; flat across both levels: setup +0.781 ns at ss, hold +0.246 ns at ss and +0.041 ns at ff | cg-r17, pp-r13 |
+| Core clock | 80 MHz (12.5 ns) | partition: setup +0.879 ns at ss, hold +0.083 ns; top: setup +0.781 ns at ss, hold +0.041 ns at ff; flat across both levels: setup +0.781 ns at ss, hold +0.246 ns at ss and +0.041 ns at ff. Build r15: partition +0.753/+0.071 ns, top +0.850/+0.041 ns, flat setup +0.775 ns at ss, hold +0.150 ns at ss and +0.041 ns at ff | cg-r17, pp-r13; cg-r19, pp-r16 |
 | Register clock | 40 MHz, synchronous | timed with clk_core, no false path between them | pp-r13 |
 | Corners | ss 1.60 V 100 C, hold also at ff | all three corners, both modes, at both levels (sign-off's corners check) | cg-r17, pp-r13 |
 | Uncertainty | setup 3%, hold 50 ps | in the SDC of both levels; sign-off's sdc check passes | cg-r17, pp-r13 |
@@ -102,13 +113,13 @@ The targets of the specification against the measured results are given below.
 | Cells | about 37,000 (estimate) | about 65,100 synthesized (top 44,501, partition 2,571 x 8) | synth-r2 |
 | Time-walk depth | 32 planned, 16 to 64 | 16 | synth-r1 |
 | Starting utilization | 46% over the notched core | 46.00% at synthesis on a 4,070.08 x 1,517.76 um die with a 1,017.52 x 758.88 um notch: 5,405,229 um2 notched, 6,177,405 um2 as sign-off measures die_area_um2 (bounding box); 54.95% after placement | utilization check, pp-r13 |
-| Static IR drop | 3% per rail, 1.5% inside the block | release 1.1 missed: fed along its whole pins it read 0.049% and 0.063%, but its north band reads 1.529% fed from the edges. Build r15: partition 0.184% fed at its straps' ends, north band 0.724%, top not yet measured | cg-r17, pp-r13; cg-r19 |
+| Static IR drop | 3% per rail, 1.5% inside the block | release 1.1 missed: fed along its whole pins it read 0.049% and 0.063%, but its north band reads 1.529% fed from the edges. Build r15: partition 0.184% fed at its straps' ends, top 0.350% fed at the chip's edges, north band 0.724% (`make band-drop`); summed 0.909% against 1.5% (`make ir-share`) | cg-r17, pp-r13; cg-r19, pp-r16 |
 | Power | reported | partition 13.47 mW, top 152.56 mW with the eight partitions, on the workload at tt | cg-r17, pp-r13 |
 | Slew | 0.5 ns (SDC) | sign-off's electrical check passes at both levels; the top had 1,067 pins over at ss before its repair | cg-r17, pp-r13 |
 | Clock slew and port skew | sign-off limits | sign-off's clocks check passes at both levels; top: no register clock pin over 150 ps at tt (worst 138.21 ps), port registers within 0.386 ns of the mean at ss (limit 0.5) | cg-r17, pp-r13 |
-| RC correlation | within 5% on the 200 worst paths of the final database | partition: ss mean 1.04%, worst -3.14%; ff 1.02%, -2.39%; top, with its own factors (met3 0.88, met1 1.15): ss 2.45%, -4.78%; ff 0.82%, -3.93%. Missed at the top with the set-up's RC alone: 6.26% worst at ss | cg-r17, pp-r13; pp-r6c |
-| Stage setup margins | none overstates the routed slack | partition passes with the kit's margins (2.17, 1.68, 0.06, 0.16 ns needed against 2.45, 2.65, 1.30, 0.60); top passes only with its own list (7.96, 2.74, 0.79, 0.84 needed against 8.40, 2.85, 1.30, 0.90, global route under the corrected check), over the kit's margins at synthesis, placement and global route | cg-r17, pp-r13 |
-| DRC, LVS | clean | clean at both levels (sign-off drc and lvs checks) | cg-r17, pp-r13 |
+| RC correlation | within 5% on the 200 worst paths of the final database | partition: ss mean 1.04%, worst -3.14%; ff 1.02%, -2.39%; top, with its own factors (met3 0.88, met1 1.15): ss 2.45%, -4.78%; ff 0.82%, -3.93%. Missed at the top with the set-up's RC alone: 6.26% worst at ss. Build r15 misses: partition ss mean 1.77%, worst +5.35% (cfg_rdata[5]); ff 1.35%, -6.47% (table_data[3]_reg/D); top with its own factors ss 2.00%, -3.75%, ff 0.63%, +8.64% (u_group2/col_data[17], 7 ps on 77 ps); top with the set-up's RC alone ss 2.83%, +4.34%, ff 1.51%, +8.66% | cg-r17, pp-r13; pp-r6c; cg-r19, pp-r16 |
+| Stage setup margins | none overstates the routed slack | partition passes with the kit's margins (2.17, 1.68, 0.06, 0.16 ns needed against 2.45, 2.65, 1.30, 0.60); top passes only with its own list (7.96, 2.74, 0.79, 0.84 needed against 8.40, 2.85, 1.30, 0.90, global route under the corrected check), over the kit's margins at synthesis, placement and global route. Build r15 misses: partition 0.62 ns needed at global route against 0.60; top 1.38 and 1.42 ns needed at the tree and global route against its own 1.30 and 0.90 (worst u_output_buffer.held[2]_reg/D) | cg-r17, pp-r13; cg-r19, pp-r16 |
+| DRC, LVS | clean | clean at both levels (sign-off drc and lvs checks); build r15: clean at both levels | cg-r17, pp-r13; cg-r19, pp-r16 |
 
 ## Group mask ECO (not released)
 
@@ -187,10 +198,15 @@ top's flow constraints and the bench assertion behind it; the outline at
 an empty build folder with every project check passing (release 1.1, build
 r13: cg-r17 and pp-r13, SIGNOFF PASS; release 1.0, build r11, signed off
 with flat timing 5 ps short); flat timing across both levels at ss and ff
-(builds r12 and r13); the RC correlation within 5% at ss and
-ff at both levels, with the set-up's calibrated RC at the partition and the
-top's own two factors on top of it at the top; the partition's stage margins with the kit's list; the scan shift
-simulation through all 35 chains of the top's final netlist; the four-state
+(builds r12, r13 and r15); the RC correlation within 5% at ss and
+ff at both levels on build r13, with the set-up's calibrated RC at the
+partition and the top's own two factors on top of it at the top; the
+partition's stage margins with the kit's list on build r13; the scan shift
+simulation through all 35 chains of the top's final netlist (builds r13 and
+r15); the static drop fed where the chip meets the straps, with the levels'
+sum held to the block's share (build r15); the core reset clear and the
+routed check with the scan_en paths (build r15); a closing stage that mends
+what the repair rounds leave; the four-state
 reset simulation on the RTL, the elaborated RTL and the netlist; the
 hand-off set (`make handoff`) and its read-back, for release 1.0, build r12
 and build r13; the stage-margin check that reads the route stage's own
@@ -201,16 +217,19 @@ layout, commit d9789f5).
 
 Open (each failing check stands in `signoff/pending` with its figure):
 
-- Build r15 (section "Status"): the top, run pp-r16, has no final database
-  yet. Its sign-off, the static drop of its own grid, `make band-drop` and
-  `make ir-share` on its final DEF, the core reset clear at ss and ff, the
-  routed check of its final stage (scan_en included) and the set-up RC
-  correlation have not been run on it. The north band's drop is computed
-  by the project's own check, because sign-off's analysis at the top joins
-  each partition at one node (`signoff/pending`, row ir, a `tool:` row).
-- RC correlation at the top with the set-up's RC alone misses 5% (run
-  pp-r6c, 6.26% worst at ss); the set-up is calibrated for the partition
-  only (`signoff/pending`, row rc_setup).
+- Static drop of the north band: sign-off's analysis at the top joins each
+  partition to the grid at one node, so the row current through the
+  partitions' straps is not seen (signoff 1.6d on pp-r16: the partitions'
+  nodes stay within 0.63 mV of the supply). `make band-drop` stands in
+  (`signoff/pending`, row ir_band, a `tool:` row).
+- RC correlation on build r15: the partition misses 5% with the set-up's
+  RC and the top misses at ff with its own factors (worst paths of 77 ps to
+  4.9 ns, means within 2.0%; row rc_correlation), and the top misses with
+  the set-up's RC alone (row rc_setup). Build r13 met 5% at both levels.
+  The cause is not traced.
+- Stage margins on build r15: the partition needs 0.02 ns more than the
+  kit's margin at global route, and the top more than its own list at the
+  tree and global route (row stage_margins). The cause is not traced.
 - The group mask ECO is not released: trial eco-r5 on release 1.1's layout
   passes every sign-off check but record. Its reset clear check, the ff
   hold report through the ECO's cells, a bound on the rerouted nets and
@@ -237,7 +256,7 @@ Open (each failing check stands in `signoff/pending` with its figure):
   Changing it rebuilds the signed-off partition.
 - The top's stage margins pass only with the top's own list (8.40, 2.85,
   1.30, 0.90 ns), fitted on pp-r8 and met on pp-r9, pp-r11, pp-r12 and
-  pp-r13 (pp-r13: 7.96, 2.74, 0.79, 0.84 needed). The kit's margins are exceeded at synthesis,
+  pp-r13 (pp-r13: 7.96, 2.74, 0.79, 0.84 needed), but not on pp-r16. The kit's margins are exceeded at synthesis,
   placement and global route: synthesis cannot see the buffer trees of the
   die-crossing nets, and global route misses the detours in the merge's
   band.
