@@ -82,8 +82,9 @@ mends what the rounds leave on the routed database. On pp-r16 it split two
 clock nets, sized a merge stage's clock gate, repaired one hold endpoint
 and sized one scan-enable driver, in five rounds. Its rounds 4 and 5 were
 added after rounds 1 to 3 had run and went on from their database
-(`CLOSING_FROM`), which a fresh build repeats since each later rule acts
-only once the earlier ones have nothing left.
+(`CLOSING_FROM`); a fresh build gives the same rounds, since neither new
+rule acts on the misses of rounds 1 to 3 (the hold rule waits until no
+slew miss is left, and those rounds had no miss on a signal net).
 
 The group mask ECO (release 1.2, section "Group mask ECO" below) was made
 and signed off on release 1.1's layout (trial eco-r5, all checks but
