@@ -7,8 +7,7 @@
 # misses (signoff/pending) are named in listed_misses: the sign-off run runs
 # them after the others, reports their failure and goes on.
 check_targets :=
-listed_misses := stage-margins-column_group stage-margins-pixel_periphery \
-                 column_group-rc-correlation pixel_periphery-rc-correlation rc-correlation-setup
+listed_misses := rc-correlation-setup
 
 .PHONY: checks reset-sim reset-sim-rtl reset-sim-elaborated reset-sim-netlist \
         reset-sim-broken scan-shift-column_group scan-shift-pixel_periphery scan-shift-broken \
@@ -270,8 +269,9 @@ core-reset-clear-broken: build/pixel_periphery/6_final.odb
 	@grep "^FAIL  core reset clear ss_100C_1v60: no path" build/checks/core_reset_clear/broken.log
 
 # The top's correlation with the set-up's RC alone, without the top's own
-# factors. It misses the 5% bound at ss, a listed miss (signoff/pending,
-# rc_setup), so the sign-off run reports it and goes on.
+# factors. The requirement is met with the top's factors, so this stands as
+# a listed miss (signoff/pending, rc_setup): the sign-off run reports its
+# failure and goes on.
 .PHONY: rc-correlation-setup
 rc-correlation-setup: build/pixel_periphery/6_final.odb
 	@mkdir -p $(rc_correlation_dir)

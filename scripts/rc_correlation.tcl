@@ -94,7 +94,6 @@ if {[setting SETUP_RC 0]} {
 }
 set_estimate_rc [list $corner]
 derate_macros $corner
-read_constraints $::env(SDC)
 
 # ------------------------------------------------------------------------------
 # Path timing
@@ -159,6 +158,13 @@ proc path_timing {end} {
 # Extracted
 # ------------------------------------------------------------------------------
 
+# The ports' delays count from the register clock pin nearest the mean clock
+# arrival, which at_mean_arrival chooses on the wires that the session has
+# when the constraints are read. They are read on the extraction, as sign-off
+# reads them, so that the paths ranked here are sign-off's; the extraction is
+# read once more for any load that the constraints set after that choice.
+read_spef $spef
+read_constraints $::env(SDC)
 read_spef $spef
 set ranked {}
 foreach end [find_timing_paths -path_delay max -group_path_count $count -endpoint_path_count 1 \

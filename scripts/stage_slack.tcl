@@ -43,7 +43,6 @@ if {$stage eq "synth"} {
 
 set_estimate_rc [list $corner]
 derate_macros $corner
-read_constraints constraints/$level/func.sdc
 
 # ------------------------------------------------------------------------------
 # Parasitics
@@ -69,6 +68,25 @@ switch $stage {
   final {
     read_spef $build/6_final_$corner.spef
     set parasitics "extracted"
+  }
+}
+
+# The ports' delays count from the register clock pin nearest the mean clock
+# arrival, which at_mean_arrival chooses on the wires that the session has
+# when the constraints are read. They are read on the stage's own wires, as
+# sign-off reads them on the extraction, and the wires are read once more for
+# any load that the constraints set after that choice.
+read_constraints constraints/$level/func.sdc
+switch $stage {
+  place -
+  cts {
+    estimate_parasitics -placement
+  }
+  grt {
+    read_spef $build/5_route_global_$corner.spef
+  }
+  final {
+    read_spef $build/6_final_$corner.spef
   }
 }
 

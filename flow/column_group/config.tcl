@@ -63,6 +63,19 @@ set design(max_route_layer)  met4
 set design(min_clock_layer)  met2
 set design(route_adjust)     0.15
 
+# The set-up's met1 factor counts the estimate's met1 stubs at each pin, which
+# routed met1 does not have. Global route here also runs signals tens of um
+# on met1 below the core, between the port pins, where OpenRCX reads about
+# 0.21 fF/um against the set-up's 0.12: the column inputs through a hold gate
+# and an input buffer (cfg_wdata[3] to table_data[3]_reg/D) were estimated
+# 7.1% short at ss and 6.5% at ff on cg-r19's final database. On that
+# database's 200 worst paths, met1 capacitance at 1.2 times the set-up's
+# missed 5% at ss (-5.59%), 1.4 met it at both corners (ss worst -4.08%, mean
+# 1.10%; ff worst +3.71%, mean 2.66%) and 1.7 missed at ff (+5.02%). The
+# placement estimate reads met2 and met3 only, so the factor acts from global
+# route on.
+set design(rc_factors)       {met1 1.4}
+
 # ------------------------------------------------------------------------------
 # Reports
 # ------------------------------------------------------------------------------

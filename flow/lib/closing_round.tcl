@@ -20,9 +20,7 @@ set from  [expr {$round eq "1" ? "5_repair" : "5_closing"}]
 
 load_stage $build/$from.odb $kit(corners)
 use_cells data
-foreach corner $kit(corners) {
-  read_spef -corner $corner $build/${from}_$corner.spef
-}
+read_extraction $build/$from $kit(corners)
 set_placement_padding -masters $kit(tie_cell) -left 1 -right 1
 set_routing_layers -signal $design(min_route_layer)-$design(max_route_layer) \
   -clock $design(min_clock_layer)-$design(max_route_layer)

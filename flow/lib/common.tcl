@@ -133,6 +133,25 @@ proc read_constraints {sdc} {
   }
 }
 
+# Reads the extraction of each corner (STEM_CORNER.spef), then the constraints
+# again, then the extraction once more. The ports' delays count from the
+# register clock pin nearest the mean clock arrival, which at_mean_arrival
+# chooses on the wires that the session has when the constraints are read:
+# read after the extraction, they count from the pin that sign-off counts
+# from, and the second extraction read times any load that they set.
+proc read_extraction {stem corners {sdc ""}} {
+  if {$sdc eq ""} {
+    set sdc $::env(SDC)
+  }
+  foreach corner $corners {
+    read_spef -corner $corner ${stem}_$corner.spef
+  }
+  read_constraints $sdc
+  foreach corner $corners {
+    read_spef -corner $corner ${stem}_$corner.spef
+  }
+}
+
 # The SRAM views are typical only. Late by the kit's ss/tt ratio and early by
 # its ff/tt ratio in optimization sessions, which covers every corner at once.
 # A single-corner report session uses the ratio of its own corner and 10% for

@@ -39,7 +39,5 @@ foreach corner $kit(corners) {
 
 # Setup and hold on the extracted wires of the slow and fast corners. A miss
 # here stops the flow before the layout and views are written.
-foreach corner $optimize_corners {
-  read_spef -corner $corner $build/6_final_$corner.spef
-}
+read_extraction $build/6_final $optimize_corners
 source flow/lib/routed_check.tcl

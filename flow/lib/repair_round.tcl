@@ -37,9 +37,7 @@ proc finish {result} {
 
 if {!$reroute} {
 
-foreach corner $corners {
-  read_spef -corner $corner $build/5_repair_$corner.spef
-}
+read_extraction $build/5_repair $corners
 report_check_types -max_slew -max_capacitance -violators > $dir/electrical_$round.rpt
 
 if {![file exists $violations_file]} {

@@ -12,9 +12,7 @@ if {![info exists dir]} {
   source flow/lib/common.tcl
   set odb [expr {[info exists ::env(ODB)] ? $::env(ODB) : "$build/6_final.odb"}]
   load_stage $odb
-  foreach corner $optimize_corners {
-    read_spef -corner $corner [file rootname $odb]_$corner.spef
-  }
+  read_extraction [file rootname $odb] $optimize_corners
   if {[info exists ::env(EXTRA_SDC)]} {
     read_constraints $::env(EXTRA_SDC)
   }

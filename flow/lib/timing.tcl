@@ -25,13 +25,17 @@ read_timing [list $corner]
 read_db $::env(ODB)
 set_estimate_rc [list $corner]
 derate_macros $corner
-read_constraints [expr {$mode eq "flow" ? $::env(SDC) : "constraints/$level/$mode.sdc"}]
+set sdc [expr {$mode eq "flow" ? $::env(SDC) : "constraints/$level/$mode.sdc"}]
 
-set spef $build/[file rootname [file tail $::env(ODB)]]_$corner.spef
-if {[file exists $spef]} {
-  read_spef $spef
-  set parasitics [expr {[string match *_global_* [file tail $spef]] ? "global route" : "extracted"}]
+# The constraints are read on the stage's wires, so that the ports' reference
+# pin is the one that at_mean_arrival chooses on them (read_extraction)
+set stem $build/[file rootname [file tail $::env(ODB)]]
+if {[file exists ${stem}_$corner.spef]} {
+  read_extraction $stem [list $corner] $sdc
+  set parasitics [expr {[string match *_global [file tail $stem]] ? "global route" : "extracted"}]
 } else {
+  estimate_parasitics -placement
+  read_constraints $sdc
   estimate_parasitics -placement
   set parasitics "placement estimate"
 }

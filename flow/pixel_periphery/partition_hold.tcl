@@ -24,17 +24,8 @@
 # least 1 ns for the cell. It runs in every round, after the round's hold
 # repair; in run pp-r11 it ran only in the first.
 #
-# The ports' delays count from a register clock pin near the mean clock
-# arrival (at_mean_arrival), which the constraints choose on the wires that
-# the session has when they are read. A round reads them on the placement
-# estimate and the extraction after them, so the column inputs' delays
-# counted from another pin than sign-off's: on pp-r11's final database such
-# a session read u_group7/col_data[11] at 0.114 ns on the view, against
-# 0.052 ns with the extraction read first, which is why the rule found no
-# pin under 80 ps in pp-r11. This file is sourced once the round has read
-# the extraction, and reads the constraints again, so that the rest of the
-# round counts from sign-off's pins.
-read_constraints $::env(SDC)
+# The round has read the constraints after its extraction (read_extraction),
+# so the column inputs' delays count from sign-off's reference pin.
 
 set partition_hold_margin 0.13
 set partition_setup_room  1.0
