@@ -200,9 +200,9 @@ sum              1.5%        0.909%, partition and north band    cg-r19,
 The analysis takes the power of the workload at the typical corner, with each
 partition at the 13.45 mW of its own run, about 60 mA per rail for the row.
 Each history bank adds 6 mW and the output buffer 4 mW to the power of its
-typical view, so the power and the drop are estimates. On the placement of
-run pp-r15, with the south part's straps at 5 um, the top's own grid was
-estimated at 1.63% (``make ir-estimate``), so those straps are now 12 um.
+typical view, so the power and the drop are estimates. The south part's
+straps are fed from one end only, and are 12 um wide so that its drop stays
+within the top's share.
 
 4. Clocks
 =========

@@ -50,10 +50,11 @@ foreach net {vccd1 vssd1} offset {-2.5 2.5} {
 }
 
 # The south part is fed from the west edge only, since the notch takes its
-# east end. The pairs in the channel run the full width. With 5 um straps its
-# far end read 1.63% of static drop at placement (run pp-r15), nearly all of
-# it along met5, so the straps are 12 um wide. The first pair starts 10 um up,
-# so that no pair straddles the notch's top edge.
+# east end, and the pairs in the channel run the full width. A strap fed from
+# one end drops four times as much at its far end as one of the same width
+# fed from both, so these straps are 12 um wide, which holds the top's own
+# drop within its share. The first pair starts 10 um up, so that no pair
+# straddles the notch's top edge.
 set south_pitch 60.0
 set south_first 10.0
 set south_width 12.0
