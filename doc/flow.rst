@@ -335,14 +335,13 @@ stage-margin sessions and the flat timing export apply it through the same
 procedure. The top lowers met3 capacitance by 12% (factor 0.88), because its
 clock trunks run far on met3, and raises met1 capacitance by 15% (factor
 1.15), for the scan-enable chain into the merge (correlation record,
-section 7). Both factors were fitted on the top's own worst paths. With the
-set-up's RC alone the top misses the 5% bound (``make rc-correlation-setup``,
-README), so the set-up was calibrated for the partition only. On build r15
-both levels miss the bound on a few short paths, the partition with the
-set-up's RC and the top at ff with its factors too (README, target table).
-The partition keeps the kit's values,
-since two builds of it with the factor in the kit ended detailed routing
-with 2,115 and 1,472 violations (run record r8, section 3).
+section 7). Both factors were fitted on the top's own worst paths. The
+partition raises met1 capacitance by 40% (factor 1.4), for signals that
+global route runs tens of um on met1 below the core, between the port pins,
+where OpenRCX reads about 0.21 fF/um (run record r15, section 7). The
+top's factors stay out of the set-up, since two builds of the partition
+with the top's met3 factor in the kit ended detailed routing with 2,115 and
+1,472 violations (run record r8, section 3).
 
 3.4 SRAM derates
 ----------------
@@ -378,7 +377,9 @@ Stage      Margin (ns)  cg-r11-rc need (ns)  Basis
 synth      2.45         2.18                 no wires and no clock tree
 place      2.65         1.68                 wires estimated from placement
 cts        1.30         0.06                 propagated clocks, placement wires
-grt        0.60         0.16                 wires estimated from global-route guides
+grt        0.70         0.16                 wires estimated from global-route guides;
+                                             post-route repair's buffers (cg-r19
+                                             needed 0.62)
 =========  ===========  ===================  ==========================================
 
 In cg-r11-rc the flow's own slack was +1.635 ns at placement, +0.998 ns after
@@ -556,24 +557,20 @@ the gap on the partition's final database at ff: 55 to 76 ps of derate on
 the 56 timed inputs and 21 ps more for the 70 ps clock slew that the top
 gives the pin. A partition input pin under 130 ps of hold on the view is
 therefore a miss of the round and gets a ``dlygate4sd1_1`` just outside the
-partition's nearest edge where its setup slack leaves 1 ns. Before reading
-the pins, the file reads the constraints again: a round reads them on the
-placement estimate and the extraction only after them, and the ports'
-delays count from a register clock pin near the mean arrival that
-``at_mean_arrival`` chooses on the wires that the session has, so the round
-counted the column inputs from another pin than sign-off does (on pp-r11's
-final database, ``u_group7/col_data[11]`` read 0.114 ns on the view that
-way and 0.052 ns with the extraction read first). In pp-r11 the rule ran
-in the first round only, with 80 ps, and found no pin; flat timing then
-missed hold by 5 ps at that pin. The partition's own rounds still read the
-constraints before the extraction; changing that would rebuild the signed-off
-partition. ``scripts/constraint_order.tcl``, a probe that no target runs,
-reads what that costs on a level's final database: on cg-r17's (build r13,
-the signed-off partition) the reference edge moves by 64 ps, so the rounds
-read setup 0.815 ns where sign-off reads 0.879 ns, and the ports' hold up to
-18 ps better than it is (the worst hold through a port 0.116 ns before and
-0.098 ns after reading again; the largest change 18 ps, at ``cfg_addr[7]``);
-the worst hold, 0.083 ns, is inside the partition and does not move.
+partition's nearest edge where its setup slack leaves 1 ns.
+
+The ports' delays count from the register clock pin nearest the mean clock
+arrival, which ``at_mean_arrival`` chooses on the wires that the session has
+when the constraints are read. Every session that times extracted or
+estimated wires therefore reads the constraints after them and the wires
+once more (``read_extraction`` in ``flow/lib/common.tcl``; the stage reports,
+the repair and closing rounds, the final stage's routed check, the
+stage-margins sessions and the RC correlation), so that it counts the ports
+from the pin that sign-off counts from. Read before the wires, the checks had
+counted pp-r16's inputs from a merge register 1.1 ns after the mean arrival
+(run record r15, section 7). ``scripts/constraint_order.tcl``, a probe that
+no target runs, reads how far the port slacks of a level's final database
+move when the constraints are read again after the extraction.
 
 4.2 Stamps
 ----------
@@ -661,9 +658,8 @@ The targets around the stages are given in the following table.
        partition.
    * - ``make checks-unlisted``, ``make listed-misses``
      - Every check but the listed misses, and the listed misses alone
-       (``listed_misses`` in ``flow/checks.mk``: both levels' stage margins
-       and RC correlation, and the top's correlation with the set-up's RC),
-       each of which stands in ``signoff/pending``.
+       (``listed_misses`` in ``flow/checks.mk``: the top's correlation with
+       the set-up's RC alone), each of which stands in ``signoff/pending``.
    * - ``make signoff``
      - Both levels rebuilt, the sign-off command run on each, every check but
        the listed misses, the band drop and drop share, and then the listed

@@ -248,3 +248,75 @@ final placement by unit.
 The picture ``runs/pictures/column_group_routed_r19.png`` shows cg-r19
 routed, with the seven 9 um met5 pairs and the two bank pairs in yellow
 across the history bank.
+
+7. Causes of the RC correlation and stage margin misses
+=======================================================
+
+The checks were run again on build r15's final databases (cg-r19, pp-r16)
+at commit 670069f, which reads the constraints after the extraction or
+estimate in the checks and in the flow's rounds (``read_extraction``).
+
+Reference pin. The ports' delays count from the register clock pin nearest
+the mean clock arrival, which ``at_mean_arrival`` chooses on the wires that
+the session has when the constraints are read. The stage-margins check and
+the RC correlation read them before any wire. At ss on pp-r16 the mean
+register clock arrival is 7.225 ns on the global-route estimate and 6.927 ns
+extracted, but the pins chosen were ``u_output_buffer.u_ram.write_address[0]_reg/CLK``
+(7.017 ns) at global route and ``u_merge.g_group[1].g_lane[1].data[60]_reg/CLK``
+(8.054 ns, behind a merge stage's clock gate) on the extraction. Every input
+budgeted on ``clk_core`` therefore started 1.04 ns later in the routed session
+than at global route, and the top-level registers behind ``hit_ready``
+(``hit_data[*]_reg/D``) and ``u_output_buffer.held[2]_reg/D`` lost 1.4 ns
+from global route to routed. At ff the same late pin ranked 77 ps column input
+paths (``col2_data[17]`` to ``u_group2/col_data[17]``) among the 200 worst,
+where the estimate's pin stubs make 7 ps an error of 8.64%.
+
+=========================  =================================  ===================================
+Check, corner              Constraints before the wires       Constraints after the wires
+=========================  =================================  ===================================
+top margins (needed)       8.31, 2.84, 1.38, 1.42 ns: FAIL    8.31, 2.49, 0.69, 0.82 ns: PASS
+                                                              (listed 8.40, 2.85, 1.30, 0.90)
+partition margins          1.80, 1.32, 0.50, 0.62 ns: FAIL    2.21, 1.73, 0.50, 0.62 ns: FAIL
+                                                              (kit 2.45, 2.65, 1.30, 0.60)
+top RC, own factors, ss    2.00%, worst -3.75%                2.00%, worst -3.41%
+top RC, own factors, ff    0.63%, worst +8.64%                0.53%, worst -2.84%
+top RC, set-up's RC, ss    2.83%, worst +4.34%                2.77%, worst +4.55%
+top RC, set-up's RC, ff    1.51%, worst +8.66%                1.45%, worst +3.08%
+partition RC, ss           1.77%, worst +5.35%                1.11%, worst -7.08%
+partition RC, ff           1.35%, worst -6.47%                1.35%, worst -6.47%
+=========================  =================================  ===================================
+
+With the constraints read after the extraction, the partition's final
+slack in the margins check is +0.753 ns, as sign-off reads it (1.165 ns
+before).
+
+Partition, met1. The partition's remaining RC miss is one column input,
+``cfg_wdata[3]`` through a hold gate and an input buffer to
+``table_data[3]_reg/D``: its two nets run 42 and 49 um of met1 below the
+core (y = 1.5 and 2.2 um), where OpenRCX reads 0.21 fF/um and the set-up's
+estimate 0.12 fF/um. The next worst paths stay within 4%. With every
+layer's factors as in the set-up and met1 capacitance scaled (``RC_FACTORS``):
+
+=============  ===================  ===================
+met1 factor    ss mean, worst       ff mean, worst
+=============  ===================  ===================
+1.0            1.11%, -7.08%        1.35%, -6.47%
+1.2            1.00%, -5.59%        2.00%, -4.92%
+1.4            1.10%, -4.08%        2.66%, +3.71%
+1.7            2.08%, +4.97%        3.67%, +5.02%
+=============  ===================  ===================
+
+The partition takes 1.4 (``design(rc_factors)``). Global route takes the
+partition's clock root (``clk_core_port4078``) over 1,194 um where the
+router laid 944 um, so the launch latency of its registers is estimated
+0.23 ns long at ss. Under the first ranking that put the register port
+outputs (``cfg_rdata[5]``, +5.35%) first; in sign-off's ranking those
+outputs fall out of the 200 worst at ss, and at ff they read +2.29% or less.
+
+Partition, global route. ``u_state.start_c4[0]_reg/D`` reads 2.561 ns at
+global route and 1.943 ns routed: the post-route repair rounds rebuffered
+the pixel-state loop (C3 to C4) with a wire repeater and a slew buffer that
+global route had not seen, 0.49 ns more of data arrival. Global route's
+margin, which is also its repair target at both levels, is 0.70 ns.
+
+These changes make a new layout, build r16, from an empty build folder.

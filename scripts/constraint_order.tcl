@@ -3,15 +3,13 @@
 # Port slacks with the constraints read before and after the extraction
 # ==============================================================================
 
-# A probe that no make target runs. The repair rounds of flow/lib/repair_round.tcl
-# read a level's constraints in load_stage, before the round's extraction,
-# so the reference pins that at_mean_arrival chooses for the port delays
-# come from estimated wires. The top reads its constraints again after the
-# extraction (flow/pixel_periphery/partition_hold.tcl); the partition does
-# not. This probe loads a level's final database as a repair round does,
-# reads the final extraction of every corner, takes the worst setup and hold
-# slack through each port, reads the constraints again, and prints how far
-# each moved. Run from the project root, for example on the partition:
+# A probe that no make target runs. load_stage reads a level's constraints
+# before any wire, so the reference pin that at_mean_arrival chooses for the
+# port delays comes from unloaded timing; the flow's rounds and checks read
+# them again after the extraction (read_extraction). This probe loads a
+# level's final database with load_stage, reads the final extraction of
+# every corner, takes the worst setup and hold slack through each port, reads
+# the constraints again, and prints how far each moved. Run from the project root, for example on the partition:
 #   KIT=build/kit LEVEL=column_group BUILD=build/column_group \
 #   SDC=constraints/column_group/flow.sdc NUM_THREADS=2 EXTRA_LIBS="" EXTRA_LEFS="" \
 #   openroad -no_init -exit scripts/constraint_order.tcl

@@ -22,7 +22,7 @@ registers are in `doc/interface.rst`, the review table is
 
 ![Build r15, run pp-r16: standard cells of the top coloured by unit (merge blue, hit queues orange, arbiter red, formatter and output buffer green, register port purple, time base yellow, clock, reset and scan trees grey), the eight partitions and the output buffer SRAM outlined](runs/pictures/pixel_periphery_units_r16.png)
 
-## Status: release 1.1 signed off; build r15, its supply grid rebuilt, passes every sign-off check but the top's record
+## Status: release 1.1 signed off; build r16, which repairs build r15's misses, is not yet built
 
 Release 1.1 is commit 6c04c2e, which records build r13. Its figures come
 from `make -k -j2 signoff RECORD=1` in a clean clone of commit 04b9090 with
@@ -53,11 +53,9 @@ folder carried over from earlier runs, not from an empty folder:
   and 0.724% in the north band, which sign-off's analysis at the top does
   not see (`make band-drop`); `make ir-share` holds the sum,
   0.909% (0.184% plus the band's 0.724%), to the block's 1.5%.
-- RC correlation at the top. The top meets 5% only with its own capacitance
-  factors (met3 0.88, met1 1.15), fitted on its own paths. With the set-up's
-  RC alone it misses (`make rc-correlation-setup`, on pp-r16 ss passes with mean 2.83% and worst +4.34%, ff misses with mean 1.51% and worst +8.66% at `u_group2/col_data[17]`), a listed
-  miss. On build r15's final databases the correlation also misses with
-  each level's own RC: the partition at ss (worst +5.35%) and ff (-6.47%) with the set-up's RC, and the top at ff with its factors (+8.64%, on the same 77 ps path from a column input to a partition pin); every mean is within 2.0%, and build r13 met 5% at both levels.
+- RC correlation at the top. The top's own capacitance factors (met3 0.88,
+  met1 1.15) are fitted on its own paths; the correlation with the set-up's
+  RC alone is measured as well (`make rc-correlation-setup`).
 - The core reset's clear of the register bridge into `clk_reg`
   (`core_ready`, `response_pulse`, `response_error`, `response_data`) is
   timed only with clear arcs enabled: `make core-reset-clear` reads setup +2.472 ns at ss and hold +1.018 ns at ff over 38 endpoints
@@ -85,6 +83,38 @@ added after rounds 1 to 3 had run and went on from their database
 (`CLOSING_FROM`); a fresh build gives the same rounds, since neither new
 rule acts on the misses of rounds 1 to 3 (the hold rule waits until no
 slew miss is left, and those rounds had no miss on a signal net).
+
+Build r15 also missed the RC correlation and the stage margins that build
+r13 met. Their causes, traced on its final databases at commit 670069f (run
+record r15, section 7):
+
+- The ports' delays count from the register clock pin nearest the mean
+  clock arrival, which `at_mean_arrival` chooses on the wires that the
+  session has when it reads the constraints. The stage-margins check and the
+  RC correlation read them before any wire, and on pp-r16 that chose a merge
+  register 1.1 ns after the mean on the extraction and one 0.2 ns before it
+  at global route, so the top's 200 worst endpoints lost 1.4 ns from global
+  route to routed, and 77 ps column input paths ranked among the worst at
+  ff. The checks, the repair and closing rounds, the final stage's routed
+  check and the stage reports now read the constraints after the wires
+  (`read_extraction`). On pp-r16 the top then passes its margins (8.31,
+  2.49, 0.69, 0.82 ns needed against 8.40, 2.85, 1.30, 0.90) and the RC
+  correlation with its factors (ss -3.41%, ff -2.84%) and with the set-up's
+  RC alone (ss +4.55%, ff +3.08%).
+- The partition (cg-r19) then misses on one column input path
+  (`cfg_wdata[3]` to `table_data[3]_reg/D`: ss -7.08%, ff -6.47%), whose
+  met1 runs below the core at 0.21 fF/um in OpenRCX against the set-up's
+  0.12. The partition now estimates met1 at 1.4 times the set-up's, which
+  meets 5% on cg-r19 at both corners (ss -4.08%, ff +3.71%).
+- The partition needs 0.62 ns at global route against the kit's 0.60: its
+  post-route repair rounds buffered the pixel-state loop, which global
+  route had not seen. Global route's margin, also its repair target at both
+  levels, is now 0.70 ns.
+
+These changes make a new layout, build r16, which has not been built. A
+release run of it (`make -k -j2 signoff RECORD=1` in a clean clone of commit
+de0a26b with an empty build folder) was started and had not finished when
+this README was written; build r15's figures below stand until it has.
 
 The group mask ECO (release 1.2, section "Group mask ECO" below) was made
 and signed off on release 1.1's layout (trial eco-r5, all checks but
@@ -118,8 +148,8 @@ The targets of the specification against the measured results are given below.
 | Power | reported | partition 13.47 mW, top 152.56 mW with the eight partitions, on the workload at tt | cg-r17, pp-r13 |
 | Slew | 0.5 ns (SDC) | sign-off's electrical check passes at both levels; the top had 1,067 pins over at ss before its repair | cg-r17, pp-r13 |
 | Clock slew and port skew | sign-off limits | sign-off's clocks check passes at both levels; top: no register clock pin over 150 ps at tt (worst 138.21 ps), port registers within 0.386 ns of the mean at ss (limit 0.5) | cg-r17, pp-r13 |
-| RC correlation | within 5% on the 200 worst paths of the final database | partition: ss mean 1.04%, worst -3.14%; ff 1.02%, -2.39%; top, with its own factors (met3 0.88, met1 1.15): ss 2.45%, -4.78%; ff 0.82%, -3.93%. Missed at the top with the set-up's RC alone: 6.26% worst at ss. Build r15 misses: partition ss mean 1.77%, worst +5.35% (cfg_rdata[5]); ff 1.35%, -6.47% (table_data[3]_reg/D); top with its own factors ss 2.00%, -3.75%, ff 0.63%, +8.64% (u_group2/col_data[17], 7 ps on 77 ps); top with the set-up's RC alone ss 2.83%, +4.34%, ff 1.51%, +8.66% | cg-r17, pp-r13; pp-r6c; cg-r19, pp-r16 |
-| Stage setup margins | none overstates the routed slack | partition passes with the kit's margins (2.17, 1.68, 0.06, 0.16 ns needed against 2.45, 2.65, 1.30, 0.60); top passes only with its own list (7.96, 2.74, 0.79, 0.84 needed against 8.40, 2.85, 1.30, 0.90, global route under the corrected check), over the kit's margins at synthesis, placement and global route. Build r15 misses: partition 0.62 ns needed at global route against 0.60; top 1.38 and 1.42 ns needed at the tree and global route against its own 1.30 and 0.90 (worst u_output_buffer.held[2]_reg/D) | cg-r17, pp-r13; cg-r19, pp-r16 |
+| RC correlation | within 5% on the 200 worst paths of the final database | partition: ss mean 1.04%, worst -3.14%; ff 1.02%, -2.39%; top, with its own factors (met3 0.88, met1 1.15): ss 2.45%, -4.78%; ff 0.82%, -3.93%. Missed at the top with the set-up's RC alone: 6.26% worst at ss (pp-r6c). Build r15 with the constraints read after the extraction (commit 670069f): top with its factors ss 2.00%, -3.41%, ff 0.53%, -2.84%; with the set-up's RC alone ss 2.77%, +4.55%, ff 1.45%, +3.08%; partition with the set-up's RC misses, ss 1.11%, -7.08%, ff 1.35%, -6.47% (`table_data[3]_reg/D`), and with met1 at 1.4 passes, ss 1.10%, -4.08%, ff 2.66%, +3.71% | cg-r17, pp-r13; pp-r6c; cg-r19, pp-r16 |
+| Stage setup margins | none overstates the routed slack | partition passes with the kit's margins (2.17, 1.68, 0.06, 0.16 ns needed against 2.45, 2.65, 1.30, 0.60); top passes only with its own list (7.96, 2.74, 0.79, 0.84 needed against 8.40, 2.85, 1.30, 0.90), over the kit's margins at synthesis, placement and global route. Build r15 with the constraints read after the wires (commit 670069f): top 8.31, 2.49, 0.69, 0.82 needed, passes; partition 2.21, 1.73, 0.50, 0.62 needed, misses the kit's 0.60 at global route, which is 0.70 from commit 670069f | cg-r17, pp-r13; cg-r19, pp-r16 |
 | DRC, LVS | clean | clean at both levels (sign-off drc and lvs checks); build r15: clean at both levels | cg-r17, pp-r13; cg-r19, pp-r16 |
 
 ## Group mask ECO (not released)
@@ -223,14 +253,11 @@ Open (each failing check stands in `signoff/pending` with its figure):
   partitions' straps is not seen (signoff 1.6d on pp-r16: the partitions'
   nodes stay within 0.63 mV of the supply). `make band-drop` stands in
   (`signoff/pending`, row ir_band, a `tool:` row).
-- RC correlation on build r15: the partition misses 5% with the set-up's
-  RC and the top misses at ff with its own factors (worst paths of 77 ps to
-  4.9 ns, means within 2.0%; row rc_correlation), and the top misses with
-  the set-up's RC alone (row rc_setup). Build r13 met 5% at both levels.
-  The cause is not traced.
-- Stage margins on build r15: the partition needs 0.02 ns more than the
-  kit's margin at global route, and the top more than its own list at the
-  tree and global route (row stage_margins). The cause is not traced.
+- Build r16 and its release run: the RC correlation and stage margins
+  are repaired in the flow (commit 670069f) but shown on build r15's
+  layout only, and the top's sign-off record check fails until a release
+  run records a build (rows rc_correlation, stage_margins, rc_setup and
+  record).
 - The group mask ECO is not released: trial eco-r5 on release 1.1's layout
   passes every sign-off check but record. Its reset clear check, the ff
   hold report through the ECO's cells, a bound on the rerouted nets and
@@ -249,15 +276,11 @@ Open (each failing check stands in `signoff/pending` with its figure):
 - The partition views carry neither the 5% derates nor the clock pin's
   slew (`write_timing_model`); the top keeps 130 ps at the partition inputs
   for it, and a chip that times the block on its views has to allow for the
-  same (`doc/integration.rst`, section 9). The partition's own repair rounds
-  still read the constraints before the extraction; on cg-r17's final
-  database (`scripts/constraint_order.tcl`) that moves the ports' reference
-  edge by 64 ps, so the rounds read setup 0.815 ns for sign-off's 0.879 ns
-  and hold through a port up to 18 ps better than it is (worst 0.098 ns).
-  Changing it rebuilds the signed-off partition.
+  same (`doc/integration.rst`, section 9).
 - The top's stage margins pass only with the top's own list (8.40, 2.85,
-  1.30, 0.90 ns), fitted on pp-r8 and met on pp-r9, pp-r11, pp-r12 and
-  pp-r13 (pp-r13: 7.96, 2.74, 0.79, 0.84 needed), but not on pp-r16. The kit's margins are exceeded at synthesis,
+  1.30, 0.90 ns), fitted on pp-r8 and met on pp-r9, pp-r11, pp-r12, pp-r13
+  and, with the constraints read after the wires, pp-r16 (8.31, 2.49, 0.69,
+  0.82 needed). The kit's margins are exceeded at synthesis,
   placement and global route: synthesis cannot see the buffer trees of the
   die-crossing nets, and global route misses the detours in the merge's
   band.
