@@ -64,6 +64,7 @@ eco-r5      pixel_periphery  35531a0  GDS           +0.779    0.000     +0.041  
 cg-r19      column_group     8c5440e  GDS           +0.753    0.000     +0.071    n/a         0      48,094       pixel_periphery_r15.rst
 pp-r15      pixel_periphery  trial    placement     n/a       n/a       n/a       n/a         n/a    n/a          pixel_periphery_r15.rst
 pp-r16      pixel_periphery  6fe1b8f  GDS           +0.850    0.000     +0.041    n/a         0      917,186      pixel_periphery_r15.rst
+cg-r20      column_group     de0a26b  GDS           +0.751    0.000     +0.076    n/a         0      48,273       pixel_periphery_r16.rst
 ==========  ===============  =======  ============  ========  ========  ========  ==========  =====  ===========  ==========================
 
 Run pp-r3 stopped in detailed routing (50,733 markers after two iterations); its
@@ -203,3 +204,8 @@ and from the closing stage at commit 6fe1b8f, whose flow only adds that
 stage after the repair. Its row gives sign-off's figures on its second
 final database; the first, without the closing stage, failed sign-off's
 electrical check on four clock buffer inputs (run record r15, section 5).
+
+Build r16 (run record r16) is the release run of commit de0a26b, which
+repairs build r15's RC correlation and stage margin misses. Its partition,
+run cg-r20, signs off; its top, run pp-r17, had not finished when the
+session's work was landed.

@@ -1,0 +1,72 @@
+==========================================================================
+Run record r16: build r16, the release run of commit de0a26b
+==========================================================================
+
+1. What was run
+===============
+
+Build r16 lays out the repairs of build r15's RC correlation and stage
+margin misses (run record r15, section 7) together with build r15's supply
+grid, core reset clear and routed check. Its flow differs from build r15's
+in three ways, all at commit 670069f: every session that times extracted or
+estimated wires reads the constraints after them (``read_extraction``), the
+partition estimates met1 capacitance at 1.4 times the set-up's, and global
+route's setup margin is 0.70 ns. Commit de0a26b changes only comments of the
+top's grid script.
+
+The release run is ``make -k -j2 signoff RECORD=1`` in a clean clone of
+commit de0a26b with an empty build folder.
+
+=========  ===============  ==================================================
+Run        Level            State
+=========  ===============  ==================================================
+cg-r20     column_group     GDS, views, SIGNOFF PASS, project checks below
+pp-r17     pixel_periphery  not finished (section 3)
+=========  ===============  ==================================================
+
+2. Partition, run cg-r20
+========================
+
+Stage times: synthesis and floorplan under a minute, placement 195 s, clock
+tree 23 s, route 1,048 s, repair 586 s, closing 0 s (the partition has no
+closing rules), final 12 s, views 3 s.
+
+Sign-off (``signoff run signoff/column_group.toml --record``): **SIGNOFF
+PASS**, 27 checks passed; lock is not applicable in the clone, and record
+wrote 16 figures to ``runs/signoff.csv`` in place of comparing them.
+
+=======================  ==========================================
+Figure                   cg-r20
+=======================  ==========================================
+setup, ss                +0.751 ns
+hold                     +0.076 ns
+cell area                48,273 um2
+power, tt                13.443 mW
+static drop              3.32 mV (0.18%)
+DRC, LVS                 clean
+router violations        0
+=======================  ==========================================
+
+Project checks on cg-r20's final database, in the same run:
+
+=========================  ==================================================
+Check                      Result
+=========================  ==================================================
+stage margins              PASS: 2.22, 1.73, 0.43 and 0.42 ns needed against
+                           2.45, 2.65, 1.30 and 0.70 (worst at global route
+                           u_state.start_c4[0]_reg/D, 2.446 ns at global
+                           route, 2.035 routed); final +0.751 ns; margins of
+                           0.05 ns fail
+RC correlation             PASS: ss mean 1.14%, worst +3.58%
+                           (cfg_rdata[8]_reg/RESET_B); ff mean 2.48%, worst
+                           +4.09% (table_data[7]_reg/D); the estimate 30%
+                           high fails at ss (+8.37%)
+scan shift                 both chains of 346 flops; the broken chain and
+                           the late scan_en fail
+=========================  ==================================================
+
+3. Top, run pp-r17
+==================
+
+Started in the same run once the partition's views were written. Not
+finished when the session's work was landed.
