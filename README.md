@@ -22,99 +22,61 @@ registers are in `doc/interface.rst`, the review table is
 
 ![Build r15, run pp-r16: standard cells of the top coloured by unit (merge blue, hit queues orange, arbiter red, formatter and output buffer green, register port purple, time base yellow, clock, reset and scan trees grey), the eight partitions and the output buffer SRAM outlined](runs/pictures/pixel_periphery_units_r16.png)
 
-## Status: release 1.1 signed off; build r16, which repairs build r15's misses, is not yet built
+## Status: release 1.1 signed off; build r16's release run has signed off its partition, not yet its top
 
 Release 1.1 is commit 6c04c2e, which records build r13. Its figures come
 from `make -k -j2 signoff RECORD=1` in a clean clone of commit 04b9090 with
 an empty build folder (build r13: partition run cg-r17, top run pp-r13;
 record `runs/pixel_periphery_r13.rst`). Both levels gave SIGNOFF PASS and
-every project check passed then. The final layouts, netlists and views of
-both levels are byte for byte those of build r12 (commit 29782b9).
+every project check passed then. Release 1.0 is commit efee0af (build r11);
+it missed flat timing at ff by 5 ps at one partition input, whose cause
+commit 29782b9 fixed.
 
-Release 1.0 is commit efee0af (build r11 at commit f3fd10d). It signed
-off both levels but missed flat timing at ff by 5 ps at one partition input
-(`u_group7/record_data[11]_reg/D`); commit 29782b9 fixed its cause, and
-build r13 shows the fix from an empty folder.
+Release 1.1 measures less than the specification asks on the static drop:
+fed where the chip meets its straps, its north band reads 1.529% against the
+top's share of 1.5%. The flow since then:
 
-Four checks of release 1.1 measured less than the specification asks. Build
-r15 (partition run cg-r19, top run pp-r16; record
-`runs/pixel_periphery_r15.rst`) lays out their repairs once, and its figures
-come from sign-off runs and checks made at commit 6fe1b8f in a build
-folder carried over from earlier runs, not from an empty folder:
+- Static drop. Each level's analysis is fed only where the chip (or, for
+  the partition, its neighbour) meets its straps (`signoff/*_power.toml`,
+  generated from the floorplans by `make power-sources`). The partition's
+  met5 straps are 9 um (66.48 um per net) and the top's south straps 12 um.
+  Sign-off's analysis at the top does not see the row current through the
+  partitions' straps, so `make band-drop` computes the north band, and
+  `make ir-share` holds the partition's drop plus the larger of the top's
+  and the band's to the block's 1.5%.
+- The core reset's clear of the register bridge into `clk_reg` is timed
+  with clear arcs (`make core-reset-clear`), and the final stage stops on
+  any flow-mode setup or hold miss on the extracted wires, the `scan_en`
+  multicycle path included (`flow/lib/routed_check.tcl`).
+- A closing stage (`flow/lib/closing.tcl`, rules in
+  `flow/pixel_periphery/closing.tcl`) mends the slew, capacitance and hold
+  misses that the repair rounds leave on the routed database.
+- Every session that times extracted or estimated wires reads the
+  constraints after them (`read_extraction`), so that the ports count from
+  the register clock pin that sign-off counts from (commit 670069f). Read
+  before any wire, the checks had counted build r15's top inputs from a
+  register 1.1 ns after the mean clock arrival, which made its stage
+  margins and RC correlation fail. The partition estimates met1 at 1.4
+  times the set-up's, and global route's margin is 0.70 ns (run record
+  r15, section 7).
 
-- Static drop. Both levels' analyses were fed along the whole length of
-  their met5 pins, so the row current never ran along the 4 mm straps. Each
-  level is now fed only where the chip (or, for the partition, its
-  neighbour) meets its straps (`signoff/*_power.toml`, generated from the
-  floorplans by `make power-sources`). Release 1.1's north band (31.48 um
-  of met5 per net) reads 1.529% against the top's share of 1.5%, a miss, so
-  the partition's straps are now 9 um (66.48 um per net) and the south
-  part's 12 um. Build r15 reads 0.184% in the partition, 0.350% (6.30 mV, at the output buffer SRAM) at the top
-  and 0.724% in the north band, which sign-off's analysis at the top does
-  not see (`make band-drop`); `make ir-share` holds the sum,
-  0.909% (0.184% plus the band's 0.724%), to the block's 1.5%.
-- RC correlation at the top. The top's own capacitance factors (met3 0.88,
-  met1 1.15) are fitted on its own paths; the correlation with the set-up's
-  RC alone is measured as well (`make rc-correlation-setup`).
-- The core reset's clear of the register bridge into `clk_reg`
-  (`core_ready`, `response_pulse`, `response_error`, `response_data`) is
-  timed only with clear arcs enabled: `make core-reset-clear` reads setup +2.472 ns at ss and hold +1.018 ns at ff over 38 endpoints
-  on pp-r16's final extraction.
-- The `scan_en` multicycle path is timed only in the flow constraints. The
-  final stage now stops on any flow-mode setup or hold miss on the extracted
-  wires (`flow/lib/routed_check.tcl`): pp-r16 reads setup +0.850 ns at ss (scan_en paths +1.023 ns) and hold +0.041 ns, and a scan_en
-  24 ns late fails it (`make routed-check-broken`, -12.570 ns).
+Build r16 lays all of this out once: its release run is
+`make -k -j2 signoff RECORD=1` in a clean clone of commit de0a26b with an
+empty build folder (record `runs/pixel_periphery_r16.rst`). Its partition,
+run cg-r20, gives **SIGNOFF PASS** (27 checks): setup +0.751 ns at ss, hold
++0.076 ns, cell area 48,273 um2, 13.443 mW, static drop 0.18%, and passes
+its stage margins (0.42 ns needed at global route against 0.70) and RC
+correlation (ss worst +3.58%, ff +4.09%). Its top, run pp-r17, had not
+finished when this README was written, so build r16 is not signed off and
+`runs/signoff.csv` holds build r13's figures.
 
-The partition, run cg-r19, gives **SIGNOFF PASS** (29 checks): setup
-+0.753 ns at ss, hold +0.071 ns, cell area 48,094 um2, 13.449 mW. The top,
-run pp-r16, gives **SIGNOFF FAIL** on the record check alone, with 30 checks passing:
-setup +0.850 ns at ss, hold +0.041 ns at ff, cell area 917,186 um2,
-152.15 mW, static drop 0.350%. The record check compares the run with
-build r13's figures in `runs/signoff.csv`, which only a release run
-writes, and finds 4,228 excepted endpoints against 4,212 recorded (row
-record in `signoff/pending`). Its repair rounds left four clock buffer
-inputs over the slew limit at ss (0.585 ns worst), which sign-off's
-electrical check failed on the first final database; a closing stage
-(`flow/lib/closing.tcl`, rules in `flow/pixel_periphery/closing.tcl`) now
-mends what the rounds leave on the routed database. On pp-r16 it split two
-clock nets, sized a merge stage's clock gate, repaired one hold endpoint
-and sized one scan-enable driver, in five rounds. Its rounds 4 and 5 were
-added after rounds 1 to 3 had run and went on from their database
-(`CLOSING_FROM`); a fresh build gives the same rounds, since neither new
-rule acts on the misses of rounds 1 to 3 (the hold rule waits until no
-slew miss is left, and those rounds had no miss on a signal net).
-
-Build r15 also missed the RC correlation and the stage margins that build
-r13 met. Their causes, traced on its final databases at commit 670069f (run
-record r15, section 7):
-
-- The ports' delays count from the register clock pin nearest the mean
-  clock arrival, which `at_mean_arrival` chooses on the wires that the
-  session has when it reads the constraints. The stage-margins check and the
-  RC correlation read them before any wire, and on pp-r16 that chose a merge
-  register 1.1 ns after the mean on the extraction and one 0.2 ns before it
-  at global route, so the top's 200 worst endpoints lost 1.4 ns from global
-  route to routed, and 77 ps column input paths ranked among the worst at
-  ff. The checks, the repair and closing rounds, the final stage's routed
-  check and the stage reports now read the constraints after the wires
-  (`read_extraction`). On pp-r16 the top then passes its margins (8.31,
-  2.49, 0.69, 0.82 ns needed against 8.40, 2.85, 1.30, 0.90) and the RC
-  correlation with its factors (ss -3.41%, ff -2.84%) and with the set-up's
-  RC alone (ss +4.55%, ff +3.08%).
-- The partition (cg-r19) then misses on one column input path
-  (`cfg_wdata[3]` to `table_data[3]_reg/D`: ss -7.08%, ff -6.47%), whose
-  met1 runs below the core at 0.21 fF/um in OpenRCX against the set-up's
-  0.12. The partition now estimates met1 at 1.4 times the set-up's, which
-  meets 5% on cg-r19 at both corners (ss -4.08%, ff +3.71%).
-- The partition needs 0.62 ns at global route against the kit's 0.60: its
-  post-route repair rounds buffered the pixel-state loop, which global
-  route had not seen. Global route's margin, also its repair target at both
-  levels, is now 0.70 ns.
-
-These changes make a new layout, build r16, which has not been built. A
-release run of it (`make -k -j2 signoff RECORD=1` in a clean clone of commit
-de0a26b with an empty build folder) was started and had not finished when
-this README was written; build r15's figures below stand until it has.
+Build r15 (partition cg-r19, top pp-r16; record
+`runs/pixel_periphery_r15.rst`) is the last layout with a final top, made
+at commit 6fe1b8f in a build folder carried over from earlier runs. Its
+partition gives SIGNOFF PASS (+0.753/+0.071 ns); its top passes every
+sign-off check but record, which compares it with build r13's figures
+(setup +0.850 ns at ss, hold +0.041 ns at ff, 917,186 um2, 152.15 mW,
+static drop 0.350%), and reads 0.724% in the north band and 0.909% summed.
 
 The group mask ECO (release 1.2, section "Group mask ECO" below) was made
 and signed off on release 1.1's layout (trial eco-r5, all checks but
@@ -125,7 +87,8 @@ commit d9789f5.
 
 The figures below come from runs cg-r17 and pp-r13 of build r13 (release
 1.1) at commit 04b9090 unless a row names another run; rows that changed
-give build r15's figures (cg-r19, pp-r16) after them. The run table is
+give build r15's figures (cg-r19, pp-r16, commit 6fe1b8f, or 670069f where
+named) after them. The run table is
 `runs/README.rst`, and `runs/signoff.csv` holds build r13's sign-off
 figures, written by `signoff run --record`.
 
@@ -148,8 +111,8 @@ The targets of the specification against the measured results are given below.
 | Power | reported | partition 13.47 mW, top 152.56 mW with the eight partitions, on the workload at tt | cg-r17, pp-r13 |
 | Slew | 0.5 ns (SDC) | sign-off's electrical check passes at both levels; the top had 1,067 pins over at ss before its repair | cg-r17, pp-r13 |
 | Clock slew and port skew | sign-off limits | sign-off's clocks check passes at both levels; top: no register clock pin over 150 ps at tt (worst 138.21 ps), port registers within 0.386 ns of the mean at ss (limit 0.5) | cg-r17, pp-r13 |
-| RC correlation | within 5% on the 200 worst paths of the final database | partition: ss mean 1.04%, worst -3.14%; ff 1.02%, -2.39%; top, with its own factors (met3 0.88, met1 1.15): ss 2.45%, -4.78%; ff 0.82%, -3.93%. Missed at the top with the set-up's RC alone: 6.26% worst at ss (pp-r6c). Build r15 with the constraints read after the extraction (commit 670069f): top with its factors ss 2.00%, -3.41%, ff 0.53%, -2.84%; with the set-up's RC alone ss 2.77%, +4.55%, ff 1.45%, +3.08%; partition with the set-up's RC misses, ss 1.11%, -7.08%, ff 1.35%, -6.47% (`table_data[3]_reg/D`), and with met1 at 1.4 passes, ss 1.10%, -4.08%, ff 2.66%, +3.71% | cg-r17, pp-r13; pp-r6c; cg-r19, pp-r16 |
-| Stage setup margins | none overstates the routed slack | partition passes with the kit's margins (2.17, 1.68, 0.06, 0.16 ns needed against 2.45, 2.65, 1.30, 0.60); top passes only with its own list (7.96, 2.74, 0.79, 0.84 needed against 8.40, 2.85, 1.30, 0.90), over the kit's margins at synthesis, placement and global route. Build r15 with the constraints read after the wires (commit 670069f): top 8.31, 2.49, 0.69, 0.82 needed, passes; partition 2.21, 1.73, 0.50, 0.62 needed, misses the kit's 0.60 at global route, which is 0.70 from commit 670069f | cg-r17, pp-r13; cg-r19, pp-r16 |
+| RC correlation | within 5% on the 200 worst paths of the final database | partition: ss mean 1.04%, worst -3.14%; ff 1.02%, -2.39%; top, with its own factors (met3 0.88, met1 1.15): ss 2.45%, -4.78%; ff 0.82%, -3.93%. Missed at the top with the set-up's RC alone: 6.26% worst at ss (pp-r6c). Build r15 with the constraints read after the extraction (commit 670069f): top with its factors ss 2.00%, -3.41%, ff 0.53%, -2.84%; with the set-up's RC alone ss 2.77%, +4.55%, ff 1.45%, +3.08%; partition with the set-up's RC misses, ss 1.11%, -7.08%, ff 1.35%, -6.47% (`table_data[3]_reg/D`), and with met1 at 1.4 passes, ss 1.10%, -4.08%, ff 2.66%, +3.71%. Build r16: partition ss 1.14%, +3.58%; ff 2.48%, +4.09% | cg-r17, pp-r13; pp-r6c; cg-r19, pp-r16; cg-r20 |
+| Stage setup margins | none overstates the routed slack | partition passes with the kit's margins (2.17, 1.68, 0.06, 0.16 ns needed against 2.45, 2.65, 1.30, 0.60); top passes only with its own list (7.96, 2.74, 0.79, 0.84 needed against 8.40, 2.85, 1.30, 0.90), over the kit's margins at synthesis, placement and global route. Build r15 with the constraints read after the wires (commit 670069f): top 8.31, 2.49, 0.69, 0.82 needed, passes; partition 2.21, 1.73, 0.50, 0.62 needed, misses the kit's 0.60 at global route, which is 0.70 from commit 670069f. Build r16: partition 2.22, 1.73, 0.43, 0.42 needed against 2.45, 2.65, 1.30, 0.70, passes | cg-r17, pp-r13; cg-r19, pp-r16; cg-r20 |
 | DRC, LVS | clean | clean at both levels (sign-off drc and lvs checks); build r15: clean at both levels | cg-r17, pp-r13; cg-r19, pp-r16 |
 
 ## Group mask ECO (not released)
@@ -253,11 +216,12 @@ Open (each failing check stands in `signoff/pending` with its figure):
   partitions' straps is not seen (signoff 1.6d on pp-r16: the partitions'
   nodes stay within 0.63 mV of the supply). `make band-drop` stands in
   (`signoff/pending`, row ir_band, a `tool:` row).
-- Build r16 and its release run: the RC correlation and stage margins
-  are repaired in the flow (commit 670069f) but shown on build r15's
-  layout only, and the top's sign-off record check fails until a release
-  run records a build (rows rc_correlation, stage_margins, rc_setup and
-  record).
+- Build r16's top (run pp-r17) in the release run of commit de0a26b: its
+  sign-off, its RC correlation and stage margins, and the checks that read
+  both levels (flat timing, band drop, drop share) have no figures yet.
+  The partition's RC correlation and stage margins pass on cg-r20, and the
+  top's on build r15's layout read with the corrected constraint order
+  (rows rc_correlation, stage_margins, rc_setup and record).
 - The group mask ECO is not released: trial eco-r5 on release 1.1's layout
   passes every sign-off check but record. Its reset clear check, the ff
   hold report through the ECO's cells, a bound on the rerouted nets and
