@@ -68,5 +68,25 @@ scan shift                 both chains of 346 flops; the broken chain and
 3. Top, run pp-r17
 ==================
 
-Started in the same run once the partition's views were written. Not
-finished when the session's work was landed.
+Started in the same run once the partition's views were written. Its
+synthesis ran beside the partition's stages. The stages that ended, with
+the flow-mode figures of their reports (``build/pixel_periphery/reports``):
+
+==========  ========  ==============  ==============  ============================
+Stage       Time (s)  Setup (ns)      Hold (ns)       Notes
+==========  ========  ==============  ==============  ============================
+floorplan   21
+place       2,047     +1.645          -0.910          hold is repaired later
+clock tree  678       +0.897          +0.043
+route       9,560     +0.763 (grt)    +0.017 (grt)    48 router violations and 1
+                                                      antenna net left after three
+                                                      antenna rounds, for the
+                                                      repair rounds
+==========  ========  ==============  ==============  ============================
+
+The route stage took 9,560 s against pp-r16's 6,509 s: its repair at global
+route, now at a margin of 0.70 ns, ran about an hour, and detailed routing
+took three antenna rounds. The repair stage had started and was stopped
+when the session's work was landed; it starts again from the route stage's
+database when the same make command is run again in the same clone, since
+its stamp was not written.
