@@ -84,6 +84,12 @@ route       9,560     +0.763 (grt)    +0.017 (grt)    48 router violations and 1
                                                       repair rounds
 ==========  ========  ==============  ==============  ============================
 
+The repair stage's first round mended 1,386 slew and capacitance misses and
+99 register clock slew misses (241 drivers sized, 11 clock drivers changed,
+60 buffers, 882 nets routed again, no router violation), and found no
+partition input under the 130 ps hold rule; its second round was routing
+when the work was landed.
+
 The route stage took 9,560 s against pp-r16's 6,509 s: its repair at global
 route, now at a margin of 0.70 ns, ran about an hour, and detailed routing
 took three antenna rounds. The repair stage had started and was stopped
