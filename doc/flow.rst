@@ -313,10 +313,13 @@ among denser neighbors than the first estimate assumes. Those values left the
 many-pin reset and clock nets up to 19% heavy, so the capacitance factors of
 each corner were then refined, each by at most 10%, on the 200 worst paths of
 runs cg-r6, cg-r8b and cg-r8d at that corner. The correlation record of the
-runs gives the derivation and the correlation of each run. On the 200 worst
-paths of its final database, run cg-r11-rc, the partition built by make with
-this RC, reads a mean error of 1.04% and a worst of 3.14% at ss, and 1.02% and
-2.39% at ff, against the check's limit of 5%.
+runs gives the derivation and the correlation of each run. With this RC
+alone, without a level's own factors (``make L-rc-correlation-setup``), the
+200 worst paths of build r16's final partition (run cg-r20) read a mean error
+of 0.98% and a worst of -4.75% at ss, and 1.18% and -4.33% at ff, both worst
+at ``table_data[3]_reg/D``, against the check's limit of 5%. Build r15's top
+(run pp-r16) reads 2.77% and +4.55% at ss, and 1.45% and +3.08% at ff; build
+r16's top (run pp-r17) is not yet measured.
 
 At ss the calibrated estimate gives met3 1.62 times the capacitance and met2
 2.0 times the resistance of the first estimate, so placement finds more slew
@@ -658,8 +661,9 @@ The targets around the stages are given in the following table.
        partition.
    * - ``make checks-unlisted``, ``make listed-misses``
      - Every check but the listed misses, and the listed misses alone
-       (``listed_misses`` in ``flow/checks.mk``: the top's correlation with
-       the set-up's RC alone), each of which stands in ``signoff/pending``.
+       (``listed_misses`` in ``flow/checks.mk``: each level's correlation
+       with the set-up's RC alone), whose failure stands in
+       ``signoff/pending``.
    * - ``make signoff``
      - Both levels rebuilt, the sign-off command run on each, every check but
        the listed misses, the band drop and drop share, and then the listed

@@ -3,11 +3,11 @@
 # Reset and scan shift simulations
 # ==============================================================================
 
-# Each section adds its targets to check_targets. Checks that fail as listed
-# misses (signoff/pending) are named in listed_misses: the sign-off run runs
-# them after the others, reports their failure and goes on.
+# Each section adds its targets to check_targets. Checks named in
+# listed_misses run after the others in the sign-off run, which reports
+# their failure and goes on; a failure stands in signoff/pending.
 check_targets :=
-listed_misses := rc-correlation-setup
+listed_misses := column_group-rc-correlation-setup pixel_periphery-rc-correlation-setup
 
 .PHONY: checks reset-sim reset-sim-rtl reset-sim-elaborated reset-sim-netlist \
         reset-sim-broken scan-shift-column_group scan-shift-pixel_periphery scan-shift-broken \
@@ -268,19 +268,23 @@ core-reset-clear-broken: build/pixel_periphery/6_final.odb
 	fi
 	@grep "^FAIL  core reset clear ss_100C_1v60: no path" build/checks/core_reset_clear/broken.log
 
-# The top's correlation with the set-up's RC alone, without the top's own
-# factors. The requirement is met with the top's factors, so this stands as
-# a listed miss (signoff/pending, rc_setup): the sign-off run reports its
-# failure and goes on.
+# Each level's correlation with the set-up's RC alone, without the level's
+# own factors (design(rc_factors)), on its final database. The requirement
+# puts the 5% on the set-up's RC; each level's stages estimate with its own
+# factors on top of it, which rc-correlation judges. These run last in the
+# sign-off run (listed_misses): a failure is reported, does not stop the
+# run, and stands in signoff/pending (row rc_setup).
 .PHONY: rc-correlation-setup
-rc-correlation-setup: build/pixel_periphery/6_final.odb
+rc-correlation-setup: column_group-rc-correlation-setup pixel_periphery-rc-correlation-setup
+
+%-rc-correlation-setup: build/%/6_final.odb
 	@mkdir -p $(rc_correlation_dir)
 	@for corner in ss_100C_1v60 ff_n40C_1v95; do \
-	  CORNER=$$corner SETUP_RC=1 REPORT=$(rc_correlation_dir)/setup_rc_$$corner.txt $(call stage_env,pixel_periphery) \
-	    $(OPENROAD) -no_init -exit scripts/rc_correlation.tcl > $(rc_correlation_dir)/setup_rc_$$corner.log 2>&1 & \
+	  CORNER=$$corner SETUP_RC=1 REPORT=$(rc_correlation_dir)/$*_setup_rc_$$corner.txt $(call stage_env,$*) \
+	    $(OPENROAD) -no_init -exit scripts/rc_correlation.tcl > $(rc_correlation_dir)/$*_setup_rc_$$corner.log 2>&1 & \
 	done; wait
-	@cat $(rc_correlation_dir)/setup_rc_*.txt | grep "paths at" | tee $(rc_correlation_dir)/setup_rc.txt
-	@test $$(grep -c "paths at" $(rc_correlation_dir)/setup_rc.txt) -eq 2 && ! grep -q FAIL $(rc_correlation_dir)/setup_rc.txt
+	@cat $(rc_correlation_dir)/$*_setup_rc_*.txt | grep "paths at" | tee $(rc_correlation_dir)/$*_setup_rc.txt
+	@test $$(grep -c "paths at" $(rc_correlation_dir)/$*_setup_rc.txt) -eq 2 && ! grep -q FAIL $(rc_correlation_dir)/$*_setup_rc.txt
 
 # Both levels' drops against the block's share of 1.5%, from their sign-off
 # runs (called by the sign-off run once both have run)

@@ -16,9 +16,9 @@
 signoff_record := $(if $(filter 1,$(RECORD)),--record)
 
 # The north band's drop and the drop share read both levels' results, so
-# they run once both are signed off. The checks that stand as listed misses
-# in signoff/pending (listed_misses, flow/checks.mk) run last: their failure
-# is reported and the run goes on.
+# they run once both are signed off. The checks named in listed_misses
+# (flow/checks.mk) run last: their failure is reported, stands in
+# signoff/pending, and the run goes on.
 signoff: signoff-column_group signoff-pixel_periphery checks-unlisted
 	$(MAKE) --no-print-directory band-drop band-drop-broken ir-share ir-share-broken
 	-$(MAKE) --no-print-directory listed-misses

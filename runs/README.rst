@@ -205,7 +205,9 @@ stage after the repair. Its row gives sign-off's figures on its second
 final database; the first, without the closing stage, failed sign-off's
 electrical check on four clock buffer inputs (run record r15, section 5).
 
-Build r16 (run record r16) is the release run of commit de0a26b, which
-repairs build r15's RC correlation and stage margin misses. Its partition,
-run cg-r20, signs off; its top, run pp-r17, had not finished when the
-session's work was landed.
+Build r16 (run record r16) is the release run that repairs build r15's RC
+correlation and stage margin misses. It was started at commit de0a26b and,
+after that machine ended, again from an empty folder at commit e3aa731,
+whose flow is the same. Its partition, run cg-r20, signs off with the same
+figures in both starts; its top, run pp-r17, had not finished when this
+table was written.

@@ -14,8 +14,14 @@ partition estimates met1 capacitance at 1.4 times the set-up's, and global
 route's setup margin is 0.70 ns. Commit de0a26b changes only comments of the
 top's grid script.
 
-The release run is ``make -k -j2 signoff RECORD=1`` in a clean clone of
-commit de0a26b with an empty build folder.
+The release run is ``make -k -j2 signoff RECORD=1`` in a clean clone with an
+empty build folder. Its first start, of commit de0a26b, signed off the
+partition and ended with its machine while the top was in its repair stage
+(section 3). The run was started again on a new machine, in a clean clone of
+commit e3aa731 with an empty build folder; commit e3aa731 changes only
+documents against de0a26b, so every stage's inputs are the same. The second
+start reproduced cg-r20: the same sign-off figures and the same RC
+correlation, with shorter stage times.
 
 =========  ===============  ==================================================
 Run        Level            State
@@ -27,9 +33,11 @@ pp-r17     pixel_periphery  not finished (section 3)
 2. Partition, run cg-r20
 ========================
 
-Stage times: synthesis and floorplan under a minute, placement 195 s, clock
-tree 23 s, route 1,048 s, repair 586 s, closing 0 s (the partition has no
-closing rules), final 12 s, views 3 s.
+Stage times, first start: synthesis and floorplan under a minute, placement
+195 s, clock tree 23 s, route 1,048 s, repair 586 s, closing 0 s (the
+partition has no closing rules), final 12 s, views 3 s. Second start:
+placement 50 s, clock tree 8 s, route 602 s, repair 387 s, final 11 s,
+views 3 s.
 
 Sign-off (``signoff run signoff/column_group.toml --record``): **SIGNOFF
 PASS**, 27 checks passed; lock is not applicable in the clone, and record
@@ -63,6 +71,12 @@ RC correlation             PASS: ss mean 1.14%, worst +3.58%
                            high fails at ss (+8.37%)
 scan shift                 both chains of 346 flops; the broken chain and
                            the late scan_en fail
+RC correlation with the    PASS: ss mean 0.98%, worst -4.75%; ff mean
+set-up's RC alone          1.18%, worst -4.33%; both worst at
+                           table_data[3]_reg/D (second start, the final
+                           database read by scripts/rc_correlation.tcl with
+                           SETUP_RC=1, as make
+                           column_group-rc-correlation-setup runs it)
 =========================  ==================================================
 
 3. Top, run pp-r17

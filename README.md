@@ -61,14 +61,16 @@ top's share of 1.5%. The flow since then:
   r15, section 7).
 
 Build r16 lays all of this out once: its release run is
-`make -k -j2 signoff RECORD=1` in a clean clone of commit de0a26b with an
-empty build folder (record `runs/pixel_periphery_r16.rst`). Its partition,
-run cg-r20, gives **SIGNOFF PASS** (27 checks): setup +0.751 ns at ss, hold
-+0.076 ns, cell area 48,273 um2, 13.443 mW, static drop 0.18%, and passes
-its stage margins (0.42 ns needed at global route against 0.70) and RC
-correlation (ss worst +3.58%, ff +4.09%). Its top, run pp-r17, had not
-finished when this README was written, so build r16 is not signed off and
-`runs/signoff.csv` holds build r13's figures.
+`make -k -j2 signoff RECORD=1` in a clean clone of commit e3aa731 with an
+empty build folder (record `runs/pixel_periphery_r16.rst`; a first start
+at commit de0a26b, with the same flow, gave the same partition). Its
+partition, run cg-r20, gives **SIGNOFF PASS** (27 checks): setup +0.751 ns
+at ss, hold +0.076 ns, cell area 48,273 um2, 13.443 mW, static drop 0.18%,
+and passes its stage margins (0.42 ns needed at global route against 0.70)
+and RC correlation (ss worst +3.58%, ff +4.09%; with the set-up's RC alone
+ss -4.75%, ff -4.33%). Its top, run pp-r17, had not finished when this
+README was written, so build r16 is not signed off and `runs/signoff.csv`
+holds build r13's figures.
 
 Build r15 (partition cg-r19, top pp-r16; record
 `runs/pixel_periphery_r15.rst`) is the last layout with a final top, made
@@ -111,7 +113,7 @@ The targets of the specification against the measured results are given below.
 | Power | reported | partition 13.47 mW, top 152.56 mW with the eight partitions, on the workload at tt | cg-r17, pp-r13 |
 | Slew | 0.5 ns (SDC) | sign-off's electrical check passes at both levels; the top had 1,067 pins over at ss before its repair | cg-r17, pp-r13 |
 | Clock slew and port skew | sign-off limits | sign-off's clocks check passes at both levels; top: no register clock pin over 150 ps at tt (worst 138.21 ps), port registers within 0.386 ns of the mean at ss (limit 0.5) | cg-r17, pp-r13 |
-| RC correlation | within 5% on the 200 worst paths of the final database | partition: ss mean 1.04%, worst -3.14%; ff 1.02%, -2.39%; top, with its own factors (met3 0.88, met1 1.15): ss 2.45%, -4.78%; ff 0.82%, -3.93%. Missed at the top with the set-up's RC alone: 6.26% worst at ss (pp-r6c). Build r15 with the constraints read after the extraction (commit 670069f): top with its factors ss 2.00%, -3.41%, ff 0.53%, -2.84%; with the set-up's RC alone ss 2.77%, +4.55%, ff 1.45%, +3.08%; partition with the set-up's RC misses, ss 1.11%, -7.08%, ff 1.35%, -6.47% (`table_data[3]_reg/D`), and with met1 at 1.4 passes, ss 1.10%, -4.08%, ff 2.66%, +3.71%. Build r16: partition ss 1.14%, +3.58%; ff 2.48%, +4.09% | cg-r17, pp-r13; pp-r6c; cg-r19, pp-r16; cg-r20 |
+| RC correlation | within 5% on the 200 worst paths of the final database | partition: ss mean 1.04%, worst -3.14%; ff 1.02%, -2.39%; top, with its own factors (met3 0.88, met1 1.15): ss 2.45%, -4.78%; ff 0.82%, -3.93%. Missed at the top with the set-up's RC alone: 6.26% worst at ss (pp-r6c). Build r15 with the constraints read after the extraction (commit 670069f): top with its factors ss 2.00%, -3.41%, ff 0.53%, -2.84%; with the set-up's RC alone ss 2.77%, +4.55%, ff 1.45%, +3.08%; partition with the set-up's RC misses, ss 1.11%, -7.08%, ff 1.35%, -6.47% (`table_data[3]_reg/D`), and with met1 at 1.4 passes, ss 1.10%, -4.08%, ff 2.66%, +3.71%. Build r16: partition ss 1.14%, +3.58%; ff 2.48%, +4.09%; with the set-up's RC alone ss 0.98%, -4.75%; ff 1.18%, -4.33% | cg-r17, pp-r13; pp-r6c; cg-r19, pp-r16; cg-r20 |
 | Stage setup margins | none overstates the routed slack | partition passes with the kit's margins (2.17, 1.68, 0.06, 0.16 ns needed against 2.45, 2.65, 1.30, 0.60); top passes only with its own list (7.96, 2.74, 0.79, 0.84 needed against 8.40, 2.85, 1.30, 0.90), over the kit's margins at synthesis, placement and global route. Build r15 with the constraints read after the wires (commit 670069f): top 8.31, 2.49, 0.69, 0.82 needed, passes; partition 2.21, 1.73, 0.50, 0.62 needed, misses the kit's 0.60 at global route, which is 0.70 from commit 670069f. Build r16: partition 2.22, 1.73, 0.43, 0.42 needed against 2.45, 2.65, 1.30, 0.70, passes | cg-r17, pp-r13; cg-r19, pp-r16; cg-r20 |
 | DRC, LVS | clean | clean at both levels (sign-off drc and lvs checks); build r15: clean at both levels | cg-r17, pp-r13; cg-r19, pp-r16 |
 
@@ -216,7 +218,7 @@ Open (each failing check stands in `signoff/pending` with its figure):
   partitions' straps is not seen (signoff 1.6d on pp-r16: the partitions'
   nodes stay within 0.63 mV of the supply). `make band-drop` stands in
   (`signoff/pending`, row ir_band, a `tool:` row).
-- Build r16's top (run pp-r17) in the release run of commit de0a26b: its
+- Build r16's top (run pp-r17) in the release run of commit e3aa731: its
   sign-off, its RC correlation and stage margins, and the checks that read
   both levels (flat timing, band drop, drop share) have no figures yet.
   The partition's RC correlation and stage margins pass on cg-r20, and the
@@ -280,8 +282,8 @@ reset simulation, the scan shift simulation through every chain, the stage
 margins, utilization, flat timing, the feed points of both levels' drop
 analysis, the routed check and the core reset clear, each with a case that
 must fail), and last the north band's drop, the two levels' summed drop and
-the top's set-up RC correlation (`make band-drop`, `make ir-share`,
-`make rc-correlation-setup`).
+each level's RC correlation with the set-up's RC alone (`make band-drop`,
+`make ir-share`, `make rc-correlation-setup`).
 `make L-rc-correlation` compares the global-route estimate of level L with
 its extraction on the final database (`make checks` runs it at both levels,
 with a case that must fail). `make handoff` builds the hand-off views of each
