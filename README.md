@@ -136,48 +136,27 @@ write, commit 4e2395b). On the patched RTL the bench passes in 20 s, with
 The ECO runs on the release top's routed database. `make eco-cones`
 compares the release and patched syntheses and finds 66 changed endpoints, 9
 new registers and 298 gates to copy; `make eco-all` applies them in the
-first repair round with the top's own rules, then fills and writes the GDS
-and views. Its sign-off configuration is `signoff/pixel_periphery_eco.toml`,
-with a `[frozen]` table against the release top and goals on the cells
-added, removed and moved. `make eco-checks` runs the project's checks on its
-final database. Two trials (runs eco-r1 and eco-r2, `runs/pixel_periphery_eco_r1.rst`)
-routed the first round cleanly but left 1,379 and then 828 slew and
-capacitance misses for the later rounds, and the second stopped in its
-second round's antenna repair on diode names that the release's rounds had
-already used. The fix for the misses' causes (commit c8e009a) has been tried
-only as a dry run, and the rounds after the first still need a driver of the
-ECO's own with round names of their own. No ECO database has reached the
-final stage, so the ECO is not signed off. A third trial (eco-r3) with both
-fixes held setup (+0.011 ns at ss on the first round's wires, against
--1.421 ns) but still left 783 slew and capacitance misses on the copied
-gates, and was stopped in its second round. The picture
-`runs/pictures/pixel_periphery_eco_r2_round1.png` shows eco-r2's first round
-with the ECO's cells red and the removed release cells blue.
+first repair round with the top's own rules, which repair each new net on
+its placement estimate before the first route, then fills and writes the
+GDS and views. Its sign-off configuration is
+`signoff/pixel_periphery_eco.toml`, with a `[frozen]` table against the
+release top and goals on the cells added, removed and moved, and `make
+eco-checks` runs the project's checks on its final database.
 
-The cause of those misses was that the first round had no wires for the new
-nets. The ECO script (commit b5120c6) now estimates them from the placement
-and repairs each new net on that estimate before the first route. Release
-1.1 was built again on a new machine from an empty folder (build r14; the
-partition, run cg-r18, signs off with cg-r17's figures). A dry run of the
-script on build r14's route-stage database (run eco-r4,
-`runs/pixel_periphery_eco_r4.rst`) takes the 761 misses on the new nets to
-0 in two passes with 244 buffers (commit 266d6ab, at the round's own margins),
-which the goals of the ECO's sign-off (cells added at most 410) do not yet
-allow for. No repair round with it has been routed.
-
-Trial eco-r5 (record `runs/pixel_periphery_eco_r5.rst`) completed build
-r14's top (pp-r14, SIGNOFF PASS, 31 checks) and then ran `make eco-all` on
-it after the statement (592 cells added, 294 removed; commit 35531a0). Five
-repair rounds took the new nets from 98 misses to 0 with no router
-violation, and the ECO took about 5,700 s against about 19,900 s for the
-top's own stages. Sign-off counts 584 cells added, 281 removed, 2 moved and
-1,883 nets rerouted (antenna diodes are not counted); its configuration
-gives setup +0.779 ns, hold +0.041 ns, 152.59 mW, and fails only record.
-The ECO's reset simulation, scan shift (chain 33 at 562 flops), flat timing,
-RC correlation and stage margins pass; its reset clear check failed on a pin
-pattern that found no pin and is corrected but not yet run again. The
-picture `runs/pictures/pixel_periphery_eco_r5.png` shows the ECO's cells
-red and the removed release cells blue.
+Trial eco-r5 (record `runs/pixel_periphery_eco_r5.rst`) ran `make eco-all`
+on build r14's top (run pp-r14, release 1.1's flow rebuilt from an empty
+folder, SIGNOFF PASS) at commit 35531a0. Sign-off counts 584 cells added,
+281 removed, 2 moved and 1,883 nets rerouted (antenna diodes are not
+counted); its configuration gives setup +0.779 ns, hold +0.041 ns,
+152.59 mW, and fails only record. The ECO's reset simulation, scan shift
+(chain 33 at 562 flops), flat timing, RC correlation and stage margins
+pass; its reset clear check is corrected and not run again. Its frozen
+table and goals hold only for release 1.1's layout, so it is outside the
+sign-off run and CI; its scripts and patches stay in `eco/`,
+`flow/pixel_periphery_eco/` and `flow/eco*.mk` and run at commit d9789f5.
+The picture `runs/pictures/pixel_periphery_eco_r5.png` shows the ECO's
+cells red and the removed release cells blue. The earlier trials are in
+`runs/pixel_periphery_eco_r1.rst` and `runs/pixel_periphery_eco_r4.rst`.
 
 ## Closed and open
 
