@@ -55,6 +55,9 @@ DRC, LVS                 clean
 router violations        0
 =======================  ==========================================
 
+The route stage's picture is ``runs/pictures/column_group_routed_r20.png``
+(second start).
+
 Project checks on cg-r20's final database, in the same run:
 
 =========================  ==================================================
@@ -84,29 +87,34 @@ set-up's RC alone          1.18%, worst -4.33%; both worst at
 
 Started in the same run once the partition's views were written. Its
 synthesis ran beside the partition's stages. The stages that ended, with
-the flow-mode figures of their reports (``build/pixel_periphery/reports``):
+the flow-mode figures of their reports (``build/pixel_periphery/reports``);
+the second start gave the same figures as the first at every stage that
+both ended:
 
-==========  ========  ==============  ==============  ============================
-Stage       Time (s)  Setup (ns)      Hold (ns)       Notes
-==========  ========  ==============  ==============  ============================
-floorplan   21
-place       2,047     +1.645          -0.910          hold is repaired later
-clock tree  678       +0.897          +0.043
-route       9,560     +0.763 (grt)    +0.017 (grt)    48 router violations and 1
-                                                      antenna net left after three
-                                                      antenna rounds, for the
-                                                      repair rounds
-==========  ========  ==============  ==============  ============================
+==========  ===========  ===========  ==============  ==============  ===========================
+Stage       First (s)    Second (s)   Setup (ns)      Hold (ns)       Notes
+==========  ===========  ===========  ==============  ==============  ===========================
+floorplan   21           16
+place       2,047        1,726        +1.645          -0.910          hold is repaired later
+clock tree  678          360          +0.897          +0.043
+route       9,560        6,883        +0.763 (grt)    +0.017 (grt)    48 router violations and 1
+                                                                      antenna net left after
+                                                                      three antenna rounds, for
+                                                                      the repair rounds
+==========  ===========  ===========  ==============  ==============  ===========================
 
-The repair stage's first round mended 1,386 slew and capacitance misses and
-99 register clock slew misses (241 drivers sized, 11 clock drivers changed,
-60 buffers, 882 nets routed again, no router violation), and found no
-partition input under the 130 ps hold rule; its second round was routing
-when the work was landed.
+The route stage's repair at global route, at a margin of 0.70 ns, ran
+about an hour in the first start, and detailed routing took three antenna
+rounds. The first start's repair stage was stopped in its second round when
+its machine ended. In the second start the repair stage's rounds gave:
 
-The route stage took 9,560 s against pp-r16's 6,509 s: its repair at global
-route, now at a margin of 0.70 ns, ran about an hour, and detailed routing
-took three antenna rounds. The repair stage had started and was stopped
-when the session's work was landed; it starts again from the route stage's
-database when the same make command is run again in the same clone, since
-its stamp was not written.
+=====  ======  ===========  =====  =====  ========  =======  ==========
+Round  Misses  Clock slew   Sized  Clock  Buffered  Routed   Router
+       before  misses (tt)         sized            again    violations
+=====  ======  ===========  =====  =====  ========  =======  ==========
+1      1,386   99           241    11     60        882      0
+2      304     10           47     2      15        188      0
+3      143     0            23     0      5         61       0
+=====  ======  ===========  =====  =====  ========  =======  ==========
+
+No round found a partition input under the 130 ps hold rule.
