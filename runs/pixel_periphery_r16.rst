@@ -115,6 +115,16 @@ Round  Misses  Clock slew   Sized  Clock  Buffered  Routed   Router
 1      1,386   99           241    11     60        882      0
 2      304     10           47     2      15        188      0
 3      143     0            23     0      5         61       0
+4      33      0            4      0      1         10       0
+5      52      0            1      0      1         2        0
+6      32      0            1      0      1         2        0
+7      31      0            1      0      1         2        0
 =====  ======  ===========  =====  =====  ========  =======  ==========
 
-No round found a partition input under the 130 ps hold rule.
+No round found a partition input under the 130 ps hold rule. From round 5
+on, each round changed two nets and left about 30 slew and capacitance
+misses. Round 8, the stage's last, was running when the session's work was
+landed, and the stop ends it. The same make command in the same clone
+starts the repair stage again from the route stage's database, since its
+stamp is set aside while it runs; if the build folder is lost, the run
+starts again from an empty one.
