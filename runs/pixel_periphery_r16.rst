@@ -123,8 +123,17 @@ Round  Misses  Clock slew   Sized  Clock  Buffered  Routed   Router
 
 No round found a partition input under the 130 ps hold rule. From round 5
 on, each round changed two nets and left about 30 slew and capacitance
-misses. Round 8, the stage's last, was running when the session's work was
-landed, and the stop ends it. The same make command in the same clone
-starts the repair stage again from the route stage's database, since its
-stamp is set aside while it runs; if the build folder is lost, the run
-starts again from an empty one.
+misses. Round 8, the stage's last, mended one more, and the stage ended in
+10,490 s with 34 slew and capacitance misses left for the closing stage,
+no router violation, no antenna net, setup +0.018 ns and hold +0.023 ns in
+flow mode (``reports/repair/summary.txt``). Setup fell from +0.281 ns after
+round 1 to +0.017 ns after round 4. Timed in ``func`` at ss on the stage's
+extraction (flow/lib/timing.tcl, run by hand), the worst path is +0.020 ns:
+from the input ``hit_ready`` (5.0 ns budget) through a hold delay cell
+``hold79586`` (dlygate4sd3_1, 1.450 ns, 0.494 ns slew into a 0.032 pF
+load) and the output buffer's count logic to
+``u_output_buffer.outstanding[2]_reg/D``; the next path has +0.228 ns. The
+cause of the delay cell on that input is not traced. The closing stage was
+running when the session's work was landed, and the stop ends it; the same
+make command in the same clone starts it again from the repair stage's
+database.
