@@ -132,9 +132,14 @@ scripts source them by the level's name.
      - The closing rules: ``closing_misses`` names the pins over a slew or
        capacitance limit on the extracted wires, and ``closing_repair``
        changes the database for them and returns the nets to route again. The
-       top's split a buffered clock net (``copy_clock_driver``) and give a
-       clock gate or a signal net's driver its next size. Without the file
-       the closing stage takes the repaired database as it is.
+       top's split a buffered clock net (``copy_clock_driver``), give a
+       clock gate or a signal net's driver its next size, and split a signal
+       net whose driver is a block or at the largest size that the kit
+       allows (``split_signal_net``: a copy of a buffer driver on its input
+       net, or else a new buffer on the net, takes the farther half of the
+       loads). ``make closing-split`` tests the signal net split on the
+       partition's placed database. Without the file the closing stage
+       takes the repaired database as it is.
    * - ``flow/LEVEL/route.tcl``
      - no
      - Global-route capacity by layer, read by the route and repair stages.
@@ -644,7 +649,9 @@ The targets around the stages are given in the following table.
      - The project's own checks, each with a case that must fail: reset
        simulation, scan shift simulation, stage margins, utilization, flat
        timing, RC correlation, the feed points of the drop analysis, the
-       routed check and the core reset clear of the register bridge.
+       routed check, the core reset clear of the register bridge and the
+       top's closing split of a signal net. A case that must fail prints a
+       PASS line and the check's report line after ``expected:``.
    * - ``make power-sources``
      - Writes each level's ``[power]`` table (``signoff/LEVEL_power.toml``)
        from its floorplan: one feed point on every met5 strap end at the die

@@ -8,6 +8,18 @@
 # their failure and goes on; a failure stands in signoff/pending.
 check_targets :=
 listed_misses := column_group-rc-correlation-setup pixel_periphery-rc-correlation-setup
+comma         := ,
+
+# A broken case gives a check a bad input and passes when the check fails on
+# it with the report line that names the fault. That line is printed after
+# "expected:" below the case's PASS line, so that a case that passes prints
+# no line that starts with FAIL.
+# expect_fail: $(1) log, $(2) line the log must hold, $(3) the bad input
+define expect_fail
+@grep -q "$(2)" $(1) || { tail -5 $(1); echo "FAIL  $@: the check failed on $(3) without the line '$(2)'"; exit 1; }
+@echo "PASS  $@: the check fails on $(3), as it must"
+@grep "$(2)" $(1) | sed 's/^/        expected: /'
+endef
 
 .PHONY: checks reset-sim reset-sim-rtl reset-sim-elaborated reset-sim-netlist \
         reset-sim-broken scan-shift-column_group scan-shift-pixel_periphery scan-shift-broken \
@@ -33,9 +45,9 @@ reset-sim-broken:
 	@mkdir -p build/reset_sim
 	@if $(PYTHON) scripts/reset_sim.py elaborated --case tests/cases/reset_read_address_held.toml \
 	    > build/reset_sim/broken.log 2>&1; then \
-	  cat build/reset_sim/broken.log; echo "reset-sim-broken: the check passed a broken design"; exit 1; \
+	  cat build/reset_sim/broken.log; echo "FAIL  reset-sim-broken: the check passed a broken design"; exit 1; \
 	fi
-	@grep "^FAIL  axi_arready " build/reset_sim/broken.log
+	$(call expect_fail,build/reset_sim/broken.log,^FAIL  axi_arready ,a register slave without one reset term)
 
 # ------------------------------------------------------------------------------
 # Scan shift
@@ -52,9 +64,9 @@ scan-shift-broken: build/column_group/6_final.odb
 	@mkdir -p build/scan_shift
 	@if $(PYTHON) scripts/scan_shift.py column_group --case tests/cases/scan_chain1_tied.toml \
 	    > build/scan_shift/broken.log 2>&1; then \
-	  cat build/scan_shift/broken.log; echo "scan-shift-broken: the check passed a broken chain"; exit 1; \
+	  cat build/scan_shift/broken.log; echo "FAIL  scan-shift-broken: the check passed a broken chain"; exit 1; \
 	fi
-	@grep "^FAIL  chain 1 " build/scan_shift/broken.log
+	$(call expect_fail,build/scan_shift/broken.log,^FAIL  chain 1 ,chain 1 with one scan-data pin tied)
 
 # scan_en changed 5 ns before a rising edge must fail the bench's protocol
 # assertion, on which the top's multicycle path from scan_en rests
@@ -62,9 +74,37 @@ scan-shift-scan-en-late: build/column_group/6_final.odb
 	@mkdir -p build/scan_shift
 	@if $(PYTHON) scripts/scan_shift.py column_group --case tests/cases/scan_en_late.toml \
 	    > build/scan_shift/scan_en_late.log 2>&1; then \
-	  cat build/scan_shift/scan_en_late.log; echo "scan-shift-scan-en-late: the check passed a late scan_en"; exit 1; \
+	  cat build/scan_shift/scan_en_late.log; echo "FAIL  scan-shift-scan-en-late: the check passed a late scan_en"; exit 1; \
 	fi
-	@grep "^FAIL  scan_en " build/scan_shift/scan_en_late.log
+	$(call expect_fail,build/scan_shift/scan_en_late.log,^FAIL  scan_en ,a scan_en changed 5 ns before a rising edge)
+
+# ------------------------------------------------------------------------------
+# Closing rules
+# ------------------------------------------------------------------------------
+
+# The top's rule for a signal net whose driver cannot grow, applied to the
+# partition's placed database (a buffer at its largest size, a flop and a
+# macro output). The broken case puts one moved load back after each split.
+.PHONY: closing-split closing-split-broken
+
+check_targets += closing-split closing-split-broken
+
+closing_split_dir := build/checks/closing_split
+
+closing-split: build/column_group/3_place.odb
+	@mkdir -p $(closing_split_dir)
+	@ODB=$< $(call stage_env,column_group) NUM_THREADS=1 \
+	  $(OPENROAD) -no_init -exit tests/closing/split_signal_net.tcl > $(closing_split_dir)/test.log 2>&1; \
+	  status=$$?; grep "^\(PASS\|FAIL\)  closing split" $(closing_split_dir)/test.log || tail -5 $(closing_split_dir)/test.log; \
+	  test $$status -eq 0 && test $$(grep -c "^PASS  closing split" $(closing_split_dir)/test.log) -eq 3
+
+closing-split-broken: build/column_group/3_place.odb
+	@mkdir -p $(closing_split_dir)
+	@if BROKEN=1 ODB=$< $(call stage_env,column_group) NUM_THREADS=1 \
+	    $(OPENROAD) -no_init -exit tests/closing/split_signal_net.tcl > $(closing_split_dir)/broken.log 2>&1; then \
+	  tail -5 $(closing_split_dir)/broken.log; echo "FAIL  closing-split-broken: the test passed a split that puts a load back"; exit 1; \
+	fi
+	$(call expect_fail,$(closing_split_dir)/broken.log,^FAIL  closing split: buffer: [0-9]* of [0-9]* loads moved,a split that puts one moved load back)
 
 # ------------------------------------------------------------------------------
 # Timing and floorplan targets
@@ -95,9 +135,9 @@ stage-margins-broken: build/column_group/6_final.odb
 	@mkdir -p build/checks/stage_margins
 	@if $(PYTHON) scripts/stage_margins.py column_group --threads $(CHECK_THREADS) \
 	    --margins tests/cases/margins_too_small.list > build/checks/stage_margins/broken.log 2>&1; then \
-	  cat build/checks/stage_margins/broken.log; echo "stage-margins-broken: the check passed margins that are too small"; exit 1; \
+	  cat build/checks/stage_margins/broken.log; echo "FAIL  stage-margins-broken: the check passed margins that are too small"; exit 1; \
 	fi
-	@grep "^FAIL  grt " build/checks/stage_margins/broken.log
+	$(call expect_fail,build/checks/stage_margins/broken.log,^FAIL  grt ,margins under the measured differences)
 
 # Utilization, at synthesis and after both levels' placement
 utilization: build/pixel_periphery/3_place.odb build/column_group/3_place.odb
@@ -108,9 +148,9 @@ utilization-broken: build/pixel_periphery/1_synth.v build/column_group/1_synth.v
 	@mkdir -p build/checks
 	@if $(PYTHON) scripts/utilization.py --outline tests/cases/utilization_outline_small.json \
 	    > build/checks/utilization_broken.log 2>&1; then \
-	  cat build/checks/utilization_broken.log; echo "utilization-broken: the check passed a core that is too small"; exit 1; \
+	  cat build/checks/utilization_broken.log; echo "FAIL  utilization-broken: the check passed a core that is too small"; exit 1; \
 	fi
-	@grep "^FAIL  utilization [0-9.]* % at synthesis" build/checks/utilization_broken.log
+	$(call expect_fail,build/checks/utilization_broken.log,^FAIL  utilization [0-9.]* % at synthesis,the first core outline (1379.04 um high))
 
 # Flat timing
 # The checks read both levels' final netlists and extraction. The early
@@ -162,9 +202,9 @@ flat-timing-broken: $(flat_final)
 	@sed 's/^module column_group /module column_group_renamed /' build/column_group/6_final.v > $(flat_dir)/column_group_unlinked.v
 	@if CORNER=ss_100C_1v60 MODE=func PARTITION_NETLIST=$(flat_dir)/column_group_unlinked.v \
 	    $(STA) -threads 1 -no_init -exit scripts/flat_timing.tcl > $(flat_dir)/broken.log 2>&1; then \
-	  tail -5 $(flat_dir)/broken.log; echo "flat-timing-broken: the check passed an unlinked partition"; exit 1; \
+	  tail -5 $(flat_dir)/broken.log; echo "FAIL  flat-timing-broken: the check passed an unlinked partition"; exit 1; \
 	fi
-	@grep "^FAIL  flat func ss_100C_1v60: u_group0, .* not linked" $(flat_dir)/broken.log
+	$(call expect_fail,$(flat_dir)/broken.log,^FAIL  flat func ss_100C_1v60: u_group0$(comma) .* not linked,a partition netlist under another module name)
 
 # ------------------------------------------------------------------------------
 # RC correlation
@@ -183,9 +223,9 @@ rc-correlation-broken: build/column_group/6_final.odb
 	@mkdir -p $(rc_correlation_dir)
 	@if CORNER=ss_100C_1v60 RC_SCALE=1.3 REPORT=$(rc_correlation_dir)/broken.txt $(call stage_env,column_group) \
 	    $(OPENROAD) -no_init -exit scripts/rc_correlation.tcl > $(rc_correlation_dir)/broken.log 2>&1; then \
-	  tail -3 $(rc_correlation_dir)/broken.log; echo "rc-correlation-broken: the check passed an estimate 30% high"; exit 1; \
+	  tail -3 $(rc_correlation_dir)/broken.log; echo "FAIL  rc-correlation-broken: the check passed an estimate 30% high"; exit 1; \
 	fi
-	@grep "^FAIL 200 paths at ss_100C_1v60" $(rc_correlation_dir)/broken.txt
+	$(call expect_fail,$(rc_correlation_dir)/broken.txt,^FAIL 200 paths at ss_100C_1v60,an estimate with every layer's RC 30% high)
 
 # ------------------------------------------------------------------------------
 # Supply feed points and static drop
@@ -225,9 +265,9 @@ power-sources-check-%: build/%/2_floorplan.odb
 power-sources-broken: power-sources-check-column_group
 	@sed '0,/\["met5", 1.00,/s//["met5", 2.00,/' signoff/column_group_power.toml > build/checks/power_sources/moved.toml
 	@if diff -q build/checks/power_sources/moved.toml build/checks/power_sources/column_group.toml > /dev/null; then \
-	  echo "power-sources-broken: a moved feed point matched the floorplan"; exit 1; \
+	  echo "FAIL  power-sources-broken: a moved feed point matched the floorplan"; exit 1; \
 	fi
-	@echo "FAIL  power sources column_group: a moved feed point differs from the floorplan (expected)"
+	@echo "PASS  $@: a table with one feed point moved differs from the floorplan, as it must"
 
 # ------------------------------------------------------------------------------
 # Routed timing and the core reset clear
@@ -244,9 +284,9 @@ routed-check-broken: build/pixel_periphery/6_final.odb
 	@if ODB=$< OUT=build/checks/routed_check EXTRA_SDC=tests/cases/scan_en_setup_late.sdc \
 	    $(call stage_env,pixel_periphery) NUM_THREADS=$(CHECK_THREADS) \
 	    $(OPENROAD) -no_init -exit flow/lib/routed_check.tcl > build/checks/routed_check/broken.log 2>&1; then \
-	  tail -5 build/checks/routed_check/broken.log; echo "routed-check-broken: the check passed a late scan_en"; exit 1; \
+	  tail -5 build/checks/routed_check/broken.log; echo "FAIL  routed-check-broken: the check passed a late scan_en"; exit 1; \
 	fi
-	@grep "^FAIL  routed check: .*scan_en setup -" build/checks/routed_check/broken.log
+	$(call expect_fail,build/checks/routed_check/broken.log,^FAIL  routed check: .*scan_en setup -,a scan_en that arrives 24 ns after the edge)
 
 # Setup at ss and hold at ff, with clear arcs
 core-reset-clear: build/pixel_periphery/6_final.odb
@@ -264,9 +304,9 @@ core-reset-clear-broken: build/pixel_periphery/6_final.odb
 	@if CORNER=ss_100C_1v60 CLEAR_ARCS=0 OUT=build/checks/core_reset_clear/broken $(call stage_env,pixel_periphery) \
 	    NUM_THREADS=$(CHECK_THREADS) $(OPENROAD) -no_init -exit flow/pixel_periphery/core_reset_clear.tcl \
 	    > build/checks/core_reset_clear/broken.log 2>&1; then \
-	  tail -3 build/checks/core_reset_clear/broken.log; echo "core-reset-clear-broken: the check passed without clear arcs"; exit 1; \
+	  tail -3 build/checks/core_reset_clear/broken.log; echo "FAIL  core-reset-clear-broken: the check passed without clear arcs"; exit 1; \
 	fi
-	@grep "^FAIL  core reset clear ss_100C_1v60: no path" build/checks/core_reset_clear/broken.log
+	$(call expect_fail,build/checks/core_reset_clear/broken.log,^FAIL  core reset clear ss_100C_1v60: no path,timing without clear arcs)
 
 # Each level's correlation with the set-up's RC alone, without the level's
 # own factors (design(rc_factors)), on its final database. The requirement
@@ -295,9 +335,9 @@ ir-share:
 ir-share-broken:
 	@mkdir -p build/checks
 	@if $(PYTHON) scripts/ir_share.py --share 0.1 > build/checks/ir_share_broken.log 2>&1; then \
-	  cat build/checks/ir_share_broken.log; echo "ir-share-broken: the check passed a share of 0.1%"; exit 1; \
+	  cat build/checks/ir_share_broken.log; echo "FAIL  ir-share-broken: the check passed a share of 0.1%"; exit 1; \
 	fi
-	@grep "^FAIL  ir share: partition .* against 0.10%" build/checks/ir_share_broken.log
+	$(call expect_fail,build/checks/ir_share_broken.log,^FAIL  ir share: partition .* against 0.10%,a share of 0.1%)
 
 # The north band's drop, which sign-off's analysis at the top does not see.
 # It reads the partition's sign-off run, so the sign-off run calls it.
@@ -309,9 +349,9 @@ band-drop: build/pixel_periphery/6_final.odb
 band-drop-broken: build/pixel_periphery/6_final.odb
 	@mkdir -p build/checks
 	@if $(PYTHON) scripts/band_drop.py --width 31.48 > build/checks/band_drop_broken.log 2>&1; then \
-	  cat build/checks/band_drop_broken.log; echo "band-drop-broken: the check passed release 1.1's straps"; exit 1; \
+	  cat build/checks/band_drop_broken.log; echo "FAIL  band-drop-broken: the check passed release 1.1's straps"; exit 1; \
 	fi
-	@grep "^FAIL  band drop: 1\.5" build/checks/band_drop_broken.log
+	$(call expect_fail,build/checks/band_drop_broken.log,^FAIL  band drop: 1\.5,release 1.1's straps (31.48 um of met5 per net))
 
 # Drop estimate on the top's placement, for sizing the grid before routing.
 # The top's own logic is taken at 40.8 mW and each partition at 13.45 mW

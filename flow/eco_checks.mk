@@ -9,7 +9,6 @@
         eco-stage-margins eco-stage-margins-broken
 
 ECO_CHECKS   := $(ECO_BUILD)/checks
-comma        := ,
 
 eco-checks: eco-reset-sim eco-reset-sim-broken eco-reset-sim-mask-held eco-scan-shift eco-scan-shift-broken \
             eco-flat-timing eco-flat-timing-broken eco-rc-correlation eco-rc-correlation-broken \
@@ -19,13 +18,14 @@ eco-checks: eco-reset-sim eco-reset-sim-broken eco-reset-sim-mask-held eco-scan-
 # that they can run beside an ECO run. A missing file fails the check.
 eco_need = @for file in $(1); do test -f $$file || { echo "$@: $$file is missing"; exit 1; }; done
 
-# must_fail: $(1) command, $(2) log, $(3) line the log must hold, $(4) what it passed
+# must_fail: $(1) command, $(2) log, $(3) line the log must hold, $(4) the bad
+# input (expect_fail, flow/checks.mk)
 define must_fail
 @mkdir -p $(dir $(2))
 @if $(1) > $(2) 2>&1; then \
-  tail -5 $(2); echo "$@: the check passed $(4)"; exit 1; \
+  tail -5 $(2); echo "FAIL  $@: the check passed $(4)"; exit 1; \
 fi
-@grep "$(3)" $(2)
+$(call expect_fail,$(2),$(3),$(4))
 endef
 
 # ------------------------------------------------------------------------------

@@ -95,6 +95,6 @@ handoff-readback-broken:
 	@cp $(HANDOFF_DIR)/column_group/column_group.v build/checks/readback_broken/column_group/
 	@if LEVEL=column_group CORNER=ss_100C_1v60 MODE=func HANDOFF=build/checks/readback_broken \
 	    sta -threads 1 -no_init -exit scripts/handoff_readback.tcl > build/checks/readback_broken/log 2>&1; then \
-	  echo "handoff-readback-broken: the read-back passed a set without extraction"; exit 1; \
+	  echo "FAIL  handoff-readback-broken: the read-back passed a set without extraction"; exit 1; \
 	fi
-	@grep "^FAIL  readback column_group func ss_100C_1v60: .*column_group_ss_100C_1v60.spef is missing" build/checks/readback_broken/log
+	$(call expect_fail,build/checks/readback_broken/log,^FAIL  readback column_group func ss_100C_1v60: .*column_group_ss_100C_1v60.spef is missing,a set without extraction)

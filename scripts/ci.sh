@@ -36,7 +36,8 @@ expect_failure() {
         echo "the check passed on a wrong setting"
         return 1
     fi
-    echo "$output" | grep -v "^\[WARNING ORD-0039\]"
+    # The check's own report of the wrong setting, marked as expected
+    echo "$output" | grep -v "^\[WARNING ORD-0039\]" | sed 's/^/    expected: /'
     echo "$output" | grep -q "$wanted"
 }
 
@@ -61,6 +62,11 @@ step "floorplan column_group" openroad -python -exit scripts/check_floorplan.py 
 step "floorplan wrong setting" expect_failure "^FAIL  layers .*max_route_layer" \
     openroad -python -exit scripts/check_floorplan.py column_group build/column_group/3_place.odb \
     --settings tests/cases/floorplan_signals_on_met5.tcl
+
+# The top's closing rule for a signal net whose driver cannot grow, on the
+# partition's placed database, and its broken case.
+step "closing split" $make closing-split
+step "closing split broken" $make closing-split-broken
 
 # ----------------------------------------------------------------------------
 # Top level from synthesis

@@ -12,6 +12,118 @@
 # not change this driver either, and that cause was not traced.
 source flow/pixel_periphery/clock_slew.tcl
 
+# Largest buffer that the kit allows in the family of a cell's library, or NULL
+proc largest_buffer {inst} {
+  global kit
+  if {![regexp {^(.*__)} [[$inst getMaster] getName] -> prefix]} {
+    set prefix sky130_fd_sc_hd__
+  }
+  foreach size {16 12 8 6 4 2} {
+    set name ${prefix}buf_$size
+    if {$name ni $kit(dont_use)} {
+      set master [[ord::get_db] findMaster $name]
+      if {$master ne "NULL"} {
+        return $master
+      }
+    }
+  }
+  return NULL
+}
+
+# Splits a signal net whose driver cannot grow. The half of the net's loads
+# farthest from the driver move to a new net, driven by a new buffer placed
+# at their centre. A buffer driver is copied onto its own input net, so that
+# both halves keep the same depth; any other driver, or a buffer with one
+# load, drives the new buffer (the largest that the kit allows) itself, which
+# then sits halfway between the driver and a single far load. Top-level
+# ports stay on the net. Returns the nets whose connections changed: the
+# net, the new net and, for a copy, the buffer's input net.
+proc split_signal_net {net} {
+  set block  [ord::get_db_block]
+  set driver [$net getFirstOutput]
+  set inst   [$driver getInst]
+  set master [$inst getMaster]
+  lassign [$driver getAvgXY] found bx by
+  if {!$found} {
+    lassign [$inst getLocation] bx by
+  }
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      if {!$found} {
+        lassign [[$iterm getInst] getLocation] x y
+      }
+      lappend loads [list $iterm $x $y [expr {abs($x - $bx) + abs($y - $by)}]]
+    }
+  }
+  if {![llength $loads]} {
+    error "closing: [$net getName] (driver [$inst getName], [$master getName]) has no load and no closing rule"
+  }
+  set far [lrange [lsort -integer -index 3 $loads] [expr {[llength $loads] / 2}] end]
+  set copy [expr {![$master isBlock] && [string match *buf_* [$master getName]]
+                  && [$inst findITerm A] ne "NULL" && [llength $loads] > 1}]
+  if {$copy} {
+    set new_master $master
+    set input [[$inst findITerm A] getNet]
+  } else {
+    set new_master [largest_buffer $inst]
+    if {$new_master eq "NULL"} {
+      error "closing: [$net getName] (driver [$inst getName], [$master getName]) has no closing rule: no buffer allowed"
+    }
+    set input $net
+  }
+  set sum_x 0
+  set sum_y 0
+  foreach load $far {
+    incr sum_x [lindex $load 1]
+    incr sum_y [lindex $load 2]
+  }
+  set x [expr {$sum_x / [llength $far]}]
+  set y [expr {$sum_y / [llength $far]}]
+  if {[llength $loads] == 1} {
+    set x [expr {($bx + $x) / 2}]
+    set y [expr {($by + $y) / 2}]
+  }
+  set base [expr {$copy ? [$inst getName] : "[$inst getName]_split"}]
+  set buffer [odb::dbInst_create $block $new_master [copy_name $base Inst]]
+  set new_net [odb::dbNet_create $block [copy_name [$net getName] Net]]
+  $new_net setSigType [$net getSigType]
+  set buffer_in  {}
+  set buffer_out {}
+  foreach iterm [$buffer getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend buffer_in $iterm
+    } elseif {[$iterm isOutputSignal]} {
+      lappend buffer_out $iterm
+    }
+  }
+  if {[llength $buffer_in] != 1 || [llength $buffer_out] != 1} {
+    error "closing: [$new_master getName] is not a buffer with one input and one output"
+  }
+  foreach load $far {
+    set iterm [lindex $load 0]
+    $iterm disconnect
+    $iterm connect $new_net
+  }
+  [lindex $buffer_in 0] connect $input
+  [lindex $buffer_out 0] connect $new_net
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  foreach changed [list $net $input] {
+    if {[$changed getWire] ne "NULL"} {
+      odb::dbWire_destroy [$changed getWire]
+    }
+  }
+  puts [format "closing: %s (driver %s, %s), %d of %d loads moved to %s (%s)%s" \
+    [$net getName] [$inst getName] [$master getName] [llength $far] [llength $loads] \
+    [$buffer getName] [$new_master getName] [expr {$copy ? ", a copy of the driver" : ""}]]
+  if {$input eq $net} {
+    return [list $net $new_net]
+  }
+  return [list $net $new_net $input]
+}
+
 # Pins over a limit, as a list of pin names
 proc closing_misses {} {
   with_output_to_variable text {report_check_types -max_slew -max_capacitance -violators}
@@ -30,8 +142,10 @@ proc closing_misses {} {
 # both halves keep the same depth in the tree: on a long net the wire, not
 # the driver, sets the slew. A split lengthens the input net, which the next
 # round reads again. A clock net driven by a clock gate takes the gate's
-# next size (next_clock_size), and so does the driver of a signal net. Any
-# other miss has no rule here and stops the stage.
+# next size (next_clock_size). The driver of a signal net takes its next
+# size; a driver at the largest size that the kit allows, or a block, has its
+# net split (split_signal_net). Any other miss has no rule here and stops
+# the stage.
 # Returns the nets whose wires must go.
 proc closing_repair {misses} {
   # Every miss is read to its net before any net changes, since a split
@@ -59,10 +173,11 @@ proc closing_repair {misses} {
     set inst [$driver getInst]
     set master [[$inst getMaster] getName]
     if {[$net getSigType] ne "CLOCK"} {
-      # A signal net's driver takes its next size
-      set bigger [next_clock_size $inst]
-      if {$bigger eq "NULL" || [[$inst getMaster] isBlock]} {
-        error "closing: [$net getName] (driver [$inst getName], $master) has no closing rule"
+      # A signal net's driver takes its next size, or the net is split
+      set bigger [expr {[[$inst getMaster] isBlock] ? "NULL" : [next_clock_size $inst]}]
+      if {$bigger eq "NULL"} {
+        lappend changed {*}[split_signal_net $net]
+        continue
       }
       $inst swapMaster $bigger
       puts "closing: [$net getName], [$inst getName] sized to [$bigger getName]"

@@ -1,0 +1,175 @@
+# ==============================================================================
+# split_signal_net.tcl
+# Test of the top's closing rule for a signal net whose driver cannot grow
+# ==============================================================================
+
+# Reads a placed or routed database of the level in LEVEL (ODB) and applies
+# the top's closing rules (flow/pixel_periphery/closing.tcl) to three nets,
+# each named by one of its load pins as a slew or capacitance miss would be:
+#   buffer  a net driven by a buffer set to the largest size that the kit
+#           allows: a copy of the buffer on the buffer's input net must take
+#           the farther half of the loads;
+#   flop    a net driven by a flop, split directly: a new buffer on the net
+#           must take the farther half of the loads;
+#   block   a net driven by a macro output: as for the flop, through the
+#           rule that reads the miss (a single load moves to the new buffer).
+# Prints one PASS or FAIL line per net and exits with 1 on any FAIL.
+# BROKEN=1 puts one moved load back after each split, which must fail.
+source flow/lib/common.tcl
+load_stage $::env(ODB) $kit(corners)
+source flow/pixel_periphery/closing.tcl
+
+set failures 0
+proc result {ok text} {
+  global failures
+  if {$ok} {
+    puts "PASS  closing split: $text"
+  } else {
+    puts "FAIL  closing split: $text"
+    incr failures
+  }
+}
+
+if {[info exists ::env(BROKEN)] && $::env(BROKEN) eq "1"} {
+  rename split_signal_net split_signal_net_kept
+  # Splits, then puts one moved load back on the net
+  proc split_signal_net {net} {
+    set nets [split_signal_net_kept $net]
+    set new_net [lindex $nets 1]
+    foreach iterm [$new_net getITerms] {
+      if {[$iterm isInputSignal]} {
+        $iterm disconnect
+        $iterm connect $net
+        break
+      }
+    }
+    return $nets
+  }
+}
+
+proc loads_of {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+proc distance {iterm x y} {
+  lassign [$iterm getAvgXY] found lx ly
+  return [expr {abs($lx - $x) + abs($ly - $y)}]
+}
+
+proc pin_name {iterm} {
+  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+# The first signal net whose driver passes the filter and which has at least
+# min_loads loads, all on placed cells
+proc find_net {filter min_loads} {
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]]} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![apply [list inst $filter] [$driver getInst]]} {
+      continue
+    }
+    set loads [loads_of $net]
+    if {[llength $loads] >= $min_loads && [llength $loads] <= 12} {
+      return $net
+    }
+  }
+  return NULL
+}
+
+# Checks a split of net, whose loads were before, driven by driver at x y:
+# one new buffer of master on input, whose output drives the farther half
+proc check_split {what net before x y master input} {
+  set block [ord::get_db_block]
+  set moved_to {}
+  foreach iterm [loads_of $input] {
+    set inst [$iterm getInst]
+    if {[regexp {_(copy|split_copy)\d*$} [$inst getName]] && [$inst getMaster] eq $master} {
+      lappend moved_to $inst
+    }
+  }
+  if {[llength $moved_to] != 1} {
+    result 0 "$what: [llength $moved_to] new buffers of [$master getName] on [$input getName], 1 expected"
+    return
+  }
+  set buffer [lindex $moved_to 0]
+  set out_net {}
+  foreach iterm [$buffer getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set out_net [$iterm getNet]
+    }
+  }
+  set kept  [loads_of $net]
+  set moved [loads_of $out_net]
+  if {$input eq $net} {
+    set kept [lsearch -all -inline -not -exact $kept [$buffer findITerm A]]
+  }
+  set union [lsort [concat $kept $moved]]
+  if {$union ne [lsort $before]} {
+    result 0 "$what: loads after the split ([llength $kept] kept, [llength $moved] moved) are not the [llength $before] before it"
+    return
+  }
+  if {[llength $moved] != [llength $before] - [llength $before] / 2} {
+    result 0 "$what: [llength $moved] of [llength $before] loads moved"
+    return
+  }
+  set near [tcl::mathfunc::max 0 {*}[lmap iterm $kept {distance $iterm $x $y}]]
+  set far  [tcl::mathfunc::min {*}[lmap iterm $moved {distance $iterm $x $y}]]
+  if {[llength $kept] && $far < $near} {
+    result 0 "$what: a moved load lies [expr {$far / 1000.0}] um from the driver, a kept one [expr {$near / 1000.0}] um"
+    return
+  }
+  result 1 "$what: [$net getName], [llength $moved] of [llength $before] loads moved to [$buffer getName] ([$master getName]) on [$input getName]"
+}
+
+# Buffer at the largest size
+set net [find_net {string match *__buf_* [[$inst getMaster] getName]} 4]
+if {$net eq "NULL"} {
+  result 0 "buffer: no net driven by a buffer with 4 to 12 loads"
+} else {
+  set inst [[$net getFirstOutput] getInst]
+  set largest [largest_buffer $inst]
+  $inst swapMaster $largest
+  if {[next_clock_size $inst] ne "NULL"} {
+    result 0 "buffer: [$largest getName] has a next size"
+  }
+  lassign [[$net getFirstOutput] getAvgXY] found x y
+  set before [loads_of $net]
+  set input [[$inst findITerm A] getNet]
+  closing_repair [list [pin_name [lindex $before 0]]]
+  check_split buffer $net $before $x $y $largest $input
+}
+
+# Flop
+set net [find_net {string match *__*df* [[$inst getMaster] getName]} 3]
+if {$net eq "NULL"} {
+  result 0 "flop: no net driven by a flop with 3 to 12 loads"
+} else {
+  set inst [[$net getFirstOutput] getInst]
+  lassign [[$net getFirstOutput] getAvgXY] found x y
+  set before [loads_of $net]
+  split_signal_net $net
+  check_split flop $net $before $x $y [largest_buffer $inst] $net
+}
+
+# Macro output
+set net [find_net {[$inst getMaster] isBlock} 1]
+if {$net eq "NULL"} {
+  result 0 "block: no net driven by a macro with 1 to 12 loads"
+} else {
+  set inst [[$net getFirstOutput] getInst]
+  lassign [[$net getFirstOutput] getAvgXY] found x y
+  set before [loads_of $net]
+  closing_repair [list [pin_name [lindex $before 0]]]
+  check_split block $net $before $x $y [largest_buffer [[lindex $before 0] getInst]] $net
+}
+
+exit [expr {$failures > 0}]

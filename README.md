@@ -251,7 +251,8 @@ The test command is `make ci`. It runs the sign-off command's lock, design,
 bench, mutants and coverage checks at both levels, takes `column_group` through
 global placement, runs the early constraint checks on the placed partition and
 on the synthesized top, and holds the placed partition to the floorplan and scan
-targets. `.ci/run` installs what it needs and calls it.
+targets, and tests the top's closing rule for a signal net whose driver cannot
+grow on the placed partition. `.ci/run` installs what it needs and calls it.
 
 `make column_group-all` and `make pixel_periphery-all` build each level to GDS,
 views and pictures, through the stages synthesis, floorplan, placement, clock
@@ -259,10 +260,15 @@ tree, route, repair (on extracted wires) and final. `make signoff` rebuilds both
 command on each, then the project's own checks (`make checks`: the four-state
 reset simulation, the scan shift simulation through every chain, the stage
 margins, utilization, flat timing, the feed points of both levels' drop
-analysis, the routed check and the core reset clear, each with a case that
-must fail), and last the north band's drop, the two levels' summed drop and
+analysis, the routed check, the core reset clear and the top's closing rule
+for a signal net whose driver cannot grow, each with a case that must fail),
+and last the north band's drop, the two levels' summed drop and
 each level's RC correlation with the set-up's RC alone (`make band-drop`,
 `make ir-share`, `make rc-correlation-setup`).
+A case that must fail passes when its check fails on the bad input with the
+report line that names the fault: it prints `PASS  NAME: the check fails on
+... as it must`, and the check's own report line after `expected:` below it,
+so that no line of a passing case starts with `FAIL`.
 `make L-rc-correlation` compares the global-route estimate of level L with
 its extraction on the final database (`make checks` runs it at both levels,
 with a case that must fail). `make handoff` builds the hand-off views of each
