@@ -38,10 +38,9 @@ level_files  = $(wildcard $(foreach name,$(2),flow/$(1)/$(name).tcl))
 -include flow/*/rules.mk
 
 # The detailed router's result depends on its thread count, so each level's
-# stages run on a fixed count. The partition's signed-off run, cg-r11-rc, was
-# built on six, and builds on six reproduced it exactly (runs pp-r7 and
-# cg-r13). The top takes twelve, so that both levels build in under five
-# hours on a machine of fifteen cores.
+# stages run on a fixed count: six for the partition, twelve for the top. On
+# the same count the two starts of build r16 gave the same partition (run
+# cg-r20) and the same top through its route stage (run pp-r17).
 NUM_THREADS_column_group    ?= 6
 NUM_THREADS_pixel_periphery ?= 12
 
@@ -85,10 +84,9 @@ $(KIT)/setup.tcl $(KIT)/synth.tcl &: $(KIT)/stamp
 # ------------------------------------------------------------------------------
 
 # A stage rewrites its database in place (the repair rounds after each round),
-# so a stage stopped half-way left a database newer than its stamp and make
-# took it as done (build r14, top repair stage). Each stage now sets its stamp
-# aside while it runs and puts it back only when it has ended: a stopped stage
-# leaves no stamp, and the next make writes a new one and runs it again.
+# so it sets its stamp aside while it runs and puts it back only when it has
+# ended: a stopped stage leaves no stamp, and the next make writes a new one
+# and runs it again.
 
 build/%/stamps/synth: $(KIT)/setup.tcl FORCE
 	@$(PYTHON) flow/lib/stamp.py $@ EXTRA="$(EXTRA_LIBS_$*)" -- $(KIT)/synth.tcl flow/lib/synth.tcl flow/$*/config.tcl $(call rtl_files,$*) $(EXTRA_LIBS_$*)

@@ -3,13 +3,8 @@
 # Closing rules of the pixel_periphery top (stage 5_closing)
 # ==============================================================================
 
-# Slew and capacitance misses that the repair rounds left, at any corner, on
-# the extracted wires. Run pp-r16 left four clock buffer inputs over the
-# 0.5 ns slew limit at ss (worst 0.585 ns), all on one net: from a buf_12
-# repeater (max_length74372) below the root buffer of one merge stage clock
-# to four clkbuf_16 over 515 x 217 um. The repair rounds split a clock net
-# only in the first round and only below a clkbuf_16; their sizing rule did
-# not change this driver either, and that cause was not traced.
+# Slew and capacitance misses that the repair rounds leave, at any corner, on
+# the extracted wires, and the rules that mend them (closing_repair below).
 source flow/pixel_periphery/clock_slew.tcl
 
 # Largest buffer that the kit allows in the family of a cell's library, or NULL
