@@ -36,9 +36,10 @@ expect_failure() {
         echo "the check passed on a wrong setting"
         return 1
     fi
-    # The check's own report of the wrong setting, marked as expected
-    echo "$output" | grep -v "^\[WARNING ORD-0039\]" | sed 's/^/    expected: /'
-    echo "$output" | grep -q "$wanted"
+    # The check's report, with the line that names the wrong setting marked
+    # as expected; the step fails without that line
+    echo "$output" | grep -v "^\[WARNING ORD-0039\]" | grep -v "$wanted"
+    echo "$output" | grep "$wanted" | sed 's/^/    expected: /'
 }
 
 # ----------------------------------------------------------------------------
