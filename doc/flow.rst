@@ -134,10 +134,10 @@ scripts source them by the level's name.
        changes the database for them and returns the nets to route again. The
        top's split a buffered clock net (``copy_clock_driver``), give a
        clock gate or a signal net's driver its next size, and split a signal
-       net whose driver is a block or at the largest size that the kit
-       allows (``split_signal_net``: a copy of a buffer driver on its input
-       net, or else a new buffer on the net, takes the farther half of the
-       loads). ``make closing-split`` tests the signal net split on the
+       net whose driver is at the largest size that the kit allows
+       (``split_signal_net``: a copy of a buffer driver on its input net, or
+       else a new buffer on the net, takes the farther half of the loads).
+       A signal net driven by a block has no rule. ``make closing-split`` tests the signal net split on the
        partition's placed database. Without the file the closing stage
        takes the repaired database as it is.
    * - ``flow/LEVEL/route.tcl``

@@ -38,6 +38,9 @@ proc split_signal_net {net} {
   set driver [$net getFirstOutput]
   set inst   [$driver getInst]
   set master [$inst getMaster]
+  if {[$master isBlock]} {
+    error "closing: [$net getName] (driver [$inst getName], [$master getName]) has no closing rule: its driver is a block"
+  }
   lassign [$driver getAvgXY] found bx by
   if {!$found} {
     lassign [$inst getLocation] bx by
@@ -138,9 +141,11 @@ proc closing_misses {} {
 # the driver, sets the slew. A split lengthens the input net, which the next
 # round reads again. A clock net driven by a clock gate takes the gate's
 # next size (next_clock_size). The driver of a signal net takes its next
-# size; a driver at the largest size that the kit allows, or a block, has its
-# net split (split_signal_net). Any other miss has no rule here and stops
-# the stage.
+# size, and a net whose driver is at the largest size that the kit allows is
+# split (split_signal_net). Any other miss, a signal net driven by a block
+# among them, has no rule here and stops the stage: a buffer at a block's
+# pin can be legalized far from it where the rows beside the block are full,
+# as beside the partition's SRAM.
 # Returns the nets whose wires must go.
 proc closing_repair {misses} {
   # Every miss is read to its net before any net changes, since a split
@@ -169,7 +174,10 @@ proc closing_repair {misses} {
     set master [[$inst getMaster] getName]
     if {[$net getSigType] ne "CLOCK"} {
       # A signal net's driver takes its next size, or the net is split
-      set bigger [expr {[[$inst getMaster] isBlock] ? "NULL" : [next_clock_size $inst]}]
+      if {[[$inst getMaster] isBlock]} {
+        error "closing: [$net getName] (driver [$inst getName], $master) has no closing rule: its driver is a block"
+      }
+      set bigger [next_clock_size $inst]
       if {$bigger eq "NULL"} {
         lappend changed {*}[split_signal_net $net]
         continue

@@ -11,8 +11,9 @@
 #           the farther half of the loads;
 #   flop    a net driven by a flop, split directly: a new buffer on the net
 #           must take the farther half of the loads;
-#   block   a net driven by a macro output: as for the flop, through the
-#           rule that reads the miss (a single load moves to the new buffer).
+#   block   a net driven by a macro output, through the rule that reads
+#           the miss: the rule must stop with 'its driver is a block' and
+#           leave the net as it was.
 # Prints one PASS or FAIL line per net and exits with 1 on any FAIL.
 # BROKEN=1 puts one moved load back after each split, which must fail.
 source flow/lib/common.tcl
@@ -165,11 +166,16 @@ set net [find_net {[$inst getMaster] isBlock} 1]
 if {$net eq "NULL"} {
   result 0 "block: no net driven by a macro with 1 to 12 loads"
 } else {
-  set inst [[$net getFirstOutput] getInst]
-  lassign [[$net getFirstOutput] getAvgXY] found x y
   set before [loads_of $net]
-  closing_repair [list [pin_name [lindex $before 0]]]
-  check_split block $net $before $x $y [largest_buffer [[lindex $before 0] getInst]] $net
+  if {![catch {closing_repair [list [pin_name [lindex $before 0]]]} message]} {
+    result 0 "block: [$net getName] was changed by a rule"
+  } elseif {![string match "*has no closing rule: its driver is a block" $message]} {
+    result 0 "block: [$net getName] stopped the rule with '$message'"
+  } elseif {[lsort [loads_of $net]] ne [lsort $before]} {
+    result 0 "block: [$net getName] lost loads although the rule stopped"
+  } else {
+    result 1 "block: [$net getName] stops the rule: $message"
+  }
 }
 
 exit [expr {$failures > 0}]

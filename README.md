@@ -22,19 +22,19 @@ registers are in `doc/interface.rst`, the review table is
 
 ![Build r15, run pp-r16: standard cells of the top coloured by unit (merge blue, hit queues orange, arbiter red, formatter and output buffer green, register port purple, time base yellow, clock, reset and scan trees grey), the eight partitions and the output buffer SRAM outlined](runs/pictures/pixel_periphery_units_r16.png)
 
-## Status: release 1.1 signed off; build r16's release run has signed off its partition, not yet its top
+## Status: release 1.1 signed off; the present flow has signed off its partition, and its top has no final database
 
-Release 1.1 is commit 6c04c2e, which records build r13. Its figures come
-from `make -k -j2 signoff RECORD=1` in a clean clone of commit 04b9090 with
-an empty build folder (build r13: partition run cg-r17, top run pp-r13;
-record `runs/pixel_periphery_r13.rst`). Both levels gave SIGNOFF PASS and
-every project check passed then. Release 1.0 is commit efee0af (build r11);
-it missed flat timing at ff by 5 ps at one partition input, whose cause
-commit 29782b9 fixed.
+Release 1.1 is commit 6c04c2e, which records build r13 (partition run
+cg-r17, top run pp-r13; record `runs/pixel_periphery_r13.rst`). Its
+figures come from `make -k -j2 signoff RECORD=1` in a clean clone of commit
+04b9090 with an empty build folder: both levels gave SIGNOFF PASS and every
+project check of that commit passed. Fed where the chip meets its straps,
+release 1.1's north band reads 1.529% of static drop against the top's
+share of 1.5%, so release 1.1 misses the static drop target. Release 1.0 is
+commit efee0af (build r11); its flat timing at ff is 5 ps short at one
+partition input.
 
-Release 1.1 measures less than the specification asks on the static drop:
-fed where the chip meets its straps, its north band reads 1.529% against the
-top's share of 1.5%. The flow since then:
+The present flow differs from release 1.1's in these points:
 
 - Static drop. Each level's analysis is fed only where the chip (or, for
   the partition, its neighbour) meets its straps (`signoff/*_power.toml`,
@@ -50,48 +50,53 @@ top's share of 1.5%. The flow since then:
   multicycle path included (`flow/lib/routed_check.tcl`).
 - A closing stage (`flow/lib/closing.tcl`, rules in
   `flow/pixel_periphery/closing.tcl`) mends the slew, capacitance and hold
-  misses that the repair rounds leave on the routed database.
+  misses that the repair rounds leave on the routed database. A signal net
+  whose driver is at the largest size that the kit allows is split: a copy
+  of a buffer driver, or else a new buffer, takes the farther half of its
+  loads (`make closing-split` tests the rule). A signal net driven by a
+  block has no rule and stops the stage.
 - Every session that times extracted or estimated wires reads the
   constraints after them (`read_extraction`), so that the ports count from
-  the register clock pin that sign-off counts from (commit 670069f). Read
-  before any wire, the checks had counted build r15's top inputs from a
-  register 1.1 ns after the mean clock arrival, which made its stage
-  margins and RC correlation fail. The partition estimates met1 at 1.4
-  times the set-up's, and global route's margin is 0.70 ns (run record
-  r15, section 7).
+  the register clock pin that sign-off counts from. The partition estimates
+  met1 at 1.4 times the set-up's, and global route's margin is 0.70 ns.
 
-Build r16 lays all of this out once: its release run is
+Build r16 is the present flow without the closing stage's signal net
+split (record `runs/pixel_periphery_r16.rst`; release run
 `make -k -j2 signoff RECORD=1` in a clean clone of commit e3aa731 with an
-empty build folder (record `runs/pixel_periphery_r16.rst`; a first start
-at commit de0a26b, with the same flow, gave the same partition). Its
-partition, run cg-r20, gives **SIGNOFF PASS** (27 checks): setup +0.751 ns
-at ss, hold +0.076 ns, cell area 48,273 um2, 13.443 mW, static drop 0.18%,
-and passes its stage margins (0.42 ns needed at global route against 0.70)
-and RC correlation (ss worst +3.58%, ff +4.09%; with the set-up's RC alone
-ss -4.75%, ff -4.33%). Its top, run pp-r17, had not finished when this
-README was written, so build r16 is not signed off and `runs/signoff.csv`
-holds build r13's figures.
+empty build folder). Its partition, run cg-r20, gives **SIGNOFF PASS** (27
+checks): setup +0.751 ns at ss, hold +0.076 ns, cell area 48,273 um2,
+13.443 mW, static drop 0.18%, and passes its stage margins (0.42 ns needed
+at global route against 0.70) and RC correlation (ss worst +3.58%, ff
++4.09%; with the set-up's RC alone ss -4.75%, ff -4.33%). Its top, run
+pp-r17, ended its repair stage with setup +0.018 ns and hold +0.023 ns in
+flow mode and 34 slew and capacitance misses; in that flow the closing
+stage stops on a signal net driven by a buf_12 (net70398, driver
+place70400), for which it had no rule. The split rule is newer and has not
+run on the top's database. So the present flow has no final database of
+the top: the top has no sign-off, RC correlation, stage margin, flat
+timing, band drop or drop share figures of its own, and `runs/signoff.csv`
+holds build r13's figures, against which the record check of any other
+build fails (row record in `signoff/pending`).
 
-Build r15 (partition cg-r19, top pp-r16; record
-`runs/pixel_periphery_r15.rst`) is the last layout with a final top, made
-at commit 6fe1b8f in a build folder carried over from earlier runs. Its
+Build r15 (partition cg-r19, top pp-r16, at commit 6fe1b8f in a build
+folder carried over from earlier runs; record
+`runs/pixel_periphery_r15.rst`) is the last layout with a final top. Its
 partition gives SIGNOFF PASS (+0.753/+0.071 ns); its top passes every
-sign-off check but record, which compares it with build r13's figures
-(setup +0.850 ns at ss, hold +0.041 ns at ff, 917,186 um2, 152.15 mW,
-static drop 0.350%), and reads 0.724% in the north band and 0.909% summed.
+sign-off check but record (setup +0.850 ns at ss, hold +0.041 ns at ff,
+917,186 um2, 152.15 mW, static drop 0.350%), and reads 0.724% in the north
+band and 0.909% summed.
 
 The group mask ECO (release 1.2, section "Group mask ECO" below) was made
 and signed off on release 1.1's layout (trial eco-r5, all checks but
 record). Its frozen table and goals hold only for that layout, so it is
-outside the sign-off run and CI from build r15 on. Its scripts and patches
-stay in `eco/`, `flow/pixel_periphery_eco/` and `flow/eco*.mk` and run at
-commit d9789f5.
+outside the sign-off run and CI. Its scripts and patches stay in `eco/`,
+`flow/pixel_periphery_eco/` and `flow/eco*.mk` and run at commit d9789f5.
 
 The figures below come from runs cg-r17 and pp-r13 of build r13 (release
 1.1) at commit 04b9090 unless a row names another run; rows that changed
 give build r15's figures (cg-r19, pp-r16, commit 6fe1b8f, or 670069f where
-named) after them. The run table is
-`runs/README.rst`, and `runs/signoff.csv` holds build r13's sign-off
+named) and build r16's (cg-r20, commit e3aa731) after them. The run table
+is `runs/README.rst`, and `runs/signoff.csv` holds build r13's sign-off
 figures, written by `signoff run --record`.
 
 The targets of the specification against the measured results are given below.
