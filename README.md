@@ -185,8 +185,8 @@ partition's stage margins with the kit's list on build r13; the scan shift
 simulation through all 35 chains of the top's final netlist (builds r13 and
 r15); the static drop fed where the chip meets the straps, with the levels'
 sum held to the block's share (build r15); the core reset clear and the
-routed check with the scan_en paths (build r15); a closing stage that mends
-what the repair rounds leave; the four-state
+routed check with the scan_en paths (build r15); a closing stage, which
+mended what the repair rounds left on build r15's top; the four-state
 reset simulation on the RTL, the elaborated RTL and the netlist; the
 hand-off set (`make handoff`) and its read-back, for release 1.0, build r12
 and build r13; the stage-margin check that reads the route stage's own
@@ -197,58 +197,65 @@ layout, commit d9789f5).
 
 Open (each failing check stands in `signoff/pending` with its figure):
 
+- The top of the present flow has no final database. Build r16's top (run
+  pp-r17) stopped in its closing stage on a buf_12-driven signal net that
+  the rules of commit 15729c3 did not cover; the rule that splits such a
+  net (commit 90e8f2d, with the block case of commit 8a70f8a) has run on
+  the partition's database in `make closing-split` and in a probe of the
+  whole stage, not on the top's. Until a release run of the present flow
+  ends, the top has no sign-off, RC correlation, stage margin, flat timing,
+  band drop or drop share figures of its own, and `runs/signoff.csv` holds
+  build r13's figures (rows stage_margins, rc_correlation, rc_setup and
+  record).
+- At the end of pp-r17's repair stage the worst setup path in flow mode is
+  +0.020 ns at ss: input `hit_ready` (5.0 ns budget) through a hold delay
+  cell (`dlygate4sd3_1`, 1.450 ns) to `u_output_buffer.outstanding[2]_reg/D`;
+  the next is +0.228 ns. Why hold repair put a delay cell on that input is
+  not traced (run record r16, section 3).
+- A signal net driven by a block (an SRAM or partition output) over a slew
+  or capacitance limit has no closing rule and stops the closing stage.
 - Static drop of the north band: sign-off's analysis at the top joins each
   partition to the grid at one node, so the row current through the
   partitions' straps is not seen (signoff 1.6d on pp-r16: the partitions'
   nodes stay within 0.63 mV of the supply). `make band-drop` stands in
   (`signoff/pending`, row ir_band, a `tool:` row).
-- Build r16's top (run pp-r17) in the release run of commit e3aa731: its
-  sign-off, its RC correlation and stage margins, and the checks that read
-  both levels (flat timing, band drop, drop share) have no figures yet.
-  The partition's RC correlation and stage margins pass on cg-r20, and the
-  top's on build r15's layout read with the corrected constraint order
-  (rows rc_correlation, stage_margins, rc_setup and record).
 - The group mask ECO is not released: trial eco-r5 on release 1.1's layout
   passes every sign-off check but record. Its reset clear check, the ff
   hold report through the ECO's cells, a bound on the rerouted nets and
   `make handoff` from its database have not been run, and it is outside
-  the sign-off run and CI (commit d9789f5 runs it). In separate makes, an
-  ECO target twice began the release top's synthesis although its stamp
-  was older than its netlist, and the cause is not found. A `make` of any
-  level's target while that level's stages run in another `make` can do
-  the same, since a running stage sets its stamp aside. The bench's
-  register resets that meet a `GROUP_MASK` write (run `mask_resets`) leave
-  four points that the specification does not fix untested: readies that
-  fall before the synchronized reset, a response already under way at the
-  asserting edge, a write pin that misses setup, and a write accepted two
-  `clk_reg` edges before the pin falls.
-
+  the sign-off run and CI (commit d9789f5 runs it). A `make` of a level's
+  target while that level's stages run in another `make` can start a stage
+  again, since a running stage sets its stamp aside; an ECO target began
+  the release top's synthesis in this way twice, and the cause is not
+  found. The bench's register resets that meet a `GROUP_MASK` write (run
+  `mask_resets`) leave four points that the specification does not fix
+  untested: readies that fall before the synchronized reset, a response
+  already under way at the asserting edge, a write pin that misses setup,
+  and a write accepted two `clk_reg` edges before the pin falls.
 - The partition views carry neither the 5% derates nor the clock pin's
   slew (`write_timing_model`); the top keeps 130 ps at the partition inputs
   for it, and a chip that times the block on its views has to allow for the
   same (`doc/integration.rst`, section 9).
 - The top's stage margins pass only with the top's own list (8.40, 2.85,
   1.30, 0.90 ns), fitted on pp-r8 and met on pp-r9, pp-r11, pp-r12, pp-r13
-  and, with the constraints read after the wires, pp-r16 (8.31, 2.49, 0.69,
-  0.82 needed). The kit's margins are exceeded at synthesis,
-  placement and global route: synthesis cannot see the buffer trees of the
-  die-crossing nets, and global route misses the detours in the merge's
-  band.
+  and pp-r16 (8.31, 2.49, 0.69, 0.82 needed). The kit's margins are
+  exceeded at synthesis, placement and global route: synthesis cannot see
+  the buffer trees of the die-crossing nets, and global route misses the
+  detours in the merge's band.
 - The partition routes clean only on its signed-off settings: two builds
   with the top's met3 factor in the set-up ended with 1,472 and 2,115
   router violations over the bank. Its standard cells fill 82.6% of its
   free rows.
-- Antennas still take three rounds of detailed routing at the top, and the
-  top's route and repair took 7,232 s and 6,283 s in build r11 and 8,089 s
-  and 5,714 s in build r13. A
-  diode pass before detailed routing, judged without the driver's diffusion
-  credit, is prepared and not routed.
-- A clock balance change (trial ct-7) levels the merge's gated branches and
-  the partitions' internal arrival to within 0.2 ns at the tree, but gained
-  only 0.036 ns at global route for a tree 1.1 ns longer, and was not taken.
+- The top's detailed route and repair are slow: 6,883 s and 10,490 s (eight
+  rounds) in pp-r17. Antennas take three rounds of detailed routing at the
+  top. A diode pass before detailed routing, judged without the driver's
+  diffusion credit, is prepared and not routed.
 - The merge is placed as one dense band across the south part (the unit
   picture above), which makes detailed routing slow. A taller channel or an
-  output buffer away from the notch corner is the lasting fix.
+  output buffer away from the notch corner is the lasting fix. A clock
+  balance change that levels the merge's gated branches and the partitions'
+  internal arrival to within 0.2 ns (trial ct-7) gained 0.036 ns at global
+  route for a tree 1.1 ns longer and is not in the flow.
 
 ## Building and testing
 
