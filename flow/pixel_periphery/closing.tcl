@@ -142,7 +142,8 @@ proc closing_misses {} {
 # round reads again. A clock net driven by a clock gate takes the gate's
 # next size (next_clock_size). The driver of a signal net takes its next
 # size, and a net whose driver is at the largest size that the kit allows is
-# split (split_signal_net). Any other miss, a signal net driven by a block
+# split (split_signal_net); a miss at a top-level port is read to the
+# port's net. Any other miss, a net driven by a block or by an input port
 # among them, has no rule here and stops the stage: a buffer at a block's
 # pin can be legalized far from it where the rows beside the block are full,
 # as beside the partition's SRAM.
@@ -156,10 +157,19 @@ proc closing_repair {misses} {
     if {[llength $pin] != 1} {
       set pin [get_pins -quiet $name]
     }
-    if {[llength $pin] != 1} {
-      error "closing: pin $name not found"
+    if {[llength $pin] == 1} {
+      set net [[sta::sta_to_db_pin $pin] getNet]
+    } else {
+      # A top-level port over a limit names its net
+      set port [get_ports -quiet [string map {[ \\[ ] \\]} $name]]
+      if {[llength $port] != 1} {
+        set port [get_ports -quiet $name]
+      }
+      if {[llength $port] != 1} {
+        error "closing: pin $name not found"
+      }
+      set net [[sta::sta_to_db_port $port] getNet]
     }
-    set net [[sta::sta_to_db_pin $pin] getNet]
     if {[lsearch -exact $nets $net] < 0} {
       lappend nets $net
     }
@@ -168,7 +178,7 @@ proc closing_repair {misses} {
   foreach net $nets {
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} {
-      error "closing: [$net getName] has no driver"
+      error "closing: [$net getName] has no closing rule: no cell drives it (an input port or an undriven net)"
     }
     set inst [$driver getInst]
     set master [[$inst getMaster] getName]

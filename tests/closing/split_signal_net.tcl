@@ -4,8 +4,8 @@
 # ==============================================================================
 
 # Reads a placed or routed database of the level in LEVEL (ODB) and applies
-# the top's closing rules (flow/pixel_periphery/closing.tcl) to three nets,
-# each named by one of its load pins as a slew or capacitance miss would be:
+# the top's closing rules (flow/pixel_periphery/closing.tcl) to four nets,
+# each named by a pin or port as a slew or capacitance miss would be:
 #   buffer  a net driven by a buffer set to the largest size that the kit
 #           allows: a copy of the buffer on the buffer's input net must take
 #           the farther half of the loads;
@@ -13,7 +13,10 @@
 #           must take the farther half of the loads;
 #   block   a net driven by a macro output, through the rule that reads
 #           the miss: the rule must stop with 'its driver is a block' and
-#           leave the net as it was.
+#           leave the net as it was;
+#   port    a miss named by an output port whose driver can grow: the rule
+#           must read it to the port's net and size the driver, and the
+#           port must stay on the net.
 # Prints one PASS or FAIL line per net and exits with 1 on any FAIL.
 # BROKEN=1 puts one moved load back after each split, which must fail.
 source flow/lib/common.tcl
@@ -175,6 +178,36 @@ if {$net eq "NULL"} {
     result 0 "block: [$net getName] lost loads although the rule stopped"
   } else {
     result 1 "block: [$net getName] stops the rule: $message"
+  }
+}
+
+# Output port: the miss names the port, which the rule reads to its net
+set port_net NULL
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] eq "OUTPUT" && $net ne "NULL" && [$net getSigType] eq "SIGNAL"
+      && [$net getFirstOutput] ne "NULL" && ![[[[$net getFirstOutput] getInst] getMaster] isBlock]
+      && [next_clock_size [[$net getFirstOutput] getInst]] ne "NULL"} {
+    set port_net $net
+    set port_name [$bterm getName]
+    break
+  }
+}
+if {$port_net eq "NULL"} {
+  result 0 "port: no output port driven by a cell that can grow"
+} else {
+  set inst [[$port_net getFirstOutput] getInst]
+  set master_before [[$inst getMaster] getName]
+  set insts_before [llength [[ord::get_db_block] getInsts]]
+  if {[catch {closing_repair [list $port_name]} message]} {
+    result 0 "port: $port_name stopped the rule with '$message'"
+  } elseif {[[$inst getMaster] getName] eq $master_before
+            && [llength [[ord::get_db_block] getInsts]] == $insts_before} {
+    result 0 "port: $port_name left its net as it was"
+  } elseif {[llength [$port_net getBTerms]] != 1} {
+    result 0 "port: $port_name left its net"
+  } else {
+    result 1 "port: $port_name read to [$port_net getName], driver [$inst getName] ($master_before, now [[$inst getMaster] getName])"
   }
 }
 
