@@ -137,7 +137,9 @@ scripts source them by the level's name.
        net whose driver is at the largest size that the kit allows
        (``split_signal_net``: a copy of a buffer driver on its input net, or
        else a new buffer on the net, takes the farther half of the loads).
-       A signal net driven by a block has no rule. ``make closing-split`` tests the signal net split on the
+       A block's output pin gets a buffer at the pin that takes all its
+       loads, once per net; a miss named by a top-level port is read to the
+       port's net, and a net driven by an input port has no rule. ``make closing-split`` tests the signal net split on the
        partition's placed database. Without the file the closing stage
        takes the repaired database as it is.
    * - ``flow/LEVEL/route.tcl``

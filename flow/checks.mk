@@ -96,7 +96,7 @@ closing-split: build/column_group/3_place.odb
 	@ODB=$< $(call stage_env,column_group) NUM_THREADS=1 \
 	  $(OPENROAD) -no_init -exit tests/closing/split_signal_net.tcl > $(closing_split_dir)/test.log 2>&1; \
 	  status=$$?; grep "^\(PASS\|FAIL\)  closing split" $(closing_split_dir)/test.log || tail -5 $(closing_split_dir)/test.log; \
-	  test $$status -eq 0 && test $$(grep -c "^PASS  closing split" $(closing_split_dir)/test.log) -eq 4
+	  test $$status -eq 0 && test $$(grep -c "^PASS  closing split" $(closing_split_dir)/test.log) -eq 5
 
 closing-split-broken: build/column_group/3_place.odb
 	@mkdir -p $(closing_split_dir)

@@ -25,22 +25,43 @@ proc largest_buffer {inst} {
   return NULL
 }
 
+# Buffer put at a block's output pin: buf_4, whose input adds little to the
+# pin's load, or the largest allowed where the kit does not allow it
+proc block_buffer {} {
+  global kit
+  set name sky130_fd_sc_hd__buf_4
+  set master [[ord::get_db] findMaster $name]
+  if {$master ne "NULL" && $name ni $kit(dont_use)} {
+    return $master
+  }
+  foreach size {16 12 8 6 2} {
+    set name sky130_fd_sc_hd__buf_$size
+    set master [[ord::get_db] findMaster $name]
+    if {$master ne "NULL" && $name ni $kit(dont_use)} {
+      return $master
+    }
+  }
+  return NULL
+}
+
 # Splits a signal net whose driver cannot grow. The half of the net's loads
 # farthest from the driver move to a new net, driven by a new buffer placed
 # at their centre. A buffer driver is copied onto its own input net, so that
 # both halves keep the same depth; any other driver, or a buffer with one
 # load, drives the new buffer (the largest that the kit allows) itself, which
-# then sits halfway between the driver and a single far load. Top-level
-# ports stay on the net. Returns the nets whose connections changed: the
+# then sits halfway between the driver and a single far load. A block's
+# output pin drives a new buffer (block_buffer) placed at the pin, which
+# takes all the loads, once per net: where the rows beside the block are
+# full, legalization can move that buffer far from the pin (beside the
+# partition's SRAM), and a net whose miss is left after it stops the stage.
+# Top-level ports stay on the net. Returns the nets whose connections changed: the
 # net, the new net and, for a copy, the buffer's input net.
 proc split_signal_net {net} {
   set block  [ord::get_db_block]
   set driver [$net getFirstOutput]
   set inst   [$driver getInst]
   set master [$inst getMaster]
-  if {[$master isBlock]} {
-    error "closing: [$net getName] (driver [$inst getName], [$master getName]) has no closing rule: its driver is a block"
-  }
+  set at_block [$master isBlock]
   lassign [$driver getAvgXY] found bx by
   if {!$found} {
     lassign [$inst getLocation] bx by
@@ -59,13 +80,23 @@ proc split_signal_net {net} {
     error "closing: [$net getName] (driver [$inst getName], [$master getName]) has no load and no closing rule"
   }
   set far [lrange [lsort -integer -index 3 $loads] [expr {[llength $loads] / 2}] end]
-  set copy [expr {![$master isBlock] && [string match *buf_* [$master getName]]
+  if {$at_block} {
+    # Once per net: a buffer that this rule put at the pin is a load of it
+    foreach load $loads {
+      set name [[[lindex $load 0] getInst] getName]
+      if {[string first "[$inst getName]_split_copy" $name] == 0} {
+        error "closing: [$net getName] (driver [$inst getName], [$master getName]) has no closing rule left: its driver is a block, and the buffer at its pin ($name) did not mend it"
+      }
+    }
+    set far $loads
+  }
+  set copy [expr {!$at_block && [string match *buf_* [$master getName]]
                   && [$inst findITerm A] ne "NULL" && [llength $loads] > 1}]
   if {$copy} {
     set new_master $master
     set input [[$inst findITerm A] getNet]
   } else {
-    set new_master [largest_buffer $inst]
+    set new_master [expr {$at_block ? [block_buffer] : [largest_buffer $inst]}]
     if {$new_master eq "NULL"} {
       error "closing: [$net getName] (driver [$inst getName], [$master getName]) has no closing rule: no buffer allowed"
     }
@@ -79,7 +110,10 @@ proc split_signal_net {net} {
   }
   set x [expr {$sum_x / [llength $far]}]
   set y [expr {$sum_y / [llength $far]}]
-  if {[llength $loads] == 1} {
+  if {$at_block} {
+    set x $bx
+    set y $by
+  } elseif {[llength $loads] == 1} {
     set x [expr {($bx + $x) / 2}]
     set y [expr {($by + $y) / 2}]
   }
@@ -141,12 +175,10 @@ proc closing_misses {} {
 # the driver, sets the slew. A split lengthens the input net, which the next
 # round reads again. A clock net driven by a clock gate takes the gate's
 # next size (next_clock_size). The driver of a signal net takes its next
-# size, and a net whose driver is at the largest size that the kit allows is
-# split (split_signal_net); a miss at a top-level port is read to the
-# port's net. Any other miss, a net driven by a block or by an input port
-# among them, has no rule here and stops the stage: a buffer at a block's
-# pin can be legalized far from it where the rows beside the block are full,
-# as beside the partition's SRAM.
+# size, and a net whose driver is a block or at the largest size that the
+# kit allows is split (split_signal_net); a miss at a top-level port is read
+# to the port's net. Any other miss, a net driven by an input port among
+# them, has no rule here and stops the stage.
 # Returns the nets whose wires must go.
 proc closing_repair {misses} {
   # Every miss is read to its net before any net changes, since a split
@@ -184,10 +216,7 @@ proc closing_repair {misses} {
     set master [[$inst getMaster] getName]
     if {[$net getSigType] ne "CLOCK"} {
       # A signal net's driver takes its next size, or the net is split
-      if {[[$inst getMaster] isBlock]} {
-        error "closing: [$net getName] (driver [$inst getName], $master) has no closing rule: its driver is a block"
-      }
-      set bigger [next_clock_size $inst]
+      set bigger [expr {[[$inst getMaster] isBlock] ? "NULL" : [next_clock_size $inst]}]
       if {$bigger eq "NULL"} {
         lappend changed {*}[split_signal_net $net]
         continue

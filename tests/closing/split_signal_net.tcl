@@ -12,8 +12,9 @@
 #   flop    a net driven by a flop, split directly: a new buffer on the net
 #           must take the farther half of the loads;
 #   block   a net driven by a macro output, through the rule that reads
-#           the miss: the rule must stop with 'its driver is a block' and
-#           leave the net as it was;
+#           the miss: a new buffer at the macro's pin must take all the
+#           loads, and a second miss on the net must stop the rule with
+#           'did not mend it' and leave the net as it was;
 #   port    a miss named by an output port whose driver can grow: the rule
 #           must read it to the port's net and size the driver, and the
 #           port must stay on the net.
@@ -91,7 +92,8 @@ proc find_net {filter min_loads} {
 
 # Checks a split of net, whose loads were before, driven by driver at x y:
 # one new buffer of master on input, whose output drives the farther half
-proc check_split {what net before x y master input} {
+# (with all=1, all the loads, from the driver's pin)
+proc check_split {what net before x y master input {all 0}} {
   set block [ord::get_db_block]
   set moved_to {}
   foreach iterm [loads_of $input] {
@@ -121,7 +123,8 @@ proc check_split {what net before x y master input} {
     result 0 "$what: loads after the split ([llength $kept] kept, [llength $moved] moved) are not the [llength $before] before it"
     return
   }
-  if {[llength $moved] != [llength $before] - [llength $before] / 2} {
+  set expected [expr {$all ? [llength $before] : [llength $before] - [llength $before] / 2}]
+  if {[llength $moved] != $expected} {
     result 0 "$what: [llength $moved] of [llength $before] loads moved"
     return
   }
@@ -129,6 +132,10 @@ proc check_split {what net before x y master input} {
   set far  [tcl::mathfunc::min {*}[lmap iterm $moved {distance $iterm $x $y}]]
   if {[llength $kept] && $far < $near} {
     result 0 "$what: a moved load lies [expr {$far / 1000.0}] um from the driver, a kept one [expr {$near / 1000.0}] um"
+    return
+  }
+  if {$all && [$buffer getLocation] ne [list $x $y]} {
+    result 0 "$what: [$buffer getName] placed at [$buffer getLocation], not at the driver's pin ($x $y)"
     return
   }
   result 1 "$what: [$net getName], [llength $moved] of [llength $before] loads moved to [$buffer getName] ([$master getName]) on [$input getName]"
@@ -164,20 +171,28 @@ if {$net eq "NULL"} {
   check_split flop $net $before $x $y [largest_buffer $inst] $net
 }
 
-# Macro output
+# Macro output: a buffer at the pin takes all the loads, once
 set net [find_net {[$inst getMaster] isBlock} 1]
 if {$net eq "NULL"} {
   result 0 "block: no net driven by a macro with 1 to 12 loads"
 } else {
+  set inst [[$net getFirstOutput] getInst]
+  lassign [[$net getFirstOutput] getAvgXY] found x y
   set before [loads_of $net]
-  if {![catch {closing_repair [list [pin_name [lindex $before 0]]]} message]} {
-    result 0 "block: [$net getName] was changed by a rule"
-  } elseif {![string match "*has no closing rule: its driver is a block" $message]} {
+  if {[catch {closing_repair [list [pin_name [lindex $before 0]]]} message]} {
     result 0 "block: [$net getName] stopped the rule with '$message'"
-  } elseif {[lsort [loads_of $net]] ne [lsort $before]} {
-    result 0 "block: [$net getName] lost loads although the rule stopped"
   } else {
-    result 1 "block: [$net getName] stops the rule: $message"
+    check_split block $net $before $x $y [block_buffer] $net 1
+    set after [loads_of $net]
+    if {![catch {closing_repair [list [pin_name [lindex $after 0]]]} message]} {
+      result 0 "block: [$net getName] was split a second time"
+    } elseif {![string match "*its driver is a block, and the buffer at its pin * did not mend it" $message]} {
+      result 0 "block: [$net getName], second time, stopped the rule with '$message'"
+    } elseif {[lsort [loads_of $net]] ne [lsort $after]} {
+      result 0 "block: [$net getName] lost loads although the rule stopped"
+    } else {
+      result 1 "block: [$net getName], second time: $message"
+    }
   }
 }
 

@@ -53,8 +53,9 @@ The present flow differs from release 1.1's in these points:
   misses that the repair rounds leave on the routed database. A signal net
   whose driver is at the largest size that the kit allows is split: a copy
   of a buffer driver, or else a new buffer, takes the farther half of its
-  loads (`make closing-split` tests the rule). A signal net driven by a
-  block has no rule and stops the stage.
+  loads. A block's output pin gets a buffer at the pin that takes all its
+  loads, once per net. A miss named by a top-level port is read to the
+  port's net. `make closing-split` tests these rules.
 - Every session that times extracted or estimated wires reads the
   constraints after them (`read_extraction`), so that the ports count from
   the register clock pin that sign-off counts from. The partition estimates
@@ -199,10 +200,14 @@ Open (each failing check stands in `signoff/pending` with its figure):
 
 - The top of the present flow has no final database. Build r16's top (run
   pp-r17) stopped in its closing stage on a buf_12-driven signal net that
-  the rules of commit 15729c3 did not cover; the rule that splits such a
-  net (commit 90e8f2d, with the block case of commit 8a70f8a) has run on
-  the partition's database in `make closing-split` and in a probe of the
-  whole stage, not on the top's. Until a release run of the present flow
+  the rules of commit 15729c3 did not cover. The rules that split such a
+  net, buffer a block's pin and read a port's miss have run on the
+  partition's database (`make closing-split`, and a probe of the whole
+  stage with two forced misses) and, as a dry round, on the top's routed
+  database before its repair rounds (1,400 misses: 187 drivers sized, 58
+  nets split, 5 buffers and 4 clock buffers copied, 330 nets to route
+  again, no miss without a rule; run record r16, section 4); not on the
+  top's repaired database. Until a release run of the present flow
   ends, the top has no sign-off, RC correlation, stage margin, flat timing,
   band drop or drop share figures of its own, and `runs/signoff.csv` holds
   build r13's figures (rows stage_margins, rc_correlation, rc_setup and
@@ -212,8 +217,11 @@ Open (each failing check stands in `signoff/pending` with its figure):
   cell (`dlygate4sd3_1`, 1.450 ns) to `u_output_buffer.outstanding[2]_reg/D`;
   the next is +0.228 ns. Why hold repair put a delay cell on that input is
   not traced (run record r16, section 3).
-- A signal net driven by a block (an SRAM or partition output) over a slew
-  or capacitance limit has no closing rule and stops the closing stage.
+- A signal net driven by a block (an SRAM or partition output) gets one
+  buffer at the block's pin in the closing stage; where the rows beside the
+  block are full, legalization can move that buffer far from the pin (in a
+  probe of the rule beside the partition's SRAM), and a miss left after it
+  stops the stage. A net driven by an input port has no closing rule.
 - Static drop of the north band: sign-off's analysis at the top joins each
   partition to the grid at one node, so the row current through the
   partitions' straps is not seen (signoff 1.6d on pp-r16: the partitions'
