@@ -65,6 +65,8 @@ cg-r19      column_group     8c5440e  GDS           +0.753    0.000     +0.071  
 pp-r15      pixel_periphery  trial    placement     n/a       n/a       n/a       n/a         n/a    n/a          pixel_periphery_r15.rst
 pp-r16      pixel_periphery  6fe1b8f  GDS           +0.850    0.000     +0.041    n/a         0      917,186      pixel_periphery_r15.rst
 cg-r20      column_group     de0a26b  GDS           +0.751    0.000     +0.076    n/a         0      48,273       pixel_periphery_r16.rst
+pp-r17      pixel_periphery  e3aa731  repair        +0.018    n/a       +0.023    n/a         0      n/a          pixel_periphery_r16.rst
+cl-d1       pixel_periphery  trial    dry closing   n/a       n/a       n/a       n/a         n/a    n/a          pixel_periphery_r16.rst
 ==========  ===============  =======  ============  ========  ========  ========  ==========  =====  ===========  ==========================
 
 Run pp-r3 stopped in detailed routing (50,733 markers after two iterations); its
@@ -206,8 +208,12 @@ final database; the first, without the closing stage, failed sign-off's
 electrical check on four clock buffer inputs (run record r15, section 5).
 
 Build r16 (run record r16) is the release run that repairs build r15's RC
-correlation and stage margin misses. It was started at commit de0a26b and,
-after that machine ended, again from an empty folder at commit e3aa731,
-whose flow is the same. Its partition, run cg-r20, signs off with the same
-figures in both starts; its top, run pp-r17, had not finished when this
-table was written.
+correlation and stage margin misses. It was started at commit de0a26b,
+again from an empty folder at commit e3aa731, whose flow is the same, and
+a third time at commit 15729c3, whose stage inputs are the same through
+the repair stage. Its partition, run cg-r20, signs off with the same
+figures in all three starts. Its top, run pp-r17, has no final database:
+its row gives the repair stage's flow-mode figures of the second start, and
+the closing rules of its commit have no rule for a signal net driven by a
+buf_12 (run record r16, section 4). Run cl-d1 is the dry closing rounds on
+the third start's detailed-routed top, before its repair rounds.

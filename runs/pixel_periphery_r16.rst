@@ -27,7 +27,7 @@ correlation, with shorter stage times.
 Run        Level            State
 =========  ===============  ==================================================
 cg-r20     column_group     GDS, views, SIGNOFF PASS, project checks below
-pp-r17     pixel_periphery  not finished (section 3)
+pp-r17     pixel_periphery  repair stage; no final database (sections 3, 4)
 =========  ===============  ==================================================
 
 2. Partition, run cg-r20
@@ -133,7 +133,67 @@ from the input ``hit_ready`` (5.0 ns budget) through a hold delay cell
 ``hold79586`` (dlygate4sd3_1, 1.450 ns, 0.494 ns slew into a 0.032 pF
 load) and the output buffer's count logic to
 ``u_output_buffer.outstanding[2]_reg/D``; the next path has +0.228 ns. The
-cause of the delay cell on that input is not traced. The closing stage was
-running when the session's work was landed, and the stop ends it; the same
-make command in the same clone starts it again from the repair stage's
-database.
+cause of the delay cell on that input is not traced. The second start's
+closing stage was stopped with its session, so the top has no final
+database (section 4).
+
+4. Closing stage of the top
+===========================
+
+The closing rules of commit 15729c3 (``flow/pixel_periphery/closing.tcl``)
+give a signal net's driver its next size and stop the stage on a driver
+that has none. buf_12 is the largest buffer that the kit allows (buf_16 is
+in the dont-use list), so a buf_12-driven signal net over a limit stops the
+stage with 'has no closing rule', and ``make signoff`` ends before the
+top's final stage. A ``make -j2 signoff`` of commit 15729c3 from a clean
+checkout stops there at net70398, driven by place70400, a buf_12 repeater
+of the placement stage. A miss named
+by a top-level port stopped the stage as 'pin not found', and a net driven
+by a partition or SRAM output had no rule.
+
+Third start. A clean clone of commit 15729c3 with an empty build folder,
+``make -k -j2 signoff RECORD=1``, started at 22:30 UTC; commits 90e8f2d to
+19ff1e5, which change the closing rules, the checks' output and documents
+and no input of a stage before the closing stage, were pulled into it
+before its top's closing stage. Its partition gave cg-r20's sign-off again
+(SIGNOFF PASS, 27 checks, setup +0.75086 ns, hold +0.076306 ns,
+48,273 um2, 13.443 mW), and its top gave pp-r17's placement (+1.645 ns,
+-0.910 ns) in 2,794 s and its clock tree in 692 s, beside other work on
+the machine. Its route stage was running when this record was written.
+
+Dry closing rounds, run cl-d1. ``flow/lib/closing_round.tcl`` with
+``ROUND=1 DRY=1`` in a separate folder, on the third start's first
+detailed-routed top (``5_route_detailed.odb``, before the route stage's
+antenna rounds and before the repair rounds), extracted by
+``flow/lib/extract.tcl``. It reads 1,400 misses, the repair stage's work
+among them:
+
+=========  =================================================================
+Rules of   Result
+=========  =================================================================
+15729c3    stops at the first miss: 'pin axi_bresp[0] not found' (a port)
+54ff60d    ports read to their nets; stops at lane_time[87], driven by
+           partition u_group4 ('its driver is a block')
+19ff1e5    every miss read to a rule: 187 drivers sized, 58 nets split
+           (partition pins among them, each to a buf_4 at the pin), 5
+           buffers and 4 clock buffers copied, 330 nets to route again
+=========  =================================================================
+
+Probes on the partition, in a separate folder: the whole closing stage
+(``flow/lib/closing.tcl``) on cg-r20's repaired database of the third
+start, with the top's rules and round 1's misses forced. With a buf_12 net
+and a nor3_4 net forced (rules of 19ff1e5 for these cases): round 1 copied
+the buf_12 (3 of 5 loads) and put a new buf_12 on the nor3_4 net (2 of 3
+loads), with 0 router violations; round 2 found no miss, setup +0.601 ns
+and hold +0.053 ns in flow mode. With an SRAM output net forced, a buffer
+meant for the SRAM's pin at (30, 269) um was legalized to (11.96, 65.28) um,
+since the rows beside the SRAM are full, and the pin then missed its
+capacitance limit (0.04 pF against 0.028) in every later round; so the
+rule puts one buffer at a block's pin per net and stops the stage when a
+miss is left after it.
+
+``make closing-split`` tests the rules on the partition's placed database:
+a buf_12 net split to a copy, a flop net to a new buffer, an SRAM output
+buffered at its pin and stopped on a second miss, and an output port read
+to its net; a broken case puts one moved load back after each split.
+The rules have not run on a repaired top database.
