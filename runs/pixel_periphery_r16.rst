@@ -158,8 +158,10 @@ and no input of a stage before the closing stage, were pulled into it
 before its top's closing stage. Its partition gave cg-r20's sign-off again
 (SIGNOFF PASS, 27 checks, setup +0.75086 ns, hold +0.076306 ns,
 48,273 um2, 13.443 mW), and its top gave pp-r17's placement (+1.645 ns,
--0.910 ns) in 2,794 s and its clock tree in 692 s, beside other work on
-the machine. Its route stage was running when this record was written.
+-0.910 ns) in 2,794 s, its clock tree in 692 s and its route stage in
+12,433 s (48 router violations and 1 antenna net after three antenna
+rounds, as in the second start), beside other work on the machine. Its
+repair stage was in its first round when this record was written.
 
 Dry closing rounds, run cl-d1. ``flow/lib/closing_round.tcl`` with
 ``ROUND=1 DRY=1`` in a separate folder, on the third start's first

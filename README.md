@@ -61,25 +61,26 @@ The present flow differs from release 1.1's in these points:
   the register clock pin that sign-off counts from. The partition estimates
   met1 at 1.4 times the set-up's, and global route's margin is 0.70 ns.
 
-Build r16 is the present flow without the closing rules of commits
-90e8f2d to 19ff1e5 (record `runs/pixel_periphery_r16.rst`; release run
-`make -k -j2 signoff RECORD=1` in a clean clone of commit e3aa731 with an
-empty build folder, started again at commit 15729c3, whose stage inputs
-are the same through the repair stage). Its partition, run cg-r20, gives **SIGNOFF PASS** (27
-checks): setup +0.751 ns at ss, hold +0.076 ns, cell area 48,273 um2,
-13.443 mW, static drop 0.18%, and passes its stage margins (0.42 ns needed
-at global route against 0.70) and RC correlation (ss worst +3.58%, ff
-+4.09%; with the set-up's RC alone ss -4.75%, ff -4.33%). Its top, run
+Build r16 is the present flow without the closing rules of commits 90e8f2d
+to 19ff1e5 (record `runs/pixel_periphery_r16.rst`; release run `make -k -j2
+signoff RECORD=1` in a clean clone of commit e3aa731 with an empty build
+folder, started again at commit 15729c3, whose stage inputs are the same
+through the repair stage). Its partition, run cg-r20, gives **SIGNOFF
+PASS** (27 checks): setup +0.751 ns at ss, hold +0.076 ns, cell area 48,273
+um2, 13.443 mW, static drop 0.18%, and passes its stage margins (0.42 ns
+needed at global route against 0.70) and RC correlation (ss worst +3.58%,
+ff +4.09%; with the set-up's RC alone ss -4.75%, ff -4.33%). Its top, run
 pp-r17, ended its repair stage with setup +0.018 ns and hold +0.023 ns in
 flow mode and 34 slew and capacitance misses; in that flow the closing
 stage stops on a signal net driven by a buf_12, for which it has no rule
 (`make -j2 signoff` of commit 15729c3 from a clean checkout: net70398,
 driver place70400). The rules that mend such a net are newer and have not
-run on a repaired top database (run record r16, section 4). So the present flow has no final database of
-the top: the top has no sign-off, RC correlation, stage margin, flat
-timing, band drop or drop share figures of its own, and `runs/signoff.csv`
-holds build r13's figures, against which the record check of any other
-build fails (row record in `signoff/pending`).
+run on a repaired top database (run record r16, section 4). So the present
+flow has no final database of the top: the top has no sign-off, RC
+correlation, stage margin, flat timing, band drop or drop share figures of
+its own, and `runs/signoff.csv` holds build r13's figures, against which
+the record check of any other build fails (row record in
+`signoff/pending`).
 
 Build r15 (partition cg-r19, top pp-r16, at commit 6fe1b8f in a build
 folder carried over from earlier runs; record
