@@ -67,6 +67,8 @@ pp-r16      pixel_periphery  6fe1b8f  GDS           +0.850    0.000     +0.041  
 cg-r20      column_group     de0a26b  GDS           +0.751    0.000     +0.076    n/a         0      48,273       pixel_periphery_r16.rst
 pp-r17      pixel_periphery  e3aa731  repair        +0.018    n/a       +0.023    n/a         0      n/a          pixel_periphery_r16.rst
 cl-d1       pixel_periphery  trial    dry closing   n/a       n/a       n/a       n/a         n/a    n/a          pixel_periphery_r16.rst
+cl-d2       pixel_periphery  trial    dry closing   n/a       n/a       n/a       n/a         n/a    n/a          pixel_periphery_r16.rst
+cl-p1       pixel_periphery  trial    closing 1-2   n/a       n/a       n/a       n/a         n/a    n/a          pixel_periphery_r16.rst
 ==========  ===============  =======  ============  ========  ========  ========  ==========  =====  ===========  ==========================
 
 Run pp-r3 stopped in detailed routing (50,733 markers after two iterations); its
@@ -216,4 +218,9 @@ figures in all three starts. Its top, run pp-r17, has no final database:
 its row gives the repair stage's flow-mode figures of the second start, and
 the closing rules of its commit have no rule for a signal net driven by a
 buf_12 (run record r16, section 4). Run cl-d1 is the dry closing rounds on
-the third start's detailed-routed top, before its repair rounds.
+the third start's detailed-routed top, before its repair rounds. A fourth
+start on the kept folder repeated the repair rounds count for count (row
+pp-r17 holds for it too). Run cl-d2 is a dry closing round on its first
+repair round's database, and run cl-p1 a closing probe in a separate folder
+on its fifth repair round's database, of which two rounds ended (run record
+r16, section 5).

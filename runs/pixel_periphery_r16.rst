@@ -27,7 +27,7 @@ correlation, with shorter stage times.
 Run        Level            State
 =========  ===============  ==================================================
 cg-r20     column_group     GDS, views, SIGNOFF PASS, project checks below
-pp-r17     pixel_periphery  repair stage; no final database (sections 3, 4)
+pp-r17     pixel_periphery  repair stage; no final database (sections 3 to 5)
 =========  ===============  ==================================================
 
 2. Partition, run cg-r20
@@ -198,4 +198,55 @@ miss is left after it.
 a buf_12 net split to a copy, a flop net to a new buffer, an SRAM output
 buffered at its pin and stopped on a second miss, and an output port read
 to its net; a broken case puts one moved load back after each split.
-The rules have not run on a repaired top database.
+At the time of this section the rules had not run on a repaired top
+database; section 5 gives their first runs there.
+
+5. Fourth start: the repair stage again, and the closing rules on the repaired top
+==================================================================================
+
+The third start's build folder was kept. Its repair stage, stopped in its
+first round, was started again from its stamp at 04:57 UTC with ``make -k
+-j3 signoff RECORD=1``, in the same clone pulled to commit a1f3782, which
+changes only documents against 19ff1e5. The partition's sign-off ran again
+beside it: SIGNOFF PASS, 27 checks, the figures of cg-r20. The repair
+stage's eight rounds gave the second start's rounds 1 to 7 (section 3)
+count for count; round 8 found 31 misses, sized one driver and buffered one
+net, and the stage stopped at its limit of eight rounds. It ended at 10:06
+UTC in 18,891 s, beside the partition's sign-off and the probes below, with
+the second start's figures: 34 slew and capacitance misses left, no router
+violation, no antenna net, setup +0.018 ns and hold +0.023 ns in flow mode
+(``reports/repair/summary.txt``). Rounds 5 to 8 took 91 minutes (round 4's
+database was written at 08:26 UTC, round 8's at 09:57).
+From round 5 on each round sized the same kind of driver and buffered one
+net, and the stage tries each time to buffer ``place70399/A``, which fails
+with RSZ-3006 since one of its loads is the pin ``time_window[2]`` of
+partition u_group2 (``dont_touch``).
+
+Dry closing round, run cl-d2. ``flow/lib/closing_round.tcl`` with
+``ROUND=1 DRY=1`` and the rules of 19ff1e5, in a separate folder, on the
+database and extraction of the fourth start's repair round 1: every miss
+was read to a rule (buf_12 nets copied, net70398 among them, flop and gate
+outputs split to new buffers, drivers sized, clock nets split), 83 nets to
+route again, no stop.
+
+Closing probe, run cl-p1. The whole closing stage (``flow/lib/closing.tcl``,
+rules of 19ff1e5) in a separate folder on the database and extraction of
+the fourth start's repair round 5, on three threads (the release run's top
+stages use twelve, so its routing differs in detail):
+
+=====  ======  ===============================================================
+Round  Misses  Change
+=====  ======  ===============================================================
+1      31      net70398 (driven by the buf_12 place70400, the net that stopped
+               the closing stage of commit 15729c3) and slew_net79650 (a
+               buf_12) each split to a copy of the driver; two clock nets
+               split; 12 nets routed again
+2      18      the clock gate of merge group 5, lane 0, stage 6 sized to
+               sdlclkp_4; place70401 sized to buf_6; two clock nets split;
+               12 nets routed again
+=====  ======  ===============================================================
+
+Its later rounds had not ended when this record was written, and the
+release run's closing stage, started at 10:06 UTC on the repair stage's
+database, was in its first round. The top therefore still has no final
+database of the present flow.

@@ -74,9 +74,15 @@ pp-r17, ended its repair stage with setup +0.018 ns and hold +0.023 ns in
 flow mode and 34 slew and capacitance misses; in that flow the closing
 stage stops on a signal net driven by a buf_12, for which it has no rule
 (`make -j2 signoff` of commit 15729c3 from a clean checkout: net70398,
-driver place70400). The rules that mend such a net are newer and have not
-run on a repaired top database (run record r16, section 4). So the present
-flow has no final database of the top: the top has no sign-off, RC
+driver place70400). The rules that mend such a net are newer (run record
+r16, section 4). A fourth start on the kept build folder repeated the
+repair stage's rounds count for count; on its repaired databases the rules
+of commit 19ff1e5 read every miss to a rule in a dry round (run cl-d2) and
+mended net70398 by a copy of its buf_12 in the first of two closing rounds
+that a probe in a separate folder ended (run cl-p1, 31 and 18 misses before
+rounds 1 and 2), and the release run's closing stage had not ended (run
+record r16, section 5). So the present flow has no final database of the
+top: the top has no sign-off, RC
 correlation, stage margin, flat timing, band drop or drop share figures of
 its own, and `runs/signoff.csv` holds build r13's figures, against which
 the record check of any other build fails (row record in
@@ -209,8 +215,14 @@ Open (each failing check stands in `signoff/pending` with its figure):
   stage with two forced misses) and, as a dry round, on the top's routed
   database before its repair rounds (1,400 misses: 187 drivers sized, 58
   nets split, 5 buffers and 4 clock buffers copied, 330 nets to route
-  again, no miss without a rule; run record r16, section 4); not on the
-  top's repaired database. Until a release run of the present flow
+  again, no miss without a rule; run record r16, section 4). On the top's
+  repaired databases they have run as a dry round (run cl-d2, no miss
+  without a rule) and in two rounds of a closing probe in a separate folder
+  (run cl-p1, 31 and 18 misses before rounds 1 and 2, later rounds not
+  ended); the release run's closing stage has not ended. The repair stage
+  stops at its limit of eight rounds, each of rounds 5 to 8 changing two
+  nets and leaving about 30 misses, which costs about 90 minutes on this
+  machine (run record r16, section 5). Until a release run of the present flow
   ends, the top has no sign-off, RC correlation, stage margin, flat timing,
   band drop or drop share figures of its own, and `runs/signoff.csv` holds
   build r13's figures (rows stage_margins, rc_correlation, rc_setup and
