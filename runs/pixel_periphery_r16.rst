@@ -246,7 +246,10 @@ Round  Misses  Change
                12 nets routed again
 =====  ======  ===============================================================
 
-Its later rounds had not ended when this record was written, and the
-release run's closing stage, started at 10:06 UTC on the repair stage's
-database, was in its first round. The top therefore still has no final
-database of the present flow.
+Its later rounds had not ended when this record was written. The release
+run's closing stage started at 10:06 UTC on the repair stage's database.
+Its round 1 read 34 misses and made the same kind of changes as the
+probe's: net70398 split to a copy of place70400, slew_net79652 (a buf_12,
+7 of 13 loads) to a copy of its driver, two clock nets split, 12 nets to
+route again; it was routing them when this record was written. The top
+therefore still has no final database of the present flow.

@@ -219,7 +219,8 @@ Open (each failing check stands in `signoff/pending` with its figure):
   repaired databases they have run as a dry round (run cl-d2, no miss
   without a rule) and in two rounds of a closing probe in a separate folder
   (run cl-p1, 31 and 18 misses before rounds 1 and 2, later rounds not
-  ended); the release run's closing stage has not ended. The repair stage
+  ended); the release run's closing stage mended net70398 the same way in
+  its round 1 (34 misses) and has not ended. The repair stage
   stops at its limit of eight rounds, each of rounds 5 to 8 changing two
   nets and leaving about 30 misses, which costs about 90 minutes on this
   machine (run record r16, section 5). Until a release run of the present flow
